@@ -1,0 +1,474 @@
+.. ===========================================================================
+.. plan.rst : Mistassini-DBF specification, floorplan and clocking
+.. ===========================================================================
+
+=====================================
+Mistassini-DBF block specification
+=====================================
+
+1. Design
+=========
+
+Mistassini-DBF is a 16-element, two-beam digital transmit beamformer with
+per-element predistortion for IHP SG13G2 at 135 MHz. Two beams of complex
+12-bit samples enter at 16.875 MS/s. A front end at the top level forms each
+beam's degree-2 Lagrange fractional-delay sub-filter outputs and broadcasts
+them to four identical partitions. Each partition serves four elements with one
+time-shared Farrow and weight engine, a beam combiner and a two-tap gain-table
+predistorter. The top level also holds the observation capture, the update
+engine that corrects the gain tables while traffic runs, and the block's node
+of the chip's register ring.
+
+The block is built as two levels. Level ``element_partition`` is hardened once
+and placed four times as ``u_partition0`` to ``u_partition3``. Partition ``p``
+serves elements ``4p`` to ``4p+3``. Level ``mistassini_dbf`` is the top.
+
+The ports, registers, ring frame and configuration bus are specified in the
+interface specification (Mistassini-DBF interface specification). Chip-level
+assumptions are in the integration notes.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has two clock domains, listed in the following table.
+
+=============  ==========  ===========================================================
+Clock          Period      Drives
+=============  ==========  ===========================================================
+``clk``        7.407 ns    the datapath at both levels, all eleven SRAMs, the main side
+                           of the ring node
+``ring_clk``   50 ns       the ring side of the ring node only, asynchronous to ``clk``
+=============  ==========  ===========================================================
+
+Every sample period has eight ``clk`` cycles, called slots. Setup uncertainty
+is 0.22 ns and hold uncertainty 0.05 ns for both clocks in both modes. Timing
+is signed off at slow (1.08 V, 125 C) and fast (1.32 V, -40 C) with 5% OCV.
+
+2.2 Modes
+---------
+
+The two modes are listed below.
+
+=========  ===========  =============  ===========  ============
+Mode       ``scan_en``  ``test_mode``  ``clk``      ``ring_clk``
+=========  ===========  =============  ===========  ============
+``func``   0            0              7.407 ns     50 ns
+``shift``  1            1              40 ns        40 ns
+=========  ===========  =============  ===========  ============
+
+In ``shift`` both clocks run at 25 MHz from their own pins. Chains never mix
+clocks, so no lockup latches are needed.
+
+2.3 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+two-stage synchronizers on their own clocks. Each partition has its own
+two-stage synchronizer on ``rst_n``, so a partition can be timed and signed
+off alone. In ``test_mode`` every reset synchronizer is bypassed and the reset
+pins drive the flops directly, so that scan controls them.
+
+A reset of one domain alone has the following effects.
+
+===============  ================================================================================
+Reset            Effect
+===============  ================================================================================
+``rst_n``        Clears the input, front-end and broadcast registers, the partitions' pipelines,
+                 configuration registers (shadow and active) and element outputs, the capture and
+                 update engines, the configuration bus master and the status registers. Sets every
+                 predistorter to bypass, because SRAM contents are undefined after power-up. Table
+                 and capture SRAM contents are kept. Clears the main side's acknowledge. The ring
+                 side's ready flag falls at once, so ring accesses get the not-ready status.
+``ring_rst_n``   Clears the ring node's frame state, response register status and request. Stops
+                 forwarding while asserted. The held operation, address and data registers keep
+                 their value. After release, the ring side raises no request until the acknowledge
+                 is low.
+===============  ================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. A
+``beam_valid`` or ``obs_valid`` while ``rst_n`` is asserted, or in the
+synchronizer's release cycles, is ignored. A ring frame while ``ring_rst_n`` is
+asserted is neither executed nor forwarded.
+
+3. Datapath arithmetic
+======================
+
+3.1 Notation
+------------
+
+All data is two's complement. Complex values have I and Q parts that are
+processed alike unless stated. Two operators are used throughout.
+
+* ``rnd(v, k)`` is ``floor((v + 2^(k-1)) / 2^k)`` for ``k`` of 1 or more, and
+  ``v`` for ``k = 0``. It rounds half up and is an add and an arithmetic shift
+  in hardware.
+* ``sat(v, n)`` limits ``v`` to the ``n``-bit range ``-2^(n-1)`` to
+  ``2^(n-1) - 1``.
+
+3.2 Input registers and drop rule
+---------------------------------
+
+The input registers sample ``beam_valid`` and the four beam buses at every
+edge. The edge at which they capture a ``beam_valid`` of 1 is called E0 of that
+sample. A ``beam_valid`` that comes less than eight cycles after the previous
+accepted one is dropped and sets the sticky ``BEAM_OVERRUN`` status bit. Gaps of
+more than eight cycles are allowed and give idle output periods.
+
+3.3 Lagrange front end
+----------------------
+
+For each beam the front end keeps the two previous accepted samples, ``x1``
+(one back) and ``x2`` (two back), both zero after reset. With ``x0`` the sample
+in the input register, the Farrow coefficients of the degree-2 Lagrange
+interpolator are registered at E1 as 12-bit words.
+
+======  ==========================================
+Word    Value
+======  ==========================================
+c0      ``x0``
+c1      ``sat(rnd(-3 x0 + 4 x1 - x2, 1), 12)``
+c2      ``sat(rnd(x0 - 2 x1 + x2, 1), 12)``
+======  ==========================================
+
+The polynomial ``c0 + d c1 + d^2 c2`` passes through ``x0``, ``x1`` and ``x2``
+at ``d`` of 0, 1 and 2, so it gives the beam delayed by ``d`` samples. The
+engine evaluates it for ``d = mu / 4096`` with ``mu`` from 0 to 4095. The
+history moves at E1 (``x2`` takes ``x1`` and ``x1`` takes ``x0``). The
+coefficients are copied to the broadcast launch registers at E2 and captured by
+every partition at E3 with ``bcast_valid``.
+
+Saturation of c1 and c2 is reached only by inputs with large sample-to-sample
+steps (above about half the Nyquist rate at full scale), which lie outside the
+band that a fractional-delay interpolator serves.
+
+3.4 Farrow and weight engine
+----------------------------
+
+The partition's slot counter is 0 in the cycle after the edge that captures
+``bcast_valid`` and counts to 7. One (element, beam) pair is started per slot,
+pair ``s = 2e + b`` in slot ``s`` (element ``e`` = 0 to 3, beam ``b``). Every
+operand that a pair uses (c0, c1 and c2 of its beam, its delay fraction ``mu``
+and its weight ``w``) is taken into the pair's pipeline in its own slot and
+travels with it, so the broadcast and active configuration registers are read
+only in slots 0 to 7.
+
+The stages are listed below with the edge at which each result is registered.
+
+==========  =============================================================================  =========
+Stage       Result                                                                         Edge
+==========  =============================================================================  =========
+Horner 1    ``t = c1 + rnd(mu c2, 12)``, 13 bits                                           E4 + s
+Horner 2    ``y = c0 + rnd(mu t, 12)``, 14 bits                                            E5 + s
+Weight 1    products ``yi wi``, ``yq wq``, ``yi wq``, ``yq wi``, 26 bits each              E6 + s
+Weight 2    ``vi = sat(rnd(yi wi - yq wq, 11), 14)``, ``vq = sat(rnd(yi wq + yq wi, 11), 14)`` E7 + s
+==========  =============================================================================  =========
+
+``mu`` is a 12-bit unsigned fraction. The weight is 12 bits signed per part
+with 11 fraction bits, so a weight of ``0x7FF`` is 0.9995 and ``0x800`` is -1.
+The Horner words need no saturation: ``|rnd(mu c2, 12)|`` is at most 2047, so
+``t`` lies in -4095 to 4094, and ``y`` lies in -6142 to 6140.
+
+3.5 Beam combiner
+-----------------
+
+The beam sum of element ``e`` is registered at E9 + 2e as
+``x = sat(v(b=0) + v(b=1), 14)`` for each part. It is the predistorter's input.
+
+3.6 Amplitude index
+-------------------
+
+The amplitude index is formed from ``x`` between E9 + 2e and E10 + 2e by the
+max-plus-half-min approximation of ``|x|``:
+
+``m = max(|xi|, |xq|) + floor(min(|xi|, |xq|) / 2)``, ``a = min(63, floor(m / 128))``.
+
+``|xi|`` of -8192 is 8192. The approximation is within -11.8% and +0% of the
+true magnitude, which moves an entry's bin by at most one step of 128 at full
+scale. The table entries are calibrated against the same index, so the error
+does not bias the correction.
+
+3.7 Predistorter
+----------------
+
+The predistorter computes, for element ``e`` and sample ``n``,
+
+``z[n] = x[n] G0(a[n]) + x[n-1] G1(a[n-1])``,
+
+where ``x[n-1]`` and ``a[n-1]`` are the input and index of the element's
+previous processed sample, whatever the gap, both zero after reset. The gains
+are read from the tap-0 and tap-1 tables at addresses ``{e, a[n]}`` and
+``{e, a[n-1]}`` (2-bit element, 6-bit index). A table word holds the gain's I
+part in bits 31 to 16 and its Q part in bits 15 to 0, each 16 bits signed with
+14 fraction bits, so ``0x4000`` is 1.0.
+
+==============  ======================================================================  ==========
+Stage           Result                                                                  Edge
+==============  ======================================================================  ==========
+Table read      both tables sample address, read enable and element history             E10 + 2e
+Read data       ``G0`` and ``G1`` registered beside the macros                          E11 + 2e
+Gain 1          eight products of 14 x 16 bits (``x`` with ``G0``, ``x[n-1]`` with      E12 + 2e
+                ``G1``)
+Gain 2          ``s0 = x G0`` and ``s1 = x[n-1] G1`` as complex products, 31 bits       E13 + 2e
+Tap sum         ``z = sat(rnd(s0 + s1, 14), 14)`` for each part                         E14 + 2e
+==============  ======================================================================  ==========
+
+``CONTROL.PD_ENABLE`` of 0 (the reset value) puts the predistorter in bypass.
+Then ``z = x``, the tables are not read, and the element history still moves.
+In bypass the tap bus reports ``G0 = 0x40000000`` and ``G1 = 0``.
+
+3.8 Element outputs
+-------------------
+
+The results of elements 0 to 3 are held and loaded together into the element
+output registers at E21. ``elem_valid[p]`` is high for the one cycle after E21,
+with the four elements' I and Q words, 14 bits each.
+
+3.9 Latency
+-----------
+
+The latency plan counts ``clk`` edges from E0 and is the same for all 16
+elements. Pair order in a partition is element 0 beam 0, element 0 beam 1,
+element 1 beam 0 and so on.
+
+==============================  ==========  ============
+Stage                           Level       Edge
+==============================  ==========  ============
+Input registers                 top         E0
+Sub-filter outputs              top         E1
+Broadcast launch                top         E2
+Broadcast capture               partition   E3
+Horner 1, pair s                partition   E4 + s
+Horner 2                        partition   E5 + s
+Weight multiply, two stages     partition   E7 + s
+Beam sum, element e             partition   E9 + 2e
+Table read                      partition   E10 + 2e
+Read data register              partition   E11 + 2e
+Gain multiply, two stages       partition   E13 + 2e
+Tap sum, round, saturate        partition   E14 + 2e
+Element output registers        partition   E21
+==============================  ==========  ============
+
+The latency from the edge that samples ``beam_valid`` to the edge that
+launches ``elem_valid`` is 21 cycles, against the 26 allowed. Five cycles
+therefore remain for stages that placed timing may call for. A stage added to
+one path is added in every partition and every broadcast path.
+
+4. Shared operands and configuration timing
+===========================================
+
+Delay fractions and weights have a shadow and an active copy in each
+partition, for each of the eight pairs. Ring writes go to the shadow copy.
+``cfg_apply`` reaches all partitions in one cycle and sets a pending flag.
+Each partition copies shadow to active at the edge that captures its next
+``bcast_valid`` (the start of slot 0), when the flag is set or ``cfg_apply`` is
+high at that edge, and clears the flag. Because each pair takes its operands in
+its own slot, all 16 elements change on the same sample and no sample mixes old
+and new settings. A shadow write at the copy edge itself is not copied until
+the next ``cfg_apply``.
+
+With samples eight cycles apart the broadcast registers take sample ``n+1`` at
+E11 of sample ``n``, the edge at which pair 7 has taken its last operand. No
+second buffer is therefore needed.
+
+5. Memories
+===========
+
+5.1 Instances
+-------------
+
+The block has eleven SRAMs, each behind a wrapper module, listed below. Each
+SRAM's ``*_DLY`` pins are tied to 1 and its BIST inputs are tied inactive.
+
+======================  ===================================  =======  ===========================================
+Instance                Macro                                Count    Use
+======================  ===================================  =======  ===========================================
+Tap-0 table             ``RM_IHPSG13_2P_256x32_c2_bm_bist``  4        port A read by the predistorter, port B
+                                                                      written and read by the configuration bus
+Tap-1 table             ``RM_IHPSG13_2P_256x32_c2_bm_bist``  4        as tap-0
+Reference capture       ``RM_IHPSG13_1P_256x32_c2_bm_bist``  1        predistorter input of the captured element
+Observation capture     ``RM_IHPSG13_1P_256x32_c2_bm_bist``  1        observation samples
+Gain capture            ``RM_IHPSG13_1P_256x64_c2_bm_bist``  1        G0 and G1 used for each captured sample
+======================  ===================================  =======  ===========================================
+
+5.2 Port-B grant
+----------------
+
+The two-port macro has no conflict handling. Port B is granted only in a
+cycle in which port A does not read, and the grant comes from the port-A read
+enable carried down the predistorter pipeline, not from the slot counter. With
+a gap of nine cycles the slot counter restarts while reads of the previous
+sample are still in flight, so a grant by slot would put a write on a live read.
+A read and a write therefore never meet in one cycle, and a read sees every
+write made at an earlier edge. Each two-port wrapper carries an assertion that
+port A and port B are never enabled at the same edge.
+
+At the sustained rate port A reads in every second cycle, so a table access
+waits at most one cycle for its grant.
+
+5.3 Read timing
+---------------
+
+At the slow corner the macros give read data 5.3 ns after the clock. Read data
+goes straight into a register placed at the macro's pins. Address and data hold
+is about 0.85 ns at slow with a sharp clock and near 1.0 ns at the tree's real
+slew (0.34 ns at fast), so hold is repaired at both corners and buffers are
+budgeted on every SRAM input.
+
+6. Register ring and configuration bus
+======================================
+
+The block is one node of the chip's daisy-chained register ring. Frames,
+status codes and the register map are given in the interface specification.
+Register accesses cross into ``clk`` through a four-phase request and
+acknowledge handshake. Operation, address and write data are held stable in
+registers without reset that load only while request and acknowledge are both
+low, and a reset of either domain clears only the request or the acknowledge.
+After its own reset the ring side waits for the acknowledge to fall before it
+raises a new request. The ring side's main-domain ready flag is cleared
+asynchronously by ``rst_n`` and released through a synchronizer on
+``ring_clk``, so a frame that arrives while the main domain is in reset gets the
+not-ready status at once.
+
+A read cannot return within its own frame, because the handshake alone takes
+several ring cycles. Reads are therefore split: a read frame starts the access,
+the result is held in the node's response register, and a later fetch frame
+returns it with a status that says whether it is complete. A write that finds
+the handshake busy is not executed and returns a busy status.
+
+A main-domain bus master drives the configuration bus that the four partitions
+share. Ring accesses have priority over the update engine on this bus, and
+table entries are written and read through it.
+
+7. Observation capture and update
+=================================
+
+7.1 Capture
+-----------
+
+The capture records 256 consecutive samples of one element, selected over the
+ring. The selected partition sends, for that element, the predistorter input
+``x`` and the gains ``G0`` and ``G1`` that it used on its tap bus, with
+``tap_valid`` in the cycle in which ``elem_valid`` shows the sample. The
+observation port gives the observed samples. The capture stores the reference
+``x`` of the first 256 tap samples, their gains, and the observation samples
+``D`` to ``D + 255``, where observation sample 0 is the first ``obs_valid``
+sampled in the cycle in which the first captured sample shows on
+``elem_valid``, or later. ``D`` is the ring-set delay (0 to 255). The capture
+ends when all three SRAMs hold 256 entries.
+
+7.2 Update
+----------
+
+The update engine runs through the 256 captured entries in capture order. For
+entry ``k`` with reference ``x = x[k]``, observation ``y``, gains ``G0u`` and
+``G1u`` as used, observation gain ``g`` and shift ``sh`` from the ring, and
+local element ``e``:
+
+======  =====================================================================================
+Step    Value
+======  =====================================================================================
+1       ``yn = sat(rnd(y g, 14), 14)``, complex product, ``g`` 16 bits signed Q2.14
+2       ``err = x - yn``, 15 bits
+3       ``d0 = err conj(x)``, 30 bits: ``d0i = erri xi + errq xq``, ``d0q = errq xi - erri xq``
+4       ``G0 = sat(G0u + rnd(d0, sh), 16)`` for each part, written to tap-0 at ``{e, a[k]}``
+5       for ``k`` of 1 or more: ``d1 = err conj(x[k-1])`` and
+        ``G1 = sat(G1u + rnd(d1, sh), 16)``, written to tap-1 at ``{e, a[k-1]}``
+======  =====================================================================================
+
+This is a least-mean-square step on the error between the reference and the
+normalized observed sample. The first entry has no predecessor, so it updates
+only G0. Writes go out in capture order, G0 before G1 for each entry, so where
+two captured samples share an entry the later one stands. The update writes
+through the tables' port B while traffic runs.
+
+8. Floorplan
+============
+
+The floorplan places four partitions in one row above a top-level strip that
+runs along the whole south edge. All block data ports and all partition signal
+pins face that strip, so every top-level wire stays in the strip and no signal
+uses the channels. The figures are recomputed from the first synthesis in
+section 12.
+
+=============================  ===============================================================
+Item                           Size or place
+=============================  ===============================================================
+Block outline                  2840 x 1915 um (1.48:1), about 5.44 mm2
+Top strip                      full width, y 15 to 355 um
+Partition                      680 x 1515 um each, at y 385 um, x 15, 725, 1435 and 2145 um
+Channels between partitions    30 um
+Partition utilization          52% at floorplan, standard cells plus macros over the core
+Table SRAMs                    rotated (R90 and R270) along the partition's west and east
+                               edges, y 60 to 763 um, pins facing inward
+Predistorter                   between the two table SRAMs, above the south pin window
+Farrow engine                  north half of the partition, fed by the broadcast registers at
+                               the south edge
+Capture SRAMs                  flipped (MX) against the south edge of the strip, pins facing
+                               north: reference at the west end, gain at the centre,
+                               observation at the east end
+South pin field                two clusters in the gaps between the capture SRAMs, in the
+                               neighbor's order
+=============================  ===============================================================
+
+9. Clock tree, power and layers
+===============================
+
+The top-level tree runs from ``clk`` on the west edge along the strip to the
+four partition clock pins and to the top's own sinks. Top-level registers that
+talk to a partition are balanced to the partition's insertion delay as its
+timing view gives it. ``ring_clk`` drives a small tree at the strip's west end.
+In each partition the table SRAMs' clock pins join the register tree.
+
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
+Metal5 straps and TopMetal1 straps, and their supply pins are the TopMetal1
+straps. Each rotated table SRAM gets a macro grid of TopMetal1 straps joined to
+its east-west Metal4 bars by stacked Via4 and TopVia1, dense enough that every
+bar of ``VDD!``, ``VDDARRAY!`` and ``VSS!`` is crossed at least twice. The top
+routes up to TopMetal1 and continues the partitions' TopMetal1 straps through
+the strip. Its Metal5 straps cross the capture SRAMs' upright Metal4 bars.
+TopMetal2 belongs to the chip. The static IR-drop limit of 2% per rail is
+shared as 1.2% inside a partition and 0.8% at the top.
+
+10. Test
+========
+
+Every flop is a scan flop. Clock gates are ``sg13g2_slgcp_1`` behind a
+wrapper, with the scan clock enable driven by ``scan_en``. Each partition has
+two chains on ``clk``. The top has two chains on ``clk`` and one on
+``ring_clk``, which gives the eleven chains of ``scan_in[10:0]`` and
+``scan_out[10:0]``.
+
+==============  ==================================  ===========
+Chain           Level                               Clock
+==============  ==================================  ===========
+0, 1            ``u_partition0``                    ``clk``
+2, 3            ``u_partition1``                    ``clk``
+4, 5            ``u_partition2``                    ``clk``
+6, 7            ``u_partition3``                    ``clk``
+8, 9            top                                 ``clk``
+10              top                                 ``ring_clk``
+==============  ==================================  ===========
+
+No chain ends on a synchronizer's first stage. Clock gating is used where
+registers load once per sample (output, tap and configuration registers) and
+for the capture and update engines while idle.
+
+11. Technology set-up
+=====================
+
+A script builds the flow's platform for SG13G2 from the installed PDK into the
+build folder, without editing the PDK's rules. It holds the cell lists, the
+routing tracks, the layer RC used for pre-route estimates, and a setup margin
+for each stage. It is accepted on two measured results. On a routed partition
+the path delay from the layer RC is within 5% of the OpenRCX-extracted delay on
+each of the 200 worst paths, and at no stage is the worst setup slack, margin
+included, more optimistic than the routed, extracted figure.
+
+12. Sizes and margins
+=====================
+
+The planned sizes are 18,000 cells per partition and 13,000 at the top. The
+Farrow degree is 2 (section 3.3).
