@@ -122,7 +122,9 @@ other            none; status BAD_OP
 =====  ========  =====================================================================
 
 A WRITE or READ is decided when byte 7 has arrived. It is started only when the
-main domain is ready and the handshake is idle. A FETCH is decided when byte 3
+main domain is ready and the handshake is idle. When the main domain is not
+ready, the status is NOT_READY even if the handshake is also busy. A frame cut
+short after byte 7 has already started its access. A FETCH is decided when byte 3
 has arrived, and its data and status are taken from one snapshot of the
 response register.
 
@@ -153,7 +155,12 @@ An accepted WRITE or READ loads the held operation, address and data registers
 and raises the request at the ``ring_clk`` edge that samples byte 7 of the
 frame. The main side sees the request through a two-stage
 synchronizer, performs the access, loads its held read-data register, and
-raises the acknowledge. The ring side sees the acknowledge through a two-stage
+raises the acknowledge. The held read-data register loads when the access
+completes, while the acknowledge is low, and is stable while the acknowledge is
+high. The main side takes the held operation, address and data at the start of
+the access. An access whose request was withdrawn by a ring reset completes
+without raising the acknowledge, and a newer request is served after it. The
+ring side sees the acknowledge through a two-stage
 synchronizer, copies the read data into the response register (state DONE for
 a READ), and lowers the request. The main side then lowers the acknowledge,
 and the handshake is idle when the ring side sees it low.
@@ -226,7 +233,9 @@ Addr     Name          Acc   Reset        Fields
 =======  ============  ====  ===========  =========================================================
 
 A write to CAPTURE while a capture or an update runs is stored but starts
-nothing. A write to UPDATE starts an update only when CAPTURE_DONE is 1 and
+nothing. A capture takes ELEMENT and DELAY at its start, and an update takes
+SHIFT and OBS_GAIN at its start, so later writes do not affect a run. Writes to
+the capture words are ignored, and APPLY reads 0. A write to UPDATE starts an update only when CAPTURE_DONE is 1 and
 neither engine runs. A start clears that engine's DONE bit.
 
 Capture words read back as follows: reference ``x_i`` in bits 27 to 14 and

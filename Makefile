@@ -1,0 +1,168 @@
+# ----------------------------------------------------------------------------
+# Makefile : Mistassini-DBF physical flow on SG13G2
+# ----------------------------------------------------------------------------
+
+LEVEL   ?= element_partition
+THREADS ?= 4
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    := /tmp
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.NOTPARALLEL:
+.SUFFIXES:
+
+PARTITION := element_partition
+TOP       := mistassini_dbf
+CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# ============================================================================
+# Level
+# ============================================================================
+
+ifeq ($(LEVEL),$(TOP))
+  DESIGN_JSON := design.json
+else ifeq ($(LEVEL),$(PARTITION))
+  DESIGN_JSON := designs/$(PARTITION).json
+else
+  $(error LEVEL must be $(PARTITION) or $(TOP))
+endif
+
+BUILD     := build/$(LEVEL)
+LOGS      := $(BUILD)/logs
+STAMPS    := $(BUILD)/stamps
+PLATFORM  := build/tech/platform.tcl
+SDC       := constraints/$(LEVEL).sdc
+LEVEL_TCL := flow/$(LEVEL).tcl
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+
+VIEWS_DIR   := build/$(PARTITION)/views
+VIEWS_FILES := $(VIEWS_DIR)/$(PARTITION).lef $(foreach c,$(CORNERS),$(VIEWS_DIR)/$(PARTITION)_$(c).lib)
+
+STAGE_ENV := LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS)
+OPENROAD  := openroad -no_init -exit -threads $(THREADS)
+STA       := sta -no_init -exit -threads $(THREADS)
+
+# Run a tool with its log under build/<level>/logs, and show the tail on failure.
+define run
+@mkdir -p $(LOGS) $(BUILD)/reports
+@echo "[$(LEVEL)] $(2)"
+@$(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 40 $(LOGS)/$(2).log; echo "[$(LEVEL)] $(2) failed, see $(LOGS)/$(2).log"; exit 1; }
+endef
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one
+# of them changes, so a stage reruns on a change of content, not of date.
+# Its inputs are prerequisites too, so earlier stages are built first.
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+TECH_INPUTS := tech/build_setup.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/*.lef)
+
+SYNTH_INPUTS     := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/synth_report.tcl $(SDC) $(PLATFORM)
+SCAN_INPUTS      := $(BUILD)/1_synth.v flow/scan.tcl $(PLATFORM)
+FLOORPLAN_INPUTS := $(BUILD)/2_scan.odb flow/floorplan.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+PDN_INPUTS       := $(BUILD)/3_floorplan.odb flow/pdn.tcl $(LEVEL_TCL) $(PLATFORM)
+PLACE_INPUTS     := $(BUILD)/4_pdn.odb flow/place.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+VIEWS_INPUTS     := $(BUILD)/5_place.odb flow/views.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+
+# The top links the partition by its views.
+ifeq ($(LEVEL),$(TOP))
+  SCAN_INPUTS      += $(VIEWS_FILES)
+  FLOORPLAN_INPUTS += $(VIEWS_FILES)
+  PLACE_INPUTS     += $(VIEWS_FILES)
+endif
+
+build/tech/stamps/tech.sha: $(TECH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TECH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stamp,scan,$(SCAN_INPUTS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,pdn,$(PDN_INPUTS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stamp,views,$(VIEWS_INPUTS)))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: all tech synth scan floorplan pdn place views ci-flow clean FORCE
+FORCE:
+
+all:
+	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
+	$(MAKE) place LEVEL=$(TOP) THREADS=$(THREADS)
+
+tech: $(PLATFORM)
+synth: $(BUILD)/1_synth.v
+scan: $(BUILD)/2_scan.odb
+floorplan: $(BUILD)/3_floorplan.odb
+pdn: $(BUILD)/4_pdn.odb
+place: $(BUILD)/5_place.odb
+
+ifeq ($(LEVEL),$(PARTITION))
+views: $(VIEWS_FILES)
+else
+views:
+	$(error views are written for $(PARTITION) only)
+
+$(VIEWS_FILES) &: FORCE
+	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
+endif
+
+$(PLATFORM): build/tech/stamps/tech.sha
+	@echo "[tech] build_setup"
+	@tclsh tech/build_setup.tcl > build/tech/build_setup.log 2>&1 || { cat build/tech/build_setup.log; exit 1; }
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	$(call run,env $(STAGE_ENV) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,synth)
+	$(call run,env $(STAGE_ENV) $(STA) flow/synth_report.tcl,synth_report)
+	@cat $(BUILD)/reports/synth_cells.txt
+
+$(BUILD)/2_scan.odb: $(STAMPS)/scan.sha
+	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/scan.tcl,scan)
+
+$(BUILD)/3_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/floorplan.tcl,floorplan)
+
+$(BUILD)/4_pdn.odb: $(STAMPS)/pdn.sha
+	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/pdn.tcl,pdn)
+
+$(BUILD)/5_place.odb: $(STAMPS)/place.sha
+	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/place.tcl,place)
+
+# Each timing view is written in a session with only its own corner loaded.
+# With several loaded, the fast view takes the slow clock-to-output.
+ifeq ($(LEVEL),$(PARTITION))
+$(VIEWS_FILES) &: $(STAMPS)/views.sha
+	$(foreach c,$(CORNERS),$(call run,env $(STAGE_ENV) CORNER=$(c) $(OPENROAD) flow/views.tcl,views_$(c))
+	)
+	@ls $(VIEWS_FILES) > /dev/null
+endif
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# place.tcl stops with an error on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply, so a
+# passing run leaves 5_place.odb and a failing one leaves nothing.
+ci-flow:
+	$(MAKE) place LEVEL=$(PARTITION) THREADS=$(THREADS)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,129 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the block plan
+.. ===========================================================================
+
+=============================
+Mistassini-DBF design review
+=============================
+
+1. Scope
+========
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked only from the requirements and the plan. Findings R1 to R8 came
+from that review. Findings R9 onwards were found while the specification was
+written from the plan. The review recomputed and accepted the partition
+utilization (51.9% at 680 x 1515 um), the 1.48:1 outline, the 30 um channels,
+the 526 south pins in two gaps of about 596 um, the SRAM read path at slow
+with about 1.2 ns of slack, the 144-bit broadcast and the 21-cycle latency.
+
+2. Findings
+===========
+
+Each finding is listed with its failing case, severity, fix and the test or run
+that covers it. A test named here is a run of the top-level testbench
+(``+test=NAME``). The state of each test or run is kept in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Samples every 8 cycles. Pair 7 adds c0 in its second Horner step at E12,
+       after the broadcast registers took sample n+1 at E11, so elements 3, 7,
+       11 and 15 are wrong on every sample at the sustained rate.
+     - serious
+     - Every operand of a pair (c0, c1, c2, mu, weight) is registered into its
+       pipeline in its own slot (specification, section 3.4).
+     - ``workload``: bit-exact on all 16 elements, samples that differ, a
+       different mu per pair, at Farrow degree 2.
+   * - R2
+     - A shadow-to-active copy at any single edge splits one sample between
+       old and new mu or weights on some pairs.
+     - serious
+     - Copy at the start of slot 0, with operands taken per slot
+       (specification, section 4).
+     - ``apply``: new mu and weights for all 16 elements in mid-traffic,
+       exactly one boundary, no mixed sample.
+   * - R3
+     - A ring read cannot return within its own frame (about 165 ns of
+       handshake against 50 ns), and back-to-back writes find the request
+       still up.
+     - serious
+     - Split reads with a response register and fetch status; busy status for
+       a write during the handshake; ring before update on the bus (interface
+       specification, sections 3 and 5.3).
+     - ``ring``: reads of a partition register, a table entry and the update
+       status after writes, idle and during an update; back-to-back writes
+       during an update.
+   * - R4
+     - A reset of one domain tears the held operation, address and data; a
+       synchronized not-ready reaches the ring side 100 to 150 ns late.
+     - serious
+     - Held registers without reset, loaded only while request and
+       acknowledge are low; resets clear only request or acknowledge; ready
+       flag cleared asynchronously by ``rst_n`` (specification, section 6;
+       interface specification, section 3.4).
+     - ``reset_ring`` and ``reset_main``: resets 0, 1 and 2 cycles after a
+       request, reads and writes, read-back; a frame 20 ns after ``rst_n``
+       falls; first access after each reset.
+   * - R5
+     - A gap of 9 cycles restarts the slot counter while the previous sample
+       still reads; a port-B grant by slot lands on a live port-A read.
+     - serious
+     - Port-B grant from the port-A read enable carried down the pipeline;
+       assertion in the two-port wrapper (specification, section 5.2).
+     - ``gaps``: gaps of 9, 11 and 13 cycles and pauses during updates of
+       elements 2 and 3, with the wrapper's assertion on.
+   * - R6
+     - Rotated table SRAMs turn their Metal4 supply bars parallel to the
+       Metal5 straps; the top had no Metal5 straps over the capture SRAMs.
+     - serious
+     - TopMetal1 macro grid with stacked vias over each table SRAM; Metal5
+       straps over the capture SRAMs (specification, section 9).
+     - Power-grid stage at each level: check_power_grid per net and a via
+       count on every SRAM supply pin; sign-off's macros and grid checks.
+   * - R7
+     - Rotated SRAM Metal2 pins must be reached against Metal2's preferred
+       direction at pin spacings down to 0.51 um.
+     - serious risk
+     - Detailed route and DRC of one rotated macro before the floorplan is
+       adopted.
+     - Trial route and KLayout DRC of one rotated table SRAM with all its pins
+       connected (runs/).
+   * - R8
+     - SRAM input hold binds at the slow corner when padding is sized at the
+       fast corner.
+     - minor
+     - Hold repaired at both corners, with buffers budgeted on every SRAM
+       input (specification, section 5.3).
+     - Placement stage: hold at slow and fast on every SRAM input pin; again
+       after routing.
+   * - R9
+     - A hardened partition whose reset input is synchronized only at the top
+       cannot be signed off alone, and its 3,000 reset loads would be timed as
+       one recovery path from the top.
+     - minor
+     - Each partition has its own two-stage reset synchronizer with test
+       bypass. It leaves reset two cycles after the top, before the first
+       broadcast can arrive (specification, section 2.3).
+     - ``reset_main``: first beam sample accepted after reset is output
+       correctly.
+   * - R10
+     - The plan's 96-bit tap bus carries 92 bits of data. The four others
+       would be constant outputs of every partition.
+     - minor
+     - The tap bus is 92 bits (interface specification, section 6.1).
+     - ``capture``: capture contents against the model.
+   * - R11
+     - The plan does not say which node's frame a read returns its data in,
+       nor what a frame gets while no read has been made.
+     - minor
+     - A READ starts the access and a FETCH returns the response register
+       with DONE, PENDING or EMPTY (interface specification, section 3.3).
+     - ``ring``: fetch before any read, during a read and after it.

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# element_partition.tcl : element partition floorplan and placement settings
+# ----------------------------------------------------------------------------
+
+# All sizes in um, in the partition's own coordinates (origin at its south-
+# west corner). The partition sits at y 385 um in the top.
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set die_area            {0 0 680 1515}
+
+# Rows of 3.78 um from y 3.78, sites of 0.48 um from x 4.8, so that cell pins
+# fall on the Metal1 to Metal5 tracks.
+set core_area           {4.8 3.78 674.88 1508.22}
+
+# Standard cells plus macros over the core, as planned at floorplan
+set planned_utilization 52.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Each row: master, instance pattern, lower-left corner, orientation. The two
+# tables lie flush with the core's west and east edges from y 60 um. R90
+# turns the bottom pin edge east and R270 turns it west, so both pin edges
+# face the predistorter between them.
+set table_ram           RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_places {
+  RM_IHPSG13_2P_256x32_c2_bm_bist  *tap0*  {4.8    60.0}  R90
+  RM_IHPSG13_2P_256x32_c2_bm_bist  *tap1*  {537.91 60.0}  R270
+}
+
+# Rows are cut this far around every macro, and the pin edge keeps a wider
+# band free of cells for the Metal2 escapes.
+set macro_halo          {4.0 4.0}
+set pin_edge_keepout    12.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Every signal pin is on the south edge, in one window centred under the
+# predistorter. Pins alternate between Metal2 and Metal4 every 0.96 um, so
+# each layer has a pin every fourth track. Groups run west to east in the
+# order of the top's strip routes: test and clock, broadcast, configuration,
+# tap, element outputs.
+set pin_size            {0.24 0.72}
+
+# Field, edge, layers in turn, first pin centre, pitch
+set pin_fields {
+  window  south  {Metal2 Metal4}  129.12  0.96
+}
+
+set pin_order(window) {
+  {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_en test_mode rst_n clk}
+  {bcast_valid bcast_data[143:0]}
+  {cfg_valid cfg_write cfg_apply cfg_addr[9:0] cfg_wdata[31:0] cfg_rvalid cfg_rdata[31:0]}
+  {tap_enable tap_element[1:0] tap_valid tap_data[91:0]}
+  {elem_valid elem0_i[13:0] elem0_q[13:0] elem1_i[13:0] elem1_q[13:0]
+   elem2_i[13:0] elem2_q[13:0] elem3_i[13:0] elem3_q[13:0]}
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# TopMetal1 straps are the supply pins, VDD and VSS in turn every 11.84 um.
+# The pitch is a thirtieth of the 710.4 um step between partitions at the
+# top, so the top's straps continue these over every copy. The offset (from
+# the core's west edge) puts two VDD straps across the 47 um VDD! bars of
+# both table SRAMs: VDD at 114.72 and 138.40 over the west one, 540.96 and
+# 564.64 over the east one.
+set rail_width          0.44
+set tm1_width           2.2
+set tm1_pitch           23.68
+set tm1_offset          15.2
+
+# Metal5 straps in mid-row, VDD and VSS 26.46 um apart
+set m5_width            2.0
+set m5_pitch            52.92
+set m5_offset           1.89
+
+set sram_halo           {2.0 2.0 2.0 2.0}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density       0.60
+
+# Scan chains on clk, stitched by location after global placement
+set scan_chains {
+  clk {0 1}
+}

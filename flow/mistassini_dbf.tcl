@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# mistassini_dbf.tcl : top-level floorplan and placement settings
+# ----------------------------------------------------------------------------
+
+# All sizes in um. The top's own cells live in the strip along the south
+# edge. The four partitions stand in one row above it.
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set die_area            {0 0 2840 1915}
+
+# The core holds the partitions too, but rows are kept only in the strip,
+# up to y 351.54 um (89 rows).
+set core_area           {14.88 15.12 2825.76 1900.08}
+set row_top             355.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Partitions step 710.4 um (1480 tracks of 0.48 um), so their south pins
+# fall on the top's Metal2 and Metal4 tracks and their TopMetal1 straps on
+# the top's strap pitch. The first is at x 14.88 um, which leaves channels
+# of 30.4 um and margins of 14.88 and 13.92 um.
+#
+# Capture SRAMs are flipped (MX) onto the strip's south edge, pins north:
+# reference west, gain centred, observation east.
+set capture_rams        {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set macro_places {
+  element_partition                u_partition0   {14.88   385.0}  R0
+  element_partition                u_partition1   {725.28  385.0}  R0
+  element_partition                u_partition2   {1435.68 385.0}  R0
+  element_partition                u_partition3   {2146.08 385.0}  R0
+  RM_IHPSG13_1P_256x32_c2_bm_bist  *reference*    {14.88   15.12}  MX
+  RM_IHPSG13_1P_256x64_c2_bm_bist  *gain*         {1027.76 15.12}  MX
+  RM_IHPSG13_1P_256x32_c2_bm_bist  *observation*  {2409.12 15.12}  MX
+}
+
+set macro_halo          {4.0 4.0}
+set pin_edge_keepout    12.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_size            {0.24 0.72}
+
+# Field, edge, layers in turn, first pin centre, pitch. The south clusters
+# are centred in the gaps between the capture SRAMs (431.52 to 1027.76 and
+# 1812.24 to 2409.12 um), with a pin every fourth Metal4 track. The west
+# field runs north to south above the reference SRAM, a pin every sixth
+# Metal3 track.
+set pin_fields {
+  west_cluster  south  {Metal4}  489.60   1.92
+  east_cluster  south  {Metal4}  1847.52  1.92
+  control       west   {Metal3}  307.44  -2.52
+}
+
+set pin_order(west_cluster) {
+  {elem_valid[0] elem00_i[13:0] elem00_q[13:0] elem01_i[13:0] elem01_q[13:0]
+   elem02_i[13:0] elem02_q[13:0] elem03_i[13:0] elem03_q[13:0]}
+  {beam_valid beam0_i[11:0] beam0_q[11:0]}
+  {elem_valid[1] elem04_i[13:0] elem04_q[13:0] elem05_i[13:0] elem05_q[13:0]
+   elem06_i[13:0] elem06_q[13:0] elem07_i[13:0] elem07_q[13:0]}
+}
+
+set pin_order(east_cluster) {
+  {obs_valid obs_i[11:0] obs_q[11:0]}
+  {elem_valid[2] elem08_i[13:0] elem08_q[13:0] elem09_i[13:0] elem09_q[13:0]
+   elem10_i[13:0] elem10_q[13:0] elem11_i[13:0] elem11_q[13:0]}
+  {beam1_i[11:0] beam1_q[11:0]}
+  {elem_valid[3] elem12_i[13:0] elem12_q[13:0] elem13_i[13:0] elem13_q[13:0]
+   elem14_i[13:0] elem14_q[13:0] elem15_i[13:0] elem15_q[13:0]}
+}
+
+set pin_order(control) {
+  {ring_in_valid ring_in_data[7:0] ring_out_valid ring_out_data[7:0]}
+  {clk ring_clk}
+  {rst_n ring_rst_n}
+  {scan_in[10:0] scan_out[10:0]}
+  {scan_en test_mode}
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# TopMetal1 straps continue the partitions' straps: same width and pitch,
+# VDD centred 20.0 um east of the core's west edge as in partition 0.
+# They run over the whole height, partitions and channels included, and are
+# the block's supply pins.
+set rail_width          0.44
+set tm1_width           2.2
+set tm1_pitch           23.68
+set tm1_offset          20.0
+
+set m5_width            2.0
+set m5_pitch            52.92
+set m5_offset           1.89
+
+# Macro grid over each capture SRAM: Metal5 straps across its upright Metal4
+# bars, VDD and VSS in turn every 7.56 um, so that the 38.8 um VDD! bars
+# get at least two VDD straps.
+set sram_m5_width       2.0
+set sram_m5_pitch       15.12
+set sram_m5_offset      2.0
+set sram_halo           {2.0 2.0 2.0 2.0}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density       0.50
+
+# Chains 0 to 7 are the partitions'; the top stitches its own.
+set scan_chains {
+  clk      {8 9}
+  ring_clk {10}
+}

@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# views.tcl : partition abstract and timing view for one corner
+# ----------------------------------------------------------------------------
+
+source build/tech/platform.tcl
+
+set level  $::env(LEVEL)
+set build  $::env(BUILD)
+set corner $::env(CORNER)
+set views  $build/views
+file mkdir $views
+
+# Only this corner's libraries are loaded. With several, write_timing_model
+# gives the fast view the slow corner's clock-to-output, which hides hold
+# misses at the top.
+read_platform_lefs
+read_platform_libs [list $corner]
+read_db $build/5_place.odb
+
+# The SDC leaves the clock port undriven in this session, because
+# write_timing_model would add that driver to every arc.
+set views_sdc 1
+read_sdc constraints/$level.sdc
+set_platform_rc
+estimate_parasitics -placement
+
+# Timing view
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# Abstract, once, with the slow view
+if {$corner ne $slow_corner} { exit }
+set lef $views/$level.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+# TopMetal1 holds only the supply straps, which are pins. The bloated
+# obstruction covers them too, and the top's straps laid over them would
+# then short to it, so the obstruction keeps only the gaps between straps.
+set block [ord::get_db_block]
+set layer [[ord::get_db_tech] findLayer TopMetal1]
+set space [$layer getSpacing]
+set die [$block getDieArea]
+set straps {}
+foreach net {VDD VSS} {
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $layer || [$box getDY] != [$die dy]} continue
+      lappend straps [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set rects {}
+set start [$die xMin]
+foreach strap [lsort -integer -index 0 -unique $straps] {
+  lassign $strap left right
+  if {$left - $space > $start} {
+    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns $start] \
+      [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [expr {$left - $space}]] \
+      [ord::dbu_to_microns [$die yMax]]]
+  }
+  set start [expr {$right + $space}]
+}
+if {$start < [$die xMax]} {
+  lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns $start] \
+    [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+}
+
+set handle [open $lef]
+set lines [split [read -nonewline $handle] \n]
+close $handle
+set output {}
+set section ""
+set replaced 0
+foreach line $lines {
+  if {[string trim $line] eq "OBS"} { set section obs }
+  if {$section eq "obs" && [regexp {^\s*LAYER } $line]} {
+    set section [expr {[string trim $line] eq "LAYER TopMetal1 ;" ? "top" : "obs"}]
+    lappend output $line
+    if {$section eq "top"} {
+      lappend output {*}$rects
+      set replaced 1
+    }
+    continue
+  }
+  if {$section eq "top" && [regexp {^\s*RECT } $line]} continue
+  if {[string trim $line] eq "END"} { set section "" }
+  lappend output $line
+}
+if {!$replaced} { error "views: no TopMetal1 obstruction in $lef" }
+set handle [open $lef w]
+puts $handle [join $output \n]
+close $handle

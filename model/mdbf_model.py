@@ -1,0 +1,471 @@
+# =============================================================================
+# mdbf_model.py : bit-exact reference model of Mistassini-DBF
+# =============================================================================
+
+import math
+from dataclasses import dataclass, field
+
+# -----------------------------------------------------------------------------
+# Sizes and constants
+# -----------------------------------------------------------------------------
+
+PARTITIONS      = 4
+LOCAL_ELEMENTS  = 4
+ELEMENTS        = PARTITIONS * LOCAL_ELEMENTS
+PAIRS           = 2 * LOCAL_ELEMENTS
+INDEXES         = 64
+TABLE_ENTRIES   = LOCAL_ELEMENTS * INDEXES
+CAPTURE_LENGTH  = 256
+
+BYPASS_G0_WORD  = 0x40000000
+BYPASS_G1_WORD  = 0x00000000
+OBS_GAIN_RESET  = 0x40000000
+
+# ring addresses
+APPLY_ADDRESS     = 0x0002
+CAPTURE_ADDRESS   = 0x0003
+UPDATE_ADDRESS    = 0x0004
+OBS_GAIN_ADDRESS  = 0x0005
+PARTITION_BASE    = 0x1000
+PARTITION_SPAN    = 0x400
+
+# partition local addresses
+MU_BASE           = 0x000
+WEIGHT_BASE       = 0x008
+MU_ACTIVE_BASE    = 0x010
+WEIGHT_ACTIVE_BASE = 0x018
+CONTROL_ADDRESS   = 0x020
+TAP0_BASE         = 0x100
+TAP1_BASE         = 0x200
+
+
+# -----------------------------------------------------------------------------
+# Integer arithmetic
+# -----------------------------------------------------------------------------
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def fits(value, bits):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+
+
+def to_signed(word, bits):
+    word &= (1 << bits) - 1
+    return word - (1 << bits) if word >> (bits - 1) else word
+
+
+def to_field(value, bits):
+    assert fits(value, bits), (value, bits)
+    return value & ((1 << bits) - 1)
+
+
+def complex_product(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def conjugate_product(a, b):
+    # a times conj(b)
+    return (a[0] * b[0] + a[1] * b[1], a[1] * b[0] - a[0] * b[1])
+
+
+# -----------------------------------------------------------------------------
+# Word packing
+# -----------------------------------------------------------------------------
+
+def gain_from_word(word):
+    return (to_signed(word >> 16, 16), to_signed(word, 16))
+
+
+def word_from_gain(gain):
+    return (to_field(gain[0], 16) << 16) | to_field(gain[1], 16)
+
+
+def weight_from_word(word):
+    return (to_signed(word >> 16, 12), to_signed(word, 12))
+
+
+def word_from_weight(weight):
+    return (to_field(weight[0], 12) << 16) | to_field(weight[1], 12)
+
+
+def reference_word(x):
+    return (to_field(x[0], 14) << 14) | to_field(x[1], 14)
+
+
+def observation_word(obs):
+    return (to_field(obs[0], 12) << 12) | to_field(obs[1], 12)
+
+
+def table_address(partition, table, entry):
+    base = TAP0_BASE if table == 0 else TAP1_BASE
+    return PARTITION_BASE + PARTITION_SPAN * partition + base + entry
+
+
+# -----------------------------------------------------------------------------
+# Lagrange front end
+# -----------------------------------------------------------------------------
+
+def farrow_coefficients(x0, x1, x2):
+    c0 = x0
+    c1 = sat(rnd(-3 * x0 + 4 * x1 - x2, 1), 12)
+    c2 = sat(rnd(x0 - 2 * x1 + x2, 1), 12)
+    return c0, c1, c2
+
+
+def beam_coefficients(x0, x1, x2):
+    """Complex c0, c1 and c2 of one beam."""
+    part_i = farrow_coefficients(x0[0], x1[0], x2[0])
+    part_q = farrow_coefficients(x0[1], x1[1], x2[1])
+    return tuple((part_i[n], part_q[n]) for n in range(3))
+
+
+# -----------------------------------------------------------------------------
+# Farrow and weight engine
+# -----------------------------------------------------------------------------
+
+def horner(c0, c1, c2, mu):
+    t = c1 + rnd(mu * c2, 12)
+    y = c0 + rnd(mu * t, 12)
+    assert fits(t, 13) and fits(y, 14), (t, y)
+    return t, y
+
+
+def farrow(coefficients, mu):
+    c0, c1, c2 = coefficients
+    _, yi = horner(c0[0], c1[0], c2[0], mu)
+    _, yq = horner(c0[1], c1[1], c2[1], mu)
+    return (yi, yq)
+
+
+def weight(y, w):
+    vi = sat(rnd(y[0] * w[0] - y[1] * w[1], 11), 14)
+    vq = sat(rnd(y[0] * w[1] + y[1] * w[0], 11), 14)
+    return (vi, vq)
+
+
+# -----------------------------------------------------------------------------
+# Beam combiner and amplitude index
+# -----------------------------------------------------------------------------
+
+def combine(v0, v1):
+    return (sat(v0[0] + v1[0], 14), sat(v0[1] + v1[1], 14))
+
+
+def amplitude_index(x):
+    large = max(abs(x[0]), abs(x[1]))
+    small = min(abs(x[0]), abs(x[1]))
+    m = large + small // 2
+    return min(INDEXES - 1, m // 128)
+
+
+# -----------------------------------------------------------------------------
+# Predistorter
+# -----------------------------------------------------------------------------
+
+def tap_sum(x, g0, x_prev, g1):
+    s0 = complex_product(x, g0)
+    s1 = complex_product(x_prev, g1)
+    assert fits(s0[0], 31) and fits(s0[1], 31) and fits(s1[0], 31) and fits(s1[1], 31)
+    return (sat(rnd(s0[0] + s1[0], 14), 14), sat(rnd(s0[1] + s1[1], 14), 14))
+
+
+@dataclass
+class ElementSample:
+    x: tuple
+    a: int
+    z: tuple
+    g0_word: int
+    g1_word: int
+
+    @property
+    def tap_word(self):
+        return ((reference_word(self.x) << 64)
+                | (self.g0_word << 32)
+                | self.g1_word)
+
+
+class UndefinedEntry(Exception):
+    pass
+
+
+# -----------------------------------------------------------------------------
+# Partition
+# -----------------------------------------------------------------------------
+
+@dataclass
+class Partition:
+    mu_shadow: list = field(default_factory=lambda: [0] * PAIRS)
+    weight_shadow: list = field(default_factory=lambda: [0] * PAIRS)
+    mu_active: list = field(default_factory=lambda: [0] * PAIRS)
+    weight_active: list = field(default_factory=lambda: [0] * PAIRS)
+    pd_enable: bool = False
+    apply_pending: bool = False
+    tap0: list = field(default_factory=lambda: [None] * TABLE_ENTRIES)
+    tap1: list = field(default_factory=lambda: [None] * TABLE_ENTRIES)
+    x_prev: list = field(default_factory=lambda: [(0, 0)] * LOCAL_ELEMENTS)
+    a_prev: list = field(default_factory=lambda: [0] * LOCAL_ELEMENTS)
+
+    def write(self, local, data):
+        data &= 0xFFFFFFFF
+        if MU_BASE <= local < MU_BASE + PAIRS:
+            self.mu_shadow[local - MU_BASE] = data & 0xFFF
+        elif WEIGHT_BASE <= local < WEIGHT_BASE + PAIRS:
+            self.weight_shadow[local - WEIGHT_BASE] = data & 0x0FFF0FFF
+        elif local == CONTROL_ADDRESS:
+            self.pd_enable = bool(data & 1)
+        elif TAP0_BASE <= local < TAP0_BASE + TABLE_ENTRIES:
+            self.tap0[local - TAP0_BASE] = data
+        elif TAP1_BASE <= local < TAP1_BASE + TABLE_ENTRIES:
+            self.tap1[local - TAP1_BASE] = data
+
+    def read(self, local):
+        if MU_BASE <= local < MU_BASE + PAIRS:
+            return self.mu_shadow[local - MU_BASE]
+        if WEIGHT_BASE <= local < WEIGHT_BASE + PAIRS:
+            return self.weight_shadow[local - WEIGHT_BASE]
+        if MU_ACTIVE_BASE <= local < MU_ACTIVE_BASE + PAIRS:
+            return self.mu_active[local - MU_ACTIVE_BASE]
+        if WEIGHT_ACTIVE_BASE <= local < WEIGHT_ACTIVE_BASE + PAIRS:
+            return self.weight_active[local - WEIGHT_ACTIVE_BASE]
+        if local == CONTROL_ADDRESS:
+            return int(self.pd_enable)
+        if TAP0_BASE <= local < TAP0_BASE + TABLE_ENTRIES:
+            return self.tap0[local - TAP0_BASE]
+        if TAP1_BASE <= local < TAP1_BASE + TABLE_ENTRIES:
+            return self.tap1[local - TAP1_BASE]
+        return 0
+
+    def read_gain(self, table, entry):
+        word = (self.tap0 if table == 0 else self.tap1)[entry]
+        if word is None:
+            raise UndefinedEntry(f"tap-{table} entry {entry:#04x} read before it was written")
+        return word
+
+    def predistort(self, element, x, a):
+        x_prev = self.x_prev[element]
+        a_prev = self.a_prev[element]
+        self.x_prev[element] = x
+        self.a_prev[element] = a
+
+        if not self.pd_enable:
+            return ElementSample(x, a, x, BYPASS_G0_WORD, BYPASS_G1_WORD)
+
+        g0_word = self.read_gain(0, element * INDEXES + a)
+        g1_word = self.read_gain(1, element * INDEXES + a_prev)
+        z = tap_sum(x, gain_from_word(g0_word), x_prev, gain_from_word(g1_word))
+        return ElementSample(x, a, z, g0_word, g1_word)
+
+    def process(self, coefficients):
+        """One broadcast sample; coefficients holds (c0, c1, c2) per beam."""
+        if self.apply_pending:
+            self.mu_active = list(self.mu_shadow)
+            self.weight_active = list(self.weight_shadow)
+            self.apply_pending = False
+
+        results = []
+        for element in range(LOCAL_ELEMENTS):
+            v = []
+            for beam in range(2):
+                pair = 2 * element + beam
+                y = farrow(coefficients[beam], self.mu_active[pair])
+                v.append(weight(y, weight_from_word(self.weight_active[pair])))
+            x = combine(v[0], v[1])
+            results.append(self.predistort(element, x, amplitude_index(x)))
+        return results
+
+
+# -----------------------------------------------------------------------------
+# Block
+# -----------------------------------------------------------------------------
+
+class MistassiniDbf:
+    """Block state after rst_n: histories zero, bypass, tables undefined."""
+
+    def __init__(self):
+        self.history = [[(0, 0), (0, 0)] for _ in range(2)]
+        self.partitions = [Partition() for _ in range(PARTITIONS)]
+        self.obs_gain = OBS_GAIN_RESET
+        self.capture_register = 0
+        self.update_register = 0
+
+    def ring_write(self, address, data):
+        if address == APPLY_ADDRESS:
+            for partition in self.partitions:
+                partition.apply_pending = True
+        elif address == CAPTURE_ADDRESS:
+            self.capture_register = data & 0xFF0F
+        elif address == UPDATE_ADDRESS:
+            self.update_register = data & 0x1F
+        elif address == OBS_GAIN_ADDRESS:
+            self.obs_gain = data & 0xFFFFFFFF
+        elif PARTITION_BASE <= address < PARTITION_BASE + PARTITIONS * PARTITION_SPAN:
+            offset = address - PARTITION_BASE
+            self.partitions[offset // PARTITION_SPAN].write(offset % PARTITION_SPAN, data)
+
+    def ring_read(self, address):
+        if PARTITION_BASE <= address < PARTITION_BASE + PARTITIONS * PARTITION_SPAN:
+            offset = address - PARTITION_BASE
+            return self.partitions[offset // PARTITION_SPAN].read(offset % PARTITION_SPAN)
+        if address == OBS_GAIN_ADDRESS:
+            return self.obs_gain
+        return 0
+
+    def front_end(self, beams):
+        coefficients = []
+        for beam, x0 in enumerate(beams):
+            x1, x2 = self.history[beam]
+            coefficients.append(beam_coefficients(x0, x1, x2))
+            self.history[beam] = [x0, x1]
+        return coefficients
+
+    def step(self, beam0, beam1):
+        """One beam sample in, the 16 element samples out."""
+        coefficients = self.front_end((beam0, beam1))
+        results = []
+        for partition in self.partitions:
+            results.extend(partition.process(coefficients))
+        return results
+
+    def run(self, beams):
+        return [self.step(beam0, beam1) for beam0, beam1 in beams]
+
+
+# -----------------------------------------------------------------------------
+# Observation capture
+# -----------------------------------------------------------------------------
+
+@dataclass
+class Capture:
+    reference: list
+    observation: list
+    g0_words: list
+    g1_words: list
+
+    def ring_words(self):
+        return ([reference_word(x) for x in self.reference],
+                [observation_word(obs) for obs in self.observation],
+                list(self.g0_words),
+                list(self.g1_words))
+
+
+def capture(samples, observations, start, delay):
+    """Element samples from stream index start on, observations from start + delay on."""
+    taps = samples[start:start + CAPTURE_LENGTH]
+    first = start + delay
+    obs = observations[first:first + CAPTURE_LENGTH]
+    assert len(taps) == CAPTURE_LENGTH and len(obs) == CAPTURE_LENGTH
+    return Capture([tap.x for tap in taps], list(obs),
+                   [tap.g0_word for tap in taps], [tap.g1_word for tap in taps])
+
+
+# -----------------------------------------------------------------------------
+# Update engine
+# -----------------------------------------------------------------------------
+
+def normalize(y, g):
+    product = complex_product(y, g)
+    return (sat(rnd(product[0], 14), 14), sat(rnd(product[1], 14), 14))
+
+
+def error(x, yn):
+    err = (x[0] - yn[0], x[1] - yn[1])
+    assert fits(err[0], 15) and fits(err[1], 15)
+    return err
+
+
+def correlate(err, x):
+    d = conjugate_product(err, x)
+    assert fits(d[0], 30) and fits(d[1], 30)
+    return d
+
+
+def adapt(used_word, d, shift):
+    used = gain_from_word(used_word)
+    return word_from_gain((sat(used[0] + rnd(d[0], shift), 16),
+                           sat(used[1] + rnd(d[1], shift), 16)))
+
+
+@dataclass
+class TableWrite:
+    table: int
+    entry: int
+    word: int
+
+
+def update(captured, obs_gain_word, shift, element):
+    """Table writes of one update, in issue order."""
+    g = gain_from_word(obs_gain_word)
+    writes = []
+    for k in range(CAPTURE_LENGTH):
+        x = captured.reference[k]
+        yn = normalize(captured.observation[k], g)
+        err = error(x, yn)
+
+        d0 = correlate(err, x)
+        writes.append(TableWrite(0, element * INDEXES + amplitude_index(x),
+                                 adapt(captured.g0_words[k], d0, shift)))
+
+        if k >= 1:
+            x_prev = captured.reference[k - 1]
+            d1 = correlate(err, x_prev)
+            writes.append(TableWrite(1, element * INDEXES + amplitude_index(x_prev),
+                                     adapt(captured.g1_words[k], d1, shift)))
+    return writes
+
+
+def apply_writes(partition, writes):
+    for write in writes:
+        table = partition.tap0 if write.table == 0 else partition.tap1
+        table[write.entry] = write.word
+
+
+# -----------------------------------------------------------------------------
+# Power amplifier for the observation loop
+# -----------------------------------------------------------------------------
+# Saleh AM/AM and AM/PM on the element output amplitude r (element LSB),
+# observed at 12 bits:
+#   A(r)   = PA_GAIN r / (1 + (r / PA_KNEE)^2)
+#   Phi(r) = PA_PHASE + PA_PM_ALPHA u^2 / (1 + PA_PM_BETA u^2),  u = r / PA_KNEE
+# A(r) peaks at PA_GAIN PA_KNEE / 2 = 2000 at r = PA_KNEE, inside the 12-bit
+# range. OBS_GAIN of (1 / PA_GAIN) exp(-j PA_PHASE) undoes the small-signal
+# response, 1.6 in magnitude, so it fits Q2.14.
+
+PA_GAIN      = 0.625                 # observation LSB per element LSB
+PA_PHASE     = math.radians(20.0)
+PA_KNEE      = 6400.0
+PA_PM_ALPHA  = 0.5                   # rad
+PA_PM_BETA   = 1.0
+
+
+def power_amplifier(z):
+    r = math.hypot(z[0], z[1])
+    if r == 0.0:
+        return (0, 0)
+    u = r / PA_KNEE
+    amplitude = PA_GAIN * r / (1.0 + u * u)
+    phase = math.atan2(z[1], z[0]) + PA_PHASE + PA_PM_ALPHA * u * u / (1.0 + PA_PM_BETA * u * u)
+    return (sat(math.floor(amplitude * math.cos(phase) + 0.5), 12),
+            sat(math.floor(amplitude * math.sin(phase) + 0.5), 12))
+
+
+def obs_gain_word():
+    magnitude = (1 << 14) / PA_GAIN
+    gain_i = round(magnitude * math.cos(-PA_PHASE))
+    gain_q = round(magnitude * math.sin(-PA_PHASE))
+    return word_from_gain((gain_i, gain_q))
+
+
+def observe(samples, loop_delay):
+    """Observation stream of one element: output j - loop_delay, zero before."""
+    return [(0, 0) if j < loop_delay else power_amplifier(samples[j - loop_delay].z)
+            for j in range(len(samples))]

@@ -1,0 +1,249 @@
+# =============================================================================
+# test_model.py : hand-checked stages of the reference model
+# =============================================================================
+
+import random
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import mdbf_model as model  # noqa: E402
+
+
+# -----------------------------------------------------------------------------
+# Operators
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("value, shift, expected", [
+    (-1, 1, 0),       # -0.5 rounds up
+    (-3, 1, -1),      # -1.5
+    (-5, 1, -2),      # -2.5
+    (-2, 2, 0),       # -0.5
+    (-6, 2, -1),      # -1.5
+    (-10, 2, -2),     # -2.5
+    (-7, 2, -2),      # -1.75
+    (5, 1, 3),        # 2.5
+    (-7, 0, -7),
+])
+def test_rnd(value, shift, expected):
+    assert model.rnd(value, shift) == expected
+
+
+def test_sat():
+    assert model.sat(2048, 12) == 2047
+    assert model.sat(-2049, 12) == -2048
+    assert model.sat(-2048, 12) == -2048
+    assert model.sat(100, 12) == 100
+
+
+# -----------------------------------------------------------------------------
+# Front end
+# -----------------------------------------------------------------------------
+
+def test_coefficients_of_step():
+    # 0, 0, 1000 and then 0, 1000, 1000
+    assert model.farrow_coefficients(1000, 0, 0) == (1000, -1500, 500)
+    assert model.farrow_coefficients(1000, 1000, 0) == (1000, 500, -500)
+    assert model.farrow_coefficients(1000, 1000, 1000) == (1000, 0, 0)
+
+
+def test_coefficients_round_half_up():
+    # c1 = rnd(-3, 1), c2 = rnd(1, 1)
+    assert model.farrow_coefficients(1, 0, 0) == (1, -1, 1)
+
+
+def test_coefficients_saturate():
+    # -16380 / 2 and 8190 / 2 are out of the 12-bit range
+    assert model.farrow_coefficients(2047, -2048, 2047) == (2047, -2048, 2047)
+    assert model.farrow_coefficients(-2048, 2047, -2048) == (-2048, 2047, -2048)
+
+
+def test_lagrange_property():
+    rng = random.Random(7)
+    for _ in range(200):
+        x0, x1, x2 = (rng.randint(-2048, 2047) for _ in range(3))
+        c1 = Fraction(-3 * x0 + 4 * x1 - x2, 2)
+        c2 = Fraction(x0 - 2 * x1 + x2, 2)
+        assert x0 + c1 + c2 == x1
+        assert x0 + 2 * c1 + 4 * c2 == x2
+
+
+def test_horner_at_zero_delay():
+    assert model.horner(-777, 2047, -2048, 0) == (2047, -777)
+
+
+def test_horner_half_sample():
+    # t = -1500 + rnd(2048 * 500, 12) = -1250, y = 100 + rnd(2048 * -1250, 12) = -525
+    assert model.horner(100, -1500, 500, 2048) == (-1250, -525)
+
+
+# -----------------------------------------------------------------------------
+# Weight, combiner and index
+# -----------------------------------------------------------------------------
+
+def test_weight():
+    # vi = rnd(2047000 - 1024000, 11) = 500, vq = rnd(-2048000 - 1023500, 11) = -1500
+    assert model.weight((1000, -500), (0x7FF, -0x800)) == (500, -1500)
+
+
+def test_weight_word():
+    assert model.weight_from_word(0x07FF0800) == (2047, -2048)
+    assert model.word_from_weight((-1, 1)) == 0x0FFF0001
+
+
+def test_combine_saturates():
+    assert model.combine((5000, -5000), (4000, -4000)) == (8191, -8192)
+
+
+@pytest.mark.parametrize("x, expected", [
+    ((-8192, 0), 63),
+    ((0, -8192), 63),
+    ((-8192, -8192), 63),
+    ((127, 0), 0),
+    ((128, 0), 1),
+    ((-255, -1), 1),
+    ((100, 101), 1),     # 101 + 50
+    ((-300, 200), 3),    # 300 + 100
+    ((8000, 0), 62),
+])
+def test_amplitude_index(x, expected):
+    assert model.amplitude_index(x) == expected
+
+
+# -----------------------------------------------------------------------------
+# Predistorter
+# -----------------------------------------------------------------------------
+
+def test_tap_sum_complex_gain():
+    # (100 + 200j)(1.0 + 0.5j) = 0 + 250j
+    assert model.tap_sum((100, 200), (0x4000, 0x2000), (0, 0), (0, 0)) == (0, 250)
+
+
+def test_tap_sum_saturates():
+    unity = (0x4000, 0)
+    assert model.tap_sum((5000, 0), unity, (4000, 0), unity) == (8191, 0)
+    assert model.tap_sum((-5000, 0), unity, (-4000, 0), unity) == (-8192, 0)
+    assert model.tap_sum((8191, 8191), (0x7FFF, 0), (0, 0), (0, 0)) == (8191, 8191)
+
+
+def test_bypass_reports_unity():
+    partition = model.Partition()
+    sample = partition.predistort(1, (-300, 200), 3)
+    assert sample.z == (-300, 200)
+    assert (sample.g0_word, sample.g1_word) == (0x40000000, 0)
+    assert partition.x_prev[1] == (-300, 200) and partition.a_prev[1] == 3
+
+
+def test_predistorter_history():
+    partition = model.Partition(pd_enable=True)
+    partition.tap0[64 + 3] = 0x20000000     # 0.5
+    partition.tap0[64 + 7] = 0x40000000
+    partition.tap1[64 + 0] = 0x7FFF7FFF     # read with x[n-1] = 0 after reset
+    partition.tap1[64 + 3] = 0x00004000     # j
+
+    first = partition.predistort(1, (-300, 200), 3)
+    assert first.z == (-150, 100)
+    assert first.g1_word == 0x7FFF7FFF
+
+    second = partition.predistort(1, (1000, 0), 7)
+    # 1000 + j (-300 + 200j) = 800 - 300j
+    assert second.z == (800, -300)
+    assert (second.g0_word, second.g1_word) == (0x40000000, 0x00004000)
+
+
+def test_undefined_entry_is_an_error():
+    partition = model.Partition(pd_enable=True)
+    with pytest.raises(model.UndefinedEntry):
+        partition.predistort(0, (0, 0), 0)
+
+
+def test_tap_word_layout():
+    sample = model.ElementSample((-1, 2), 0, (0, 0), 0x40000000, 0x1234ABCD)
+    assert sample.tap_word == (0x3FFF << 78) | (2 << 64) | (0x40000000 << 32) | 0x1234ABCD
+
+
+# -----------------------------------------------------------------------------
+# Configuration timing
+# -----------------------------------------------------------------------------
+
+def test_apply_takes_effect_on_next_sample():
+    block = model.MistassiniDbf()
+    block.ring_write(0x1000 + 0x008, 0x07FF0000)   # weight of pair 0
+    assert block.step((1000, 0), (0, 0))[0].z == (0, 0)
+
+    block.ring_write(0x0002, 0)
+    assert block.ring_read(0x1000 + 0x018) == 0
+    # x0 = 500 with mu = 0 gives y = 500, times 0x7FF
+    assert block.step((500, 0), (0, 0))[0].z == (500, 0)
+    assert block.ring_read(0x1000 + 0x018) == 0x07FF0000
+
+
+# -----------------------------------------------------------------------------
+# Capture and update
+# -----------------------------------------------------------------------------
+
+def test_capture_offsets():
+    samples = [model.ElementSample((n, -n), 0, (0, 0), n, 0) for n in range(300)]
+    observations = [(n, 0) for n in range(300)]
+    captured = model.capture(samples, observations, 10, 5)
+    assert captured.reference[0] == (10, -10)
+    assert captured.g0_words[255] == 265
+    assert captured.observation[0] == (15, 0)
+    assert captured.observation[255] == (270, 0)
+
+
+def test_update_step():
+    # x = 1000, y = 600, g = 1.5: yn = 900, err = 100, d0 = 100000, rnd(d0, 10) = 98
+    # x[k-1] = 500j: d1 = 100 * -500j = -50000j, rnd(-50000, 10) = -49
+    reference = [(0, 500), (1000, 0)] + [(0, 0)] * 254
+    observation = [(0, 0), (600, 0)] + [(0, 0)] * 254
+    g0_words = [0x40000000] * 256
+    g1_words = [0] * 256
+    captured = model.Capture(reference, observation, g0_words, g1_words)
+
+    writes = model.update(captured, 0x60000000, 10, 2)[:3]
+    # entry 0: err = 500j, d0 = 250000, rnd(250000, 10) = 244, index of 500j is 3
+    assert [(w.table, w.entry, w.word) for w in writes] == [
+        (0, 2 * 64 + 3, 0x40F40000),
+        (0, 2 * 64 + 7, 0x40620000),
+        (1, 2 * 64 + 3, 0x0000FFCF),
+    ]
+
+
+def test_update_order_and_count():
+    rng = random.Random(3)
+    reference = [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(256)]
+    captured = model.Capture(reference, [(0, 0)] * 256, [0x40000000] * 256, [0] * 256)
+    writes = model.update(captured, 0x40000000, 12, 0)
+    assert len(writes) == 511
+    assert [w.table for w in writes[:5]] == [0, 0, 1, 0, 1]
+
+
+def test_update_gain_saturates():
+    captured = model.Capture([(4000, 0)] * 256, [(0, 0)] * 256, [0x7FF00000] * 256, [0] * 256)
+    writes = model.update(captured, 0x40000000, 0, 1)
+    assert writes[0].word == 0x7FFF0000
+
+
+# -----------------------------------------------------------------------------
+# Power amplifier
+# -----------------------------------------------------------------------------
+
+def test_obs_gain_undoes_small_signal_response():
+    gain = model.gain_from_word(model.obs_gain_word())
+    for z in ((300, 200), (-150, 400), (0, -500)):
+        yn = model.normalize(model.power_amplifier(z), gain)
+        assert abs(yn[0] - z[0]) <= 3 and abs(yn[1] - z[1]) <= 3
+
+
+def test_power_amplifier_compresses_and_stays_in_range():
+    small = model.power_amplifier((400, 0))
+    large = model.power_amplifier((6400, 0))
+    assert abs(complex(*large)) / 6400 < 0.6 * abs(complex(*small)) / 400
+    for r in range(0, 11600, 100):
+        obs = model.power_amplifier((r, -r // 2))
+        assert model.fits(obs[0], 12) and model.fits(obs[1], 12)

@@ -1,0 +1,1676 @@
+// ===========================================================================
+// mdbf_tb.sv : Mistassini-DBF top-level self-checking testbench
+// ===========================================================================
+`timescale 1ns / 1ps
+
+module mdbf_tb;
+
+  // =========================================================================
+  // Constants
+  // =========================================================================
+  localparam int MAX_SAMPLES   = 1024;
+  localparam int MAX_WRITES    = 8192;
+  localparam int LATENCY_LIMIT = 26;
+  localparam int SAMPLE_CYCLES = 8;
+  localparam real RING_HALF_NS = 25.0;
+  localparam real WATCHDOG_NS  = 5.0e6;
+
+  localparam logic [7:0] OP_NOP   = 8'h00;
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ  = 8'h02;
+  localparam logic [7:0] OP_FETCH = 8'h03;
+
+  localparam logic [7:0] ST_ACCEPTED  = 8'h01;
+  localparam logic [7:0] ST_BUSY      = 8'h02;
+  localparam logic [7:0] ST_NOT_READY = 8'h03;
+  localparam logic [7:0] ST_DONE      = 8'h04;
+  localparam logic [7:0] ST_PENDING   = 8'h05;
+  localparam logic [7:0] ST_EMPTY     = 8'h06;
+  localparam logic [7:0] ST_BAD_OP    = 8'h07;
+
+  localparam logic [15:0] A_ID       = 16'h0000;
+  localparam logic [15:0] A_STATUS   = 16'h0001;
+  localparam logic [15:0] A_APPLY    = 16'h0002;
+  localparam logic [15:0] A_CAPTURE  = 16'h0003;
+  localparam logic [15:0] A_UPDATE   = 16'h0004;
+  localparam logic [15:0] A_OBS_GAIN = 16'h0005;
+
+  localparam logic [31:0] ID_VALUE       = 32'h4D44_0001;
+  localparam logic [31:0] OBS_GAIN_RESET = 32'h4000_0000;
+
+  localparam int S_OVERRUN      = 0;
+  localparam int S_CAPTURE_BUSY = 1;
+  localparam int S_CAPTURE_DONE = 2;
+  localparam int S_UPDATE_BUSY  = 3;
+  localparam int S_UPDATE_DONE  = 4;
+
+  // Tags below zero mark samples that have no line in expect.hex
+  localparam int TAG_ZERO      = -1;
+  localparam int TAG_DROP      = -2;
+  localparam int TAG_UNCHECKED = -3;
+
+  // =========================================================================
+  // Design under test
+  // =========================================================================
+  logic         clk            = 1'b0;
+  logic         ring_clk       = 1'b0;
+  logic         rst_n          = 1'b1;
+  logic         ring_rst_n     = 1'b1;
+  logic         ring_in_valid  = 1'b0;
+  logic [7:0]   ring_in_data   = 8'h00;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en        = 1'b0;
+  logic         test_mode      = 1'b0;
+  logic [10:0]  scan_in        = '0;
+  logic [10:0]  scan_out;
+  logic         beam_valid     = 1'b0;
+  logic [11:0]  beam0_i        = '0;
+  logic [11:0]  beam0_q        = '0;
+  logic [11:0]  beam1_i        = '0;
+  logic [11:0]  beam1_q        = '0;
+  logic         obs_valid      = 1'b0;
+  logic [11:0]  obs_i          = '0;
+  logic [11:0]  obs_q          = '0;
+  logic [3:0]   elem_valid;
+  logic [447:0] elem_bus;
+
+  mistassini_dbf dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .beam_valid     (beam_valid),
+    .beam0_i        (beam0_i),
+    .beam0_q        (beam0_q),
+    .beam1_i        (beam1_i),
+    .beam1_q        (beam1_q),
+    .obs_valid      (obs_valid),
+    .obs_i          (obs_i),
+    .obs_q          (obs_q),
+    .elem_valid     (elem_valid),
+    .elem00_i       (elem_bus[447:434]),
+    .elem00_q       (elem_bus[433:420]),
+    .elem01_i       (elem_bus[419:406]),
+    .elem01_q       (elem_bus[405:392]),
+    .elem02_i       (elem_bus[391:378]),
+    .elem02_q       (elem_bus[377:364]),
+    .elem03_i       (elem_bus[363:350]),
+    .elem03_q       (elem_bus[349:336]),
+    .elem04_i       (elem_bus[335:322]),
+    .elem04_q       (elem_bus[321:308]),
+    .elem05_i       (elem_bus[307:294]),
+    .elem05_q       (elem_bus[293:280]),
+    .elem06_i       (elem_bus[279:266]),
+    .elem06_q       (elem_bus[265:252]),
+    .elem07_i       (elem_bus[251:238]),
+    .elem07_q       (elem_bus[237:224]),
+    .elem08_i       (elem_bus[223:210]),
+    .elem08_q       (elem_bus[209:196]),
+    .elem09_i       (elem_bus[195:182]),
+    .elem09_q       (elem_bus[181:168]),
+    .elem10_i       (elem_bus[167:154]),
+    .elem10_q       (elem_bus[153:140]),
+    .elem11_i       (elem_bus[139:126]),
+    .elem11_q       (elem_bus[125:112]),
+    .elem12_i       (elem_bus[111:98]),
+    .elem12_q       (elem_bus[97:84]),
+    .elem13_i       (elem_bus[83:70]),
+    .elem13_q       (elem_bus[69:56]),
+    .elem14_i       (elem_bus[55:42]),
+    .elem14_q       (elem_bus[41:28]),
+    .elem15_i       (elem_bus[27:14]),
+    .elem15_q       (elem_bus[13:0])
+  );
+
+  // =========================================================================
+  // Clocks
+  // =========================================================================
+  real clk_period = 7.407;
+
+  initial begin : clk_source
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // An odd offset keeps ring_clk edges drifting across the clk cycle.
+  initial begin : ring_clk_source
+    #13.3;
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+  end
+
+  // =========================================================================
+  // Result reporting
+  // =========================================================================
+  string test_name   = "workload";
+  int    error_count = 0;
+
+  // The simulator stops at the first $error by default, so the verdict line
+  // is printed ahead of it.
+  function automatic void mismatch(input string text);
+    error_count++;
+    $display("BENCH FAIL %s (at %0t ps)", text, $time);
+    $error("%s", text);
+  endfunction
+
+  task automatic fail(input string text);
+    $display("BENCH FAIL %s", text);
+    $fatal(1, "%s", text);
+  endtask
+
+  task automatic finish_run();
+    if (error_count != 0)
+      fail($sformatf("%s: %0d mismatches", test_name, error_count));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, WATCHDOG_NS / 1000.0));
+  end
+
+  // =========================================================================
+  // Scenario files
+  // =========================================================================
+  logic [63:0]  beam_mem     [MAX_SAMPLES];
+  logic [451:0] expect_mem   [MAX_SAMPLES];
+  logic [451:0] expect_b_mem [MAX_SAMPLES];
+  logic [31:0]  obs_mem      [MAX_SAMPLES];
+  logic [51:0]  init_list    [MAX_WRITES];
+  logic [51:0]  b_list       [MAX_WRITES];
+  logic [51:0]  after_list   [MAX_WRITES];
+  logic [35:0]  param_mem    [256];
+  logic [35:0]  cap_ref_mem  [256];
+  logic [35:0]  cap_obs_mem  [256];
+  logic [35:0]  cap_g0_mem   [256];
+  logic [35:0]  cap_g1_mem   [256];
+
+  string case_dir;
+  int    sample_count = 0;
+  int    init_count   = 0;
+  int    b_count      = 0;
+  int    after_count  = 0;
+
+  function automatic string case_file(input string name);
+    return {"tests/cases/", case_dir, "/", name};
+  endfunction
+
+  // Words are read into arrays a few bits wider than the file, so untouched
+  // entries keep a marker in the spare bits and the line count follows.
+  task automatic load_list(input string name, ref logic [51:0] list [MAX_WRITES], output int count);
+    foreach (list[i]) list[i] = '1;
+    $readmemh(case_file(name), list);
+    count = -1;
+    for (int i = 0; i < MAX_WRITES; i++)
+      if (list[i] == 52'h0_ffff_ffff_ffff) begin
+        count = i;
+        break;
+      end
+    if (count < 0) fail($sformatf("%s has no end marker or is missing", case_file(name)));
+  endtask
+
+  task automatic load_words(input string name, ref logic [35:0] words [256], input int expected);
+    int count = 0;
+    foreach (words[i]) words[i] = '1;
+    $readmemh(case_file(name), words);
+    while (count < 256 && words[count][35:32] == 4'h0) count++;
+    if (count < expected) fail($sformatf("%s holds %0d lines, %0d expected", case_file(name), count, expected));
+  endtask
+
+  task automatic load_scenario(input string name, input bit capture_files);
+    int count;
+    case_dir = name;
+
+    foreach (beam_mem[i]) beam_mem[i] = '1;
+    $readmemh(case_file("beam.hex"), beam_mem);
+    sample_count = 0;
+    while (sample_count < MAX_SAMPLES && beam_mem[sample_count][63:48] == 16'h0) sample_count++;
+    if (sample_count == 0) fail($sformatf("%s is missing or empty", case_file("beam.hex")));
+
+    foreach (expect_mem[i]) expect_mem[i] = '1;
+    $readmemh(case_file("expect.hex"), expect_mem);
+    count = 0;
+    while (count < MAX_SAMPLES && expect_mem[count][451:448] == 4'h0) count++;
+    if (count != sample_count)
+      fail($sformatf("%s holds %0d lines for %0d beam samples", case_file("expect.hex"), count, sample_count));
+
+    load_list("ring_init.hex", init_list, init_count);
+
+    if (!capture_files) return;
+
+    foreach (obs_mem[i]) obs_mem[i] = '1;
+    $readmemh(case_file("obs.hex"), obs_mem);
+    count = 0;
+    while (count < MAX_SAMPLES && obs_mem[count][31:24] == 8'h0) count++;
+    if (count < sample_count)
+      fail($sformatf("%s holds %0d lines for %0d beam samples", case_file("obs.hex"), count, sample_count));
+
+    load_words("params.hex", param_mem, 8);
+    load_words("capture_ref.hex", cap_ref_mem, 256);
+    load_words("capture_obs.hex", cap_obs_mem, 256);
+    load_words("capture_g0.hex", cap_g0_mem, 256);
+    load_words("capture_g1.hex", cap_g1_mem, 256);
+    load_list("tables_after.hex", after_list, after_count);
+    if (param_mem[5][31:0] != 32'(sample_count))
+      fail($sformatf("params.hex gives %0d samples, beam.hex holds %0d", param_mem[5][31:0], sample_count));
+  endtask
+
+  task automatic load_apply_b();
+    int count = 0;
+    foreach (expect_b_mem[i]) expect_b_mem[i] = '1;
+    $readmemh(case_file("expect_b.hex"), expect_b_mem);
+    while (count < MAX_SAMPLES && expect_b_mem[count][451:448] == 4'h0) count++;
+    if (count != sample_count)
+      fail($sformatf("%s holds %0d lines for %0d beam samples", case_file("expect_b.hex"), count, sample_count));
+    load_list("ring_b.hex", b_list, b_count);
+  endtask
+
+  function automatic int param(input int index);
+    return int'(param_mem[index][31:0]);
+  endfunction
+
+  // =========================================================================
+  // Register addresses
+  // =========================================================================
+  function automatic logic [15:0] part_addr(input int p, input int local_addr);
+    return 16'(16'h1000 + 16'h400 * p + local_addr);
+  endfunction
+
+  function automatic logic [15:0] mu_addr(input int p, input int s);            return part_addr(p, s);          endfunction
+  function automatic logic [15:0] weight_addr(input int p, input int s);        return part_addr(p, 8 + s);      endfunction
+  function automatic logic [15:0] mu_active_addr(input int p, input int s);     return part_addr(p, 16 + s);     endfunction
+  function automatic logic [15:0] weight_active_addr(input int p, input int s); return part_addr(p, 24 + s);     endfunction
+  function automatic logic [15:0] control_addr(input int p);                    return part_addr(p, 32);         endfunction
+  function automatic logic [15:0] tap0_addr(input int p, input int entry);      return part_addr(p, 256 + entry); endfunction
+  function automatic logic [15:0] tap1_addr(input int p, input int entry);      return part_addr(p, 512 + entry); endfunction
+
+  function automatic bit in_init_list(input logic [15:0] addr);
+    for (int i = 0; i < init_count; i++)
+      if (init_list[i][47:32] == addr) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A table entry that the scenario stream never reads, found from the
+  // entries that ring_init.hex initializes.
+  function automatic logic [15:0] unused_entry(input int p, input int tap, input int element);
+    for (int index = 63; index >= 0; index--) begin
+      logic [15:0] addr;
+      addr = tap == 0 ? tap0_addr(p, element * 64 + index) : tap1_addr(p, element * 64 + index);
+      if (!in_init_list(addr)) return addr;
+    end
+    return 16'hffff;
+  endfunction
+
+  // =========================================================================
+  // Main-domain monitor
+  // =========================================================================
+  typedef struct {
+    int          tag;
+    int          e0;
+    logic [15:0] skip;
+  } pending_t;
+
+  pending_t     pending [$];
+  int           clk_edge          = 0;
+  int           main_edges        = 0;
+  bit           main_reset_seen   = 1'b0;
+  bit           main_checks_on    = 1'b0;
+  bit           first_accept      = 1'b1;
+  int           last_accept_edge  = 0;
+  int           output_count      = 0;
+  bit           overrun_expected  = 1'b0;
+  bit           zero_outputs      = 1'b0;
+  int           beam_tag          = TAG_DROP;
+  int           last_beam_edges   = 0;
+  logic [447:0] last_elem_bus     = '0;
+  bit           last_elem_known   = 1'b0;
+
+  int           latency_min       = 1 << 30;
+  int           latency_max       = -1;
+  int           interval_min      = 1 << 30;
+  int           interval_max      = -1;
+  int           last_output_edge  = -1;
+  bit           measure_interval  = 1'b0;
+
+  bit           obs_enable        = 1'b0;
+  int           obs_due_edge      = -1;
+  logic [23:0]  obs_due_word      = '0;
+
+  bit           update_window     = 1'b0;
+  int           update_element    = 0;
+  int           window_samples    = 0;
+
+  bit           apply_mode        = 1'b0;
+  int           apply_switch      = -1;
+  int           apply_switch_e0   = -1;
+  int           apply_last_a      = -1;
+  int           apply_last_a_e0   = -1;
+
+  function automatic logic [27:0] elem_word(input logic [447:0] bus, input int e);
+    return bus[447 - 28 * e -: 28];
+  endfunction
+
+  function automatic string word_text(input logic [27:0] word);
+    return $sformatf("I %0d Q %0d", $signed(word[27:14]), $signed(word[13:0]));
+  endfunction
+
+  function automatic void check_apply_sample(input pending_t head);
+    bit all_a = 1'b1;
+    bit all_b = 1'b1;
+    for (int e = 0; e < 16; e++) begin
+      logic [27:0] seen;
+      logic [27:0] word_a;
+      logic [27:0] word_b;
+      seen   = elem_word(elem_bus, e);
+      word_a = elem_word(expect_mem[head.tag][447:0], e);
+      word_b = elem_word(expect_b_mem[head.tag][447:0], e);
+      if (seen !== word_a) all_a = 1'b0;
+      if (seen !== word_b) all_b = 1'b0;
+      if (seen !== word_a && seen !== word_b)
+        mismatch($sformatf("sample %0d element %0d: seen %s, configuration A gives %s and B gives %s",
+                           head.tag, e, word_text(seen), word_text(word_a), word_text(word_b)));
+    end
+    if (!all_a && !all_b)
+      mismatch($sformatf("sample %0d mixes configurations A and B across elements", head.tag));
+    else if (all_b && !all_a) begin
+      if (apply_switch < 0) begin
+        apply_switch    = head.tag;
+        apply_switch_e0 = head.e0;
+      end
+    end else if (all_a && !all_b) begin
+      if (apply_switch >= 0)
+        mismatch($sformatf("sample %0d is back on configuration A after B from sample %0d", head.tag, apply_switch));
+      apply_last_a    = head.tag;
+      apply_last_a_e0 = head.e0;
+    end
+  endfunction
+
+  function automatic void check_sample(input pending_t head);
+    logic [447:0] want;
+    if (head.tag == TAG_UNCHECKED) return;
+    if (head.tag >= sample_count) begin
+      mismatch($sformatf("bench: sample %0d has no expected line", head.tag));
+      return;
+    end
+    if (apply_mode && head.tag >= 0) begin
+      check_apply_sample(head);
+      return;
+    end
+    want = head.tag >= 0 ? expect_mem[head.tag][447:0] : '0;
+    for (int e = 0; e < 16; e++)
+      if (!head.skip[e] && elem_word(elem_bus, e) !== elem_word(want, e))
+        mismatch($sformatf("sample %0d element %0d: expected %s, seen %s", head.tag, e,
+                           word_text(elem_word(want, e)), word_text(elem_word(elem_bus, e))));
+  endfunction
+
+  always @(negedge rst_n) main_reset_seen = 1'b1;
+
+  // Sampled at the rising edge, so every value is the one held through the
+  // cycle before it.
+  always @(posedge clk) begin : main_monitor
+    clk_edge++;
+
+    if (!rst_n || main_reset_seen) begin
+      main_edges      = rst_n ? 1 : 0;
+      main_reset_seen = 1'b0;
+      pending.delete();
+      first_accept     = 1'b1;
+      overrun_expected = 1'b0;
+      obs_due_edge     = -1;
+      last_elem_known  = 1'b0;
+      last_output_edge = -1;
+      if (main_checks_on && !rst_n && (elem_valid !== 4'h0 || elem_bus !== '0))
+        mismatch($sformatf("element outputs not cleared while rst_n is asserted (elem_valid %b)", elem_valid));
+    end else begin
+      main_edges++;
+
+      if (main_checks_on) begin
+        // outputs
+        if (elem_valid !== 4'h0) begin
+          if (elem_valid !== 4'hf)
+            mismatch($sformatf("elem_valid %b: all four partitions must show a sample together", elem_valid));
+          if (pending.size() == 0)
+            mismatch("elem_valid with no accepted beam sample outstanding");
+          else begin
+            pending_t head;
+            int latency;
+            head    = pending.pop_front();
+            latency = clk_edge - 1 - head.e0;
+            if (latency < latency_min) latency_min = latency;
+            if (latency > latency_max) latency_max = latency;
+            if (latency_min != latency_max)
+              mismatch($sformatf("sample %0d: latency %0d cycles, earlier samples took %0d to %0d",
+                                 head.tag, latency, latency_min, latency_max));
+            check_sample(head);
+            if (measure_interval && last_output_edge >= 0) begin
+              int interval;
+              interval = clk_edge - 1 - last_output_edge;
+              if (interval < interval_min) interval_min = interval;
+              if (interval > interval_max) interval_max = interval;
+            end
+            last_output_edge = clk_edge - 1;
+            if (obs_enable && head.tag >= 0) begin
+              obs_due_edge = clk_edge + 1;
+              obs_due_word = obs_mem[head.tag][23:0];
+            end
+            output_count++;
+          end
+        end else if (pending.size() != 0 && clk_edge - 1 - pending[0].e0 > LATENCY_LIMIT) begin
+          mismatch($sformatf("sample %0d: no elem_valid within %0d cycles", pending[0].tag, LATENCY_LIMIT));
+          void'(pending.pop_front());
+        end
+
+        // outputs hold between samples
+        if (last_elem_known)
+          for (int p = 0; p < 4; p++)
+            if (!elem_valid[p] && elem_bus[447 - 112 * p -: 112] !== last_elem_bus[447 - 112 * p -: 112])
+              mismatch($sformatf("partition %0d outputs changed without elem_valid", p));
+        last_elem_bus   = elem_bus;
+        last_elem_known = 1'b1;
+      end
+
+      // inputs
+      if (beam_valid) last_beam_edges = main_edges;
+      if (beam_valid && main_edges >= 3) begin
+        if (first_accept || clk_edge - last_accept_edge >= SAMPLE_CYCLES) begin
+          if (beam_tag == TAG_DROP)
+            mismatch("bench: a pulse meant to be dropped is eight cycles after the last sample");
+          if (update_window) window_samples++;
+          pending.push_back('{tag: zero_outputs ? TAG_ZERO : beam_tag, e0: clk_edge,
+                              skip: update_window ? 16'(1 << update_element) : 16'h0});
+          first_accept     = 1'b0;
+          last_accept_edge = clk_edge;
+        end else
+          overrun_expected = 1'b1;
+      end
+    end
+  end
+
+  // Observation samples follow their output sample by two cycles.
+  always @(negedge clk) begin : obs_driver
+    if (obs_due_edge >= 0 && clk_edge == obs_due_edge) begin
+      obs_valid      = 1'b1;
+      {obs_i, obs_q} = obs_due_word;
+    end else begin
+      obs_valid      = 1'b0;
+      {obs_i, obs_q} = ~obs_due_word;
+    end
+  end
+
+  // =========================================================================
+  // Ring monitor
+  // =========================================================================
+  typedef struct {
+    logic [7:0]  hop;
+    logic [7:0]  op;
+    logic [15:0] addr;
+    logic [31:0] data_in;
+    logic [31:0] data_out;
+    logic [7:0]  status;
+  } ring_response_t;
+
+  ring_response_t ring_responses [$];
+  bit         ring_checks_on    = 1'b0;
+  bit         ring_reset_seen   = 1'b0;
+  int         ring_edges        = 0;
+  logic [7:0] rin_bytes  [9];
+  logic [7:0] rout_bytes [9];
+  int         rin_index         = -1;
+  bit         rin_tracked       = 1'b0;
+  bit         fwd_valid         = 1'b0;
+  bit         fwd_tracked       = 1'b0;
+  int         fwd_index         = 0;
+  logic [7:0] fwd_byte          = '0;
+  logic [7:0] fwd_hop           = '0;
+  logic [7:0] fwd_op            = '0;
+  int         last_byte7_edge   = 0;
+
+  // placement of frames against the resets, for the bench's own checks
+  bit         ring_saw_rst_n    = 1'b0;
+  int         ready_edges       = 0;
+  int         last_start_edges  = 0;
+  int         last_byte7_ready  = 0;
+
+  event       ring_byte_event;
+  int         ring_byte_index   = -1;
+  bit         ring_byte_tracked = 1'b0;
+
+  always @(negedge ring_rst_n) ring_reset_seen = 1'b1;
+  always @(negedge rst_n) ring_saw_rst_n = 1'b1;
+
+  always @(posedge ring_clk) begin : ring_monitor
+    bit reset_now;
+    reset_now = !ring_rst_n || ring_reset_seen;
+
+    // byte forwarded after the previous edge
+    if (reset_now) begin
+      if (ring_checks_on && !ring_rst_n && ring_out_valid !== 1'b0)
+        mismatch("ring_out_valid while ring_rst_n is asserted");
+    end else if (ring_checks_on) begin
+      if (!fwd_valid) begin
+        if (ring_out_valid !== 1'b0)
+          mismatch("ring_out_valid one cycle after no input byte");
+      end else if (fwd_tracked) begin
+        logic [7:0] expected;
+        bit written;
+        expected = fwd_index == 0 ? fwd_byte - 8'd1 : fwd_byte;
+        written  = fwd_hop == 8'h00 && (fwd_index == 8 || (fwd_op == OP_FETCH && fwd_index >= 4 && fwd_index <= 7));
+        if (ring_out_valid !== 1'b1)
+          mismatch($sformatf("ring byte %0d of a frame not forwarded one cycle later", fwd_index));
+        else if (!written && ring_out_data !== expected)
+          mismatch($sformatf("ring byte %0d forwarded as %02h, expected %02h", fwd_index, ring_out_data, expected));
+        rout_bytes[fwd_index] = ring_out_data;
+        if (fwd_index == 8)
+          ring_responses.push_back('{hop: rin_bytes[0], op: rin_bytes[1], addr: {rin_bytes[2], rin_bytes[3]},
+                                     data_in: {rin_bytes[4], rin_bytes[5], rin_bytes[6], rin_bytes[7]},
+                                     data_out: {rout_bytes[4], rout_bytes[5], rout_bytes[6], rout_bytes[7]},
+                                     status: rout_bytes[8]});
+      end
+    end
+
+    // byte sampled at this edge
+    ready_edges    = (!rst_n || ring_saw_rst_n) ? (rst_n ? 1 : 0) : ready_edges + 1;
+    ring_saw_rst_n = 1'b0;
+    if (!ring_rst_n) begin
+      ring_edges = 0;
+      rin_index  = -1;
+      fwd_valid  = 1'b0;
+    end else begin
+      if (ring_reset_seen) begin
+        ring_edges = 1;
+        rin_index  = -1;
+      end else
+        ring_edges++;
+      if (ring_in_valid) begin
+        if (rin_index < 0 || rin_index == 8) begin
+          rin_index        = 0;
+          rin_tracked      = ring_checks_on && ring_edges >= 3;
+          last_start_edges = ring_edges;
+        end else
+          rin_index++;
+        rin_bytes[rin_index] = ring_in_data;
+        if (rin_index == 7) last_byte7_ready = ready_edges;
+        if (rin_index == 7 && rin_tracked) last_byte7_edge = clk_edge;
+        ring_byte_index   = rin_index;
+        ring_byte_tracked = rin_tracked;
+        -> ring_byte_event;
+      end else
+        rin_index = -1;
+      fwd_valid   = ring_in_valid;
+      fwd_tracked = rin_tracked;
+      fwd_index   = rin_index;
+      fwd_byte    = ring_in_data;
+      fwd_hop     = rin_bytes[0];
+      fwd_op      = rin_bytes[1];
+    end
+    ring_reset_seen = 1'b0;
+  end
+
+  // =========================================================================
+  // Ring driver
+  // =========================================================================
+  // Bench model of the response register
+  logic [7:0]  response_state = ST_EMPTY;
+  logic [31:0] response_data  = '0;
+
+  function automatic string status_name(input logic [7:0] status);
+    case (status)
+      8'h00:        return "none";
+      ST_ACCEPTED:  return "ACCEPTED";
+      ST_BUSY:      return "BUSY";
+      ST_NOT_READY: return "NOT_READY";
+      ST_DONE:      return "DONE";
+      ST_PENDING:   return "PENDING";
+      ST_EMPTY:     return "EMPTY";
+      ST_BAD_OP:    return "BAD_OP";
+      default:      return $sformatf("0x%02h", status);
+    endcase
+  endfunction
+
+  task automatic ring_wait_byte(input int index);
+    do @(ring_byte_event); while (!(ring_byte_tracked && ring_byte_index == index));
+  endtask
+
+  // Drives the bytes from the next falling edge on and leaves ring_in_valid
+  // high, so another frame can follow with no idle cycle.
+  task automatic ring_send(input logic [7:0] hop, input logic [7:0] op, input logic [15:0] addr,
+                           input logic [31:0] data, input int length = 9);
+    logic [7:0] bytes [9];
+    bytes = '{hop, op, addr[15:8], addr[7:0], data[31:24], data[23:16], data[15:8], data[7:0], 8'h00};
+    for (int k = 0; k < length; k++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = bytes[k];
+    end
+  endtask
+
+  task automatic ring_idle(input int cycles = 1);
+    repeat (cycles) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data  = 8'($urandom);
+    end
+  endtask
+
+  task automatic ring_take(input logic [7:0] op, input logic [15:0] addr, output ring_response_t response);
+    int waited = 0;
+    while (ring_responses.size() == 0) begin
+      @(posedge ring_clk);
+      #1;
+      if (++waited > 20) fail($sformatf("no forwarded frame for op %02h address %04h", op, addr));
+    end
+    response = ring_responses.pop_front();
+    if (response.op !== op || response.addr !== addr)
+      fail($sformatf("bench: forwarded frame op %02h address %04h, expected op %02h address %04h",
+                     response.op, response.addr, op, addr));
+  endtask
+
+  task automatic ring_frame(input logic [7:0] op, input logic [15:0] addr, input logic [31:0] data,
+                            output ring_response_t response);
+    ring_send(8'h00, op, addr, data);
+    ring_idle();
+    ring_take(op, addr, response);
+  endtask
+
+  task automatic ring_write(input logic [15:0] addr, input logic [31:0] data);
+    ring_response_t response;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      ring_frame(OP_WRITE, addr, data, response);
+      if (response.status == ST_ACCEPTED) return;
+      if (response.status != ST_BUSY) begin
+        mismatch($sformatf("WRITE %04h: status %s, expected ACCEPTED or BUSY", addr, status_name(response.status)));
+        return;
+      end
+    end
+    mismatch($sformatf("WRITE %04h: still BUSY after 64 tries", addr));
+  endtask
+
+  task automatic ring_start_read(input logic [15:0] addr);
+    ring_response_t response;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      ring_frame(OP_READ, addr, 32'h0, response);
+      if (response.status == ST_ACCEPTED) begin
+        response_state = ST_PENDING;
+        return;
+      end
+      if (response.status != ST_BUSY) begin
+        mismatch($sformatf("READ %04h: status %s, expected ACCEPTED or BUSY", addr, status_name(response.status)));
+        return;
+      end
+    end
+    mismatch($sformatf("READ %04h: still BUSY after 64 tries", addr));
+  endtask
+
+  task automatic ring_fetch(input logic [15:0] addr, output logic [31:0] data);
+    ring_response_t response;
+    data = 'x;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      ring_frame(OP_FETCH, 16'h0000, 32'h0, response);
+      if (response.status == ST_DONE) begin
+        data           = response.data_out;
+        response_state = ST_DONE;
+        response_data  = data;
+        return;
+      end
+      if (response.status != ST_PENDING) begin
+        mismatch($sformatf("FETCH after READ %04h: status %s, expected DONE or PENDING", addr,
+                           status_name(response.status)));
+        return;
+      end
+    end
+    mismatch($sformatf("FETCH after READ %04h: still PENDING after 64 tries", addr));
+  endtask
+
+  task automatic ring_read(input logic [15:0] addr, output logic [31:0] data);
+    ring_start_read(addr);
+    ring_fetch(addr, data);
+  endtask
+
+  task automatic ring_check(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ring_read(addr, data);
+    if (data !== expected)
+      mismatch($sformatf("%s (%04h): read %08h, expected %08h", what, addr, data, expected));
+  endtask
+
+  task automatic ring_expect_status(input logic [7:0] op, input logic [15:0] addr, input logic [31:0] data,
+                                    input logic [7:0] expected, input string what);
+    ring_response_t response;
+    ring_frame(op, addr, data, response);
+    if (response.status !== expected)
+      mismatch($sformatf("%s: status %s, expected %s", what, status_name(response.status), status_name(expected)));
+  endtask
+
+  task automatic ring_settle();
+    ring_check(A_ID, ID_VALUE, "ID");
+  endtask
+
+  task automatic perform_writes(ref logic [51:0] list [MAX_WRITES], input int first, input int last);
+    for (int i = first; i <= last; i++)
+      ring_write(list[i][47:32], list[i][31:0]);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ring_read(A_STATUS, status);
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit value, input int max_polls, input string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < max_polls; poll++) begin
+      read_status(status);
+      if (status[bit_index] === value) return;
+    end
+    mismatch($sformatf("STATUS bit %0d (%s) not %0d after %0d reads", bit_index, what, value, max_polls));
+  endtask
+
+  // =========================================================================
+  // Beam stream
+  // =========================================================================
+  bit stream_pause   = 1'b0;
+  bit stream_stop    = 1'b0;
+  bit stream_hot     = 1'b1;
+  bit stream_waiting = 1'b0;
+  int stream_hold_at = -1;
+  int stream_next    = 0;
+  int gap_mode       = 0;
+  int gap_step       = 0;
+  int overrun_after  = -1;
+
+  function automatic int next_gap();
+    case (gap_mode)
+      1: begin
+        case (gap_step % 9)
+          0, 3, 7: next_gap = 9;
+          1, 6:    next_gap = 11;
+          2, 5:    next_gap = 13;
+          8:       next_gap = 600;
+          default: next_gap = SAMPLE_CYCLES;
+        endcase
+        gap_step++;
+      end
+      2:       next_gap = stream_hot ? SAMPLE_CYCLES : 120;
+      default: next_gap = SAMPLE_CYCLES;
+    endcase
+  endfunction
+
+  // Bus contents between samples are the inverse of the last sample, so a
+  // sample taken without beam_valid shows up in the outputs.
+  task automatic beam_drive(input int tag, input logic [47:0] word);
+    beam_valid = 1'b1;
+    {beam0_i, beam0_q, beam1_i, beam1_q} = word;
+    beam_tag = tag;
+  endtask
+
+  task automatic beam_clear();
+    beam_valid = 1'b0;
+    {beam0_i, beam0_q, beam1_i, beam1_q} = ~{beam0_i, beam0_q, beam1_i, beam1_q};
+    beam_tag = TAG_DROP;
+  endtask
+
+  task automatic beam_pulse(input int tag, input logic [47:0] word);
+    @(negedge clk);
+    beam_drive(tag, word);
+    @(negedge clk);
+    beam_clear();
+  endtask
+
+  task automatic stream_run(input int first, input int last);
+    for (int j = first; j <= last; j++) begin
+      int gap;
+      stream_next = j;
+      stream_waiting = 1'b1;
+      while ((stream_pause || j == stream_hold_at) && !stream_stop) @(negedge clk);
+      stream_waiting = 1'b0;
+      if (stream_stop) break;
+      @(negedge clk);
+      beam_drive(j, beam_mem[j % sample_count][47:0]);
+      gap = next_gap();
+      @(negedge clk);
+      beam_clear();
+      if (j == overrun_after) begin
+        repeat (2) @(negedge clk);
+        beam_drive(TAG_DROP, beam_mem[0][47:0] ^ 48'h5a5_a5a_5a5_a5a);
+        @(negedge clk);
+        beam_clear();
+        repeat (gap - 5) @(negedge clk);
+      end else
+        repeat (gap - 2) @(negedge clk);
+    end
+    stream_next = stream_stop ? stream_next : last + 1;
+  endtask
+
+  task automatic drain();
+    repeat (LATENCY_LIMIT + 8) @(negedge clk);
+    if (pending.size() != 0) mismatch($sformatf("%0d accepted samples never came out", pending.size()));
+  endtask
+
+  task automatic stream_pause_now();
+    stream_pause = 1'b1;
+    wait (stream_waiting);
+  endtask
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+  // Both resets start high and fall after the synchronizers have settled,
+  // as at power-up, so that every reset net sees a falling edge.
+  task automatic reset_both();
+    repeat (2) @(posedge ring_clk);
+    #1;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    main_checks_on = 1'b1;
+    @(posedge ring_clk);
+    ring_checks_on = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    response_state = ST_EMPTY;
+    repeat (2) @(negedge ring_clk);
+  endtask
+
+  task automatic reset_main_only(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  task automatic configure();
+    perform_writes(init_list, 0, init_count - 1);
+    ring_settle();
+  endtask
+
+  task automatic check_status_word(input logic [31:0] expected, input string when);
+    ring_check(A_STATUS, expected | 32'(overrun_expected), $sformatf("STATUS %s", when));
+  endtask
+
+  // =========================================================================
+  // Runs
+  // =========================================================================
+
+  // ---------------------------------------------------------------- workload
+  task automatic test_stream(input string name, input bit figures);
+    load_scenario(name, 1'b0);
+    reset_both();
+    configure();
+    measure_interval = figures;
+    stream_run(0, sample_count - 1);
+    drain();
+    if (output_count != sample_count)
+      mismatch($sformatf("%0d outputs for %0d samples", output_count, sample_count));
+    check_status_word(32'h0, "after the stream");
+    if (figures) begin
+      if (interval_min != SAMPLE_CYCLES || interval_max != SAMPLE_CYCLES)
+        mismatch($sformatf("sample interval %0d to %0d cycles, expected %0d", interval_min, interval_max,
+                           SAMPLE_CYCLES));
+      if (latency_max > LATENCY_LIMIT)
+        mismatch($sformatf("latency %0d cycles, limit %0d", latency_max, LATENCY_LIMIT));
+      $display("FIGURE sample_interval_cycles %0d", interval_max);
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    end
+  endtask
+
+  // ------------------------------------------------------------------- apply
+  task automatic test_apply();
+    int apply_index = -1;
+    int apply_request_edge = -1;
+    int apply_done_edge = -1;
+    int start_index;
+    logic [31:0] b_value [4][16];
+
+    load_scenario("apply", 1'b0);
+    load_apply_b();
+    for (int i = 0; i < b_count; i++)
+      if (b_list[i][47:32] == A_APPLY) apply_index = i;
+    if (apply_index < 0) fail("ring_b.hex has no APPLY write");
+
+    reset_both();
+    configure();
+    apply_mode = 1'b1;
+
+    // Sample 0 goes first so that the APPLY of ring_init.hex has copied
+    // configuration A before any write of configuration B. The stream then
+    // waits until the remaining writes fit into it and APPLY meets its middle.
+    start_index = apply_index > 21 ? apply_index - 21 : 0;
+    stream_hold_at = 1;
+    fork
+      stream_run(0, sample_count - 1);
+      begin
+        wait (stream_waiting && stream_next == 1);
+        for (int i = 0; i < b_count; i++) begin
+          if (i == start_index) stream_hold_at = -1;
+          ring_write(b_list[i][47:32], b_list[i][31:0]);
+          if (i == apply_index) apply_request_edge = last_byte7_edge;
+        end
+        ring_settle();
+        apply_done_edge = clk_edge;
+      end
+    join
+    drain();
+
+    if (output_count != sample_count)
+      mismatch($sformatf("%0d outputs for %0d samples", output_count, sample_count));
+    if (apply_switch < 0)
+      mismatch("configuration B never reached the outputs");
+    else if (apply_last_a < 0)
+      mismatch("no sample ran under configuration A");
+    else begin
+      if (apply_switch_e0 + 3 <= apply_request_edge)
+        mismatch($sformatf("sample %0d switched to B before the APPLY request", apply_switch));
+      if (apply_last_a_e0 >= apply_done_edge)
+        mismatch($sformatf("sample %0d still on A after the APPLY handshake completed", apply_last_a));
+      $display("apply: samples 0 to %0d on configuration A, %0d to %0d on B", apply_last_a, apply_switch,
+               sample_count - 1);
+    end
+
+    // active copies hold configuration B
+    foreach (b_value[p, r]) b_value[p][r] = 32'h0;
+    for (int i = 0; i < init_count; i++)
+      for (int p = 0; p < 4; p++)
+        for (int r = 0; r < 16; r++)
+          if (init_list[i][47:32] == part_addr(p, r)) b_value[p][r] = init_list[i][31:0];
+    for (int i = 0; i < b_count; i++)
+      for (int p = 0; p < 4; p++)
+        for (int r = 0; r < 16; r++)
+          if (b_list[i][47:32] == part_addr(p, r)) b_value[p][r] = b_list[i][31:0];
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 8; s++) begin
+        ring_check(mu_active_addr(p, s), b_value[p][s] & 32'h0000_0fff,
+                   $sformatf("MU_ACTIVE[%0d] of partition %0d", s, p));
+        ring_check(weight_active_addr(p, s), b_value[p][8 + s] & 32'h0fff_0fff,
+                   $sformatf("WEIGHT_ACTIVE[%0d] of partition %0d", s, p));
+      end
+    check_status_word(32'h0, "after the stream");
+  endtask
+
+  // ----------------------------------------------------------------- capture
+  task automatic start_capture(input int element, input int delay);
+    ring_write(A_CAPTURE, 32'((delay << 8) | element));
+    wait_status(S_CAPTURE_BUSY, 1'b1, 8, "CAPTURE_BUSY");
+  endtask
+
+  task automatic check_capture_writes();
+    ring_write(16'h0100, ~cap_ref_mem[0][31:0]);
+    ring_write(16'h02ff, ~cap_obs_mem[255][31:0]);
+    ring_write(16'h0380, ~cap_g0_mem[128][31:0]);
+    ring_write(16'h0401, ~cap_g1_mem[1][31:0]);
+    ring_check(16'h0100, cap_ref_mem[0][31:0], "reference capture 0 after a write");
+    ring_check(16'h02ff, cap_obs_mem[255][31:0], "observation capture 255 after a write");
+    ring_check(16'h0380, cap_g0_mem[128][31:0], "G0 capture 128 after a write");
+    ring_check(16'h0401, cap_g1_mem[1][31:0], "G1 capture 1 after a write");
+  endtask
+
+  task automatic check_capture_contents();
+    for (int k = 0; k < 256; k++) begin
+      ring_check(16'h0100 + 16'(k), cap_ref_mem[k][31:0], $sformatf("reference capture %0d", k));
+      ring_check(16'h0200 + 16'(k), cap_obs_mem[k][31:0], $sformatf("observation capture %0d", k));
+      ring_check(16'h0300 + 16'(k), cap_g0_mem[k][31:0], $sformatf("G0 capture %0d", k));
+      ring_check(16'h0400 + 16'(k), cap_g1_mem[k][31:0], $sformatf("G1 capture %0d", k));
+    end
+  endtask
+
+  task automatic check_tables_after();
+    for (int i = 0; i < after_count; i++)
+      ring_check(after_list[i][47:32], after_list[i][31:0], "table entry after the update");
+  endtask
+
+  // Capture of the scenario's element over the whole stream.
+  task automatic capture_run_stream();
+    int outputs_before = output_count;
+    ring_write(A_OBS_GAIN, param_mem[3][31:0]);
+    start_capture(param(0), param(1));
+    obs_enable = 1'b1;
+    stream_run(0, sample_count - 1);
+    drain();
+    if (output_count - outputs_before != sample_count)
+      mismatch($sformatf("%0d outputs for %0d samples", output_count - outputs_before, sample_count));
+    wait_status(S_CAPTURE_DONE, 1'b1, 8, "CAPTURE_DONE");
+    check_status_word(32'h0000_0004, "after the capture");
+  endtask
+
+  task automatic test_capture();
+    load_scenario("capture", 1'b1);
+    reset_both();
+    configure();
+    capture_run_stream();
+    check_capture_contents();
+    check_capture_writes();
+    ring_write(A_UPDATE, param_mem[2][31:0]);
+    wait_status(S_UPDATE_DONE, 1'b1, 400, "UPDATE_DONE");
+    check_status_word(32'h0000_0014, "after the update");
+    ring_check(A_UPDATE, param_mem[2][31:0], "UPDATE");
+    ring_check(A_CAPTURE, 32'((param(1) << 8) | param(0)), "CAPTURE");
+    check_tables_after();
+  endtask
+
+  // -------------------------------------------------------------------- gaps
+  task automatic run_update(input int element, input int max_polls);
+    int first_sample = stream_next;
+    realtime start = $realtime;
+    update_element = element;
+    update_window  = 1'b1;
+    ring_write(A_UPDATE, param_mem[2][31:0]);
+    wait_status(S_UPDATE_DONE, 1'b1, max_polls, "UPDATE_DONE");
+    $display("update of element %0d seen done after %0.1f us, samples %0d to %0d", element,
+             ($realtime - start) / 1000.0, first_sample, stream_next);
+    fork
+      begin
+        repeat (30) @(posedge clk);
+        update_window = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic test_gaps();
+    int second = 0;
+    int last;
+    logic [31:0] status;
+
+    load_scenario("gaps", 1'b1);
+    second = param(7);
+    last   = sample_count - 1;
+    if (second <= 0 || second >= sample_count) fail($sformatf("params.hex gives S2 %0d", second));
+    reset_both();
+    configure();
+
+    ring_write(A_OBS_GAIN, param_mem[3][31:0]);
+    start_capture(param(0), param(1));
+    obs_enable     = 1'b1;
+    stream_hold_at = second;
+    overrun_after  = 20;
+    fork
+      stream_run(0, last);
+      begin
+        // dropped sample
+        wait (stream_next > overrun_after + 1);
+        read_status(status);
+        if (status[S_OVERRUN] !== 1'b1) mismatch("BEAM_OVERRUN not set by a sample 3 cycles after the last");
+        ring_write(A_STATUS, 32'h1);
+        overrun_expected = 1'b0;
+        read_status(status);
+        if (status[S_OVERRUN] !== 1'b0) mismatch("BEAM_OVERRUN not cleared by writing 1");
+        if (status[S_CAPTURE_BUSY] !== 1'b1) mismatch("CAPTURE_BUSY fell after clearing BEAM_OVERRUN");
+
+        // first capture and update, traffic with gaps
+        wait_status(S_CAPTURE_DONE, 1'b1, 400, "CAPTURE_DONE of the first capture");
+        $display("first capture done by sample %0d", stream_next);
+        gap_mode = 1;
+        run_update(param(0), 400);
+
+        // second capture from sample S2
+        wait (stream_waiting && stream_next == second);
+        start_capture(param(6), param(1));
+        gap_mode = 0;
+        stream_hold_at = -1;
+        wait_status(S_CAPTURE_DONE, 1'b1, 400, "CAPTURE_DONE of the second capture");
+        $display("second capture done by sample %0d", stream_next);
+        gap_mode = 1;
+        run_update(param(6), 400);
+      end
+    join
+    drain();
+    if (output_count != sample_count)
+      mismatch($sformatf("%0d outputs for %0d samples", output_count, sample_count));
+    $display("%0d samples broadcast inside update windows", window_samples);
+    check_status_word(32'h0000_0014, "after both updates");
+    check_capture_contents();
+    check_tables_after();
+  endtask
+
+  // -------------------------------------------------------------------- ring
+  task automatic test_ring();
+    ring_response_t response;
+    ring_response_t burst [7];
+    logic [15:0] burst_addr [7];
+    logic [31:0] burst_old [7];
+    logic [31:0] burst_new [7];
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [15:0] unmapped [12];
+
+    unmapped = '{16'h0006, 16'h0007, 16'h00ff, 16'h0500, 16'h0fff, 16'h1021,
+                 16'h10ff, 16'h1300, 16'h17ff, 16'h2000, 16'h8000, 16'hffff};
+    load_scenario("capture", 1'b1);
+    reset_both();
+
+    // fetch, NOP and unknown operations
+    ring_expect_status(OP_FETCH, 16'h0000, 32'h0, ST_EMPTY, "FETCH before any READ");
+    ring_expect_status(OP_NOP, 16'h1234, 32'ha5a5_5a5a, ST_ACCEPTED, "NOP");
+    ring_expect_status(OP_FETCH, 16'h0000, 32'h0, ST_EMPTY, "FETCH after NOP");
+
+    // reset values
+    ring_check(A_ID, ID_VALUE, "ID");
+    ring_check(A_STATUS, 32'h0, "STATUS after reset");
+    ring_check(A_CAPTURE, 32'h0, "CAPTURE after reset");
+    ring_check(A_UPDATE, 32'h0, "UPDATE after reset");
+    ring_check(A_OBS_GAIN, OBS_GAIN_RESET, "OBS_GAIN after reset");
+    ring_check(A_APPLY, 32'h0, "APPLY");
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 8; s++) begin
+        ring_check(mu_addr(p, s), 32'h0, $sformatf("MU[%0d] of partition %0d after reset", s, p));
+        ring_check(weight_addr(p, s), 32'h0, $sformatf("WEIGHT[%0d] of partition %0d after reset", s, p));
+        ring_check(mu_active_addr(p, s), 32'h0, $sformatf("MU_ACTIVE[%0d] of partition %0d after reset", s, p));
+        ring_check(weight_active_addr(p, s), 32'h0,
+                   $sformatf("WEIGHT_ACTIVE[%0d] of partition %0d after reset", s, p));
+      end
+      ring_check(control_addr(p), 32'h0, $sformatf("CONTROL of partition %0d after reset", p));
+    end
+
+    // unknown operations change nothing
+    ring_expect_status(8'h04, A_OBS_GAIN, 32'h0, ST_BAD_OP, "operation 0x04");
+    ring_expect_status(8'h7f, mu_addr(0, 0), 32'h123, ST_BAD_OP, "operation 0x7f");
+    ring_expect_status(8'hff, A_CAPTURE, 32'h0305, ST_BAD_OP, "operation 0xff");
+    ring_frame(OP_FETCH, 16'h0000, 32'h0, response);
+    if (response.status !== ST_DONE || response.data_out !== 32'h0)
+      mismatch($sformatf("FETCH after bad operations: %s %08h, expected DONE 00000000",
+                         status_name(response.status), response.data_out));
+    ring_check(A_OBS_GAIN, OBS_GAIN_RESET, "OBS_GAIN after operation 0x04");
+    ring_check(mu_addr(0, 0), 32'h0, "MU[0] of partition 0 after operation 0x7f");
+    ring_check(A_CAPTURE, 32'h0, "CAPTURE after operation 0xff");
+    ring_check(A_STATUS, 32'h0, "STATUS after operation 0xff");
+
+    // unmapped addresses
+    foreach (unmapped[i]) ring_check(unmapped[i], 32'h0, "unmapped address");
+    ring_write(16'h0006, 32'hffff_ffff);
+    ring_write(16'h1021, 32'hffff_ffff);
+    ring_write(16'h1300, 32'hffff_ffff);
+    ring_check(16'h0006, 32'h0, "unmapped address after a write");
+    ring_check(16'h1021, 32'h0, "unmapped address after a write");
+    ring_check(16'h1300, 32'h0, "unmapped address after a write");
+    ring_check(control_addr(0), 32'h0, "CONTROL of partition 0 after unmapped writes");
+    ring_check(mu_addr(0, 1), 32'h0, "MU[1] of partition 0 after unmapped writes");
+    ring_check(A_STATUS, 32'h0, "STATUS after unmapped writes");
+
+    // writes with the read right behind, idle
+    begin
+      logic [15:0] addrs [9];
+      logic [31:0] values [9];
+      addrs[0] = mu_addr(2, 3);
+      addrs[1] = weight_addr(3, 5);
+      addrs[2] = control_addr(1);
+      addrs[3] = tap0_addr(0, 8'h55);
+      addrs[4] = tap1_addr(3, 8'haa);
+      addrs[5] = tap0_addr(2, 8'hff);
+      addrs[6] = A_OBS_GAIN;
+      addrs[7] = A_UPDATE;
+      addrs[8] = A_STATUS;
+      values = '{32'h0000_0abc, 32'h0123_0456, 32'h1, 32'hdead_beef,
+                 32'h1234_5678, 32'h8001_7ffe, 32'h1234_5678, 32'h0000_000a, 32'h0};
+      for (int i = 0; i < 9; i++) begin
+        ring_response_t write_response;
+        ring_send(8'h00, OP_WRITE, addrs[i], values[i]);
+        ring_send(8'h00, OP_READ, addrs[i], 32'h0);
+        ring_idle();
+        ring_take(OP_WRITE, addrs[i], write_response);
+        ring_take(OP_READ, addrs[i], response);
+        if (write_response.status !== ST_ACCEPTED)
+          mismatch($sformatf("idle WRITE %04h: status %s", addrs[i], status_name(write_response.status)));
+        if (response.status === ST_ACCEPTED) begin
+          response_state = ST_PENDING;
+          ring_fetch(addrs[i], data);
+        end else if (response.status === ST_BUSY)
+          ring_read(addrs[i], data);
+        else begin
+          mismatch($sformatf("READ behind a WRITE: status %s", status_name(response.status)));
+          ring_read(addrs[i], data);
+        end
+        if (data !== values[i])
+          mismatch($sformatf("read behind the write of %04h: %08h, expected %08h", addrs[i], data, values[i]));
+      end
+    end
+    ring_check(A_STATUS, 32'h0, "STATUS after an UPDATE write with no capture");
+    ring_idle(6);
+    ring_check(tap0_addr(0, 8'h55), 32'hdead_beef, "table entry read while idle");
+
+    // the response register keeps DONE
+    ring_expect_status(OP_FETCH, 16'h0000, 32'h0, ST_DONE, "second FETCH after DONE");
+    ring_frame(OP_FETCH, 16'h0000, 32'h0, response);
+    if (response.status !== ST_DONE || response.data_out !== 32'hdead_beef)
+      mismatch($sformatf("third FETCH: %s %08h, expected DONE deadbeef", status_name(response.status),
+                         response.data_out));
+
+    // read-only fields and registers
+    ring_write(A_STATUS, 32'h0000_001e);
+    ring_check(A_STATUS, 32'h0, "STATUS after writing its read-only bits");
+    ring_write(A_ID, 32'h0);
+    ring_check(A_ID, ID_VALUE, "ID after a write");
+    ring_write(mu_active_addr(0, 0), 32'h777);
+    ring_check(mu_active_addr(0, 0), 32'h0, "MU_ACTIVE[0] of partition 0 after a write");
+
+    // frames for other nodes and frames cut short
+    ring_send(8'h01, OP_WRITE, A_OBS_GAIN, 32'h0);
+    ring_idle();
+    ring_take(OP_WRITE, A_OBS_GAIN, response);
+    if (response.status !== 8'h00) mismatch("frame with HOP 1 got a status byte");
+    ring_send(8'h80, OP_READ, A_ID, 32'h0);
+    ring_idle();
+    ring_take(OP_READ, A_ID, response);
+    ring_send(8'h00, OP_WRITE, A_OBS_GAIN, 32'hffff_0000, 7);
+    ring_idle(2);
+    ring_check(A_OBS_GAIN, 32'h1234_5678, "OBS_GAIN after frames not for this node or cut before byte 7");
+    ring_send(8'h00, OP_WRITE, A_OBS_GAIN, 32'h0bad_cafe, 8);
+    ring_idle(2);
+    ring_check(A_OBS_GAIN, 32'h0bad_cafe, "OBS_GAIN after a WRITE cut after byte 7");
+
+    // apply waits for the next broadcast
+    ring_write(A_APPLY, 32'h1);
+    ring_check(A_APPLY, 32'h0, "APPLY after a write");
+    ring_check(mu_active_addr(2, 3), 32'h0, "MU_ACTIVE[3] of partition 2 after APPLY with no sample");
+    ring_check(weight_active_addr(3, 5), 32'h0, "WEIGHT_ACTIVE[5] of partition 3 after APPLY with no sample");
+    beam_pulse(TAG_UNCHECKED, beam_mem[0][47:0]);
+    drain();
+    ring_check(mu_active_addr(2, 3), 32'h0000_0abc, "MU_ACTIVE[3] of partition 2 after the next sample");
+    ring_check(weight_active_addr(3, 5), 32'h0123_0456, "WEIGHT_ACTIVE[5] of partition 3 after the next sample");
+
+    // a read held up by a main reset
+    fork
+      begin
+        ring_wait_byte(7);
+        #(1.0 + clk_period);
+        rst_n = 1'b0;
+      end
+      begin
+        ring_send(8'h00, OP_READ, tap0_addr(0, 8'h55), 32'h0);
+        ring_idle();
+        ring_take(OP_READ, tap0_addr(0, 8'h55), response);
+      end
+    join
+    if (response.status !== ST_ACCEPTED)
+      mismatch($sformatf("READ before rst_n: status %s, expected ACCEPTED", status_name(response.status)));
+    ring_expect_status(OP_FETCH, 16'h0000, 32'h0, ST_PENDING, "FETCH while rst_n holds a READ");
+    ring_expect_status(OP_WRITE, A_OBS_GAIN, 32'h0, ST_NOT_READY, "WRITE while rst_n is asserted");
+    @(negedge clk);
+    rst_n = 1'b1;
+    response_state = ST_PENDING;
+    ring_fetch(tap0_addr(0, 8'h55), data);
+    if (data !== 32'hdead_beef) mismatch($sformatf("READ across rst_n: %08h, expected deadbeef", data));
+
+    // main reset values, tables kept
+    ring_check(A_OBS_GAIN, OBS_GAIN_RESET, "OBS_GAIN after rst_n");
+    ring_check(A_UPDATE, 32'h0, "UPDATE after rst_n");
+    ring_check(mu_addr(2, 3), 32'h0, "MU[3] of partition 2 after rst_n");
+    ring_check(mu_active_addr(2, 3), 32'h0, "MU_ACTIVE[3] of partition 2 after rst_n");
+    ring_check(control_addr(1), 32'h0, "CONTROL of partition 1 after rst_n");
+    ring_check(tap1_addr(3, 8'haa), 32'h1234_5678, "table entry after rst_n");
+
+    // capture scenario, then ring traffic during its update
+    configure();
+    capture_run_stream();
+    burst_addr[0] = mu_addr(3, 1);
+    burst_addr[1] = tap0_addr(1, 8'h0a);
+    burst_addr[2] = tap1_addr(1, 8'h4a);
+    burst_addr[3] = weight_addr(0, 2);
+    burst_addr[4] = A_CAPTURE;
+    burst_addr[5] = A_OBS_GAIN;
+    burst_addr[6] = A_UPDATE;
+    burst_new = '{32'h0000_05a5, 32'h1111_2222, 32'h3333_4444, 32'h07ff_0800, 32'h0000_2a03,
+                  32'h2000_e000, 32'h0000_0001};
+    for (int i = 0; i < 7; i++) ring_read(burst_addr[i], burst_old[i]);
+    ring_write(A_UPDATE, param_mem[2][31:0]);
+    for (int i = 0; i < 7; i++) ring_send(8'h00, OP_WRITE, burst_addr[i], burst_new[i]);
+    ring_idle();
+    for (int i = 0; i < 7; i++) begin
+      ring_take(OP_WRITE, burst_addr[i], burst[i]);
+      $display("back-to-back WRITE %04h during the update: %s", burst_addr[i], status_name(burst[i].status));
+      if (burst[i].status !== ST_ACCEPTED && burst[i].status !== ST_BUSY)
+        mismatch($sformatf("back-to-back WRITE %04h during the update: status %s", burst_addr[i],
+                           status_name(burst[i].status)));
+    end
+
+    // reads right behind writes during the update, STATUS first
+    begin
+      logic [15:0] addrs [3];
+      logic [31:0] values [3];
+      addrs[0] = A_STATUS;
+      addrs[1] = mu_addr(3, 2);
+      addrs[2] = tap0_addr(1, 8'h0b);
+      values = '{32'h0, 32'h0000_0123, 32'h5555_6666};
+      for (int i = 0; i < 3; i++) begin
+        ring_response_t write_response;
+        ring_send(8'h00, OP_WRITE, addrs[i], values[i]);
+        ring_send(8'h00, OP_READ, addrs[i], 32'h0);
+        ring_idle();
+        ring_take(OP_WRITE, addrs[i], write_response);
+        ring_take(OP_READ, addrs[i], response);
+        if (write_response.status !== ST_ACCEPTED && write_response.status !== ST_BUSY)
+          mismatch($sformatf("WRITE %04h during the update: status %s", addrs[i], status_name(write_response.status)));
+        if (write_response.status === ST_BUSY) ring_write(addrs[i], values[i]);
+        if (response.status === ST_ACCEPTED) begin
+          response_state = ST_PENDING;
+          ring_fetch(addrs[i], data);
+        end else
+          ring_read(addrs[i], data);
+        if (addrs[i] == A_STATUS) begin
+          if (data[S_UPDATE_BUSY] !== 1'b1 || data[S_UPDATE_DONE] !== 1'b0)
+            mismatch($sformatf("STATUS right after the back-to-back writes: %08h, the update must still run", data));
+          if (data[S_CAPTURE_BUSY] !== 1'b0)
+            mismatch("CAPTURE write during the update started a capture");
+        end else if (data !== values[i])
+          mismatch($sformatf("read behind the write of %04h during the update: %08h, expected %08h", addrs[i], data,
+                             values[i]));
+      end
+    end
+    wait_status(S_UPDATE_DONE, 1'b1, 400, "UPDATE_DONE");
+    check_status_word(32'h0000_0014, "after the update");
+    for (int i = 0; i < 7; i++)
+      ring_check(burst_addr[i], burst[i].status === ST_ACCEPTED ? burst_new[i] : burst_old[i],
+                 $sformatf("register after a %s back-to-back write", status_name(burst[i].status)));
+    check_tables_after();
+  endtask
+
+  // ----------------------------------------------------------- reset checks
+  typedef struct {
+    logic [7:0]  op;
+    logic [15:0] addr;
+    int          delay;
+  } reset_case_t;
+
+  logic [31:0] held_value [logic [15:0]];
+
+  function automatic logic [31:0] flip(input logic [15:0] addr, input logic [31:0] value);
+    if (addr >= 16'h1000 && addr[9:0] < 10'h008) return value ^ 32'h0000_0fff;
+    return ~value;
+  endfunction
+
+  task automatic setup_reset_targets(output logic [15:0] targets [4]);
+    targets[0] = unused_entry(0, 0, 1);
+    targets[1] = unused_entry(3, 1, 2);
+    targets[2] = mu_addr(2, 5);
+    targets[3] = A_OBS_GAIN;
+    if (targets[0] == 16'hffff || targets[1] == 16'hffff) fail("no unused table entry for the reset checks");
+    held_value[targets[0]] = 32'h1357_9bdf;
+    held_value[targets[1]] = 32'h2468_ace0;
+    held_value[targets[2]] = 32'h0000_0a5c;
+    held_value[targets[3]] = 32'h0f0f_3c3c;
+    for (int i = 0; i < 4; i++) ring_write(targets[i], held_value[targets[i]]);
+  endtask
+
+  // ring_rst_n 0, 1 or 2 clk cycles after the request rises
+  task automatic ring_reset_case(input reset_case_t rc);
+    logic [31:0] old_value = held_value[rc.addr];
+    logic [31:0] new_value = flip(rc.addr, old_value);
+    logic [31:0] data;
+    string what = $sformatf("%s of %04h with ring_rst_n %0d cycles after the request",
+                            rc.op == OP_WRITE ? "WRITE" : "READ", rc.addr, rc.delay);
+
+    ring_idle(4);
+    stream_hot = 1'b1;
+    fork
+      begin
+        ring_wait_byte(7);
+        #(1.0 + rc.delay * clk_period);
+        ring_rst_n = 1'b0;
+        repeat (3) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        ring_send(8'h00, rc.op, rc.addr, new_value);
+        ring_idle();
+      end
+    join
+    response_state = ST_EMPTY;
+    stream_hot = 1'b0;
+    ring_idle();
+
+    // first frame the node may take, then the read-back
+    ring_expect_status(OP_FETCH, 16'h0000, 32'h0, ST_EMPTY, {"first FETCH after ", what});
+    if (last_start_edges != 3) fail($sformatf("bench: FETCH at ring edge %0d after the reset", last_start_edges));
+    ring_read(rc.addr, data);
+    if (rc.op == OP_WRITE && data !== old_value && data !== new_value)
+      mismatch($sformatf("%s: read %08h, neither old %08h nor new %08h", what, data, old_value, new_value));
+    if (rc.op == OP_READ && data !== old_value)
+      mismatch($sformatf("%s: read %08h, expected %08h", what, data, old_value));
+    held_value[rc.addr] = data;
+  endtask
+
+  task automatic test_reset_ring();
+    logic [15:0] targets [4];
+    reset_case_t cases [6];
+    logic [31:0] data;
+
+    load_scenario("workload", 1'b0);
+    reset_both();
+    configure();
+
+    gap_mode   = 2;
+    stream_hot = 1'b0;
+    fork
+      stream_run(0, sample_count - 1);
+      begin
+        // shadow writes wait until sample 0 has taken the pending APPLY
+        wait (stream_next >= 1);
+        setup_reset_targets(targets);
+        cases = '{'{OP_WRITE, targets[0], 0}, '{OP_WRITE, targets[2], 1}, '{OP_WRITE, targets[3], 2},
+                  '{OP_READ, targets[1], 0}, '{OP_READ, targets[2], 1}, '{OP_READ, targets[0], 2}};
+        foreach (cases[i]) ring_reset_case(cases[i]);
+
+        // a frame during the reset and one before the third edge
+        ring_idle(2);
+        stream_hot = 1'b1;
+        ring_rst_n = 1'b0;
+        ring_send(8'h00, OP_WRITE, targets[0], 32'hbad0_0001);
+        ring_idle();
+        ring_rst_n = 1'b1;
+        ring_send(8'h00, OP_WRITE, targets[1], 32'hbad0_0002);
+        if (last_start_edges != 2) fail($sformatf("bench: early frame at ring edge %0d", last_start_edges));
+        ring_idle(4);
+        stream_hot = 1'b0;
+        response_state = ST_EMPTY;
+        ring_check(targets[0], held_value[targets[0]], "table entry after a WRITE during ring_rst_n");
+        ring_check(targets[1], held_value[targets[1]], "table entry after a WRITE at the second edge after ring_rst_n");
+        ring_check(targets[2], held_value[targets[2]], "MU after the ring resets");
+        ring_check(targets[3], held_value[targets[3]], "OBS_GAIN after the ring resets");
+        stream_hot = 1'b1;
+      end
+    join
+    drain();
+    if (output_count != sample_count)
+      mismatch($sformatf("%0d outputs for %0d samples", output_count, sample_count));
+    check_status_word(32'h0, "after the ring resets");
+  endtask
+
+  // rst_n 0, 1 or 2 clk cycles after the request rises
+  task automatic main_reset_case(input reset_case_t rc, input logic [15:0] guard);
+    logic [31:0] old_value = held_value[rc.addr];
+    logic [31:0] new_value = flip(rc.addr, old_value);
+    logic [31:0] after;
+    logic [31:0] data;
+    bit frames_done = 1'b0;
+    ring_response_t response;
+    ring_response_t guard_response;
+    ring_response_t fetch_response;
+    string what = $sformatf("%s of %04h with rst_n %0d cycles after the request",
+                            rc.op == OP_WRITE ? "WRITE" : "READ", rc.addr, rc.delay);
+
+    // values after the reset: tables are kept, registers restart from reset
+    if (rc.op == OP_WRITE) after = new_value;
+    else if (rc.addr == A_OBS_GAIN) after = OBS_GAIN_RESET;
+    else if (rc.addr < 16'h1000 || rc.addr[9:0] < 10'h100) after = 32'h0;
+    else after = old_value;
+
+    ring_idle(4);
+    fork
+      begin
+        ring_wait_byte(7);
+        #(1.0 + rc.delay * clk_period);
+        rst_n = 1'b0;
+        zero_outputs = 1'b1;
+        wait (frames_done);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        ring_send(8'h00, rc.op, rc.addr, new_value);
+        ring_send(8'h00, OP_WRITE, guard, ~held_value[guard]);
+        ring_send(8'h00, OP_FETCH, 16'h0000, 32'h0);
+        ring_idle();
+        ring_take(rc.op, rc.addr, response);
+        ring_take(OP_WRITE, guard, guard_response);
+        ring_take(OP_FETCH, 16'h0000, fetch_response);
+        frames_done = 1'b1;
+      end
+    join
+
+    if (response.status !== ST_ACCEPTED)
+      mismatch($sformatf("%s: status %s, expected ACCEPTED", what, status_name(response.status)));
+    if (guard_response.status !== ST_NOT_READY)
+      mismatch($sformatf("WRITE during rst_n: status %s, expected NOT_READY", status_name(guard_response.status)));
+    if (rc.op == OP_READ && fetch_response.status !== ST_PENDING)
+      mismatch($sformatf("FETCH during rst_n after %s: %s, expected PENDING", what,
+                         status_name(fetch_response.status)));
+    if (rc.op == OP_WRITE && (fetch_response.status !== response_state || fetch_response.data_out !== response_data))
+      mismatch($sformatf("FETCH during rst_n: %s %08h, expected %s %08h", status_name(fetch_response.status),
+                         fetch_response.data_out, status_name(response_state), response_data));
+
+    if (rc.op == OP_READ) begin
+      response_state = ST_PENDING;
+      ring_fetch(rc.addr, data);
+    end else
+      ring_read(rc.addr, data);
+    if (data !== after) mismatch($sformatf("%s: read %08h after the reset, expected %08h", what, data, after));
+    held_value[rc.addr] = data;
+    ring_check(guard, held_value[guard], "table entry after a NOT_READY WRITE");
+  endtask
+
+  // A frame whose byte 7 or byte 8 arrives 20 ns after rst_n falls
+  task automatic main_reset_late_frame(input int byte_index, input logic [15:0] target);
+    logic [31:0] new_value = flip(target, held_value[target]);
+    logic [31:0] expected  = byte_index == 7 ? held_value[target] : new_value;
+    logic [7:0]  status    = byte_index == 7 ? ST_NOT_READY : ST_ACCEPTED;
+    ring_response_t response;
+
+    ring_idle(4);
+    fork
+      begin
+        ring_wait_byte(byte_index - 1);
+        #(2.0 * RING_HALF_NS - 20.0);
+        rst_n = 1'b0;
+      end
+      ring_frame(OP_WRITE, target, new_value, response);
+    join
+    if (response.status !== status)
+      mismatch($sformatf("WRITE whose byte %0d comes 20 ns after rst_n falls: status %s, expected %s", byte_index,
+                         status_name(response.status), status_name(status)));
+    ring_idle(2);
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_check(target, expected, $sformatf("table entry after the WRITE with byte %0d 20 ns into rst_n", byte_index));
+    held_value[target] = expected;
+  endtask
+
+  // rst_n released so that byte 7 lands on the second or third ring edge
+  // and a beam sample on the second or third clk edge after it
+  task automatic main_reset_release(input int first_edge, input logic [15:0] target);
+    logic [31:0] new_value = flip(target, held_value[target]);
+    bit executed = first_edge == 3;
+    ring_response_t response;
+    int outputs_before;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_idle(3);
+    outputs_before = output_count;
+    fork
+      begin
+        ring_wait_byte(7 - first_edge);
+        #10.0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        if (executed) @(negedge clk);
+        beam_pulse(TAG_ZERO, beam_mem[1][47:0]);
+      end
+      ring_frame(OP_WRITE, target, new_value, response);
+    join
+    if (last_byte7_ready != first_edge || last_beam_edges != first_edge)
+      fail($sformatf("bench: byte 7 at ring edge %0d and beam sample at clk edge %0d, meant for %0d",
+                     last_byte7_ready, last_beam_edges, first_edge));
+    if (response.status !== (executed ? ST_ACCEPTED : ST_NOT_READY))
+      mismatch($sformatf("WRITE with byte 7 at ring edge %0d after rst_n rises: status %s", first_edge,
+                         status_name(response.status)));
+    drain();
+    if (output_count - outputs_before != (executed ? 1 : 0))
+      mismatch($sformatf("beam sample at clk edge %0d after rst_n rises: %0d outputs", first_edge,
+                         output_count - outputs_before));
+    if (executed) held_value[target] = new_value;
+    ring_check(target, held_value[target], $sformatf("table entry after the WRITE at ring edge %0d", first_edge));
+  endtask
+
+  task automatic test_reset_main();
+    logic [15:0] targets [4];
+    reset_case_t cases [6];
+
+    load_scenario("workload", 1'b0);
+    reset_both();
+    configure();
+
+    // resets in mid-traffic, the stream wrapping round beam.hex
+    fork
+      stream_run(0, 1 << 20);
+      begin
+        wait (stream_next >= 1);
+        setup_reset_targets(targets);
+        cases = '{'{OP_WRITE, targets[0], 0}, '{OP_WRITE, targets[2], 1}, '{OP_WRITE, targets[3], 2},
+                  '{OP_READ, targets[1], 0}, '{OP_READ, targets[2], 1}, '{OP_READ, targets[3], 2}};
+        wait (stream_next >= 40);
+        foreach (cases[i]) main_reset_case(cases[i], i % 2 == 0 ? targets[1] : targets[0]);
+        stream_pause_now();
+        main_reset_late_frame(7, targets[0]);
+        main_reset_late_frame(8, targets[1]);
+        main_reset_release(2, targets[0]);
+        main_reset_release(3, targets[1]);
+        stream_stop = 1'b1;
+      end
+    join
+    stream_stop  = 1'b0;
+    stream_pause = 1'b0;
+    drain();
+
+    // a clean start reproduces the workload from zero histories
+    reset_main_only(20);
+    zero_outputs = 1'b0;
+    ring_check(targets[0], held_value[targets[0]], "table entry kept through rst_n");
+    ring_check(targets[1], held_value[targets[1]], "table entry kept through rst_n");
+    configure();
+    output_count = 0;
+    stream_run(0, sample_count - 1);
+    drain();
+    if (output_count != sample_count)
+      mismatch($sformatf("%0d outputs for %0d samples after the last reset", output_count, sample_count));
+    check_status_word(32'h0, "after the main resets");
+  endtask
+
+  // =========================================================================
+  // Run selection
+  // =========================================================================
+  initial begin : sequencer
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload":   test_stream("workload", 1'b1);
+      "extremes":   test_stream("extremes", 1'b0);
+      "apply":      test_apply();
+      "capture":    test_capture();
+      "gaps":       test_gaps();
+      "ring":       test_ring();
+      "reset_ring": test_reset_ring();
+      "reset_main": test_reset_main();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
