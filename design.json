@@ -24,14 +24,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mdbf_tb",
+    "files": [
+      "tb/mdbf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=apply",
+      "+test=extremes",
+      "+test=capture",
+      "+test=gaps",
+      "+test=ring",
+      "+test=reset_ring",
+      "+test=reset_main"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/mdbf_model.py",
   "macros": [
@@ -41,7 +77,18 @@
     "element_partition"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/mistassini_dbf.tcl", "sdc": ["constraints/mistassini_dbf.sdc"]},
+  "flow": {
+    "config": "flow/mistassini_dbf.tcl",
+    "sdc": [
+      "constraints/mistassini_dbf.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

@@ -13,15 +13,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.407, "target_ns": 7.407}
+    {
+      "port": "clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mdbf_tb",
+    "files": [
+      "rtl/mdbf_sync2.sv",
+      "rtl/mdbf_front_end.sv",
+      "rtl/mdbf_ring_node.sv",
+      "rtl/mdbf_ring_bridge.sv",
+      "rtl/mdbf_cfg_master.sv",
+      "rtl/mdbf_control_regs.sv",
+      "rtl/mdbf_capture_ram32.sv",
+      "rtl/mdbf_capture_ram64.sv",
+      "rtl/mdbf_capture.sv",
+      "rtl/mdbf_update_engine.sv",
+      "rtl/mistassini_dbf.sv",
+      "tb/mdbf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_partition0",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=apply",
+      "+test=extremes",
+      "+test=capture",
+      "+test=gaps",
+      "+test=ring",
+      "+test=reset_ring",
+      "+test=reset_main"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/mdbf_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/element_partition.tcl", "sdc": ["constraints/element_partition.sdc"]},
+  "flow": {
+    "config": "flow/element_partition.tcl",
+    "sdc": [
+      "constraints/element_partition.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
 }
