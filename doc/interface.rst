@@ -200,7 +200,8 @@ specified, but no access is ever torn.
 -----------------
 
 Ring addresses are 16 bits, laid out as follows. Reads of unmapped addresses
-return 0, and writes to them are ignored.
+return 0, and writes to them are ignored. Register bits outside the listed
+fields read 0 and ignore writes.
 
 =================  ================================================
 Address            Contents

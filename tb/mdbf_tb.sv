@@ -1148,7 +1148,7 @@ module mdbf_tb;
     load_scenario("capture", 1'b1);
     reset_both();
 
-    // fetch, NOP and unknown operations
+    // fetch and NOP
     ring_expect_status(OP_FETCH, 16'h0000, 32'h0, ST_EMPTY, "FETCH before any READ");
     ring_expect_status(OP_NOP, 16'h1234, 32'ha5a5_5a5a, ST_ACCEPTED, "NOP");
     ring_expect_status(OP_FETCH, 16'h0000, 32'h0, ST_EMPTY, "FETCH after NOP");
@@ -1441,7 +1441,6 @@ module mdbf_tb;
   task automatic test_reset_ring();
     logic [15:0] targets [4];
     reset_case_t cases [6];
-    logic [31:0] data;
 
     load_scenario("workload", 1'b0);
     reset_both();
