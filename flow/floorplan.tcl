@@ -47,7 +47,6 @@ if {[info exists row_top]} {
     if {[[$row getBBox] yMax] > [ord::microns_to_dbu $row_top]} { odb::dbRow_destroy $row }
   }
 }
-suppress_message PPL 70
 make_platform_tracks
 
 # ============================================================================
@@ -93,7 +92,7 @@ cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 
 # Cells stay clear of the band in front of each SRAM's pins, which the
 # Metal2 escapes and the read-data registers' wires need.
 foreach inst $placed {
-  if {![dict exists $pin_edge [$inst getOrient]] || ![string match RM_* [[$inst getMaster] getName]]} continue
+  if {[lsearch -exact $sram_macros [[$inst getMaster] getName]] < 0} continue
   set box [$inst getBBox]
   set band [ord::microns_to_dbu $pin_edge_keepout]
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
@@ -106,7 +105,15 @@ foreach inst $placed {
   odb::dbBlockage_create $block {*}$area
 }
 
-# IHP SG13G2 has no well-tap or end-cap cells, so none are placed.
+# The kit's cells tie their own wells: its library has no well-tap or
+# end-cap cell, which is checked here so that a new library cannot slip by.
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      error "floorplan: [$master getName] is a [$master getType] cell, and no tap rule is set"
+    }
+  }
+}
 
 # ============================================================================
 # Pins
@@ -128,6 +135,9 @@ proc expand_pins {names} {
 set die [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
+
+# place_pin reports every pin it centres on its track.
+suppress_message PPL 70
 
 set pinned {}
 foreach {field edge layers first pitch} $pin_fields {

@@ -102,11 +102,29 @@ if {$level eq "mistassini_dbf"} {
 
 set failures {}
 
+set report [open $build/reports/power_grid.txt w]
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $build/reports/power_grid_$net.txt} message]} {
     lappend failures "check_power_grid $net: $message"
+    puts $report [format "%-4s failed (%s)" $net $message]
+  } else {
+    puts $report [format "%-4s connected" $net]
   }
 }
+
+# TopMetal2 belongs to the chip.
+set chip_layer [[ord::get_db_tech] findLayer TopMetal2]
+set chip_shapes 0
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $chip_layer} { incr chip_shapes }
+    }
+  }
+}
+puts $report [format "%-4s %d shapes" TopMetal2 $chip_shapes]
+close $report
+if {$chip_shapes} { lappend failures "$chip_shapes grid shapes on TopMetal2" }
 
 # Corners of a master's pin box after the instance's orientation
 proc place_box {inst box} {
@@ -144,8 +162,8 @@ foreach net {VDD VSS} {
   }
 }
 
-# Every bar of every SRAM supply pin needs two vias, so each is fed from
-# both sides of a strap crossing.
+# Every Metal4 bar of every SRAM supply pin must be crossed by two straps
+# of its net at least, so that no bar hangs on a single via stack.
 set report [open $build/reports/sram_vias.txt w]
 puts $report [format "%-36s %-10s %5s %6s %14s" instance pin bars vias "fewest per bar"]
 foreach inst [$block getInsts] {

@@ -222,6 +222,8 @@ report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -sort_by
 
 # Hold at every SRAM input that a register drives, at both corners. Tied
 # inputs (BIST, write masks, delay selects) are counted only.
+set tie_masters [list [[ord::get_db] findMaster [lindex $tie_lo 0]] \
+  [[ord::get_db] findMaster [lindex $tie_hi 0]]]
 set hold_report [open $build/reports/place_sram_hold.txt w]
 puts $hold_report [format "%-36s %-20s %10s %10s" instance pin slow fast]
 set tied 0
@@ -231,10 +233,7 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set constant 0
     foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal] &&
-          [[$driver getInst] getMaster] in [list [[ord::get_db] findMaster [lindex $tie_lo 0]] [[ord::get_db] findMaster [lindex $tie_hi 0]]]} {
-        set constant 1
-      }
+      if {[$driver isOutputSignal] && [[$driver getInst] getMaster] in $tie_masters} { set constant 1 }
     }
     if {$constant} {
       incr tied
@@ -287,7 +286,7 @@ foreach inst $macros {
     }
   }
   foreach other $macros {
-    if {$other eq $inst || [$other getName] < [$inst getName]} continue
+    if {[string compare [$other getName] [$inst getName]] <= 0} continue
     set obox [$other getBBox]
     if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
         [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {

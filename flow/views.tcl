@@ -73,7 +73,7 @@ set section ""
 set replaced 0
 foreach line $lines {
   if {[string trim $line] eq "OBS"} { set section obs }
-  if {$section eq "obs" && [regexp {^\s*LAYER } $line]} {
+  if {$section in {obs top} && [regexp {^\s*LAYER } $line]} {
     set section [expr {[string trim $line] eq "LAYER TopMetal1 ;" ? "top" : "obs"}]
     lappend output $line
     if {$section eq "top"} {

@@ -66,6 +66,14 @@ load_ff = 20.0
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The capture SRAMs are not in the partition. The bench runs the partition
+# inside the top, so their models are needed there.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # ============================================================================
 # Scan
 # ============================================================================
