@@ -149,8 +149,9 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.sha
 # With several loaded, the fast view takes the slow clock-to-output.
 ifeq ($(LEVEL),$(PARTITION))
 $(VIEWS_FILES) &: $(STAMPS)/views.sha
-	$(foreach c,$(CORNERS),$(call run,env $(STAGE_ENV) CORNER=$(c) $(OPENROAD) flow/views.tcl,views_$(c))
-	)
+	$(call run,env $(STAGE_ENV) CORNER=slow_1p08V_125C $(OPENROAD) flow/views.tcl,views_slow_1p08V_125C)
+	$(call run,env $(STAGE_ENV) CORNER=typ_1p20V_25C $(OPENROAD) flow/views.tcl,views_typ_1p20V_25C)
+	$(call run,env $(STAGE_ENV) CORNER=fast_1p32V_m40C $(OPENROAD) flow/views.tcl,views_fast_1p32V_m40C)
 	@ls $(VIEWS_FILES) > /dev/null
 endif
 

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # Mode: func and shift come from sign-off (SIGNOFF_MODE). The flow reads this
-# file without a mode and gets the functional setting with scan_en left
-# free, so that shift paths are repaired for hold too.
+# file without a mode and gets the functional setting. scan_en is static in
+# func, so timing it at the functional period would only size a tree that
+# shift, at 25 MHz, does not need; shift hold is repaired in a pass of its own.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -39,10 +40,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 
 set test_value [expr {$mode eq "shift" ? 1 : 0}]
-if {$mode ne "flow"} {
-  # Scan muxes select the chain in shift and the data in func.
-  set_case_analysis $test_value [get_ports scan_en]
-}
+# Scan muxes select the chain in shift and the data in func.
+set_case_analysis $test_value [get_ports scan_en]
 # The reset synchronizer is bypassed in shift and used otherwise.
 set_case_analysis $test_value [get_ports test_mode]
 

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # Mode: func and shift come from sign-off (SIGNOFF_MODE). The flow reads this
-# file without a mode and gets the functional setting with scan_en left
-# free, so that shift paths are repaired for hold too.
+# file without a mode and gets the functional setting. scan_en is static in
+# func, so timing it at the functional period would only size a tree that
+# shift, at 25 MHz, does not need; shift hold is repaired in a pass of its own.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -42,10 +43,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 
 set test_value [expr {$mode eq "shift" ? 1 : 0}]
-if {$mode ne "flow"} {
-  # Scan muxes select the chain in shift and the data in func.
-  set_case_analysis $test_value [get_ports scan_en]
-}
+# Scan muxes select the chain in shift and the data in func.
+set_case_analysis $test_value [get_ports scan_en]
 # The reset synchronizers are bypassed in shift and used otherwise.
 set_case_analysis $test_value [get_ports test_mode]
 
@@ -112,8 +111,9 @@ set_output_delay {*}$ring -min 0.0          $ring_out
 # Scan and test ports
 # ============================================================================
 
-# Chains 0 to 9 shift on clk, chain 10 on ring_clk. The test controls reach
-# both domains. Each takes 25% of its clock's period in every mode.
+# Chains 0 to 9 shift on clk, chain 10 on ring_clk. Each takes 25% of its
+# clock's period in every mode. The test controls are timed against clk
+# alone; their paths to ring_clk registers are then bounded as crossings.
 set main_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set main_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set test_in       [get_ports {scan_en test_mode}]
@@ -131,8 +131,6 @@ set_output_delay {*}$ring -min 0.0           [get_ports {scan_out[10]}]
 
 set_input_delay  {*}$main -max $main_quarter $test_in
 set_input_delay  {*}$main -min 0.0           $test_in
-set_input_delay  {*}$ring -max $ring_quarter -add_delay $test_in
-set_input_delay  {*}$ring -min 0.0           -add_delay $test_in
 
 # ============================================================================
 # Crossings between clk and ring_clk
@@ -142,8 +140,9 @@ set_input_delay  {*}$ring -min 0.0           -add_delay $test_in
 # read data, are stable for at least two cycles of the receiving clock before
 # the synchronized request or acknowledge lets them be used. One clk period,
 # less uncertainty, bounds every path between the domains, synchronizer
-# inputs included.
-set crossing_bound 7.0
+# inputs included. In shift the bound is three quarters of the shift period,
+# which leaves the test controls their 25% input budget.
+set crossing_bound [expr {$mode eq "shift" ? 0.75 * $main_period : 7.0}]
 
 # clk and ring_clk are asynchronous; main-to-ring paths are bounded, not timed.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -197,6 +197,12 @@ close $report
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Setup repair against the stage's margin, so that the clock tree and the
+# routes start with the slack they are expected to take away.
+set margin [setup_margin place]
+set wns_before [sta::worst_slack_scene [sta::find_scene $slow_corner] max]
+repair_timing -setup -setup_margin $margin -repair_tns 20
 detailed_placement
 optimize_mirroring
 global_connect
@@ -209,7 +215,6 @@ estimate_parasitics -placement
 # Timing
 # ============================================================================
 
-set margin [setup_margin place]
 set slow [sta::find_scene $slow_corner]
 set fast [sta::find_scene $fast_corner]
 set wns [sta::worst_slack_scene $slow max]
@@ -336,6 +341,7 @@ puts $report [format "%-32s %d" "cells" $cells]
 puts $report [format "%-32s %.0f" "cell area (um2)" $cell_um2]
 puts $report [format "%-32s %.1f" "core utilization (%)" [expr {100.0 * ($cell_um2 + $macro_um2) / $core_um2}]]
 puts $report [format "%-32s %.1f" "row utilization (%)" [expr {100.0 * $cell_um2 / $row_um2}]]
+puts $report [format "%-32s %.3f" "setup WNS before repair (ns)" [expr {$wns_before * 1e9}]]
 puts $report [format "%-32s %.3f" "setup WNS at $slow_corner (ns)" [expr {$wns * 1e9}]]
 puts $report [format "%-32s %.3f" "setup TNS at $slow_corner (ns)" [expr {$tns * 1e9}]]
 puts $report [format "%-32s %.3f" "placement margin (ns)" $margin]
