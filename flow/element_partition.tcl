@@ -9,11 +9,14 @@
 # Outline
 # ============================================================================
 
-set die_area            {0 0 680 1515}
+# 680.64 um wide, not the plan's first 680, so that the 710.4 um step between
+# partitions at the top (a multiple of both the track and the strap pitch)
+# leaves channels of 29.76 um, within the 30 um limit.
+set die_area            {0 0 680.64 1515}
 
 # Rows of 3.78 um from y 3.78, sites of 0.48 um from x 4.8, so that cell pins
 # fall on the Metal1 to Metal5 tracks.
-set core_area           {4.8 3.78 674.88 1508.22}
+set core_area           {4.8 3.78 675.36 1508.22}
 
 # Standard cells plus macros over the core, as planned at floorplan
 set planned_utilization 52.0
@@ -29,7 +32,7 @@ set planned_utilization 52.0
 set table_ram           RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_places {
   RM_IHPSG13_2P_256x32_c2_bm_bist  *tap0*  {4.8    60.0}  R90
-  RM_IHPSG13_2P_256x32_c2_bm_bist  *tap1*  {537.91 60.0}  R270
+  RM_IHPSG13_2P_256x32_c2_bm_bist  *tap1*  {538.39 60.0}  R270
 }
 
 # Rows are cut this far around every macro, and the pin edge keeps a wider

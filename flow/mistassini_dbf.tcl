@@ -9,11 +9,11 @@
 # Outline
 # ============================================================================
 
-set die_area            {0 0 2840 1915}
+set die_area            {0 0 2840.96 1915}
 
 # The core holds the partitions too, but rows are kept only in the strip,
 # up to y 351.54 um (89 rows).
-set core_area           {14.88 15.12 2825.76 1900.08}
+set core_area           {14.88 15.12 2826.72 1900.08}
 set row_top             355.0
 
 # ============================================================================
@@ -22,8 +22,9 @@ set row_top             355.0
 
 # Partitions step 710.4 um (1480 tracks of 0.48 um), so their south pins
 # fall on the top's Metal2 and Metal4 tracks and their TopMetal1 straps on
-# the top's strap pitch. The first is at x 14.88 um, which leaves channels
-# of 30.4 um and margins of 14.88 and 13.92 um.
+# the top's strap pitch. With partitions 680.64 um wide and the first at
+# x 14.88 um, the channels are 29.76 um and the margins 14.88 and 14.24 um.
+# The outline is 2840.96 um wide for that.
 #
 # Capture SRAMs are flipped (MX) onto the strip's south edge, pins north:
 # reference west, gain centred, observation east.
