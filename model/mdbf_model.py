@@ -115,36 +115,32 @@ def table_address(partition, table, entry):
 # Lagrange front end
 # -----------------------------------------------------------------------------
 
-def farrow_coefficients(x0, x1, x2):
+def farrow_coefficients(x0, x1):
     c0 = x0
-    c1 = sat(rnd(-3 * x0 + 4 * x1 - x2, 1), 12)
-    c2 = sat(rnd(x0 - 2 * x1 + x2, 1), 12)
-    return c0, c1, c2
+    c1 = sat(x1 - x0, 12)
+    return c0, c1
 
 
-def beam_coefficients(x0, x1, x2):
-    """Complex c0, c1 and c2 of one beam."""
-    part_i = farrow_coefficients(x0[0], x1[0], x2[0])
-    part_q = farrow_coefficients(x0[1], x1[1], x2[1])
-    return tuple((part_i[n], part_q[n]) for n in range(3))
+def beam_coefficients(x0, x1):
+    """Complex c0 and c1 of one beam."""
+    part_i = farrow_coefficients(x0[0], x1[0])
+    part_q = farrow_coefficients(x0[1], x1[1])
+    return tuple((part_i[n], part_q[n]) for n in range(2))
 
 
 # -----------------------------------------------------------------------------
 # Farrow and weight engine
 # -----------------------------------------------------------------------------
 
-def horner(c0, c1, c2, mu):
-    t = c1 + rnd(mu * c2, 12)
-    y = c0 + rnd(mu * t, 12)
-    assert fits(t, 13) and fits(y, 14), (t, y)
-    return t, y
+def horner(c0, c1, mu):
+    y = c0 + rnd(mu * c1, 12)
+    assert fits(y, 13), y
+    return y
 
 
 def farrow(coefficients, mu):
-    c0, c1, c2 = coefficients
-    _, yi = horner(c0[0], c1[0], c2[0], mu)
-    _, yq = horner(c0[1], c1[1], c2[1], mu)
-    return (yi, yq)
+    c0, c1 = coefficients
+    return (horner(c0[0], c1[0], mu), horner(c0[1], c1[1], mu))
 
 
 def weight(y, w):
@@ -266,7 +262,7 @@ class Partition:
         return ElementSample(x, a, z, g0_word, g1_word)
 
     def process(self, coefficients):
-        """One broadcast sample; coefficients holds (c0, c1, c2) per beam."""
+        """One broadcast sample; coefficients holds (c0, c1) per beam."""
         if self.apply_pending:
             self.mu_active = list(self.mu_shadow)
             self.weight_active = list(self.weight_shadow)
@@ -292,7 +288,7 @@ class MistassiniDbf:
     """Block state after rst_n: histories zero, bypass, tables undefined."""
 
     def __init__(self):
-        self.history = [[(0, 0), (0, 0)] for _ in range(2)]
+        self.history = [(0, 0), (0, 0)]
         self.partitions = [Partition() for _ in range(PARTITIONS)]
         self.obs_gain = OBS_GAIN_RESET
         self.capture_register = 0
@@ -323,9 +319,8 @@ class MistassiniDbf:
     def front_end(self, beams):
         coefficients = []
         for beam, x0 in enumerate(beams):
-            x1, x2 = self.history[beam]
-            coefficients.append(beam_coefficients(x0, x1, x2))
-            self.history[beam] = [x0, x1]
+            coefficients.append(beam_coefficients(x0, self.history[beam]))
+            self.history[beam] = x0
         return coefficients
 
     def step(self, beam0, beam1):

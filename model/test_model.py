@@ -45,40 +45,59 @@ def test_sat():
 # -----------------------------------------------------------------------------
 
 def test_coefficients_of_step():
-    # 0, 0, 1000 and then 0, 1000, 1000
-    assert model.farrow_coefficients(1000, 0, 0) == (1000, -1500, 500)
-    assert model.farrow_coefficients(1000, 1000, 0) == (1000, 500, -500)
-    assert model.farrow_coefficients(1000, 1000, 1000) == (1000, 0, 0)
-
-
-def test_coefficients_round_half_up():
-    # c1 = rnd(-3, 1), c2 = rnd(1, 1)
-    assert model.farrow_coefficients(1, 0, 0) == (1, -1, 1)
+    # 0 to 1000 and back
+    assert model.farrow_coefficients(1000, 0) == (1000, -1000)
+    assert model.farrow_coefficients(1000, 1000) == (1000, 0)
+    assert model.farrow_coefficients(0, 1000) == (0, 1000)
 
 
 def test_coefficients_saturate():
-    # -16380 / 2 and 8190 / 2 are out of the 12-bit range
-    assert model.farrow_coefficients(2047, -2048, 2047) == (2047, -2048, 2047)
-    assert model.farrow_coefficients(-2048, 2047, -2048) == (-2048, 2047, -2048)
+    # x1 - x0 of -4095, 4095 and 2048 saturate, -2048 just fits
+    assert model.farrow_coefficients(2047, -2048) == (2047, -2048)
+    assert model.farrow_coefficients(-2048, 2047) == (-2048, 2047)
+    assert model.farrow_coefficients(-1, 2047) == (-1, 2047)
+    assert model.farrow_coefficients(0, -2048) == (0, -2048)
+
+
+def test_front_end_history():
+    block = model.MistassiniDbf()
+    assert block.front_end(((300, -200), (5, 6))) == [((300, -200), (-300, 200)),
+                                                      ((5, 6), (-5, -6))]
+    assert block.front_end(((-100, -200), (0, 0))) == [((-100, -200), (400, 0)),
+                                                       ((0, 0), (5, 6))]
+    assert block.history == [(-100, -200), (0, 0)]
 
 
 def test_lagrange_property():
     rng = random.Random(7)
     for _ in range(200):
-        x0, x1, x2 = (rng.randint(-2048, 2047) for _ in range(3))
-        c1 = Fraction(-3 * x0 + 4 * x1 - x2, 2)
-        c2 = Fraction(x0 - 2 * x1 + x2, 2)
-        assert x0 + c1 + c2 == x1
-        assert x0 + 2 * c1 + 4 * c2 == x2
+        x0 = rng.randint(-2048, 2047)
+        x1 = rng.randint(max(-2048, x0 - 2048), min(2047, x0 + 2047))
+        c0, c1 = model.farrow_coefficients(x0, x1)
+        assert c0 == x0
+        assert c0 + Fraction(4096 * c1, 4096) == x1
 
 
 def test_horner_at_zero_delay():
-    assert model.horner(-777, 2047, -2048, 0) == (2047, -777)
+    assert model.horner(-777, 2047, 0) == -777
 
 
 def test_horner_half_sample():
-    # t = -1500 + rnd(2048 * 500, 12) = -1250, y = 100 + rnd(2048 * -1250, 12) = -525
-    assert model.horner(100, -1500, 500, 2048) == (-1250, -525)
+    # y = 100 + rnd(2048 * -1500, 12) = -650
+    assert model.horner(100, -1500, 2048) == -650
+
+
+def test_horner_rounds_half_up():
+    # rnd(2048 * -1, 12) = rnd(-0.5) = 0, rnd(2048 * -3, 12) = rnd(-1.5) = -1
+    assert model.horner(10, -1, 2048) == 10
+    assert model.horner(10, -3, 2048) == 9
+    assert model.horner(10, 1, 2048) == 11
+
+
+def test_horner_range():
+    # ends of the 13-bit range
+    assert model.horner(-2048, -2048, 4095) == -4095
+    assert model.horner(2047, 2047, 4095) == 4094
 
 
 # -----------------------------------------------------------------------------

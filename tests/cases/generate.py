@@ -206,14 +206,14 @@ def read_entries(results, partitions):
 
 
 def save_state(block):
-    return ([list(h) for h in block.history],
+    return (list(block.history),
             [(list(p.x_prev), list(p.a_prev), p.apply_pending,
               list(p.mu_active), list(p.weight_active)) for p in block.partitions])
 
 
 def restore_state(block, state):
     history, partitions = state
-    block.history = [list(h) for h in history]
+    block.history = list(history)
     for partition, (x_prev, a_prev, pending, mu, weight) in zip(block.partitions, partitions):
         partition.x_prev = list(x_prev)
         partition.a_prev = list(a_prev)
@@ -307,32 +307,43 @@ EDGE_MUS = (0, 1, 2048, 4095)
 EDGE_WEIGHTS = (0x7FF, -0x800, 0x000, 0x001)
 EDGE_GAINS = (0x7FFF, 0x8000, 0x0000, 0x4000)
 
-# Same on all four parts. At mu = 2048 after -2048, 2047 the interpolated
-# value overshoots to 2559, so two beams at full weight saturate x.
-OVERSHOOT = [0, -2048, 2047, 2047, 2047, -2048, -2048, -2048, 0]
+# Same on all four parts. The interpolated value stays between x0 and x1,
+# so the only way past the 14-bit range is y = -2048 - 2048j on both beams
+# with weights of -1 - 1j (Q part 4096 + 4096). Samples 2, 3 and 7 give
+# that y at any mu. The negative end of x is -8190 and never saturates.
+FULL_SCALE = [0, -2048, -2048, -2048, 2047, 2047, -2048, -2048, 0]
 
 
 def extreme_component(rng, count, offset, inverted):
     script = ([2047] * 4 + [-2048] * 4 + [2047, -2048] * 4
               + [0, 2047, 0, -2048, 0] + [2047, 2047, -2048, -2048] * 2 + [1, -1, 0])
-    values = script + [rng.choice(EDGE_VALUES) for _ in range(count - len(script) - len(OVERSHOOT))]
+    tail = count - len(script) - len(FULL_SCALE)
+    values = script + [rng.choice(EDGE_VALUES) for _ in range(tail)]
     values = values[offset:] + values[:offset]
-    return OVERSHOOT + [~v if inverted else v for v in values]
+    return FULL_SCALE + [~v if inverted else v for v in values]
 
 
-def extremes_coverage(beams, results, gains):
-    raw_c1, raw_c2 = set(), set()
+def extremes_coverage(beams, results, gains, mus, weights):
+    raw_c1 = set()
     for beam in range(2):
         for part in range(2):
-            x1 = x2 = 0
+            x1 = 0
             for sample in beams:
                 x0 = sample[beam][part]
-                raw_c1.add(rnd_sign(-3 * x0 + 4 * x1 - x2, 12))
-                raw_c2.add(rnd_sign(x0 - 2 * x1 + x2, 12))
-                x1, x2 = x0, x1
+                raw_c1.add(saturation_sign(x1 - x0, 12))
+                x1 = x0
 
-    x_saturated = {v for samples in results for sample in samples for v in sample.x
-                   if v in (8191, -8192)}
+    x_saturated = set()
+    front_end = model.MistassiniDbf()
+    for sample in beams:
+        coefficients = front_end.front_end(sample)
+        for pair in range(0, 16, 2):
+            v = [model.weight(model.farrow(coefficients[beam], mus[pair + beam]),
+                              weights[pair + beam]) for beam in range(2)]
+            for part in range(2):
+                x_saturated.add(saturation_sign(v[0][part] + v[1][part], 14))
+    x_lowest = min(v for samples in results for sample in samples[:8] for v in sample.x)
+
     z_saturated = set()
     indexes = set()
     for element in range(8):
@@ -352,18 +363,17 @@ def extremes_coverage(beams, results, gains):
                     z_saturated.add(1 if total > 0 else -1)
             x_prev, a_prev = sample.x, sample.a
 
-    assert raw_c1 >= {1, -1} and raw_c2 >= {1, -1}, (raw_c1, raw_c2)
-    assert x_saturated == {8191, -8192}, x_saturated
+    assert raw_c1 >= {1, -1}, raw_c1
+    assert x_saturated == {0, 1} and x_lowest == -8190, (x_saturated, x_lowest)
     assert z_saturated == {1, -1}, z_saturated
     assert 63 in indexes
 
 
-def rnd_sign(value, bits):
-    """Sign of the saturation that sat(rnd(value, 1), bits) applies, 0 inside the range."""
-    half = model.rnd(value, 1)
-    if half > (1 << (bits - 1)) - 1:
+def saturation_sign(value, bits):
+    """Sign of the saturation that sat(value, bits) applies, 0 inside the range."""
+    if value > (1 << (bits - 1)) - 1:
         return 1
-    if half < -(1 << (bits - 1)):
+    if value < -(1 << (bits - 1)):
         return -1
     return 0
 
@@ -376,8 +386,8 @@ def extremes():
         mus.append(EDGE_MUS[(s // 2 + s // 16) % 4])
         weights.append((EDGE_WEIGHTS[s % 4], EDGE_WEIGHTS[(s // 4) % 4]))
 
-    # elements 4 and 5 saturate x in both directions
-    for element, weight in ((4, (0x7FF, -0x800)), (5, (-0x800, 0x7FF))):
+    # x at its positive (saturated) and negative limits
+    for element, weight in ((4, (-0x800, -0x800)), (5, (0x7FF, -0x800))):
         for beam in range(2):
             mus[2 * element + beam] = 2048
             weights[2 * element + beam] = weight
@@ -403,7 +413,7 @@ def extremes():
 
     ring = config + table_writes(gains) + control_writes((0, 1)) + APPLY
     results = configured(ring).run(beams)
-    extremes_coverage(beams, results, gains)
+    extremes_coverage(beams, results, gains, mus, weights)
     write_common(CASES / "extremes", beams, results, ring)
     return f"extremes: {count} samples, {len(gains)} entries"
 
