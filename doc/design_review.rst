@@ -38,10 +38,13 @@ that covers it. A test named here is a run of the top-level testbench
        after the broadcast registers took sample n+1 at E11, so elements 3, 7,
        11 and 15 are wrong on every sample at the sustained rate.
      - serious
-     - Every operand of a pair (c0, c1, c2, mu, weight) is registered into its
-       pipeline in its own slot (specification, section 3.4).
+     - Every operand of a pair (its beam's coefficients, mu and weight) is
+       registered into its pipeline in its own slot (specification, section
+       3.4). At Farrow degree 1 the single Horner step adds c0 with c1, and
+       both are taken in the pair's slot by the operand registers.
      - ``workload``: bit-exact on all 16 elements, samples that differ, a
-       different mu per pair, at Farrow degree 2.
+       different mu per pair. First run at Farrow degree 2 and repeated at
+       the chosen degree 1.
    * - R2
      - A shadow-to-active copy at any single edge splits one sample between
        old and new mu or weights on some pairs.

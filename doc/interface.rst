@@ -368,7 +368,7 @@ Port                                       Dir   Width  Meaning
 ``scan_in[1:0]``, ``scan_out[1:0]``        in,   4      two scan chains
                                            out
 ``bcast_valid``                            in    1      broadcast sample valid (E2 launch)
-``bcast_data[143:0]``                      in    144    coefficients, laid out below
+``bcast_data[95:0]``                       in    96     coefficients, laid out below
 ``cfg_valid``, ``cfg_write``               in    2      configuration bus (section 5)
 ``cfg_addr[9:0]``, ``cfg_wdata[31:0]``     in    42     configuration bus
 ``cfg_apply``                              in    1      apply pulse
@@ -379,7 +379,7 @@ Port                                       Dir   Width  Meaning
 ``elem0_i`` to ``elem3_q`` (14 bits each)  out   112    element outputs of local elements 0 to 3
 =========================================  ====  =====  =============================================
 
-The broadcast word holds, for beam ``b`` at bit offset ``72 b``, the fields
+The broadcast word holds, for beam ``b`` at bit offset ``48 b``, the fields
 below, each 12 bits.
 
 ============  ==========
@@ -389,8 +389,6 @@ Bits          Field
 23:12         c0 Q
 35:24         c1 I
 47:36         c1 Q
-59:48         c2 I
-71:60         c2 Q
 ============  ==========
 
 At the top, partition ``p`` drives ``elem_valid[p]`` and elements ``4p`` to

@@ -12,7 +12,7 @@ Mistassini-DBF block specification
 Mistassini-DBF is a 16-element, two-beam digital transmit beamformer with
 per-element predistortion for IHP SG13G2 at 135 MHz. Two beams of complex
 12-bit samples enter at 16.875 MS/s. A front end at the top level forms each
-beam's degree-2 Lagrange fractional-delay sub-filter outputs and broadcasts
+beam's degree-1 Lagrange fractional-delay sub-filter outputs and broadcasts
 them to four identical partitions. Each partition serves four elements with one
 time-shared Farrow and weight engine, a beam combiner and a two-tap gain-table
 predistorter. The top level also holds the observation capture, the update
@@ -120,56 +120,56 @@ more than eight cycles are allowed and give idle output periods.
 3.3 Lagrange front end
 ----------------------
 
-For each beam the front end keeps the two previous accepted samples, ``x1``
-(one back) and ``x2`` (two back), both zero after reset. With ``x0`` the sample
-in the input register, the Farrow coefficients of the degree-2 Lagrange
-interpolator are registered at E1 as 12-bit words.
+For each beam the front end keeps the previous accepted sample ``x1``, zero
+after reset. With ``x0`` the sample in the input register, the Farrow
+coefficients of the degree-1 Lagrange interpolator are registered at E1 as
+12-bit words.
 
 ======  ==========================================
 Word    Value
 ======  ==========================================
 c0      ``x0``
-c1      ``sat(rnd(-3 x0 + 4 x1 - x2, 1), 12)``
-c2      ``sat(rnd(x0 - 2 x1 + x2, 1), 12)``
+c1      ``sat(x1 - x0, 12)``
 ======  ==========================================
 
-The polynomial ``c0 + d c1 + d^2 c2`` passes through ``x0``, ``x1`` and ``x2``
-at ``d`` of 0, 1 and 2, so it gives the beam delayed by ``d`` samples. The
-engine evaluates it for ``d = mu / 4096`` with ``mu`` from 0 to 4095. The
-history moves at E1 (``x2`` takes ``x1`` and ``x1`` takes ``x0``). The
-coefficients are copied to the broadcast launch registers at E2 and captured by
-every partition at E3 with ``bcast_valid``.
+The polynomial ``c0 + d c1`` passes through ``x0`` and ``x1`` at ``d`` of 0
+and 1, so it gives the beam delayed by ``d`` samples. The engine evaluates it
+for ``d = mu / 4096`` with ``mu`` from 0 to 4095. The history moves at E1
+(``x1`` takes ``x0``). The coefficients are copied to the broadcast launch
+registers at E2 and captured by every partition at E3 with ``bcast_valid``.
 
-Saturation of c1 and c2 is reached only by inputs with large sample-to-sample
-steps (above about half the Nyquist rate at full scale), which lie outside the
-band that a fractional-delay interpolator serves.
+c1 saturates only when the step between two samples leaves the 12-bit range,
+that is when ``x1 - x0`` exceeds 2047 or falls below -2048. A full-scale tone
+does this only above one sixth of the sample rate.
 
 3.4 Farrow and weight engine
 ----------------------------
 
 The partition's slot counter is 0 in the cycle after the edge that captures
-``bcast_valid`` and counts to 7. One (element, beam) pair is started per slot,
-pair ``s = 2e + b`` in slot ``s`` (element ``e`` = 0 to 3, beam ``b``). Every
-operand that a pair uses (c0, c1 and c2 of its beam, its delay fraction ``mu``
-and its weight ``w``) is taken into the pair's pipeline in its own slot and
-travels with it, so the broadcast and active configuration registers are read
-only in slots 0 to 7.
+``bcast_valid`` and counts to 7. It is held one-hot. One (element, beam) pair
+is started per slot, pair ``s = 2e + b`` in slot ``s`` (element ``e`` = 0 to
+3, beam ``b``). Every operand that a pair uses (c0 and c1 of its beam, its
+delay fraction ``mu`` and its weight ``w``) is selected in the pair's own slot
+and registered at the end of it, so the broadcast and active configuration
+registers are read only in slots 0 to 7.
 
 The stages are listed below with the edge at which each result is registered.
 
-==========  =============================================================================  =========
-Stage       Result                                                                         Edge
-==========  =============================================================================  =========
-Horner 1    ``t = c1 + rnd(mu c2, 12)``, 13 bits                                           E4 + s
-Horner 2    ``y = c0 + rnd(mu t, 12)``, 14 bits                                            E5 + s
-Weight 1    products ``yi wi``, ``yq wq``, ``yi wq``, ``yq wi``, 26 bits each              E6 + s
-Weight 2    ``vi = sat(rnd(yi wi - yq wq, 11), 14)``, ``vq = sat(rnd(yi wq + yq wi, 11), 14)`` E7 + s
-==========  =============================================================================  =========
+==========  ==================================================================================  =========
+Stage       Result                                                                              Edge
+==========  ==================================================================================  =========
+Operands    c0, c1, ``mu`` and ``w`` of pair ``s``                                              E4 + s
+Horner      ``y = c0 + rnd(mu c1, 12)``, 13 bits                                                E5 + s
+Weight 1    products ``yi wi``, ``yq wq``, ``yi wq``, ``yq wi``, 25 bits each                   E6 + s
+Weight 2    ``vi = sat(rnd(yi wi - yq wq, 11), 14)``, ``vq = sat(rnd(yi wq + yq wi, 11), 14)``  E7 + s
+==========  ==================================================================================  =========
 
 ``mu`` is a 12-bit unsigned fraction. The weight is 12 bits signed per part
 with 11 fraction bits, so a weight of ``0x7FF`` is 0.9995 and ``0x800`` is -1.
-The Horner words need no saturation: ``|rnd(mu c2, 12)|`` is at most 2047, so
-``t`` lies in -4095 to 4094, and ``y`` lies in -6142 to 6140.
+The Horner word needs no saturation: ``|rnd(mu c1, 12)|`` is at most 2047, so
+``y`` lies in -4095 to 4094. With ``y`` in this range ``vi`` and ``vq`` lie in
+-8189 to 8190, so the saturation of the weight stage never acts and is not
+built.
 
 3.5 Beam combiner
 -----------------
@@ -209,11 +209,19 @@ Stage           Result                                                          
 ==============  ======================================================================  ==========
 Table read      both tables sample address, read enable and element history             E10 + 2e
 Read data       ``G0`` and ``G1`` registered beside the macros                          E11 + 2e
-Gain 1          eight products of 14 x 16 bits (``x`` with ``G0``, ``x[n-1]`` with      E12 + 2e
+Gain operands   ``G0``, ``G1``, ``x`` and ``x[n-1]`` registered beside the multipliers  E12 + 2e
+Gain 1          eight products of 14 x 16 bits (``x`` with ``G0``, ``x[n-1]`` with      E13 + 2e
                 ``G1``)
-Gain 2          ``s0 = x G0`` and ``s1 = x[n-1] G1`` as complex products, 31 bits       E13 + 2e
-Tap sum         ``z = sat(rnd(s0 + s1, 14), 14)`` for each part                         E14 + 2e
+Gain 2          ``s0 = x G0`` and ``s1 = x[n-1] G1`` as complex products, 31 bits       E14 + 2e
+Tap sum         ``rnd(s0 + s1, 14)`` for each part, 18 bits, held per element           E15 + 2e
 ==============  ======================================================================  ==========
+
+The read data registers stay at the macro pins. The gain operand registers
+give the wire from the macros' pin edge to the multipliers a cycle of its own,
+because the read data arrives 5.3 ns after the clock at the slow corner. The
+output ``z = sat(rnd(s0 + s1, 14), 14)`` is saturated between the holding
+registers and the element output registers (section 3.8), so the tap sum's
+cycle holds only the adder.
 
 ``CONTROL.PD_ENABLE`` of 0 (the reset value) puts the predistorter in bypass.
 Then ``z = x``, the tables are not read, and the element history still moves.
@@ -223,8 +231,9 @@ In bypass the tap bus reports ``G0 = 0x40000000`` and ``G1 = 0``.
 -------------------
 
 The results of elements 0 to 3 are held and loaded together into the element
-output registers at E21. ``elem_valid[p]`` is high for the one cycle after E21,
-with the four elements' I and Q words, 14 bits each.
+output registers at E22, saturated to 14 bits on the way. ``elem_valid[p]`` is
+high for the one cycle after E22, with the four elements' I and Q words, 14
+bits each.
 
 3.9 Latency
 -----------
@@ -240,21 +249,24 @@ Input registers                 top         E0
 Sub-filter outputs              top         E1
 Broadcast launch                top         E2
 Broadcast capture               partition   E3
-Horner 1, pair s                partition   E4 + s
-Horner 2                        partition   E5 + s
+Operands, pair s                partition   E4 + s
+Horner                          partition   E5 + s
 Weight multiply, two stages     partition   E7 + s
 Beam sum, element e             partition   E9 + 2e
 Table read                      partition   E10 + 2e
 Read data register              partition   E11 + 2e
-Gain multiply, two stages       partition   E13 + 2e
-Tap sum, round, saturate        partition   E14 + 2e
-Element output registers        partition   E21
+Gain operand register           partition   E12 + 2e
+Gain multiply, two stages       partition   E14 + 2e
+Tap sum and round               partition   E15 + 2e
+Saturate, output registers      partition   E22
 ==============================  ==========  ============
 
 The latency from the edge that samples ``beam_valid`` to the edge that
-launches ``elem_valid`` is 21 cycles, against the 26 allowed. Five cycles
-therefore remain for stages that placed timing may call for. A stage added to
-one path is added in every partition and every broadcast path.
+launches ``elem_valid`` is 22 cycles, against the 26 allowed. The operand and
+gain operand registers were added for placed timing, and the operand stage
+takes the cycle that the second Horner step had at degree 2. Four cycles
+remain. A stage added to one path is added in every partition and every
+broadcast path.
 
 4. Shared operands and configuration timing
 ===========================================
@@ -470,5 +482,10 @@ included, more optimistic than the routed, extracted figure.
 12. Sizes and margins
 =====================
 
-The planned sizes are 18,000 cells per partition and 13,000 at the top. The
-Farrow degree is 2 (section 3.3).
+The planned sizes are 18,000 cells per partition and 13,000 at the top.
+
+The Farrow degree is 1 (section 3.3). The first synthesis at degree 2 gave
+19,222 logic cells per partition, and one Horner step costs about 1,850 cells,
+so degree 1 comes nearest the planned size. At degree 1, with the operand and
+gain operand stages of sections 3.4 and 3.7, the partition synthesizes to
+19,358 logic cells (107.5% of plan).

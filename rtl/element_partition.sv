@@ -12,7 +12,7 @@ module element_partition (
 
   // broadcast
   input  logic         bcast_valid,
-  input  logic [143:0] bcast_data,
+  input  logic [95:0]  bcast_data,
 
   // configuration bus
   input  logic         cfg_valid,
@@ -46,12 +46,11 @@ module element_partition (
   logic             apply_copy;
   logic             slot_valid;
   logic [2:0]       slot;
+  logic [7:0]       slot_select;
   logic [11:0]      c0_i;
   logic [11:0]      c0_q;
   logic [11:0]      c1_i;
   logic [11:0]      c1_q;
-  logic [11:0]      c2_i;
-  logic [11:0]      c2_q;
 
   logic [11:0]      slot_mu;
   logic [11:0]      slot_weight_i;
@@ -106,12 +105,11 @@ module element_partition (
     .apply_copy  (apply_copy),
     .slot_valid  (slot_valid),
     .slot        (slot),
+    .slot_select (slot_select),
     .c0_i        (c0_i),
     .c0_q        (c0_q),
     .c1_i        (c1_i),
-    .c1_q        (c1_q),
-    .c2_i        (c2_i),
-    .c2_q        (c2_q)
+    .c1_q        (c1_q)
   );
 
   // configuration registers
@@ -126,7 +124,7 @@ module element_partition (
     .cfg_rvalid    (cfg_rvalid),
     .cfg_rdata     (cfg_rdata),
     .apply_copy    (apply_copy),
-    .slot          (slot),
+    .slot_select   (slot_select),
     .slot_mu       (slot_mu),
     .slot_weight_i (slot_weight_i),
     .slot_weight_q (slot_weight_q),
@@ -151,8 +149,6 @@ module element_partition (
     .c0_q       (c0_q),
     .c1_i       (c1_i),
     .c1_q       (c1_q),
-    .c2_i       (c2_i),
-    .c2_q       (c2_q),
     .mu         (slot_mu),
     .weight_i   (slot_weight_i),
     .weight_q   (slot_weight_q),

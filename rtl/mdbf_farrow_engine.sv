@@ -13,8 +13,6 @@ module mdbf_farrow_engine (
   input  logic signed [11:0] c0_q,
   input  logic signed [11:0] c1_i,
   input  logic signed [11:0] c1_q,
-  input  logic signed [11:0] c2_i,
-  input  logic signed [11:0] c2_q,
   input  logic        [11:0] mu,
   input  logic signed [11:0] weight_i,
   input  logic signed [11:0] weight_q,
@@ -26,112 +24,89 @@ module mdbf_farrow_engine (
   output logic signed [13:0] v_q
 );
 
-  function automatic logic signed [13:0] saturate_14(input logic signed [15:0] value);
-    if (value > 16'sd8191) begin
-      return 14'sd8191;
-    end else if (value < -16'sd8192) begin
-      return -14'sd8192;
-    end
-    return value[13:0];
-  endfunction
+  localparam logic signed [24:0] ROUND_11 = 25'sd1024;
 
-  localparam logic signed [26:0] ROUND_11 = 27'sd1024;
+  logic               operand_valid;
+  logic [2:0]         operand_pair;
+  logic [11:0]        operand_mu;
+  logic signed [11:0] operand_c0_i;
+  logic signed [11:0] operand_c0_q;
+  logic signed [11:0] operand_c1_i;
+  logic signed [11:0] operand_c1_q;
+  logic signed [11:0] operand_weight_i;
+  logic signed [11:0] operand_weight_q;
 
   logic signed [12:0] mu_signed;
-  logic signed [24:0] c1_offset_i;
-  logic signed [24:0] c1_offset_q;
-  logic signed [24:0] h1_sum_i;
-  logic signed [24:0] h1_sum_q;
+  logic signed [24:0] c0_offset_i;
+  logic signed [24:0] c0_offset_q;
+  logic signed [24:0] horner_sum_i;
+  logic signed [24:0] horner_sum_q;
 
-  logic               h1_valid;
-  logic [2:0]         h1_pair;
-  logic [11:0]        h1_mu;
-  logic signed [12:0] h1_t_i;
-  logic signed [12:0] h1_t_q;
-  logic signed [11:0] h1_c0_i;
-  logic signed [11:0] h1_c0_q;
-  logic signed [11:0] h1_weight_i;
-  logic signed [11:0] h1_weight_q;
-
-  logic signed [12:0] h1_mu_signed;
-  logic signed [25:0] c0_offset_i;
-  logic signed [25:0] c0_offset_q;
-  logic signed [25:0] h2_sum_i;
-  logic signed [25:0] h2_sum_q;
-
-  logic               h2_valid;
-  logic [2:0]         h2_pair;
-  logic signed [13:0] h2_y_i;
-  logic signed [13:0] h2_y_q;
-  logic signed [11:0] h2_weight_i;
-  logic signed [11:0] h2_weight_q;
+  logic               horner_valid;
+  logic [2:0]         horner_pair;
+  logic signed [12:0] horner_y_i;
+  logic signed [12:0] horner_y_q;
+  logic signed [11:0] horner_weight_i;
+  logic signed [11:0] horner_weight_q;
 
   logic               w1_valid;
   logic [2:0]         w1_pair;
-  logic signed [25:0] w1_ii;
-  logic signed [25:0] w1_qq;
-  logic signed [25:0] w1_iq;
-  logic signed [25:0] w1_qi;
+  logic signed [24:0] w1_ii;
+  logic signed [24:0] w1_qq;
+  logic signed [24:0] w1_iq;
+  logic signed [24:0] w1_qi;
 
-  logic signed [26:0] w2_sum_i;
-  logic signed [26:0] w2_sum_q;
-  logic signed [15:0] w2_round_i;
-  logic signed [15:0] w2_round_q;
+  logic signed [24:0] w2_sum_i;
+  logic signed [24:0] w2_sum_q;
 
-  // Horner 1: t = c1 + rnd(mu c2, 12)
-  // The rounding constant is placed in the empty low bits of the scaled c1.
-  assign mu_signed   = $signed({1'b0, mu});
-  assign c1_offset_i = {c1_i[11], c1_i, 12'h800};
-  assign c1_offset_q = {c1_q[11], c1_q, 12'h800};
-  assign h1_sum_i    = mu_signed * c2_i + c1_offset_i;
-  assign h1_sum_q    = mu_signed * c2_q + c1_offset_q;
-
+  // operand registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      h1_valid    <= 1'b0;
-      h1_pair     <= '0;
-      h1_mu       <= '0;
-      h1_t_i      <= '0;
-      h1_t_q      <= '0;
-      h1_c0_i     <= '0;
-      h1_c0_q     <= '0;
-      h1_weight_i <= '0;
-      h1_weight_q <= '0;
+      operand_valid    <= 1'b0;
+      operand_pair     <= '0;
+      operand_mu       <= '0;
+      operand_c0_i     <= '0;
+      operand_c0_q     <= '0;
+      operand_c1_i     <= '0;
+      operand_c1_q     <= '0;
+      operand_weight_i <= '0;
+      operand_weight_q <= '0;
     end else begin
-      h1_valid    <= slot_valid;
-      h1_pair     <= slot;
-      h1_mu       <= mu;
-      h1_t_i      <= h1_sum_i[24:12];
-      h1_t_q      <= h1_sum_q[24:12];
-      h1_c0_i     <= c0_i;
-      h1_c0_q     <= c0_q;
-      h1_weight_i <= weight_i;
-      h1_weight_q <= weight_q;
+      operand_valid    <= slot_valid;
+      operand_pair     <= slot;
+      operand_mu       <= mu;
+      operand_c0_i     <= c0_i;
+      operand_c0_q     <= c0_q;
+      operand_c1_i     <= c1_i;
+      operand_c1_q     <= c1_q;
+      operand_weight_i <= weight_i;
+      operand_weight_q <= weight_q;
     end
   end
 
-  // Horner 2: y = c0 + rnd(mu t, 12)
-  assign h1_mu_signed = $signed({1'b0, h1_mu});
-  assign c0_offset_i  = {{2{h1_c0_i[11]}}, h1_c0_i, 12'h800};
-  assign c0_offset_q  = {{2{h1_c0_q[11]}}, h1_c0_q, 12'h800};
-  assign h2_sum_i     = h1_mu_signed * h1_t_i + c0_offset_i;
-  assign h2_sum_q     = h1_mu_signed * h1_t_q + c0_offset_q;
+  // Horner step: y = c0 + rnd(mu c1, 12)
+  // The rounding constant is placed in the empty low bits of the scaled c0.
+  assign mu_signed    = $signed({1'b0, operand_mu});
+  assign c0_offset_i  = {operand_c0_i[11], operand_c0_i, 12'h800};
+  assign c0_offset_q  = {operand_c0_q[11], operand_c0_q, 12'h800};
+  assign horner_sum_i = mu_signed * operand_c1_i + c0_offset_i;
+  assign horner_sum_q = mu_signed * operand_c1_q + c0_offset_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      h2_valid    <= 1'b0;
-      h2_pair     <= '0;
-      h2_y_i      <= '0;
-      h2_y_q      <= '0;
-      h2_weight_i <= '0;
-      h2_weight_q <= '0;
+      horner_valid    <= 1'b0;
+      horner_pair     <= '0;
+      horner_y_i      <= '0;
+      horner_y_q      <= '0;
+      horner_weight_i <= '0;
+      horner_weight_q <= '0;
     end else begin
-      h2_valid    <= h1_valid;
-      h2_pair     <= h1_pair;
-      h2_y_i      <= h2_sum_i[25:12];
-      h2_y_q      <= h2_sum_q[25:12];
-      h2_weight_i <= h1_weight_i;
-      h2_weight_q <= h1_weight_q;
+      horner_valid    <= operand_valid;
+      horner_pair     <= operand_pair;
+      horner_y_i      <= horner_sum_i[24:12];
+      horner_y_q      <= horner_sum_q[24:12];
+      horner_weight_i <= operand_weight_i;
+      horner_weight_q <= operand_weight_q;
     end
   end
 
@@ -145,20 +120,20 @@ module mdbf_farrow_engine (
       w1_iq    <= '0;
       w1_qi    <= '0;
     end else begin
-      w1_valid <= h2_valid;
-      w1_pair  <= h2_pair;
-      w1_ii    <= h2_y_i * h2_weight_i;
-      w1_qq    <= h2_y_q * h2_weight_q;
-      w1_iq    <= h2_y_i * h2_weight_q;
-      w1_qi    <= h2_y_q * h2_weight_i;
+      w1_valid <= horner_valid;
+      w1_pair  <= horner_pair;
+      w1_ii    <= horner_y_i * horner_weight_i;
+      w1_qq    <= horner_y_q * horner_weight_q;
+      w1_iq    <= horner_y_i * horner_weight_q;
+      w1_qi    <= horner_y_q * horner_weight_i;
     end
   end
 
-  // weight 2: complex sum, round and saturate
-  assign w2_sum_i   = w1_ii - w1_qq + ROUND_11;
-  assign w2_sum_q   = w1_iq + w1_qi + ROUND_11;
-  assign w2_round_i = w2_sum_i[26:11];
-  assign w2_round_q = w2_sum_q[26:11];
+  // weight 2: complex sum and round
+  // With y limited to -4095 to 4094 the rounded sums lie within -8189 to
+  // 8190, so the 14-bit saturation never acts and is left out.
+  assign w2_sum_i = w1_ii - w1_qq + ROUND_11;
+  assign w2_sum_q = w1_iq + w1_qi + ROUND_11;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,8 +144,8 @@ module mdbf_farrow_engine (
     end else begin
       v_valid <= w1_valid;
       v_pair  <= w1_pair;
-      v_i     <= saturate_14(w2_round_i);
-      v_q     <= saturate_14(w2_round_q);
+      v_i     <= w2_sum_i[24:11];
+      v_q     <= w2_sum_q[24:11];
     end
   end
 

@@ -13,7 +13,7 @@ module mdbf_front_end (
   input  logic [11:0]  beam1_q,
   output logic         beam_overrun,
   output logic         bcast_valid,
-  output logic [143:0] bcast_data
+  output logic [95:0]  bcast_data
 );
 
   // channel c is beam c/2, part c%2 (0 = I, 1 = Q)
@@ -24,17 +24,14 @@ module mdbf_front_end (
   logic              coeff_valid;
   logic              coeff_clk;
   logic              bcast_clk;
-  logic [3:0][11:0]  history1;
-  logic [3:0][11:0]  history2;
+  logic [3:0][11:0]  history;
   logic [3:0][11:0]  slope;
-  logic [3:0][11:0]  curve;
   logic [3:0][11:0]  slope_next;
-  logic [3:0][11:0]  curve_next;
 
-  function automatic logic [11:0] saturate12(input logic signed [15:0] value);
-    if (value > 16'sd2047) begin
+  function automatic logic [11:0] saturate12(input logic signed [12:0] value);
+    if (value > 13'sd2047) begin
       saturate12 = 12'h7FF;
-    end else if (value < -16'sd2048) begin
+    end else if (value < -13'sd2048) begin
       saturate12 = 12'h800;
     end else begin
       saturate12 = value[11:0];
@@ -70,20 +67,13 @@ module mdbf_front_end (
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     logic signed [11:0] x0;
     logic signed [11:0] x1;
-    logic signed [11:0] x2;
-    logic signed [15:0] slope_sum;
-    logic signed [14:0] curve_sum;
+    logic signed [12:0] step;
 
-    assign x0 = input_sample[channel];
-    assign x1 = history1[channel];
-    assign x2 = history2[channel];
+    assign x0   = input_sample[channel];
+    assign x1   = history[channel];
+    assign step = 13'(x1) - 13'(x0);
 
-    // the +1 makes the following shift round half up
-    assign slope_sum = 16'sd4 * x1 - 16'sd3 * x0 - 16'(x2) + 16'sd1;
-    assign curve_sum = 15'(x0) - 15'sd2 * x1 + 15'(x2) + 15'sd1;
-
-    assign slope_next[channel] = saturate12(slope_sum >>> 1);
-    assign curve_next[channel] = saturate12(16'(curve_sum >>> 1));
+    assign slope_next[channel] = saturate12(step);
   end
 
   mdbf_clock_gate u_coeff_gate (
@@ -93,18 +83,14 @@ module mdbf_front_end (
     .gated_clk (coeff_clk)
   );
 
-  // history1 is also coefficient c0
+  // history is also coefficient c0
   always_ff @(posedge coeff_clk or negedge rst_n) begin
     if (!rst_n) begin
-      history1 <= '0;
-      history2 <= '0;
-      slope    <= '0;
-      curve    <= '0;
+      history <= '0;
+      slope   <= '0;
     end else begin
-      history1 <= input_sample;
-      history2 <= history1;
-      slope    <= slope_next;
-      curve    <= curve_next;
+      history <= input_sample;
+      slope   <= slope_next;
     end
   end
 
@@ -131,9 +117,8 @@ module mdbf_front_end (
       bcast_data <= '0;
     end else begin
       for (int beam = 0; beam < 2; beam++) begin
-        bcast_data[72*beam +: 72] <= {curve[2*beam+1], curve[2*beam],
-                                      slope[2*beam+1], slope[2*beam],
-                                      history1[2*beam+1], history1[2*beam]};
+        bcast_data[48*beam +: 48] <= {slope[2*beam+1], slope[2*beam],
+                                      history[2*beam+1], history[2*beam]};
       end
     end
   end

@@ -17,7 +17,7 @@ module mdbf_partition_config (
 
   // pair operands
   input  logic        apply_copy,
-  input  logic [2:0]  slot,
+  input  logic [7:0]  slot_select,
   output logic [11:0] slot_mu,
   output logic [11:0] slot_weight_i,
   output logic [11:0] slot_weight_q,
@@ -120,9 +120,17 @@ module mdbf_partition_config (
     end
   end
 
-  assign slot_mu       = mu_active[slot];
-  assign slot_weight_i = weight_active[slot][23:12];
-  assign slot_weight_q = weight_active[slot][11:0];
+  // operands of the pair in its slot
+  always_comb begin
+    slot_mu       = '0;
+    slot_weight_i = '0;
+    slot_weight_q = '0;
+    for (int s = 0; s < 8; s++) begin
+      slot_mu       = slot_mu | ({12{slot_select[s]}} & mu_active[s]);
+      slot_weight_i = slot_weight_i | ({12{slot_select[s]}} & weight_active[s][23:12]);
+      slot_weight_q = slot_weight_q | ({12{slot_select[s]}} & weight_active[s][11:0]);
+    end
+  end
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin

@@ -69,6 +69,17 @@ module mdbf_predistorter (
   logic signed [13:0]      data_x_q;
   logic signed [13:0]      data_x1_i;
   logic signed [13:0]      data_x1_q;
+
+  logic                    operand_valid;
+  logic [1:0]              operand_element;
+  logic                    operand_pd;
+  logic                    operand_tap;
+  logic signed [13:0]      operand_x_i;
+  logic signed [13:0]      operand_x_q;
+  logic signed [13:0]      operand_x1_i;
+  logic signed [13:0]      operand_x1_q;
+  logic [31:0]             operand_gain0;
+  logic [31:0]             operand_gain1;
   logic signed [13:0]      factor_x [8];
   logic [15:0]             factor_gain [8];
   logic [31:0]             gain0_used;
@@ -96,10 +107,10 @@ module mdbf_predistorter (
 
   logic signed [31:0]      tap_sum_i;
   logic signed [31:0]      tap_sum_q;
-  logic signed [13:0]      z_i;
-  logic signed [13:0]      z_q;
-  logic [27:0]             z;
-  logic [3:0][27:0]        hold_z;
+  logic signed [17:0]      x_wide_i;
+  logic signed [17:0]      x_wide_q;
+  logic [35:0]             z;
+  logic [3:0][35:0]        hold_z;
   logic                    hold_done;
 
   logic                    capture_clk;
@@ -189,13 +200,43 @@ module mdbf_predistorter (
     end
   end
 
+  // gain operands
+  // The read data registers stay at the macro pins, and this stage gives the
+  // wire from the pin edge to the multipliers a cycle of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid   <= 1'b0;
+      operand_element <= '0;
+      operand_pd      <= 1'b0;
+      operand_tap     <= 1'b0;
+      operand_x_i     <= '0;
+      operand_x_q     <= '0;
+      operand_x1_i    <= '0;
+      operand_x1_q    <= '0;
+      operand_gain0   <= '0;
+      operand_gain1   <= '0;
+    end else begin
+      operand_valid   <= data_valid;
+      operand_element <= data_element;
+      operand_pd      <= data_pd;
+      operand_tap     <= tap_select;
+      operand_x_i     <= data_x_i;
+      operand_x_q     <= data_x_q;
+      operand_x1_i    <= data_x1_i;
+      operand_x1_q    <= data_x1_q;
+      operand_gain0   <= tap0_rdata;
+      operand_gain1   <= tap1_rdata;
+    end
+  end
+
   // gain 1: products on the high and low gain bytes
   // Splitting the 16-bit gains keeps each multiplier to 14 x 8 bits. The byte
   // products are joined in gain 2 together with the complex sums. Products
   // are ordered ii, qq, iq, qi for x with G0, then for x[n-1] with G1.
-  assign factor_x    = '{data_x_i, data_x_q, data_x_i, data_x_q, data_x1_i, data_x1_q, data_x1_i, data_x1_q};
-  assign factor_gain = '{tap0_rdata[31:16], tap0_rdata[15:0], tap0_rdata[15:0], tap0_rdata[31:16],
-                         tap1_rdata[31:16], tap1_rdata[15:0], tap1_rdata[15:0], tap1_rdata[31:16]};
+  assign factor_x    = '{operand_x_i, operand_x_q, operand_x_i, operand_x_q,
+                         operand_x1_i, operand_x1_q, operand_x1_i, operand_x1_q};
+  assign factor_gain = '{operand_gain0[31:16], operand_gain0[15:0], operand_gain0[15:0], operand_gain0[31:16],
+                         operand_gain1[31:16], operand_gain1[15:0], operand_gain1[15:0], operand_gain1[31:16]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,11 +248,11 @@ module mdbf_predistorter (
       gain1_high    <= '{default: '0};
       gain1_low     <= '{default: '0};
     end else begin
-      gain1_valid   <= data_valid;
-      gain1_element <= data_element;
-      gain1_tap     <= tap_select;
-      gain1_pd      <= data_pd;
-      gain1_x       <= {data_x_i, data_x_q};
+      gain1_valid   <= operand_valid;
+      gain1_element <= operand_element;
+      gain1_tap     <= operand_tap;
+      gain1_pd      <= operand_pd;
+      gain1_x       <= {operand_x_i, operand_x_q};
       for (int k = 0; k < 8; k++) begin
         gain1_high[k] <= 22'(factor_x[k]) * 22'($signed(factor_gain[k][15:8]));
         gain1_low[k]  <= 22'(factor_x[k]) * 22'($signed({1'b0, factor_gain[k][7:0]}));
@@ -252,16 +293,18 @@ module mdbf_predistorter (
 
   // tap sum into the holding registers
   // Bypass selects x here rather than unity gains ahead of the multipliers,
-  // to keep the gain stage to one multiply.
+  // to keep the gain stage to one multiply. The rounded sum is held at 18
+  // bits and saturated on the way to the element output registers, which
+  // keeps the saturation out of the adder's cycle.
   assign tap_sum_i = gain2_s0_i + gain2_s1_i + ROUND_14;
   assign tap_sum_q = gain2_s0_q + gain2_s1_q + ROUND_14;
-  assign z_i       = saturate_14(tap_sum_i[31:14]);
-  assign z_q       = saturate_14(tap_sum_q[31:14]);
-  assign z         = gain2_pd ? {z_i, z_q} : gain2_x;
+  assign x_wide_i  = 18'($signed(gain2_x[27:14]));
+  assign x_wide_q  = 18'($signed(gain2_x[13:0]));
+  assign z         = gain2_pd ? {tap_sum_i[31:14], tap_sum_q[31:14]} : {x_wide_i, x_wide_q};
 
   for (genvar e = 0; e < 4; e++) begin : g_hold
     logic        hold_clk;
-    logic [27:0] z_word;
+    logic [35:0] z_word;
 
     mdbf_clock_gate u_hold_gate (
       .clk       (clk),
@@ -349,8 +392,8 @@ module mdbf_predistorter (
       elem_q <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        elem_i[e] <= hold_z[e][27:14];
-        elem_q[e] <= hold_z[e][13:0];
+        elem_i[e] <= saturate_14(hold_z[e][35:18]);
+        elem_q[e] <= saturate_14(hold_z[e][17:0]);
       end
     end
   end

@@ -3,29 +3,26 @@
 // ----------------------------------------------------------------------------
 
 module mdbf_slot_sequencer (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         bcast_valid,
-  input  logic [143:0] bcast_data,
-  input  logic         cfg_apply,
-  output logic         apply_copy,
-  output logic         slot_valid,
-  output logic [2:0]   slot,
-  output logic [11:0]  c0_i,
-  output logic [11:0]  c0_q,
-  output logic [11:0]  c1_i,
-  output logic [11:0]  c1_q,
-  output logic [11:0]  c2_i,
-  output logic [11:0]  c2_q
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        bcast_valid,
+  input  logic [95:0] bcast_data,
+  input  logic        cfg_apply,
+  output logic        apply_copy,
+  output logic        slot_valid,
+  output logic [2:0]  slot,
+  output logic [7:0]  slot_select,
+  output logic [11:0] c0_i,
+  output logic [11:0] c0_q,
+  output logic [11:0] c1_i,
+  output logic [11:0] c1_q
 );
 
-  logic         capture_clk;
-  logic [143:0] bcast_q;
-  logic         apply_pending;
-  logic         running;
-  logic [2:0]   count;
-  logic [71:0]  beam_word;
+  logic        capture_clk;
+  logic [95:0] bcast_q;
+  logic        apply_pending;
+  logic [47:0] beam_word;
 
   // broadcast capture
   mdbf_clock_gate u_capture_gate (
@@ -44,21 +41,22 @@ module mdbf_slot_sequencer (
   end
 
   // slot counter
+  // The count is kept one-hot, so each operand select is a plain and-or
+  // with no decoder in front of it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
-      count   <= '0;
+      slot_select <= '0;
     end else if (bcast_valid) begin
-      running <= 1'b1;
-      count   <= '0;
-    end else if (running) begin
-      running <= (count != 3'd7);
-      count   <= count + 3'd1;
+      slot_select <= 8'd1;
+    end else begin
+      slot_select <= {slot_select[6:0], 1'b0};
     end
   end
 
-  assign slot_valid = running;
-  assign slot       = count;
+  assign slot_valid = |slot_select;
+  assign slot[0]    = slot_select[1] | slot_select[3] | slot_select[5] | slot_select[7];
+  assign slot[1]    = slot_select[2] | slot_select[3] | slot_select[6] | slot_select[7];
+  assign slot[2]    = slot_select[4] | slot_select[5] | slot_select[6] | slot_select[7];
 
   // apply at the next sample boundary
   assign apply_copy = bcast_valid & (apply_pending | cfg_apply);
@@ -71,14 +69,12 @@ module mdbf_slot_sequencer (
     end
   end
 
-  // operands of the current pair's beam
-  assign beam_word = count[0] ? bcast_q[143:72] : bcast_q[71:0];
+  // coefficients of the current pair's beam
+  assign beam_word = slot[0] ? bcast_q[95:48] : bcast_q[47:0];
 
   assign c0_i = beam_word[11:0];
   assign c0_q = beam_word[23:12];
   assign c1_i = beam_word[35:24];
   assign c1_q = beam_word[47:36];
-  assign c2_i = beam_word[59:48];
-  assign c2_q = beam_word[71:60];
 
 endmodule

@@ -67,7 +67,7 @@ module mistassini_dbf (
   // front end and configuration bus
   logic              beam_overrun;
   logic              bcast_valid;
-  logic [143:0]      bcast_data;
+  logic [95:0]       bcast_data;
   logic [3:0]        cfg_valid;
   logic              cfg_write;
   logic [9:0]        cfg_addr;
