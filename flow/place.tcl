@@ -202,7 +202,10 @@ repair_design
 # routes start with the slack they are expected to take away.
 set margin [setup_margin place]
 set wns_before [sta::worst_slack_scene [sta::find_scene $slow_corner] max]
-repair_timing -setup -setup_margin $margin -repair_tns 20
+# Without -skip_buffering the repair strung some 30 buf_1 cells in series on
+# 20 um multiplier nets and ended 0.5 ns worse than it started; repair_design
+# has already buffered for fanout and slew.
+repair_timing -setup -setup_margin $margin -repair_tns 20 -skip_buffering
 detailed_placement
 optimize_mirroring
 global_connect
