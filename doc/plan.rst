@@ -405,13 +405,21 @@ pins face that strip, so every top-level wire stays in the strip and no signal
 uses the channels. The figures are recomputed from the first synthesis in
 section 12.
 
+The plan's first figures were a 680 um partition at x 15, 725, 1435 and
+2145 um. The partitions step by 710.4 um instead, the one step near 710 um that
+is a multiple of both the 0.48 um track pitch and the 23.68 um TopMetal1 strap
+pitch, so that partition pins fall on the top's tracks and the partitions'
+straps continue the top's. Each partition is 680.64 um wide so that the
+channels stay within 30 um, and the outline is 0.96 um wider for it.
+
 =============================  ===============================================================
 Item                           Size or place
 =============================  ===============================================================
-Block outline                  2840 x 1915 um (1.48:1), about 5.44 mm2
+Block outline                  2840.96 x 1915 um (1.48:1), about 5.44 mm2
 Top strip                      full width, y 15 to 355 um
-Partition                      680 x 1515 um each, at y 385 um, x 15, 725, 1435 and 2145 um
-Channels between partitions    30 um
+Partition                      680.64 x 1515 um each, at y 385 um, x 14.88, 725.28,
+                               1435.68 and 2146.08 um
+Channels between partitions    29.76 um
 Partition utilization          52% at floorplan, standard cells plus macros over the core
 Table SRAMs                    rotated (R90 and R270) along the partition's west and east
                                edges, y 60 to 763 um, pins facing inward
