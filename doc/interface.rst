@@ -13,26 +13,26 @@ The ports of ``mistassini_dbf`` are listed in the following table. All data is
 two's complement, and every data port is timed on ``clk`` except the ring
 ports.
 
-===========================================  ====  =====  =====  ===========  ==============================
-Port                                         Dir   Width  Edge   Clock        Budget in ``func``
-===========================================  ====  =====  =====  ===========  ==============================
-``clk``                                      in    1      west                7.407 ns period
-``ring_clk``                                 in    1      west                50 ns, asynchronous to ``clk``
-``rst_n``                                    in    1      west   async        main-domain reset, active low
-``ring_rst_n``                               in    1      west   async        ring-domain reset, active low
-``ring_in_valid``, ``ring_in_data[7:0]``     in    9      west   ``ring_clk`` input 20 ns
-``ring_out_valid``, ``ring_out_data[7:0]``   out   9      west   ``ring_clk`` output 20 ns
-``scan_en``, ``test_mode``                   in    2      west                held by mode
-``scan_in[10:0]``, ``scan_out[10:0]``        in,   22     west   see 2.3      25% of the shift period
+===========================================  ====  =====  =====  =============  ==============================
+Port                                         Dir   Width  Edge   Clock          Budget in ``func``
+===========================================  ====  =====  =====  =============  ==============================
+``clk``                                      in    1      west                  7.407 ns period
+``ring_clk``                                 in    1      west                  50 ns, asynchronous to ``clk``
+``rst_n``                                    in    1      west   async          main-domain reset, active low
+``ring_rst_n``                               in    1      west   async          ring-domain reset, active low
+``ring_in_valid``, ``ring_in_data[7:0]``     in    9      west   ``ring_clk``   input 20 ns
+``ring_out_valid``, ``ring_out_data[7:0]``   out   9      west   ``ring_clk``   output 20 ns
+``scan_en``, ``test_mode``                   in    2      west                  held by mode
+``scan_in[10:0]``, ``scan_out[10:0]``        in,   22     west   see 2.3        25% of the shift period
                                              out
-``beam_valid``                               in    1      south  ``clk``      input 2.6 ns
-``beam0_i``, ``beam0_q``, ``beam1_i``,       in    48     south  ``clk``      input 2.6 ns
+``beam_valid``                               in    1      south  ``clk``        input 2.6 ns
+``beam0_i``, ``beam0_q``, ``beam1_i``,       in    48     south  ``clk``        input 2.6 ns
 ``beam1_q`` (12 bits each)
-``obs_valid``, ``obs_i[11:0]``,              in    25     south  ``clk``      input 3.0 ns
+``obs_valid``, ``obs_i[11:0]``,              in    25     south  ``clk``        input 3.0 ns
 ``obs_q[11:0]``
-``elem_valid[3:0]``                          out   4      south  ``clk``      output 2.6 ns
-``elem00_i`` to ``elem15_q`` (14 bits each)  out   448    south  ``clk``      output 2.6 ns
-===========================================  ====  =====  =====  ===========  ==============================
+``elem_valid[3:0]``                          out   4      south  ``clk``        output 2.6 ns
+``elem00_i`` to ``elem15_q`` (14 bits each)  out   448    south  ``clk``        output 2.6 ns
+===========================================  ====  =====  =====  =============  ==============================
 
 ``elem_valid[p]`` marks the samples of elements ``4p`` to ``4p+3``. All four
 bits rise in the same cycle. In ``shift`` every port is budgeted at 25% of the
@@ -220,18 +220,18 @@ Address            Contents
 The top registers are listed in the following table. Reset values apply after
 ``rst_n``.
 
-=======  ============  ====  ===========  =========================================================
-Addr     Name          Acc   Reset        Fields
-=======  ============  ====  ===========  =========================================================
-0x0000   ID            R     0x4D440001   block identifier
-0x0001   STATUS        R/W1C 0x00000000   0 BEAM_OVERRUN (sticky, write 1 to clear),
-                                          1 CAPTURE_BUSY, 2 CAPTURE_DONE, 3 UPDATE_BUSY,
-                                          4 UPDATE_DONE (bits 1 to 4 read-only)
-0x0002   APPLY         W     0            any write sends one ``cfg_apply`` to all partitions
-0x0003   CAPTURE       R/W   0x00000000   3:0 ELEMENT, 15:8 DELAY; a write starts a capture
-0x0004   UPDATE        R/W   0x00000000   4:0 SHIFT; a write starts an update
-0x0005   OBS_GAIN      R/W   0x40000000   31:16 gain I, 15:0 gain Q, Q2.14
-=======  ============  ====  ===========  =========================================================
+=======  ============  =====  ===========  =========================================================
+Addr     Name          Acc    Reset        Fields
+=======  ============  =====  ===========  =========================================================
+0x0000   ID            R      0x4D440001   block identifier
+0x0001   STATUS        R/W1C  0x00000000   0 BEAM_OVERRUN (sticky, write 1 to clear),
+                                           1 CAPTURE_BUSY, 2 CAPTURE_DONE, 3 UPDATE_BUSY,
+                                           4 UPDATE_DONE (bits 1 to 4 read-only)
+0x0002   APPLY         W      0            any write sends one ``cfg_apply`` to all partitions
+0x0003   CAPTURE       R/W    0x00000000   3:0 ELEMENT, 15:8 DELAY; a write starts a capture
+0x0004   UPDATE        R/W    0x00000000   4:0 SHIFT; a write starts an update
+0x0005   OBS_GAIN      R/W    0x40000000   31:16 gain I, 15:0 gain Q, Q2.14
+=======  ============  =====  ===========  =========================================================
 
 A write to CAPTURE while a capture or an update runs is stored but starts
 nothing. A capture takes ELEMENT and DELAY at its start, and an update takes

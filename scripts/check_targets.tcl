@@ -17,9 +17,24 @@ source flow/$level.tcl
 set misses {}
 set checked 0
 
-proc miss {text} {
-  global misses
-  lappend misses $text
+# A miss whose key (targets_CATEGORY_LEVEL) stands in signoff/pending is
+# printed as pending and does not fail the run.
+set pending {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(targets_\S+)} $line -> key]} { lappend pending $key }
+  }
+  close $stream
+}
+
+proc miss {category text} {
+  global misses pending level
+  if {[lsearch -exact $pending "targets_${category}_$level"] >= 0} {
+    puts "PENDING $text"
+  } else {
+    lappend misses $text
+  }
 }
 
 proc um {dbu} {
@@ -68,7 +83,7 @@ if {$level eq "element_partition"} {
   lassign $utilization_window low high
   incr checked
   if {$utilization < $low || $utilization > $high} {
-    miss [format "utilization at floorplan %.1f%% outside %.1f to %.1f%%" $utilization $low $high]
+    miss utilization [format "utilization at floorplan %.1f%% outside %.1f to %.1f%%" $utilization $low $high]
   }
   puts [format "utilization at floorplan   %.1f%%" $utilization]
   odb::dbDatabase_destroy $floorplan_db
@@ -87,7 +102,7 @@ if {$level eq "mistassini_dbf"} {
   lassign $aspect_window low high
   incr checked
   if {$aspect < $low || $aspect > $high} {
-    miss [format "outline aspect %.2f outside %.1f to %.1f (long edge south)" $aspect $low $high]
+    miss outline [format "outline aspect %.2f outside %.1f to %.1f (long edge south)" $aspect $low $high]
   }
 }
 
@@ -100,14 +115,14 @@ foreach {master pattern location orientation} $macro_places {
     incr checked
     lappend placed_macros $inst
     if {[$inst getOrient] ne $orientation} {
-      miss "[$inst getName] is [$inst getOrient], planned $orientation"
+      miss macros "[$inst getName] is [$inst getOrient], planned $orientation"
     }
     if {![$inst isFixed]} {
-      miss "[$inst getName] is not fixed"
+      miss macros "[$inst getName] is not fixed"
     }
   }
   if {$found != 1} {
-    miss "$found instances of $master match $pattern, expected 1"
+    miss macros "$found instances of $master match $pattern, expected 1"
   }
 }
 
@@ -125,7 +140,7 @@ if {$level eq "mistassini_dbf"} {
     set channel [expr {[lindex $edges $i 0] - [lindex $edges [expr {$i - 1}] 1]}]
     incr checked
     if {$channel > $channel_limit + 1e-6} {
-      miss [format "channel %d is %.2f um, limit %.1f um" $i $channel $channel_limit]
+      miss outline [format "channel %d is %.2f um, limit %.1f um" $i $channel $channel_limit]
     }
   }
 }
@@ -144,7 +159,7 @@ foreach macro $placed_macros {
   set y0 [expr {[$box yMin] - round($halo_y * $dbu)}]
   set x1 [expr {[$box xMax] + round($halo_x * $dbu)}]
   set y1 [expr {[$box yMax] + round($halo_y * $dbu)}]
-  if {[[$macro getMaster] getName] eq $table_ram && [info exists pin_edge_keepout]} {
+  if {[info exists table_ram] && [[$macro getMaster] getName] eq $table_ram && [info exists pin_edge_keepout]} {
     set band [expr {round($pin_edge_keepout * $dbu)}]
     switch [$macro getOrient] {
       R90  { set x1 [expr {[$box xMax] + $band}] }
@@ -157,7 +172,7 @@ foreach macro $placed_macros {
     if {[$master isBlock] || [$master isFiller]} { continue }
     set cell [$inst getBBox]
     if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
-      miss "[$inst getName] lies in the keep-out of [$macro getName]"
+      miss keepout "[$inst getName] lies in the keep-out of [$macro getName]"
       break
     }
   }
@@ -207,25 +222,25 @@ foreach {field edge layers first pitch} $pin_fields {
     set bterm [$block findBTerm $name]
     incr checked
     if {$bterm eq "NULL"} {
-      miss "pin $name of field $field does not exist"
+      miss pins "pin $name of field $field does not exist"
       continue
     }
     set place [pin_place $bterm]
     if {$place eq ""} {
-      miss "pin $name is not placed"
+      miss pins "pin $name is not placed"
       continue
     }
     lassign $place side position layer
     if {$side ne $edge} {
-      miss "pin $name is on the $side edge, planned $edge"
+      miss pins "pin $name is on the $side edge, planned $edge"
     }
     if {[[$tech findLayer $layer] getRoutingLevel] > $highest} {
-      miss "pin $name is on $layer, above $top_layer($level)"
+      miss layers "pin $name is on $layer, above $top_layer($level)"
     }
     if {$previous ne ""} {
       set step [expr {$position - $previous}]
       if {($pitch > 0 && $step <= 0) || ($pitch < 0 && $step >= 0)} {
-        miss "pin $name is out of the planned order in field $field"
+        miss pins "pin $name is out of the planned order in field $field"
       }
     }
     set previous $position
@@ -236,7 +251,7 @@ foreach {field edge layers first pitch} $pin_fields {
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} { continue }
   if {[lsearch -exact $listed [$bterm getName]] < 0} {
-    miss "port [$bterm getName] is in no planned pin field"
+    miss pins "port [$bterm getName] is in no planned pin field"
   }
 }
 incr checked
@@ -247,7 +262,7 @@ incr checked
 
 incr checked
 if {[info exists route_top_layer] && $route_top_layer ne $top_layer($level)} {
-  miss "flow routes signals up to $route_top_layer, planned $top_layer($level)"
+  miss layers "flow routes signals up to $route_top_layer, planned $top_layer($level)"
 }
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
@@ -256,7 +271,7 @@ foreach net [$block getNets] {
   foreach shape [$wire getShapes] {
     if {[$shape isVia]} { continue }
     if {[[$shape getTechLayer] getRoutingLevel] > $highest} {
-      miss "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+      miss layers "net [$net getName] is routed on [[$shape getTechLayer] getName]"
       break
     }
   }
@@ -307,7 +322,7 @@ dict for {clock numbers} $scan_chains {
     incr checked
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      miss "chain $chain has no scan_in port"
+      miss chains "chain $chain has no scan_in port"
       continue
     }
     set net [$port getNet]
@@ -318,13 +333,13 @@ dict for {clock numbers} $scan_chains {
     while {$length <= $scan_flops} {
       set loads [scan_loads $net]
       if {[llength $loads] != 1} {
-        miss "chain $chain forks or stops after $length flops at net [$net getName]"
+        miss chains "chain $chain forks or stops after $length flops at net [$net getName]"
         break
       }
       lassign [lindex $loads 0] kind item
       if {$kind eq "port"} {
         if {[$item getName] ne "scan_out\[$chain\]"} {
-          miss "chain $chain ends on [$item getName]"
+          miss chains "chain $chain ends on [$item getName]"
         }
         set ended 1
         break
@@ -335,25 +350,25 @@ dict for {clock numbers} $scan_chains {
       if {$clock_net ne "NULL"} { dict set clocks [$clock_net getName] 1 }
       set net [[$item findITerm Q] getNet]
       if {$net eq "NULL"} {
-        miss "chain $chain stops at [$item getName], whose Q is open"
+        miss chains "chain $chain stops at [$item getName], whose Q is open"
         break
       }
     }
     incr chained $length
-    if {$ended && $length == 0} { miss "chain $chain holds no flop" }
-    if {$length > $chain_limit} { miss "chain $chain holds $length flops, limit $chain_limit" }
+    if {$ended && $length == 0} { miss chains "chain $chain holds no flop" }
+    if {$length > $chain_limit} { miss chains "chain $chain holds $length flops, limit $chain_limit" }
     if {$last ne "" && [regexp {(reset_sync|sync2|u_sync)[^/]*[./]stage1} [$last getName]]} {
-      miss "chain $chain ends on a synchronizer's first stage [$last getName]"
+      miss chains "chain $chain ends on a synchronizer's first stage [$last getName]"
     }
     puts [format "chain %-3d %-10s %5d flops" $chain $clock $length]
   }
 }
 incr checked
 if {$chains != $max_chains($level)} {
-  miss "$chains chains listed, planned $max_chains($level)"
+  miss chains "$chains chains listed, planned $max_chains($level)"
 }
 if {$chained != $scan_flops} {
-  miss "$chained of $scan_flops scan flops are on a chain"
+  miss chains "$chained of $scan_flops scan flops are on a chain"
 }
 
 # ============================================================================

@@ -19,7 +19,7 @@ for lef in $kit/sg13g2_sram/lef/RM_IHPSG13_{2P_256x32,1P_256x32,1P_256x64}_c2_bm
   lefs=$lefs,$lef
 done
 if [ "$level" = mistassini_dbf ]; then
-  lefs=$lefs,build/element_partition/views/element_partition.lef
+  lefs=$lefs,$PWD/build/element_partition/views/element_partition.lef
 fi
 
 klayout -zz -r scripts/layout_png.py -rd def_file=$build/5_place.def \
