@@ -490,10 +490,53 @@ included, more optimistic than the routed, extracted figure.
 12. Sizes and margins
 =====================
 
-The planned sizes are 18,000 cells per partition and 13,000 at the top.
+12.1 Cell counts and Farrow degree
+----------------------------------
 
-The Farrow degree is 1 (section 3.3). The first synthesis at degree 2 gave
-19,222 logic cells per partition, and one Horner step costs about 1,850 cells,
-so degree 1 comes nearest the planned size. At degree 1, with the operand and
-gain operand stages of sections 3.4 and 3.7, the partition synthesizes to
-19,358 logic cells (107.5% of plan).
+The planned sizes are 18,000 logic cells per partition and 13,000 at the top,
+about 85,000 in all. The Farrow degree is 1 (section 3.3). The first
+synthesis at degree 2 gave 19,222 logic cells per partition, and one Horner
+step costs about 1,850 cells (two 12 x 13 multipliers and their stage and
+broadcast registers), so degree 1 comes nearest the planned size. The counts
+of the trial netlist, without buffers and ties, are listed below.
+
+=================  ===========  =======  ==========  ============
+Level              Logic cells  Flops    Planned     Against plan
+=================  ===========  =======  ==========  ============
+element_partition  19,358       2,588    18,000      107.5%
+mistassini_dbf     5,718        1,169    13,000      44.0%
+Block              83,150                85,000      97.8%
+=================  ===========  =======  ==========  ============
+
+The top is well under its estimate because the ring node, the capture and the
+update engine need fewer cells than planned. The operand and gain operand
+stages of sections 3.4 and 3.7 cost about 220 flops per partition.
+
+12.2 Partition area and outline
+-------------------------------
+
+At the floorplan the partition holds 357,578 um2 of standard cells and
+192,533 um2 of SRAM in a core of 1,008,817 um2, which is 54.5% against the
+planned 52%. A 52% partition needs a core of about 1,057,900 um2, which with
+the core's 670.56 um width is about 1,578 um high, for an outline of about
+680.64 x 1,585 um. The outline is set from these figures at RTL freeze, and
+the block outline grows by the same 70 um to about 2,841 x 1,985 um (1.43:1).
+
+12.3 Margins
+------------
+
+The margins derived from the plan and the trial are listed below.
+
+==============================  =============================================================
+Item                            Margin
+==============================  =============================================================
+Latency                         22 of 26 cycles used, 4 left for stages that routing may need
+Channels                        29.76 um against 30 um
+SRAM read path                  5.3 ns clock-to-data at slow against 7.407 ns less 0.22 ns
+                                uncertainty and the register's setup, about 1.2 ns; the wire
+                                to the gain stage has a cycle of its own
+Setup margin at placement       0.6 ns, from the technology set-up, until correlation
+IR drop                         1.2% (14.4 mV) in a partition, 0.8% (9.6 mV) at the top
+Partition pin window            440 pins at 0.96 um, 421 um of the south edge
+Top south pins                  526 pins at 1.92 um in two clusters between the capture SRAMs
+==============================  =============================================================

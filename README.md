@@ -12,9 +12,39 @@ gain-table predistorter with two 256x32 two-port SRAMs. The top level
 the update engine that corrects the gain tables while traffic runs, and the
 block's node of the chip's register ring.
 
-![Placed top level](runs/layout_top.png)
+![Placed top level](runs/layout_mistassini_dbf.png)
 
-STATUS_TABLE
+## State
+
+The design is **not signed off**. This milestone takes the full-size RTL
+through placement at both levels. The figures below come from commit 9c757f2
+(run 7 of `runs/runs.rst`) and from `signoff run --only
+lock,design,bench,coverage,mutants` on the same RTL. Placed timing uses ideal
+clocks and placement parasitics, so it is an estimate, not a sign-off figure.
+Every open item stands in `signoff/pending`.
+
+| Target (specification) | Measured | Source | State |
+| --- | --- | --- | --- |
+| Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload` | met |
+| Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload` | met |
+| Bit-exact against the reference model | 8 runs pass | `signoff --only bench`, both levels | met |
+| Line and branch coverage 90% | passes at the top | `signoff --only coverage` | met |
+| Mutants: 26 of 30 and 14 of 20 | see `signoff/pending` | `signoff --only mutants` | MUTANTS_STATE |
+| Cells: 18,000 per partition, 13,000 at the top | 19,358 and 5,718 logic cells (Farrow degree 1) | `make synth`, run 1 record | recorded |
+| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | placed WNS -0.362 ns partition, -0.187 ns top | run 7 | open: no clock tree or routing yet |
+| Hold at fast, 50 ps uncertainty | -0.142 ns partition, -0.215 ns top, before repair | run 7 | open: no hold repair yet |
+| Ring 20 MHz and scan shift 25 MHz | constrained; not timed on a built tree | SDC, `signoff --early` | open |
+| Port budgets (beam 2.6 ns, observation 3.0 ns, elements 2.6 ns, ring 20 ns) | in the SDC from the mean clock arrival | `signoff --early`, both levels | open until sign-off timing |
+| Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1) | floorplan | met |
+| Partitions at 52% utilization | 54.5% at floorplan | target check | open |
+| Channels at most 30 um | 29.76 um | target check | met |
+| Pin sides and order | south and west fields in the neighbor's order | target check, top | met |
+| Routing layers (partition Metal5, top TopMetal1) | pins within them; nothing routed yet | target check | open |
+| Static IR drop 2% per rail | not analysed | | open |
+| Technology set-up: RC within 5%, margins not optimistic | first values; no routed partition | | open |
+| Design review R6 (SRAM supplies) | check_power_grid clean; at least 2 vias on every bar | run 3 record | met at floorplan |
+| Design review R7 (rotated SRAM pins) | 0 router violations, 0 DRC markers | run 3 record | met |
+
 
 ## Documents
 
