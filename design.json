@@ -65,7 +65,8 @@
       "+test=gaps",
       "+test=ring",
       "+test=reset_ring",
-      "+test=reset_main"
+      "+test=reset_main",
+      "+test=tap"
     ]
   },
   "spec": "doc/plan.rst",

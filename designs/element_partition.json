@@ -54,7 +54,8 @@
       "+test=gaps",
       "+test=ring",
       "+test=reset_ring",
-      "+test=reset_main"
+      "+test=reset_main",
+      "+test=tap"
     ]
   },
   "spec": "doc/plan.rst",

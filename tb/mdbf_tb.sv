@@ -1058,6 +1058,71 @@ module mdbf_tb;
     check_tables_after();
   endtask
 
+  // --------------------------------------------------------------------- tap
+  function automatic logic [31:0] tag_code(input int tag);
+    return {8'h00, 12'(tag), ~12'(tag)};
+  endfunction
+
+  // Capture of one bypassed element, started while the stream runs. The
+  // observation words carry the sample number, so each reference word is
+  // checked against the output of its own sample.
+  task automatic tap_pass(input int element, input int pass);
+    int start_at = 6 + 3 * pass;
+    int origin;
+    int k;
+    logic [31:0] data;
+
+    // Two zero samples clear the front-end and element histories, so the
+    // stream can start again from sample 0 without a reset.
+    if (pass != 0)
+      repeat (2) begin
+        beam_pulse(TAG_UNCHECKED, 48'h0);
+        repeat (SAMPLE_CYCLES - 2) @(negedge clk);
+      end
+    fork
+      stream_run(0, sample_count - 1);
+      begin
+        wait (stream_next >= start_at);
+        start_capture(element, 0);
+      end
+    join
+    drain();
+    wait_status(S_CAPTURE_DONE, 1'b1, 8, "CAPTURE_DONE");
+
+    // first captured sample
+    ring_read(16'h0200, data);
+    origin = int'(data[23:12]);
+    if (data !== tag_code(origin) || origin < start_at - 1 || origin + 255 >= sample_count) begin
+      mismatch($sformatf("capture of element %0d: observation capture 0 reads %08h", element, data));
+      return;
+    end
+    $display("capture of element %0d holds samples %0d to %0d", element, origin, origin + 255);
+
+    // spot entries
+    k = 0;
+    while (k < 256) begin
+      ring_check(16'h0200 + 16'(k), tag_code(origin + k),
+                 $sformatf("observation capture %0d of element %0d", k, element));
+      ring_check(16'h0100 + 16'(k), {4'h0, elem_word(expect_mem[origin + k][447:0], element)},
+                 $sformatf("reference capture %0d of element %0d", k, element));
+      ring_check(16'h0300 + 16'(k), 32'h4000_0000, $sformatf("G0 capture %0d of element %0d", k, element));
+      ring_check(16'h0400 + 16'(k), 32'h0, $sformatf("G1 capture %0d of element %0d", k, element));
+      k = k < 4 ? k + 1 : k == 235 ? 255 : k + 21;
+    end
+  endtask
+
+  // Local elements 0 to 3 of the bypassed partitions 0, 2 and 3
+  task automatic test_tap();
+    int elements [4] = '{0, 9, 14, 3};
+    load_scenario("capture", 1'b1);
+    for (int i = 0; i < sample_count; i++) obs_mem[i] = tag_code(i);
+    reset_both();
+    configure();
+    obs_enable = 1'b1;
+    foreach (elements[i]) tap_pass(elements[i], i);
+    check_status_word(32'h0000_0004, "after the captures");
+  endtask
+
   // -------------------------------------------------------------------- gaps
   task automatic run_update(input int element, input int max_polls);
     int first_sample = stream_next;
@@ -1142,9 +1207,11 @@ module mdbf_tb;
     logic [31:0] data;
     logic [31:0] status;
     logic [15:0] unmapped [12];
+    int          control_neighbours [5];
 
     unmapped = '{16'h0006, 16'h0007, 16'h00ff, 16'h0500, 16'h0fff, 16'h1021,
                  16'h10ff, 16'h1300, 16'h17ff, 16'h2000, 16'h8000, 16'hffff};
+    control_neighbours = '{'h021, 'h028, 'h030, 'h060, 'h0a0};
     load_scenario("capture", 1'b1);
     reset_both();
 
@@ -1195,6 +1262,18 @@ module mdbf_tb;
     ring_check(control_addr(0), 32'h0, "CONTROL of partition 0 after unmapped writes");
     ring_check(mu_addr(0, 1), 32'h0, "MU[1] of partition 0 after unmapped writes");
     ring_check(A_STATUS, 32'h0, "STATUS after unmapped writes");
+
+    // unmapped local addresses with PD_ENABLE set
+    // Each address differs from CONTROL in one bit of the register decode.
+    for (int p = 0; p < 4; p++) ring_write(control_addr(p), 32'h1);
+    for (int p = 0; p < 4; p++) begin
+      foreach (control_neighbours[i])
+        ring_check(part_addr(p, control_neighbours[i]), 32'h0,
+                   $sformatf("local address %03h of partition %0d with PD_ENABLE set", control_neighbours[i], p));
+      ring_check(control_addr(p), 32'h1, $sformatf("CONTROL of partition %0d after a write of 1", p));
+    end
+    for (int p = 0; p < 4; p++) ring_write(control_addr(p), 32'h0);
+    ring_check(control_addr(3), 32'h0, "CONTROL of partition 3 after a write of 0");
 
     // writes with the read right behind, idle
     begin
@@ -1609,6 +1688,27 @@ module mdbf_tb;
     ring_check(target, held_value[target], $sformatf("table entry after the WRITE at ring edge %0d", first_edge));
   endtask
 
+  // In test mode rst_n reaches every register directly, so a pulse between
+  // two clk edges must clear the whole pipeline without an edge to help it.
+  // One sample is sent per pulse and the pulse moves one stage further each
+  // time. Outputs are zero because the configuration is already reset.
+  task automatic test_mode_resets();
+    test_mode = 1'b1;
+    for (int stage = 0; stage < LATENCY_LIMIT; stage++) begin
+      beam_pulse(TAG_ZERO, beam_mem[stage % sample_count][47:0]);
+      repeat (stage) @(negedge clk);
+      #0.5;
+      rst_n = 1'b0;
+      #1.0;
+      rst_n = 1'b1;
+      if (elem_valid !== 4'h0 || elem_bus !== '0)
+        mismatch($sformatf("test-mode rst_n pulse %0d cycles after E0 left elem_valid %b or outputs set", stage,
+                           elem_valid));
+      repeat (LATENCY_LIMIT + 8) @(negedge clk);
+    end
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_reset_main();
     logic [15:0] targets [4];
     reset_case_t cases [6];
@@ -1639,6 +1739,8 @@ module mdbf_tb;
     stream_pause = 1'b0;
     drain();
 
+    test_mode_resets();
+
     // a clean start reproduces the workload from zero histories
     reset_main_only(20);
     zero_outputs = 1'b0;
@@ -1667,6 +1769,7 @@ module mdbf_tb;
       "ring":       test_ring();
       "reset_ring": test_reset_ring();
       "reset_main": test_reset_main();
+      "tap":        test_tap();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
