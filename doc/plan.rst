@@ -209,19 +209,25 @@ Stage           Result                                                          
 ==============  ======================================================================  ==========
 Table read      both tables sample address, read enable and element history             E10 + 2e
 Read data       ``G0`` and ``G1`` registered beside the macros                          E11 + 2e
-Gain operands   ``G0``, ``G1``, ``x`` and ``x[n-1]`` registered beside the multipliers  E12 + 2e
-Gain 1          eight products of 14 x 16 bits (``x`` with ``G0``, ``x[n-1]`` with      E13 + 2e
-                ``G1``)
-Gain 2          ``s0 = x G0`` and ``s1 = x[n-1] G1`` as complex products, 31 bits       E14 + 2e
+Gain operands   ``G0``, ``G1``, ``x`` and ``x[n-1]`` registered beside gain 1           E12 + 2e
+Gain 1          ``s0 + s1 + 2^13`` for each part as a sum word and a carry word         E13 + 2e
+Gain 2          carry out of bits 13 to 0 of the two words                              E14 + 2e
 Tap sum         ``rnd(s0 + s1, 14)`` for each part, 18 bits, held per element           E15 + 2e
 ==============  ======================================================================  ==========
 
 The read data registers stay at the macro pins. The gain operand registers
-give the wire from the macros' pin edge to the multipliers a cycle of its own,
-because the read data arrives 5.3 ns after the clock at the slow corner. The
-output ``z = sat(rnd(s0 + s1, 14), 14)`` is saturated between the holding
-registers and the element output registers (section 3.8), so the tap sum's
-cycle holds only the adder.
+give the wire from the macros' pin edge to gain 1 a cycle of its own,
+because the read data arrives 5.3 ns after the clock at the slow corner.
+
+Gain 1 recodes each 16-bit gain part into eight radix-4 Booth digits, so that
+each of the four products of a part adds eight rows of 0, x or 2x, negated
+where needed. The 32 rows, one correction word per product for the negated
+rows and the rounding constant are reduced to a sum word and a carry word with
+carry-save adders. No carry crosses the words until gain 2 adds bits 13 to 0
+for the rounding carry, and the tap sum adds the upper 18 bits. The output
+``z = sat(rnd(s0 + s1, 14), 14)`` is saturated between the holding registers
+and the element output registers (section 3.8), so the tap sum's cycle holds
+only the adder.
 
 ``CONTROL.PD_ENABLE`` of 0 (the reset value) puts the predistorter in bypass.
 Then ``z = x``, the tables are not read, and the element history still moves.
@@ -503,14 +509,15 @@ of the trial netlist, without buffers and ties, are listed below.
 =================  ===========  =======  ==========  ============
 Level              Logic cells  Flops    Planned     Against plan
 =================  ===========  =======  ==========  ============
-element_partition  19,358       2,588    18,000      107.5%
+element_partition  19,940       2,302    18,000      110.8%
 mistassini_dbf     5,718        1,169    13,000      44.0%
-Block              83,150                85,000      97.8%
+Block              85,478                85,000      100.6%
 =================  ===========  =======  ==========  ============
 
 The top is well under its estimate because the ring node, the capture and the
-update engine need fewer cells than planned. The operand and gain operand
-stages of sections 3.4 and 3.7 cost about 220 flops per partition.
+update engine need fewer cells than planned. The partition's gain multiply
+(section 3.7) reduces its rows with carry-save adders, which costs about 580
+cells and saves 286 flops and 5.7% of logic area against two-stage products.
 
 12.2 Partition area and outline
 -------------------------------

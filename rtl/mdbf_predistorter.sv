@@ -42,8 +42,68 @@ module mdbf_predistorter (
     return value[13:0];
   endfunction
 
-  localparam logic [31:0]        GAIN_UNITY = 32'h4000_0000;
-  localparam logic signed [31:0] ROUND_14   = 32'sd8192;
+  // One row of 3:2 compressors, as {sum, carry}
+  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // One radix-4 Booth row: x times the digit of bits {b2, b1, b0}, shifted
+  // by two bits a digit, as {negated, row}. A negated row still needs +1 at
+  // its shift, and a subtracted product negates every digit.
+  function automatic logic [32:0] booth_row(input logic signed [13:0] x, input logic [2:0] bits,
+                                            input logic subtract, input int digit);
+    logic        negated;
+    logic        one;
+    logic        two;
+    logic [31:0] multiple;
+    negated  = bits[2] ^ subtract;
+    one      = bits[1] ^ bits[0];
+    two      = (bits[2] & !bits[1] & !bits[0]) | (!bits[2] & bits[1] & bits[0]);
+    multiple = one ? 32'(x) : (two ? 32'(x) << 1 : 32'd0);
+    return {negated, (negated ? ~multiple : multiple) << (2 * digit)};
+  endfunction
+
+  // Thirty-seven terms to a sum and a carry word, by eight levels of
+  // compressors
+  function automatic logic [63:0] carry_save_37(input logic [31:0] term [37]);
+    logic [31:0] level1 [25];
+    logic [31:0] level2 [17];
+    logic [31:0] level3 [12];
+    logic [31:0] level4 [8];
+    logic [31:0] level5 [6];
+    logic [31:0] level6 [4];
+    logic [31:0] level7 [3];
+    for (int k = 0; k < 12; k++) begin
+      {level1[2 * k], level1[2 * k + 1]} = compress(term[3 * k], term[3 * k + 1], term[3 * k + 2]);
+    end
+    level1[24] = term[36];
+    for (int k = 0; k < 8; k++) begin
+      {level2[2 * k], level2[2 * k + 1]} = compress(level1[3 * k], level1[3 * k + 1], level1[3 * k + 2]);
+    end
+    level2[16] = level1[24];
+    for (int k = 0; k < 5; k++) begin
+      {level3[2 * k], level3[2 * k + 1]} = compress(level2[3 * k], level2[3 * k + 1], level2[3 * k + 2]);
+    end
+    level3[10] = level2[15];
+    level3[11] = level2[16];
+    for (int k = 0; k < 4; k++) begin
+      {level4[2 * k], level4[2 * k + 1]} = compress(level3[3 * k], level3[3 * k + 1], level3[3 * k + 2]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      {level5[2 * k], level5[2 * k + 1]} = compress(level4[3 * k], level4[3 * k + 1], level4[3 * k + 2]);
+    end
+    level5[4] = level4[6];
+    level5[5] = level4[7];
+    for (int k = 0; k < 2; k++) begin
+      {level6[2 * k], level6[2 * k + 1]} = compress(level5[3 * k], level5[3 * k + 1], level5[3 * k + 2]);
+    end
+    {level7[0], level7[1]} = compress(level6[0], level6[1], level6[2]);
+    level7[2] = level6[3];
+    return compress(level7[0], level7[1], level7[2]);
+  endfunction
+
+  localparam logic [31:0] GAIN_UNITY = 32'h4000_0000;
+  localparam logic [31:0] ROUND_14   = 32'd8192;
 
   logic [13:0]             magnitude_i;
   logic [13:0]             magnitude_q;
@@ -80,8 +140,10 @@ module mdbf_predistorter (
   logic signed [13:0]      operand_x1_q;
   logic [31:0]             operand_gain0;
   logic [31:0]             operand_gain1;
-  logic signed [13:0]      factor_x [8];
-  logic [15:0]             factor_gain [8];
+  logic signed [13:0]      pair_x [4];
+  logic [16:0]             pair_gain_i [4];
+  logic [16:0]             pair_gain_q [4];
+  logic [3:0]              pair_subtract_i;
   logic [31:0]             gain0_used;
   logic [31:0]             gain1_used;
   logic                    tap_select;
@@ -91,22 +153,31 @@ module mdbf_predistorter (
   logic                    gain1_tap;
   logic                    gain1_pd;
   logic [27:0]             gain1_x;
-  logic signed [21:0]      gain1_high [8];
-  logic signed [21:0]      gain1_low [8];
-  logic signed [30:0]      product [8];
+  logic [31:0]             term_i [37];
+  logic [31:0]             term_q [37];
+  logic [63:0]             carry_save_i;
+  logic [63:0]             carry_save_q;
+  logic [31:0]             gain1_sum_i;
+  logic [31:0]             gain1_sum_q;
+  logic [31:0]             gain1_carry_i;
+  logic [31:0]             gain1_carry_q;
+  logic [14:0]             low_sum_i;
+  logic [14:0]             low_sum_q;
 
   logic                    gain2_valid;
   logic [1:0]              gain2_element;
   logic                    gain2_tap;
   logic                    gain2_pd;
   logic [27:0]             gain2_x;
-  logic signed [30:0]      gain2_s0_i;
-  logic signed [30:0]      gain2_s0_q;
-  logic signed [30:0]      gain2_s1_i;
-  logic signed [30:0]      gain2_s1_q;
+  logic [17:0]             gain2_sum_i;
+  logic [17:0]             gain2_sum_q;
+  logic [17:0]             gain2_carry_i;
+  logic [17:0]             gain2_carry_q;
+  logic                    gain2_round_i;
+  logic                    gain2_round_q;
 
-  logic signed [31:0]      tap_sum_i;
-  logic signed [31:0]      tap_sum_q;
+  logic [17:0]             tap_sum_i;
+  logic [17:0]             tap_sum_q;
   logic signed [17:0]      x_wide_i;
   logic signed [17:0]      x_wide_q;
   logic [35:0]             z;
@@ -202,7 +273,7 @@ module mdbf_predistorter (
 
   // gain operands
   // The read data registers stay at the macro pins, and this stage gives the
-  // wire from the pin edge to the multipliers a cycle of its own.
+  // wire from the pin edge to gain 1 a cycle of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid   <= 1'b0;
@@ -229,14 +300,37 @@ module mdbf_predistorter (
     end
   end
 
-  // gain 1: products on the high and low gain bytes
-  // Splitting the 16-bit gains keeps each multiplier to 14 x 8 bits. The byte
-  // products are joined in gain 2 together with the complex sums. Products
-  // are ordered ii, qq, iq, qi for x with G0, then for x[n-1] with G1.
-  assign factor_x    = '{operand_x_i, operand_x_q, operand_x_i, operand_x_q,
-                         operand_x1_i, operand_x1_q, operand_x1_i, operand_x1_q};
-  assign factor_gain = '{operand_gain0[31:16], operand_gain0[15:0], operand_gain0[15:0], operand_gain0[31:16],
-                         operand_gain1[31:16], operand_gain1[15:0], operand_gain1[15:0], operand_gain1[31:16]};
+  // gain 1: both complex products and their sum, in carry-save form
+  // z = s0 + s1 is taken as one sum, for each part, of four products x g and
+  // the rounding constant. Every gain part is Booth recoded into eight
+  // digits, so each product adds eight rows of 0, x or 2x. The 32 rows, their
+  // four correction words and the constant are reduced to a sum and a carry
+  // word without a carry-propagate adder. The gain parts carry a zero below
+  // bit 0 for the first digit, and the I part subtracts x_q G_q.
+  assign pair_x          = '{operand_x_i, operand_x_q, operand_x1_i, operand_x1_q};
+  assign pair_gain_i     = '{{operand_gain0[31:16], 1'b0}, {operand_gain0[15:0], 1'b0},
+                             {operand_gain1[31:16], 1'b0}, {operand_gain1[15:0], 1'b0}};
+  assign pair_gain_q     = '{{operand_gain0[15:0], 1'b0}, {operand_gain0[31:16], 1'b0},
+                             {operand_gain1[15:0], 1'b0}, {operand_gain1[31:16], 1'b0}};
+  assign pair_subtract_i = 4'b1010;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      term_i[32 + p] = '0;
+      term_q[32 + p] = '0;
+      for (int j = 0; j < 8; j++) begin
+        {term_i[32 + p][2 * j], term_i[8 * p + j]} = booth_row(pair_x[p], pair_gain_i[p][2 * j +: 3],
+                                                               pair_subtract_i[p], j);
+        {term_q[32 + p][2 * j], term_q[8 * p + j]} = booth_row(pair_x[p], pair_gain_q[p][2 * j +: 3],
+                                                               1'b0, j);
+      end
+    end
+    term_i[36] = ROUND_14;
+    term_q[36] = ROUND_14;
+  end
+
+  assign carry_save_i = carry_save_37(term_i);
+  assign carry_save_q = carry_save_37(term_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,27 +339,28 @@ module mdbf_predistorter (
       gain1_tap     <= 1'b0;
       gain1_pd      <= 1'b0;
       gain1_x       <= '0;
-      gain1_high    <= '{default: '0};
-      gain1_low     <= '{default: '0};
+      gain1_sum_i   <= '0;
+      gain1_sum_q   <= '0;
+      gain1_carry_i <= '0;
+      gain1_carry_q <= '0;
     end else begin
       gain1_valid   <= operand_valid;
       gain1_element <= operand_element;
       gain1_tap     <= operand_tap;
       gain1_pd      <= operand_pd;
       gain1_x       <= {operand_x_i, operand_x_q};
-      for (int k = 0; k < 8; k++) begin
-        gain1_high[k] <= 22'(factor_x[k]) * 22'($signed(factor_gain[k][15:8]));
-        gain1_low[k]  <= 22'(factor_x[k]) * 22'($signed({1'b0, factor_gain[k][7:0]}));
-      end
+      gain1_sum_i   <= carry_save_i[63:32];
+      gain1_sum_q   <= carry_save_q[63:32];
+      gain1_carry_i <= carry_save_i[31:0];
+      gain1_carry_q <= carry_save_q[31:0];
     end
   end
 
-  // gain 2: complex products
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      product[k] = (31'(gain1_high[k]) <<< 8) + 31'(gain1_low[k]);
-    end
-  end
+  // gain 2: carry out of bits 13 to 0
+  // Only the rounding carry of the low bits is kept, so the tap sum adds 18
+  // bits.
+  assign low_sum_i = {1'b0, gain1_sum_i[13:0]} + {1'b0, gain1_carry_i[13:0]};
+  assign low_sum_q = {1'b0, gain1_sum_q[13:0]} + {1'b0, gain1_carry_q[13:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,33 +369,37 @@ module mdbf_predistorter (
       gain2_tap     <= 1'b0;
       gain2_pd      <= 1'b0;
       gain2_x       <= '0;
-      gain2_s0_i    <= '0;
-      gain2_s0_q    <= '0;
-      gain2_s1_i    <= '0;
-      gain2_s1_q    <= '0;
+      gain2_sum_i   <= '0;
+      gain2_sum_q   <= '0;
+      gain2_carry_i <= '0;
+      gain2_carry_q <= '0;
+      gain2_round_i <= 1'b0;
+      gain2_round_q <= 1'b0;
     end else begin
       gain2_valid   <= gain1_valid;
       gain2_element <= gain1_element;
       gain2_tap     <= gain1_tap;
       gain2_pd      <= gain1_pd;
       gain2_x       <= gain1_x;
-      gain2_s0_i    <= product[0] - product[1];
-      gain2_s0_q    <= product[2] + product[3];
-      gain2_s1_i    <= product[4] - product[5];
-      gain2_s1_q    <= product[6] + product[7];
+      gain2_sum_i   <= gain1_sum_i[31:14];
+      gain2_sum_q   <= gain1_sum_q[31:14];
+      gain2_carry_i <= gain1_carry_i[31:14];
+      gain2_carry_q <= gain1_carry_q[31:14];
+      gain2_round_i <= low_sum_i[14];
+      gain2_round_q <= low_sum_q[14];
     end
   end
 
   // tap sum into the holding registers
-  // Bypass selects x here rather than unity gains ahead of the multipliers,
-  // to keep the gain stage to one multiply. The rounded sum is held at 18
-  // bits and saturated on the way to the element output registers, which
-  // keeps the saturation out of the adder's cycle.
-  assign tap_sum_i = gain2_s0_i + gain2_s1_i + ROUND_14;
-  assign tap_sum_q = gain2_s0_q + gain2_s1_q + ROUND_14;
+  // Bypass selects x here rather than unity gains ahead of gain 1, to keep a
+  // select out of the Booth rows. The rounded sum is held at 18 bits and
+  // saturated on the way to the element output registers, which keeps the
+  // saturation out of the adder's cycle.
+  assign tap_sum_i = gain2_sum_i + gain2_carry_i + 18'(gain2_round_i);
+  assign tap_sum_q = gain2_sum_q + gain2_carry_q + 18'(gain2_round_q);
   assign x_wide_i  = 18'($signed(gain2_x[27:14]));
   assign x_wide_q  = 18'($signed(gain2_x[13:0]));
-  assign z         = gain2_pd ? {tap_sum_i[31:14], tap_sum_q[31:14]} : {x_wide_i, x_wide_q};
+  assign z         = gain2_pd ? {tap_sum_i, tap_sum_q} : {x_wide_i, x_wide_q};
 
   for (genvar e = 0; e < 4; e++) begin : g_hold
     logic        hold_clk;
