@@ -522,12 +522,10 @@ cells and saves 286 flops and 5.7% of logic area against two-stage products.
 12.2 Partition area and outline
 -------------------------------
 
-At the floorplan the partition holds 357,578 um2 of standard cells and
-192,533 um2 of SRAM in a core of 1,008,817 um2, which is 54.5% against the
-planned 52%. A 52% partition needs a core of about 1,057,900 um2, which with
-the core's 670.56 um width is about 1,578 um high, for an outline of about
-680.64 x 1,585 um. The outline is set from these figures at RTL freeze, and
-the block outline grows by the same 70 um to about 2,841 x 1,985 um (1.43:1).
+At the floorplan of run 8 the partition holds 332,930 um2 of standard cells
+and 192,533 um2 of SRAM in a core of 1,008,817 um2, which is 52.1% against the
+planned 52%. The plan's 680.64 x 1515 um outline therefore stands. Run 7,
+before the gain multiply of section 3.7 was rewritten, had 54.5%.
 
 12.3 Margins
 ------------

@@ -25,16 +25,17 @@ about 50 flops of stage and broadcast registers. Degree 1 therefore gives
 about 17,400 cells and degree 3 about 21,100, and degree 1 comes nearest the
 planned 18,000. The degree was set to 1.
 
-At degree 1 with the operand stages of run 4, the counts are as follows
-(``make synth``, commit of run 7).
+At degree 1 the counts are as follows (``make synth``), first with the
+operand stages of run 4 and then with the gain multiply of run 8.
 
-=================  ===========  =======  ===========  ===========
-Level              Logic cells  Flops    Plan         Against plan
-=================  ===========  =======  ===========  ===========
-element_partition  19,358       2,588    18,000       107.5%
-mistassini_dbf     5,718        1,169    13,000       44.0%
-Block              83,150                85,000       97.8%
-=================  ===========  =======  ===========  ===========
+=======================  ===========  =======  ===========  ============
+Level and run            Logic cells  Flops    Plan         Against plan
+=======================  ===========  =======  ===========  ============
+element_partition, 7     19,358       2,588    18,000       107.5%
+element_partition, 8     19,940       2,302    18,000       110.8%
+mistassini_dbf, 7 and 8  5,718        1,169    13,000       44.0%
+Block, 8                 85,478                85,000       100.6%
+=======================  ===========  =======  ===========  ============
 
 The committed degree-2 RTL after the first timing fixes, synthesized with the
 same script, gives 21,519 cells per partition, so the step's cost stands. The

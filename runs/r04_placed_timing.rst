@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==========================================
-Runs 4 to 7: pipelining and placed timing
+Runs 4 to 8: pipelining and placed timing
 ==========================================
 
 Run 2's worst partition paths after placement were the slot counter into the
@@ -37,13 +37,22 @@ Run    Change                      Before repair    After        TNS after
 5      no rebuffering              -0.926           -0.284       -3.2
 6      680.64 um outline           -0.813           -0.419       -3.2
 7      second repair round         -0.813           -0.362       -2.6
+8      Booth-recoded gain rows     -0.637           +0.054       0.0
 =====  ==========================  ===============  ===========  ============
 
-The remaining paths near -0.2 ns are multiplier stages: Gain 1, Gain 2, the
-Horner step and Weight 1. ABC maps each product's final adder as a ripple
-chain, because synthesis sees no wire and no scan-flop setup. The read data
-registers are placed a median of about 216 um from the table pins, which the
-plan expects at the pins. Neither was changed here.
+Run 7's worst paths were Gain 2 (-0.36 ns, a 31-bit adder after the byte
+products) and Gain 1 (-0.19 ns). Run 8 recodes each gain part into radix-4
+Booth rows and reduces all rows of both products, with the rounding constant,
+to a sum word and a carry word by carry-save adders in Gain 1. Gain 2 then adds
+only bits 13 to 0 for the rounding carry and the tap sum the upper 18 bits. No
+stage was added. The partition's logic cells rise from 19,358 to 19,940, while
+its flops fall from 2,588 to 2,302 and its logic area by 5.7%.
+
+After run 8 the nearest paths are the Horner step and Weight 1, whose
+products' final adders ABC maps as near-ripple chains because synthesis sees
+no wire and no scan-flop setup. The read data registers are placed a median
+of about 216 um from the table pins (run 4), which the plan expects at the
+pins. Neither was changed here.
 
 Hold before repair is -0.34 ns at slow and -0.14 ns at fast on the
 partition. It is worst on the table SRAMs' write-data inputs and the gain

@@ -121,7 +121,26 @@ figure that the run did not produce.
      - ``-``
      - 134,750
 
-Runs 1, 2 and 4 to 7 are described in the records below. The global-route
+   * - 8
+     - partition, Booth-recoded gain rows
+     - placement
+     - +0.054
+     - 0.0
+     - -0.379 / -0.158
+     - ``-``
+     - ``-``
+     - 366,001
+   * - 8
+     - top, on run 8's partition views
+     - placement
+     - -0.318
+     - -0.8
+     - -0.514 / -0.217
+     - ``-``
+     - ``-``
+     - 135,186
+
+Runs 1, 2 and 4 to 8 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -135,4 +154,4 @@ The records are in the files of this folder, one a run or a pair of runs:
   strip's congestion.
 * ``r03_rotated_sram.rst``: the R7 trial route and DRC, and the R6 grid check.
 * ``r04_placed_timing.rst``: pipelining, repair and the placed timing of runs 4
-  to 7.
+  to 8.

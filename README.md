@@ -17,8 +17,8 @@ block's node of the chip's register ring.
 ## State
 
 The design is **not signed off**. This milestone takes the full-size RTL
-through placement at both levels. The figures below come from commit 9c757f2
-(run 7 of `runs/runs.rst`) and from `signoff run --only
+through placement at both levels. The figures below come from commit 10d56c4
+(run 8 of `runs/runs.rst`) and from `signoff run --only
 lock,design,bench,coverage,mutants` on the same RTL. Placed timing uses ideal
 clocks and placement parasitics, so it is an estimate, not a sign-off figure.
 Every open item stands in `signoff/pending`.
@@ -29,14 +29,14 @@ Every open item stands in `signoff/pending`.
 | Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload` | met |
 | Bit-exact against the reference model | 8 runs pass | `signoff --only bench`, both levels | met |
 | Line and branch coverage 90% | passes at the top | `signoff --only coverage` | met |
-| Mutants: 26 of 30 and 14 of 20 | see `signoff/pending` | `signoff --only mutants` | MUTANTS_STATE |
-| Cells: 18,000 per partition, 13,000 at the top | 19,358 and 5,718 logic cells (Farrow degree 1) | `make synth`, run 1 record | recorded |
-| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | placed WNS -0.362 ns partition, -0.187 ns top | run 7 | open: no clock tree or routing yet |
-| Hold at fast, 50 ps uncertainty | -0.142 ns partition, -0.215 ns top, before repair | run 7 | open: no hold repair yet |
+| Mutants: 26 of 30 and 14 of 20 | partition 27 of 30 and 19 of 20, top 26 of 30 and 17 of 20; survivors listed in the runs' notes | `signoff --only mutants` | met |
+| Cells: 18,000 per partition, 13,000 at the top | 19,940 and 5,718 logic cells (Farrow degree 1) | `make synth`, run 1 record | recorded |
+| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | placed WNS +0.054 ns partition (TNS 0), -0.318 ns top (TNS -0.75 ns) | run 8 | open: no clock tree or routing yet |
+| Hold at fast, 50 ps uncertainty | -0.158 ns partition, -0.217 ns top, before repair | run 8 | open: no hold repair yet |
 | Ring 20 MHz and scan shift 25 MHz | constrained; not timed on a built tree | SDC, `signoff --early` | open |
 | Port budgets (beam 2.6 ns, observation 3.0 ns, elements 2.6 ns, ring 20 ns) | in the SDC from the mean clock arrival | `signoff --early`, both levels | open until sign-off timing |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1) | floorplan | met |
-| Partitions at 52% utilization | 54.5% at floorplan | target check | open |
+| Partitions at 52% utilization | 52.1% at floorplan | target check | met |
 | Channels at most 30 um | 29.76 um | target check | met |
 | Pin sides and order | south and west fields in the neighbor's order | target check, top | met |
 | Routing layers (partition Metal5, top TopMetal1) | pins within them; nothing routed yet | target check | open |
@@ -67,7 +67,7 @@ The flow needs the installed tools of the `chip` machine: Yosys with
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | The test command: model tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its checks, the target check and its planted-fault test, and `signoff run --early` at both levels |
+| `bash .ci/run` | The test command (about 17 minutes on this machine): model tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its checks, the target check and its planted-fault test, and `signoff run --early` at both levels |
 | `make` | Builds the set-up, the partition to its views, then the top through placement |
 | `make STAGE LEVEL=element_partition` | One stage (`tech`, `synth`, `scan`, `floorplan`, `pdn`, `place`, `views`) of one level |
 | `python3 tests/cases/generate.py` | Regenerates the test vectors from the reference model |
