@@ -398,7 +398,7 @@ class TableWrite:
 
 
 def update(captured, obs_gain_word, shift, element):
-    """Table writes of one update, in issue order."""
+    """Table writes of one update, in the order they go out."""
     g = gain_from_word(obs_gain_word)
     writes = []
     for k in range(CAPTURE_LENGTH):
