@@ -27,9 +27,9 @@ Every open item stands in `signoff/pending`.
 | --- | --- | --- | --- |
 | Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload` | met |
 | Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload` | met |
-| Bit-exact against the reference model | 8 runs pass | `signoff --only bench`, both levels | met |
+| Bit-exact against the reference model | 9 runs pass | `signoff --only bench`, both levels | met |
 | Line and branch coverage 90% | passes at the top | `signoff --only coverage` | met |
-| Mutants: 26 of 30 and 14 of 20 | partition 27 of 30 and 19 of 20, top 26 of 30 and 17 of 20; survivors listed in the runs' notes | `signoff --only mutants` | met |
+| Mutants: 26 of 30 and 14 of 20 | partition 27 of 30 and 19 of 20, top 26 of 30 and 17 of 20 | `signoff --only mutants` | met |
 | Cells: 18,000 per partition, 13,000 at the top | 19,940 and 5,718 logic cells (Farrow degree 1) | `make synth`, run 1 record | recorded |
 | 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | placed WNS +0.054 ns partition (TNS 0), -0.318 ns top (TNS -0.75 ns) | run 8 | open: no clock tree or routing yet |
 | Hold at fast, 50 ps uncertainty | -0.158 ns partition, -0.217 ns top, before repair | run 8 | open: no hold repair yet |
@@ -44,6 +44,8 @@ Every open item stands in `signoff/pending`.
 | Technology set-up: RC within 5%, margins not optimistic | first values; no routed partition | | open |
 | Design review R6 (SRAM supplies) | check_power_grid clean; at least 2 vias on every bar | run 3 record | met at floorplan |
 | Design review R7 (rotated SRAM pins) | 0 router violations, 0 DRC markers | run 3 record | met |
+| Top strip routing capacity | 4,686 global-route overflows with the set-up's Metal3 adjustment, 6 at 0.3 (degree-2 netlist) | run 2 record | open |
+| Design review R8 (SRAM input hold) | reported per pin at slow and fast; slow is worse everywhere | run 8 `place_sram_hold.txt` | open: no hold repair yet |
 
 
 ## Documents
