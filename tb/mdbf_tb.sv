@@ -355,6 +355,11 @@ module mdbf_tb;
   int           apply_last_a      = -1;
   int           apply_last_a_e0   = -1;
 
+  logic [15:0]  skip_mask         = '0;
+  int           gain_element      = -1;
+  logic [31:0]  gain_table0       = '0;
+  logic [31:0]  gain_table1       = '0;
+
   function automatic logic [27:0] elem_word(input logic [447:0] bus, input int e);
     return bus[447 - 28 * e -: 28];
   endfunction
@@ -394,6 +399,33 @@ module mdbf_tb;
     end
   endfunction
 
+  function automatic logic signed [13:0] saturate_14(input longint value);
+    if (value > 8191) return 14'sd8191;
+    if (value < -8192) return -14'sd8192;
+    return 14'(value);
+  endfunction
+
+  // Output of a bypassed element of expect.hex once its tables hold one
+  // constant word each, with x[n-1] zero before sample 0
+  function automatic logic [27:0] predistorted(input int tag, input int e);
+    longint xi, xq, pi, pq, g0i, g0q, g1i, g1q, zi, zq;
+    logic [27:0] x;
+    logic [27:0] previous;
+    x        = elem_word(expect_mem[tag][447:0], e);
+    previous = tag > 0 ? elem_word(expect_mem[tag - 1][447:0], e) : '0;
+    xi  = longint'($signed(x[27:14]));
+    xq  = longint'($signed(x[13:0]));
+    pi  = longint'($signed(previous[27:14]));
+    pq  = longint'($signed(previous[13:0]));
+    g0i = longint'($signed(gain_table0[31:16]));
+    g0q = longint'($signed(gain_table0[15:0]));
+    g1i = longint'($signed(gain_table1[31:16]));
+    g1q = longint'($signed(gain_table1[15:0]));
+    zi  = (xi * g0i - xq * g0q + pi * g1i - pq * g1q + 8192) >>> 14;
+    zq  = (xi * g0q + xq * g0i + pi * g1q + pq * g1i + 8192) >>> 14;
+    return {saturate_14(zi), saturate_14(zq)};
+  endfunction
+
   function automatic void check_sample(input pending_t head);
     logic [447:0] want;
     if (head.tag == TAG_UNCHECKED) return;
@@ -406,6 +438,8 @@ module mdbf_tb;
       return;
     end
     want = head.tag >= 0 ? expect_mem[head.tag][447:0] : '0;
+    if (gain_element >= 0 && head.tag >= 0)
+      want[447 - 28 * gain_element -: 28] = predistorted(head.tag, gain_element);
     for (int e = 0; e < 16; e++)
       if (!head.skip[e] && elem_word(elem_bus, e) !== elem_word(want, e))
         mismatch($sformatf("sample %0d element %0d: expected %s, seen %s", head.tag, e,
@@ -486,7 +520,7 @@ module mdbf_tb;
             mismatch("bench: a pulse meant to be dropped is eight cycles after the last sample");
           if (update_window) window_samples++;
           pending.push_back('{tag: zero_outputs ? TAG_ZERO : beam_tag, e0: clk_edge,
-                              skip: update_window ? 16'(1 << update_element) : 16'h0});
+                              skip: (update_window ? 16'(1 << update_element) : 16'h0) | skip_mask});
           first_accept     = 1'b0;
           last_accept_edge = clk_edge;
         end else
@@ -1029,13 +1063,55 @@ module mdbf_tb;
       ring_check(after_list[i][47:32], after_list[i][31:0], "table entry after the update");
   endtask
 
+  // The newest entries are read back while the capture goes on writing, so
+  // some reads meet a capture write in the same cycle.
+  task automatic read_during_capture(input int outputs_before);
+    int k;
+    int round = 0;
+    while (stream_next < sample_count) begin
+      k = output_count - outputs_before - param(1) - 3;
+      if (k > 255) break;
+      if (k < 0) begin
+        repeat (SAMPLE_CYCLES) @(negedge clk);
+        continue;
+      end
+      ring_check(16'h0300 + 16'(k), cap_g0_mem[k][31:0], $sformatf("G0 capture %0d during the capture", k));
+      ring_check(16'h0400 + 16'(k), cap_g1_mem[k][31:0], $sformatf("G1 capture %0d during the capture", k));
+      if (round % 3 == 1)
+        ring_check(16'h0100 + 16'(k), cap_ref_mem[k][31:0], $sformatf("reference capture %0d during the capture", k));
+      if (round % 3 == 2)
+        ring_check(16'h0200 + 16'(k), cap_obs_mem[k][31:0], $sformatf("observation capture %0d during the capture", k));
+      round++;
+    end
+    $display("%0d rounds of capture reads while the capture ran", round);
+  endtask
+
+  // Capture reads from the ring while the update engine reads the same SRAMs,
+  // until UPDATE_DONE
+  task automatic read_during_update();
+    logic [31:0] status;
+    int k = 0;
+    for (int poll = 0; poll < 400; poll++) begin
+      ring_check(16'h0100 + 16'(k), cap_ref_mem[k][31:0], $sformatf("reference capture %0d during the update", k));
+      ring_check(16'h0200 + 16'(k), cap_obs_mem[k][31:0], $sformatf("observation capture %0d during the update", k));
+      ring_check(16'h0300 + 16'(k), cap_g0_mem[k][31:0], $sformatf("G0 capture %0d during the update", k));
+      k = (k + 53) % 256;
+      read_status(status);
+      if (status[S_UPDATE_DONE] === 1'b1) return;
+    end
+    mismatch("UPDATE_DONE not set while reading the capture SRAMs");
+  endtask
+
   // Capture of the scenario's element over the whole stream.
   task automatic capture_run_stream();
     int outputs_before = output_count;
     ring_write(A_OBS_GAIN, param_mem[3][31:0]);
     start_capture(param(0), param(1));
     obs_enable = 1'b1;
-    stream_run(0, sample_count - 1);
+    fork
+      stream_run(0, sample_count - 1);
+      read_during_capture(outputs_before);
+    join
     drain();
     if (output_count - outputs_before != sample_count)
       mismatch($sformatf("%0d outputs for %0d samples", output_count - outputs_before, sample_count));
@@ -1051,7 +1127,7 @@ module mdbf_tb;
     check_capture_contents();
     check_capture_writes();
     ring_write(A_UPDATE, param_mem[2][31:0]);
-    wait_status(S_UPDATE_DONE, 1'b1, 400, "UPDATE_DONE");
+    read_during_update();
     check_status_word(32'h0000_0014, "after the update");
     ring_check(A_UPDATE, param_mem[2][31:0], "UPDATE");
     ring_check(A_CAPTURE, 32'((param(1) << 8) | param(0)), "CAPTURE");
@@ -1111,6 +1187,33 @@ module mdbf_tb;
     end
   endtask
 
+  // Element 0 of partition 0 through the predistorter with one word in all
+  // its tap-0 and all its tap-1 entries. Each gain part repeats the bits
+  // 100 in every second Booth digit, which the scenarios' gains seldom reach.
+  // The other elements of partition 0 read tables of no known contents.
+  task automatic gain_pass(input logic [31:0] word0, input logic [31:0] word1);
+    for (int index = 0; index < 64; index++) begin
+      ring_write(tap0_addr(0, index), word0);
+      ring_write(tap1_addr(0, index), word1);
+    end
+    ring_write(control_addr(0), 32'h1);
+    gain_table0  = word0;
+    gain_table1  = word1;
+    gain_element = 0;
+    skip_mask    = 16'h000e;
+
+    repeat (2) begin
+      beam_pulse(TAG_UNCHECKED, 48'h0);
+      repeat (SAMPLE_CYCLES - 2) @(negedge clk);
+    end
+    stream_run(0, sample_count - 1);
+    drain();
+
+    ring_write(control_addr(0), 32'h0);
+    gain_element = -1;
+    skip_mask    = '0;
+  endtask
+
   // Local elements 0 to 3 of the bypassed partitions 0, 2 and 3
   task automatic test_tap();
     int elements [4] = '{0, 9, 14, 3};
@@ -1121,6 +1224,11 @@ module mdbf_tb;
     obs_enable = 1'b1;
     foreach (elements[i]) tap_pass(elements[i], i);
     check_status_word(32'h0000_0004, "after the captures");
+
+    // gain words
+    obs_enable = 1'b0;
+    gain_pass(32'h4888_e222, 32'h0888_2222);
+    gain_pass(32'h3222_0888, 32'he222_f888);
   endtask
 
   // -------------------------------------------------------------------- gaps
@@ -1322,6 +1430,16 @@ module mdbf_tb;
     if (response.status !== ST_DONE || response.data_out !== 32'hdead_beef)
       mismatch($sformatf("third FETCH: %s %08h, expected DONE deadbeef", status_name(response.status),
                          response.data_out));
+
+    // port B of both tables in every partition
+    for (int p = 0; p < 4; p++) begin
+      ring_write(tap0_addr(p, 8'h3c), 32'h5a00_00a5 | 32'(p) << 12);
+      ring_write(tap1_addr(p, 8'hc3), 32'ha500_005a | 32'(p) << 20);
+    end
+    for (int p = 0; p < 4; p++) begin
+      ring_check(tap0_addr(p, 8'h3c), 32'h5a00_00a5 | 32'(p) << 12, $sformatf("tap-0 entry of partition %0d", p));
+      ring_check(tap1_addr(p, 8'hc3), 32'ha500_005a | 32'(p) << 20, $sformatf("tap-1 entry of partition %0d", p));
+    end
 
     // read-only fields and registers
     ring_write(A_STATUS, 32'h0000_001e);
@@ -1709,6 +1827,46 @@ module mdbf_tb;
     test_mode = 1'b0;
   endtask
 
+  // A WRITE whose byte 7 comes at the third ring edge after rst_n rises,
+  // while the request of a WRITE held through the reset is still up, must get
+  // BUSY. rst_n rises a few ns ahead of a ring edge, so the acknowledge of the
+  // restarted access cannot reach the ring side by then.
+  task automatic main_reset_held_request(input logic [15:0] held, input logic [15:0] other);
+    logic [31:0] new_value = flip(held, held_value[held]);
+    ring_response_t response;
+
+    ring_idle(4);
+    fork
+      begin
+        ring_wait_byte(7);
+        #1.0;
+        rst_n = 1'b0;
+      end
+      ring_frame(OP_WRITE, held, new_value, response);
+    join
+    if (response.status !== ST_ACCEPTED)
+      mismatch($sformatf("WRITE before rst_n: status %s, expected ACCEPTED", status_name(response.status)));
+
+    fork
+      begin
+        ring_wait_byte(4);
+        #(2.0 * RING_HALF_NS - 10.0);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      ring_frame(OP_WRITE, other, flip(other, held_value[other]), response);
+    join
+    if (last_byte7_ready != 3)
+      fail($sformatf("bench: byte 7 at ring edge %0d after rst_n rises, meant for 3", last_byte7_ready));
+    if (response.status !== ST_BUSY)
+      mismatch($sformatf("WRITE at ring edge 3 after rst_n behind a held request: status %s, expected BUSY",
+                         status_name(response.status)));
+
+    ring_check(held, new_value, "table entry written by a WRITE held through rst_n");
+    held_value[held] = new_value;
+    ring_check(other, held_value[other], "table entry after a WRITE answered BUSY");
+  endtask
+
   task automatic test_reset_main();
     logic [15:0] targets [4];
     reset_case_t cases [6];
@@ -1732,6 +1890,7 @@ module mdbf_tb;
         main_reset_late_frame(8, targets[1]);
         main_reset_release(2, targets[0]);
         main_reset_release(3, targets[1]);
+        main_reset_held_request(targets[0], targets[1]);
         stream_stop = 1'b1;
       end
     join
