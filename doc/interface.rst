@@ -89,7 +89,12 @@ cycle after that edge.
 
 A frame is nine bytes on ``ring_in_data`` in nine consecutive ``ring_clk``
 cycles with ``ring_in_valid`` high. The bytes are listed below in order of
-arrival. Frames may follow each other with no idle cycle. A frame that is cut
+arrival. An originator must leave at least one idle cycle (``ring_in_valid``
+low) between frames. A node takes frames only after it has sampled
+``ring_in_valid`` low since its reset, so a node whose reset ends in mid-frame
+neither forwards nor executes the rest of that frame and starts with the next
+one. A node in step also takes a frame that follows the previous one with no
+idle cycle, because its byte count wraps after byte 8. A frame that is cut
 short by ``ring_in_valid`` going low is forwarded as received and not executed.
 
 ======  =========  ==================================================================
@@ -121,10 +126,11 @@ OP     Name      Action at the executing node
 other            none; status BAD_OP
 =====  ========  =====================================================================
 
-A WRITE or READ is decided when byte 7 has arrived. It is started only when the
-main domain is ready and the handshake is idle. When the main domain is not
-ready, the status is NOT_READY even if the handshake is also busy. A frame cut
-short after byte 7 has already started its access. A FETCH is decided when byte 3
+A WRITE or READ is decided when byte 8 arrives, from the main-domain ready flag
+as sampled at the edge that took byte 7 and from the handshake state at that
+time. It is started only when the main domain was ready and the handshake is
+idle. When the main domain was not ready, the status is NOT_READY even if the
+handshake is also busy. A FETCH is decided when byte 3
 has arrived, and its data and status are taken from one snapshot of the
 response register.
 
@@ -152,7 +158,7 @@ The response register stays DONE, with its data, until the next READ starts.
 -------------
 
 An accepted WRITE or READ loads the held operation, address and data registers
-and raises the request at the ``ring_clk`` edge that samples byte 7 of the
+and raises the request at the ``ring_clk`` edge that samples byte 8 of the
 frame. The main side sees the request through a two-stage
 synchronizer, performs the access, loads its held read-data register, and
 raises the acknowledge. The held read-data register loads when the access
@@ -179,12 +185,18 @@ the request                              operation, address and data. The result
                                          its reset ends, with the same held values. A WRITE is
                                          therefore performed after the reset, a READ completes
                                          with data read after the reset.
-A frame while ``rst_n`` is asserted      WRITE and READ return NOT_READY and are not executed.
-or its release is being synchronized     FETCH returns the response register as usual.
+A frame whose byte 7 is sampled while    WRITE and READ return NOT_READY and are not executed.
+``rst_n`` is asserted or its release is  FETCH returns the response register as usual.
+being synchronized
+``rst_n`` falls between the edges that   The sample at byte 7 was ready, so the frame is accepted.
+take bytes 7 and 8                       Its access is performed when the main reset ends, as for
+                                         ``rst_n`` while the request is up.
 =======================================  ======================================================
 
 After ``ring_rst_n`` rises between two ``ring_clk`` edges, the ring node
-forwards and executes frames whose byte 0 arrives at the third edge or later.
+forwards and executes frames from the first one whose byte 0 follows an edge,
+the third or a later one, at which ``ring_in_valid`` is sampled low. Bytes
+before that are neither forwarded nor executed.
 After ``rst_n`` rises, the ring side's ready flag rises at the second
 ``ring_clk`` edge, and a WRITE or READ whose byte 7 arrives at a later edge is
 executed when the handshake is idle.
@@ -226,7 +238,8 @@ Addr     Name          Acc    Reset        Fields
 0x0000   ID            R      0x4D440001   block identifier
 0x0001   STATUS        R/W1C  0x00000000   0 BEAM_OVERRUN (sticky, write 1 to clear),
                                            1 CAPTURE_BUSY, 2 CAPTURE_DONE, 3 UPDATE_BUSY,
-                                           4 UPDATE_DONE (bits 1 to 4 read-only)
+                                           4 UPDATE_DONE (bits 1 to 4 read-only),
+                                           5 CAPTURE_DISCARDED (sticky, write 1 to clear)
 0x0002   APPLY         W      0            any write sends one ``cfg_apply`` to all partitions
 0x0003   CAPTURE       R/W    0x00000000   3:0 ELEMENT, 15:8 DELAY; a write starts a capture
 0x0004   UPDATE        R/W    0x00000000   4:0 SHIFT; a write starts an update
@@ -238,6 +251,16 @@ nothing. A capture takes ELEMENT and DELAY at its start, and an update takes
 SHIFT and OBS_GAIN at its start, so later writes do not affect a run. Writes to
 the capture words are ignored, and APPLY reads 0. A write to UPDATE starts an update only when CAPTURE_DONE is 1 and
 neither engine runs. A start clears that engine's DONE bit.
+
+A ring WRITE to a tap-0 or tap-1 entry of the captured element discards the
+capture while CAPTURE_BUSY, CAPTURE_DONE or UPDATE_BUSY is 1. The captured
+element is the ELEMENT taken at the capture's start, and its entries are those
+of partition ELEMENT / 4 (rounded down) whose entry bits 7 and 6 equal
+ELEMENT mod 4. The write itself is performed. The discard clears CAPTURE_BUSY,
+CAPTURE_DONE and UPDATE_BUSY at the edge that issues the write on the
+configuration bus, makes no further capture or update write, leaves
+UPDATE_DONE as it was, and sets CAPTURE_DISCARDED. A new capture is needed
+before the next update.
 
 Capture words read back as follows: reference ``x_i`` in bits 27 to 14 and
 ``x_q`` in 13 to 0, observation ``obs_i`` in 23 to 12 and ``obs_q`` in 11 to
@@ -345,8 +368,13 @@ Capture write and ring read of a capture SRAM       The capture write goes first
 Update engine reads and ring read of a capture      The ring read goes first.
 SRAM
 Two captured samples on one table entry             The later sample's write stands.
+Ring write to a table entry of the captured         The ring's write is performed and stands, the capture is
+element during a capture or update, or after        discarded and CAPTURE_DISCARDED is set (4.2). An update
+the capture has ended                               write already on the bus completes first.
 ``cfg_apply`` during traffic                        Settings change on the next sample boundary for all 16
                                                     elements (plan, section 4).
+``cfg_apply`` with the beams idle, then shadow      The copy is made at the edge that samples ``cfg_apply``,
+writes before the next sample                       so the later writes wait for the next apply.
 Shadow write at the copy edge                       Not copied by that apply.
 Beam sample less than eight cycles after the last   Dropped, with ``BEAM_OVERRUN`` set.
 Reset of either domain during a transfer            Section 3.4.
@@ -368,7 +396,7 @@ Port                                       Dir   Width  Meaning
 ``scan_in[1:0]``, ``scan_out[1:0]``        in,   4      two scan chains
                                            out
 ``bcast_valid``                            in    1      broadcast sample valid (E2 launch)
-``bcast_data[95:0]``                       in    96     coefficients, laid out below
+``bcast_data[99:0]``                       in    100    coefficients, laid out below
 ``cfg_valid``, ``cfg_write``               in    2      configuration bus (section 5)
 ``cfg_addr[9:0]``, ``cfg_wdata[31:0]``     in    42     configuration bus
 ``cfg_apply``                              in    1      apply pulse
@@ -379,16 +407,16 @@ Port                                       Dir   Width  Meaning
 ``elem0_i`` to ``elem3_q`` (14 bits each)  out   112    element outputs of local elements 0 to 3
 =========================================  ====  =====  =============================================
 
-The broadcast word holds, for beam ``b`` at bit offset ``48 b``, the fields
-below, each 12 bits.
+The broadcast word holds, for beam ``b`` at bit offset ``50 b``, the fields
+below, c0 of 12 bits and c1 of 13 bits.
 
 ============  ==========
 Bits          Field
 ============  ==========
 11:0          c0 I
 23:12         c0 Q
-35:24         c1 I
-47:36         c1 Q
+36:24         c1 I
+49:37         c1 Q
 ============  ==========
 
 At the top, partition ``p`` drives ``elem_valid[p]`` and elements ``4p`` to

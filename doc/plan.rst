@@ -122,14 +122,14 @@ more than eight cycles are allowed and give idle output periods.
 
 For each beam the front end keeps the previous accepted sample ``x1``, zero
 after reset. With ``x0`` the sample in the input register, the Farrow
-coefficients of the degree-1 Lagrange interpolator are registered at E1 as
-12-bit words.
+coefficients of the degree-1 Lagrange interpolator are registered at E1, c0 as
+a 12-bit and c1 as a 13-bit word.
 
 ======  ==========================================
 Word    Value
 ======  ==========================================
 c0      ``x0``
-c1      ``sat(x1 - x0, 12)``
+c1      ``x1 - x0``       
 ======  ==========================================
 
 The polynomial ``c0 + d c1`` passes through ``x0`` and ``x1`` at ``d`` of 0
@@ -138,9 +138,11 @@ for ``d = mu / 4096`` with ``mu`` from 0 to 4095. The history moves at E1
 (``x1`` takes ``x0``). The coefficients are copied to the broadcast launch
 registers at E2 and captured by every partition at E3 with ``bcast_valid``.
 
-c1 saturates only when the step between two samples leaves the 12-bit range,
-that is when ``x1 - x0`` exceeds 2047 or falls below -2048. A full-scale tone
-does this only above one sixth of the sample rate.
+c1 holds every step between two 12-bit samples (-4095 to 4095), so it is
+never saturated and the interpolation is exact to the final rounding for every
+input. A 12-bit c1 would saturate on steps beyond the 12-bit range, which a
+full-scale tone above one sixth of the sample rate reaches, and would distort
+such tones by an amount that depends on each element's delay.
 
 3.4 Farrow and weight engine
 ----------------------------
@@ -166,10 +168,10 @@ Weight 2    ``vi = sat(rnd(yi wi - yq wq, 11), 14)``, ``vq = sat(rnd(yi wq + yq 
 
 ``mu`` is a 12-bit unsigned fraction. The weight is 12 bits signed per part
 with 11 fraction bits, so a weight of ``0x7FF`` is 0.9995 and ``0x800`` is -1.
-The Horner word needs no saturation: ``|rnd(mu c1, 12)|`` is at most 2047, so
-``y`` lies in -4095 to 4094. With ``y`` in this range ``vi`` and ``vq`` lie in
--8189 to 8190, so the saturation of the weight stage never acts and is not
-built.
+The Horner word needs no saturation. Because ``mu`` is below 1, ``y`` lies
+between ``x0`` and ``x1`` and so within -2048 to 2047. With ``y`` in this range
+``vi`` and ``vq`` lie in -4096 to 4096, so the saturation of the weight stage
+never acts and is not built.
 
 3.5 Beam combiner
 -----------------
@@ -280,12 +282,22 @@ broadcast path.
 Delay fractions and weights have a shadow and an active copy in each
 partition, for each of the eight pairs. Ring writes go to the shadow copy.
 ``cfg_apply`` reaches all partitions in one cycle and sets a pending flag.
-Each partition copies shadow to active at the edge that captures its next
-``bcast_valid`` (the start of slot 0), when the flag is set or ``cfg_apply`` is
-high at that edge, and clears the flag. Because each pair takes its operands in
-its own slot, all 16 elements change on the same sample and no sample mixes old
-and new settings. A shadow write at the copy edge itself is not copied until
-the next ``cfg_apply``.
+Each partition copies shadow to active, and clears the flag, at the first edge
+from the one that samples ``cfg_apply`` at which its slot counter either ends
+slot 7 or is idle (no slot between samples). During traffic the copy therefore
+falls on the boundary after the sample in progress, and between samples it is
+made at the edge that samples ``cfg_apply``. All partitions count alike, so
+they copy at the same edge. Because each pair takes its operands in its own
+slot, all 16 elements change on the same sample and no sample mixes old and new
+settings. A shadow write at the copy edge itself is not copied until the next
+``cfg_apply``.
+
+The copy never waits for a sample that has not arrived. If it did, shadow
+writes made while the beams are idle after ``cfg_apply`` (a preload of the next
+setting, say) would join a copy that was meant for the settings before them.
+The settings that an apply copies are therefore exactly the shadow values when
+``cfg_apply`` is sampled, because a ring write takes longer than the eight
+cycles that the copy can wait.
 
 With samples eight cycles apart the broadcast registers take sample ``n+1`` at
 E11 of sample ``n``, the edge at which pair 7 has taken its last operand. No
@@ -345,10 +357,15 @@ acknowledge handshake. Operation, address and write data are held stable in
 registers without reset that load only while request and acknowledge are both
 low, and a reset of either domain clears only the request or the acknowledge.
 After its own reset the ring side waits for the acknowledge to fall before it
-raises a new request. The ring side's main-domain ready flag is cleared
-asynchronously by ``rst_n`` and released through a synchronizer on
-``ring_clk``, so a frame that arrives while the main domain is in reset gets the
-not-ready status at once.
+raises a new request, and it takes no frame until it has seen ``ring_in_valid``
+low, so a reset that ends in mid-frame never makes a data byte the start of a
+frame. The ring side's main-domain ready flag is cleared asynchronously by
+``rst_n`` and released through a two-stage synchronizer on ``ring_clk``. For a
+WRITE or READ the flag is sampled into one register at the edge that takes
+byte 7, and the frame is decided from that one sample at the edge that takes
+byte 8. The status and the request therefore always agree, and the sample has
+a whole ``ring_clk`` period to settle before it is used. A frame whose byte 7
+is taken while the main domain is in reset gets the not-ready status.
 
 A read cannot return within its own frame, because the handshake alone takes
 several ring cycles. Reads are therefore split: a read frame starts the access,
@@ -401,6 +418,15 @@ normalized observed sample. The first entry has no predecessor, so it updates
 only G0. Writes go out in capture order, G0 before G1 for each entry, so where
 two captured samples share an entry the later one stands. The update writes
 through the tables' port B while traffic runs.
+
+The host may write a table entry of the captured element while a capture or
+its update is running, or after the capture has ended. The update would then
+overwrite the host's value with one computed from the gain used before it, so
+such a ring write discards the capture. The capture and any update stop, no
+further update write is made, and a sticky status bit records the discard
+(interface specification, section 4.2). An update write already on the
+configuration bus completes before the ring's write, so the host's value
+stands.
 
 8. Floorplan
 ============
@@ -542,6 +568,6 @@ SRAM read path                  5.3 ns clock-to-data at slow against 7.407 ns le
                                 to the gain stage has a cycle of its own
 Setup margin at placement       0.6 ns, from the technology set-up, until correlation
 IR drop                         1.2% (14.4 mV) in a partition, 0.8% (9.6 mV) at the top
-Partition pin window            440 pins at 0.96 um, 421 um of the south edge
+Partition pin window            444 pins at 0.96 um, 425 um of the south edge
 Top south pins                  526 pins at 1.92 um in two clusters between the capture SRAMs
 ==============================  =============================================================

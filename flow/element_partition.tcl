@@ -53,12 +53,12 @@ set pin_size            {0.24 0.72}
 
 # Field, edge, layers in turn, first pin centre, pitch
 set pin_fields {
-  window  south  {Metal2 Metal4}  129.12  0.96
+  window  south  {Metal2 Metal4}  127.20  0.96
 }
 
 set pin_order(window) {
   {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_en test_mode rst_n clk}
-  {bcast_valid bcast_data[95:0]}
+  {bcast_valid bcast_data[99:0]}
   {cfg_valid cfg_write cfg_apply cfg_addr[9:0] cfg_wdata[31:0] cfg_rvalid cfg_rdata[31:0]}
   {tap_enable tap_element[1:0] tap_valid tap_data[91:0]}
   {elem_valid elem0_i[13:0] elem0_q[13:0] elem1_i[13:0] elem1_q[13:0]
