@@ -260,7 +260,8 @@ ELEMENT mod 4. The write itself is performed. The discard clears CAPTURE_BUSY,
 CAPTURE_DONE and UPDATE_BUSY at the edge that issues the write on the
 configuration bus, makes no further capture or update write, leaves
 UPDATE_DONE as it was, and sets CAPTURE_DISCARDED. A new capture is needed
-before the next update.
+before the next update. The capture words then hold the entries written before
+the discard, and what they held before elsewhere.
 
 Capture words read back as follows: reference ``x_i`` in bits 27 to 14 and
 ``x_q`` in 13 to 0, observation ``obs_i`` in 23 to 12 and ``obs_q`` in 11 to

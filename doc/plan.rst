@@ -129,7 +129,7 @@ a 12-bit and c1 as a 13-bit word.
 Word    Value
 ======  ==========================================
 c0      ``x0``
-c1      ``x1 - x0``       
+c1      ``x1 - x0``
 ======  ==========================================
 
 The polynomial ``c0 + d c1`` passes through ``x0`` and ``x1`` at ``d`` of 0

@@ -17,11 +17,14 @@ INDEXES         = 64
 TABLE_ENTRIES   = LOCAL_ELEMENTS * INDEXES
 CAPTURE_LENGTH  = 256
 
+BLOCK_ID        = 0x4D440001
 BYPASS_G0_WORD  = 0x40000000
 BYPASS_G1_WORD  = 0x00000000
 OBS_GAIN_RESET  = 0x40000000
 
 # ring addresses
+ID_ADDRESS        = 0x0000
+STATUS_ADDRESS    = 0x0001
 APPLY_ADDRESS     = 0x0002
 CAPTURE_ADDRESS   = 0x0003
 UPDATE_ADDRESS    = 0x0004
@@ -37,6 +40,15 @@ WEIGHT_ACTIVE_BASE = 0x018
 CONTROL_ADDRESS   = 0x020
 TAP0_BASE         = 0x100
 TAP1_BASE         = 0x200
+
+# STATUS bits
+BEAM_OVERRUN      = 1 << 0
+CAPTURE_BUSY      = 1 << 1
+CAPTURE_DONE      = 1 << 2
+UPDATE_BUSY       = 1 << 3
+UPDATE_DONE       = 1 << 4
+CAPTURE_DISCARDED = 1 << 5
+STATUS_STICKY     = BEAM_OVERRUN | CAPTURE_DISCARDED
 
 
 # -----------------------------------------------------------------------------
@@ -117,7 +129,8 @@ def table_address(partition, table, entry):
 
 def farrow_coefficients(x0, x1):
     c0 = x0
-    c1 = sat(x1 - x0, 12)
+    c1 = x1 - x0
+    assert fits(c0, 12) and fits(c1, 13), (c0, c1)
     return c0, c1
 
 
@@ -133,8 +146,9 @@ def beam_coefficients(x0, x1):
 # -----------------------------------------------------------------------------
 
 def horner(c0, c1, mu):
+    assert 0 <= mu < 4096, mu
     y = c0 + rnd(mu * c1, 12)
-    assert fits(y, 13), y
+    assert min(c0, c0 + c1) <= y <= max(c0, c0 + c1), (c0, c1, mu, y)
     return y
 
 
@@ -205,7 +219,6 @@ class Partition:
     mu_active: list = field(default_factory=lambda: [0] * PAIRS)
     weight_active: list = field(default_factory=lambda: [0] * PAIRS)
     pd_enable: bool = False
-    apply_pending: bool = False
     tap0: list = field(default_factory=lambda: [None] * TABLE_ENTRIES)
     tap1: list = field(default_factory=lambda: [None] * TABLE_ENTRIES)
     x_prev: list = field(default_factory=lambda: [(0, 0)] * LOCAL_ELEMENTS)
@@ -261,13 +274,12 @@ class Partition:
         z = tap_sum(x, gain_from_word(g0_word), x_prev, gain_from_word(g1_word))
         return ElementSample(x, a, z, g0_word, g1_word)
 
+    def apply(self):
+        self.mu_active = list(self.mu_shadow)
+        self.weight_active = list(self.weight_shadow)
+
     def process(self, coefficients):
         """One broadcast sample; coefficients holds (c0, c1) per beam."""
-        if self.apply_pending:
-            self.mu_active = list(self.mu_shadow)
-            self.weight_active = list(self.weight_shadow)
-            self.apply_pending = False
-
         results = []
         for element in range(LOCAL_ELEMENTS):
             v = []
@@ -285,7 +297,20 @@ class Partition:
 # -----------------------------------------------------------------------------
 
 class MistassiniDbf:
-    """Block state after rst_n: histories zero, bypass, tables undefined."""
+    """Block state after rst_n, stepped once per accepted beam sample.
+
+    Ring accesses are modelled whole. Frame timing, the framing after a ring
+    reset, the ready-flag sample and the handshake are left to the testbench,
+    and so are the drop rule and BEAM_OVERRUN.
+
+    APPLY copies the shadow settings to the active ones at once. The block
+    copies them at the end of the sample in progress, which gives the same
+    samples and read-back values, and later shadow writes wait for the next
+    APPLY in both.
+
+    A capture is handed over whole by end_capture, and an update makes its
+    table writes in order as run_update is called.
+    """
 
     def __init__(self):
         self.history = [(0, 0), (0, 0)]
@@ -293,28 +318,104 @@ class MistassiniDbf:
         self.obs_gain = OBS_GAIN_RESET
         self.capture_register = 0
         self.update_register = 0
+        self.status = 0
+        self.captured_element = 0
+        self.captured = None
+        self.update_writes = []
+
+    # ring access
 
     def ring_write(self, address, data):
-        if address == APPLY_ADDRESS:
+        data &= 0xFFFFFFFF
+        if address == STATUS_ADDRESS:
+            self.status &= ~(data & STATUS_STICKY)
+        elif address == APPLY_ADDRESS:
             for partition in self.partitions:
-                partition.apply_pending = True
+                partition.apply()
         elif address == CAPTURE_ADDRESS:
             self.capture_register = data & 0xFF0F
+            if not self.status & (CAPTURE_BUSY | UPDATE_BUSY):
+                self.start_capture()
         elif address == UPDATE_ADDRESS:
             self.update_register = data & 0x1F
+            if self.status & CAPTURE_DONE and not self.status & (CAPTURE_BUSY | UPDATE_BUSY):
+                self.start_update()
         elif address == OBS_GAIN_ADDRESS:
-            self.obs_gain = data & 0xFFFFFFFF
+            self.obs_gain = data
         elif PARTITION_BASE <= address < PARTITION_BASE + PARTITIONS * PARTITION_SPAN:
-            offset = address - PARTITION_BASE
-            self.partitions[offset // PARTITION_SPAN].write(offset % PARTITION_SPAN, data)
+            partition, local = divmod(address - PARTITION_BASE, PARTITION_SPAN)
+            if self.hits_capture(partition, local):
+                self.discard()
+            self.partitions[partition].write(local, data)
 
     def ring_read(self, address):
         if PARTITION_BASE <= address < PARTITION_BASE + PARTITIONS * PARTITION_SPAN:
-            offset = address - PARTITION_BASE
-            return self.partitions[offset // PARTITION_SPAN].read(offset % PARTITION_SPAN)
-        if address == OBS_GAIN_ADDRESS:
-            return self.obs_gain
-        return 0
+            partition, local = divmod(address - PARTITION_BASE, PARTITION_SPAN)
+            return self.partitions[partition].read(local)
+        if 0x0100 <= address < 0x0500:
+            if self.captured is None:
+                return None
+            words = self.captured.ring_words()[(address >> 8) - 1]
+            return words[address & 0xFF]
+        return {
+            ID_ADDRESS:       BLOCK_ID,
+            STATUS_ADDRESS:   self.status,
+            CAPTURE_ADDRESS:  self.capture_register,
+            UPDATE_ADDRESS:   self.update_register,
+            OBS_GAIN_ADDRESS: self.obs_gain,
+        }.get(address, 0)
+
+    # capture and update engines
+
+    def start_capture(self):
+        self.captured_element = self.capture_register & 0xF
+        self.captured = None
+        self.update_writes = []
+        self.status = (self.status & ~CAPTURE_DONE) | CAPTURE_BUSY
+
+    def end_capture(self, captured):
+        """Hand over the 256 entries of the running capture; False if none runs."""
+        if not self.status & CAPTURE_BUSY:
+            return False
+        self.captured = captured
+        self.status = (self.status & ~CAPTURE_BUSY) | CAPTURE_DONE
+        return True
+
+    def start_update(self):
+        shift = self.update_register & 0x1F
+        local = self.captured_element % LOCAL_ELEMENTS
+        self.update_writes = update(self.captured, self.obs_gain, shift, local)
+        self.status = (self.status & ~UPDATE_DONE) | UPDATE_BUSY
+
+    def run_update(self, count=None):
+        """Make the next count update writes (all by default); returns those made."""
+        if not self.status & UPDATE_BUSY:
+            return []
+        if count is None:
+            count = len(self.update_writes)
+        made = self.update_writes[:count]
+        self.update_writes = self.update_writes[count:]
+        apply_writes(self.partitions[self.captured_element // LOCAL_ELEMENTS], made)
+        if not self.update_writes:
+            self.status = (self.status & ~UPDATE_BUSY) | UPDATE_DONE
+        return made
+
+    def hits_capture(self, partition, local):
+        if not self.status & (CAPTURE_BUSY | CAPTURE_DONE | UPDATE_BUSY):
+            return False
+        if partition != self.captured_element // LOCAL_ELEMENTS:
+            return False
+        in_table = (TAP0_BASE <= local < TAP0_BASE + TABLE_ENTRIES
+                    or TAP1_BASE <= local < TAP1_BASE + TABLE_ENTRIES)
+        return in_table and (local & 0xFF) // INDEXES == self.captured_element % LOCAL_ELEMENTS
+
+    def discard(self):
+        # The capture SRAMs keep what they hold, only the engines stop.
+        self.update_writes = []
+        self.status &= ~(CAPTURE_BUSY | CAPTURE_DONE | UPDATE_BUSY)
+        self.status |= CAPTURE_DISCARDED
+
+    # datapath
 
     def front_end(self, beams):
         coefficients = []

@@ -2,6 +2,7 @@
 # test_model.py : hand-checked stages of the reference model
 # =============================================================================
 
+import math
 import random
 import sys
 from fractions import Fraction
@@ -51,12 +52,12 @@ def test_coefficients_of_step():
     assert model.farrow_coefficients(0, 1000) == (0, 1000)
 
 
-def test_coefficients_saturate():
-    # x1 - x0 of -4095, 4095 and 2048 saturate, -2048 just fits
-    assert model.farrow_coefficients(2047, -2048) == (2047, -2048)
-    assert model.farrow_coefficients(-2048, 2047) == (-2048, 2047)
-    assert model.farrow_coefficients(-1, 2047) == (-1, 2047)
+def test_coefficients_of_full_scale_steps():
+    assert model.farrow_coefficients(2047, -2048) == (2047, -4095)
+    assert model.farrow_coefficients(-2048, 2047) == (-2048, 4095)
+    assert model.farrow_coefficients(-1, 2047) == (-1, 2048)
     assert model.farrow_coefficients(0, -2048) == (0, -2048)
+    assert model.farrow_coefficients(-1500, 1500) == (-1500, 3000)
 
 
 def test_front_end_history():
@@ -72,7 +73,7 @@ def test_lagrange_property():
     rng = random.Random(7)
     for _ in range(200):
         x0 = rng.randint(-2048, 2047)
-        x1 = rng.randint(max(-2048, x0 - 2048), min(2047, x0 + 2047))
+        x1 = rng.randint(-2048, 2047)
         c0, c1 = model.farrow_coefficients(x0, x1)
         assert c0 == x0
         assert c0 + Fraction(4096 * c1, 4096) == x1
@@ -95,9 +96,80 @@ def test_horner_rounds_half_up():
 
 
 def test_horner_range():
-    # ends of the 13-bit range
-    assert model.horner(-2048, -2048, 4095) == -4095
-    assert model.horner(2047, 2047, 4095) == 4094
+    # largest steps at the largest mu stay one LSB inside x1
+    assert model.horner(-2048, 4095, 4095) == 2046
+    assert model.horner(2047, -4095, 4095) == -2047
+    assert model.horner(2047, -4095, 1) == 2046
+    assert model.horner(-2048, 4095, 1) == -2047
+
+
+# -----------------------------------------------------------------------------
+# Interpolator against exact linear interpolation
+# -----------------------------------------------------------------------------
+
+CORNER_SAMPLES = (-2048, -2047, -1500, -1, 0, 1, 1500, 2046, 2047)
+CORNER_MUS = sorted(set(range(0, 4096, 37)) | {1, 2, 1023, 1024, 2047, 2048, 2049, 3072, 4094, 4095})
+
+
+def linear(x0, x1, mu):
+    exact = x0 + Fraction(mu, 4096) * (x1 - x0)
+    return math.floor(exact + Fraction(1, 2))
+
+
+def interpolate(x0, x1, mu):
+    return model.horner(*model.farrow_coefficients(x0, x1), mu)
+
+
+def test_interpolator_corners():
+    for x0 in CORNER_SAMPLES:
+        for x1 in CORNER_SAMPLES:
+            for mu in CORNER_MUS:
+                assert interpolate(x0, x1, mu) == linear(x0, x1, mu), (x0, x1, mu)
+
+
+def test_interpolator_random():
+    rng = random.Random(11)
+    for _ in range(20000):
+        x0, x1 = rng.randint(-2048, 2047), rng.randint(-2048, 2047)
+        mu = rng.randrange(4096)
+        assert interpolate(x0, x1, mu) == linear(x0, x1, mu), (x0, x1, mu)
+
+
+def test_interpolator_stays_between_samples():
+    for x0 in CORNER_SAMPLES:
+        for x1 in CORNER_SAMPLES:
+            for mu in CORNER_MUS:
+                assert min(x0, x1) <= interpolate(x0, x1, mu) <= max(x0, x1)
+
+
+@pytest.mark.parametrize("first, second, expected", [
+    (1500, -1500, 0),
+    (-1500, 1500, 0),
+    (-2048, 2047, 0),     # midpoint -0.5 rounds up
+    (2047, -2048, 0),
+])
+def test_front_end_midpoint_of_large_steps(first, second, expected):
+    # first is the older sample x1, second the newer x0, Q steps the other way
+    block = model.MistassiniDbf()
+    block.front_end(((first, second), (first, first)))
+    coefficients = block.front_end(((second, first), (second, second)))
+    assert model.farrow(coefficients[0], 2048) == (expected, expected)
+    assert model.farrow(coefficients[1], 2048) == (expected, expected)
+    assert model.farrow(coefficients[0], 0) == (second, first)
+
+
+def test_element_output_of_full_scale_step():
+    # pair 0 at mu 1024 and weight 0x7FF, everything else zero, bypass
+    block = model.MistassiniDbf()
+    block.ring_write(0x1000 + 0x000, 1024)
+    block.ring_write(0x1000 + 0x008, 0x07FF0000)
+    block.ring_write(0x0002, 0)
+    block.step((2047, -2048), (0, 0))
+    z = block.step((-2048, 2047), (0, 0))[0].z
+
+    y = (linear(-2048, 2047, 1024), linear(2047, -2048, 1024))
+    assert y == (-1024, 1023)
+    assert z == (model.rnd(y[0] * 2047, 11), model.rnd(y[1] * 2047, 11))
 
 
 # -----------------------------------------------------------------------------
@@ -195,10 +267,44 @@ def test_apply_takes_effect_on_next_sample():
     assert block.step((1000, 0), (0, 0))[0].z == (0, 0)
 
     block.ring_write(0x0002, 0)
-    assert block.ring_read(0x1000 + 0x018) == 0
+    assert block.ring_read(0x1000 + 0x018) == 0x07FF0000
     # x0 = 500 with mu = 0 gives y = 500, times 0x7FF
     assert block.step((500, 0), (0, 0))[0].z == (500, 0)
     assert block.ring_read(0x1000 + 0x018) == 0x07FF0000
+
+
+def test_apply_copies_shadow_as_sampled():
+    rng = random.Random(5)
+    mus_a = [rng.randrange(1, 4096) for _ in range(32)]
+    weights_a = [rng.randrange(1, 0x7FF) << 16 | rng.randrange(1, 0x7FF) for _ in range(32)]
+    block = model.MistassiniDbf()
+    reference = model.MistassiniDbf()
+    for target in (block, reference):
+        for s in range(32):
+            partition, pair = divmod(s, 8)
+            target.ring_write(0x1000 + 0x400 * partition + pair, mus_a[s])
+            target.ring_write(0x1000 + 0x400 * partition + 0x008 + pair, weights_a[s])
+        target.ring_write(0x0002, 0)
+
+    # set B to elements 0 to 5 before the next sample
+    for s in range(12):
+        partition, pair = divmod(s, 8)
+        block.ring_write(0x1000 + 0x400 * partition + pair, 4095 - mus_a[s])
+        block.ring_write(0x1000 + 0x400 * partition + 0x008 + pair, 0x00010001)
+
+    beams = [((1000, -700), (-1500, 300)), ((-2048, 2047), (1200, -900)), ((40, 0), (0, -40))]
+    assert [[s.z for s in r] for r in block.run(beams)] == \
+        [[s.z for s in r] for r in reference.run(beams)]
+    for s in range(32):
+        partition, pair = divmod(s, 8)
+        base = 0x1000 + 0x400 * partition
+        assert block.ring_read(base + 0x010 + pair) == mus_a[s]
+        assert block.ring_read(base + 0x018 + pair) == weights_a[s]
+
+    # the next APPLY takes set B
+    block.ring_write(0x0002, 0)
+    assert block.ring_read(0x1000 + 0x010) == 4095 - mus_a[0]
+    assert block.ring_read(0x1000 + 0x018) == 0x00010001
 
 
 # -----------------------------------------------------------------------------
@@ -266,3 +372,132 @@ def test_power_amplifier_compresses_and_stays_in_range():
     for r in range(0, 11600, 100):
         obs = model.power_amplifier((r, -r // 2))
         assert model.fits(obs[0], 12) and model.fits(obs[1], 12)
+
+
+# -----------------------------------------------------------------------------
+# Capture discard
+# -----------------------------------------------------------------------------
+
+DISCARD_ELEMENT = 6     # partition 1, local element 2
+HOST_WORD = 0x12345678
+
+
+def captured_block():
+    rng = random.Random(21)
+    reference = [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(256)]
+    observation = [(rng.randint(-1000, 1000), rng.randint(-1000, 1000)) for _ in range(256)]
+    captured = model.Capture(reference, observation, [0x40000000] * 256, [0] * 256)
+    block = model.MistassiniDbf()
+    block.ring_write(0x0003, (4 << 8) | DISCARD_ELEMENT)
+    assert block.ring_read(0x0001) == model.CAPTURE_BUSY
+    assert block.end_capture(captured)
+    assert block.ring_read(0x0001) == model.CAPTURE_DONE
+    return block, captured
+
+
+def started_update():
+    block, captured = captured_block()
+    block.ring_write(0x0004, 10)
+    assert block.ring_read(0x0001) == model.CAPTURE_DONE | model.UPDATE_BUSY
+    writes = model.update(captured, model.OBS_GAIN_RESET, 10, DISCARD_ELEMENT % 4)
+    assert [(w.table, w.entry, w.word) for w in block.update_writes] == \
+        [(w.table, w.entry, w.word) for w in writes]
+    return block, writes
+
+
+def test_host_write_during_update_discards_and_stands():
+    block, writes = started_update()
+    made = block.run_update(100)
+    assert made == writes[:100]
+
+    # an entry that the update would write again later
+    done = {(w.table, w.entry) for w in writes[:100]}
+    target = next(w for w in writes[150:] if (w.table, w.entry) in done)
+    address = model.table_address(1, target.table, target.entry)
+    block.ring_write(address, HOST_WORD)
+
+    assert block.ring_read(0x0001) == model.CAPTURE_DISCARDED
+    assert block.run_update() == []
+    assert block.ring_read(address) == HOST_WORD
+
+    expected = model.Partition()
+    model.apply_writes(expected, writes[:100])
+    expected.write(address & 0x3FF, HOST_WORD)
+    assert block.partitions[1].tap0 == expected.tap0
+    assert block.partitions[1].tap1 == expected.tap1
+
+    # no update without a new capture, and the flag clears on a write of 1
+    block.ring_write(0x0004, 10)
+    assert block.ring_read(0x0001) == model.CAPTURE_DISCARDED
+    block.ring_write(0x0001, 0x1F)
+    assert block.ring_read(0x0001) == model.CAPTURE_DISCARDED
+    block.ring_write(0x0001, model.CAPTURE_DISCARDED)
+    assert block.ring_read(0x0001) == 0
+
+
+def test_write_to_other_tables_keeps_update():
+    block, writes = started_update()
+    block.run_update(50)
+
+    other = [
+        model.table_address(1, 0, 1 * 64 + 5),      # other element, same partition
+        model.table_address(1, 1, 3 * 64 + 63),
+        model.table_address(0, 0, 2 * 64 + 5),      # same local element, other partition
+        model.table_address(2, 1, 2 * 64 + 0),
+        0x1000 + 0x400 * 1 + 0x004,                 # MU of the captured partition
+        0x1000 + 0x400 * 1 + 0x020,                 # CONTROL
+    ]
+    for address in other:
+        block.ring_write(address, HOST_WORD)
+        assert block.ring_read(0x0001) == model.CAPTURE_DONE | model.UPDATE_BUSY, hex(address)
+
+    assert len(block.run_update()) == len(writes) - 50
+    assert block.ring_read(0x0001) == model.CAPTURE_DONE | model.UPDATE_DONE
+    assert block.ring_read(model.table_address(1, 0, 1 * 64 + 5)) == HOST_WORD
+
+    expected = model.Partition()
+    model.apply_writes(expected, writes)
+    for entry in range(2 * 64, 3 * 64):
+        assert block.partitions[1].tap0[entry] == expected.tap0[entry]
+        assert block.partitions[1].tap1[entry] == expected.tap1[entry]
+
+
+def test_host_write_after_capture_discards():
+    block, _ = captured_block()
+    block.ring_write(model.table_address(1, 1, 2 * 64 + 63), HOST_WORD)
+    assert block.ring_read(0x0001) == model.CAPTURE_DISCARDED
+    block.ring_write(0x0004, 10)
+    assert block.ring_read(0x0001) == model.CAPTURE_DISCARDED
+    assert block.run_update() == []
+
+
+def test_host_write_during_capture_discards():
+    block = model.MistassiniDbf()
+    block.ring_write(0x0003, DISCARD_ELEMENT)
+    block.ring_write(model.table_address(1, 0, 2 * 64), HOST_WORD)
+    assert block.ring_read(0x0001) == model.CAPTURE_DISCARDED
+    capture = model.Capture([(0, 0)] * 256, [(0, 0)] * 256, [0] * 256, [0] * 256)
+    assert not block.end_capture(capture)
+    assert block.ring_read(0x0001) == model.CAPTURE_DISCARDED
+
+    # a new capture starts from a clean state, the sticky flag stays
+    block.ring_write(0x0003, DISCARD_ELEMENT)
+    assert block.ring_read(0x0001) == model.CAPTURE_DISCARDED | model.CAPTURE_BUSY
+
+
+def test_table_write_without_capture_is_plain():
+    block = model.MistassiniDbf()
+    block.ring_write(model.table_address(1, 0, 2 * 64), HOST_WORD)
+    assert block.ring_read(0x0001) == 0
+    assert block.ring_read(model.table_address(1, 0, 2 * 64)) == HOST_WORD
+
+
+def test_top_register_read_back():
+    block = model.MistassiniDbf()
+    assert block.ring_read(0x0000) == 0x4D440001
+    assert block.ring_read(0x0005) == 0x40000000
+    block.ring_write(0x0003, 0xFFFFFFFF)
+    block.ring_write(0x0004, 0xFFFFFFFF)
+    assert block.ring_read(0x0003) == 0xFF0F
+    assert block.ring_read(0x0004) == 0x1F
+    assert block.ring_read(0x0002) == 0

@@ -5,8 +5,8 @@ generate.py : scenario vectors for the Mistassini-DBF testbench
 =============================================================================
 
 Run from the repository root as ``python3 tests/cases/generate.py``. It writes
-one folder per scenario (workload, apply, extremes, capture, gaps) under
-tests/cases/ and nothing outside it. The seeds are fixed, so every run gives
+one folder per scenario (workload, apply, extremes, capture, gaps, steps)
+under tests/cases/ and nothing outside it. The seeds are fixed, so every run gives
 the same files. Every file is plain $readmemh data in lower-case hex, one
 word per line, with no header:
 
@@ -22,6 +22,11 @@ word per line, with no header:
     capture_g0.hex     expected reads of 0x0300 to 0x03ff
     capture_g1.hex     expected reads of 0x0400 to 0x04ff
     tables_after.hex   {address, data} table entries after the update(s)
+
+Scenario steps has the files of workload. Its beam samples hold runs of
+full-scale steps (1500/-1500, 2047/-2048 and -2048/2047) on both parts of
+both beams between ordinary samples, so that c1 takes values beyond 12 bits
+at every delay fraction, and its 32 delay fractions spread over 0 to 4095.
 """
 
 import math
@@ -207,17 +212,16 @@ def read_entries(results, partitions):
 
 def save_state(block):
     return (list(block.history),
-            [(list(p.x_prev), list(p.a_prev), p.apply_pending,
-              list(p.mu_active), list(p.weight_active)) for p in block.partitions])
+            [(list(p.x_prev), list(p.a_prev), list(p.mu_active), list(p.weight_active))
+             for p in block.partitions])
 
 
 def restore_state(block, state):
     history, partitions = state
     block.history = list(history)
-    for partition, (x_prev, a_prev, pending, mu, weight) in zip(block.partitions, partitions):
+    for partition, (x_prev, a_prev, mu, weight) in zip(block.partitions, partitions):
         partition.x_prev = list(x_prev)
         partition.a_prev = list(a_prev)
-        partition.apply_pending = pending
         partition.mu_active = list(mu)
         partition.weight_active = list(weight)
 
@@ -324,13 +328,13 @@ def extreme_component(rng, count, offset, inverted):
 
 
 def extremes_coverage(beams, results, gains, mus, weights):
-    raw_c1 = set()
+    wide_steps = set()
     for beam in range(2):
         for part in range(2):
             x1 = 0
             for sample in beams:
                 x0 = sample[beam][part]
-                raw_c1.add(saturation_sign(x1 - x0, 12))
+                wide_steps.add(saturation_sign(x1 - x0, 12))
                 x1 = x0
 
     x_saturated = set()
@@ -363,7 +367,7 @@ def extremes_coverage(beams, results, gains, mus, weights):
                     z_saturated.add(1 if total > 0 else -1)
             x_prev, a_prev = sample.x, sample.a
 
-    assert raw_c1 >= {1, -1}, raw_c1
+    assert wide_steps >= {1, -1}, wide_steps
     assert x_saturated == {0, 1} and x_lowest == -8190, (x_saturated, x_lowest)
     assert z_saturated == {1, -1}, z_saturated
     assert 63 in indexes
@@ -471,15 +475,27 @@ def capture_scenario():
 
 LOW_INDEXES = range(0, 13)
 HIGH_INDEXES = range(15, 64)
+STUCK_TRIES = 500
 
 
 def gaps_stream(rng, block, count, rules):
     """Beam stream whose element indices follow rules: (first sample, element, indexes, low, high)."""
-    beams = []
-    attempts = 0
+    beams, states = [], []
+    attempts = tries = 0
     while len(beams) < count:
         attempts += 1
+        tries += 1
         assert attempts < 100 * count, "index rules cannot be met"
+
+        # The interpolated value stays between the last two samples, so a
+        # quiet sample can leave no candidate that reaches the high indexes.
+        # The generator then steps back one sample and draws it again.
+        if tries > STUCK_TRIES and beams:
+            beams.pop()
+            restore_state(block, states.pop())
+            tries = 0
+            continue
+
         n = len(beams)
         _, element, indexes, low, high = [rule for rule in rules if rule[0] <= n][-1]
         candidate = (random_sample(rng, low, high), random_sample(rng, low, high))
@@ -487,6 +503,8 @@ def gaps_stream(rng, block, count, rules):
         samples = block.step(*candidate)
         if samples[element].a in indexes and (not beams or candidate != beams[-1]):
             beams.append(candidate)
+            states.append(state)
+            tries = 0
         else:
             restore_state(block, state)
     return beams, attempts
@@ -571,11 +589,77 @@ def gaps():
 
 
 # -----------------------------------------------------------------------------
+# Scenario steps
+# -----------------------------------------------------------------------------
+
+STEP_RUNS = ((1500, -1500), (2047, -2048), (-2048, 2047))
+
+
+def steps_component(rng, count):
+    values = []
+    while len(values) < count:
+        if rng.random() < 0.6:
+            run = rng.choice(STEP_RUNS)
+            values += [run[n % 2] for n in range(rng.randint(4, 12))]
+        else:
+            values += [rng.randint(-2048, 2047) for _ in range(rng.randint(1, 5))]
+    return values[:count]
+
+
+def steps_coverage(beams, mus):
+    for beam in range(2):
+        for part in range(2):
+            x1 = 0
+            wide = set()
+            for sample in beams:
+                x0 = sample[beam][part]
+                if not model.fits(x1 - x0, 12):
+                    wide.add(x1 - x0)
+                x1 = x0
+            assert {3000, -3000, 4095, -4095} <= wide, (beam, part, sorted(wide))
+    assert {0, 1, 2048, 4095} <= set(mus)
+    assert max(b - a for a, b in zip(sorted(mus), sorted(mus)[1:])) < 384
+
+
+def steps():
+    rng = random.Random(1006)
+    count = 192
+
+    # one fraction from each 128-wide band, one from each half per element
+    bands = [rng.randrange(128 * k, 128 * k + 128) for k in range(32)]
+    bands[0], bands[1], bands[16], bands[31] = 0, 1, 2048, 4095
+    low, high = bands[:16], bands[16:]
+    rng.shuffle(low)
+    rng.shuffle(high)
+    mus = [value for pair in zip(low, high) for value in pair]
+    weights = [random_weight(rng, 0.7, 0.95) for _ in range(32)]
+
+    components = [steps_component(rng, count) for _ in range(4)]
+    beams = [((components[0][n], components[1][n]), (components[2][n], components[3][n]))
+             for n in range(count)]
+    assert all(a != b for a, b in zip(beams, beams[1:]))
+    steps_coverage(beams, mus)
+    config = config_writes(mus, weights)
+
+    bypass = configured(config + APPLY).run(beams)
+    gains = {}
+    for entry in sorted(read_entries(bypass, range(4))):
+        gains[entry] = unity_gain(rng) if entry[1] == 0 else small_gain(rng)
+
+    ring = config + table_writes(gains) + control_writes(range(4)) + APPLY
+    results = configured(ring).run(beams)
+
+    spread = index_spread(results, range(16))
+    write_common(CASES / "steps", beams, results, ring)
+    return f"steps: {count} samples, indices {spread[0]}..{spread[-1]}, {len(gains)} entries"
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 def main():
-    for scenario in (workload, apply_scenario, extremes, capture_scenario, gaps):
+    for scenario in (workload, apply_scenario, extremes, capture_scenario, gaps, steps):
         print(scenario())
 
 
