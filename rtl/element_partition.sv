@@ -12,7 +12,7 @@ module element_partition (
 
   // broadcast
   input  logic         bcast_valid,
-  input  logic [95:0]  bcast_data,
+  input  logic [99:0]  bcast_data,
 
   // configuration bus
   input  logic         cfg_valid,
@@ -49,8 +49,8 @@ module element_partition (
   logic [7:0]       slot_select;
   logic [11:0]      c0_i;
   logic [11:0]      c0_q;
-  logic [11:0]      c1_i;
-  logic [11:0]      c1_q;
+  logic [12:0]      c1_i;
+  logic [12:0]      c1_q;
 
   logic [11:0]      slot_mu;
   logic [11:0]      slot_weight_i;

@@ -12,6 +12,7 @@ module mdbf_capture (
   input  logic             start,
   input  logic [3:0]       start_element,
   input  logic [7:0]       start_delay,
+  input  logic             discard,
   output logic             busy,
   output logic             done,
   output logic [3:0]       element,
@@ -108,7 +109,7 @@ module mdbf_capture (
     if (!rst_n) begin
       reference_write <= 1'b0;
     end else begin
-      reference_write <= tap_take;
+      reference_write <= tap_take & ~discard;
     end
   end
 
@@ -121,7 +122,7 @@ module mdbf_capture (
   // capture sequence
   mdbf_clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (busy | start),
+    .enable    (busy | start | discard),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
@@ -145,6 +146,9 @@ module mdbf_capture (
       reference_count   <= 9'd0;
       observation_count <= 9'd0;
       skip_count        <= 8'd0;
+    end else if (discard) begin
+      busy              <= 1'b0;
+      done              <= 1'b0;
     end else begin
       if (reference_count[8] && observation_count[8]) begin
         busy <= 1'b0;

@@ -12,6 +12,7 @@ module mdbf_cfg_master (
   input  logic [31:0]     ring_write_data,
   output logic            ring_done,
   output logic [31:0]     ring_read_data,
+  output logic            ring_write_issue,
   input  logic            update_request,
   input  logic [11:0]     update_address,
   input  logic [31:0]     update_write_data,
@@ -40,6 +41,8 @@ module mdbf_cfg_master (
   assign issue        = ~busy & (ring_waiting | update_request);
   assign partition    = issue_ring ? ring_address[11:10] : update_address[11:10];
   assign completion   = busy & (|cfg_rvalid);
+
+  assign ring_write_issue = issue_ring & ring_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -17,6 +17,9 @@ module mdbf_control_regs (
   input  logic        capture_done,
   input  logic        update_busy,
   input  logic        update_done,
+  input  logic [3:0]  captured_element,
+  input  logic        ring_write_issue,
+  output logic        capture_discard,
   output logic        cfg_apply,
   output logic        capture_start,
   output logic [3:0]  capture_element,
@@ -45,6 +48,8 @@ module mdbf_control_regs (
   logic [5:0]  register_write;
   logic        engines_idle;
   logic        beam_overrun_flag;
+  logic        captured_entry;
+  logic        capture_discarded;
   logic [3:0]  capture_element_setting;
   logic [7:0]  capture_delay_setting;
   logic [4:0]  update_shift_setting;
@@ -74,13 +79,24 @@ module mdbf_control_regs (
   assign update_start    = register_write[ADDR_UPDATE] & engines_idle & capture_done;
   assign update_shift    = access_write_data[4:0];
 
+  // capture discard on a table write
+  // A ring write to a table entry of the captured element would be
+  // overwritten by the update, so the capture and any update stop at the
+  // edge that issues the write on the configuration bus.
+  assign captured_entry  = (access_address[11:10] == captured_element[3:2])
+                         & ((access_address[9:8] == 2'b01) | (access_address[9:8] == 2'b10))
+                         & (access_address[7:6] == captured_element[1:0]);
+  assign capture_discard = ring_write_issue & captured_entry & (capture_busy | capture_done | update_busy);
+
   // status and apply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beam_overrun_flag <= 1'b0;
+      capture_discarded <= 1'b0;
       cfg_apply         <= 1'b0;
     end else begin
       beam_overrun_flag <= beam_overrun | (beam_overrun_flag & ~(register_write[ADDR_STATUS] & access_write_data[0]));
+      capture_discarded <= capture_discard | (capture_discarded & ~(register_write[ADDR_STATUS] & access_write_data[5]));
       cfg_apply         <= register_write[ADDR_APPLY];
     end
   end
@@ -141,7 +157,7 @@ module mdbf_control_regs (
     if (register_space) begin
       case (access_address[2:0])
         ADDR_ID:       register_read_data = BLOCK_ID;
-        ADDR_STATUS:   register_read_data = {27'd0, update_done, update_busy, capture_done, capture_busy, beam_overrun_flag};
+        ADDR_STATUS:   register_read_data = {26'd0, capture_discarded, update_done, update_busy, capture_done, capture_busy, beam_overrun_flag};
         ADDR_CAPTURE:  register_read_data = {16'd0, capture_delay_setting, 4'd0, capture_element_setting};
         ADDR_UPDATE:   register_read_data = {27'd0, update_shift_setting};
         ADDR_OBS_GAIN: register_read_data = observation_gain;

@@ -11,8 +11,8 @@ module mdbf_farrow_engine (
   input  logic        [2:0]  slot,
   input  logic signed [11:0] c0_i,
   input  logic signed [11:0] c0_q,
-  input  logic signed [11:0] c1_i,
-  input  logic signed [11:0] c1_q,
+  input  logic signed [12:0] c1_i,
+  input  logic signed [12:0] c1_q,
   input  logic        [11:0] mu,
   input  logic signed [11:0] weight_i,
   input  logic signed [11:0] weight_q,
@@ -31,8 +31,8 @@ module mdbf_farrow_engine (
   logic [11:0]        operand_mu;
   logic signed [11:0] operand_c0_i;
   logic signed [11:0] operand_c0_q;
-  logic signed [11:0] operand_c1_i;
-  logic signed [11:0] operand_c1_q;
+  logic signed [12:0] operand_c1_i;
+  logic signed [12:0] operand_c1_q;
   logic signed [11:0] operand_weight_i;
   logic signed [11:0] operand_weight_q;
 
@@ -130,8 +130,8 @@ module mdbf_farrow_engine (
   end
 
   // weight 2: complex sum and round
-  // With y limited to -4095 to 4094 the rounded sums lie within -8189 to
-  // 8190, so the 14-bit saturation never acts and is left out.
+  // With y limited to -2048 to 2047 the rounded sums lie within -4096 to
+  // 4096, so the 14-bit saturation never acts and is left out.
   assign w2_sum_i = w1_ii - w1_qq + ROUND_11;
   assign w2_sum_q = w1_iq + w1_qi + ROUND_11;
 

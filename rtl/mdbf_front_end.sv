@@ -13,7 +13,7 @@ module mdbf_front_end (
   input  logic [11:0]  beam1_q,
   output logic         beam_overrun,
   output logic         bcast_valid,
-  output logic [95:0]  bcast_data
+  output logic [99:0]  bcast_data
 );
 
   // channel c is beam c/2, part c%2 (0 = I, 1 = Q)
@@ -25,18 +25,8 @@ module mdbf_front_end (
   logic              coeff_clk;
   logic              bcast_clk;
   logic [3:0][11:0]  history;
-  logic [3:0][11:0]  slope;
-  logic [3:0][11:0]  slope_next;
-
-  function automatic logic [11:0] saturate12(input logic signed [12:0] value);
-    if (value > 13'sd2047) begin
-      saturate12 = 12'h7FF;
-    end else if (value < -13'sd2048) begin
-      saturate12 = 12'h800;
-    end else begin
-      saturate12 = value[11:0];
-    end
-  endfunction
+  logic [3:0][12:0]  slope;
+  logic [3:0][12:0]  slope_next;
 
   // input registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,13 +57,11 @@ module mdbf_front_end (
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     logic signed [11:0] x0;
     logic signed [11:0] x1;
-    logic signed [12:0] step;
 
-    assign x0   = input_sample[channel];
-    assign x1   = history[channel];
-    assign step = 13'(x1) - 13'(x0);
+    assign x0 = input_sample[channel];
+    assign x1 = history[channel];
 
-    assign slope_next[channel] = saturate12(step);
+    assign slope_next[channel] = 13'(x1) - 13'(x0);
   end
 
   mdbf_clock_gate u_coeff_gate (
@@ -117,7 +105,7 @@ module mdbf_front_end (
       bcast_data <= '0;
     end else begin
       for (int beam = 0; beam < 2; beam++) begin
-        bcast_data[48*beam +: 48] <= {slope[2*beam+1], slope[2*beam],
+        bcast_data[50*beam +: 50] <= {slope[2*beam+1], slope[2*beam],
                                       history[2*beam+1], history[2*beam]};
       end
     end

@@ -28,17 +28,22 @@ module mdbf_ring_node (
   localparam logic [2:0] STATUS_NOT_READY = 3'd3;
   localparam logic [2:0] STATUS_BAD_OP    = 3'd7;
 
+  logic             in_step;
+  logic             take;
   logic [3:0]       byte_index;
+  logic             ready_sample;
   logic             executing;
   logic [1:0]       operation;
   logic [2:0]       status;
+  logic [2:0]       access_status;
+  logic [2:0]       status_byte;
   logic             acknowledge_sync;
   logic             handshake_idle;
   logic             access_frame;
   logic             fetch_frame;
   logic             frame_clk;
   logic [15:0]      frame_address;
-  logic [23:0]      frame_data;
+  logic [31:0]      frame_data;
   logic             access_decision;
   logic             access_start;
   logic             held_clk;
@@ -59,14 +64,39 @@ module mdbf_ring_node (
     .q     (acknowledge_sync)
   );
 
+  // frame alignment after reset
+  // A reset can end in mid-frame. Bytes are taken only after ring_in_valid
+  // has been sampled low once, so a data byte never starts a frame.
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_step <= 1'b0;
+    end else if (!ring_in_valid) begin
+      in_step <= 1'b1;
+    end
+  end
+
+  assign take = ring_in_valid & in_step;
+
   // frame byte counter
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_index <= 4'd0;
-    end else if (!ring_in_valid || byte_index == 4'd8) begin
+    end else if (!take || byte_index == 4'd8) begin
       byte_index <= 4'd0;
     end else begin
       byte_index <= byte_index + 4'd1;
+    end
+  end
+
+  // main-domain ready flag
+  // The flag is cleared asynchronously by rst_n, so this is the only flop
+  // that samples it. The sample is taken with byte 7 and used a full ring
+  // clock period later with byte 8, which gives it time to settle.
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_sample <= 1'b0;
+    end else if (take && byte_index == 4'd7) begin
+      ready_sample <= main_ready;
     end
   end
 
@@ -74,16 +104,28 @@ module mdbf_ring_node (
   assign handshake_idle  = ~request & ~acknowledge_sync;
   assign access_frame    = executing & (operation == OP_WRITE || operation == OP_READ);
   assign fetch_frame     = executing & (operation == OP_FETCH);
-  assign access_decision = ring_in_valid & (byte_index == 4'd7) & access_frame;
-  assign access_start    = access_decision & main_ready & handshake_idle;
+  assign access_decision = take & (byte_index == 4'd8) & access_frame;
+  assign access_start    = access_decision & ready_sample & handshake_idle;
   assign response_status = {1'b1, ~(read_pending | read_done), read_pending};
+
+  always_comb begin
+    if (!ready_sample) begin
+      access_status = STATUS_NOT_READY;
+    end else if (!handshake_idle) begin
+      access_status = STATUS_BUSY;
+    end else begin
+      access_status = STATUS_ACCEPTED;
+    end
+  end
+
+  assign status_byte = access_frame ? access_status : status;
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       executing <= 1'b0;
       operation <= 2'd0;
       status    <= 3'd0;
-    end else if (ring_in_valid) begin
+    end else if (take) begin
       if (byte_index == 4'd0) begin
         executing <= (ring_in_data == 8'd0);
       end
@@ -94,22 +136,13 @@ module mdbf_ring_node (
       if (byte_index == 4'd3 && fetch_frame) begin
         status <= response_status;
       end
-      if (access_decision) begin
-        if (!main_ready) begin
-          status <= STATUS_NOT_READY;
-        end else if (!handshake_idle) begin
-          status <= STATUS_BUSY;
-        end else begin
-          status <= STATUS_ACCEPTED;
-        end
-      end
     end
   end
 
   // address and data bytes
   mdbf_clock_gate u_frame_gate (
     .clk       (ring_clk),
-    .enable    (ring_in_valid & access_frame & (byte_index >= 4'd2) & (byte_index <= 4'd6)),
+    .enable    (take & access_frame & (byte_index >= 4'd2) & (byte_index <= 4'd7)),
     .scan_en   (scan_en),
     .gated_clk (frame_clk)
   );
@@ -117,7 +150,7 @@ module mdbf_ring_node (
   always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_address <= 16'd0;
-      frame_data    <= 24'd0;
+      frame_data    <= 32'd0;
     end else begin
       {frame_address, frame_data} <= {frame_address[7:0], frame_data, ring_in_data};
     end
@@ -135,13 +168,13 @@ module mdbf_ring_node (
   always_ff @(posedge held_clk) begin
     held_write   <= (operation == OP_WRITE);
     held_address <= frame_address;
-    held_data    <= {frame_data, ring_in_data};
+    held_data    <= frame_data;
   end
 
   // request and response
   // A fetch holds off the completion from its decision to its last data byte,
   // so that status and data come from one response snapshot.
-  assign fetch_hold      = ring_in_valid & fetch_frame & (byte_index >= 4'd3) & (byte_index <= 4'd7);
+  assign fetch_hold      = take & fetch_frame & (byte_index >= 4'd3) & (byte_index <= 4'd7);
   assign access_complete = request & acknowledge_sync & ~fetch_hold;
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
@@ -189,7 +222,7 @@ module mdbf_ring_node (
     end else if (fetch_frame && byte_index >= 4'd4 && byte_index <= 4'd7) begin
       forward_data = response_bytes[~byte_index[1:0]];
     end else if (executing && byte_index == 4'd8) begin
-      forward_data = {5'd0, status};
+      forward_data = {5'd0, status_byte};
     end
   end
 
@@ -198,7 +231,7 @@ module mdbf_ring_node (
       ring_out_valid <= 1'b0;
       ring_out_data  <= 8'd0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= take;
       ring_out_data  <= forward_data;
     end
   end

@@ -10,6 +10,7 @@ module mdbf_update_engine (
   input  logic [4:0]  start_shift,
   input  logic [31:0] start_gain,
   input  logic [3:0]  element,
+  input  logic        discard,
   output logic        busy,
   output logic        done,
   output logic        read_request,
@@ -137,6 +138,8 @@ module mdbf_update_engine (
       beat  <= 3'd0;
       shift <= 5'd0;
       gain  <= 32'd0;
+    end else if (discard) begin
+      state <= STATE_IDLE;
     end else begin
       case (state)
         STATE_IDLE: begin

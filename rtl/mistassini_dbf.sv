@@ -67,7 +67,7 @@ module mistassini_dbf (
   // front end and configuration bus
   logic              beam_overrun;
   logic              bcast_valid;
-  logic [95:0]       bcast_data;
+  logic [99:0]       bcast_data;
   logic [3:0]        cfg_valid;
   logic              cfg_write;
   logic [9:0]        cfg_addr;
@@ -92,6 +92,7 @@ module mistassini_dbf (
   logic              partition_start;
   logic              partition_done;
   logic [31:0]       partition_read_data;
+  logic              ring_write_issue;
   logic              local_start;
   logic              local_done;
   logic [31:0]       local_read_data;
@@ -103,6 +104,7 @@ module mistassini_dbf (
   logic              capture_busy;
   logic              capture_done;
   logic [3:0]        capture_element;
+  logic              capture_discard;
   logic              capture_read;
   logic [1:0]        capture_read_select;
   logic [7:0]        capture_read_index;
@@ -220,6 +222,7 @@ module mistassini_dbf (
     .ring_write_data   (held_data),
     .ring_done         (partition_done),
     .ring_read_data    (partition_read_data),
+    .ring_write_issue  (ring_write_issue),
     .update_request    (update_write),
     .update_address    (update_write_address),
     .update_write_data (update_write_data),
@@ -247,6 +250,9 @@ module mistassini_dbf (
     .capture_done        (capture_done),
     .update_busy         (update_busy),
     .update_done         (update_done),
+    .captured_element    (capture_element),
+    .ring_write_issue    (ring_write_issue),
+    .capture_discard     (capture_discard),
     .cfg_apply           (cfg_apply),
     .capture_start       (capture_start),
     .capture_element     (capture_start_element),
@@ -275,6 +281,7 @@ module mistassini_dbf (
     .start             (capture_start),
     .start_element     (capture_start_element),
     .start_delay       (capture_start_delay),
+    .discard           (capture_discard),
     .busy              (capture_busy),
     .done              (capture_done),
     .element           (capture_element),
@@ -304,6 +311,7 @@ module mistassini_dbf (
     .start_shift      (update_shift),
     .start_gain       (observation_gain),
     .element          (capture_element),
+    .discard          (capture_discard),
     .busy             (update_busy),
     .done             (update_done),
     .read_request     (update_read),
