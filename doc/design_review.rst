@@ -11,8 +11,9 @@ Mistassini-DBF design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and worked only from the requirements and the plan. Findings R1 to R8 came
-from that review. Findings R9 onwards were found while the specification was
-written from the plan. The review recomputed and accepted the partition
+from that review. Findings R9 to R11 were found while the specification was
+written from the plan, and R12 to R16 in a second reading of the plan against
+the requirements, after the RTL was written. The review recomputed and accepted the partition
 utilization (51.9% at 680 x 1515 um), the 1.48:1 outline, the 30 um channels,
 the 526 south pins in two gaps of about 596 um, the SRAM read path at slow
 with about 1.2 ns of slack, the 144-bit broadcast and the 21-cycle latency.
@@ -130,3 +131,51 @@ that covers it. A test named here is a run of the top-level testbench
      - A READ starts the access and a FETCH returns the response register
        with DONE, PENDING or EMPTY (interface specification, section 3.3).
      - ``ring``: fetch before any read, during a read and after it.
+   * - R12
+     - Beams idle, set A written and applied, then set B preloaded into the
+       shadows of elements 0 to 5 before the first sample. A copy that waits
+       for slot 0 gives those elements B and the rest A.
+     - serious
+     - The copy is made at the end of slot 7, or at once while the slot
+       counter is idle (specification, section 4).
+     - ``apply``: apply with idle beams, then a preload of elements 0 to 5;
+       all 16 elements use A, read back and at the outputs.
+   * - R13
+     - c1 saturated to 12 bits clips steps between samples beyond the 12-bit
+       range: with samples 1500 and -1500 at mu = 2048 the output is off by
+       several hundred LSB instead of the midpoint. The model clipped alike,
+       so every comparison passed.
+     - serious
+     - c1 is 13 bits and never saturates; the broadcast is 100 bits
+       (specification, section 3.3; interface specification, section 7).
+     - Model tests against an unclipped linear interpolator; ``steps``:
+       full-scale steps at the sustained rate, bit-exact on all 16 elements.
+   * - R14
+     - The host writes an entry of the captured element while its update is
+       pending or running; the update then writes the old gain plus a step
+       over the host's value.
+     - serious
+     - A ring write to a table entry of the captured element discards the
+       capture, stops the update and sets CAPTURE_DISCARDED (interface
+       specification, section 4.2).
+     - ``discard``: host writes during the capture, after it and during the
+       update; the host's value stands and no later update write is made.
+   * - R15
+     - ``ring_rst_n`` ends while a frame passes. The node takes a data byte
+       as the hop count, so back-to-back frames stay misread and a false
+       write can be executed.
+     - serious
+     - Frames are separated by an idle cycle, and after its reset a node takes
+       nothing until it has seen ``ring_in_valid`` low (interface
+       specification, section 3.1).
+     - ``reset_ring``: reset released inside back-to-back frames; nothing
+       forwarded or executed before the idle cycle, no false write.
+   * - R16
+     - The ready flag is cleared asynchronously by ``rst_n`` and read by
+       several ring flops. Falling at the decision edge it can give a status
+       and a request that disagree, or a metastable request.
+     - serious
+     - The flag is sampled into one register at byte 7 and the frame is
+       decided from that sample at byte 8 (specification, section 6).
+     - ``reset_main``: ``rst_n`` falling at steps across bytes 6 to 8 of a
+       table write; NOT_READY never with a write, ACCEPTED always with one.

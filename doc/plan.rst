@@ -161,15 +161,16 @@ The stages are listed below with the edge at which each result is registered.
 Stage       Result                                                                              Edge
 ==========  ==================================================================================  =========
 Operands    c0, c1, ``mu`` and ``w`` of pair ``s``                                              E4 + s
-Horner      ``y = c0 + rnd(mu c1, 12)``, 13 bits                                                E5 + s
-Weight 1    products ``yi wi``, ``yq wq``, ``yi wq``, ``yq wi``, 25 bits each                   E6 + s
+Horner      ``y = c0 + rnd(mu c1, 12)``, 12 bits                                                E5 + s
+Weight 1    products ``yi wi``, ``yq wq``, ``yi wq``, ``yq wi``, 24 bits each                   E6 + s
 Weight 2    ``vi = sat(rnd(yi wi - yq wq, 11), 14)``, ``vq = sat(rnd(yi wq + yq wi, 11), 14)``  E7 + s
 ==========  ==================================================================================  =========
 
 ``mu`` is a 12-bit unsigned fraction. The weight is 12 bits signed per part
 with 11 fraction bits, so a weight of ``0x7FF`` is 0.9995 and ``0x800`` is -1.
 The Horner word needs no saturation. Because ``mu`` is below 1, ``y`` lies
-between ``x0`` and ``x1`` and so within -2048 to 2047. With ``y`` in this range
+between ``x0`` and ``x1`` and so within -2048 to 2047, and it is kept to 12
+bits, so each weight product is 12 x 12 bits. With ``y`` in this range
 ``vi`` and ``vq`` lie in -4096 to 4096, so the saturation of the weight stage
 never acts and is not built.
 

@@ -44,17 +44,17 @@ module mdbf_farrow_engine (
 
   logic               horner_valid;
   logic [2:0]         horner_pair;
-  logic signed [12:0] horner_y_i;
-  logic signed [12:0] horner_y_q;
+  logic signed [11:0] horner_y_i;
+  logic signed [11:0] horner_y_q;
   logic signed [11:0] horner_weight_i;
   logic signed [11:0] horner_weight_q;
 
   logic               w1_valid;
   logic [2:0]         w1_pair;
-  logic signed [24:0] w1_ii;
-  logic signed [24:0] w1_qq;
-  logic signed [24:0] w1_iq;
-  logic signed [24:0] w1_qi;
+  logic signed [23:0] w1_ii;
+  logic signed [23:0] w1_qq;
+  logic signed [23:0] w1_iq;
+  logic signed [23:0] w1_qi;
 
   logic signed [24:0] w2_sum_i;
   logic signed [24:0] w2_sum_q;
@@ -86,6 +86,8 @@ module mdbf_farrow_engine (
 
   // Horner step: y = c0 + rnd(mu c1, 12)
   // The rounding constant is placed in the empty low bits of the scaled c0.
+  // y lies between the two samples, so its top sum bit is a copy of bit 23
+  // and the word is kept to 12 bits.
   assign mu_signed    = $signed({1'b0, operand_mu});
   assign c0_offset_i  = {operand_c0_i[11], operand_c0_i, 12'h800};
   assign c0_offset_q  = {operand_c0_q[11], operand_c0_q, 12'h800};
@@ -103,8 +105,8 @@ module mdbf_farrow_engine (
     end else begin
       horner_valid    <= operand_valid;
       horner_pair     <= operand_pair;
-      horner_y_i      <= horner_sum_i[24:12];
-      horner_y_q      <= horner_sum_q[24:12];
+      horner_y_i      <= horner_sum_i[23:12];
+      horner_y_q      <= horner_sum_q[23:12];
       horner_weight_i <= operand_weight_i;
       horner_weight_q <= operand_weight_q;
     end
