@@ -61,12 +61,14 @@
       "+test=workload",
       "+test=apply",
       "+test=extremes",
+      "+test=steps",
       "+test=capture",
       "+test=gaps",
       "+test=ring",
       "+test=reset_ring",
       "+test=reset_main",
-      "+test=tap"
+      "+test=tap",
+      "+test=discard"
     ]
   },
   "spec": "doc/plan.rst",

@@ -43,6 +43,7 @@ module mdbf_tb;
   localparam int S_CAPTURE_DONE = 2;
   localparam int S_UPDATE_BUSY  = 3;
   localparam int S_UPDATE_DONE  = 4;
+  localparam int S_DISCARDED    = 5;
 
   // Tags below zero mark samples that have no line in expect.hex
   localparam int TAG_ZERO      = -1;
@@ -559,6 +560,7 @@ module mdbf_tb;
   logic [7:0] rin_bytes  [9];
   logic [7:0] rout_bytes [9];
   int         rin_index         = -1;
+  bit         rin_armed         = 1'b0;
   bit         rin_tracked       = 1'b0;
   bit         fwd_valid         = 1'b0;
   bit         fwd_tracked       = 1'b0;
@@ -567,6 +569,7 @@ module mdbf_tb;
   logic [7:0] fwd_hop           = '0;
   logic [7:0] fwd_op            = '0;
   int         last_byte7_edge   = 0;
+  int         forwarded_bytes   = 0;
 
   // placement of frames against the resets, for the bench's own checks
   bit         ring_saw_rst_n    = 1'b0;
@@ -589,11 +592,17 @@ module mdbf_tb;
     if (reset_now) begin
       if (ring_checks_on && !ring_rst_n && ring_out_valid !== 1'b0)
         mismatch("ring_out_valid while ring_rst_n is asserted");
-    end else if (ring_checks_on) begin
+    end else begin
+      if (ring_out_valid === 1'b1) forwarded_bytes++;
+    end
+    if (!reset_now && ring_checks_on) begin
       if (!fwd_valid) begin
         if (ring_out_valid !== 1'b0)
           mismatch("ring_out_valid one cycle after no input byte");
-      end else if (fwd_tracked) begin
+      end else if (!fwd_tracked) begin
+        if (ring_out_valid !== 1'b0)
+          mismatch("ring byte forwarded before the node sampled ring_in_valid low after ring_rst_n");
+      end else begin
         logic [7:0] expected;
         bit written;
         expected = fwd_index == 0 ? fwd_byte - 8'd1 : fwd_byte;
@@ -617,17 +626,19 @@ module mdbf_tb;
     if (!ring_rst_n) begin
       ring_edges = 0;
       rin_index  = -1;
+      rin_armed  = 1'b0;
       fwd_valid  = 1'b0;
     end else begin
       if (ring_reset_seen) begin
         ring_edges = 1;
         rin_index  = -1;
+        rin_armed  = 1'b0;
       end else
         ring_edges++;
       if (ring_in_valid) begin
         if (rin_index < 0 || rin_index == 8) begin
           rin_index        = 0;
-          rin_tracked      = ring_checks_on && ring_edges >= 3;
+          rin_tracked      = ring_checks_on && rin_armed;
           last_start_edges = ring_edges;
         end else
           rin_index++;
@@ -637,8 +648,10 @@ module mdbf_tb;
         ring_byte_index   = rin_index;
         ring_byte_tracked = rin_tracked;
         -> ring_byte_event;
-      end else
+      end else begin
         rin_index = -1;
+        if (ring_edges >= 3) rin_armed = 1'b1;
+      end
       fwd_valid   = ring_in_valid;
       fwd_tracked = rin_tracked;
       fwd_index   = rin_index;
@@ -960,11 +973,30 @@ module mdbf_tb;
   endtask
 
   // ------------------------------------------------------------------- apply
+  function automatic bit in_first_six(input logic [15:0] addr);
+    // MU and WEIGHT of pairs 0 to 7 in partition 0, pairs 0 to 3 in partition 1
+    if (addr >= part_addr(0, 0) && addr < part_addr(0, 16)) return 1'b1;
+    if (addr >= part_addr(1, 0) && addr < part_addr(1, 4)) return 1'b1;
+    if (addr >= part_addr(1, 8) && addr < part_addr(1, 12)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_active(input logic [31:0] values [4][16], input int partitions, input string when);
+    for (int p = 0; p < partitions; p++)
+      for (int s = 0; s < 8; s++) begin
+        ring_check(mu_active_addr(p, s), values[p][s] & 32'h0000_0fff,
+                   $sformatf("MU_ACTIVE[%0d] of partition %0d %s", s, p, when));
+        ring_check(weight_active_addr(p, s), values[p][8 + s] & 32'h0fff_0fff,
+                   $sformatf("WEIGHT_ACTIVE[%0d] of partition %0d %s", s, p, when));
+      end
+  endtask
+
   task automatic test_apply();
     int apply_index = -1;
     int apply_request_edge = -1;
     int apply_done_edge = -1;
     int start_index;
+    logic [31:0] a_value [4][16];
     logic [31:0] b_value [4][16];
 
     load_scenario("apply", 1'b0);
@@ -973,21 +1005,40 @@ module mdbf_tb;
       if (b_list[i][47:32] == A_APPLY) apply_index = i;
     if (apply_index < 0) fail("ring_b.hex has no APPLY write");
 
+    foreach (a_value[p, r]) a_value[p][r] = 32'h0;
+    for (int i = 0; i < init_count; i++)
+      for (int p = 0; p < 4; p++)
+        for (int r = 0; r < 16; r++)
+          if (init_list[i][47:32] == part_addr(p, r)) a_value[p][r] = init_list[i][31:0];
+    b_value = a_value;
+    for (int i = 0; i < b_count; i++)
+      for (int p = 0; p < 4; p++)
+        for (int r = 0; r < 16; r++)
+          if (b_list[i][47:32] == part_addr(p, r)) b_value[p][r] = b_list[i][31:0];
+
     reset_both();
     configure();
     apply_mode = 1'b1;
 
-    // Sample 0 goes first so that the APPLY of ring_init.hex has copied
-    // configuration A before any write of configuration B. The stream then
-    // waits until the remaining writes fit into it and APPLY meets its middle.
-    start_index = apply_index > 21 ? apply_index - 21 : 0;
-    stream_hold_at = 1;
+    // Configuration A is applied with the beams idle and B is written to
+    // elements 0 to 5 before any sample. Samples 0 to 7 must run on A alone.
+    stream_hold_at = 0;
     fork
       stream_run(0, sample_count - 1);
       begin
-        wait (stream_waiting && stream_next == 1);
+        for (int i = 0; i < b_count; i++)
+          if (in_first_six(b_list[i][47:32])) ring_write(b_list[i][47:32], b_list[i][31:0]);
+        check_active(a_value, 4, "after APPLY with the beams idle");
+        stream_hold_at = 8;
+        wait (stream_waiting && stream_next == 8);
+        check_active(a_value, 2, "after eight samples");
+
+        // The stream then waits until the remaining writes fit into it and
+        // APPLY meets its middle.
+        start_index = apply_index > 21 ? apply_index - 21 : 0;
         for (int i = 0; i < b_count; i++) begin
           if (i == start_index) stream_hold_at = -1;
+          if (in_first_six(b_list[i][47:32])) continue;
           ring_write(b_list[i][47:32], b_list[i][31:0]);
           if (i == apply_index) apply_request_edge = last_byte7_edge;
         end
@@ -1001,8 +1052,8 @@ module mdbf_tb;
       mismatch($sformatf("%0d outputs for %0d samples", output_count, sample_count));
     if (apply_switch < 0)
       mismatch("configuration B never reached the outputs");
-    else if (apply_last_a < 0)
-      mismatch("no sample ran under configuration A");
+    else if (apply_last_a < 7)
+      mismatch($sformatf("samples 0 to 7 not all on configuration A, the last A sample is %0d", apply_last_a));
     else begin
       if (apply_switch_e0 + 3 <= apply_request_edge)
         mismatch($sformatf("sample %0d switched to B before the APPLY request", apply_switch));
@@ -1012,23 +1063,7 @@ module mdbf_tb;
                sample_count - 1);
     end
 
-    // active copies hold configuration B
-    foreach (b_value[p, r]) b_value[p][r] = 32'h0;
-    for (int i = 0; i < init_count; i++)
-      for (int p = 0; p < 4; p++)
-        for (int r = 0; r < 16; r++)
-          if (init_list[i][47:32] == part_addr(p, r)) b_value[p][r] = init_list[i][31:0];
-    for (int i = 0; i < b_count; i++)
-      for (int p = 0; p < 4; p++)
-        for (int r = 0; r < 16; r++)
-          if (b_list[i][47:32] == part_addr(p, r)) b_value[p][r] = b_list[i][31:0];
-    for (int p = 0; p < 4; p++)
-      for (int s = 0; s < 8; s++) begin
-        ring_check(mu_active_addr(p, s), b_value[p][s] & 32'h0000_0fff,
-                   $sformatf("MU_ACTIVE[%0d] of partition %0d", s, p));
-        ring_check(weight_active_addr(p, s), b_value[p][8 + s] & 32'h0fff_0fff,
-                   $sformatf("WEIGHT_ACTIVE[%0d] of partition %0d", s, p));
-      end
+    check_active(b_value, 4, "after the stream");
     check_status_word(32'h0, "after the stream");
   endtask
 
@@ -1229,6 +1264,196 @@ module mdbf_tb;
     obs_enable = 1'b0;
     gain_pass(32'h4888_e222, 32'h0888_2222);
     gain_pass(32'h3222_0888, 32'he222_f888);
+  endtask
+
+  // ----------------------------------------------------------------- discard
+  int          first_write [2][64];
+  logic [31:0] table_value [logic [15:0]];
+
+  function automatic int amplitude_index(input logic [27:0] x);
+    int xi = int'($signed(x[27:14]));
+    int xq = int'($signed(x[13:0]));
+    int m;
+    if (xi < 0) xi = -xi;
+    if (xq < 0) xq = -xq;
+    m = xi > xq ? xi + xq / 2 : xq + xi / 2;
+    return m / 128 > 63 ? 63 : m / 128;
+  endfunction
+
+  // Capture step at which the update first writes each entry of the
+  // captured element, 256 for entries it never writes
+  task automatic plan_update_writes();
+    int index [256];
+    foreach (first_write[t, i]) first_write[t][i] = 256;
+    for (int k = 0; k < 256; k++) begin
+      index[k] = amplitude_index(cap_ref_mem[k][27:0]);
+      if (first_write[0][index[k]] == 256) first_write[0][index[k]] = k;
+      if (k > 0 && first_write[1][index[k - 1]] == 256) first_write[1][index[k - 1]] = k;
+    end
+  endtask
+
+  function automatic logic [15:0] captured_entry(input int tap, input int index);
+    int p = param(0) / 4;
+    int entry = (param(0) % 4) * 64 + index;
+    return tap == 0 ? tap0_addr(p, entry) : tap1_addr(p, entry);
+  endfunction
+
+  task automatic host_write(input logic [15:0] addr, input logic [31:0] value);
+    ring_write(addr, value);
+    table_value[addr] = value;
+  endtask
+
+  // Two zero samples clear the front-end and element histories, so a
+  // capture started ahead of sample 0 holds samples 0 to 255 again.
+  task automatic restart_capture();
+    repeat (2) begin
+      beam_pulse(TAG_UNCHECKED, 48'h0);
+      repeat (SAMPLE_CYCLES - 2) @(negedge clk);
+    end
+    drain();
+    start_capture(param(0), param(1));
+  endtask
+
+  task automatic check_no_update(input logic [31:0] expected, input string when);
+    ring_write(A_UPDATE, param_mem[2][31:0]);
+    check_status_word(expected, {"after an UPDATE write ", when});
+  endtask
+
+  task automatic test_discard();
+    int          update_start;
+    int          update_cycles;
+    int          discard_edge;
+    int          late_index = -1;
+    logic [31:0] discard_status;
+    logic [15:0] other_partition;
+    logic [15:0] other_element;
+    logic [15:0] entry;
+    logic [31:0] status;
+    ring_response_t update_response;
+    ring_response_t write_response;
+
+    load_scenario("capture", 1'b1);
+    plan_update_writes();
+    for (int i = 0; i < after_count; i++) table_value[after_list[i][47:32]] = after_list[i][31:0];
+    other_partition = unused_entry((param(0) / 4 + 1) % 4, 0, param(0) % 4);
+    other_element   = unused_entry(param(0) / 4, 1, (param(0) % 4) ^ 1);
+    if (other_partition == 16'hffff || other_element == 16'hffff) fail("no unused table entry for the discard checks");
+    reset_both();
+    configure();
+
+    // first capture, and an update with writes to other elements' tables
+    ring_write(A_OBS_GAIN, param_mem[3][31:0]);
+    start_capture(param(0), param(1));
+    obs_enable = 1'b1;
+    stream_run(0, sample_count - 1);
+    drain();
+    wait_status(S_CAPTURE_DONE, 1'b1, 8, "CAPTURE_DONE");
+    ring_write(A_UPDATE, param_mem[2][31:0]);
+    update_start = last_byte7_edge;
+    ring_write(other_partition, 32'h1357_2468);
+    ring_write(other_element, 32'h2468_1357);
+    read_status(status);
+    if (status[S_UPDATE_BUSY] !== 1'b1 || status[S_DISCARDED] !== 1'b0)
+      mismatch($sformatf("STATUS %08h after writes to other elements' tables during the update", status));
+    wait_status(S_UPDATE_DONE, 1'b1, 400, "UPDATE_DONE");
+    update_cycles = clk_edge - update_start;
+    $display("update of element %0d seen done %0d cycles after its start", param(0), update_cycles);
+    check_status_word(32'h0000_0014, "after an update with writes to other elements' tables");
+    ring_check(other_partition, 32'h1357_2468, "table entry of another partition written during the update");
+    ring_check(other_element, 32'h2468_1357, "table entry of another element written during the update");
+    check_tables_after();
+
+    // write after the end of the capture
+    entry = captured_entry(1, amplitude_index(cap_ref_mem[0][27:0]));
+    host_write(entry, ~table_value[entry]);
+    discard_status = 32'h0000_0030;
+    check_status_word(discard_status, "after a table write of the captured element with CAPTURE_DONE");
+    ring_write(A_STATUS, 32'h0000_001f);
+    check_status_word(discard_status, "after writing 0 to CAPTURE_DISCARDED");
+    check_no_update(discard_status, "behind a capture discarded after its end");
+    repeat (update_cycles / 4) @(negedge clk);
+    check_status_word(discard_status, "a while after that UPDATE write");
+    ring_check(entry, table_value[entry], "tap-1 entry written after the end of the capture");
+    ring_write(A_STATUS, 32'h0000_0020);
+    discard_status = 32'h0000_0010;
+    check_status_word(discard_status, "after clearing CAPTURE_DISCARDED");
+
+    // write during a capture
+    skip_mask = 16'(1 << param(0));
+    restart_capture();
+    fork
+      stream_run(0, sample_count - 1);
+      begin
+        wait (stream_next >= 64);
+        read_status(status);
+        if (status[S_CAPTURE_BUSY] !== 1'b1) fail("bench: the second capture is not running at sample 64");
+        entry = captured_entry(0, amplitude_index(cap_ref_mem[1][27:0]));
+        host_write(entry, ~table_value[entry]);
+        discard_status = 32'h0000_0030;
+        check_status_word(discard_status, "after a table write of the captured element during the capture");
+        ring_check(entry, table_value[entry], "tap-0 entry written during the capture");
+        check_no_update(discard_status, "behind a capture discarded while it ran");
+        ring_write(A_STATUS, 32'h0000_0020);
+        discard_status = 32'h0000_0010;
+        check_status_word(discard_status, "after clearing CAPTURE_DISCARDED");
+      end
+    join
+    drain();
+    check_status_word(discard_status, "after the stream of the discarded capture");
+
+    // The gains used have changed since the first capture, so late entries
+    // still hold the first capture's words only if the capture stopped.
+    for (int k = 160; k < 256; k += 3) begin
+      ring_check(16'h0300 + 16'(k), cap_g0_mem[k][31:0], $sformatf("G0 capture %0d after the discard", k));
+      ring_check(16'h0400 + 16'(k), cap_g1_mem[k][31:0], $sformatf("G1 capture %0d after the discard", k));
+    end
+
+    // write during an update, on an entry the update reaches late
+    for (int i = 0; i < 64; i++)
+      if (first_write[0][i] < 256 && (late_index < 0 || first_write[0][i] > first_write[0][late_index]))
+        late_index = i;
+    restart_capture();
+    stream_run(0, sample_count - 1);
+    drain();
+    wait_status(S_CAPTURE_DONE, 1'b1, 8, "CAPTURE_DONE of the third capture");
+    check_status_word(32'h0000_0014, "after the third capture");
+    entry = captured_entry(0, late_index);
+    fork
+      begin
+        ring_send(8'h00, OP_WRITE, A_UPDATE, param_mem[2][31:0]);
+        ring_send(8'h00, OP_WRITE, entry, ~table_value[entry]);
+        ring_idle();
+      end
+      begin
+        ring_wait_byte(7);
+        update_start = clk_edge;
+        ring_wait_byte(7);
+        discard_edge = clk_edge;
+      end
+    join
+    ring_take(OP_WRITE, A_UPDATE, update_response);
+    ring_take(OP_WRITE, entry, write_response);
+    if (update_response.status !== ST_ACCEPTED)
+      mismatch($sformatf("UPDATE write after the third capture: status %s", status_name(update_response.status)));
+    if (write_response.status === ST_ACCEPTED) table_value[entry] = ~table_value[entry];
+    else host_write(entry, ~table_value[entry]);
+    if ((discard_edge - update_start) * 256 >= update_cycles * 64)
+      fail($sformatf("bench: the table write came %0d cycles into an update of %0d", discard_edge - update_start,
+                     update_cycles));
+    discard_status = 32'h0000_0020;
+    check_status_word(discard_status, "after a table write of the captured element during the update");
+    repeat (update_cycles) @(negedge clk);
+    check_status_word(discard_status, "after the discarded update would have ended");
+    ring_check(entry, table_value[entry], $sformatf("tap-0 entry %0d written during the update", late_index));
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < 64; i++)
+        if (first_write[t][i] >= 64 && first_write[t][i] < 256 && captured_entry(t, i) != entry)
+          ring_check(captured_entry(t, i), table_value[captured_entry(t, i)],
+                     $sformatf("tap-%0d entry %0d, first written at step %0d of the discarded update", t, i,
+                               first_write[t][i]));
+    check_no_update(discard_status, "behind a discarded update");
+    ring_write(A_STATUS, 32'h0000_0020);
+    check_status_word(32'h0, "after clearing CAPTURE_DISCARDED");
   endtask
 
   // -------------------------------------------------------------------- gaps
@@ -1462,17 +1687,27 @@ module mdbf_tb;
     ring_check(A_OBS_GAIN, 32'h1234_5678, "OBS_GAIN after frames not for this node or cut before byte 7");
     ring_send(8'h00, OP_WRITE, A_OBS_GAIN, 32'h0bad_cafe, 8);
     ring_idle(2);
-    ring_check(A_OBS_GAIN, 32'h0bad_cafe, "OBS_GAIN after a WRITE cut after byte 7");
+    ring_check(A_OBS_GAIN, 32'h1234_5678, "OBS_GAIN after a WRITE cut after byte 7");
+    ring_send(8'h00, OP_READ, A_ID, 32'h0, 8);
+    ring_idle(2);
+    ring_frame(OP_FETCH, 16'h0000, 32'h0, response);
+    if (response.status !== ST_DONE || response.data_out !== 32'h1234_5678)
+      mismatch($sformatf("FETCH after a READ cut after byte 7: %s %08h, expected DONE 12345678",
+                         status_name(response.status), response.data_out));
 
-    // apply waits for the next broadcast
+    // apply with the beams idle copies at once, later shadow writes wait
     ring_write(A_APPLY, 32'h1);
     ring_check(A_APPLY, 32'h0, "APPLY after a write");
-    ring_check(mu_active_addr(2, 3), 32'h0, "MU_ACTIVE[3] of partition 2 after APPLY with no sample");
-    ring_check(weight_active_addr(3, 5), 32'h0, "WEIGHT_ACTIVE[5] of partition 3 after APPLY with no sample");
+    ring_check(mu_active_addr(2, 3), 32'h0000_0abc, "MU_ACTIVE[3] of partition 2 after APPLY with no sample");
+    ring_check(weight_active_addr(3, 5), 32'h0123_0456, "WEIGHT_ACTIVE[5] of partition 3 after APPLY with no sample");
+    ring_write(mu_addr(2, 3), 32'h0000_0555);
+    ring_write(weight_addr(3, 5), 32'h0321_0654);
     beam_pulse(TAG_UNCHECKED, beam_mem[0][47:0]);
     drain();
-    ring_check(mu_active_addr(2, 3), 32'h0000_0abc, "MU_ACTIVE[3] of partition 2 after the next sample");
-    ring_check(weight_active_addr(3, 5), 32'h0123_0456, "WEIGHT_ACTIVE[5] of partition 3 after the next sample");
+    ring_check(mu_active_addr(2, 3), 32'h0000_0abc, "MU_ACTIVE[3] of partition 2 after a shadow write and a sample");
+    ring_check(weight_active_addr(3, 5), 32'h0123_0456,
+               "WEIGHT_ACTIVE[5] of partition 3 after a shadow write and a sample");
+    ring_check(mu_addr(2, 3), 32'h0000_0555, "MU[3] of partition 2 after a write behind APPLY");
 
     // a read held up by a main reset
     fork
@@ -1609,7 +1844,7 @@ module mdbf_tb;
     stream_hot = 1'b1;
     fork
       begin
-        ring_wait_byte(7);
+        ring_wait_byte(8);
         #(1.0 + rc.delay * clk_period);
         ring_rst_n = 1'b0;
         repeat (3) @(negedge ring_clk);
@@ -1622,11 +1857,11 @@ module mdbf_tb;
     join
     response_state = ST_EMPTY;
     stream_hot = 1'b0;
-    ring_idle();
+    ring_idle(2);
 
     // first frame the node may take, then the read-back
     ring_expect_status(OP_FETCH, 16'h0000, 32'h0, ST_EMPTY, {"first FETCH after ", what});
-    if (last_start_edges != 3) fail($sformatf("bench: FETCH at ring edge %0d after the reset", last_start_edges));
+    if (last_start_edges != 4) fail($sformatf("bench: FETCH at ring edge %0d after the reset", last_start_edges));
     ring_read(rc.addr, data);
     if (rc.op == OP_WRITE && data !== old_value && data !== new_value)
       mismatch($sformatf("%s: read %08h, neither old %08h nor new %08h", what, data, old_value, new_value));
@@ -1635,9 +1870,56 @@ module mdbf_tb;
     held_value[rc.addr] = data;
   endtask
 
+  // ring_rst_n rises at the falling edge that drives byte release_byte of
+  // the first of three back-to-back frames, so the third edge after it
+  // samples byte release_byte + 2. The first frame's DATA reads as a WRITE of
+  // OBS_GAIN to a node that takes byte 4 as a hop count.
+  task automatic ring_reset_mid_frame(input int release_byte, input logic [15:0] targets [4]);
+    logic [31:0] values [4];
+    int forwarded_before;
+    ring_response_t response;
+    string what = $sformatf("ring_rst_n released at byte %0d of back-to-back frames", release_byte);
+
+    foreach (values[i]) values[i] = flip(targets[i], held_value[targets[i]]);
+    ring_idle(2);
+    stream_hot = 1'b1;
+    ring_rst_n = 1'b0;
+    forwarded_before = forwarded_bytes;
+    fork
+      begin
+        repeat (release_byte + 1) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        ring_send(8'h00, OP_WRITE, targets[3], 32'h0001_0005);
+        ring_send(8'h00, OP_WRITE, targets[0], values[0]);
+        ring_send(8'h00, OP_WRITE, targets[2], values[2]);
+      end
+    join
+    response_state = ST_EMPTY;
+
+    // one idle cycle, then a frame the node must take
+    ring_idle();
+    @(posedge ring_clk);
+    #1;
+    if (forwarded_bytes != forwarded_before)
+      mismatch($sformatf("%s: %0d bytes forwarded before the idle cycle", what, forwarded_bytes - forwarded_before));
+    ring_frame(OP_WRITE, targets[1], values[1], response);
+    if (response.status !== ST_ACCEPTED)
+      mismatch($sformatf("WRITE after the idle cycle, %s: status %s", what, status_name(response.status)));
+    held_value[targets[1]] = values[1];
+    stream_hot = 1'b0;
+
+    ring_check(targets[3], held_value[targets[3]], {"OBS_GAIN, ", what});
+    ring_check(targets[0], held_value[targets[0]], {"table entry of the second frame, ", what});
+    ring_check(targets[2], held_value[targets[2]], {"MU of the third frame, ", what});
+    ring_check(targets[1], held_value[targets[1]], {"table entry written after the idle cycle, ", what});
+  endtask
+
   task automatic test_reset_ring();
     logic [15:0] targets [4];
     reset_case_t cases [6];
+    int mid_frame_bytes [3] = '{2, 4, 7};
 
     load_scenario("workload", 1'b0);
     reset_both();
@@ -1665,12 +1947,24 @@ module mdbf_tb;
         ring_send(8'h00, OP_WRITE, targets[1], 32'hbad0_0002);
         if (last_start_edges != 2) fail($sformatf("bench: early frame at ring edge %0d", last_start_edges));
         ring_idle(4);
+
+        // a frame at the third edge with no low ring_in_valid sampled before it
+        ring_rst_n = 1'b0;
+        ring_idle(2);
+        ring_rst_n = 1'b1;
+        ring_idle();
+        ring_send(8'h00, OP_WRITE, targets[2], 32'h0000_0bad);
+        if (last_start_edges != 3) fail($sformatf("bench: frame at ring edge %0d, meant for 3", last_start_edges));
+        ring_idle(4);
         stream_hot = 1'b0;
         response_state = ST_EMPTY;
         ring_check(targets[0], held_value[targets[0]], "table entry after a WRITE during ring_rst_n");
         ring_check(targets[1], held_value[targets[1]], "table entry after a WRITE at the second edge after ring_rst_n");
-        ring_check(targets[2], held_value[targets[2]], "MU after the ring resets");
+        ring_check(targets[2], held_value[targets[2]], "MU after a WRITE at the third edge after ring_rst_n");
         ring_check(targets[3], held_value[targets[3]], "OBS_GAIN after the ring resets");
+
+        // resets that end in mid-frame
+        foreach (mid_frame_bytes[i]) ring_reset_mid_frame(mid_frame_bytes[i], targets);
         stream_hot = 1'b1;
       end
     join
@@ -1702,7 +1996,7 @@ module mdbf_tb;
     ring_idle(4);
     fork
       begin
-        ring_wait_byte(7);
+        ring_wait_byte(8);
         #(1.0 + rc.delay * clk_period);
         rst_n = 1'b0;
         zero_outputs = 1'b1;
@@ -1743,30 +2037,50 @@ module mdbf_tb;
     ring_check(guard, held_value[guard], "table entry after a NOT_READY WRITE");
   endtask
 
-  // A frame whose byte 7 or byte 8 arrives 20 ns after rst_n falls
-  task automatic main_reset_late_frame(input int byte_index, input logic [15:0] target);
-    logic [31:0] new_value = flip(target, held_value[target]);
-    logic [31:0] expected  = byte_index == 7 ? held_value[target] : new_value;
-    logic [7:0]  status    = byte_index == 7 ? ST_NOT_READY : ST_ACCEPTED;
+  // rst_n falls from 61 ns before to 63 ns after the edge that takes byte 7
+  // of a WRITE to a table entry, in 4 ns steps that stay clear of the edges.
+  // Byte 7 taken in reset gives NOT_READY, any later fall ACCEPTED.
+  task automatic main_reset_sweep(input logic [15:0] target);
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [7:0]  expected;
     ring_response_t response;
+    int counts [2] = '{0, 0};
 
-    ring_idle(4);
-    fork
-      begin
-        ring_wait_byte(byte_index - 1);
-        #(2.0 * RING_HALF_NS - 20.0);
-        rst_n = 1'b0;
+    for (int offset = -61; offset <= 63; offset += 4) begin
+      new_value = flip(target, held_value[target]);
+      expected  = offset < 0 ? ST_NOT_READY : ST_ACCEPTED;
+      ring_idle(4);
+      fork
+        begin
+          ring_wait_byte(5);
+          #(4.0 * RING_HALF_NS + offset);
+          rst_n = 1'b0;
+        end
+        ring_frame(OP_WRITE, target, new_value, response);
+      join
+      ring_idle(2);
+      @(negedge clk);
+      rst_n = 1'b1;
+
+      if (response.status !== expected)
+        mismatch($sformatf("WRITE with rst_n falling %0d ns from the byte 7 edge: status %s, expected %s", offset,
+                           status_name(response.status), status_name(expected)));
+      ring_read(target, data);
+      if (response.status === ST_ACCEPTED) begin
+        counts[1]++;
+        if (data !== new_value)
+          mismatch($sformatf("ACCEPTED WRITE, rst_n %0d ns from the byte 7 edge: entry %08h, expected %08h", offset,
+                             data, new_value));
+      end else if (response.status === ST_NOT_READY) begin
+        counts[0]++;
+        if (data !== held_value[target])
+          mismatch($sformatf("NOT_READY WRITE, rst_n %0d ns from the byte 7 edge: entry %08h, expected %08h", offset,
+                             data, held_value[target]));
       end
-      ring_frame(OP_WRITE, target, new_value, response);
-    join
-    if (response.status !== status)
-      mismatch($sformatf("WRITE whose byte %0d comes 20 ns after rst_n falls: status %s, expected %s", byte_index,
-                         status_name(response.status), status_name(status)));
-    ring_idle(2);
-    @(negedge clk);
-    rst_n = 1'b1;
-    ring_check(target, expected, $sformatf("table entry after the WRITE with byte %0d 20 ns into rst_n", byte_index));
-    held_value[target] = expected;
+      held_value[target] = data;
+    end
+    $display("rst_n sweep over bytes 6 to 8: %0d NOT_READY, %0d ACCEPTED", counts[0], counts[1]);
   endtask
 
   // rst_n released so that byte 7 lands on the second or third ring edge
@@ -1886,8 +2200,7 @@ module mdbf_tb;
         wait (stream_next >= 40);
         foreach (cases[i]) main_reset_case(cases[i], i % 2 == 0 ? targets[1] : targets[0]);
         stream_pause_now();
-        main_reset_late_frame(7, targets[0]);
-        main_reset_late_frame(8, targets[1]);
+        main_reset_sweep(targets[1]);
         main_reset_release(2, targets[0]);
         main_reset_release(3, targets[1]);
         main_reset_held_request(targets[0], targets[1]);
@@ -1922,6 +2235,7 @@ module mdbf_tb;
     case (test_name)
       "workload":   test_stream("workload", 1'b1);
       "extremes":   test_stream("extremes", 1'b0);
+      "steps":      test_stream("steps", 1'b0);
       "apply":      test_apply();
       "capture":    test_capture();
       "gaps":       test_gaps();
@@ -1929,6 +2243,7 @@ module mdbf_tb;
       "reset_ring": test_reset_ring();
       "reset_main": test_reset_main();
       "tap":        test_tap();
+      "discard":    test_discard();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
