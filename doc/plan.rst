@@ -531,14 +531,15 @@ about 85,000 in all. The Farrow degree is 1 (section 3.3). The first
 synthesis at degree 2 gave 19,222 logic cells per partition, and one Horner
 step costs about 1,850 cells (two 12 x 13 multipliers and their stage and
 broadcast registers), so degree 1 comes nearest the planned size. The counts
-of the trial netlist, without buffers and ties, are listed below.
+of the netlist at RTL freeze (section 12.4), without buffers and ties, are
+listed below.
 
 =================  ===========  =======  ==========  ============
 Level              Logic cells  Flops    Planned     Against plan
 =================  ===========  =======  ==========  ============
-element_partition  19,940       2,302    18,000      110.8%
-mistassini_dbf     5,718        1,169    13,000      44.0%
-Block              85,478                85,000      100.6%
+element_partition  19,808       2,302    18,000      110.0%
+mistassini_dbf     5,758        1,188    13,000      44.3%
+Block              84,990                85,000      100.0%
 =================  ===========  =======  ==========  ============
 
 The top is well under its estimate because the ring node, the capture and the
@@ -549,10 +550,16 @@ cells and saves 286 flops and 5.7% of logic area against two-stage products.
 12.2 Partition area and outline
 -------------------------------
 
-At the floorplan of run 8 the partition holds 332,930 um2 of standard cells
-and 192,533 um2 of SRAM in a core of 1,008,817 um2, which is 52.1% against the
-planned 52%. The plan's 680.64 x 1515 um outline therefore stands. Run 7,
-before the gain multiply of section 3.7 was rewritten, had 54.5%.
+At the floorplan of run 10 (the RTL at freeze) the partition holds
+329,493 um2 of standard cells and 192,533 um2 of SRAM, 522,026 um2 in all. The
+core is 670.56 um wide, fixed by the 710.4 um step between partitions and the
+30 um channel limit, and it is built of 3.78 um rows. At exactly 52% the core
+would be 1,003,896 um2, or 1,497.1 um high, which rounds up to 396 rows
+(1,496.88 um) and a partition outline of 680.64 x 1507.44 um. The outline in
+use keeps 398 rows (680.64 x 1515 um), which gives 51.7%. The two rows are
+within the rounding of the starting figure, so the outline and the block's
+2840.96 x 1915 um die (5.440 mm2) stand. The derived outline would give a die
+of 2840.96 x 1907.44 um (5.419 mm2).
 
 12.3 Margins
 ------------
@@ -572,3 +579,12 @@ IR drop                         1.2% (14.4 mV) in a partition, 0.8% (9.6 mV) at 
 Partition pin window            444 pins at 0.96 um, 425 um of the south edge
 Top south pins                  526 pins at 1.92 um in two clusters between the capture SRAMs
 ==============================  =============================================================
+
+12.4 RTL freeze
+---------------
+
+The RTL was frozen at the commit that kept the Horner word to 12 bits, after
+the second reading of the plan (design review R12 to R16) and the placed run
+that it led to (run 10). The commit is named in the README. After the freeze
+an RTL change needs a reason from a report, a review finding or a failing
+test, and its commit names that reason.
