@@ -41,6 +41,11 @@ RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 
 VIEWS_DIR   := build/$(PARTITION)/views
 VIEWS_FILES := $(VIEWS_DIR)/$(PARTITION).lef $(foreach c,$(CORNERS),$(VIEWS_DIR)/$(PARTITION)_$(c).lib)
+PARTITION_GDS := build/$(PARTITION)/8_final.gds
+
+LEVEL_VIEWS := $(BUILD)/views/$(LEVEL).lef $(foreach c,$(CORNERS),$(BUILD)/views/$(LEVEL)_$(c).lib)
+FINAL_FILES := $(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.gds $(BUILD)/8_final.v \
+  $(foreach c,$(CORNERS),$(BUILD)/spef/$(c).spef) $(BUILD)/8_final_func.sdc $(BUILD)/8_final_shift.sdc
 
 STAGE_ENV := LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS)
 OPENROAD  := openroad -no_init -exit -threads $(THREADS)
@@ -75,13 +80,23 @@ SCAN_INPUTS      := $(BUILD)/1_synth.v flow/scan.tcl $(PLATFORM)
 FLOORPLAN_INPUTS := $(BUILD)/2_scan.odb flow/floorplan.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 PDN_INPUTS       := $(BUILD)/3_floorplan.odb flow/pdn.tcl $(LEVEL_TCL) $(PLATFORM)
 PLACE_INPUTS     := $(BUILD)/4_pdn.odb flow/place.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
-VIEWS_INPUTS     := $(BUILD)/5_place.odb flow/views.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+CTS_INPUTS       := $(BUILD)/5_place.odb flow/cts.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+GRT_INPUTS       := $(BUILD)/6_cts.odb flow/grt.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+ROUTE_INPUTS     := $(BUILD)/7_grt.odb flow/route.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+FINAL_INPUTS     := $(BUILD)/7_route.odb flow/final.tcl flow/stream.py flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+VIEWS_INPUTS     := $(BUILD)/8_final.odb $(foreach c,$(CORNERS),$(BUILD)/spef/$(c).spef) \
+  flow/views.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 
 # The top links the partition by its views.
 ifeq ($(LEVEL),$(TOP))
   SCAN_INPUTS      += $(VIEWS_FILES)
   FLOORPLAN_INPUTS += $(VIEWS_FILES)
   PLACE_INPUTS     += $(VIEWS_FILES)
+  CTS_INPUTS       += $(VIEWS_FILES)
+  GRT_INPUTS       += $(VIEWS_FILES)
+  ROUTE_INPUTS     += $(VIEWS_FILES)
+  FINAL_INPUTS     += $(VIEWS_FILES) $(PARTITION_GDS)
+  VIEWS_INPUTS     += $(VIEWS_FILES)
 endif
 
 build/tech/stamps/tech.sha: $(TECH_INPUTS) FORCE
@@ -94,18 +109,23 @@ $(eval $(call stamp,scan,$(SCAN_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,pdn,$(PDN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,grt,$(GRT_INPUTS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS)))
 $(eval $(call stamp,views,$(VIEWS_INPUTS)))
 
 # ============================================================================
 # Stages
 # ============================================================================
 
-.PHONY: all tech synth scan floorplan pdn place views ci-flow clean FORCE
+.PHONY: all tech synth scan floorplan pdn place cts grt route final views handoff ci-flow clean FORCE
 FORCE:
 
+# The partition is built and its views written before the top reads them.
 all:
 	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
-	$(MAKE) place LEVEL=$(TOP) THREADS=$(THREADS)
+	$(MAKE) final LEVEL=$(TOP) THREADS=$(THREADS)
 
 tech: $(PLATFORM)
 synth: $(BUILD)/1_synth.v
@@ -113,14 +133,14 @@ scan: $(BUILD)/2_scan.odb
 floorplan: $(BUILD)/3_floorplan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+grt: $(BUILD)/7_grt.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.odb
+views: $(LEVEL_VIEWS)
 
-ifeq ($(LEVEL),$(PARTITION))
-views: $(VIEWS_FILES)
-else
-views:
-	$(error views are written for $(PARTITION) only)
-
-$(VIEWS_FILES) &: FORCE
+ifeq ($(LEVEL),$(TOP))
+$(VIEWS_FILES) $(PARTITION_GDS) &: FORCE
 	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
 endif
 
@@ -145,15 +165,55 @@ $(BUILD)/4_pdn.odb: $(STAMPS)/pdn.sha
 $(BUILD)/5_place.odb: $(STAMPS)/place.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/place.tcl,place)
 
+$(BUILD)/6_cts.odb: $(STAMPS)/cts.sha
+	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/cts.tcl,cts)
+	@cat $(BUILD)/reports/cts.txt
+
+$(BUILD)/7_grt.odb: $(STAMPS)/grt.sha
+	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/grt.tcl,grt)
+	@cat $(BUILD)/reports/grt.txt
+
+$(BUILD)/7_route.odb: $(STAMPS)/route.sha
+	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/route.tcl,route)
+	@cat $(BUILD)/reports/route.txt
+
+$(FINAL_FILES) &: $(STAMPS)/final.sha
+	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/final.tcl,final)
+	@cat $(BUILD)/reports/final.txt
+
 # Each timing view is written in a session with only its own corner loaded.
 # With several loaded, the fast view takes the slow clock-to-output.
-ifeq ($(LEVEL),$(PARTITION))
-$(VIEWS_FILES) &: $(STAMPS)/views.sha
+$(LEVEL_VIEWS) &: $(STAMPS)/views.sha
 	$(call run,env $(STAGE_ENV) CORNER=slow_1p08V_125C $(OPENROAD) flow/views.tcl,views_slow_1p08V_125C)
 	$(call run,env $(STAGE_ENV) CORNER=typ_1p20V_25C $(OPENROAD) flow/views.tcl,views_typ_1p20V_25C)
 	$(call run,env $(STAGE_ENV) CORNER=fast_1p32V_m40C $(OPENROAD) flow/views.tcl,views_fast_1p32V_m40C)
-	@ls $(VIEWS_FILES) > /dev/null
-endif
+	@ls $(LEVEL_VIEWS) > /dev/null
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# GDS, abstract, Liberty and SPEF per corner, netlist and SDC per mode, for
+# the block and for the partition inside it
+HANDOFF := build/handoff
+
+handoff:
+	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
+	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS)
+	@for level in $(TOP) $(PARTITION); do \
+	  mkdir -p $(HANDOFF)/$$level/spef $(HANDOFF)/$$level/lib $(HANDOFF)/$$level/sdc; \
+	  cp build/$$level/8_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/8_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/views/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
+	  for corner in $(CORNERS); do \
+	    cp build/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/lib/; \
+	    cp build/$$level/spef/$$corner.spef $(HANDOFF)/$$level/spef/$${level}_$$corner.spef; \
+	  done; \
+	  for mode in func shift; do \
+	    cp build/$$level/8_final_$$mode.sdc $(HANDOFF)/$$level/sdc/$${level}_$$mode.sdc; \
+	  done; \
+	done
+	@find $(HANDOFF) -type f | sort
 
 # ============================================================================
 # Continuous integration

@@ -52,7 +52,13 @@ set_case_analysis $test_value [get_ports test_mode]
 # Drivers, loads and derates
 # ============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The view-writing session leaves the clock ports undriven, because
+# write_timing_model would count that driver into every arc.
+if {[info exists ::views_sdc] && $::views_sdc} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

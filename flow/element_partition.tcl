@@ -97,3 +97,11 @@ set place_density       0.60
 set scan_chains {
   clk {0 1}
 }
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Signals on Metal1 to Metal5, TopMetal1 for the grid alone
+set top_routing_layer   Metal5
+set level_route_adjustment {}

@@ -120,3 +120,17 @@ set scan_chains {
   clk      {8 9}
   ring_clk {10}
 }
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set top_routing_layer   TopMetal1
+
+# Every strip net runs east-west, so Metal3 carries most of the strip's
+# wiring. At the set-up's 0.5 the strip had 4,686 overflows (run 2). At 0.3
+# three remained above the gain SRAM once the partition-pin diodes were in,
+# and 0.2 routed with none.
+set level_route_adjustment {
+  Metal3    0.2
+}

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# views.tcl : partition abstract and timing view for one corner
+# views.tcl : abstract and timing view of one level and corner
 # ----------------------------------------------------------------------------
 
 source build/tech/platform.tcl
+source flow/common.tcl
 
 set level  $::env(LEVEL)
 set build  $::env(BUILD)
@@ -13,16 +14,14 @@ file mkdir $views
 # Only this corner's libraries are loaded. With several, write_timing_model
 # gives the fast view the slow corner's clock-to-output, which hides hold
 # misses at the top.
-read_platform_lefs
-read_platform_libs [list $corner]
-read_db $build/5_place.odb
+load_stage $build/8_final.odb [list $corner]
 
 # The SDC leaves the clock port undriven in this session, because
 # write_timing_model would add that driver to every arc.
 set views_sdc 1
-read_sdc constraints/$level.sdc
-set_platform_rc
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_mode_sdc flow
+read_spef -corner $corner $build/spef/$corner.spef
 
 # Timing view
 set_clock_latency -source 0 [all_clocks]

@@ -7,8 +7,8 @@ design  = "designs/element_partition.json"
 
 [files]
 synth = "build/element_partition/1_synth.v"
-odb   = "build/element_partition/6_final.odb"
-gds   = "build/element_partition/6_final.gds"
+odb   = "build/element_partition/8_final.odb"
+gds   = "build/element_partition/8_final.gds"
 
 # ============================================================================
 # Modes

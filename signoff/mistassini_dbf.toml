@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/mistassini_dbf/1_synth.v"
-odb   = "build/mistassini_dbf/6_final.odb"
-gds   = "build/mistassini_dbf/6_final.gds"
+odb   = "build/mistassini_dbf/8_final.odb"
+gds   = "build/mistassini_dbf/8_final.gds"
 
 # ============================================================================
 # Modes
@@ -49,7 +49,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "element_partition"
 lef  = "build/element_partition/views/element_partition.lef"
-gds  = "build/element_partition/6_final.gds"
+gds  = "build/element_partition/8_final.gds"
 lib  = { slow_1p08V_125C = "build/element_partition/views/element_partition_slow_1p08V_125C.lib", typ_1p20V_25C = "build/element_partition/views/element_partition_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/element_partition/views/element_partition_fast_1p32V_m40C.lib" }
 
 # ============================================================================

@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------------
+# common.tcl : design loading and timing reports shared by stages
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Loading
+# ============================================================================
+
+# Kit views, the partition's abstract and timing views at the top, and a
+# stage's database, with every corner loaded.
+proc load_stage {odb {names ""}} {
+  global level corners
+  if {$names eq ""} { set names $corners }
+  read_platform_lefs
+  if {$level eq "mistassini_dbf"} {
+    read_lef build/element_partition/views/element_partition.lef
+  }
+  read_platform_libs $names
+  if {$level eq "mistassini_dbf"} {
+    foreach corner $names {
+      read_liberty -corner $corner build/element_partition/views/element_partition_$corner.lib
+    }
+  }
+  read_db $odb
+}
+
+# The level's SDC in one mode (func, shift, or the flow's own setting)
+proc read_mode_sdc {mode} {
+  global level
+  if {$mode eq "flow"} {
+    unset -nocomplain ::SIGNOFF_MODE
+  } else {
+    set ::SIGNOFF_MODE $mode
+  }
+  read_sdc constraints/$level.sdc
+  unset -nocomplain ::SIGNOFF_MODE
+}
+
+# ============================================================================
+# Timing figures
+# ============================================================================
+
+proc ns {seconds} { return [format "%.3f" [expr {$seconds * 1e9}]] }
+
+# Setup WNS and TNS at slow, hold WNS at slow and fast, in ns
+proc timing_figures {} {
+  global slow_corner fast_corner
+  set slow [sta::find_scene $slow_corner]
+  set fast [sta::find_scene $fast_corner]
+  return [list \
+    [ns [sta::worst_slack_scene $slow max]] \
+    [ns [sta::total_negative_slack_scene_cmd $slow max]] \
+    [ns [sta::worst_slack_scene $slow min]] \
+    [ns [sta::worst_slack_scene $fast min]]]
+}
+
+proc timing_header {handle} {
+  puts $handle [format "%-34s %10s %10s %10s %10s %8s" step "setup WNS" "setup TNS" \
+    "hold slow" "hold fast" cells]
+}
+
+proc timing_row {handle step} {
+  set cells [llength [[ord::get_db_block] getInsts]]
+  puts $handle [format "%-34s %10s %10s %10s %10s %8d" $step {*}[timing_figures] $cells]
+  flush $handle
+}
+
+# Instances by the tool that added them, from their name prefixes
+proc added_cells {} {
+  set counts [dict create clock 0 hold 0 setup 0 repair 0 antenna 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(clkbuf|clkload|delaybuf)} $name]} {
+      dict incr counts clock
+    } elseif {[regexp {^hold} $name]} {
+      dict incr counts hold
+    } elseif {[regexp {^(rebuffer|split|clone|gate_clone)} $name]} {
+      dict incr counts setup
+    } elseif {[regexp {^(wire|max_length|max_cap|fanout|load_slew|input|output)[0-9]} $name]} {
+      dict incr counts repair
+    } elseif {[regexp {^(ANTENNA|antenna)} $name]} {
+      dict incr counts antenna
+    }
+  }
+  return $counts
+}
+
+# ============================================================================
+# SRAM input hold
+# ============================================================================
+
+# Hold at every SRAM input that logic drives, at slow and fast. Inputs tied
+# to a constant (BIST, write masks, delay selects) are counted only.
+proc report_sram_hold {file} {
+  global sram_macros tie_lo tie_hi slow_corner fast_corner
+  set block [ord::get_db_block]
+  set tie_masters [list [[ord::get_db] findMaster [lindex $tie_lo 0]] \
+    [[ord::get_db] findMaster [lindex $tie_hi 0]]]
+  set handle [open $file w]
+  puts $handle [format "%-36s %-20s %10s %10s" instance pin slow fast]
+  set tied 0
+  set worst {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $sram_macros [[$inst getMaster] getName]] < 0} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set constant 0
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getInst] getMaster] in $tie_masters} { set constant 1 }
+      }
+      if {$constant} {
+        incr tied
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set row {}
+      foreach scene [list $slow_corner $fast_corner] {
+        tee -quiet -variable text [list report_checks -path_delay min -scenes $scene -to $pin -format end -digits 3]
+        set slack -
+        foreach line [split $text \n] {
+          if {[regexp {(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} [string trim $line] -> value]} {
+            set slack $value
+          }
+        }
+        lappend row $slack
+        if {$slack ne "-" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+      }
+      puts $handle [format "%-36s %-20s %10s %10s" [$inst getName] [[$iterm getMTerm] getName] {*}$row]
+    }
+  }
+  puts $handle "\ninputs tied to a constant: $tied"
+  close $handle
+  return $worst
+}

@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------------
+# grt.tcl : global route, repair at global route, antennas
+# ----------------------------------------------------------------------------
+
+source build/tech/platform.tcl
+source flow/common.tcl
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source flow/$level.tcl
+file mkdir $build/reports
+
+load_stage $build/6_cts.odb
+set ::clock_tree_built 1
+read_mode_sdc flow
+set_platform_rc
+set_platform_dont_use
+set block [ord::get_db_block]
+set start [clock seconds]
+
+set summary [open $build/reports/grt.txt w]
+timing_header $summary
+estimate_parasitics -placement
+timing_row $summary "after tree, placement RC"
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
+set_platform_route_adjustment
+foreach {layer value} $level_route_adjustment {
+  set_global_routing_layer_adjustment $layer $value
+}
+
+# ============================================================================
+# Partition antennas
+# ============================================================================
+
+# The partition's abstract has no antenna values, so a top net that crosses
+# its edge can break the rule in the GDS while check_antennas passes. Each
+# partition input gets a diode in the strip just below its pin, and each
+# gate that a partition drives gets one beside it.
+set diode_master [[ord::get_db] findMaster [lindex $antenna_cell 0]]
+set diode_pin [lindex $antenna_cell 1]
+set diodes 0
+
+proc add_diode {net x y} {
+  global block diode_master diode_pin diodes
+  set inst [odb::dbInst_create $block $diode_master partition_antenna_$diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm $diode_pin] connect $net
+  incr diodes
+}
+
+if {$level eq "mistassini_dbf"} {
+  set strip_y [ord::microns_to_dbu [expr {$row_top - 8.0}]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "element_partition"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] $strip_y
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {$load eq $iterm || ![$load isInputSignal]} continue
+          set target [$load getInst]
+          if {[[$target getMaster] isBlock]} continue
+          set box [$target getBBox]
+          add_diode $net [$box xMin] [$box yMin]
+        }
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+proc route_overflow {text} {
+  set overflow -1
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [string trim $line] -> value]} {
+      set overflow $value
+    }
+  }
+  return $overflow
+}
+
+pin_access
+tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/grt_congestion.rpt]
+set overflow [route_overflow $route_log]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+timing_row $summary "global route"
+
+if {$overflow != 0} {
+  close $summary
+  write_db $build/7_grt_failed.odb
+  error "grt: $overflow overflows after global route, see $build/reports/grt_congestion.rpt"
+}
+
+# ============================================================================
+# Repair at global route
+# ============================================================================
+
+set margin [setup_margin global_route]
+
+# The top is not repaired at global route. Every repair there stopped with
+# EST-0104 (inconsistent parasitics state) or crashed the detailed placer's
+# update of the router, and a repair in a session without the stage's
+# reports left the top's slack where it was (-1.08 ns). The top is repaired
+# on its routed, extracted database instead.
+if {$level ne "mistassini_dbf"} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  timing_row $summary "repair_design"
+
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $margin
+  timing_row $summary "setup and hold repair (func)"
+
+  read_mode_sdc shift
+  estimate_parasitics -global_routing
+  timing_row $summary "shift, before repair"
+  repair_timing -hold -hold_margin $hold_margin
+  timing_row $summary "hold repair (shift)"
+  read_mode_sdc flow
+
+  global_route -start_incremental
+  detailed_placement
+  tee -variable route_log [list global_route -end_incremental -congestion_report_file \
+    $build/reports/grt_congestion_repair.rpt]
+  estimate_parasitics -global_routing
+}
+timing_row $summary "rerouted (func)"
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas [lindex $antenna_cell 0] -iterations 3 -ratio_margin 30
+check_placement -verbose
+global_connect
+tee -variable antenna_log [list check_antennas -report_file $build/reports/grt_antennas.txt]
+
+estimate_parasitics -global_routing
+timing_row $summary "after antenna repair (func)"
+read_mode_sdc shift
+estimate_parasitics -global_routing
+timing_row $summary "after antenna repair (shift)"
+read_mode_sdc flow
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Report
+# ============================================================================
+
+# The incremental route prints no congestion table, so the first route's
+# figure stands unless a later one gives its own.
+set rerouted [route_overflow $route_log]
+if {$rerouted >= 0} { set overflow $rerouted }
+set antenna_nets 0
+regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
+
+puts $summary ""
+puts $summary [format "%-34s %d" "partition diodes" $diodes]
+dict for {kind count} [added_cells] { puts $summary [format "%-34s %d" "$kind cells (all stages)" $count] }
+puts $summary [format "%-34s %s" "overflow" $overflow]
+puts $summary [format "%-34s %s" "antenna nets" $antenna_nets]
+puts $summary [format "%-34s %s" "worst SRAM input hold (ns)" \
+  [report_sram_hold $build/reports/grt_sram_hold.txt]]
+puts $summary [format "%-34s %d" "run time (s)" [expr {[clock seconds] - $start}]]
+close $summary
+puts [exec cat $build/reports/grt.txt]
+
+report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 3 > $build/reports/grt_setup_paths.txt
+report_checks -path_delay min -scenes [list $slow_corner $fast_corner] -group_path_count 20 \
+  -sort_by_slack -digits 3 > $build/reports/grt_hold_paths.txt
+
+if {$overflow != 0} {
+  write_db $build/7_grt_failed.odb
+  error "grt: $overflow overflows after repair"
+}
+write_db $build/7_grt.odb
