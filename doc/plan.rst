@@ -520,6 +520,100 @@ the path delay from the layer RC is within 5% of the OpenRCX-extracted delay on
 each of the 200 worst paths, and at no stage is the worst setup slack, margin
 included, more optimistic than the routed, extracted figure.
 
+11.1 Layer RC and margins from the routed partition
+---------------------------------------------------
+
+The set-up's layer RC and stage margins were checked against the routed
+partition of run 11 (0 router violations), extracted by OpenRCX with the
+kit's pattern rules. The flow's own extraction gives the same SPEF. The extracted
+setup WNS at slow in ``func`` is -0.017 ns. The comparison takes the 200
+worst setup paths of group ``clk`` at slow and times each one again, pin for
+pin, with ``estimate_parasitics -global_routing`` and the set-up's layer RC.
+
+The stock layer RC missed the 5% bound on 108 of the 200 paths, as listed
+below. Data arrival here counts from the clock source, so it includes the
+launch clock's insertion delay.
+
+=========================  ==========  ======  ======  =======  =========
+Layer RC                   Paths out   Lowest  Median  Highest  Est. WNS
+=========================  ==========  ======  ======  =======  =========
+Stock (``setRC.tcl``)      108 of 200  0.905   1.051   1.087    -0.727 ns
+Fitted per layer           21 of 200   0.942   1.034   1.065    -0.459 ns
+Fitted, 0.92 on R and C    7 of 200    0.911   1.014   1.043    -0.346 ns
+=========================  ==========  ======  ======  =======  =========
+
+The per-layer values come from a least-squares fit of each routed signal
+net's extracted total resistance and capacitance against its routed length
+per layer, with the via count as a separate term for the resistance. 7,243
+nets of 20 um or more took part. The fit is listed below with the stock
+values (resistance in kohm/um, capacitance in pF/um).
+
+=======  ===========  ===========  ===========  ===========
+Layer    Fitted R     Stock R      Fitted C     Stock C
+=======  ===========  ===========  ===========  ===========
+Metal2   4.436E-04    2.535E-03    1.224E-04    1.691E-04
+Metal3   4.402E-04    1.543E-03    1.934E-04    1.828E-04
+Metal4   4.377E-04    6.314E-04    1.660E-04    1.665E-04
+Metal5   4.389E-04    6.841E-04    1.459E-04    8.574E-05
+=======  ===========  ===========  ===========  ===========
+
+Each via came out at 20 ohm, the kit's value, against 2 ohm in the stock
+set-up. The stock layer resistance is 1.4 to 5.7 times the wire's own,
+because it carried the vias that the stock via value leaves out. Metal5 has
+about 1.7 times the stock capacitance. Metal1 carries no routed signal wire
+in the partition and keeps its stock value.
+
+With the fitted values the global-route estimate is still about 3% long on
+the median path, because the global route is longer than the detailed one.
+Scaling the fitted resistance and capacitance by 0.92 brings the median to
+1.014. The seven paths still outside are six ``cfg_rdata`` output paths and
+one clock-gate enable, where the estimate is 5 to 9% short. These long
+wires to the south pin window take detours that the global route does not
+show. The set-up is therefore proposed with the scaled values below, as
+factors on the stock RC.
+
+=======  ================  ===================
+Layer    Resistance scale  Capacitance scale
+=======  ================  ===================
+Metal2   0.161             0.666
+Metal3   0.262             0.973
+Metal4   0.638             0.918
+Metal5   0.590             1.566
+=======  ================  ===================
+
+Via1 to Via4 take 0.020 kohm per cut. Placement estimates have no vias, so
+the signal wire resistance takes the routed mean with its vias, 3.769E-03
+kohm/um, and the capacitance the routed mean of 1.618E-04 pF/um.
+
+The stage margins are compared below. Each stage's setup WNS is the one its
+report records, and the WNS less the margin must not be above the extracted
+-0.017 ns. The floorplan report records no WNS, so that stage cannot be
+judged until it does.
+
+==============  ==========  ============  ==============  ============  ==============
+Stage           WNS (ns)    Margin (ns)   Less margin     Proposed      Less proposed
+==============  ==========  ============  ==============  ============  ==============
+floorplan       not kept    0.6           not judged      0.6           not judged
+place           0.054       0.6           -0.546          0.2           -0.146
+cts             -0.004      0.3           -0.304          0.1           -0.104
+global_route    -0.727      0.2           -0.927          0.05          -0.777
+detail_route    -0.727      0.1           -0.827          0.05          -0.777
+==============  ==========  ============  ==============  ============  ==============
+
+No margin was optimistic. Placement lost 0.071 ns and the clock tree 0.013 ns
+on the way to the extracted result, and the global-route estimate read
+0.71 ns worse than extraction. The proposed margins keep about three times
+the measured loss after placement and the tree. At global and detailed
+route, the estimate itself stays pessimistic with the new RC (-0.346 ns
+against -0.017 ns), so a margin of 0.05 ns is kept there. Every figure comes
+from one partition run, and the stage WNS values were recorded with the
+stock RC. The check must be repeated on the next routed partition, after the
+flow has run with the new set-up.
+
+The proposed values are in the set-up script. The set-up is not frozen yet:
+the comparison with them still has 7 of 200 paths outside 5%, and it has not
+been repeated on a partition routed with them.
+
 12. Sizes and margins
 =====================
 

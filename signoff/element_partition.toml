@@ -2,7 +2,7 @@
 # element_partition.toml : sign-off of the hardened element partition
 # ----------------------------------------------------------------------------
 
-include = "signoff/element_partition.limits.toml"
+include = ["signoff/element_partition.limits.toml", "signoff/element_partition.sources.toml"]
 design  = "designs/element_partition.json"
 
 [files]

@@ -2,7 +2,7 @@
 # mistassini_dbf.toml : sign-off of the Mistassini-DBF top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/mistassini_dbf.limits.toml"
+include = ["signoff/mistassini_dbf.limits.toml", "signoff/mistassini_dbf.sources.toml"]
 design  = "design.json"
 
 [files]

@@ -1,0 +1,257 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl : flat timing of the top and its four partitions
+# ----------------------------------------------------------------------------
+
+# Run from the repository root:
+#   [MDBF_BUILD=build] [REPORTS=...] sta -no_init -exit -threads 4 scripts/flat_timing.tcl
+# Inputs default to MDBF_BUILD/<level>/8_final.v and spef/<corner>.spef. A copy
+# can take its own SPEF from PARTITION_SPEF_<instance>, for example
+# PARTITION_SPEF_u_partition2. Exits 1 on a missing file, a link error, more
+# unannotated drivers with loads than MAX_UNANNOTATED (default 10), or an
+# unparsed report.
+
+set root    [expr {[info exists ::env(MDBF_BUILD)] ? $::env(MDBF_BUILD) : "build"}]
+set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$root/flat"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set max_unannotated [expr {[info exists ::env(MAX_UNANNOTATED)] ? $::env(MAX_UNANNOTATED) : 10}]
+set top       mistassini_dbf
+set partition element_partition
+file mkdir $reports
+
+if {![file exists $root/tech/platform.tcl]} { error "flat_timing: missing $root/tech/platform.tcl" }
+source $root/tech/platform.tcl
+
+# ============================================================================
+# Sessions
+# ============================================================================
+
+# Each corner is timed in a session of its own. With several corners loaded,
+# the propagated clock latencies of one corner leak into the other's checks.
+if {![info exists ::env(CORNER)]} {
+  set failed {}
+  foreach corner [list $slow_corner $fast_corner] {
+    set ::env(CORNER) $corner
+    set log $reports/flat_$corner.log
+    file delete $reports/flat_$corner.summary
+    if {[catch {exec sta -no_init -exit -threads $threads [info script] > $log 2>@1}]} {
+      lappend failed $corner
+    }
+    unset ::env(CORNER)
+  }
+
+  puts [format "%-16s %-6s %10s %10s  %s" corner check "worst (ns)" "TNS (ns)" "worst boundary paths (slack in ns)"]
+  foreach corner [list $slow_corner $fast_corner] {
+    set summary $reports/flat_$corner.summary
+    if {![file exists $summary]} {
+      puts "$corner: no summary, see $reports/flat_$corner.log"
+      if {$corner ni $failed} { lappend failed $corner }
+      continue
+    }
+    set handle [open $summary]
+    set text [read -nonewline $handle]
+    close $handle
+    puts $text
+  }
+  if {[llength $failed]} {
+    foreach corner $failed {
+      puts "flat_timing: $corner failed:"
+      puts [exec tail -n 5 $reports/flat_$corner.log]
+    }
+    exit 1
+  }
+  exit 0
+}
+
+set corner $::env(CORNER)
+set check [expr {$corner eq $fast_corner ? "hold" : "setup"}]
+set delay [expr {$check eq "hold" ? "min" : "max"}]
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+set top_netlist       $root/$top/8_final.v
+set partition_netlist $root/$partition/8_final.v
+set top_spef          $root/$top/spef/$corner.spef
+set partition_spef    $root/$partition/spef/$corner.spef
+
+set missing {}
+foreach path [list $top_netlist $partition_netlist $top_spef] {
+  if {![file exists $path]} { lappend missing $path }
+}
+if {[llength $missing]} { error "flat_timing: missing [join $missing {, }]" }
+
+# Partition copies by their instances in the top's netlist
+set handle [open $top_netlist]
+set copies {}
+foreach {match name} [regexp -all -inline "\\m$partition\\s+(\\S+)\\s*\\(" [read $handle]] {
+  lappend copies $name
+}
+close $handle
+if {![llength $copies]} { error "flat_timing: $top_netlist has no $partition instance" }
+
+foreach copy $copies {
+  set spef($copy) $partition_spef
+  if {[info exists ::env(PARTITION_SPEF_$copy)]} { set spef($copy) $::env(PARTITION_SPEF_$copy) }
+  if {![file exists $spef($copy)]} { lappend missing "$spef($copy) (for $copy)" }
+}
+if {[llength $missing]} { error "flat_timing: missing [join $missing {, }]" }
+
+# ============================================================================
+# Design
+# ============================================================================
+
+foreach file [platform_libs $corner] { read_liberty $file }
+read_verilog $top_netlist
+read_verilog $partition_netlist
+if {[catch {link_design -no_black_boxes $top} message]} {
+  error "flat_timing: link error: $message"
+}
+
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc constraints/$top.sdc
+
+# The SPEF is read after the SDC, so that the ports' set_load is timed with it.
+read_spef $top_spef
+foreach copy $copies {
+  read_spef -path $copy $spef($copy)
+}
+
+# A driver whose net has no load has nothing to extract, such as unused
+# SRAM outputs, and is counted apart. Partly annotated nets (a diode pin
+# missing from the extracted network, for one) are listed, not limited.
+with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $listing -> listed]} {
+  error "flat_timing: unparsed parasitic annotation report:\n$listing"
+}
+set unannotated {}
+set partial {}
+set idle 0
+set section ""
+foreach line [split $listing \n] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ (partially )?unannotated} $name -> partial]} {
+    set section [expr {$partial eq "" ? "none" : "partial"}]
+    continue
+  }
+  if {$name eq "" || $section eq ""} continue
+  if {[string first / $name] < 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    set pin [sta::find_pin $name]
+    set net [expr {$pin eq "NULL" ? "" : [$pin net]}]
+    if {$net eq "NULL"} { set net "" }
+  }
+  if {$section eq "none" && ($net eq "" ||
+      ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+    incr idle
+    continue
+  }
+  if {$section eq "partial"} {
+    lappend partial $name
+  } else {
+    lappend unannotated $name
+  }
+}
+set handle [open $reports/flat_${corner}_annotation.txt w]
+puts $handle "unannotated drivers with loads: [llength $unannotated]"
+foreach name $unannotated { puts $handle "  $name" }
+puts $handle "partly annotated drivers: [llength $partial]"
+foreach name $partial { puts $handle "  $name" }
+puts $handle "drivers without loads: $idle"
+close $handle
+if {[llength $unannotated] > $max_unannotated} {
+  puts [join $unannotated \n]
+  error "flat_timing: [llength $unannotated] unannotated drivers with loads, more than $max_unannotated"
+}
+
+# ============================================================================
+# Slack
+# ============================================================================
+
+# with_output_to_variable runs its body in a procedure of its own, so the
+# command is built here, with its arguments.
+with_output_to_variable slack_text [list report_worst_slack -$delay -digits 3]
+with_output_to_variable tns_text [list report_tns -$delay -digits 3]
+if {![regexp "worst slack $delay (\\S+)" $slack_text -> wns] || ![string is double -strict $wns]} {
+  error "flat_timing: unparsed report_worst_slack: $slack_text"
+}
+if {![regexp "tns $delay (\\S+)" $tns_text -> tns] || ![string is double -strict $tns]} {
+  error "flat_timing: unparsed report_tns: $tns_text"
+}
+
+report_checks -path_delay $delay -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} \
+  -digits 3 > $reports/flat_${corner}_paths.txt
+
+# ============================================================================
+# Boundary paths
+# ============================================================================
+
+# Registers and macros by level
+set top_registers {}
+foreach copy $copies { set registers($copy) {} }
+foreach register [all_registers] {
+  set name [get_full_name $register]
+  set owner ""
+  foreach copy $copies {
+    if {[string first "$copy/" $name] == 0} { set owner $copy }
+  }
+  if {$owner eq ""} {
+    lappend top_registers $register
+  } else {
+    lappend registers($owner) $register
+  }
+}
+set partition_registers {}
+foreach copy $copies { lappend partition_registers {*}$registers($copy) }
+
+# Category, from, to
+set categories [list \
+  "top to partition" $top_registers $partition_registers \
+  "partition to top" $partition_registers $top_registers \
+  "partition to port" $partition_registers [all_outputs]]
+foreach copy $copies {
+  set others {}
+  foreach other $copies {
+    if {$other ne $copy} { lappend others {*}$registers($other) }
+  }
+  lappend categories "$copy to partition" $registers($copy) $others
+}
+
+set lines {}
+set paths_file $reports/flat_${corner}_boundary.txt
+file delete $paths_file
+foreach {category from to} $categories {
+  set ends [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 5 -sort_by_slack]
+  if {![llength $ends]} {
+    if {![string match "u_partition*" $category] && $category ne "partition to port"} {
+      error "flat_timing: no $check path from $category"
+    }
+    lappend lines [format "%-20s none" $category]
+    continue
+  }
+  set worst [lindex $ends 0]
+  set slack [get_property $worst slack]
+  if {![string is double -strict $slack]} { error "flat_timing: unparsed slack '$slack' on $category" }
+  lappend lines [format "%-20s %8.3f  %s -> %s" $category $slack \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  set handle [open $paths_file a]
+  puts $handle "# $category"
+  close $handle
+  report_checks -from $from -to $to -path_delay $delay -group_path_count 5 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 3 >> $paths_file
+}
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+set handle [open $reports/flat_$corner.summary w]
+puts $handle [format "%-16s %-6s %10.3f %10.3f  %s" $corner $check $wns $tns [lindex $lines 0]]
+foreach line [lrange $lines 1 end] {
+  puts $handle [format "%-16s %-6s %10s %10s  %s" "" "" "" "" $line]
+}
+puts $handle [format "%-16s %-6s %10s %10s  %s" "" "" "" "" "[llength $unannotated] unannotated drivers with loads, [llength $partial] partly annotated, $idle without loads, [llength $copies] copies"]
+close $handle
+puts [exec cat $reports/flat_$corner.summary]
