@@ -18,21 +18,6 @@ set_platform_dont_use
 set block [ord::get_db_block]
 set start [clock seconds]
 
-set summary [open $build/reports/grt.txt w]
-timing_header $summary
-estimate_parasitics -placement
-timing_row $summary "after tree, placement RC"
-
-# ============================================================================
-# Layers
-# ============================================================================
-
-set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
-set_platform_route_adjustment
-foreach {layer value} $level_route_adjustment {
-  set_global_routing_layer_adjustment $layer $value
-}
-
 # ============================================================================
 # Partition antennas
 # ============================================================================
@@ -40,7 +25,9 @@ foreach {layer value} $level_route_adjustment {
 # The partition's abstract has no antenna values, so a top net that crosses
 # its edge can break the rule in the GDS while check_antennas passes. Each
 # partition input gets a diode in the strip just below its pin, and each
-# gate that a partition drives gets one beside it.
+# gate that a partition drives gets one beside it. They come before the
+# first parasitic estimate: added after it, repair_design stopped with
+# EST-0104 (inconsistent parasitics state).
 set diode_master [[ord::get_db] findMaster [lindex $antenna_cell 0]]
 set diode_pin [lindex $antenna_cell 1]
 set diodes 0
@@ -80,6 +67,21 @@ if {$level eq "mistassini_dbf"} {
   check_placement -verbose
 }
 
+set summary [open $build/reports/grt.txt w]
+timing_header $summary
+estimate_parasitics -placement
+timing_row $summary "after tree, placement RC"
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
+set_platform_route_adjustment
+foreach {layer value} $level_route_adjustment {
+  set_global_routing_layer_adjustment $layer $value
+}
+
 # ============================================================================
 # Global route
 # ============================================================================
@@ -114,37 +116,29 @@ if {$overflow != 0} {
 # ============================================================================
 
 set margin [setup_margin global_route]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+timing_row $summary "repair_design"
 
-# The top is not repaired at global route. Every repair there stopped with
-# EST-0104 (inconsistent parasitics state) or crashed the detailed placer's
-# update of the router, and a repair in a session without the stage's
-# reports left the top's slack where it was (-1.08 ns). The top is repaired
-# on its routed, extracted database instead.
-if {$level ne "mistassini_dbf"} {
-  repair_design
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  timing_row $summary "repair_design"
+repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+repair_timing -hold -hold_margin $hold_margin -setup_margin $margin
+timing_row $summary "setup and hold repair (func)"
 
-  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $margin
-  timing_row $summary "setup and hold repair (func)"
+read_mode_sdc shift
+estimate_parasitics -global_routing
+timing_row $summary "shift, before repair"
+repair_timing -hold -hold_margin $hold_margin
+timing_row $summary "hold repair (shift)"
+read_mode_sdc flow
 
-  read_mode_sdc shift
-  estimate_parasitics -global_routing
-  timing_row $summary "shift, before repair"
-  repair_timing -hold -hold_margin $hold_margin
-  timing_row $summary "hold repair (shift)"
-  read_mode_sdc flow
-
-  global_route -start_incremental
-  detailed_placement
-  tee -variable route_log [list global_route -end_incremental -congestion_report_file \
-    $build/reports/grt_congestion_repair.rpt]
-  estimate_parasitics -global_routing
-}
+global_route -start_incremental
+detailed_placement
+tee -variable route_log [list global_route -end_incremental -congestion_report_file \
+  $build/reports/grt_congestion_repair.rpt]
+estimate_parasitics -global_routing
 timing_row $summary "rerouted (func)"
 
 # ============================================================================
@@ -193,6 +187,6 @@ report_checks -path_delay min -scenes [list $slow_corner $fast_corner] -group_pa
 
 if {$overflow != 0} {
   write_db $build/7_grt_failed.odb
-  error "grt: $overflow overflows after repair"
+  error [format "grt: %s overflows after repair" $overflow]
 }
 write_db $build/7_grt.odb

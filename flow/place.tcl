@@ -193,10 +193,26 @@ close $report
 # Repair and legalization
 # ============================================================================
 
+# A single tie cell drove every tied pin of both table SRAMs, 680 um apart,
+# and antenna repair then put 3,666 diodes on that one net (run 11). Each
+# tied pin gets a tie cell of its own beside it.
+foreach tie [list $tie_lo $tie_hi] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 2.0 $library/$cell/$port
+}
+
 # Ports get their buffers once the chains have reached them.
 buffer_ports
 estimate_parasitics -placement
+
+# scan_en and test_mode are held constant in the flow's timing, and repair
+# left scan_en as one net to 2,300 scan flops (80 ns of slew at sign-off,
+# run 11). They are repaired for slew, capacitance and fanout with the case
+# analysis lifted, and held again afterwards.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair against the stage's margin, so that the clock tree and the
 # routes start with the slack they are expected to take away.
