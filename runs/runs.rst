@@ -10,10 +10,12 @@ Mistassini-DBF runs
 ========
 
 Every run that decided something is listed below. WNS and TNS are setup
-figures at the slow corner (1.08 V, 125 C) with 5% OCV, 0.22 ns uncertainty,
-ideal clocks and placement parasitics, after the placement stage's repair
-where it had one. Hold is the worst hold slack at slow and fast before any
-hold repair. Overflow is global-route overflow, counted only where a global
+figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns
+uncertainty, at the last stage that the run reached: with ideal clocks and
+placement parasitics up to placement, propagated clocks after the tree, the
+set-up's layer RC at global route, and extracted parasitics at the final
+stage. Hold is the worst hold slack at slow and fast, before any hold repair
+for placed runs and after repair for later stages. Overflow is global-route overflow, counted only where a global
 route was run. Area is the standard-cell area after placement. A dash marks a
 figure that the run did not produce.
 
@@ -139,8 +141,71 @@ figure that the run did not produce.
      - ``-``
      - ``-``
      - 135,186
+   * - 9
+     - partition, review changes, 13-bit Horner word
+     - placement
+     - -0.090
+     - -0.1
+     - -0.340 / -0.141
+     - ``-``
+     - ``-``
+     - 365,741
+   * - 10
+     - partition, frozen RTL
+     - placement
+     - +0.107
+     - 0.0
+     - -0.388 / -0.153
+     - ``-``
+     - ``-``
+     - 359,600
+   * - 11
+     - partition, run 8's netlist
+     - final, extracted, sign-off run
+     - +0.069 (sign-off)
+     - -0.03 (flow)
+     - +0.169 / +0.057 (sign-off)
+     - 0
+     - 0
+     - 425,491
+   * - 11
+     - top, on run 11's partition views
+     - global route
+     - -0.942
+     - -11.7
+     - +0.077 / +0.049
+     - 0
+     - ``-``
+     - ``-``
+   * - 12
+     - partition, frozen RTL
+     - global route, stopped in antenna repair
+     - -0.649
+     - -7.9
+     - +0.116 / +0.050
+     - 0
+     - ``-``
+     - ``-``
+   * - 12
+     - top, frozen RTL, on partition views from the tree
+     - global route, no repair
+     - -1.083
+     - -14.9
+     - -0.243 / -0.121
+     - 0
+     - ``-``
+     - ``-``
+   * - 13
+     - partition, frozen RTL, tie cells and scan-enable tree
+     - placement
+     - +0.107
+     - 0.0
+     - -0.388 / -0.153
+     - ``-``
+     - ``-``
+     - 366,275
 
-Runs 1, 2 and 4 to 8 are described in the records below. The global-route
+Runs 1, 2 and 4 to 13 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -155,3 +220,7 @@ The records are in the files of this folder, one a run or a pair of runs:
 * ``r03_rotated_sram.rst``: the R7 trial route and DRC, and the R6 grid check.
 * ``r04_placed_timing.rst``: pipelining, repair and the placed timing of runs 4
   to 8.
+* ``r05_clock_tree_and_route.rst``: the clock trees, hold repair, routing and
+  sign-off run of run 11.
+* ``r06_review_changes_and_top_route.rst``: runs 9, 10, 12 and 13 on the
+  frozen RTL and the top's global-route settings.
