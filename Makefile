@@ -119,7 +119,7 @@ $(eval $(call stamp,views,$(VIEWS_INPUTS)))
 # Stages
 # ============================================================================
 
-.PHONY: all tech synth scan floorplan pdn place cts grt route final views handoff ci-flow clean FORCE
+.PHONY: all tech synth scan floorplan pdn place cts grt route final views handoff signoff ci-flow clean FORCE
 FORCE:
 
 # The partition is built and its views written before the top reads them.
@@ -214,6 +214,30 @@ handoff:
 	  done; \
 	done
 	@find $(HANDOFF) -type f | sort
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS and views, the sign-off command on each, then the
+# project's own scripts. Every step runs, and the recipe fails at the end if
+# any of them failed.
+signoff:
+	$(MAKE) all THREADS=$(THREADS)
+	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS)
+	@failed=""; \
+	for level in $(PARTITION) $(TOP); do \
+	  signoff run signoff/$$level.toml --record || failed="$$failed signoff:$$level"; \
+	  bash scripts/scan_shift_sim.sh $$level || failed="$$failed scan_shift_sim:$$level"; \
+	  bash scripts/reset_sim.sh $$level || failed="$$failed reset_sim:$$level"; \
+	  LEVEL=$$level $(OPENROAD) scripts/ir_drop.tcl || failed="$$failed ir_drop:$$level"; \
+	  LEVEL=$$level $(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report:$$level"; \
+	  LEVEL=$$level $(OPENROAD) scripts/check_targets.tcl || failed="$$failed targets:$$level"; \
+	done; \
+	THREADS=$(THREADS) $(STA) scripts/flat_timing.tcl || failed="$$failed flat_timing"; \
+	$(OPENROAD) scripts/correlate_setup.tcl || failed="$$failed setup_correlation"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # ============================================================================
 # Continuous integration
