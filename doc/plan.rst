@@ -668,7 +668,7 @@ Channels                        29.76 um against 30 um
 SRAM read path                  5.3 ns clock-to-data at slow against 7.407 ns less 0.22 ns
                                 uncertainty and the register's setup, about 1.2 ns; the wire
                                 to the gain stage has a cycle of its own
-Setup margin at placement       0.6 ns, from the technology set-up, until correlation
+Setup margin at placement       0.2 ns, from the correlation of run 11 (section 11.1)
 IR drop                         1.2% (14.4 mV) in a partition, 0.8% (9.6 mV) at the top
 Partition pin window            444 pins at 0.96 um, 425 um of the south edge
 Top south pins                  526 pins at 1.92 um in two clusters between the capture SRAMs

@@ -133,14 +133,35 @@ set route_adjustment {
 
 # Scale on the stock layer RC, {resistance capacitance}, from the OpenRCX
 # correlation of a routed partition. Layers not listed keep the stock value.
-set rc_scale {}
+set rc_scale {
+  Metal2    {0.161 0.666}
+  Metal3    {0.262 0.973}
+  Metal4    {0.638 0.918}
+  Metal5    {0.590 1.566}
+}
+
+# The stock via resistance is a tenth of the kit's 20 ohm per cut, which the
+# stock layer resistance made up for. With the layers scaled to their own
+# wire resistance, the vias take the kit's value (kohm).
+set via_resistance {
+  Via1      2.0E-2
+  Via2      2.0E-2
+  Via3      2.0E-2
+  Via4      2.0E-2
+}
+
+# Placement estimates have no vias, so the signal wire carries the routed
+# partition's mean resistance per length with its vias, {resistance capacitance}.
+set wire_rc {
+  signal    {3.769E-03 1.618E-04}
+}
 
 set setup_margin {
   floorplan    0.6
-  place        0.6
-  cts          0.3
-  global_route 0.2
-  detail_route 0.1
+  place        0.2
+  cts          0.1
+  global_route 0.05
+  detail_route 0.05
 }
 set hold_margin 0.05
 
@@ -158,6 +179,14 @@ foreach line [split [read $handle] \n] {
     lassign [dict get $rc_scale $layer] res_scale cap_scale
     set line [format "set_layer_rc -layer %s -resistance %.5E -capacitance %.5E" \
       $layer [expr {$res * $res_scale}] [expr {$cap * $cap_scale}]]
+  }
+  if {[regexp {^set_layer_rc -via (\S+) -resistance \S+$} $line -> via]
+      && [dict exists $via_resistance $via]} {
+    set line [format "set_layer_rc -via %s -resistance %.5E" $via [dict get $via_resistance $via]]
+  }
+  if {[regexp {^set_wire_rc -(signal|clock) } $line -> kind] && [dict exists $wire_rc $kind]} {
+    lassign [dict get $wire_rc $kind] res cap
+    set line [format "set_wire_rc -%s -resistance %.5E -capacitance %.5E" $kind $res $cap]
   }
   lappend rc_lines $line
 }
@@ -271,7 +300,7 @@ lappend lines [column gds_layer_map $out/sg13g2.map]
 lappend lines [column route_adjustment $route_adjustment]
 lappend lines ""
 
-lappend lines "# Setup margin by stage (ns), first values until the RC correlation"
+lappend lines "# Setup margin by stage (ns), from the RC correlation of a routed partition"
 lappend lines [column setup_margin $setup_margin]
 lappend lines [column hold_margin $hold_margin]
 lappend lines ""
