@@ -138,7 +138,56 @@ The run used the RTL of run 8, before the changes of design review R12 to
 R16, so it is not the frozen RTL. The flow since takes one tie cell per tied
 pin and buffers ``scan_en`` and ``test_mode`` at placement (run 13).
 
-5. Open points
+5. Top routing and sign-off
+===========================
+
+The top of run 11 was routed on run 11's partition views, with Metal3 at 0.3
+and the partition-pin diodes placed before the first parasitic estimate. The
+figures by stage are listed below.
+
+=============================  =========  =========  =========  =========
+Stage (database)               Setup WNS  Setup TNS  Hold slow  Hold fast
+=============================  =========  =========  =========  =========
+Placed, ideal (5_place)        -0.086     -0.2       -0.537     -0.225
+After repair (6_cts)           -0.181     -0.5       +0.102     +0.037
+After repair (7_grt)           -0.942     -11.7      +0.077     +0.049
+Routed, extracted (8_final)    -0.377     -2.0       +0.137     +0.038
+=============================  =========  =========  =========  =========
+
+Detailed routing ended with 0 violations after 20 minutes, and one antenna
+round repaired 19 nets. The project's own scripts ran on the final netlists
+of both levels.
+
+=========================  =================================================================
+Script                     Result
+=========================  =================================================================
+Scan shift simulation      11 chains of 149 to 1,152 flops pass (302 s)
+Four-state reset           no control output unknown after reset
+Flat timing                setup -0.377 ns at slow, TNS -2.10 ns, worst in the update engine;
+                           worst boundary path +0.193 ns; hold +0.026 ns at fast
+=========================  =================================================================
+
+``signoff run signoff/mistassini_dbf.toml`` on this database found the
+following real misses. Every other check passed all its own items.
+
+==============  ==========================================================================
+Check           Sign-off's lines
+==============  ==========================================================================
+electrical      ``slew ... 1709 pins over; worst partition_antenna_1466/A 320.1 ns``
+                (``scan_en`` and its diodes); ``capacitance ... 109 pins over; worst
+                u_front_end.bcast_data[72]$_DFF_PN0_/Q 960.9 fF (at most 600)``
+slack           ``setup/func/slow_1p08V_125C: -0.5488 ns (at least 0),
+                u_ring_bridge.acknowledge$_DFF_PN0_/Q to u_update_engine.state[0]``,
+                11 of 3,092 endpoints
+clocks          ``slew/func/typ_1p20V_25C: 280.46 ps (at most 150),
+                u_cfg_master.ring_owner$_DFFE_PN0P_/CLK; 6 of 1169 pins over``
+routing         ``3 shorts: VSS to the obstruction of u_partition1 on TopMetal1 at
+                733.440 386.100 um`` and the same in partitions 2 and 3
+lvs             ``nothing shows that this macro is clean`` (the partition has no passing
+                sign-off run of its own)
+==============  ==========================================================================
+
+6. Open points
 ==============
 
 * The Horner step is the partition's setup limit at global route. A

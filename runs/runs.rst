@@ -170,12 +170,12 @@ figure that the run did not produce.
      - 425,491
    * - 11
      - top, on run 11's partition views
-     - global route
-     - -0.942
-     - -11.7
-     - +0.077 / +0.049
+     - final, extracted, sign-off run
+     - -0.549 (sign-off)
+     - -2.8 (sign-off)
+     - +0.137 / +0.038 (flow)
      - 0
-     - ``-``
+     - 0 router
      - ``-``
    * - 12
      - partition, frozen RTL
