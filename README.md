@@ -12,17 +12,18 @@ gain-table predistorter with two 256x32 two-port SRAMs. The top level
 the update engine that corrects the gain tables while traffic runs, and the
 block's node of the chip's register ring.
 
-![Routed partition, run 11](runs/layout_element_partition.png)
+![Routed block, run 11](runs/layout_mistassini_dbf.png)
 
 ## State
 
-The design is **not signed off**. The RTL is frozen (commit 898affe). The
-partition has been taken to GDS and through a full `signoff run` once, on
-the RTL before the freeze (run 11). The frozen RTL has reached placement at
-the partition (run 13) and global route at the top (run 12). The figures
-below name their run in `runs/runs.rst`; this README was written at commit
-5f5cef8 and the flow scripts of that commit. Every open item stands in
-`signoff/pending`.
+The design is **not signed off**. The RTL is frozen (commit 898affe). Both
+levels have been taken to GDS and through a full `signoff run` once, on the
+RTL before the freeze (run 11). The frozen RTL has reached detailed routing
+at the partition (run 13) and global route at the top (run 12). The figures
+below name their run in `runs/runs.rst`. Runs 9 to 13 used the technology
+set-up's first layer RC and margins; the set-up was then calibrated from run
+11 (commit 4ad573e, plan section 11.1) and is not frozen yet. Every open item
+stands in `signoff/pending`.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -33,29 +34,30 @@ below name their run in `runs/runs.rst`; this README was written at commit
 | Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20) | `signoff --only mutants`, frozen RTL | met |
 | Cells: 18,000 per partition, 13,000 at the top | 19,808 and 5,758 logic cells, 84,990 in all | `make synth`, frozen RTL | recorded |
 | 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.069 ns extracted (sign-off, run 11, RTL before the freeze); frozen RTL +0.107 ns placed (run 13) | sign-off `slack` | open: frozen RTL not routed |
-| 135 MHz at slow, top | -0.942 ns at global route on the set-up's layer RC (run 11), which reads about 0.7 ns worse than extraction | run 11 | open: top not detailed-routed |
-| Hold at fast, 50 ps uncertainty, both modes | partition +0.057 ns (sign-off, run 11); top +0.049 ns at global route (run 11) | sign-off `slack`, run 11 | open at the top |
-| Ring 20 MHz and scan shift 25 MHz | partition shift setup +16.05 ns, hold +0.057 ns (sign-off, run 11) | sign-off `slack` | open at the top |
-| Port budgets and skew at port registers | partition port skew 0.137 ns, budgets pass (run 11) | sign-off `constrained`, `clocks` | open at the top |
-| Slew, capacitance, fanout | partition: scan_en slew 80.9 ns (fixed in the flow, run 13), SRAM read-data load 78.9 fF against 64, a gated clock root of fanout 16 (run 11) | sign-off `electrical` | open |
-| DRC and LVS with the kit's decks | partition 0 DRC markers, LVS clean (run 11) | sign-off `drc`, `lvs` | open at the top |
-| Routing, antennas | partition 0 router violations, 0 antenna nets (run 11); top strip 0 overflows with Metal3 at 0.2 (run 12) | sign-off `routing`, `antenna` | open at the top |
+| 135 MHz at slow, top | -0.549 ns extracted, 11 endpoints (sign-off, run 11): `u_ring_bridge.acknowledge` to `u_update_engine.state[0]` | sign-off `slack` | open |
+| Hold at fast, 50 ps uncertainty, both modes | met at both levels (sign-off, run 11; partition +0.057 ns) | sign-off `slack` | met on run 11 |
+| Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, run 11) | sign-off `slack` | met on run 11 |
+| Port budgets and skew at port registers | pass at both levels (run 11); top clock slew 280 ps against 150 ps at 6 pins | sign-off `constrained`, `clocks` | open at the top |
+| Slew, capacitance, fanout | scan_en slew 80.9 ns (partition) and 320 ns (top), buffered by the flow since run 13; SRAM read-data load 78.9 fF against 64; a gated clock root of fanout 16; top broadcast registers 961 fF against 600 (run 11) | sign-off `electrical` | open |
+| DRC and LVS with the kit's decks | partition 0 DRC markers, LVS clean (run 11); top LVS waits for a passing partition | sign-off `drc`, `lvs` | open at the top |
+| Routing, antennas | 0 router violations and 0 antenna nets at both levels (run 11); top: 3 shorts of its VSS TopMetal1 to the partition obstructions at their south edge | sign-off `routing`, `antenna` | open at the top |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1), die 5.440 mm2 | floorplan | met |
 | Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, run 13 | met |
 | Channels at most 30 um | 29.76 um | target check | met |
 | Pin sides and order | south and west fields in the neighbor's order | target check | met |
-| Routing layers (partition Metal5, top TopMetal1) | partition routed on Metal2 to Metal5 (run 11) | sign-off `routing` | met at the partition |
+| Routing layers (partition Metal5, top TopMetal1) | within them at both levels (run 11) | sign-off `routing` | met on run 11 |
 | Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.19% (own script, activity 0.2) and 0.033% (sign-off, workload activity), run 11; top 0.10% on its placed database | `scripts/ir_drop.tcl`, sign-off `ir` | open at the top |
-| Scan shift through every chain, four-state reset | pass on run 11's final partition netlist | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | open at the top |
-| Flat timing across the hierarchy | interim: setup -0.181 ns, hold -0.027 ns on routed partitions and a top with its tree (no routed top) | `scripts/flat_timing.tcl` | open |
+| Scan shift through every chain, four-state reset | pass at both levels on run 11's final netlists (11 chains) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met on run 11 |
+| Flat timing across the hierarchy | setup -0.377 ns at slow, worst boundary path +0.193 ns; hold +0.026 ns at fast (run 11) | `scripts/flat_timing.tcl` | open (setup) |
 | Technology set-up: RC within 5% on 200 paths, margins not optimistic | 108 of 200 paths outside 5% with the first RC, 7 with the fitted values; no margin optimistic | `scripts/correlate_setup.tcl`, run 11, plan 11.1 | open: set-up not frozen |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at the partition |
 
-The sign-off command's run on run 11 ended `SIGNOFF FAIL` only because the
-pending list of that time still held rows for checks that then passed. Its
-three real misses were `parasitics` (a tie net that carried 3,666 antenna
-diodes), `electrical` and `record` (r05 record). The top has had no
-sign-off run.
+The sign-off runs on run 11 ended `SIGNOFF FAIL` partly because the pending
+list of that time still held rows for checks that then passed. The real
+misses are in `signoff/pending` and the r05 record: at the partition
+`parasitics` (a tie net that carried 3,666 antenna diodes), `electrical` and
+`record`; at the top `electrical`, `slack`, `clocks`, `routing`, `lvs` and
+`record`.
 
 ## Documents
 
