@@ -62,19 +62,59 @@ EST-0104 (inconsistent parasitics state) or crashed the detailed placer's
 update of the router. The cause was that the diodes were added after the
 first parasitic estimate. The flow now places them before it.
 
-3. Tie cells and the scan-enable tree (run 13)
-==============================================
+3. Frozen RTL to sign-off at the partition (run 13)
+===================================================
 
 Run 13 is run 10's RTL with the flow's placement fixes for run 11's two
 electrical misses. Every tied pin has a tie cell of its own (509 in the
 partition), and ``scan_en`` and ``test_mode`` are repaired with their case
 analysis lifted, so the largest scan-enable net has 9 pins against one net
-of 2,302. Placed WNS stayed at +0.107 ns. Its later stages were not finished
-when these records were written (section 4).
+of 2,302. The stages are listed below.
+
+=============================  =========  =========  =========  =========  ==========
+Stage                          Setup WNS  Setup TNS  Hold slow  Hold fast  Run time
+=============================  =========  =========  =========  =========  ==========
+Placed, ideal (5_place)        +0.107     0.0        -0.388     -0.153
+After repair (6_cts)           +0.070     0.0        +0.066     +0.040     4 min
+After repair (7_grt)           -0.577     -8.8       +0.102     +0.054     19 min
+Routed, extracted (8_final)    +0.125     0.0        -0.001     +0.002     22 min route
+=============================  =========  =========  =========  =========  ==========
+
+Antenna repair at global route added 91 diodes, against 3,751 in run 11, and
+the stage took 19 minutes against 90. Detailed routing ended with 0
+violations.
+
+``signoff run signoff/element_partition.toml --record`` then gave the
+following verdict.
+
+::
+
+    SIGNOFF FAIL element_partition (not signed off): 26 passed; failed:
+    parasitics, record; open: electrical
+
+``parasitics`` and ``record`` failed only on pending rows left from run 11
+(the tie net is gone, and the run wrote its row to ``runs/signoff.csv``).
+Sign-off's figures were setup +0.181 ns at slow, hold +0.019 ns at fast,
+shift setup +15.9 ns, 0 router violations, 0 DRC markers, LVS clean, static
+IR drop 0.032% at the workload's activity, 14.2 mW, and mutants 28 of 30.
+The one real miss is ``electrical``:
+
+* ``slew ... 6 pins over; worst u_tap1_table.u_macro/A_ADDR[7] 0.6188 ns
+  (at most 0.5952)``
+* ``capacitance ... 20 pins over; worst u_tap1_table.u_macro/A_DOUT[12]
+  112.9 fF (at most 64)``
+* ``fanout ... clkbuf_0_u_predistorter.output_clk/X 16 (at most 8)`` and the
+  same on ``clkbuf_0_u_slot_sequencer.capture_clk``
+
+The read-data registers sit about 216 um from the table pins, which loads
+the SRAM outputs beyond their limit. A buffer at each output pin, placed at
+the macro, and a second level under each gated clock root are the fixes for
+the next run or an ECO on this database.
 
 4. Not run
 ==========
 
-The frozen RTL has not been routed, extracted or signed off at either level,
-and the top has not been through detailed routing on the frozen RTL. Run 11's
-top was detailed-routed on run 11's partition (r05).
+The top has not had a sign-off run on the frozen RTL. Run 13's top was
+started on run 13's partition views and had reached its final stage when
+these records were written. Run 11's top was routed and signed off on the
+RTL before the freeze (r05).

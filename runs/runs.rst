@@ -197,13 +197,13 @@ figure that the run did not produce.
      - ``-``
    * - 13
      - partition, frozen RTL, tie cells and scan-enable tree
-     - placement
-     - +0.107
-     - 0.0
-     - -0.388 / -0.153
-     - ``-``
-     - ``-``
-     - 366,275
+     - final, extracted, sign-off run
+     - +0.181 (sign-off)
+     - 0.0 (flow)
+     - +0.087 / +0.019 (sign-off)
+     - 0
+     - 0
+     - 404,736
 
 Runs 1, 2 and 4 to 13 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
