@@ -111,10 +111,46 @@ the SRAM outputs beyond their limit. A buffer at each output pin, placed at
 the macro, and a second level under each gated clock root are the fixes for
 the next run or an ECO on this database.
 
-4. Not run
+4. Top on the frozen RTL (run 13)
+=================================
+
+The top was built on run 13's partition views with the flow of the same
+commit. Detailed routing ended with 0 violations. Extracted, the flow read
+-0.703 ns of setup (TNS -4.1 ns) and -0.218 ns of hold at slow on a capture
+SRAM input. A sign-off run without drc (and without the function checks,
+which run 13's partition run covered) gave the following verdict.
+
+::
+
+    SIGNOFF FAIL mistassini_dbf (not signed off): 17 passed; failed: lvs,
+    clocks; open: routing, slack, electrical
+
+``lvs`` and ``clocks`` failed only on pending rows left from run 11, so the
+top's LVS with the signed-off partition inside and its clock slews now pass.
+The real misses are listed below.
+
+==============  ==========================================================================
+Check           Sign-off's lines
+==============  ==========================================================================
+slack           ``setup/func/slow_1p08V_125C: -0.66883 ns ... u_update_engine.operand_b[9]
+                to u_update_engine.partial_high[21]; 17 of 3146 endpoints``;
+                ``hold/func/slow_1p08V_125C: -0.10205 ns ... u_capture.tap_word[66] to
+                u_capture.u_reference_ram.u_macro/A_DIN[2]; 5 of 3057 endpoints``
+electrical      ``slew ... 129 pins over; worst partition_antenna_69/A 3.145 ns (at most
+                2.507)``; ``capacitance ... 108 pins over; worst
+                u_front_end.bcast_data[72]$_DFF_PN0_/Q 925.6 fF (at most 600)``
+routing         the same 3 shorts as run 11, at y 386.1 um in partitions 1 to 3
+==============  ==========================================================================
+
+The scan-enable slew of run 11 (320 ns) is gone. The broadcast registers
+drive the four partitions' pins over the whole strip without a buffer, and
+the top's setup limit is the update engine's multiply, which is not on the
+sample path and was placed with 0.39 ns of clock skew against it. Static IR
+drop at the workload's activity was 0.068% against 0.8%.
+
+5. Not run
 ==========
 
-The top has not had a sign-off run on the frozen RTL. Run 13's top was
-started on run 13's partition views and had reached its final stage when
-these records were written. Run 11's top was routed and signed off on the
-RTL before the freeze (r05).
+The top's DRC on the frozen RTL, a hold and setup repair on the routed top,
+and the top's scan shift and reset simulations on run 13's netlist were not
+run.

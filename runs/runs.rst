@@ -204,6 +204,15 @@ figure that the run did not produce.
      - 0
      - 0
      - 404,736
+   * - 13
+     - top, frozen RTL, on run 13's partition views
+     - final, extracted, sign-off run without drc
+     - -0.669 (sign-off)
+     - -4.1 (flow)
+     - -0.102 / -0.070 (sign-off)
+     - 0
+     - 0 router
+     - ``-``
 
 Runs 1, 2 and 4 to 13 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's

@@ -19,10 +19,10 @@ block's node of the chip's register ring.
 The design is **not signed off**. The RTL is frozen (commit 898affe). On
 the frozen RTL the partition has been taken to GDS and through a full
 `signoff run` (run 13), and its only real miss is `electrical`. The top has
-been routed on the frozen RTL (run 13, extracted setup -0.703 ns and hold
--0.218 ns, not yet repaired after routing) but has had a full sign-off run
-only on the RTL before the freeze (run 11). The figures below name their run
-in `runs/runs.rst`. Runs 9 to 13 used the technology
+been routed on the frozen RTL and signed off without DRC (run 13): its misses
+are setup, hold, `electrical` and three shorts at the partitions' edge. Its
+only full sign-off run, with DRC unfinished, was on the RTL before the freeze
+(run 11). The figures below name their run in `runs/runs.rst`. Runs 9 to 13 used the technology
 set-up's first layer RC and margins; the set-up was then calibrated from run
 11 (commit 4ad573e, plan section 11.1) and is not frozen yet. Every open item
 stands in `signoff/pending`.
@@ -36,19 +36,19 @@ stands in `signoff/pending`.
 | Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20) | `signoff --only mutants`, frozen RTL | met |
 | Cells: 18,000 per partition, 13,000 at the top | 19,808 and 5,758 logic cells, 84,990 in all | `make synth`, frozen RTL | recorded |
 | 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.181 ns extracted (sign-off, run 13) | sign-off `slack` | met |
-| 135 MHz at slow, top | -0.549 ns, 11 endpoints (sign-off, run 11): `u_ring_bridge.acknowledge` to `u_update_engine.state[0]`; frozen RTL -0.703 ns in the flow (run 13) | sign-off `slack` | open |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.019 ns (sign-off, run 13); top met in run 11, -0.218 ns on a capture SRAM input in run 13 before any repair after routing | sign-off `slack` | open at the top |
+| 135 MHz at slow, top | -0.669 ns, 17 endpoints (sign-off, run 13): the update engine's multiply (`operand_b[9]` to `partial_high[21]`) | sign-off `slack` | open |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.019 ns (sign-off, run 13); top -0.102 ns at slow, -0.070 ns at fast on a capture SRAM input, no repair after routing (run 13) | sign-off `slack` | open at the top |
 | Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, run 11) | sign-off `slack` | met on run 11 |
-| Port budgets and skew at port registers | pass at both levels (run 11); top clock slew 280 ps against 150 ps at 6 pins | sign-off `constrained`, `clocks` | open at the top |
-| Slew, capacitance, fanout | partition (run 13): table SRAM read-data loads up to 112.9 fF against 64, SRAM input slew 0.619 ns against 0.595 at 6 pins, two gated clock roots of fanout 16; top (run 11): scan_en slew 320 ns (buffered by the flow since), broadcast registers 961 fF against 600 | sign-off `electrical` | open |
-| DRC and LVS with the kit's decks | partition 0 DRC markers, LVS clean (run 13); top LVS waits for a passing partition, top DRC not finished | sign-off `drc`, `lvs` | open at the top |
-| Routing, antennas | 0 router violations and 0 antenna nets at both levels (runs 11 and 13); top: 3 shorts of its VSS TopMetal1 to the partition obstructions at their south edge (run 11) | sign-off `routing`, `antenna` | open at the top |
+| Port budgets and skew at port registers | pass at both levels (run 13) | sign-off `constrained`, `clocks` | met |
+| Slew, capacitance, fanout | partition (run 13): table SRAM read-data loads up to 112.9 fF against 64, SRAM input slew 0.619 ns against 0.595 at 6 pins, two gated clock roots of fanout 16; top (run 13): diode slew 3.1 ns against 2.5, broadcast registers 926 fF against 600 | sign-off `electrical` | open |
+| DRC and LVS with the kit's decks | partition 0 DRC markers, LVS clean (run 13); top LVS clean (run 13); top DRC not finished | sign-off `drc`, `lvs` | open: top DRC |
+| Routing, antennas | 0 router violations and 0 antenna nets at both levels (run 13); top: 3 shorts of its VSS TopMetal1 to the partition obstructions at their south edge | sign-off `routing`, `antenna` | open at the top |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1), die 5.440 mm2 | floorplan | met |
 | Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, run 13 | met |
 | Channels at most 30 um | 29.76 um | target check | met |
 | Pin sides and order | south and west fields in the neighbor's order | target check | met |
 | Routing layers (partition Metal5, top TopMetal1) | within them at both levels (run 11) | sign-off `routing` | met on run 11 |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.032% (sign-off, workload activity, run 13) and 0.19% (own script, activity 0.2, run 11); top passes sign-off's `ir` (run 11) | sign-off `ir`, `scripts/ir_drop.tcl` | met on runs 11 and 13 |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.032%, top 0.068% (sign-off, workload activity, run 13); partition 0.19% with the own script at activity 0.2 (run 11) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | pass at both levels on run 11's final netlists (11 chains) and on run 13's partition | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met on runs 11 and 13 |
 | Flat timing across the hierarchy | setup -0.377 ns at slow, worst boundary path +0.193 ns; hold +0.026 ns at fast (run 11) | `scripts/flat_timing.tcl` | open (setup) |
 | Technology set-up: RC within 5% on 200 paths, margins not optimistic | 108 of 200 paths outside 5% with the first RC, 7 with the fitted values; no margin optimistic | `scripts/correlate_setup.tcl`, run 11, plan 11.1 | open: set-up not frozen |
@@ -58,9 +58,9 @@ The sign-off runs on run 11 ended `SIGNOFF FAIL` partly because the pending
 list of that time still held rows for checks that then passed. The real
 misses are in `signoff/pending` and the r05 and r06 records. Run 13's
 partition run ended `SIGNOFF FAIL ... failed: parasitics, record; open:
-electrical`, where the two failures were pending rows left from run 11 that
-then passed. At the top (run 11) the misses are `electrical`, `slack`,
-`clocks`, `routing`, `lvs` and `record`.
+electrical`, and the top's `SIGNOFF FAIL ... failed: lvs, clocks; open:
+routing, slack, electrical`. In both, the failed checks failed only on
+pending rows left from run 11 that then passed.
 
 ## Documents
 
