@@ -22,7 +22,9 @@ the frozen RTL the partition has been taken to GDS and through a full
 been routed on the frozen RTL and signed off without DRC (run 13): its misses
 are setup, hold, `electrical` and three shorts at the partitions' edge. Its
 only full sign-off run, with DRC unfinished, was on the RTL before the freeze
-(run 11). The figures below name their run in `runs/runs.rst`. Runs 9 to 13 used the technology
+(run 11). The figures below name their run in `runs/runs.rst`. Run 13 was
+built from commit 5f5cef8, and run 11 from the RTL of commit c30c725 with the
+flow scripts of commit 7e8eb52. Runs 9 to 13 used the technology
 set-up's first layer RC and margins; the set-up was then calibrated from run
 11 (commit 4ad573e, plan section 11.1) and is not frozen yet. Every open item
 stands in `signoff/pending`.
