@@ -610,6 +610,13 @@ from one partition run, and the stage WNS values were recorded with the
 stock RC. The check must be repeated on the next routed partition, after the
 flow has run with the new set-up.
 
+The floorplan stage had no timing figure in run 11, and its margin of 0.6 ns
+was a first guess that no stage used. The floorplan report now records the
+register-to-register slack at slow without wires (group ``clk``), because
+high-fanout nets such as the reset are buffered only at placement. On the
+frozen netlist that slack is +0.892 ns, and run 13's extracted partition came
+out at +0.125 ns, a loss of 0.77 ns. The floorplan margin is therefore 1.0 ns.
+
 The proposed values are in the set-up script. The set-up is not frozen yet:
 the comparison with them still has 7 of 200 paths outside 5%, and it has not
 been repeated on a partition routed with them.

@@ -164,6 +164,75 @@ foreach entry $sram_clocks {
 }
 close $handle
 
+# ============================================================================
+# Clock nets over the fanout limit
+# ============================================================================
+
+# Below a clock gate with few sinks the builder drives every cluster from
+# one root buffer (run 13: 16 loads on two gated roots). Such a net is
+# split into groups of loads along x, each behind a buffer of the driver's
+# type at the group's centre.
+proc split_clock_net {net} {
+  global max_fanout clock_buffers
+  set block [ord::get_db_block]
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master getName] ni $clock_buffers} {
+    set master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+  }
+  set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+  if {$groups > $max_fanout} { error "cts: [$net getName] has too many loads to split" }
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 1 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set name clkbuf_split_[llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
+}
+
+set split_nets {}
+foreach net [$block getNets] {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+  }
+  if {[llength $drivers] != 1 || [llength [$net getITerms]] - 1 <= $max_fanout} continue
+  set driver [lindex $drivers 0]
+  if {[$net getSigType] ne "CLOCK" && ![regexp {^clkbuf} [$driver getName]] \
+      && [[$driver getMaster] getName] ne $clock_gate_cell} continue
+  lappend split_nets [$net getName]
+}
+foreach name $split_nets {
+  split_clock_net [$block findNet $name]
+}
+
 detailed_placement
 set tree_cells [dict get [added_cells] clock]
 
@@ -220,6 +289,7 @@ estimate_parasitics -placement
 set added [added_cells]
 puts $summary ""
 puts $summary [format "%-34s %d" "clock tree cells" $tree_cells]
+puts $summary [format "%-34s %s" "clock nets split for fanout" [llength $split_nets]]
 dict for {kind count} $added {
   if {$kind ne "clock"} { puts $summary [format "%-34s %d" "$kind buffers (all stages)" $count] }
 }

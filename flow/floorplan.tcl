@@ -214,6 +214,17 @@ if {[info exists planned_utilization]} {
 }
 puts $report [format "%-24s %.1f" "row utilization (%)" [expr {100.0 * $cell_um2 / $row_um2}]]
 puts $report [format "%-24s %d" "rows" [llength [$block getRows]]]
+
+# Register-to-register slack without wires. Other groups are left out,
+# because high-fanout nets such as the reset get their buffers only at
+# placement.
+set ends [find_timing_paths -path_delay max -path_group clk -group_path_count 1 \
+  -scenes $slow_corner]
+if {![llength $ends]} { error "floorplan: no setup path in group clk" }
+set wns [get_property [lindex $ends 0] slack]
+set margin [setup_margin floorplan]
+puts $report [format "%-32s %.3f" "setup WNS at $slow_corner (ns)" $wns]
+puts $report [format "%-32s %.3f" "WNS less margin (ns)" [expr {$wns - $margin}]]
 puts $report ""
 puts $report [format "%-40s %-34s %-22s %s" instance master "lower left (um)" orientation]
 foreach inst $placed {

@@ -156,8 +156,10 @@ set wire_rc {
   signal    {3.769E-03 1.618E-04}
 }
 
+# Floorplan: register-to-register slack without wires, 0.892 ns on the
+# frozen netlist, lost 0.77 ns by run 13's extraction (+0.125 ns).
 set setup_margin {
-  floorplan    0.6
+  floorplan    1.0
   place        0.2
   cts          0.1
   global_route 0.05
