@@ -632,15 +632,15 @@ about 85,000 in all. The Farrow degree is 1 (section 3.3). The first
 synthesis at degree 2 gave 19,222 logic cells per partition, and one Horner
 step costs about 1,850 cells (two 12 x 13 multipliers and their stage and
 broadcast registers), so degree 1 comes nearest the planned size. The counts
-of the netlist at RTL freeze (section 12.4), without buffers and ties, are
-listed below.
+of the netlist at RTL freeze with the update engine change of section 12.4,
+without buffers and ties, are listed below.
 
 =================  ===========  =======  ==========  ============
 Level              Logic cells  Flops    Planned     Against plan
 =================  ===========  =======  ==========  ============
 element_partition  19,808       2,302    18,000      110.0%
-mistassini_dbf     5,758        1,188    13,000      44.3%
-Block              84,990                85,000      100.0%
+mistassini_dbf     6,429        1,283    13,000      49.5%
+Block              85,661                85,000      100.8%
 =================  ===========  =======  ==========  ============
 
 The top is well under its estimate because the ring node, the capture and the
@@ -688,4 +688,15 @@ The RTL was frozen at the commit that kept the Horner word to 12 bits, after
 the second reading of the plan (design review R12 to R16) and the placed run
 that it led to (run 10). The commit is named in the README. After the freeze
 an RTL change needs a reason from a report, a review finding or a failing
-test, and its commit names that reason.
+test, and its commit names that reason. The changes since the freeze are
+listed below.
+
+======================  ==========================================================  ============================
+Unit                    Change                                                      Reason
+======================  ==========================================================  ============================
+Update engine           Operand b is multiplied in nibbles, their sum is             Run 13's top sign-off: setup
+                        registered, and the rounding offset too, so a pair takes     -0.669 ns from
+                        seven beats instead of six (about 13,600 cycles for an       ``operand_b[9]`` to
+                        update). Register-to-register slack without wires at the     ``partial_high[21]``
+                        top went from +0.398 ns to +1.025 ns, for 671 cells.
+======================  ==========================================================  ============================

@@ -59,10 +59,12 @@ module mdbf_update_engine (
   logic signed [15:0] operand_b_next;
   logic signed [14:0] operand_a;
   logic signed [15:0] operand_b;
-  logic signed [23:0] partial_low;
-  logic signed [22:0] partial_high;
+  logic signed [18:0] nibble_product [4];
   logic signed [31:0] product;
+  logic               half_beat;
+  logic               shift_beat;
   logic signed [31:0] half;
+  logic signed [31:0] half_word;
   logic signed [31:0] accumulator;
   logic [4:0]         amount;
   logic signed [14:0] error_next;
@@ -136,11 +138,15 @@ module mdbf_update_engine (
       entry <= 8'd0;
       pair  <= 3'd0;
       beat  <= 3'd0;
+      half_beat  <= 1'b0;
+      shift_beat <= 1'b0;
       shift <= 5'd0;
       gain  <= 32'd0;
     end else if (discard) begin
       state <= STATE_IDLE;
     end else begin
+      half_beat  <= (state == STATE_COMPUTE) & (beat == 3'd2);
+      shift_beat <= (state == STATE_COMPUTE) & (beat == 3'd4);
       case (state)
         STATE_IDLE: begin
           if (start) begin
@@ -164,7 +170,7 @@ module mdbf_update_engine (
           end
         end
         STATE_COMPUTE: begin
-          if (beat == 3'd5) begin
+          if (beat == 3'd6) begin
             beat <= 3'd0;
             pair <= pair + 3'd1;
             if (pair == 3'd3) begin
@@ -222,8 +228,9 @@ module mdbf_update_engine (
   assign index = amplitude_index(x_i, x_q);
 
   // multiplier operands
-  // Each pair of products takes six beats: first operands, second operands,
-  // rounding offset plus first product, second product, shift, result. Pairs
+  // Each pair of products takes seven beats: first operands, second
+  // operands, first product, rounding offset plus first product, second
+  // product, shift, result. Pairs
   // 0 and 1 give the error, pairs 2 and 3 the new G0, pairs 4 and 5 the new G1.
   // A subtracted product has its first operand negated, which cannot overflow
   // because the error and the observation stay inside 15 bits.
@@ -258,27 +265,37 @@ module mdbf_update_engine (
   end
 
   // multiply and accumulate
-  // The multiply is split into two partial products over the byte halves of
-  // operand b, which are added in the accumulate beat. These registers load
-  // in every beat, and the beats that do not use them leave unread values.
-  assign product = (32'(partial_high) <<< 8) + 32'(partial_low);
-
+  // Operand b is split into nibbles. Their products are added in the next
+  // beat, and the sum is accumulated in the beat after, so a product is
+  // ready two beats after its operands. The rounding offset is registered
+  // too, since pair and shift hold through a pair's beats. These registers
+  // load in every beat, and the beats that do not use them leave unread
+  // values.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_a    <= 15'sd0;
-      operand_b    <= 16'sd0;
-      partial_low  <= 24'sd0;
-      partial_high <= 23'sd0;
-      accumulator  <= 32'sd0;
+      operand_a         <= 15'sd0;
+      operand_b         <= 16'sd0;
+      nibble_product[0] <= 19'sd0;
+      nibble_product[1] <= 19'sd0;
+      nibble_product[2] <= 19'sd0;
+      nibble_product[3] <= 19'sd0;
+      product           <= 32'sd0;
+      half_word         <= 32'sd0;
+      accumulator       <= 32'sd0;
     end else begin
-      operand_a    <= operand_a_next;
-      operand_b    <= operand_b_next;
-      partial_low  <= operand_a * $signed({1'b0, operand_b[7:0]});
-      partial_high <= operand_a * $signed(operand_b[15:8]);
-      if (beat == 3'd4) begin
+      operand_a         <= operand_a_next;
+      operand_b         <= operand_b_next;
+      nibble_product[0] <= operand_a * $signed({1'b0, operand_b[3:0]});
+      nibble_product[1] <= operand_a * $signed({1'b0, operand_b[7:4]});
+      nibble_product[2] <= operand_a * $signed({1'b0, operand_b[11:8]});
+      nibble_product[3] <= operand_a * $signed(operand_b[15:12]);
+      product           <= 32'(nibble_product[0]) + (32'(nibble_product[1]) <<< 4)
+                         + (32'(nibble_product[2]) <<< 8) + (32'(nibble_product[3]) <<< 12);
+      half_word         <= half;
+      if (shift_beat) begin
         accumulator <= clamp18(accumulator >>> amount);
       end else begin
-        accumulator <= ((beat == 3'd2) ? half : accumulator) + product;
+        accumulator <= (half_beat ? half_word : accumulator) + product;
       end
     end
   end
@@ -296,7 +313,7 @@ module mdbf_update_engine (
       gains   <= 64'd0;
     end else if (state == STATE_LOAD) begin
       gains <= gain_word;
-    end else if (state == STATE_COMPUTE && beat == 3'd5) begin
+    end else if (state == STATE_COMPUTE && beat == 3'd6) begin
       if (pair[2:1] == 2'd0) begin
         error_i <= error_q;
         error_q <= error_next;
