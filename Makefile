@@ -83,7 +83,8 @@ PLACE_INPUTS     := $(BUILD)/4_pdn.odb flow/place.tcl $(LEVEL_TCL) $(SDC) $(PLAT
 CTS_INPUTS       := $(BUILD)/5_place.odb flow/cts.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 GRT_INPUTS       := $(BUILD)/6_cts.odb flow/grt.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 ROUTE_INPUTS     := $(BUILD)/7_grt.odb flow/route.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
-FINAL_INPUTS     := $(BUILD)/7_route.odb flow/final.tcl flow/stream.py flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+ECO_INPUTS       := $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+FINAL_INPUTS     := $(BUILD)/7_eco.odb flow/final.tcl flow/stream.py flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 VIEWS_INPUTS     := $(BUILD)/8_final.odb $(foreach c,$(CORNERS),$(BUILD)/spef/$(c).spef) \
   flow/views.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 
@@ -95,6 +96,7 @@ ifeq ($(LEVEL),$(TOP))
   CTS_INPUTS       += $(VIEWS_FILES)
   GRT_INPUTS       += $(VIEWS_FILES)
   ROUTE_INPUTS     += $(VIEWS_FILES)
+  ECO_INPUTS       += $(VIEWS_FILES)
   FINAL_INPUTS     += $(VIEWS_FILES) $(PARTITION_GDS)
   VIEWS_INPUTS     += $(VIEWS_FILES)
 endif
@@ -112,6 +114,7 @@ $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,grt,$(GRT_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 $(eval $(call stamp,views,$(VIEWS_INPUTS)))
 
@@ -119,7 +122,7 @@ $(eval $(call stamp,views,$(VIEWS_INPUTS)))
 # Stages
 # ============================================================================
 
-.PHONY: all tech synth scan floorplan pdn place cts grt route final views handoff signoff ci-flow clean FORCE
+.PHONY: all tech synth scan floorplan pdn place cts grt route eco final views handoff signoff ci-flow clean FORCE
 FORCE:
 
 # The partition is built and its views written before the top reads them.
@@ -136,6 +139,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb
 views: $(LEVEL_VIEWS)
 
@@ -176,6 +180,12 @@ $(BUILD)/7_grt.odb: $(STAMPS)/grt.sha
 $(BUILD)/7_route.odb: $(STAMPS)/route.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/route.tcl,route)
 	@cat $(BUILD)/reports/route.txt
+
+# Repair on the routed database's own extraction
+$(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
+	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_route.odb SPEF_DIR=$(BUILD)/eco/spef $(OPENROAD) flow/extract.tcl,eco_extract)
+	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/eco.tcl,eco)
+	@cat $(BUILD)/reports/eco.txt
 
 $(FINAL_FILES) &: $(STAMPS)/final.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/final.tcl,final)

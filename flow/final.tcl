@@ -10,7 +10,7 @@ set build $::env(BUILD)
 source flow/$level.tcl
 file mkdir $build/reports $build/spef
 
-load_stage $build/7_route.odb
+load_stage $build/7_eco.odb
 set ::clock_tree_built 1
 read_mode_sdc flow
 set block [ord::get_db_block]

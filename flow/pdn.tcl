@@ -77,15 +77,36 @@ if {$level eq "mistassini_dbf"} {
   set reach [ord::microns_to_dbu 10.0]
   set overlap [ord::microns_to_dbu $tm1_width]
   set joined 0
+  set unmatched 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "element_partition"} continue
     set box [$inst getBBox]
+    lassign [$inst getOrigin] origin_x origin_y
     foreach net {VDD VSS} {
+      # The partition's own straps of this net, by x. A top strap that
+      # meets none of them stops short, since the rest of the partition's
+      # TopMetal1 is an obstruction (run 13: three VSS shorts there).
+      set targets {}
+      foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+          if {[$pin_box getTechLayer] ne $layer} continue
+          lappend targets [list [expr {$origin_x + [$pin_box xMin]}] [expr {$origin_x + [$pin_box xMax]}]]
+        }
+      }
       foreach wire [[$block findNet $net] getSWires] {
         foreach shape [$wire getWires] {
           if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
           if {[$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax]} continue
           if {[$shape yMax] >= [$box yMin] || [$shape yMax] < [$box yMin] - $reach} continue
+          set covered 0
+          foreach target $targets {
+            lassign $target left right
+            if {[$shape xMin] >= $left && [$shape xMax] <= $right} { set covered 1 }
+          }
+          if {!$covered} {
+            incr unmatched
+            continue
+          }
           odb::dbSBox_create $wire $layer [$shape xMin] [$shape yMax] [$shape xMax] \
             [expr {[$box yMin] + $overlap}] STRIPE
           incr joined
@@ -93,7 +114,7 @@ if {$level eq "mistassini_dbf"} {
       }
     }
   }
-  puts "pdn: $joined straps carried onto the partitions"
+  puts "pdn: $joined straps carried onto the partitions, $unmatched left short"
 }
 
 # ============================================================================

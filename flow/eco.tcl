@@ -1,0 +1,298 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : repair on extracted parasitics of the routed database
+# ----------------------------------------------------------------------------
+
+source build/tech/platform.tcl
+source flow/common.tcl
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source flow/$level.tcl
+file mkdir $build/reports
+
+load_stage $build/7_route.odb
+set ::clock_tree_built 1
+set_platform_rc
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# SPEF written by extract.tcl from the same database. A mode's SDC is read
+# before the SPEF, because a load set after it is timed wrongly.
+proc read_mode {mode} {
+  global corners build
+  read_mode_sdc $mode
+  foreach corner $corners {
+    read_spef -corner $corner $build/eco/spef/$corner.spef
+  }
+}
+
+# Pins over their slew and load limits, and nets over the fanout limit
+# (the timer's own fanout count crashes on this database, so odb counts it)
+proc electrical_row {handle step} {
+  global max_fanout antenna_cell
+  set counts [dict create slew 0 capacitance 0]
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} [string trim $line] -> kind]} { set section $kind }
+    if {$section ne "" && [regexp {\(VIOLATED\)$} [string trim $line]]} { dict incr counts $section }
+  }
+  set fanout 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne [lindex $antenna_cell 0]} { incr loads }
+    }
+    if {$loads > $max_fanout} { incr fanout }
+  }
+  puts $handle [format "%-34s %10d %10d %10d" $step [dict get $counts slew] \
+    [dict get $counts capacitance] $fanout]
+  flush $handle
+}
+
+set summary [open $build/reports/eco.txt w]
+timing_header $summary
+read_mode shift
+timing_row $summary "routed, extracted (shift)"
+read_mode flow
+timing_row $summary "routed, extracted (func)"
+
+set electrical [open $build/reports/eco_electrical.txt w]
+puts $electrical [format "%-34s %10s %10s %10s" step slew capacitance fanout]
+electrical_row $electrical "routed, extracted"
+
+# ============================================================================
+# State before the repair
+# ============================================================================
+
+# Every net's pins with their cells' masters and places. A net whose entry
+# changes loses its wires and is routed again.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $items]
+  }
+  return $signatures
+}
+
+set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The guides that the database keeps predate the route stage's antenna
+# diodes, and a repair that reads them stops (RSZ-0074). Every net with a
+# diode is therefore routed again globally, which leaves its wires alone.
+set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
+set_platform_route_adjustment
+foreach {layer value} $level_route_adjustment {
+  set_global_routing_layer_adjustment $layer $value
+}
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $antenna_cell 0]} continue
+  set iterm [$inst findITerm [lindex $antenna_cell 1]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  $iterm disconnect
+  $iterm connect $net
+}
+global_route -end_incremental
+global_route -start_incremental
+
+# Every net keeps its extracted parasitics, and only the nets that a
+# repair makes or changes are estimated, from placement.
+est::set_parasitics_src placement
+remove_fillers
+
+# Sign-off extracts with the kit's rules at the slow corner's larger RC,
+# so slew and load are repaired with a margin of a fifth.
+set margin [setup_margin detail_route]
+repair_design -slew_margin 20 -cap_margin 20
+timing_row $summary "repair_design (func)"
+electrical_row $electrical "repair_design"
+
+# Buffering is allowed here, unlike the earlier stages, because the few
+# endpoints left are driven over long wires (run 14: a gain-sum flop
+# driving 269 fF at 0.86 ns slew), which sizing alone cannot mend.
+repair_timing -setup -setup_margin $margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $margin
+timing_row $summary "setup and hold repair (func)"
+electrical_row $electrical "timing repair"
+
+# Scan paths last. The SPEF is not read again after the shift SDC, since
+# it would put the old networks back on the nets just split, and the port
+# loads that it would set right do not bear on hold inside.
+read_mode_sdc shift
+repair_timing -hold -hold_margin $hold_margin
+timing_row $summary "hold repair (shift)"
+read_mode_sdc flow
+timing_row $summary "after repair (func)"
+
+# ============================================================================
+# Keep-out bands
+# ============================================================================
+
+# Legalization does not honour the bands in front of the SRAM pins, where
+# the tie repair puts the SRAMs' own tie cells (run 13: one in each table
+# SRAM's band). Each cell found there goes to the nearest side of the band
+# that is clear of every macro, and is legalized with the new cells.
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set moved {}
+foreach blockage [$block getBlockages] {
+  set band [$blockage getBBox]
+  lassign [list [$band xMin] [$band yMin] [$band xMax] [$band yMax]] bx1 by1 bx2 by2
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![boxes_overlap $cell [list $bx1 $by1 $bx2 $by2]]} continue
+    lassign $cell x1 y1 x2 y2
+    set width [expr {$x2 - $x1}]
+    set height [expr {$y2 - $y1}]
+    set best ""
+    foreach {x y} [list [expr {$bx1 - $width}] $y1 $bx2 $y1 $x1 [expr {$by1 - $height}] $x1 $by2] {
+      set target [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+      set clear 1
+      foreach macro $macro_boxes {
+        if {[boxes_overlap $target $macro]} { set clear 0 }
+      }
+      if {!$clear} continue
+      set distance [expr {abs($x - $x1) + abs($y - $y1)}]
+      if {$best eq "" || $distance < [lindex $best 2]} { set best [list $x $y $distance] }
+    }
+    if {$best eq ""} { error "eco: no place outside the keep-out for [$inst getName]" }
+    $inst setLocation [lindex $best 0] [lindex $best 1]
+    lappend moved [$inst getName]
+  }
+}
+
+# ============================================================================
+# Placement of new and resized cells
+# ============================================================================
+
+# Cells that kept their master and place are locked, so that legalization
+# moves only the new, resized and moved ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getName] in $moved} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# A net whose pins changed loses its wires and is marked for the
+# incremental global route by connecting one of its pins again.
+set after [net_signatures]
+set rerouted 0
+dict for {name items} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms]} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr rerouted
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+
+# ============================================================================
+# Route
+# ============================================================================
+
+global_route -end_incremental
+set route_args [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# One antenna round, as in the route stage
+set rounds 0
+tee -variable antenna_log [list check_antennas -report_file $build/reports/eco_antennas.txt]
+if {[regexp {Found (\d+) net violations} $antenna_log -> count] && $count > 0} {
+  repair_antennas [lindex $antenna_cell 0] -iterations 3
+  detailed_placement
+  detailed_route {*}$route_args
+  incr rounds
+  tee -variable antenna_log [list check_antennas -report_file $build/reports/eco_antennas.txt]
+}
+set antenna_nets 0
+regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
+
+# Plain fill only: decap cells break Metal1 spacing in the kit's deck.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build/7_eco.odb
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set violations 0
+if {[file exists $build/reports/eco_drc.rpt]} {
+  set handle [open $build/reports/eco_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*violation type:} $line]} { incr violations }
+  }
+  close $handle
+}
+
+puts $summary ""
+puts $summary [format "%-34s %d" "cells added" $added]
+puts $summary [format "%-34s %d" "cells resized" $resized]
+puts $summary [format "%-34s %d" "cells moved out of keep-outs" [llength $moved]]
+puts $summary [format "%-34s %d" "nets rerouted" $rerouted]
+puts $summary [format "%-34s %d" "router violations" $violations]
+puts $summary [format "%-34s %d" "antenna nets" $antenna_nets]
+puts $summary [format "%-34s %d" "antenna repair rounds" $rounds]
+puts $summary [format "%-34s %d" "run time (s)" [expr {[clock seconds] - $start}]]
+close $summary
+close $electrical
+puts [exec cat $build/reports/eco.txt $build/reports/eco_electrical.txt]
