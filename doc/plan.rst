@@ -632,15 +632,15 @@ about 85,000 in all. The Farrow degree is 1 (section 3.3). The first
 synthesis at degree 2 gave 19,222 logic cells per partition, and one Horner
 step costs about 1,850 cells (two 12 x 13 multipliers and their stage and
 broadcast registers), so degree 1 comes nearest the planned size. The counts
-of the netlist at RTL freeze with the update engine change of section 12.4,
+of the netlist at RTL freeze with the update engine changes of section 12.4,
 without buffers and ties, are listed below.
 
 =================  ===========  =======  ==========  ============
 Level              Logic cells  Flops    Planned     Against plan
 =================  ===========  =======  ==========  ============
 element_partition  19,808       2,302    18,000      110.0%
-mistassini_dbf     6,429        1,283    13,000      49.5%
-Block              85,661                85,000      100.8%
+mistassini_dbf     6,405        1,283    13,000      49.3%
+Block              85,637                85,000      100.7%
 =================  ===========  =======  ==========  ============
 
 The top is well under its estimate because the ring node, the capture and the
@@ -699,4 +699,8 @@ Update engine           Operand b is multiplied in nibbles, their sum is        
                         seven beats instead of six (about 13,600 cycles for an       ``operand_b[9]`` to
                         update). Register-to-register slack without wires at the     ``partial_high[21]``
                         top went from +0.398 ns to +1.025 ns, for 671 cells.
+Update engine           The rounding offset is loaded into the accumulator one beat  Run 14's placed top: setup
+                        before the first product, so the adder has no select on its  -0.099 ns from
+                        inputs. The engine's slack without wires went from +1.025    ``half_beat`` to
+                        ns to +1.28 ns.                                              ``accumulator[31]``
 ======================  ==========================================================  ============================

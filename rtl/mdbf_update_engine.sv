@@ -145,7 +145,7 @@ module mdbf_update_engine (
     end else if (discard) begin
       state <= STATE_IDLE;
     end else begin
-      half_beat  <= (state == STATE_COMPUTE) & (beat == 3'd2);
+      half_beat  <= (state == STATE_COMPUTE) & (beat == 3'd1);
       shift_beat <= (state == STATE_COMPUTE) & (beat == 3'd4);
       case (state)
         STATE_IDLE: begin
@@ -229,8 +229,8 @@ module mdbf_update_engine (
 
   // multiplier operands
   // Each pair of products takes seven beats: first operands, second
-  // operands, first product, rounding offset plus first product, second
-  // product, shift, result. Pairs
+  // operands, rounding offset, first product, second product, shift,
+  // result. Pairs
   // 0 and 1 give the error, pairs 2 and 3 the new G0, pairs 4 and 5 the new G1.
   // A subtracted product has its first operand negated, which cannot overflow
   // because the error and the observation stay inside 15 bits.
@@ -268,9 +268,10 @@ module mdbf_update_engine (
   // Operand b is split into nibbles. Their products are added in the next
   // beat, and the sum is accumulated in the beat after, so a product is
   // ready two beats after its operands. The rounding offset is registered
-  // too, since pair and shift hold through a pair's beats. These registers
-  // load in every beat, and the beats that do not use them leave unread
-  // values.
+  // too, since pair and shift hold through a pair's beats, and it is loaded
+  // into the accumulator one beat before the first product, which keeps
+  // the adder's inputs free of a select. These registers load in every
+  // beat, and the beats that do not use them leave unread values.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a         <= 15'sd0;
@@ -294,8 +295,10 @@ module mdbf_update_engine (
       half_word         <= half;
       if (shift_beat) begin
         accumulator <= clamp18(accumulator >>> amount);
+      end else if (half_beat) begin
+        accumulator <= half_word;
       end else begin
-        accumulator <= (half_beat ? half_word : accumulator) + product;
+        accumulator <= accumulator + product;
       end
     end
   end
