@@ -149,23 +149,43 @@ timing_row $summary "after repair (func)"
 # Legalization does not honour the bands in front of the SRAM pins, where
 # the tie repair puts the SRAMs' own tie cells (run 13: one in each table
 # SRAM's band). Each cell found there goes to the nearest side of the band
-# that is clear of every macro, and is legalized with the new cells.
+# that is clear of every macro and its halo, and is legalized with the new
+# cells.
 proc boxes_overlap {a b} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2
   return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
+# A macro's halo has no rows, so a cell put there would be legalized back
+# into the band.
+set halo_x [ord::microns_to_dbu [lindex $macro_halo 0]]
+set halo_y [ord::microns_to_dbu [lindex $macro_halo 1]]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
 }
+
+# The band runs on past the macro's ends by the halo, as the target check
+# takes it (run 14: a tie cell and a gate just past the band's ends). The
+# floorplan's blockage stops at the macro's ends, so a longer one holds the
+# legalizer off the whole band and is removed after it.
 set moved {}
+set extended {}
 foreach blockage [$block getBlockages] {
   set band [$blockage getBBox]
   lassign [list [$band xMin] [$band yMin] [$band xMax] [$band yMax]] bx1 by1 bx2 by2
+  if {[$band getDY] > [$band getDX]} {
+    set by1 [expr {$by1 - $halo_y}]
+    set by2 [expr {$by2 + $halo_y}]
+  } else {
+    set bx1 [expr {$bx1 - $halo_x}]
+    set bx2 [expr {$bx2 + $halo_x}]
+  }
+  lappend extended [list $bx1 $by1 $bx2 $by2]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
     set box [$inst getBBox]
@@ -207,7 +227,14 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+set held {}
+foreach box $extended {
+  lappend held [odb::dbBlockage_create $block {*}$box]
+}
 detailed_placement
+foreach blockage $held {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

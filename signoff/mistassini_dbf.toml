@@ -103,3 +103,12 @@ scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses every reset synchronizer, so scan drives the reset pins directly; both resets are held inactive while shifting"
+
+# ============================================================================
+# Decks
+# ============================================================================
+
+# The kit's extra rules are left out as at a release of a block over 10,000
+# cells. With them, the top's DRC of run 11 had not ended after an hour.
+[decks]
+extra_rules = false

@@ -87,7 +87,7 @@ The flow needs the installed tools of the `chip` machine: Yosys with
 | --- | --- |
 | `bash .ci/run` | The test command (about 20 minutes on this machine): model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its checks, the target check and its planted-fault test, and `signoff run --early` at both levels |
 | `make` | Builds the set-up, the partition to its final database and views, then the top to its final database |
-| `make STAGE LEVEL=element_partition` | One stage (`tech`, `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `views`) of one level |
+| `make STAGE LEVEL=element_partition` | One stage (`tech`, `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views`) of one level; `eco` repairs the routed database on its own extraction |
 | `make handoff` | Copies GDS, abstract, Liberty and SPEF per corner, netlist and SDC per mode of both levels into `build/handoff` |
 | `make signoff` | Rebuilds both levels to GDS, runs `signoff run` on each and the project's own scripts |
 | `python3 tests/cases/generate.py` | Regenerates the test vectors from the reference model |
