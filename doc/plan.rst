@@ -639,8 +639,8 @@ without buffers and ties, are listed below.
 Level              Logic cells  Flops    Planned     Against plan
 =================  ===========  =======  ==========  ============
 element_partition  19,808       2,302    18,000      110.0%
-mistassini_dbf     6,405        1,283    13,000      49.3%
-Block              85,637                85,000      100.7%
+mistassini_dbf     6,480        1,283    13,000      49.8%
+Block              85,712                85,000      100.8%
 =================  ===========  =======  ==========  ============
 
 The top is well under its estimate because the ring node, the capture and the
@@ -703,4 +703,8 @@ Update engine           The rounding offset is loaded into the accumulator one b
                         before the first product, so the adder has no select on its  -0.099 ns from
                         inputs. The engine's slack without wires went from +1.025    ``half_beat`` to
                         ns to +1.28 ns.                                              ``accumulator[31]``
+Update engine           The accumulate adder is written in carry-select form, since  Run 14's top at global route:
+                        synthesis mapped the 32-bit add as one ripple chain.         setup -0.823 ns from
+                        Slack without wires +1.28 ns to +1.65 ns.                    ``product[0]`` to
+                                                                                     ``accumulator[31]``
 ======================  ==========================================================  ============================

@@ -66,6 +66,10 @@ module mdbf_update_engine (
   logic signed [31:0] half;
   logic signed [31:0] half_word;
   logic signed [31:0] accumulator;
+  logic [16:0]        sum_low;
+  logic [15:0]        sum_high_carry0;
+  logic [15:0]        sum_high_carry1;
+  logic signed [31:0] sum;
   logic [4:0]         amount;
   logic signed [14:0] error_next;
   logic signed [15:0] gain_next;
@@ -264,6 +268,15 @@ module mdbf_update_engine (
     end
   end
 
+  // accumulate adder, carry select
+  // Synthesis maps a plain 32-bit add as one ripple chain, which ran 1 ns
+  // past the period at the top's global route. The upper half is formed
+  // for both carries and picked by the lower half's carry.
+  assign sum_low         = {1'b0, accumulator[15:0]} + {1'b0, product[15:0]};
+  assign sum_high_carry0 = accumulator[31:16] + product[31:16];
+  assign sum_high_carry1 = accumulator[31:16] + product[31:16] + 16'd1;
+  assign sum             = {(sum_low[16] ? sum_high_carry1 : sum_high_carry0), sum_low[15:0]};
+
   // multiply and accumulate
   // Operand b is split into nibbles. Their products are added in the next
   // beat, and the sum is accumulated in the beat after, so a product is
@@ -298,7 +311,7 @@ module mdbf_update_engine (
       end else if (half_beat) begin
         accumulator <= half_word;
       end else begin
-        accumulator <= accumulator + product;
+        accumulator <= sum;
       end
     end
   end

@@ -36,7 +36,7 @@ stands in `signoff/pending`.
 | Bit-exact against the reference model | 11 runs pass at both levels | `signoff --only bench`, frozen RTL | met |
 | Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | `signoff --only coverage`, frozen RTL | met |
 | Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20) | `signoff --only mutants`, frozen RTL | met |
-| Cells: 18,000 per partition, 13,000 at the top | 19,808 and 6,405 logic cells, 85,637 in all | `make synth`, frozen RTL with the update engine changes | recorded |
+| Cells: 18,000 per partition, 13,000 at the top | 19,808 and 6,480 logic cells, 85,712 in all | `make synth`, frozen RTL with the update engine changes | recorded |
 | 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.181 ns extracted (sign-off, run 13) | sign-off `slack` | met |
 | 135 MHz at slow, top | -0.669 ns, 17 endpoints (sign-off, run 13): the update engine's multiply (`operand_b[9]` to `partial_high[21]`) | sign-off `slack` | open |
 | Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.019 ns (sign-off, run 13); top -0.102 ns at slow, -0.070 ns at fast on a capture SRAM input, no repair after routing (run 13) | sign-off `slack` | open at the top |
