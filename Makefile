@@ -181,11 +181,15 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/route.tcl,route)
 	@cat $(BUILD)/reports/route.txt
 
-# Repair on the routed database's own extraction
+# Repair on the routed database's own extraction, in two rounds
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
-	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_route.odb SPEF_DIR=$(BUILD)/eco/spef $(OPENROAD) flow/extract.tcl,eco_extract)
-	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/eco.tcl,eco)
-	@cat $(BUILD)/reports/eco.txt
+	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_route.odb SPEF_DIR=$(BUILD)/eco/spef_1 $(OPENROAD) flow/extract.tcl,eco_1_extract)
+	$(call run,env $(STAGE_ENV) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl,eco_1)
+	@cat $(BUILD)/reports/eco_1.txt
+	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_1.odb SPEF_DIR=$(BUILD)/eco/spef_2 $(OPENROAD) flow/extract.tcl,eco_2_extract)
+	$(call run,env $(STAGE_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,eco_2)
+	@cat $(BUILD)/reports/eco_2.txt
+	@cp $(BUILD)/7_eco_2.odb $@
 
 $(FINAL_FILES) &: $(STAMPS)/final.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/final.tcl,final)

@@ -10,7 +10,14 @@ set build $::env(BUILD)
 source flow/$level.tcl
 file mkdir $build/reports
 
-load_stage $build/7_route.odb
+# Two rounds: the first repairs the routed database, and the second
+# repairs what the first left on the extraction of its result (run 14: the
+# first round's estimates of the nets that it changed read about 0.1 ns
+# better than the extraction that followed).
+set round $::env(ECO_ROUND)
+set input_odb [expr {$round == 1 ? "7_route.odb" : "7_eco_[expr {$round - 1}].odb"}]
+set prefix $build/reports/eco_$round
+load_stage $build/$input_odb
 set ::clock_tree_built 1
 set_platform_rc
 set block [ord::get_db_block]
@@ -19,10 +26,10 @@ set start [clock seconds]
 # SPEF written by extract.tcl from the same database. A mode's SDC is read
 # before the SPEF, because a load set after it is timed wrongly.
 proc read_mode {mode} {
-  global corners build
+  global corners build round
   read_mode_sdc $mode
   foreach corner $corners {
-    read_spef -corner $corner $build/eco/spef/$corner.spef
+    read_spef -corner $corner $build/eco/spef_$round/$corner.spef
   }
 }
 
@@ -51,14 +58,14 @@ proc electrical_row {handle step} {
   flush $handle
 }
 
-set summary [open $build/reports/eco.txt w]
+set summary [open $prefix.txt w]
 timing_header $summary
 read_mode shift
 timing_row $summary "routed, extracted (shift)"
 read_mode flow
 timing_row $summary "routed, extracted (func)"
 
-set electrical [open $build/reports/eco_electrical.txt w]
+set electrical [open ${prefix}_electrical.txt w]
 puts $electrical [format "%-34s %10s %10s %10s" step slew capacitance fanout]
 electrical_row $electrical "routed, extracted"
 
@@ -90,7 +97,7 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Repair
+# Global routes
 # ============================================================================
 
 # The guides that the database keeps predate the route stage's antenna
@@ -118,9 +125,54 @@ global_route -start_incremental
 est::set_parasitics_src placement
 remove_fillers
 
+# ============================================================================
+# SRAM read data
+# ============================================================================
+
+# A read-data register that lies far from its SRAM pin loads the pin with
+# the whole wire (run 14: 69 fF against the pin's 64 fF, registers 240 um
+# away), and repair_design leaves macro-driven nets alone. Such a pin gets
+# a buffer of its own, put beside the pin and legalized outside the band.
+set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers 2]]
+set reach [ord::microns_to_dbu 50.0]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sram_macros [[$inst getMaster] getName]] < 0} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found px py
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      lassign [$load getAvgXY] found lx ly
+      if {abs($lx - $px) + abs($ly - $py) > $reach} { set far 1 }
+    }
+    if {!$far} continue
+    set name sram_buffer_$sram_buffers
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    incr sram_buffers
+  }
+}
+timing_row $summary "SRAM read data buffered (func)"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
 # Sign-off extracts with the kit's rules at the slow corner's larger RC,
-# so slew and load are repaired with a margin of a fifth.
-set margin [setup_margin detail_route]
+# so slew and load are repaired with a margin of a fifth. The setup margin
+# is the route stage's plus 0.05 ns, because the ECO's estimates of the
+# nets that it changes read 0.05 ns better than the extraction that
+# followed (run 14).
+set margin [expr {[setup_margin detail_route] + 0.05}]
 repair_design -slew_margin 20 -cap_margin 20
 timing_row $summary "repair_design (func)"
 electrical_row $electrical "repair_design"
@@ -275,18 +327,18 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 global_route -end_incremental
-set route_args [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
+set route_args [list -output_drc ${prefix}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # One antenna round, as in the route stage
 set rounds 0
-tee -variable antenna_log [list check_antennas -report_file $build/reports/eco_antennas.txt]
+tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
 if {[regexp {Found (\d+) net violations} $antenna_log -> count] && $count > 0} {
   repair_antennas [lindex $antenna_cell 0] -iterations 3
   detailed_placement
   detailed_route {*}$route_args
   incr rounds
-  tee -variable antenna_log [list check_antennas -report_file $build/reports/eco_antennas.txt]
+  tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
 }
 set antenna_nets 0
 regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
@@ -296,15 +348,15 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db $build/7_eco.odb
+write_db $build/7_eco_$round.odb
 
 # ============================================================================
 # Report
 # ============================================================================
 
 set violations 0
-if {[file exists $build/reports/eco_drc.rpt]} {
-  set handle [open $build/reports/eco_drc.rpt]
+if {[file exists ${prefix}_drc.rpt]} {
+  set handle [open ${prefix}_drc.rpt]
   foreach line [split [read $handle] \n] {
     if {[regexp {^\s*violation type:} $line]} { incr violations }
   }
@@ -313,6 +365,7 @@ if {[file exists $build/reports/eco_drc.rpt]} {
 
 puts $summary ""
 puts $summary [format "%-34s %d" "cells added" $added]
+puts $summary [format "%-34s %d" "of which SRAM read-data buffers" $sram_buffers]
 puts $summary [format "%-34s %d" "cells resized" $resized]
 puts $summary [format "%-34s %d" "cells moved out of keep-outs" [llength $moved]]
 puts $summary [format "%-34s %d" "nets rerouted" $rerouted]
@@ -322,4 +375,4 @@ puts $summary [format "%-34s %d" "antenna repair rounds" $rounds]
 puts $summary [format "%-34s %d" "run time (s)" [expr {[clock seconds] - $start}]]
 close $summary
 close $electrical
-puts [exec cat $build/reports/eco.txt $build/reports/eco_electrical.txt]
+puts [exec cat $prefix.txt ${prefix}_electrical.txt]

@@ -76,11 +76,15 @@ exec klayout -b -zz -r flow/stream.py -rd tech=[file normalize $build/klayout.ly
 # Extraction
 # ============================================================================
 
-# The kit's rules hold one process corner, so every corner gets the same
-# extracted network; the corners differ by their Liberty.
+# The kit's rules hold the nominal process only. Sign-off takes their
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one, and
+# so does the flow.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+# adjust_rc scales the extraction as made, not the last adjustment.
 foreach corner $corners {
+  set factor [expr {$corner eq $slow_corner ? 1.12 : ($corner eq $fast_corner ? 0.88 : 1.0)}]
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $build/spef/$corner.spef
 }
 
