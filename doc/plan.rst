@@ -617,9 +617,50 @@ high-fanout nets such as the reset are buffered only at placement. On the
 frozen netlist that slack is +0.892 ns, and run 13's extracted partition came
 out at +0.125 ns, a loss of 0.77 ns. The floorplan margin is therefore 1.0 ns.
 
-The proposed values are in the set-up script. The set-up is not frozen yet:
-the comparison with them still has 7 of 200 paths outside 5%, and it has not
-been repeated on a partition routed with them.
+The proposed values are in the set-up script since the calibration, with the
+floorplan margin above.
+
+11.2 Check on a partition routed with the calibrated set-up
+-----------------------------------------------------------
+
+Run 14 built the partition with the calibrated set-up, from floorplan to the
+ECO stage, and the comparison was repeated on its final database. The flow now
+extracts each corner as sign-off does, with the kit's nominal capacitance
+times 1.12 at slow and 0.88 at fast, so the reference below is the slow
+corner's extraction. The results are listed below.
+
+==============================================  ==========  ======  ======  =======
+Comparison (run 14, final database)             Paths out   Lowest  Median  Highest
+==============================================  ==========  ======  ======  =======
+Set-up RC against the nominal extraction        26 of 200   0.892   1.023   1.057
+Set-up RC against the slow corner's extraction  20 of 200   0.846   0.999   1.025
+Fresh fit of run 14, against nominal            118 of 200  0.927   1.053   1.094
+==============================================  ==========  ======  ======  =======
+
+Against the slow corner's extraction every path inside the partition is
+within 5%, and the 20 paths outside are all configuration-bus port paths (9
+to ``cfg_rdata`` outputs and 11 from ``cfg_addr`` to the read-data
+registers). On these the estimate is 5 to 15% short, because the global route
+of the long bus nets near the south pin window is shorter than their detailed
+route. No layer RC can close a spread of 18% between the shortest and the
+longest ratio, which the third attempt, a fresh fit, confirms. The path bar
+is therefore missed by the configuration bus and stays open.
+
+The stage margins were judged against the final extracted setup WNS at slow,
++0.026 ns, and none was optimistic.
+
+==============  ==========  ============  ==============
+Stage           WNS (ns)    Margin (ns)   Less margin
+==============  ==========  ============  ==============
+floorplan       +0.892      1.0           -0.108
+place           +0.069      0.2           -0.131
+cts             -0.196      0.1           -0.296
+global_route    -0.364      0.05          -0.414
+detail_route    -0.364      0.05          -0.414
+==============  ==========  ============  ==============
+
+The set-up is frozen at the commit that the README names, and closure uses it
+unchanged. The path bar stays listed as missed.
 
 12. Sizes and margins
 =====================

@@ -214,7 +214,17 @@ figure that the run did not produce.
      - 0 router
      - ``-``
 
-Runs 1, 2 and 4 to 13 are described in the records below. The global-route
+   * - 14
+     - partition, frozen RTL, calibrated set-up, ECO stage
+     - final, two ECO rounds, signed off
+     - +0.134 (sign-off)
+     - 0.0 (flow)
+     - +0.264 / +0.077 (sign-off)
+     - 0
+     - 0
+     - 402,891
+
+Runs 1, 2 and 4 to 14 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -233,3 +243,5 @@ The records are in the files of this folder, one a run or a pair of runs:
   sign-off run of run 11.
 * ``r06_review_changes_and_top_route.rst``: runs 9, 10, 12 and 13 on the
   frozen RTL and the top's global-route settings.
+* ``r07_eco_and_signoff_corners.rst``: run 14, the ECO stage, sign-off's RC
+  corners, the update engine changes and the set-up check.

@@ -16,18 +16,14 @@ block's node of the chip's register ring.
 
 ## State
 
-The design is **not signed off**. The RTL is frozen (commit 898affe). On
-the frozen RTL the partition has been taken to GDS and through a full
-`signoff run` (run 13), and its only real miss is `electrical`. The top has
-been routed on the frozen RTL and signed off without DRC (run 13): its misses
-are setup, hold, `electrical` and three shorts at the partitions' edge. Its
-only full sign-off run, with DRC unfinished, was on the RTL before the freeze
-(run 11). The figures below name their run in `runs/runs.rst`. Run 13 was
-built from commit 5f5cef8, and run 11 from the RTL of commit c30c725 with the
-flow scripts of commit 7e8eb52. Runs 9 to 13 used the technology
-set-up's first layer RC and margins; the set-up was then calibrated from run
-11 (commit 4ad573e, plan section 11.1) and is not frozen yet. Every open item
-stands in `signoff/pending`.
+The design is **not signed off** at the top. The partition `element_partition`
+is signed off: run 14's full `signoff run --record` ended `SIGNOFF PASS
+element_partition: 28 passed`. Run 14 was built from commit 1f928c3 with the
+frozen RTL, the update engine changes of plan section 12.4 and the frozen
+technology set-up (commit 87bb1f0, plan section 11). The top's figures below
+are still those of run 13 until run 14's top is signed off. Every open item
+stands in `signoff/pending`, and the figures name their run in
+`runs/runs.rst`.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -37,32 +33,29 @@ stands in `signoff/pending`.
 | Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | `signoff --only coverage`, frozen RTL | met |
 | Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20) | `signoff --only mutants`, frozen RTL | met |
 | Cells: 18,000 per partition, 13,000 at the top | 19,808 and 6,480 logic cells, 85,712 in all | `make synth`, frozen RTL with the update engine changes | recorded |
-| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.181 ns extracted (sign-off, run 13) | sign-off `slack` | met |
+| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.134 ns (sign-off, run 14) | sign-off `slack` | met |
 | 135 MHz at slow, top | -0.669 ns, 17 endpoints (sign-off, run 13): the update engine's multiply (`operand_b[9]` to `partial_high[21]`) | sign-off `slack` | open |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.019 ns (sign-off, run 13); top -0.102 ns at slow, -0.070 ns at fast on a capture SRAM input, no repair after routing (run 13) | sign-off `slack` | open at the top |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.077 ns (sign-off, run 14); top -0.102 ns at slow, -0.070 ns at fast on a capture SRAM input, before the ECO stage existed (run 13) | sign-off `slack` | open at the top |
 | Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, run 11) | sign-off `slack` | met on run 11 |
 | Port budgets and skew at port registers | pass at both levels (run 13) | sign-off `constrained`, `clocks` | met |
-| Slew, capacitance, fanout | partition (run 13): table SRAM read-data loads up to 112.9 fF against 64, SRAM input slew 0.619 ns against 0.595 at 6 pins, two gated clock roots of fanout 16; top (run 13): diode slew 3.1 ns against 2.5, broadcast registers 926 fF against 600 | sign-off `electrical` | open |
-| DRC and LVS with the kit's decks | partition 0 DRC markers, LVS clean (run 13); top LVS clean (run 13); top DRC not finished | sign-off `drc`, `lvs` | open: top DRC |
+| Slew, capacitance, fanout | partition passes (run 14); top (run 13): diode slew 3.1 ns against 2.5, broadcast registers 926 fF against 600 | sign-off `electrical` | met at the partition |
+| DRC and LVS with the kit's decks | partition 0 DRC markers, LVS clean (run 14); top LVS clean (run 13); top DRC not finished | sign-off `drc`, `lvs` | open: top DRC |
 | Routing, antennas | 0 router violations and 0 antenna nets at both levels (run 13); top: 3 shorts of its VSS TopMetal1 to the partition obstructions at their south edge | sign-off `routing`, `antenna` | open at the top |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1), die 5.440 mm2 | floorplan | met |
 | Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, run 13 | met |
 | Channels at most 30 um | 29.76 um | target check | met |
 | Pin sides and order | south and west fields in the neighbor's order | target check | met |
 | Routing layers (partition Metal5, top TopMetal1) | within them at both levels (run 11) | sign-off `routing` | met on run 11 |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.032%, top 0.068% (sign-off, workload activity, run 13); partition 0.19% with the own script at activity 0.2 (run 11) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
-| Scan shift through every chain, four-state reset | pass at both levels on run 11's final netlists (11 chains) and on run 13's partition | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met on runs 11 and 13 |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.048% (sign-off, workload activity, run 14) and 0.208% with the own script at activity 0.2; top 0.068% (sign-off, run 13) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
+| Scan shift through every chain, four-state reset | partition passes on run 14; top on run 11 (11 chains in all) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met on the partition of run 14 and on run 11 |
 | Flat timing across the hierarchy | setup -0.377 ns at slow, worst boundary path +0.193 ns; hold +0.026 ns at fast (run 11) | `scripts/flat_timing.tcl` | open (setup) |
-| Technology set-up: RC within 5% on 200 paths, margins not optimistic | 108 of 200 paths outside 5% with the first RC, 7 with the fitted values; no margin optimistic | `scripts/correlate_setup.tcl`, run 11, plan 11.1 | open: set-up not frozen |
+| Technology set-up: RC within 5% on 200 paths, margins not optimistic | 20 of 200 paths outside 5% (all configuration-bus port paths), no margin optimistic; three attempts missed; set-up frozen at commit 87bb1f0 | `scripts/correlate_setup.tcl`, run 14, plan 11.2 | open: path bar |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at the partition |
 
-The sign-off runs on run 11 ended `SIGNOFF FAIL` partly because the pending
-list of that time still held rows for checks that then passed. The real
-misses are in `signoff/pending` and the r05 and r06 records. Run 13's
-partition run ended `SIGNOFF FAIL ... failed: parasitics, record; open:
-electrical`, and the top's `SIGNOFF FAIL ... failed: lvs, clocks; open:
-routing, slack, electrical`. In both, the failed checks failed only on
-pending rows left from run 11 that then passed.
+The partition's sign-off record is in `runs/signoff.csv` and the r07
+record. Run 13's top run ended `SIGNOFF FAIL ... failed: lvs, clocks; open:
+routing, slack, electrical`, where lvs and clocks failed only on pending rows
+left from run 11 that then passed.
 
 ## Documents
 
