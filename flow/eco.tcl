@@ -126,31 +126,37 @@ est::set_parasitics_src placement
 remove_fillers
 
 # ============================================================================
-# SRAM read data
+# Macro outputs
 # ============================================================================
 
 # A read-data register that lies far from its SRAM pin loads the pin with
 # the whole wire (run 14: 69 fF against the pin's 64 fF, registers 240 um
-# away), and repair_design leaves macro-driven nets alone. Such a pin gets
-# a buffer of its own, put beside the pin and legalized outside the band.
-set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers 2]]
+# away), and repair_design leaves nets that a macro or a partition drives
+# alone (run 14's top: slew and fanout misses on partition outputs). Such an
+# output gets a buffer of its own beside the pin when a load lies over 50 um
+# away or the loads are over the fanout limit, and repair_design then
+# treats the buffer's net like any other.
+set macro_buffer [[ord::get_db] findMaster [lindex $clock_buffers 2]]
 set reach [ord::microns_to_dbu 50.0]
-set sram_buffers 0
+set macro_buffers 0
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $sram_macros [[$inst getMaster] getName]] < 0} continue
+  if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     lassign [$iterm getAvgXY] found px py
     set far 0
+    set loads 0
     foreach load [$net getITerms] {
       if {$load eq $iterm} continue
+      incr loads
       lassign [$load getAvgXY] found lx ly
       if {abs($lx - $px) + abs($ly - $py) > $reach} { set far 1 }
     }
-    if {!$far} continue
-    set name sram_buffer_$sram_buffers
-    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    if {!$far && $loads <= $max_fanout} continue
+    set name macro_buffer_$macro_buffers
+    set buffer [odb::dbInst_create $block $macro_buffer $name]
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
     set pin_net [odb::dbNet_create $block ${name}_net]
@@ -158,10 +164,10 @@ foreach inst [$block getInsts] {
     $iterm connect $pin_net
     [$buffer findITerm A] connect $pin_net
     [$buffer findITerm X] connect $net
-    incr sram_buffers
+    incr macro_buffers
   }
 }
-timing_row $summary "SRAM read data buffered (func)"
+timing_row $summary "macro outputs buffered (func)"
 
 # ============================================================================
 # Repair
@@ -365,7 +371,7 @@ if {[file exists ${prefix}_drc.rpt]} {
 
 puts $summary ""
 puts $summary [format "%-34s %d" "cells added" $added]
-puts $summary [format "%-34s %d" "of which SRAM read-data buffers" $sram_buffers]
+puts $summary [format "%-34s %d" "of which macro-output buffers" $macro_buffers]
 puts $summary [format "%-34s %d" "cells resized" $resized]
 puts $summary [format "%-34s %d" "cells moved out of keep-outs" [llength $moved]]
 puts $summary [format "%-34s %d" "nets rerouted" $rerouted]
