@@ -132,29 +132,37 @@ remove_fillers
 # A read-data register that lies far from its SRAM pin loads the pin with
 # the whole wire (run 14: 69 fF against the pin's 64 fF, registers 240 um
 # away), and repair_design leaves nets that a macro or a partition drives
-# alone (run 14's top: slew and fanout misses on partition outputs). Such an
+# alone (run 14's top: slew and fanout misses on partition outputs). An SRAM
 # output gets a buffer of its own beside the pin when a load lies over 50 um
-# away or the loads are over the fanout limit, and repair_design then
-# treats the buffer's net like any other.
+# away, and a partition output when its net breaks a slew, load or fanout
+# limit. repair_design then treats the buffer's net like any other.
+set over {}
+tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)$} [string trim $line] -> pin]} { lappend over $pin }
+}
 set macro_buffer [[ord::get_db] findMaster [lindex $clock_buffers 2]]
 set reach [ord::microns_to_dbu 50.0]
 set macro_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set sram [expr {[lsearch -exact $sram_macros [[$inst getMaster] getName]] >= 0}]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     lassign [$iterm getAvgXY] found px py
     set far 0
+    set broken 0
     set loads 0
     foreach load [$net getITerms] {
+      if {[lsearch -exact $over "[[$load getInst] getName]/[[$load getMTerm] getName]"] >= 0} { set broken 1 }
       if {$load eq $iterm} continue
       incr loads
       lassign [$load getAvgXY] found lx ly
       if {abs($lx - $px) + abs($ly - $py) > $reach} { set far 1 }
     }
-    if {!$far && $loads <= $max_fanout} continue
+    if {$sram ? !$far : (!$broken && $loads <= $max_fanout)} continue
     set name macro_buffer_$macro_buffers
     set buffer [odb::dbInst_create $block $macro_buffer $name]
     $buffer setLocation $px $py
