@@ -133,3 +133,95 @@ configuration-bus port paths (ratios 0.846 to 1.025, median 0.999), and no
 stage margin is optimistic. The run's own fit of the layer RC was tried as a
 third attempt and gave 118 of 200 outside, because the ratios spread over
 18% whatever the RC.
+
+6. Top
+======
+
+The top was built on the signed-off partition's views with the update
+engine changes. The stages are listed below.
+
+=============================  =========  =========  =========  =========
+Stage                          Setup WNS  Setup TNS  Hold slow  Hold fast
+=============================  =========  =========  =========  =========
+Placed, ideal clocks           +0.206     0.0        -0.590     -0.245
+Tree and repair (6_cts)        +0.083     0.0        +0.068     +0.042
+Global route and repair        -0.257     -1.0       +0.124     +0.051
+Routed, extracted at slow      -0.624     -16.6      +0.123     -0.021
+ECO round 1, estimate          +0.120     0.0        +0.137     +0.053
+=============================  =========  =========  =========  =========
+
+Global routing had no overflow with the 1,584 partition-pin diodes, and the
+detailed route ended with 0 violations and one antenna net. The three
+TopMetal1 straps that run 13 had carried into the partitions' obstruction now
+stop short of them, because no partition strap lies under them.
+
+The ECO's first round repaired 63 slew and 99 load misses (100 buffers) and
+brought the estimate to +0.120 ns, but its detailed route did not finish.
+It went from 13,183 violations to 12 in ten iterations (about 40 minutes),
+then, after the antenna round, stayed at 26 violations in a single
+iteration for over 20 minutes, and was stopped. The ECO changed fewer than
+200 cells, so the cause is the strip's rerouting of long broadcast and
+partition nets whose wires the ECO removed, which is left for the next run.
+The top's final stage was therefore run on the routed database without the
+ECO (``7_eco.odb`` is a copy of ``7_route.odb`` in this run).
+
+The extracted worst path is a crossing from the ring node's held address to
+the capture's skip counter, bounded by ``set_max_delay`` at one ``clk``
+period less uncertainty:
+
+::
+
+    Startpoint: u_ring_node.held_address[13]$_DFF_P_ (ring_clk)
+    Endpoint: u_capture.skip_count[2]$_DFFE_PN0P_ (clk)
+                                7.000    7.000   max_delay
+                                        -0.624   slack (VIOLATED)
+
+The full ``signoff run signoff/mistassini_dbf.toml --record`` of that
+database gave the following verdict and lines.
+
+::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: reference_word[10] on
+            Metal3 at _09528_/A2 (ratio 274.20, at most 200.00)
+    OPEN  electrical   11 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 47 pins over; worst
+            partition_antenna_1209/A 2.793 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 76 pins over; worst
+            place4403/X 825.2 fF (at most 600)
+    OPEN  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.51191 ns (at least 0),
+            u_cfg_master.cfg_addr[5]$_DFF_PN0_/Q to u_partition0/cfg_addr[5];
+            35 of 3338 endpoints miss
+    PASS  lvs          12 of 12 items passed, 806 s
+    PASS  drc          3 of 3 items passed, 843 s
+    SIGNOFF FAIL mistassini_dbf (not signed off): 27 passed; failed:
+    antenna; open: slack, electrical; not applicable: frozen, rebuilt,
+    faults, record
+
+The top's DRC ran to the end for the first time (14 minutes, without the
+kit's extra rules, as at a release of a block over 10,000 cells), with 0
+markers, and LVS is clean with the signed-off partition inside. Hold is met
+(+0.016 ns at fast), and routing, clocks, IR drop (0.069%), levels and goals
+pass. The remaining misses are those the ECO stage is for: the load of the
+configuration bus and broadcast drivers across the strip, slew at the
+partition-pin diodes, and the one antenna net that the route stage's single
+antenna round left.
+
+The project's own scripts on the top's final netlist: scan shift through all
+11 chains passes, the four-state reset simulation passes, the target check
+passes (596 targets), the IR script gives 0.110% on VDD and 0.116% on VSS
+against 0.8%, and the clock report gives 2.82 to 3.63 ns at the top's flops
+and a spread of 0.416 ns at its port registers. Flat timing across both
+levels gives -0.987 ns at slow (top to partition, ``cfg_addr``, TNS -35.1
+ns) and -0.021 ns of hold at fast.
+
+7. Not run
+==========
+
+The top's ECO stage was stopped, so its second round, the top's timing views
+and the hand-off copy were not made in this run. The partition's views were
+written, and the partition is signed off. A CI dry run of this state (fresh
+clone, empty HOME, system Python) passed 8 of 9 steps and failed the model
+tests, because pytest was missing for the system Python; the CI script now
+installs it from Debian's packages, and the model tests then pass (58).

@@ -224,6 +224,16 @@ figure that the run did not produce.
      - 0
      - 402,891
 
+   * - 14
+     - top, frozen RTL with the update engine changes, on run 14's partition
+     - final without the ECO stage, sign-off run
+     - -0.512 (sign-off)
+     - -16.6 (flow)
+     - +0.146 / +0.016 (sign-off)
+     - 0
+     - 0
+     - ``-``
+
 Runs 1, 2 and 4 to 14 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.

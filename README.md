@@ -12,50 +12,51 @@ gain-table predistorter with two 256x32 two-port SRAMs. The top level
 the update engine that corrects the gain tables while traffic runs, and the
 block's node of the chip's register ring.
 
-![Routed block, run 11](runs/layout_mistassini_dbf.png)
+![Placed block, run 14](runs/layout_mistassini_dbf.png)
 
 ## State
 
 The design is **not signed off** at the top. The partition `element_partition`
 is signed off: run 14's full `signoff run --record` ended `SIGNOFF PASS
-element_partition: 28 passed`. Run 14 was built from commit 1f928c3 with the
-frozen RTL, the update engine changes of plan section 12.4 and the frozen
-technology set-up (commit 87bb1f0, plan section 11). The top's figures below
-are still those of run 13 until run 14's top is signed off. Every open item
-stands in `signoff/pending`, and the figures name their run in
-`runs/runs.rst`.
+element_partition: 28 passed`. The partition was built from commit 1f928c3,
+with the frozen RTL and the frozen technology set-up (commit 87bb1f0, plan
+section 11). The top of run 14 was built from commit 96b6866 with the update
+engine changes of plan section 12.4. Its ECO stage did not finish (the
+detailed route of its first round stalled), so the top was signed off from
+its routed database without repair on extraction, and its sign-off run fails
+on `slack`, `electrical` and one antenna net. Every open item stands in
+`signoff/pending`, and each figure names its run in `runs/runs.rst`.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
 | Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, frozen RTL | met |
 | Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, frozen RTL | met |
 | Bit-exact against the reference model | 11 runs pass at both levels | `signoff --only bench`, frozen RTL | met |
-| Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | `signoff --only coverage`, frozen RTL | met |
-| Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20) | `signoff --only mutants`, frozen RTL | met |
+| Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | sign-off `coverage`, run 14 | met |
+| Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20) | sign-off `mutants`, run 14 | met |
 | Cells: 18,000 per partition, 13,000 at the top | 19,808 and 6,480 logic cells, 85,712 in all | `make synth`, frozen RTL with the update engine changes | recorded |
 | 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.134 ns (sign-off, run 14) | sign-off `slack` | met |
-| 135 MHz at slow, top | -0.669 ns, 17 endpoints (sign-off, run 13): the update engine's multiply (`operand_b[9]` to `partial_high[21]`) | sign-off `slack` | open |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.077 ns (sign-off, run 14); top -0.102 ns at slow, -0.070 ns at fast on a capture SRAM input, before the ECO stage existed (run 13) | sign-off `slack` | open at the top |
-| Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, run 11) | sign-off `slack` | met on run 11 |
-| Port budgets and skew at port registers | pass at both levels (run 13) | sign-off `constrained`, `clocks` | met |
-| Slew, capacitance, fanout | partition passes (run 14); top (run 13): diode slew 3.1 ns against 2.5, broadcast registers 926 fF against 600 | sign-off `electrical` | met at the partition |
-| DRC and LVS with the kit's decks | partition 0 DRC markers, LVS clean (run 14); top LVS clean (run 13); top DRC not finished | sign-off `drc`, `lvs` | open: top DRC |
-| Routing, antennas | 0 router violations and 0 antenna nets at both levels (run 13); top: 3 shorts of its VSS TopMetal1 to the partition obstructions at their south edge | sign-off `routing`, `antenna` | open at the top |
+| 135 MHz at slow, top | -0.512 ns, 35 endpoints, `u_cfg_master.cfg_addr[5]` to `u_partition0/cfg_addr[5]` (sign-off, run 14, without the ECO stage) | sign-off `slack` | open |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.077 ns, top +0.016 ns at fast and +0.146 ns at slow (sign-off, run 14) | sign-off `slack` | met |
+| Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, run 14) | sign-off `slack` | met |
+| Port budgets and skew at port registers | pass at both levels (run 14) | sign-off `constrained`, `clocks` | met |
+| Slew, capacitance, fanout | partition passes (run 14); top without the ECO stage (run 14): 47 diode pins up to 2.79 ns against 2.51, 76 pins up to 825 fF against 600 | sign-off `electrical` | open at the top |
+| DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (run 14; the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
+| Routing, antennas | 0 router violations at both levels, no shorts (run 14); partition 0 antenna nets, top 1 (`reference_word[10]`, ratio 274 against 200) | sign-off `routing`, `antenna` | open: one top antenna |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1), die 5.440 mm2 | floorplan | met |
-| Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, run 13 | met |
+| Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, run 14 | met |
 | Channels at most 30 um | 29.76 um | target check | met |
 | Pin sides and order | south and west fields in the neighbor's order | target check | met |
-| Routing layers (partition Metal5, top TopMetal1) | within them at both levels (run 11) | sign-off `routing` | met on run 11 |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.048% (sign-off, workload activity, run 14) and 0.208% with the own script at activity 0.2; top 0.068% (sign-off, run 13) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
-| Scan shift through every chain, four-state reset | partition passes on run 14; top on run 11 (11 chains in all) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met on the partition of run 14 and on run 11 |
-| Flat timing across the hierarchy | setup -0.377 ns at slow, worst boundary path +0.193 ns; hold +0.026 ns at fast (run 11) | `scripts/flat_timing.tcl` | open (setup) |
+| Routing layers (partition Metal5, top TopMetal1) | within them at both levels (run 14) | sign-off `routing` | met |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.048%, top 0.069% (sign-off, workload activity, run 14); own script at activity 0.2: partition 0.208%, top 0.116% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
+| Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels (run 14) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
+| Flat timing across the hierarchy | setup -0.987 ns at slow (top to partition, `cfg_addr`), hold -0.021 ns at fast (run 14, top without the ECO stage) | `scripts/flat_timing.tcl` | open |
 | Technology set-up: RC within 5% on 200 paths, margins not optimistic | 20 of 200 paths outside 5% (all configuration-bus port paths), no margin optimistic; three attempts missed; set-up frozen at commit 87bb1f0 | `scripts/correlate_setup.tcl`, run 14, plan 11.2 | open: path bar |
-| Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at the partition |
+| Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
-The partition's sign-off record is in `runs/signoff.csv` and the r07
-record. Run 13's top run ended `SIGNOFF FAIL ... failed: lvs, clocks; open:
-routing, slack, electrical`, where lvs and clocks failed only on pending rows
-left from run 11 that then passed.
+The sign-off records are in `runs/signoff.csv` and the r07 record. Run 14's
+top run ended `SIGNOFF FAIL mistassini_dbf (not signed off): 27 passed;
+failed: antenna; open: slack, electrical`.
 
 ## Documents
 
