@@ -236,20 +236,24 @@ foreach inst [$block getInsts] {
 }
 
 # The band runs on past the macro's ends by the halo, as the target check
-# takes it (run 14: a tie cell and a gate just past the band's ends). The
-# floorplan's blockage stops at the macro's ends, so a longer one holds the
-# legalizer off the whole band and is removed after it.
+# takes it. Databases floorplanned before run 15 have a blockage only along
+# the macro (run 14: a tie cell and a gate just past the band's ends), so
+# the band is taken from the macro, and a blockage over it holds the
+# legalizer off while the moved cells are placed.
+set pin_edge {R0 south MX north R90 east R270 west MY south R180 north}
+set depth [ord::microns_to_dbu $pin_edge_keepout]
 set moved {}
 set extended {}
-foreach blockage [$block getBlockages] {
-  set band [$blockage getBBox]
-  lassign [list [$band xMin] [$band yMin] [$band xMax] [$band yMax]] bx1 by1 bx2 by2
-  if {[$band getDY] > [$band getDX]} {
-    set by1 [expr {$by1 - $halo_y}]
-    set by2 [expr {$by2 + $halo_y}]
-  } else {
-    set bx1 [expr {$bx1 - $halo_x}]
-    set bx2 [expr {$bx2 + $halo_x}]
+foreach sram [$block getInsts] {
+  if {[lsearch -exact $sram_macros [[$sram getMaster] getName]] < 0} continue
+  set box [$sram getBBox]
+  lassign [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]] bx1 by1 bx2 by2
+  switch [dict get $pin_edge [$sram getOrient]] {
+    east  { lassign [list [$box xMax] [expr {[$box xMax] + $depth}]] bx1 bx2 }
+    west  { lassign [list [expr {[$box xMin] - $depth}] [$box xMin]] bx1 bx2 }
+    north { lassign [list [$box yMax] [expr {[$box yMax] + $depth}]] by1 by2 }
+    south { lassign [list [expr {[$box yMin] - $depth}] [$box yMin]] by1 by2 }
   }
   lappend extended [list $bx1 $by1 $bx2 $by2]
   foreach inst [$block getInsts] {
@@ -341,24 +345,61 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 global_route -end_incremental
-set route_args [list -output_drc ${prefix}_drc.rpt -verbose 1]
-detailed_route {*}$route_args
 
-# One antenna round, as in the route stage
-set rounds 0
-tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
-if {[regexp {Found (\d+) net violations} $antenna_log -> count] && $count > 0} {
-  repair_antennas [lindex $antenna_cell 0] -iterations 3
-  detailed_placement
-  detailed_route {*}$route_args
-  incr rounds
-  tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
+# Routed again in full, global route included. Run 14's top changed about
+# 250 nets in the strip and kept the other guides, and the router then took
+# 37 minutes and stalled on its antenna round (and stalled at 227 markers on
+# the guides of the incremental route in run 15), where the route stage took
+# 8 minutes from a full global route. A round that changed nothing keeps its
+# wires.
+proc destroy_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
+
+proc route_from_scratch {report} {
+  destroy_signal_wires
+  pin_access
+  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report
+}
+
+set route_args [list -output_drc ${prefix}_drc.rpt -verbose 1]
+set routed [expr {$rerouted > 0 || [llength $moved] > 0}]
+if {$routed} {
+  route_from_scratch ${prefix}_congestion.rpt
+  repair_antennas [lindex $antenna_cell 0] -iterations 3 -ratio_margin 30
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+}
+
+# Antenna rounds keep the wires and route only what the diodes change, as
+# in the route stage. A route from scratch gave 25 to 28 new antenna nets
+# each time (run 15's top), and an incremental round with a tenth of
+# margin cleared 28 in 8 minutes.
+for {set rounds 0} {$rounds < 2} {incr rounds} {
+  tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
+  if {![regexp {Found (\d+) net violations} $antenna_log -> count] || $count == 0} break
+  remove_fillers
+  repair_antennas [lindex $antenna_cell 0] -iterations 1 -ratio_margin 10
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+}
+tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
 set antenna_nets 0
 regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 
-# Plain fill only: decap cells break Metal1 spacing in the kit's deck.
-filler_placement $fill_cells
+if {!$routed && !$rounds} {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
 
