@@ -90,17 +90,22 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
 # Cells stay clear of the band in front of each SRAM's pins, which the
-# Metal2 escapes and the read-data registers' wires need.
+# Metal2 escapes and the read-data registers' wires need. The band runs on
+# past the macro's ends by the halo, since rows remain there outside the
+# halo's width (run 14: a tie cell and a gate placed just past the ends).
 foreach inst $placed {
   if {[lsearch -exact $sram_macros [[$inst getMaster] getName]] < 0} continue
   set box [$inst getBBox]
   set band [ord::microns_to_dbu $pin_edge_keepout]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  set halo_x [ord::microns_to_dbu [lindex $macro_halo 0]]
+  set halo_y [ord::microns_to_dbu [lindex $macro_halo 1]]
+  lassign [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]] x1 y1 x2 y2
   switch [dict get $pin_edge [$inst getOrient]] {
-    east  { set area [list $x2 $y1 [expr {$x2 + $band}] $y2] }
-    west  { set area [list [expr {$x1 - $band}] $y1 $x1 $y2] }
-    north { set area [list $x1 $y2 $x2 [expr {$y2 + $band}]] }
-    south { set area [list $x1 [expr {$y1 - $band}] $x2 $y1] }
+    east  { set area [list [$box xMax] $y1 [expr {[$box xMax] + $band}] $y2] }
+    west  { set area [list [expr {[$box xMin] - $band}] $y1 [$box xMin] $y2] }
+    north { set area [list $x1 [$box yMax] $x2 [expr {[$box yMax] + $band}]] }
+    south { set area [list $x1 [expr {[$box yMin] - $band}] $x2 [$box yMin]] }
   }
   odb::dbBlockage_create $block {*}$area
 }
