@@ -181,7 +181,8 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/route.tcl,route)
 	@cat $(BUILD)/reports/route.txt
 
-# Repair on the routed database's own extraction, in two rounds
+# Repair on the routed database's own extraction, in three rounds. A round
+# that finds nothing to repair keeps its wires and costs a few minutes.
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_route.odb SPEF_DIR=$(BUILD)/eco/spef_1 $(OPENROAD) flow/extract.tcl,eco_1_extract)
 	$(call run,env $(STAGE_ENV) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl,eco_1)
@@ -189,7 +190,10 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_1.odb SPEF_DIR=$(BUILD)/eco/spef_2 $(OPENROAD) flow/extract.tcl,eco_2_extract)
 	$(call run,env $(STAGE_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,eco_2)
 	@cat $(BUILD)/reports/eco_2.txt
-	@cp $(BUILD)/7_eco_2.odb $@
+	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_2.odb SPEF_DIR=$(BUILD)/eco/spef_3 $(OPENROAD) flow/extract.tcl,eco_3_extract)
+	$(call run,env $(STAGE_ENV) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl,eco_3)
+	@cat $(BUILD)/reports/eco_3.txt
+	@cp $(BUILD)/7_eco_3.odb $@
 
 $(FINAL_FILES) &: $(STAMPS)/final.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/final.tcl,final)

@@ -10,10 +10,10 @@ set build $::env(BUILD)
 source flow/$level.tcl
 file mkdir $build/reports
 
-# Two rounds: the first repairs the routed database, and the second
-# repairs what the first left on the extraction of its result (run 14: the
-# first round's estimates of the nets that it changed read about 0.1 ns
-# better than the extraction that followed).
+# Up to three rounds: the first repairs the routed database, and each later
+# one what the round before left on the extraction of its result, since a
+# changed net's estimate reads better than its route (run 15's top: 0.4 ns
+# on one configuration-bus net).
 set round $::env(ECO_ROUND)
 set input_odb [expr {$round == 1 ? "7_route.odb" : "7_eco_[expr {$round - 1}].odb"}]
 set prefix $build/reports/eco_$round
@@ -183,11 +183,19 @@ timing_row $summary "macro outputs buffered (func)"
 
 # Sign-off extracts with the kit's rules at the slow corner's larger RC,
 # so slew and load are repaired with a margin of a fifth. The setup margin
-# is the route stage's plus 0.05 ns, because the ECO's estimates of the
-# nets that it changes read 0.05 ns better than the extraction that
-# followed (run 14).
-set margin [expr {[setup_margin detail_route] + 0.05}]
+# is the route stage's plus 0.05 ns, or the level's own figure, because the
+# ECO's estimates of the nets that it changes read better than the
+# extraction that follows (run 14's partition: 0.05 ns).
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0.05
+}
+set margin [expr {[setup_margin detail_route] + $eco_setup_margin}]
+# scan_en and test_mode are held at 0 in the flow's timing, and a net held
+# constant is not repaired (run 15's top: a scan-enable net of 1,400 um at
+# 2.58 ns of slew), so the case analysis is lifted for the repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 timing_row $summary "repair_design (func)"
 electrical_row $electrical "repair_design"
 

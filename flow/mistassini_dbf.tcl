@@ -134,3 +134,13 @@ set top_routing_layer   TopMetal1
 set level_route_adjustment {
   Metal3    0.2
 }
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# The ECO repairs setup against the route stage's margin plus this much. A
+# net that the ECO changes is estimated from placement, and the strip's long
+# nets route longer than that: run 15's first round read +0.120 ns on
+# cfg_addr[5] and its extraction -0.27 ns.
+set eco_setup_margin    0.35
