@@ -101,23 +101,33 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 # The guides that the database keeps predate the route stage's antenna
-# diodes, and a repair that reads them stops (RSZ-0074). Every net with a
-# diode is therefore routed again globally, which leaves its wires alone.
+# diodes, and a repair that reads them stops (RSZ-0074). A level that is
+# routed again from scratch takes a full global route, whose guides also
+# follow the last round's antenna moves (run 15's partition stopped with
+# GRT-0703 on them). Otherwise every net with a diode is routed again
+# globally, which leaves its wires alone.
+if {![info exists eco_route_from_scratch]} {
+  set eco_route_from_scratch 0
+}
 set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
 set_platform_route_adjustment
 foreach {layer value} $level_route_adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
-global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne [lindex $antenna_cell 0]} continue
-  set iterm [$inst findITerm [lindex $antenna_cell 1]]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} continue
-  $iterm disconnect
-  $iterm connect $net
+if {$eco_route_from_scratch} {
+  global_route -congestion_iterations 50 -allow_congestion
+} else {
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $antenna_cell 0]} continue
+    set iterm [$inst findITerm [lindex $antenna_cell 1]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
 }
-global_route -end_incremental
 global_route -start_incremental
 
 # Every net keeps its extracted parasitics, and only the nets that a
@@ -163,7 +173,7 @@ foreach inst [$block getInsts] {
       if {abs($lx - $px) + abs($ly - $py) > $reach} { set far 1 }
     }
     if {$sram ? !$far : (!$broken && $loads <= $max_fanout)} continue
-    set name macro_buffer_$macro_buffers
+    set name eco${round}_macro_buffer_$macro_buffers
     set buffer [odb::dbInst_create $block $macro_buffer $name]
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
@@ -203,6 +213,43 @@ electrical_row $electrical "repair_design"
 # endpoints left are driven over long wires (run 14: a gain-sum flop
 # driving 269 fF at 0.86 ns slew), which sizing alone cannot mend.
 repair_timing -setup -setup_margin $margin -repair_tns 100
+
+# Rebuffering can string buffers one after another on a side path (run 15's
+# top: 25 in a row, 2.7 ns, on an update-engine product bit). Runs of four
+# or more new buffers, each driving only the next, are removed, and sizing
+# alone repairs what they were for. Shorter runs are ordinary buffering
+# (run 15's partition lost 0.34 ns when pairs were removed too).
+set next [dict create]
+set pointed [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] || ![string match rebuffer* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  if {[dict exists $masters [$load getName]] || ![string match rebuffer* [$load getName]]} continue
+  dict set next [$inst getName] [$load getName]
+  dict set pointed [$load getName] 1
+}
+set chained {}
+dict for {head following} $next {
+  if {[dict exists $pointed $head]} continue
+  set run [list $head]
+  set name $head
+  while {[dict exists $next $name]} {
+    set name [dict get $next $name]
+    lappend run $name
+  }
+  if {[llength $run] >= 4} { lappend chained {*}$run }
+}
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $margin
 timing_row $summary "setup and hold repair (func)"
 electrical_row $electrical "timing repair"
@@ -354,12 +401,13 @@ foreach inst [$block getInsts] {
 
 global_route -end_incremental
 
-# Routed again in full, global route included. Run 14's top changed about
-# 250 nets in the strip and kept the other guides, and the router then took
-# 37 minutes and stalled on its antenna round (and stalled at 227 markers on
-# the guides of the incremental route in run 15), where the route stage took
-# 8 minutes from a full global route. A round that changed nothing keeps its
-# wires.
+# A level can be routed again in full, global route included. Run 14's
+# top changed about 250 nets in the strip and kept the other guides, and
+# the router then took 37 minutes and stalled on its antenna round (and
+# stalled at 227 markers on the guides of the incremental route in run 15),
+# where the route stage took 8 minutes from a full global route. The
+# partition routes only its changed nets, as in run 14, which keeps the
+# extraction of the others. A round that changed nothing keeps its wires.
 proc destroy_signal_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -379,9 +427,11 @@ proc route_from_scratch {report} {
 set route_args [list -output_drc ${prefix}_drc.rpt -verbose 1]
 set routed [expr {$rerouted > 0 || [llength $moved] > 0}]
 if {$routed} {
-  route_from_scratch ${prefix}_congestion.rpt
-  repair_antennas [lindex $antenna_cell 0] -iterations 3 -ratio_margin 30
-  detailed_placement
+  if {$eco_route_from_scratch} {
+    route_from_scratch ${prefix}_congestion.rpt
+    repair_antennas [lindex $antenna_cell 0] -iterations 3 -ratio_margin 30
+    detailed_placement
+  }
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_args

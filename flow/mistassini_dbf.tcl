@@ -144,3 +144,7 @@ set level_route_adjustment {
 # nets route longer than that: run 15's first round read +0.120 ns on
 # cfg_addr[5] and its extraction -0.27 ns.
 set eco_setup_margin    0.35
+
+# Each ECO round routes the strip again from a full global route, since an
+# incremental route of its changed nets stalled (runs 14 and 15).
+set eco_route_from_scratch 1
