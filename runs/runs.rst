@@ -234,7 +234,27 @@ figure that the run did not produce.
      - 0
      - ``-``
 
-Runs 1, 2 and 4 to 14 are described in the records below. The global-route
+   * - 15
+     - top, as run 14, ECO stage routed from a full global route
+     - final, three ECO rounds, signed off
+     - +0.340 (sign-off)
+     - 0.0 (flow)
+     - +0.185 / +0.060 (flow), +0.092 worst (sign-off)
+     - 0
+     - 0
+     - 195,826 (final)
+
+   * - 15
+     - partition, frozen RTL, keep-out blockage past the SRAMs' ends
+     - detailed route; ECO stopped
+     - -0.334 (global-route RC)
+     - -5.1
+     - +0.231 / +0.027
+     - 0
+     - 0 router
+     - 359,874
+
+Runs 1, 2 and 4 to 15 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -255,3 +275,5 @@ The records are in the files of this folder, one a run or a pair of runs:
   frozen RTL and the top's global-route settings.
 * ``r07_eco_and_signoff_corners.rst``: run 14, the ECO stage, sign-off's RC
   corners, the update engine changes and the set-up check.
+* ``r08_top_eco_route.rst``: run 15, the top's ECO routing, repair faults,
+  the top's sign-off and flat timing.

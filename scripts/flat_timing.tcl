@@ -6,9 +6,9 @@
 #   [MDBF_BUILD=build] [REPORTS=...] sta -no_init -exit -threads 4 scripts/flat_timing.tcl
 # Inputs default to MDBF_BUILD/<level>/8_final.v and spef/<corner>.spef. A copy
 # can take its own SPEF from PARTITION_SPEF_<instance>, for example
-# PARTITION_SPEF_u_partition2. Exits 1 on a missing file, a link error, more
-# unannotated drivers with loads than MAX_UNANNOTATED (default 10), or an
-# unparsed report.
+# PARTITION_SPEF_u_partition2. Exits 1 on negative setup slack at slow or
+# hold slack at fast, a missing file, a link error, more unannotated drivers
+# with loads than MAX_UNANNOTATED (default 10), or an unparsed report.
 
 set root    [expr {[info exists ::env(MDBF_BUILD)] ? $::env(MDBF_BUILD) : "build"}]
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$root/flat"}]
@@ -51,12 +51,24 @@ if {![info exists ::env(CORNER)]} {
     set text [read -nonewline $handle]
     close $handle
     puts $text
+
+    # Setup at slow and hold at fast must not be negative.
+    if {![regexp {^\S+\s+(setup|hold)\s+(\S+)} $text -> check worst] || ![string is double -strict $worst]} {
+      puts "flat_timing: unparsed summary line in $summary"
+      lappend violated $corner
+    } elseif {$worst < 0} {
+      puts "flat_timing: $check at $corner is $worst ns"
+      lappend violated $corner
+    }
   }
   if {[llength $failed]} {
     foreach corner $failed {
       puts "flat_timing: $corner failed:"
       puts [exec tail -n 5 $reports/flat_$corner.log]
     }
+    exit 1
+  }
+  if {[info exists violated]} {
     exit 1
   }
   exit 0

@@ -16,16 +16,20 @@ block's node of the chip's register ring.
 
 ## State
 
-The design is **not signed off** at the top. The partition `element_partition`
-is signed off: run 14's full `signoff run --record` ended `SIGNOFF PASS
-element_partition: 28 passed`. The partition was built from commit 1f928c3,
-with the frozen RTL and the frozen technology set-up (commit 87bb1f0, plan
-section 11). The top of run 14 was built from commit 96b6866 with the update
-engine changes of plan section 12.4. Its ECO stage did not finish (the
-detailed route of its first round stalled), so the top was signed off from
-its routed database without repair on extraction, and its sign-off run fails
-on `slack`, `electrical` and one antenna net. Every open item stands in
-`signoff/pending`, and each figure names its run in `runs/runs.rst`.
+Both levels pass `signoff`, and the block is **not yet signed off as a
+whole**: the project's flat timing script fails, and the full `make signoff`
+from a clean checkout has not been run on the current scripts. The partition
+`element_partition` passed in run 14 (`SIGNOFF PASS element_partition: 28
+passed`), built from commit 1f928c3 with the frozen RTL and the frozen
+technology set-up (commit 87bb1f0, plan section 11). The top `mistassini_dbf`
+passed in run 15 (`SIGNOFF PASS mistassini_dbf: 30 passed`) on run 14's
+partition views: its routed database is run 14's (built from commit 96b6866),
+and its ECO stage and final stage were run with the scripts of commit 144d8ea,
+whose first ECO round ran with an earlier rule for removing buffer chains
+(runs/r08_top_eco_route.rst). The floorplan and ECO scripts changed after the
+partition was built, so a build from this commit gives a different partition,
+which has not been signed off. Every open item stands in `signoff/pending`,
+and each figure names its run in `runs/runs.rst`.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -36,27 +40,29 @@ on `slack`, `electrical` and one antenna net. Every open item stands in
 | Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20) | sign-off `mutants`, run 14 | met |
 | Cells: 18,000 per partition, 13,000 at the top | 19,808 and 6,480 logic cells, 85,712 in all | `make synth`, frozen RTL with the update engine changes | recorded |
 | 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.134 ns (sign-off, run 14) | sign-off `slack` | met |
-| 135 MHz at slow, top | -0.512 ns, 35 endpoints, `u_cfg_master.cfg_addr[5]` to `u_partition0/cfg_addr[5]` (sign-off, run 14, without the ECO stage) | sign-off `slack` | open |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.077 ns, top +0.016 ns at fast and +0.146 ns at slow (sign-off, run 14) | sign-off `slack` | met |
-| Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, run 14) | sign-off `slack` | met |
-| Port budgets and skew at port registers | pass at both levels (run 14) | sign-off `constrained`, `clocks` | met |
-| Slew, capacitance, fanout | partition passes (run 14); top without the ECO stage (run 14): 47 diode pins up to 2.79 ns against 2.51, 76 pins up to 825 fF against 600 | sign-off `electrical` | open at the top |
-| DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (run 14; the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
-| Routing, antennas | 0 router violations at both levels, no shorts (run 14); partition 0 antenna nets, top 1 (`reference_word[10]`, ratio 274 against 200) | sign-off `routing`, `antenna` | open: one top antenna |
+| 135 MHz at slow, top | +0.340 ns (sign-off, run 15) | sign-off `slack` | met |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.077 ns (run 14), top +0.092 ns (run 15), sign-off | sign-off `slack` | met |
+| Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, runs 14 and 15) | sign-off `slack` | met |
+| Port budgets and skew at port registers | pass at both levels (runs 14 and 15) | sign-off `constrained`, `clocks` | met |
+| Slew, capacitance, fanout | pass at both levels (runs 14 and 15) | sign-off `electrical` | met |
+| DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (runs 14 and 15; the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
+| Routing, antennas | 0 router violations and 0 antenna nets at both levels (runs 14 and 15); partition inputs are not checked by sign-off for want of antenna data in the abstract | sign-off `routing`, `antenna` | met |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1), die 5.440 mm2 | floorplan | met |
-| Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, run 14 | met |
+| Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, runs 14 and 15 | met |
 | Channels at most 30 um | 29.76 um | target check | met |
 | Pin sides and order | south and west fields in the neighbor's order | target check | met |
-| Routing layers (partition Metal5, top TopMetal1) | within them at both levels (run 14) | sign-off `routing` | met |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.048%, top 0.069% (sign-off, workload activity, run 14); own script at activity 0.2: partition 0.208%, top 0.116% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
-| Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels (run 14) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
-| Flat timing across the hierarchy | setup -0.987 ns at slow (top to partition, `cfg_addr`), hold -0.021 ns at fast (run 14, top without the ECO stage) | `scripts/flat_timing.tcl` | open |
+| Routing layers (partition Metal5, top TopMetal1) | within them at both levels (runs 14 and 15) | sign-off `routing` | met |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.048% (run 14), top 0.067% (run 15), sign-off at the workload activity; own script at activity 0.2: partition 0.208% (run 14), top 0.117% (run 15) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
+| Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels (runs 14 and 15) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
+| Flat timing across the hierarchy | setup -0.167 ns at slow (top to partition, `cfg_addr`: the partition view's scalar setup figures read 0.43 ns early at 1.47 ns of input slew), hold +0.054 ns at fast (run 15) | `scripts/flat_timing.tcl` | open |
 | Technology set-up: RC within 5% on 200 paths, margins not optimistic | 20 of 200 paths outside 5% (all configuration-bus port paths), no margin optimistic; three attempts missed; set-up frozen at commit 87bb1f0 | `scripts/correlate_setup.tcl`, run 14, plan 11.2 | open: path bar |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
-The sign-off records are in `runs/signoff.csv` and the r07 record. Run 14's
-top run ended `SIGNOFF FAIL mistassini_dbf (not signed off): 27 passed;
-failed: antenna; open: slack, electrical`.
+The sign-off figures are in `runs/signoff.csv`, and the records in runs/
+r07 (the partition, run 14) and r08 (the top, run 15). The target check on
+run 14's placed partition still finds two cells at the ends of the table
+SRAMs' keep-out bands; the floorplan now covers those ends (listed in
+`signoff/pending`).
 
 ## Documents
 
