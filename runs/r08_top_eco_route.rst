@@ -182,7 +182,21 @@ The project's own scripts on the same database: scan shift through all 11
 chains passes (chains 8 to 10 at the top: 563, 561 and 159 flops), the
 four-state reset simulation passes, the target check passes (596 targets),
 and the IR script gives 0.111% on VDD and 0.117% on VSS against 0.8% at an
-activity of 0.2. Flat timing fails, as section 5 gives.
+activity of 0.2. The clock report at slow gives 2.826 to 3.632 ns at the
+top's flops (spread 0.806 ns), 0.407 ns of spread at its port registers, and
+1.224 to 1.756 ns at the four partition clock pins. That 0.532 ns between
+the partitions' pins was not studied in this run; sign-off's clock checks
+pass with it. Flat timing fails, as section 5 gives.
+
+The top's timing views were written one corner a session (the fast view's
+clock-to-output on ``elem00_i[0]`` is 1.57 ns against 3.61 ns at slow), and
+the hand-off folder was filled by the commands of ``make handoff`` run by
+hand, since ``make`` would first rebuild the partition with the changed
+scripts.
+
+A CI dry run of commit 70c423a (fresh clone, empty HOME, ``env -i``) passed
+9 of 9 steps in about 21 minutes. Its placed partition, built with the new
+floorplan script, missed 0 of 406 targets.
 
 7. Partition with the keep-out fix
 ==================================
@@ -200,8 +214,7 @@ signed off, and the main build keeps run 14's partition.
 ==========
 
 The partition was not rebuilt with this run's floorplan and ECO scripts, so
-a build of the whole block from this commit has not been made. The top's
-timing views and the hand-off copy were not written. A trial that estimates
-the top's changed nets with 2.5 times the set-up's capacitance was stopped
-after its first round once the final top had passed, and is not part of the
-flow.
+a build of the whole block from this commit has not been made, and
+``make signoff`` was not run. A trial that estimates the top's changed nets
+with 2.5 times the set-up's capacitance was stopped after its first round
+once the final top had passed, and is not part of the flow.
