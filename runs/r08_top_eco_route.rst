@@ -199,10 +199,10 @@ antenna data in the abstract. As a probe, the kit's antenna deck was run
 on the top's GDS in a stricter form that also counts a driver joined only
 on a higher metal (22 minutes). It marked three gates, each on several
 layers, with cumulative ratios of 202.6, 211.7 and 259.2 against 200, at
-(590, 385.9), (548, 735.4) and (93, 412.9) um, inside the partition's
-outline near its south pin edge. The third is above the 220 that such a
-deck is usually allowed. These gates were not traced to their nets in this
-run, and the probe is not one of the project's checks.
+(590, 385.9), (548, 735.4) and (93, 412.9) um, inside the outline of
+u_partition0. The third is above the 220 that such a deck is usually
+allowed. These gates were not traced to their nets in this run, and the
+probe is not one of the project's checks.
 
 A CI dry run of commit 70c423a (fresh clone, empty HOME, ``env -i``) passed
 9 of 9 steps in about 21 minutes. Its placed partition, built with the new

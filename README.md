@@ -63,7 +63,7 @@ r07 (the partition, run 14) and r08 (the top, run 15). The target check on
 run 14's placed partition still finds two cells at the ends of the table
 SRAMs' keep-out bands; the floorplan now covers those ends (listed in
 `signoff/pending`). A probe with a stricter copy of the kit's antenna deck
-on the top's GDS marked three gates inside the partition's outline at
+on the top's GDS marked three gates inside `u_partition0` at
 ratios of 202.6, 211.7 and 259.2 against 200 (run 15); sign-off does not
 judge those nets, and they were not traced.
 
