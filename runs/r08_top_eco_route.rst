@@ -220,6 +220,15 @@ after the tree, -0.334 ns at global route and 0 router violations. Its ECO
 was stopped to give the cores to the top, so it was neither finished nor
 signed off, and the main build keeps run 14's partition.
 
+A repeat of the top's ECO stage with the scripts of commit 144d8ea alone
+(6 threads, outside the main build) was started to check that they give
+the same result without the earlier first-round rule. It removed no buffer
+chain in its first round, and read -0.411 ns after round 1 and +0.110 ns
+after round 2 (0 slew and 2 load misses on its own extraction), with 0
+router violations and 0 antenna nets in each round. Its third round was
+still running when this record was written, so it has no final database and
+no sign-off run, and the main build keeps the run described above.
+
 8. Not run
 ==========
 
