@@ -717,6 +717,10 @@ SRAM read path                  5.3 ns clock-to-data at slow against 7.407 ns le
                                 uncertainty and the register's setup, about 1.2 ns; the wire
                                 to the gain stage has a cycle of its own
 Setup margin at placement       0.2 ns, from the correlation of run 11 (section 11.1)
+Partition data-input edge       0.75 ns at slow. The partition's timing view takes its input
+                                figures at this edge (cfg_addr[6] setup 1.91 ns behind a buffer,
+                                2.12 ns at 0.75 ns) and gives it to the pins as max_transition,
+                                so the top must buffer its strip nets to it
 IR drop                         1.2% (14.4 mV) in a partition, 0.8% (9.6 mV) at the top
 Partition pin window            444 pins at 0.96 um, 425 um of the south edge
 Top south pins                  526 pins at 1.92 um in two clusters between the capture SRAMs

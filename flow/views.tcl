@@ -25,7 +25,38 @@ read_spef -corner $corner $build/spef/$corner.spef
 
 # Timing view
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+set lib $views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $lib
+
+# The input figures hold only up to the edge that the SDC gives the data
+# inputs, so that edge becomes the pins' max_transition.
+if {[info exists data_input_slew]} {
+  set limited {}
+  foreach port $data_inputs {
+    lappend limited [get_full_name $port]
+  }
+  set handle [open $lib]
+  set lines [split [read -nonewline $handle] \n]
+  close $handle
+  set output {}
+  set pin ""
+  set count 0
+  foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    lappend output $line
+    if {[regexp {^\s*direction : input;} $line] && $pin in $limited} {
+      lappend output "      max_transition : $data_input_slew;"
+      incr count
+      set pin ""
+    }
+  }
+  if {$count != [llength $limited]} {
+    error "views: max_transition written on $count of [llength $limited] data inputs"
+  }
+  set handle [open $lib w]
+  puts $handle [join $output \n]
+  close $handle
+}
 
 # Abstract, once, with the slow view
 if {$corner ne $slow_corner} { exit }
