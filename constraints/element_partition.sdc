@@ -49,24 +49,23 @@ set_case_analysis $test_value [get_ports test_mode]
 # Drivers, loads and derates
 # ============================================================================
 
-# Data inputs arrive from the top's strip buffers with edges up to
-# data_input_slew. The timing view's input figures are single values taken at
-# that edge, and views.tcl writes it into the view as the pins' limit, so the
-# top's repair keeps to it (run 15: 1.47 ns at a configuration-bus pin read
-# 0.43 ns late against a view taken behind a buffer). Hold takes the sharp
-# edge.
+# The flow and sign-off drive every input with a buffer. The view-writing
+# session leaves the clock port undriven, because write_timing_model would
+# count that driver into every arc, and gives the data inputs an edge of
+# data_input_slew instead. The view's input figures are single values taken
+# at that edge, and views.tcl writes it into the view as the pins' limit, so
+# the top's repair keeps to it (run 15: 1.47 ns at a configuration-bus pin
+# read 0.43 ns late against a view taken behind a buffer). Hold takes a
+# sharp edge.
 set data_inputs [get_ports {bcast_valid bcast_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_apply tap_enable tap_element[*]}]
 set data_input_slew 0.75
-set_input_transition -max $data_input_slew $data_inputs
-set_input_transition -min 0.05 $data_inputs
-
-# The view-writing session leaves the clock port undriven, because
-# write_timing_model would count that driver into every arc.
-set other_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
-if {!([info exists ::views_sdc] && $::views_sdc)} {
-  lappend other_inputs {*}[get_ports clk]
+if {[info exists ::views_sdc] && $::views_sdc} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n scan_en test_mode scan_in[*]}]
+  set_input_transition -max $data_input_slew $data_inputs
+  set_input_transition -min 0.05 $data_inputs
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $other_inputs
 set_load 0.020 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay
