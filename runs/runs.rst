@@ -254,7 +254,27 @@ figure that the run did not produce.
      - 0 router
      - 359,874
 
-Runs 1, 2 and 4 to 15 are described in the records below. The global-route
+   * - 16
+     - partition, frozen RTL, input edge in the view, four ECO rounds
+     - final, signed off
+     - +0.129 (sign-off), +0.011 (flow, kit's Liberty)
+     - 0.0 (flow)
+     - +0.256 / +0.059 (flow), +0.075 worst (sign-off)
+     - 0
+     - 0
+     - 359,874 (placed)
+
+   * - 16
+     - top, on run 16's partition views
+     - ECO round 1 of 3
+     - -0.819 (round 1 extraction)
+     - -20.6
+     - +0.077 / +0.012
+     - 0
+     - 0 router
+     - 162,265 (placed)
+
+Runs 1, 2 and 4 to 16 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -277,3 +297,5 @@ The records are in the files of this folder, one a run or a pair of runs:
   corners, the update engine changes and the set-up check.
 * ``r08_top_eco_route.rst``: run 15, the top's ECO routing, repair faults,
   the top's sign-off and flat timing.
+* ``r09_release_build.rst``: run 16, the input edge in the partition's view
+  and both levels built by ``make signoff`` from a clean checkout.

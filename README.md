@@ -16,20 +16,16 @@ block's node of the chip's register ring.
 
 ## State
 
-Both levels pass `signoff`, and the block is **not yet signed off as a
-whole**: the project's flat timing script fails, and the full `make signoff`
-from a clean checkout has not been run on the current scripts. The partition
-`element_partition` passed in run 14 (`SIGNOFF PASS element_partition: 28
-passed`), built from commit 1f928c3 with the frozen RTL and the frozen
-technology set-up (commit 87bb1f0, plan section 11). The top `mistassini_dbf`
-passed in run 15 (`SIGNOFF PASS mistassini_dbf: 30 passed`) on run 14's
-partition views: its routed database is run 14's (built from commit 96b6866),
-and its ECO stage and final stage were run with the scripts of commit 144d8ea,
-whose first ECO round ran with an earlier rule for removing buffer chains
-(runs/r08_top_eco_route.rst). The floorplan and ECO scripts changed after the
-partition was built, so a build from this commit gives a different partition,
-which has not been signed off. Every open item stands in `signoff/pending`,
-and each figure names its run in `runs/runs.rst`.
+The block is **not yet signed off as a whole**. Run 16 rebuilds both levels
+with `make signoff` from a clean checkout (commit 3046019; runs/r09). The
+partition `element_partition` of run 16 passes sign-off (`SIGNOFF PASS
+element_partition: 27 passed`, setup +0.129 ns, hold +0.075 ns) and the
+project's own scripts, apart from the set-up correlation, with the frozen RTL
+and the frozen technology set-up (commit 87bb1f0, plan section 11). Run 16's
+top was still in its ECO stage when these figures were written, so the top's
+rows below still give run 15, which was built on run 14's partition. Every
+open item stands in `signoff/pending`, and each figure names its run in
+`runs/runs.rst`.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -37,35 +33,37 @@ and each figure names its run in `runs/runs.rst`.
 | Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, frozen RTL | met |
 | Bit-exact against the reference model | 11 runs pass at both levels | `signoff --only bench`, frozen RTL | met |
 | Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | sign-off `coverage`, run 14 | met |
-| Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20) | sign-off `mutants`, run 14 | met |
+| Mutants 85% | partition 28 of 30 (control 19 of 20, run 16), top 27 of 30 (19 of 20, run 14) | sign-off `mutants` | met |
 | Cells: 18,000 per partition, 13,000 at the top | 19,808 and 6,480 logic cells, 85,712 in all | `make synth`, frozen RTL with the update engine changes | recorded |
-| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.134 ns (sign-off, run 14) | sign-off `slack` | met |
+| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.129 ns (sign-off, run 16); +0.011 ns with the kit's Liberty (flow, run 16) | sign-off `slack` | met |
 | 135 MHz at slow, top | +0.340 ns (sign-off, run 15) | sign-off `slack` | met |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.077 ns (run 14), top +0.092 ns (run 15), sign-off | sign-off `slack` | met |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.075 ns (run 16), top +0.092 ns (run 15), sign-off | sign-off `slack` | met |
 | Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, runs 14 and 15) | sign-off `slack` | met |
 | Port budgets and skew at port registers | pass at both levels (runs 14 and 15) | sign-off `constrained`, `clocks` | met |
 | Slew, capacitance, fanout | pass at both levels (runs 14 and 15) | sign-off `electrical` | met |
 | DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (runs 14 and 15; the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
 | Routing, antennas | 0 router violations and 0 antenna nets at both levels (runs 14 and 15); partition inputs are not checked by sign-off for want of antenna data in the abstract | sign-off `routing`, `antenna` | met |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1), die 5.440 mm2 | floorplan | met |
-| Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, runs 14 and 15 | met |
+| Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, run 16 partition (0 of 406 missed), run 15 top | met |
 | Channels at most 30 um | 29.76 um | target check | met |
 | Pin sides and order | south and west fields in the neighbor's order | target check | met |
 | Routing layers (partition Metal5, top TopMetal1) | within them at both levels (runs 14 and 15) | sign-off `routing` | met |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.048% (run 14), top 0.067% (run 15), sign-off at the workload activity; own script at activity 0.2: partition 0.208% (run 14), top 0.117% (run 15) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.036% (run 16), top 0.067% (run 15), sign-off at the workload activity; own script at activity 0.2: partition 0.149% (run 16), top 0.117% (run 15) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels (runs 14 and 15) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
 | Flat timing across the hierarchy | setup -0.167 ns at slow (top to partition, `cfg_addr`: the partition view's scalar setup figures read 0.43 ns early at 1.47 ns of input slew), hold +0.054 ns at fast (run 15) | `scripts/flat_timing.tcl` | open |
-| Technology set-up: RC within 5% on 200 paths, margins not optimistic | 20 of 200 paths outside 5% (all configuration-bus port paths), no margin optimistic; three attempts missed; set-up frozen at commit 87bb1f0 | `scripts/correlate_setup.tcl`, run 14, plan 11.2 | open: path bar |
+| Technology set-up: RC within 5% on 200 paths, margins not optimistic | 20 of 200 paths outside 5% (all on the configuration bus), no margin optimistic; three attempts missed; set-up frozen at commit 87bb1f0 | `scripts/correlate_setup.tcl`, run 16, plan 11.2 | open: path bar |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
 The sign-off figures are in `runs/signoff.csv`, and the records in runs/
-r07 (the partition, run 14) and r08 (the top, run 15). The target check on
-run 14's placed partition still finds two cells at the ends of the table
-SRAMs' keep-out bands; the floorplan now covers those ends (listed in
-`signoff/pending`). A probe with a stricter copy of the kit's antenna deck
-on the top's GDS marked three gates inside `u_partition0` at
-ratios of 202.6, 211.7 and 259.2 against 200 (run 15); sign-off does not
-judge those nets, and they were not traced.
+r08 (the top, run 15) and r09 (run 16). Run 16's partition misses 0 of 406
+targets with the floorplan's keep-out blockage past the SRAMs' ends. Sign-off
+times the standard cells with the flow platform's copy of the Liberty
+(revision 0.1.3), while the technology set-up and the flat timing script use
+the kit's (revision 0.1.4), which reads up to 0.21 ns slower on the
+partition's worst paths (runs/r09, section 5). A probe with a stricter copy
+of the kit's antenna deck on run 15's top GDS marked three gates inside
+`u_partition0` at ratios of 202.6, 211.7 and 259.2 against 200; sign-off
+does not judge those nets, and they were not traced.
 
 ## Documents
 
