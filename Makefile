@@ -181,10 +181,8 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/route.tcl,route)
 	@cat $(BUILD)/reports/route.txt
 
-# Repair on the routed database's own extraction, in three rounds at the top
-# and four in the partition. A round that finds nothing to repair keeps its
-# wires and costs a few minutes.
-ECO_LAST := $(if $(filter $(LEVEL),$(PARTITION)),4,3)
+# Repair on the routed database's own extraction, in four rounds. A round
+# that finds nothing to repair keeps its wires and costs a few minutes.
 
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_route.odb SPEF_DIR=$(BUILD)/eco/spef_1 $(OPENROAD) flow/extract.tcl,eco_1_extract)
@@ -196,12 +194,10 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_2.odb SPEF_DIR=$(BUILD)/eco/spef_3 $(OPENROAD) flow/extract.tcl,eco_3_extract)
 	$(call run,env $(STAGE_ENV) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl,eco_3)
 	@cat $(BUILD)/reports/eco_3.txt
-ifeq ($(LEVEL),$(PARTITION))
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_3.odb SPEF_DIR=$(BUILD)/eco/spef_4 $(OPENROAD) flow/extract.tcl,eco_4_extract)
 	$(call run,env $(STAGE_ENV) ECO_ROUND=4 $(OPENROAD) flow/eco.tcl,eco_4)
 	@cat $(BUILD)/reports/eco_4.txt
-endif
-	@cp $(BUILD)/7_eco_$(ECO_LAST).odb $@
+	@cp $(BUILD)/7_eco_4.odb $@
 
 $(FINAL_FILES) &: $(STAMPS)/final.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/final.tcl,final)

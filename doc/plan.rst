@@ -520,6 +520,11 @@ the path delay from the layer RC is within 5% of the OpenRCX-extracted delay on
 each of the 200 worst paths, and at no stage is the worst setup slack, margin
 included, more optimistic than the routed, extracted figure.
 
+The standard cells are timed with the PDK's own Liberty (revision 0.1.4).
+Sign-off times them with the flow platform's copy (revision 0.1.3), which
+reads up to 0.21 ns faster on the partition's worst paths, so the flow's
+final slack is the lower of the two figures.
+
 11.1 Layer RC and margins from the routed partition
 ---------------------------------------------------
 
