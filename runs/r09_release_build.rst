@@ -75,8 +75,8 @@ resized 95 and rerouted 663 nets; rounds 2 to 4 added 10, 3 and 2 cells.
 4. Top
 ======
 
-The top was built on the partition's new views. Its stages so far are listed
-below (same conventions as section 3).
+The top was built on the partition's new views. Its stages are listed below
+(same conventions as section 3).
 
 ==============================  =========  =========  =========  ==========
 Step                            Setup WNS  Setup TNS  Hold slow  Hold fast
@@ -86,14 +86,54 @@ Tree built, repaired            -0.017     -0.02      +0.110     +0.042
 Global route, repaired          -0.412     -2.85      +0.129     +0.051
 Round 1, extracted              -0.819     -20.6      +0.077     +0.012
 Round 1, estimate               +0.279     0.0        +0.173     +0.055
+Round 2, extracted              +0.020     0.0        +0.147     -0.002
+Round 2, estimate               +0.347     0.0        +0.157     +0.050
+Round 3, extracted              +0.014     0.0        +0.168     +0.048
+Round 3, estimate               +0.364     0.0        +0.171     +0.054
+Final, extracted                -0.180     -0.34      +0.155     +0.020
 ==============================  =========  =========  =========  ==========
 
 Global route had no overflow and detailed route ended with 0 violations and
 one antenna net. Round 1 found 47 slew, 19 load and 2 fanout misses on its
 extraction, added 235 cells (81 of them macro-output buffers), resized 92
-and rerouted 746 nets, and ended with 0 router violations and 0 antenna
-nets. It took 42 minutes, 13 of them on a single tile of the router's third
-guides iteration.
+and rerouted 746 nets. It took 42 minutes, 13 of them on a single tile of
+the router's third guides iteration. Rounds 2 and 3 added 52 and 16 cells.
+Every round ended with 0 router violations and 0 antenna nets.
+
+Each top round routes all signal nets again from a fresh global route (run
+15's fix for a stalled incremental route), so a round's repairs are made on
+wires that its own route then replaces. After round 3 the router took two
+broadcast nets to ``u_partition3`` on much longer paths: the net after
+``place5643`` (a ``sg13g2_buf_1``) went from 0.169 pF in round 3's
+extraction to 0.430 pF, and the broadcast paths to ``u_partition3`` missed.
+
+::
+
+    u_front_end.bcast_data[22]$_DFF_PN0_/Q   0.213 pF  slew 0.686   4.384
+    place5643/X (sg13g2_buf_1)               0.434 pF  slew 2.731   6.514
+    place5642/X (sg13g2_buf_1)               0.146 pF  slew 0.923   7.951
+    place5641/X (sg13g2_buf_16)              0.098 pF  slew 0.093   8.367
+    u_partition3/bcast_data[22]                                     8.389
+                                                    -0.180   slack (VIOLATED)
+
+Sign-off of this database (``signoff run signoff/mistassini_dbf.toml
+--record``, with the partition's sign-off run in place):
+
+::
+
+    FAIL  electrical   11 of 19 items passed, 92 s
+            fail slew/func/slow_1p08V_125C: 10 pins over; worst
+            place5623/A 2.901 ns (at most 2.507), place5624/X 2.86 ns
+            fail capacitance/func/slow_1p08V_125C: 3 pins over; worst
+            place5624/X 453.7 fF (at most 300), place5643/X 433.4 fF
+    FAIL  slack        38 of 39 items passed, 94 s
+            fail setup/func/slow_1p08V_125C: -0.13384 ns (at least 0),
+            u_front_end.bcast_data[22]$_DFF_PN0_/Q to
+            u_partition3/bcast_data[22]; 2 of 3338 endpoints miss
+    figures: ... power_mw=61.331 ... setup_slack_ns=-0.13384
+    hold_slack_ns=0.060629 ...
+
+Makefile now runs four ECO rounds at the top as well (commit 8d874b9).
 
 5. Partition sign-off and own scripts
 =====================================
@@ -138,10 +178,46 @@ enable. No stage's margin is optimistic: the worst stage figure less its
 margin is -0.339 ns at global route against +0.011 ns extracted. The row
 stays in the pending list, as three attempts have missed.
 
-6. Not run yet
-==============
+6. Flat timing and the top's own scripts
+========================================
 
-When this record was written, the top was in its second ECO round. Its
-final stage, views, sign-off run, own scripts and the flat timing across
-both levels had not run, so the flat timing row stays in the pending list
-with run 15's figure.
+Flat timing across both levels, on the final netlists and extractions of
+section 4's database and run 16's partition, passes: setup +0.011 ns at slow
+(``u_predistorter.gain1_sum_q[17]`` inside each partition, the partition's
+own worst path) and hold +0.016 ns at fast (``beam1_i[7]`` into the front
+end's input register). The worst boundary paths are listed below (slack in
+ns).
+
+=====================  =========  =========================================================
+Boundary               Slack      Path
+=====================  =========  =========================================================
+Top to partition       +0.096     ``u_front_end.bcast_data[22]`` to u_partition3's
+                                  ``u_slot_sequencer.bcast_q[22]`` (setup, slow)
+Partition to top       +0.538     u_partition3's ``u_config.read_done[0]`` to
+                                  ``u_ring_bridge.read_data[24]`` (setup, slow)
+Top to partition       +0.304     ``u_cfg_master.cfg_addr[9]`` to u_partition2's
+                                  ``u_config.table_select`` (hold, fast)
+Partition to top       +0.217     u_partition2's ``tap_word[63]`` to
+                                  ``u_capture.tap_word[63]`` (hold, fast)
+=====================  =========  =========================================================
+
+The path that sign-off misses by 0.134 ns passes flat by 0.096 ns. Timed
+through the view with the kit's Liberty it reads -0.180 ns, 0.276 ns below
+the flat figure. The view's figure for this pin is taken at the 0.75 ns
+edge, while the pin sees 0.100 ns, which accounts for most of that; the
+rest was not broken down. The view is the pessimistic side, as intended.
+
+The project's own scripts on the top pass: scan shift through all 11 chains
+(chains 8 to 10 at the top: 563, 561 and 159 flops), the four-state reset
+simulation, the target check (596 targets, 0 missed), and the IR script
+(0.111% on VDD and 0.122% on VSS against 0.8% at an activity of 0.2). The
+clock report at slow gives 2.726 to 3.538 ns at the top's flops on ``clk``
+(spread 0.812 ns), 0.417 ns of spread at its port registers, and 1.001 to
+1.671 ns at the four partition clock pins.
+
+7. Open
+=======
+
+When this section was written, a fourth top ECO round was running on a copy
+of this database. The top's sign-off fails on slack and electrical as
+section 4 gives, so the block is not signed off.

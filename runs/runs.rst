@@ -265,14 +265,14 @@ figure that the run did not produce.
      - 359,874 (placed)
 
    * - 16
-     - top, on run 16's partition views
-     - ECO round 1 of 3
-     - -0.819 (round 1 extraction)
-     - -20.6
-     - +0.077 / +0.012
+     - top, on run 16's partition views, three ECO rounds
+     - final, sign-off run (fails on slack and electrical)
+     - -0.134 (sign-off), -0.180 (flow)
+     - -0.34 (flow)
+     - +0.155 / +0.020 (flow), +0.061 worst (sign-off)
      - 0
-     - 0 router
-     - 162,265 (placed)
+     - 0
+     - 206,170 (final)
 
 Runs 1, 2 and 4 to 16 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's

@@ -12,45 +12,49 @@ gain-table predistorter with two 256x32 two-port SRAMs. The top level
 the update engine that corrects the gain tables while traffic runs, and the
 block's node of the chip's register ring.
 
-![Placed block, run 14](runs/layout_mistassini_dbf.png)
+![Routed block, run 16](runs/layout_mistassini_dbf.png)
 
 ## State
 
-The block is **not yet signed off as a whole**. Run 16 rebuilds both levels
-with `make signoff` from a clean checkout (commit 3046019; runs/r09). The
-partition `element_partition` of run 16 passes sign-off (`SIGNOFF PASS
+The block is **not yet signed off**. Run 16 rebuilt both levels with `make
+signoff` from a clean checkout (runs/r09): the partition's stages through
+its third ECO round from commit d25a842, and its fourth round and the whole
+top with the recipe of commit 3046019, whose only change was that round.
+The partition `element_partition` passes sign-off (`SIGNOFF PASS
 element_partition: 27 passed`, setup +0.129 ns, hold +0.075 ns) and the
 project's own scripts, apart from the set-up correlation, with the frozen RTL
-and the frozen technology set-up (commit 87bb1f0, plan section 11). Run 16's
-top was still in its ECO stage when these figures were written, so the top's
-rows below still give run 15, which was built on run 14's partition. Every
-open item stands in `signoff/pending`, and each figure names its run in
-`runs/runs.rst`.
+and the frozen technology set-up (commit 87bb1f0, plan section 11). The top
+`mistassini_dbf` fails sign-off on slack (-0.134 ns) and electrical (two
+broadcast nets that its last ECO route lengthened), while flat timing across
+both levels now passes (+0.011 ns setup at slow, +0.016 ns hold at fast).
+The Makefile now runs a fourth ECO round at the top (commit 8d874b9), which
+had not finished when these figures were written. Every open item stands in
+`signoff/pending`, and each figure names its run in `runs/runs.rst`.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
 | Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, frozen RTL | met |
 | Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, frozen RTL | met |
 | Bit-exact against the reference model | 11 runs pass at both levels | `signoff --only bench`, frozen RTL | met |
-| Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | sign-off `coverage`, run 14 | met |
-| Mutants 85% | partition 28 of 30 (control 19 of 20, run 16), top 27 of 30 (19 of 20, run 14) | sign-off `mutants` | met |
+| Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | sign-off `coverage`, run 16 | met |
+| Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20), run 16 | sign-off `mutants` | met |
 | Cells: 18,000 per partition, 13,000 at the top | 19,808 and 6,480 logic cells, 85,712 in all | `make synth`, frozen RTL with the update engine changes | recorded |
 | 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.129 ns (sign-off, run 16); +0.011 ns with the kit's Liberty (flow, run 16) | sign-off `slack` | met |
-| 135 MHz at slow, top | +0.340 ns (sign-off, run 15) | sign-off `slack` | met |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.075 ns (run 16), top +0.092 ns (run 15), sign-off | sign-off `slack` | met |
-| Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, runs 14 and 15) | sign-off `slack` | met |
-| Port budgets and skew at port registers | pass at both levels (runs 14 and 15) | sign-off `constrained`, `clocks` | met |
-| Slew, capacitance, fanout | pass at both levels (runs 14 and 15) | sign-off `electrical` | met |
-| DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (runs 14 and 15; the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
-| Routing, antennas | 0 router violations and 0 antenna nets at both levels (runs 14 and 15); partition inputs are not checked by sign-off for want of antenna data in the abstract | sign-off `routing`, `antenna` | met |
+| 135 MHz at slow, top | -0.134 ns through the partition view (sign-off, run 16; run 15 on run 14's partition: +0.340 ns) | sign-off `slack` | open |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.075 ns, top +0.061 ns (sign-off, run 16) | sign-off `slack` | met |
+| Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, run 16) | sign-off `slack` | met |
+| Port budgets and skew at port registers | pass at both levels (run 16) | sign-off `constrained`, `clocks` | met |
+| Slew, capacitance, fanout | partition passes (run 16); top: 10 slew and 3 load pins over on two broadcast nets (run 16) | sign-off `electrical` | open |
+| DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (run 16; the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
+| Routing, antennas | 0 router violations and 0 antenna nets at both levels (run 16); partition inputs are not checked by sign-off for want of antenna data in the abstract | sign-off `routing`, `antenna` | met |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1), die 5.440 mm2 | floorplan | met |
-| Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, run 16 partition (0 of 406 missed), run 15 top | met |
+| Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, run 16 (partition 0 of 406 missed, top 0 of 596) | met |
 | Channels at most 30 um | 29.76 um | target check | met |
 | Pin sides and order | south and west fields in the neighbor's order | target check | met |
-| Routing layers (partition Metal5, top TopMetal1) | within them at both levels (runs 14 and 15) | sign-off `routing` | met |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.036% (run 16), top 0.067% (run 15), sign-off at the workload activity; own script at activity 0.2: partition 0.149% (run 16), top 0.117% (run 15) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
-| Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels (runs 14 and 15) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
-| Flat timing across the hierarchy | setup -0.167 ns at slow (top to partition, `cfg_addr`: the partition view's scalar setup figures read 0.43 ns early at 1.47 ns of input slew), hold +0.054 ns at fast (run 15) | `scripts/flat_timing.tcl` | open |
+| Routing layers (partition Metal5, top TopMetal1) | within them at both levels (run 16) | sign-off `routing` | met |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.036%, top 0.074% (sign-off at the workload activity, run 16); own script at activity 0.2: partition 0.149%, top 0.122% (run 16) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
+| Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels (run 16) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
+| Flat timing across the hierarchy | setup +0.011 ns at slow (inside the partition; worst boundary path +0.096 ns), hold +0.016 ns at fast (run 16) | `scripts/flat_timing.tcl` | met |
 | Technology set-up: RC within 5% on 200 paths, margins not optimistic | 20 of 200 paths outside 5% (all on the configuration bus), no margin optimistic; three attempts missed; set-up frozen at commit 87bb1f0 | `scripts/correlate_setup.tcl`, run 16, plan 11.2 | open: path bar |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
