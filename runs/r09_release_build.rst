@@ -133,7 +133,50 @@ Sign-off of this database (``signoff run signoff/mistassini_dbf.toml
     figures: ... power_mw=61.331 ... setup_slack_ns=-0.13384
     hold_slack_ns=0.060629 ...
 
-Makefile now runs four ECO rounds at the top as well (commit 8d874b9).
+The Makefile now runs four ECO rounds at the top as well (commit 8d874b9).
+The fourth round was run with the recipe's commands on a copy of this
+build, and ``make views LEVEL=mistassini_dbf`` then made the final stage and
+the views.
+
+==============================  =========  =========  =========  ==========
+Step                            Setup WNS  Setup TNS  Hold slow  Hold fast
+==============================  =========  =========  =========  ==========
+Round 4, extracted              -0.180     -0.34      +0.155     +0.020
+Round 4, estimate               +0.401     0.0        +0.186     +0.054
+Final, extracted                +0.089     0.0        +0.151     +0.048
+==============================  =========  =========  =========  ==========
+
+Round 4 added 39 cells, resized 11, removed 159 new rebuffer cells that
+stood four or more in a row, and rerouted 141 nets from a fresh global
+route (27 minutes). Setup now passes, but the fresh route lengthened other
+strip nets, and sign-off fails on electrical alone.
+
+::
+
+    FAIL  electrical   11 of 19 items passed, 85 s
+            fail slew/func/slow_1p08V_125C: 4 pins over; worst
+            place5409/A 3.073 ns (at most 2.507), place5410/X 2.983 ns
+            fail capacitance/func/slow_1p08V_125C: 3 pins over; worst
+            place5410/X 472.6 fF (at most 300),
+            u_cfg_master.cfg_wdata[25]$_DFF_PN0_/Q 317.1 fF (at most 300)
+    PASS  slack        39 of 39 items passed, 86 s
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=61.338 period_ns=7.407 setup_slack_ns=0.34797
+    hold_slack_ns=0.059479 ...
+    SIGNOFF FAIL mistassini_dbf (not signed off): 28 passed; failed:
+    electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+The flow's own timing of the same database with the kit's Liberty also
+shows a driver (``place5146``) with a fanout of 13 against 8. Sign-off
+passes its fanout item, as it counts antenna diodes as load and not as
+fanout; the diodes on that net were not counted here. The misses are
+left for the next run. Two changes follow from them: the ECO should repair
+slew, load and fanout again after it removes rebuffer cells, and the top's
+last round should route only the nets that it changed, so that its repairs
+are not undone by a route of every net. Both change ``eco.tcl`` and so
+rebuild every ECO round.
 
 5. Partition sign-off and own scripts
 =====================================
@@ -181,43 +224,49 @@ stays in the pending list, as three attempts have missed.
 6. Flat timing and the top's own scripts
 ========================================
 
-Flat timing across both levels, on the final netlists and extractions of
-section 4's database and run 16's partition, passes: setup +0.011 ns at slow
-(``u_predistorter.gain1_sum_q[17]`` inside each partition, the partition's
-own worst path) and hold +0.016 ns at fast (``beam1_i[7]`` into the front
-end's input register). The worst boundary paths are listed below (slack in
-ns).
+Flat timing across both levels passes on the fourth round's top and run
+16's partition: setup +0.011 ns at slow (``u_predistorter.gain1_sum_q[17]``
+inside each partition, the partition's own worst path) and hold +0.006 ns
+at fast (``scan_in[8]`` into the update engine). After the third round it
+had given +0.011 ns and +0.016 ns. The worst boundary paths of the fourth
+round's top are listed below (slack in ns).
 
 =====================  =========  =========================================================
 Boundary               Slack      Path
 =====================  =========  =========================================================
-Top to partition       +0.096     ``u_front_end.bcast_data[22]`` to u_partition3's
-                                  ``u_slot_sequencer.bcast_q[22]`` (setup, slow)
-Partition to top       +0.538     u_partition3's ``u_config.read_done[0]`` to
-                                  ``u_ring_bridge.read_data[24]`` (setup, slow)
-Top to partition       +0.304     ``u_cfg_master.cfg_addr[9]`` to u_partition2's
+Top to partition       +0.560     ``u_capture.busy`` to u_partition0's
+                                  ``u_predistorter.operand_tap`` (setup, slow)
+Partition to top       +0.317     u_partition2's ``u_config.read_done[0]`` to
+                                  ``u_ring_bridge.read_data[29]`` (setup, slow)
+Top to partition       +0.284     ``u_cfg_master.cfg_addr[9]`` to u_partition2's
                                   ``u_config.table_select`` (hold, fast)
-Partition to top       +0.217     u_partition2's ``tap_word[63]`` to
+Partition to top       +0.226     u_partition2's ``tap_word[63]`` to
                                   ``u_capture.tap_word[63]`` (hold, fast)
 =====================  =========  =========================================================
 
-The path that sign-off misses by 0.134 ns passes flat by 0.096 ns. Timed
-through the view with the kit's Liberty it reads -0.180 ns, 0.276 ns below
-the flat figure. The view's figure for this pin is taken at the 0.75 ns
-edge, while the pin sees 0.100 ns, which accounts for most of that; the
-rest was not broken down. The view is the pessimistic side, as intended.
+On the third round's top, the path that sign-off missed by 0.134 ns through
+the view passed flat by 0.096 ns. Timed through the view with the kit's
+Liberty it read -0.180 ns, 0.276 ns below the flat figure. The view's figure
+for that pin is taken at the 0.75 ns edge, while the pin saw 0.100 ns, which
+accounts for most of that; the rest was not broken down. The view is the
+pessimistic side, as intended.
 
-The project's own scripts on the top pass: scan shift through all 11 chains
-(chains 8 to 10 at the top: 563, 561 and 159 flops), the four-state reset
-simulation, the target check (596 targets, 0 missed), and the IR script
-(0.111% on VDD and 0.122% on VSS against 0.8% at an activity of 0.2). The
-clock report at slow gives 2.726 to 3.538 ns at the top's flops on ``clk``
-(spread 0.812 ns), 0.417 ns of spread at its port registers, and 1.001 to
-1.671 ns at the four partition clock pins.
+The project's own scripts on the fourth round's top pass: scan shift
+through all 11 chains (chains 8 to 10 at the top: 563, 561 and 159 flops),
+the four-state reset simulation, the target check (596 targets, 0 missed),
+and the IR script (0.112% on VDD and 0.121% on VSS against 0.8% at an
+activity of 0.2). The clock report at slow gives 2.722 to 3.542 ns at the
+top's flops on ``clk`` (spread 0.820 ns) and 1.012 to 1.684 ns at the four
+partition clock pins.
 
 7. Open
 =======
 
-When this section was written, a fourth top ECO round was running on a copy
-of this database. The top's sign-off fails on slack and electrical as
-section 4 gives, so the block is not signed off.
+The top is not signed off: sign-off fails on electrical alone (4 slew and 3
+load pins), as section 4 gives. The partition's sign-off run was made by
+hand ahead of the top, with the command that ``make signoff`` runs, and the
+top's checks were run by hand in parallel once its views were written. The
+set-up correlation stays at 20 of 200 paths outside 5%. The stricter
+antenna probe of run 15 was not repeated. ``make handoff`` filled the
+hand-off folder from this build (GDS, abstract, Liberty and SPEF per corner,
+netlist and SDC per mode of both levels) without rebuilding any stage.

@@ -274,6 +274,16 @@ figure that the run did not produce.
      - 0
      - 206,170 (final)
 
+   * - 16
+     - top, as above, fourth ECO round
+     - final, sign-off run (fails on electrical)
+     - +0.348 (sign-off), +0.089 (flow)
+     - 0.0 (flow)
+     - +0.151 / +0.048 (flow), +0.059 worst (sign-off)
+     - 0
+     - 0
+     - 206,836 (final)
+
 Runs 1, 2 and 4 to 16 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.

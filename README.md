@@ -16,19 +16,21 @@ block's node of the chip's register ring.
 
 ## State
 
-The block is **not yet signed off**. Run 16 rebuilt both levels with `make
-signoff` from a clean checkout (runs/r09): the partition's stages through
-its third ECO round from commit d25a842, and its fourth round and the whole
-top with the recipe of commit 3046019, whose only change was that round.
-The partition `element_partition` passes sign-off (`SIGNOFF PASS
-element_partition: 27 passed`, setup +0.129 ns, hold +0.075 ns) and the
-project's own scripts, apart from the set-up correlation, with the frozen RTL
-and the frozen technology set-up (commit 87bb1f0, plan section 11). The top
-`mistassini_dbf` fails sign-off on slack (-0.134 ns) and electrical (two
-broadcast nets that its last ECO route lengthened), while flat timing across
-both levels now passes (+0.011 ns setup at slow, +0.016 ns hold at fast).
-The Makefile now runs a fourth ECO round at the top (commit 8d874b9), which
-had not finished when these figures were written. Every open item stands in
+The block is **not yet signed off**: the top fails sign-off's electrical
+check on seven pins. Run 16 rebuilt both levels with `make signoff` from a
+clean checkout (runs/r09): the partition's stages through its third ECO
+round from commit d25a842, and its fourth ECO round, the top through its
+third and the top's fourth by the recipe of commit 8d874b9, whose changes
+were only those rounds; the fourth rounds were run by the recipe's
+commands on copies of the build. The partition `element_partition` passes
+(`SIGNOFF PASS element_partition: 27 passed`, setup +0.129 ns, hold +0.075
+ns) with the frozen RTL and the frozen technology set-up (commit 87bb1f0,
+plan section 11). The top `mistassini_dbf` gives `SIGNOFF FAIL
+mistassini_dbf (not signed off): 28 passed; failed: electrical` (setup
++0.348 ns, hold +0.059 ns), with 4 slew and 3 load pins over on strip nets
+that its last ECO route lengthened. Flat timing across both levels passes
+(+0.011 ns setup at slow, +0.006 ns hold at fast), and so do the scan, reset,
+IR and target scripts at both levels. Every open item stands in
 `signoff/pending`, and each figure names its run in `runs/runs.rst`.
 
 | Target (specification) | Measured | Source | State |
@@ -40,11 +42,11 @@ had not finished when these figures were written. Every open item stands in
 | Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20), run 16 | sign-off `mutants` | met |
 | Cells: 18,000 per partition, 13,000 at the top | 19,808 and 6,480 logic cells, 85,712 in all | `make synth`, frozen RTL with the update engine changes | recorded |
 | 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.129 ns (sign-off, run 16); +0.011 ns with the kit's Liberty (flow, run 16) | sign-off `slack` | met |
-| 135 MHz at slow, top | -0.134 ns through the partition view (sign-off, run 16; run 15 on run 14's partition: +0.340 ns) | sign-off `slack` | open |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.075 ns, top +0.061 ns (sign-off, run 16) | sign-off `slack` | met |
+| 135 MHz at slow, top | +0.348 ns through the partition view (sign-off, run 16, four ECO rounds) | sign-off `slack` | met |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.075 ns, top +0.059 ns (sign-off, run 16) | sign-off `slack` | met |
 | Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, run 16) | sign-off `slack` | met |
 | Port budgets and skew at port registers | pass at both levels (run 16) | sign-off `constrained`, `clocks` | met |
-| Slew, capacitance, fanout | partition passes (run 16); top: 10 slew and 3 load pins over on two broadcast nets (run 16) | sign-off `electrical` | open |
+| Slew, capacitance, fanout | partition passes; top: 4 slew pins (3.073 ns against 2.507) and 3 load pins (472.6 fF against 300) over (run 16) | sign-off `electrical` | open |
 | DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (run 16; the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
 | Routing, antennas | 0 router violations and 0 antenna nets at both levels (run 16); partition inputs are not checked by sign-off for want of antenna data in the abstract | sign-off `routing`, `antenna` | met |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1), die 5.440 mm2 | floorplan | met |
@@ -52,9 +54,9 @@ had not finished when these figures were written. Every open item stands in
 | Channels at most 30 um | 29.76 um | target check | met |
 | Pin sides and order | south and west fields in the neighbor's order | target check | met |
 | Routing layers (partition Metal5, top TopMetal1) | within them at both levels (run 16) | sign-off `routing` | met |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.036%, top 0.074% (sign-off at the workload activity, run 16); own script at activity 0.2: partition 0.149%, top 0.122% (run 16) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.036%, top 0.074% (sign-off at the workload activity, run 16); own script at activity 0.2: partition 0.149%, top 0.121% (run 16) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels (run 16) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
-| Flat timing across the hierarchy | setup +0.011 ns at slow (inside the partition; worst boundary path +0.096 ns), hold +0.016 ns at fast (run 16) | `scripts/flat_timing.tcl` | met |
+| Flat timing across the hierarchy | setup +0.011 ns at slow (inside the partition; worst boundary path +0.317 ns), hold +0.006 ns at fast (run 16) | `scripts/flat_timing.tcl` | met |
 | Technology set-up: RC within 5% on 200 paths, margins not optimistic | 20 of 200 paths outside 5% (all on the configuration bus), no margin optimistic; three attempts missed; set-up frozen at commit 87bb1f0 | `scripts/correlate_setup.tcl`, run 16, plan 11.2 | open: path bar |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
