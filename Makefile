@@ -84,6 +84,7 @@ CTS_INPUTS       := $(BUILD)/5_place.odb flow/cts.tcl flow/common.tcl $(LEVEL_TC
 GRT_INPUTS       := $(BUILD)/6_cts.odb flow/grt.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 ROUTE_INPUTS     := $(BUILD)/7_grt.odb flow/route.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 ECO_INPUTS       := $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+ELECTRICAL_INPUTS := $(BUILD)/7_eco_4.odb flow/eco_electrical.tcl flow/extract.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 FINAL_INPUTS     := $(BUILD)/7_eco.odb flow/final.tcl flow/stream.py flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 VIEWS_INPUTS     := $(BUILD)/8_final.odb $(foreach c,$(CORNERS),$(BUILD)/spef/$(c).spef) \
   flow/views.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
@@ -97,6 +98,7 @@ ifeq ($(LEVEL),$(TOP))
   GRT_INPUTS       += $(VIEWS_FILES)
   ROUTE_INPUTS     += $(VIEWS_FILES)
   ECO_INPUTS       += $(VIEWS_FILES)
+  ELECTRICAL_INPUTS += $(VIEWS_FILES)
   FINAL_INPUTS     += $(VIEWS_FILES) $(PARTITION_GDS)
   VIEWS_INPUTS     += $(VIEWS_FILES)
 endif
@@ -115,6 +117,7 @@ $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,grt,$(GRT_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
+$(eval $(call stamp,electrical,$(ELECTRICAL_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 $(eval $(call stamp,views,$(VIEWS_INPUTS)))
 
@@ -184,7 +187,7 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.sha
 # Repair on the routed database's own extraction, in four rounds. A round
 # that finds nothing to repair keeps its wires and costs a few minutes.
 
-$(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
+$(BUILD)/7_eco_4.odb: $(STAMPS)/eco.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_route.odb SPEF_DIR=$(BUILD)/eco/spef_1 $(OPENROAD) flow/extract.tcl,eco_1_extract)
 	$(call run,env $(STAGE_ENV) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl,eco_1)
 	@cat $(BUILD)/reports/eco_1.txt
@@ -197,7 +200,17 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_3.odb SPEF_DIR=$(BUILD)/eco/spef_4 $(OPENROAD) flow/extract.tcl,eco_4_extract)
 	$(call run,env $(STAGE_ENV) ECO_ROUND=4 $(OPENROAD) flow/eco.tcl,eco_4)
 	@cat $(BUILD)/reports/eco_4.txt
-	@cp $(BUILD)/7_eco_4.odb $@
+
+# Two electrical rounds on the extraction of the ECO's result, each routing
+# only the nets that it changes. A clean database passes through unchanged.
+$(BUILD)/7_eco.odb: $(STAMPS)/electrical.sha
+	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_4.odb SPEF_DIR=$(BUILD)/eco/spef_5 $(OPENROAD) flow/extract.tcl,eco_5_extract)
+	$(call run,env $(STAGE_ENV) ELECTRICAL_ROUND=1 INPUT_ODB=$(BUILD)/7_eco_4.odb OUTPUT_ODB=$(BUILD)/7_eco_5.odb SPEF_DIR=$(BUILD)/eco/spef_5 $(OPENROAD) flow/eco_electrical.tcl,eco_electrical_1)
+	@cat $(BUILD)/reports/eco_electrical_1.txt
+	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_5.odb SPEF_DIR=$(BUILD)/eco/spef_6 $(OPENROAD) flow/extract.tcl,eco_6_extract)
+	$(call run,env $(STAGE_ENV) ELECTRICAL_ROUND=2 INPUT_ODB=$(BUILD)/7_eco_5.odb OUTPUT_ODB=$(BUILD)/7_eco_6.odb SPEF_DIR=$(BUILD)/eco/spef_6 $(OPENROAD) flow/eco_electrical.tcl,eco_electrical_2)
+	@cat $(BUILD)/reports/eco_electrical_2.txt
+	@cp $(BUILD)/7_eco_6.odb $@
 
 $(FINAL_FILES) &: $(STAMPS)/final.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/final.tcl,final)
