@@ -158,6 +158,10 @@ electrical_row $electrical "repair_design" [electrical_counts]
 # against 300, and partition outputs at 2.63 ns of slew, were left alone).
 # A net that the extraction still puts over a limit gets a stronger driver:
 # the cell's next size, or a buffer beside a partition's or an SRAM's pin.
+# So does a net within a tenth of its limit, since the reroute of a
+# neighbour can push it over (run 17's first round: a partition output
+# under its limit of 2.507 ns read 2.63 ns after the net beside it was
+# buffered).
 proc next_size {name} {
   global dont_use
   if {![regexp {^(.*)_(\d+)$} $name -> base size]} { return "" }
@@ -172,9 +176,10 @@ proc next_size {name} {
 # The timer prints names without the database's escapes (cfg_wdata[25]).
 set over_nets [dict create]
 set unrepaired {}
-tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+tee -quiet -variable text {report_check_types -max_slew -max_capacitance -max_count 1000 -no_line_splits}
 foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s.*\(VIOLATED\)$} [string trim $line] -> pin]} continue
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} [string trim $line] -> pin limit value]} continue
+  if {$value < 0.9 * $limit} continue
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} {
     set iterm [$block findITerm [regsub -all {([][])} $pin {\\\1}]]
