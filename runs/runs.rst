@@ -284,7 +284,27 @@ figure that the run did not produce.
      - 0
      - 206,836 (final)
 
-Runs 1, 2 and 4 to 16 are described in the records below. The global-route
+   * - 17
+     - top, run 16's fourth round, electrical rounds on violators
+     - final, sign-off run (fails on one load pin)
+     - +0.339 (sign-off), +0.080 (flow)
+     - 0.0 (flow)
+     - +0.151 / +0.053 (flow), +0.059 worst (sign-off)
+     - 0
+     - 0
+     - 206,972 (final)
+
+   * - 18
+     - top, as run 17, electrical rounds with a tenth of margin
+     - final, signed off
+     - +0.348 (sign-off), +0.088 (flow)
+     - 0.0 (flow)
+     - +0.151 / +0.053 (flow), +0.059 worst (sign-off)
+     - 0
+     - 0
+     - 207,018 (final)
+
+Runs 1, 2 and 4 to 18 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -309,3 +329,5 @@ The records are in the files of this folder, one a run or a pair of runs:
   the top's sign-off and flat timing.
 * ``r09_release_build.rst``: run 16, the input edge in the partition's view
   and both levels built by ``make signoff`` from a clean checkout.
+* ``r10_electrical_rounds.rst``: runs 17 and 18, the electrical rounds after
+  the top's ECO and its sign-off.

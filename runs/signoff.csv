@@ -18,16 +18,16 @@ element_partition,wire_length_um,1.25276e+06
 mistassini_dbf,bench_latency_cycles,22
 mistassini_dbf,bench_latency_spread_cycles,0
 mistassini_dbf,bench_sample_interval_cycles,8
-mistassini_dbf,cell_area_um2,206836
+mistassini_dbf,cell_area_um2,207018
 mistassini_dbf,core_area_um2,5.29312e+06
 mistassini_dbf,die_area_um2,5.44044e+06
 mistassini_dbf,excepted_endpoints,3600
 mistassini_dbf,exceptions,9
-mistassini_dbf,hold_slack_ns,0.059479
+mistassini_dbf,hold_slack_ns,0.059429
 mistassini_dbf,max_delays_ns,42
 mistassini_dbf,period_ns,7.407
-mistassini_dbf,power_mw,61.3376
-mistassini_dbf,setup_slack_ns,0.347971
+mistassini_dbf,power_mw,61.3406
+mistassini_dbf,setup_slack_ns,0.34843
 mistassini_dbf,synth_cells,6915
 mistassini_dbf,timed_endpoints,10031
-mistassini_dbf,wire_length_um,1.80428e+06
+mistassini_dbf,wire_length_um,1.80253e+06

@@ -12,25 +12,27 @@ gain-table predistorter with two 256x32 two-port SRAMs. The top level
 the update engine that corrects the gain tables while traffic runs, and the
 block's node of the chip's register ring.
 
-![Routed block, run 16](runs/layout_mistassini_dbf.png)
+![Routed block, run 18](runs/layout_mistassini_dbf.png)
 
 ## State
 
-The block is **not yet signed off**: the top fails sign-off's electrical
-check on seven pins. Run 16 rebuilt both levels with `make signoff` from a
-clean checkout (runs/r09): the partition's stages through its third ECO
-round from commit d25a842, and its fourth ECO round, the top through its
-third and the top's fourth by the recipe of commit 8d874b9, whose changes
-were only those rounds; the fourth rounds were run by the recipe's
-commands on copies of the build. The partition `element_partition` passes
-(`SIGNOFF PASS element_partition: 27 passed`, setup +0.129 ns, hold +0.075
-ns) with the frozen RTL and the frozen technology set-up (commit 87bb1f0,
-plan section 11). The top `mistassini_dbf` gives `SIGNOFF FAIL
-mistassini_dbf (not signed off): 28 passed; failed: electrical` (setup
-+0.348 ns, hold +0.059 ns), with 4 slew and 3 load pins over on strip nets
-that its last ECO route lengthened. Flat timing across both levels passes
-(+0.011 ns setup at slow, +0.006 ns hold at fast), and so do the scan, reset,
-IR and target scripts at both levels. Every open item stands in
+Both levels give `SIGNOFF PASS` from the `signoff` command, and the block
+misses one target of the project's own: the technology set-up's path
+correlation (below). The partition `element_partition` passes from run 16,
+which `make signoff` built from a clean checkout (runs/r09): `SIGNOFF PASS
+element_partition: 27 passed`, setup +0.129 ns, hold +0.075 ns. The top
+`mistassini_dbf` passes from run 18 (runs/r10): `SIGNOFF PASS
+mistassini_dbf: 29 passed`, setup +0.348 ns, hold +0.059 ns, no slew, load
+or fanout pin over its limit. Run 18 continued run 16's build at commit
+2ea519b with the two electrical rounds that now follow the ECO, and its
+sign-off ran at commit 52c5d31. Its stages before those rounds have the same
+inputs as run 16's, whose fourth ECO rounds were run by the recipe's
+commands; a full `make signoff` from a clean checkout of 52c5d31 was not
+run. RTL and the technology set-up are frozen (RTL at 898affe with three
+later update-engine changes, each with its report line in plan 12.4;
+set-up at 87bb1f0, plan section 11). Flat timing across both levels passes
+(+0.011 ns setup at slow, +0.022 ns hold at fast), and so do the scan,
+reset, IR and target scripts at both levels. The open item stands in
 `signoff/pending`, and each figure names its run in `runs/runs.rst`.
 
 | Target (specification) | Measured | Source | State |
@@ -38,30 +40,30 @@ IR and target scripts at both levels. Every open item stands in
 | Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, frozen RTL | met |
 | Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, frozen RTL | met |
 | Bit-exact against the reference model | 11 runs pass at both levels | `signoff --only bench`, frozen RTL | met |
-| Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | sign-off `coverage`, run 16 | met |
-| Mutants 85% | partition 28 of 30 (control 19 of 20), top 27 of 30 (19 of 20), run 16 | sign-off `mutants` | met |
+| Line and branch coverage 90% | partition 100% and 99.0% (run 16), top 99.5% and 98.0% (run 18) | sign-off `coverage` | met |
+| Mutants 85% | partition 28 of 30 (control 19 of 20, run 16), top 27 of 30 (19 of 20, run 18) | sign-off `mutants` | met |
 | Cells: 18,000 per partition, 13,000 at the top | 19,808 and 6,480 logic cells, 85,712 in all | `make synth`, frozen RTL with the update engine changes | recorded |
 | 135 MHz at slow with 5% OCV and 0.22 ns uncertainty, partition | +0.129 ns (sign-off, run 16); +0.011 ns with the kit's Liberty (flow, run 16) | sign-off `slack` | met |
-| 135 MHz at slow, top | +0.348 ns through the partition view (sign-off, run 16, four ECO rounds) | sign-off `slack` | met |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.075 ns, top +0.059 ns (sign-off, run 16) | sign-off `slack` | met |
-| Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, run 16) | sign-off `slack` | met |
-| Port budgets and skew at port registers | pass at both levels (run 16) | sign-off `constrained`, `clocks` | met |
-| Slew, capacitance, fanout | partition passes; top: 4 slew pins (3.073 ns against 2.507) and 3 load pins (472.6 fF against 300) over (run 16) | sign-off `electrical` | open |
-| DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (run 16; the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
-| Routing, antennas | 0 router violations and 0 antenna nets at both levels (run 16); partition inputs are not checked by sign-off for want of antenna data in the abstract | sign-off `routing`, `antenna` | met |
+| 135 MHz at slow, top | +0.348 ns through the partition view (sign-off, run 18) | sign-off `slack` | met |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.075 ns (run 16), top +0.059 ns (run 18), sign-off | sign-off `slack` | met |
+| Ring 20 MHz and scan shift 25 MHz | met at both levels (sign-off, runs 16 and 18) | sign-off `slack` | met |
+| Port budgets and skew at port registers | pass at both levels (runs 16 and 18) | sign-off `constrained`, `clocks` | met |
+| Slew, capacitance, fanout | 0 pins over at both levels (partition run 16, top run 18; the top's run 16 had 4 slew and 3 load pins over) | sign-off `electrical` | met |
+| DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (partition run 16, top run 18; the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
+| Routing, antennas | 0 router violations and 0 antenna nets at both levels (runs 16 and 18); partition inputs are not checked by sign-off for want of antenna data in the abstract | sign-off `routing`, `antenna` | met |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1), die 5.440 mm2 | floorplan | met |
-| Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check, run 16 (partition 0 of 406 missed, top 0 of 596) | met |
+| Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check (partition 0 of 406 missed in run 16, top 0 of 596 in run 18) | met |
 | Channels at most 30 um | 29.76 um | target check | met |
 | Pin sides and order | south and west fields in the neighbor's order | target check | met |
-| Routing layers (partition Metal5, top TopMetal1) | within them at both levels (run 16) | sign-off `routing` | met |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.036%, top 0.074% (sign-off at the workload activity, run 16); own script at activity 0.2: partition 0.149%, top 0.121% (run 16) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
-| Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels (run 16) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
-| Flat timing across the hierarchy | setup +0.011 ns at slow (inside the partition; worst boundary path +0.317 ns), hold +0.006 ns at fast (run 16) | `scripts/flat_timing.tcl` | met |
+| Routing layers (partition Metal5, top TopMetal1) | within them at both levels (runs 16 and 18) | sign-off `routing` | met |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.036% (run 16), top 0.074% (run 18), sign-off at the workload activity; own script at activity 0.2: partition 0.149% (run 16), top 0.122% (run 18) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
+| Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels (partition run 16, top run 18) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
+| Flat timing across the hierarchy | setup +0.011 ns at slow (inside the partition; worst boundary path +0.335 ns), hold +0.022 ns at fast (run 18) | `scripts/flat_timing.tcl` | met |
 | Technology set-up: RC within 5% on 200 paths, margins not optimistic | 20 of 200 paths outside 5% (all on the configuration bus), no margin optimistic; three attempts missed; set-up frozen at commit 87bb1f0 | `scripts/correlate_setup.tcl`, run 16, plan 11.2 | open: path bar |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
 The sign-off figures are in `runs/signoff.csv`, and the records in runs/
-r08 (the top, run 15) and r09 (run 16). Run 16's partition misses 0 of 406
+r09 (run 16) and r10 (runs 17 and 18). Run 16's partition misses 0 of 406
 targets with the floorplan's keep-out blockage past the SRAMs' ends. Sign-off
 times the standard cells with the flow platform's copy of the Liberty
 (revision 0.1.3), while the technology set-up and the flat timing script use
@@ -69,7 +71,8 @@ the kit's (revision 0.1.4), which reads up to 0.21 ns slower on the
 partition's worst paths (runs/r09, section 5). A probe with a stricter copy
 of the kit's antenna deck on run 15's top GDS marked three gates inside
 `u_partition0` at ratios of 202.6, 211.7 and 259.2 against 200; sign-off
-does not judge those nets, and they were not traced.
+does not judge those nets, they were not traced, and the probe was not
+repeated on runs 16 to 18.
 
 ## Documents
 
@@ -94,7 +97,7 @@ The flow needs the installed tools of the `chip` machine: Yosys with
 | --- | --- |
 | `bash .ci/run` | The test command (about 20 minutes on this machine): model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its checks, the target check and its planted-fault test, and `signoff run --early` at both levels |
 | `make` | Builds the set-up, the partition to its final database and views, then the top to its final database |
-| `make STAGE LEVEL=element_partition` | One stage (`tech`, `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views`) of one level; `eco` repairs the routed database on its own extraction |
+| `make STAGE LEVEL=element_partition` | One stage (`tech`, `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views`) of one level; `eco` repairs the routed database on its own extraction in four rounds, then two electrical rounds |
 | `make handoff` | Copies GDS, abstract, Liberty and SPEF per corner, netlist and SDC per mode of both levels into `build/handoff` |
 | `make signoff` | Rebuilds both levels to GDS, runs `signoff run` on each and the project's own scripts |
 | `python3 tests/cases/generate.py` | Regenerates the test vectors from the reference model |
