@@ -173,10 +173,14 @@ proc next_size {name} {
   return ""
 }
 
-# The timer prints names without the database's escapes (cfg_wdata[25]).
+# The timer lists pins by slack, not by its ratio to the limit, so every
+# pin is listed (an SRAM pin with its limit of 0.6 ns comes ahead of a cell
+# pin at 2.3 ns against 2.5). It prints names without the database's
+# escapes (cfg_wdata[25]).
 set over_nets [dict create]
 set unrepaired {}
-tee -quiet -variable text {report_check_types -max_slew -max_capacitance -max_count 1000 -no_line_splits}
+set pin_count [expr {[llength [$block getITerms]] + [llength [$block getBTerms]]}]
+tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -max_count $pin_count -no_line_splits]
 foreach line [split $text \n] {
   if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} [string trim $line] -> pin limit value]} continue
   if {$value < 0.9 * $limit} continue
