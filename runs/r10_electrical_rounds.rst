@@ -182,6 +182,13 @@ Partition to top       +0.254     u_partition2's ``tap_word[63]`` to
                                   ``u_capture.tap_word[63]`` (hold, fast)
 =====================  =========  =========================================================
 
+Commit ca414c5 then made the margin step list every pin. It had asked the
+timer for 1,000 pins, which come sorted by slack rather than by their ratio
+to the limit, so SRAM pins could fill that list ahead of cell pins. Both
+electrical rounds were run again at ca414c5 on the same build, and each
+wrote a database identical byte for byte to run 18's, so make rebuilt
+nothing after them and run 18's sign-off stands for that commit.
+
 5. Open
 =======
 
@@ -194,7 +201,7 @@ build folder. Every stage before the electrical rounds has the same input
 content as in run 16 (the stamps were not rewritten), and run 16 built those
 stages from a clean checkout at the same thread count, apart from the fourth
 ECO rounds, which were run by the recipe's commands. A full ``make signoff``
-from a clean checkout at commit 52c5d31 was not run, since it takes longer
+from a clean checkout of the final commit was not run, since it takes longer
 than the time that was left.
 
 ``make handoff`` refilled the hand-off folder from run 18 without rebuilding

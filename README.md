@@ -25,9 +25,10 @@ element_partition: 27 passed`, setup +0.129 ns, hold +0.075 ns. The top
 mistassini_dbf: 29 passed`, setup +0.348 ns, hold +0.059 ns, no slew, load
 or fanout pin over its limit. Run 18 continued run 16's build at commit
 2ea519b with the two electrical rounds that now follow the ECO, and its
-sign-off ran at commit 52c5d31. Its stages before those rounds have the same
+sign-off ran at commit 52c5d31; at commit ca414c5 both rounds wrote the same
+databases byte for byte. Its stages before those rounds have the same
 inputs as run 16's, whose fourth ECO rounds were run by the recipe's
-commands; a full `make signoff` from a clean checkout of 52c5d31 was not
+commands; a full `make signoff` from a clean checkout of the final commit was not
 run. RTL and the technology set-up are frozen (RTL at 898affe with three
 later update-engine changes, each with its report line in plan 12.4;
 set-up at 87bb1f0, plan section 11). Flat timing across both levels passes
