@@ -202,7 +202,15 @@ content as in run 16 (the stamps were not rewritten), and run 16 built those
 stages from a clean checkout at the same thread count, apart from the fourth
 ECO rounds, which were run by the recipe's commands. A full ``make signoff``
 from a clean checkout of the final commit was not run, since it takes longer
-than the time that was left.
+than the time that was left. The partition alone was rebuilt from a clean
+checkout of commit 52c5d31 (``make views LEVEL=element_partition
+THREADS=8``, 107 minutes): every stage database from synthesis to the final
+one, the netlist, the SDC, the abstract and the three timing views are
+identical byte for byte to run 16's, and the GDS and SPEF differ only in
+their time stamps (the SPEF's ``*DATE`` line, and the date records of the
+GDS library and its 237 structures). The top's stages from scan onward read
+those views, so a clean build of the top at 8 threads starts from the same
+inputs as run 16's; that build was not run.
 
 ``make handoff`` refilled the hand-off folder from run 18 without rebuilding
 any stage. The stricter antenna probe of run 15 was not repeated.

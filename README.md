@@ -29,7 +29,9 @@ sign-off ran at commit 52c5d31; at commit ca414c5 both rounds wrote the same
 databases byte for byte. Its stages before those rounds have the same
 inputs as run 16's, whose fourth ECO rounds were run by the recipe's
 commands; a full `make signoff` from a clean checkout of the final commit was not
-run. RTL and the technology set-up are frozen (RTL at 898affe with three
+run. The partition alone, rebuilt from a clean checkout of 52c5d31, came out
+identical to run 16's byte for byte but for the time stamps in its GDS and
+SPEF. RTL and the technology set-up are frozen (RTL at 898affe with three
 later update-engine changes, each with its report line in plan 12.4;
 set-up at 87bb1f0, plan section 11). Flat timing across both levels passes
 (+0.011 ns setup at slow, +0.022 ns hold at fast), and so do the scan,
