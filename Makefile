@@ -62,15 +62,23 @@ endef
 # Content stamps
 # ============================================================================
 
-# A stamp holds the hashes of a stage's inputs and is rewritten only when one
-# of them changes, so a stage reruns on a change of content, not of date.
-# Its inputs are prerequisites too, so earlier stages are built first.
+# A stamp holds the hashes of a stage's inputs and of its recipe, and is
+# rewritten only when one of them changes, so a stage reruns on a change of
+# content, not of date. Its inputs are prerequisites too, so earlier stages
+# are built first.
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); echo "$(3)  recipe"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
+
+# A recipe is the rule's lines in this file, from its target line to the
+# next blank line, with the run macro and the tool commands that it uses.
+# The thread count stays out of it, as a variable name.
+RECIPE_TEXT = awk -v t='$(1)' 'index($$0, t) == 1 {p = 1} /^define run$$/ {d = 1} \
+  d || p || /^(STAGE_ENV|OPENROAD|STA) / {print} /^endef$$/ {d = 0} p && /^$$/ {exit}' Makefile
+recipe_hash = $(shell $(RECIPE_TEXT) | sha256sum | cut -c1-64)
 
 TECH_INPUTS := tech/build_setup.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/*.lef)
@@ -108,18 +116,18 @@ build/tech/stamps/tech.sha: $(TECH_INPUTS) FORCE
 	@sha256sum $(TECH_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
-$(eval $(call stamp,scan,$(SCAN_INPUTS)))
-$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
-$(eval $(call stamp,pdn,$(PDN_INPUTS)))
-$(eval $(call stamp,place,$(PLACE_INPUTS)))
-$(eval $(call stamp,cts,$(CTS_INPUTS)))
-$(eval $(call stamp,grt,$(GRT_INPUTS)))
-$(eval $(call stamp,route,$(ROUTE_INPUTS)))
-$(eval $(call stamp,eco,$(ECO_INPUTS)))
-$(eval $(call stamp,electrical,$(ELECTRICAL_INPUTS)))
-$(eval $(call stamp,final,$(FINAL_INPUTS)))
-$(eval $(call stamp,views,$(VIEWS_INPUTS)))
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(call recipe_hash,$$(BUILD)/1_synth.v:)))
+$(eval $(call stamp,scan,$(SCAN_INPUTS),$(call recipe_hash,$$(BUILD)/2_scan.odb:)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(call recipe_hash,$$(BUILD)/3_floorplan.odb:)))
+$(eval $(call stamp,pdn,$(PDN_INPUTS),$(call recipe_hash,$$(BUILD)/4_pdn.odb:)))
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(call recipe_hash,$$(BUILD)/5_place.odb:)))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(call recipe_hash,$$(BUILD)/6_cts.odb:)))
+$(eval $(call stamp,grt,$(GRT_INPUTS),$(call recipe_hash,$$(BUILD)/7_grt.odb:)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(call recipe_hash,$$(BUILD)/7_route.odb:)))
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(call recipe_hash,$$(BUILD)/7_eco_4.odb:)))
+$(eval $(call stamp,electrical,$(ELECTRICAL_INPUTS),$(call recipe_hash,$$(BUILD)/7_eco.odb:)))
+$(eval $(call stamp,final,$(FINAL_INPUTS),$(call recipe_hash,$$(FINAL_FILES) &:)))
+$(eval $(call stamp,views,$(VIEWS_INPUTS),$(call recipe_hash,$$(LEVEL_VIEWS) &:)))
 
 # ============================================================================
 # Stages

@@ -12,11 +12,12 @@
 # 680.64 um wide, not the plan's first 680, so that the 710.4 um step between
 # partitions at the top (a multiple of both the track and the strap pitch)
 # leaves channels of 29.76 um, within the 30 um limit.
-set die_area            {0 0 680.64 1515}
+set die_area            {0 0 680.64 1507.44}
 
 # Rows of 3.78 um from y 3.78, sites of 0.48 um from x 4.8, so that cell pins
-# fall on the Metal1 to Metal5 tracks.
-set core_area           {4.8 3.78 675.36 1508.22}
+# fall on the Metal1 to Metal5 tracks. 396 rows put the first synthesis's
+# cells and SRAMs at 52% of the core.
+set core_area           {4.8 3.78 675.36 1500.66}
 
 # Standard cells plus macros over the core, as planned at floorplan
 set planned_utilization 52.0

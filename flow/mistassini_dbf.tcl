@@ -9,11 +9,11 @@
 # Outline
 # ============================================================================
 
-set die_area            {0 0 2840.96 1915}
+set die_area            {0 0 2840.96 1907.44}
 
 # The core holds the partitions too, but rows are kept only in the strip,
 # up to y 351.54 um (89 rows).
-set core_area           {14.88 15.12 2826.72 1900.08}
+set core_area           {14.88 15.12 2826.72 1892.44}
 set row_top             355.0
 
 # ============================================================================

@@ -86,6 +86,21 @@ if {$level eq "element_partition"} {
     miss utilization [format "utilization at floorplan %.1f%% outside %.1f to %.1f%%" $utilization $low $high]
   }
   puts [format "utilization at floorplan   %.1f%%" $utilization]
+
+  # Rows nearest the planned start utilization on the core's width
+  set row_ys {}
+  foreach row [$block getRows] {
+    lappend row_ys [[$row getBBox] yMin]
+  }
+  set row_ys [lsort -integer -unique $row_ys]
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set rows [llength $row_ys]
+  set planned_rows [expr {$used / ($planned_utilization / 100.0) / [um [$core dx]] / $row_height}]
+  incr checked
+  if {abs($rows - $planned_rows) > 0.5} {
+    miss outline [format "%d rows, %.0f put the core at %.1f%%" $rows $planned_rows $planned_utilization]
+  }
+  puts [format "rows                      %d (%.2f at %.1f%%)" $rows $planned_rows $planned_utilization]
   odb::dbDatabase_destroy $floorplan_db
 }
 
