@@ -10,8 +10,9 @@ Mistassini-DBF integration notes
 ========================
 
 The beamformer chip carries four Mistassini-DBF blocks for a 64-element
-transmit subarray. Each block is a rectangle of about 3:2 with its long edge
-facing south, towards the converter-interface neighbor. All data ports sit on
+transmit subarray. Each block is a rectangle of 2840.96 x 1907.44 um
+(5.419 mm2) with its long edge facing south, towards the converter-interface
+neighbor. All data ports sit on
 the south edge, and the ring, clock, reset and test ports on the west edge.
 
 2. South pin order

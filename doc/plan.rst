@@ -448,10 +448,10 @@ channels stay within 30 um, and the outline is 0.96 um wider for it.
 =============================  ===============================================================
 Item                           Size or place
 =============================  ===============================================================
-Block outline                  2840.96 x 1915 um (1.48:1), about 5.44 mm2
+Block outline                  2840.96 x 1907.44 um (1.49:1), 5.419 mm2
 Top strip                      full width, y 15 to 355 um
-Partition                      680.64 x 1515 um each, at y 385 um, x 14.88, 725.28,
-                               1435.68 and 2146.08 um
+Partition                      680.64 x 1507.44 um each (396 rows), at y 385 um, x 14.88,
+                               725.28, 1435.68 and 2146.08 um
 Channels between partitions    29.76 um
 Partition utilization          52% at floorplan, standard cells plus macros over the core
 Table SRAMs                    rotated (R90 and R270) along the partition's west and east
@@ -701,12 +701,17 @@ At the floorplan of run 10 (the RTL at freeze) the partition holds
 329,493 um2 of standard cells and 192,533 um2 of SRAM, 522,026 um2 in all. The
 core is 670.56 um wide, fixed by the 710.4 um step between partitions and the
 30 um channel limit, and it is built of 3.78 um rows. At exactly 52% the core
-would be 1,003,896 um2, or 1,497.1 um high, which rounds up to 396 rows
-(1,496.88 um) and a partition outline of 680.64 x 1507.44 um. The outline in
-use keeps 398 rows (680.64 x 1515 um), which gives 51.7%. The two rows are
-within the rounding of the starting figure, so the outline and the block's
-2840.96 x 1915 um die (5.440 mm2) stand. The derived outline would give a die
-of 2840.96 x 1907.44 um (5.419 mm2).
+would be 1,003,896 um2, or 1,497.1 um high, which rounds to 396 rows
+(1,496.88 um). With the 3.78 um margin below the rows and 6.78 um above them,
+the partition outline is 680.64 x 1507.44 um (1,026,023 um2), and the block's
+die, with the partitions at y 385 um and 15 um above them, is
+2840.96 x 1907.44 um (5,418,968 um2). Run 19's floorplan gives 52.0% over the
+core. Runs up to 18 used 398 rows (680.64 x 1515 um, 51.7%) and a
+2840.96 x 1915 um die.
+
+The target check counts the partition's rows against the number that puts
+its floorplan's cells and SRAMs at 52%, and fails when they differ by more
+than half a row.
 
 12.3 Margins
 ------------
