@@ -37,7 +37,11 @@ STAMPS    := $(BUILD)/stamps
 PLATFORM  := build/tech/platform.tcl
 SDC       := constraints/$(LEVEL).sdc
 LEVEL_TCL := flow/$(LEVEL).tcl
-RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+# The set-up is built from the installed kit alone, so make tech reads no
+# design file.
+ifneq ($(MAKECMDGOALS),tech)
+  RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+endif
 
 VIEWS_DIR   := build/$(PARTITION)/views
 VIEWS_FILES := $(VIEWS_DIR)/$(PARTITION).lef $(foreach c,$(CORNERS),$(VIEWS_DIR)/$(PARTITION)_$(c).lib)
