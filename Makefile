@@ -242,24 +242,49 @@ $(LEVEL_VIEWS) &: $(STAMPS)/views.sha
 
 # GDS, abstract, Liberty and SPEF per corner, netlist and SDC per mode, for
 # the block and for the partition inside it
-HANDOFF := build/handoff
+HANDOFF  := build/handoff
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
+# The chip times scan shift on the block, whose case analysis differs from
+# func, so the top also gets a shift-mode view at every corner. The top's
+# abstract gets the partitions' supply straps as pins (flow/handoff_lef.tcl).
 handoff:
 	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
 	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS)
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/logs
+	@echo "[handoff] top abstract"
+	@env BUILD=build/$(TOP) INPUT=build/$(TOP)/views/$(TOP).lef OUTPUT=$(HANDOFF)/$(TOP)/$(TOP).lef \
+	  $(OPENROAD) flow/handoff_lef.tcl > $(HANDOFF)/logs/handoff_lef.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/logs/handoff_lef.log; exit 1; }
+	@for corner in $(CORNERS); do \
+	  echo "[handoff] shift view $$corner"; \
+	  env LEVEL=$(TOP) BUILD=build/$(TOP) CORNER=$$corner OUTPUT=$(HANDOFF)/$(TOP)/lib/$(TOP)_shift_$$corner.lib \
+	    $(OPENROAD) flow/shift_view.tcl > $(HANDOFF)/logs/shift_view_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/logs/shift_view_$$corner.log; exit 1; }; \
+	done
 	@for level in $(TOP) $(PARTITION); do \
 	  mkdir -p $(HANDOFF)/$$level/spef $(HANDOFF)/$$level/lib $(HANDOFF)/$$level/sdc; \
 	  cp build/$$level/8_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp build/$$level/8_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/views/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
+	  cp build/$$level/8_final_physical.v $(HANDOFF)/$$level/$${level}_power.v; \
+	  [ $$level = $(TOP) ] || cp build/$$level/views/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
 	  for corner in $(CORNERS); do \
 	    cp build/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/lib/; \
 	    cp build/$$level/spef/$$corner.spef $(HANDOFF)/$$level/spef/$${level}_$$corner.spef; \
+	    revision=$$(sed -n 's/.*\$$Revision: *\([0-9.]*\).*/\1/p' $(KIT_LIBS)/sg13g2_stdcell_$$corner.lib); \
+	    [ -n "$$revision" ] || { echo "no revision in the kit Liberty at $$corner"; exit 1; }; \
+	    for lib in $(HANDOFF)/$$level/lib/*_$$corner.lib; do \
+	      mode=$$(case $$lib in *_shift_*) echo shift;; *) echo func;; esac); \
+	      sed -i "s|^\(  comment *: \)\"\";|\1\"$$level, $$mode, $$corner, SG13G2 standard cells of Liberty revision $$revision\";|" $$lib; \
+	      grep -q "Liberty revision $$revision\";" $$lib || { echo "no comment written in $$lib"; exit 1; }; \
+	    done; \
 	  done; \
 	  for mode in func shift; do \
 	    cp build/$$level/8_final_$$mode.sdc $(HANDOFF)/$$level/sdc/$${level}_$$mode.sdc; \
 	  done; \
 	done
+	@cd $(HANDOFF) && find . -type f ! -path './logs/*' | sort | xargs sha256sum > SHA256SUMS
 	@find $(HANDOFF) -type f | sort
 
 # ============================================================================
