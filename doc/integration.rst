@@ -6,17 +6,44 @@
 Mistassini-DBF integration notes
 =================================
 
-1. Placement in the chip
-========================
+1. Block
+========
 
 The beamformer chip carries four Mistassini-DBF blocks for a 64-element
-transmit subarray. Each block is a rectangle of 2840.96 x 1907.44 um
-(5.419 mm2) with its long edge facing south, towards the converter-interface
-neighbor. All data ports sit on
-the south edge, and the ring, clock, reset and test ports on the west edge.
+transmit subarray. Each block is a rectangle with its long edge facing south,
+towards the converter-interface neighbor. The data ports sit on the south
+edge, and the ring, clock, reset and test ports on the west edge. The outline
+is 2840.96 x 1907.44 um (5.419 mm2). Runs up to 18 were built on the earlier
+outline of 2840.96 x 1915 um, so every figure below that comes from run 18
+is marked "to be refreshed" where the new outline will change it.
 
-2. South pin order
-==================
+``make handoff`` writes the views into ``build/handoff``. They are listed
+below for the block. The partition's folder holds the same files apart from
+the shift-mode models, for reference.
+
+===========================================  ================================================
+File                                         Contents
+===========================================  ================================================
+``mistassini_dbf.gds``                       layout with the four partitions, the three
+                                             capture SRAMs and standard-cell fill merged; no
+                                             metal density fill
+``mistassini_dbf.lef``                       abstract (section 7)
+``lib/mistassini_dbf_<corner>.lib``          timing model in ``func`` at slow, typical and
+                                             fast (section 8)
+``lib/mistassini_dbf_shift_<corner>.lib``    timing model in ``shift`` at the same corners
+``mistassini_dbf.v``                         netlist without supply pins and fill
+``mistassini_dbf_power.v``                   netlist with supply pins, for LVS
+``spef/mistassini_dbf_<corner>.spef``        top-level parasitics, with the partitions as
+                                             instances
+``sdc/mistassini_dbf_<mode>.sdc``            constraints of ``func`` and ``shift``
+``SHA256SUMS``                               checksums of every file above
+===========================================  ================================================
+
+To time the block from netlists, the partition's SPEF is read into each of
+``u_partition0`` to ``u_partition3`` by instance path.
+
+2. Pins
+=======
 
 The south edge follows the converter-interface neighbor's pin order. The
 groups are listed below from west to east. Within an element, I precedes Q,
@@ -34,9 +61,13 @@ Group  Pins
 7      ``elem_valid[3]``, ``elem12_i`` to ``elem15_q``
 =====  ==========================================================
 
-The pins are placed in two clusters in the gaps between the three capture
-SRAMs. The pitch and the exact coordinates are given by the block's LEF
-abstract.
+Groups 1 to 3 form the west cluster and groups 4 to 7 the east cluster, in
+the gaps between the capture SRAMs. South pins are 0.24 x 0.72 um on Metal4
+at a 1.92 um pitch, and west pins the same size on Metal3 at 2.52 um. Every
+pin is listed below in that order, then the west edge from south to north,
+with the centre of its shape in block coordinates (run 18, to be refreshed).
+
+.. include:: integration_pins.rst
 
 3. Clocks and resets
 ====================
@@ -55,36 +86,208 @@ Pin               Requirement
                   by a two-stage synchronizer on ``ring_clk``.
 ================  ==========================================================================
 
-Either reset can be asserted alone while the other domain runs. The effects are
-given in the block specification, section 2.3.
+The port budgets of the interface specification count from the clock's
+arrival at a reference register near the mean insertion delay of the
+block's registers, not from the clock pin. A beam input budget of 2.6 ns
+therefore means data at the pin 2.6 ns after that reference arrival. The
+reference arrivals and the range of the block's insertion delay are listed
+below, measured from the clock pin with the pin undriven, early and late
+with the 5% derate (run 18, to be refreshed).
+
+==============  ===========  =========================  ===========================
+Clock           Corner       Reference arrival (ns)     Insertion delay range (ns)
+==============  ===========  =========================  ===========================
+``clk``         slow         2.427 early, 2.749 late    0.880 to 3.146
+``clk``         fast         1.089 early, 1.247 late    0.441 to 1.372
+``ring_clk``    slow         1.040 early, 1.186 late    1.001 to 1.140
+``ring_clk``    fast         0.475 early, 0.548 late    0.456 to 0.527
+==============  ===========  =========================  ===========================
+
+The range is the timing model's shortest and longest clock tree path. Run
+18's clock report at slow gives 2.732 to 3.516 ns at the top's flops on
+``clk`` and 1.027 to 1.700 ns at the four partition clock pins.
+
+Either reset can be asserted alone while the other domain runs, with the
+effects listed below.
+
+================  ================================================================================
+Reset             Effect
+================  ================================================================================
+``rst_n``         Clears the datapath, the configuration registers, the element outputs, the
+                  capture and update engines and the status registers, and sets every
+                  predistorter to bypass. Table and capture SRAM contents are kept. The ring
+                  side stays up and answers register accesses with the not-ready status.
+``ring_rst_n``    Clears the ring node's frame state, response status and request, and stops
+                  forwarding while asserted. The main domain runs on.
+================  ================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. After
+``rst_n`` rises, the first two ``clk`` edges release the synchronizers and a
+beam or observation sample is accepted from the third edge on. After
+``ring_rst_n`` rises, the node takes the first frame that starts after it
+has seen ``ring_in_valid`` low.
 
 4. Power
 ========
 
-The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``, which
-run north to south across the partitions and the strip. The chip's TopMetal2
-straps run east to west above the block and join the block's straps by
-TopVia2 where they cross. TopMetal2 inside the block outline is the chip's.
+The block's supply pins are TopMetal1 straps of ``VDD`` and ``VSS``, 2.2 um
+wide, one strap of each net every 23.68 um with the other net halfway
+between. They run north to south over the partitions and through the strip.
+The chip's TopMetal2 straps run east to west above the block and must land
+on these straps by TopVia2 where they cross a strap of their own net.
+TopMetal2 over the block is the chip's, and the block has no shape on it.
 
-For the block's static IR-drop analysis, the chip's TopMetal2 straps are
-assumed to be 10 um wide, alternating ``VDD`` and ``VSS``, with a pitch of
-200 um between straps of one net. The crossing points of these straps with the
-block's TopMetal1 straps of the same net are the sources. The 2% limit per
-rail is shared as 1.2% inside a partition and 0.8% at the top level.
+The static IR-drop limit of 2% per rail is counted from those crossing
+points, so the chip's own drop down to them is outside it. The block shares
+the limit as 1.2% inside a partition and 0.8% at the top, and its analysis
+assumes TopMetal2 straps 10 um wide, ``VDD`` and ``VSS`` in turn, 200 um
+apart for one net. The drops measured on the worst rail are listed below
+(to be refreshed).
+
+=================  ======  ==================  =========================
+Level              Limit   Sign-off, workload  Own script, activity 0.2
+=================  ======  ==================  =========================
+Partition, run 16  1.2%    0.036%              0.149% (``VSS``)
+Top, run 18        0.8%    0.074%              0.122% (``VSS``)
+=================  ======  ==================  =========================
+
+The drops of the two levels add, so the block uses about 0.27% of the 2% by
+its own script and 0.11% at sign-off.
 
 5. Scan
 =======
 
-The block has eleven scan chains, ``scan_in[10:0]`` to ``scan_out[10:0]``. The
-chains and their clocks are listed in the block specification, section 10.
-``scan_en`` and ``test_mode`` are held at 1 in ``shift`` and at 0 in ``func``.
-In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` and
-``ring_rst_n`` drive the flops' resets directly and must be held inactive while
-shifting. Scan shift runs both clocks at 25 MHz from their own pins.
+The block has eleven scan chains, ``scan_in[k]`` to ``scan_out[k]`` on the
+west edge. ``scan_en`` and ``test_mode`` are held at 1 in ``shift`` and at 0
+in ``func``. Both clocks shift at 25 MHz from their own pins, and each scan
+port has 25% of the shift period as its budget. The chains are listed below,
+with their lengths from run 18's scan shift simulation.
 
-6. Ring
-=======
+=============  ========================  ============  ======
+Chains         Registers                 Clock         Flops
+=============  ========================  ============  ======
+0, 2, 4, 6     one in each partition     ``clk``       1,152
+1, 3, 5, 7     one in each partition     ``clk``       1,150
+8              top                       ``clk``       563
+9              top                       ``clk``       561
+10             top                       ``ring_clk``  159
+=============  ========================  ============  ======
 
-The block is one node of the chip's register ring. A frame passes the block in
-one ``ring_clk`` cycle, so each node adds one cycle to the ring's latency. The
-frame format and the register map are in the interface specification.
+Chains ``2p`` and ``2p+1`` belong to ``u_partition<p>``. In ``test_mode`` the
+reset synchronizers are bypassed and ``rst_n`` and ``ring_rst_n`` drive the
+flops' resets directly. They must be held inactive while shifting. A reset
+pulse in ``test_mode`` is timed by the shift-mode model, whose reset arcs
+differ from the functional ones (section 8).
+
+6. Register ring
+================
+
+The block is one node of the chip's register ring. ``ring_out_valid`` and
+``ring_out_data`` of one node drive ``ring_in_valid`` and ``ring_in_data`` of
+the next, and the order of the four blocks in the chain is the chip's
+choice. Every node forwards each byte one ``ring_clk`` cycle after it
+arrives and lowers the hop count by one, and the node that receives a hop
+count of 0 executes the frame. A frame for the node at position ``n`` after
+the originator, counting from 0, therefore carries a hop count of ``n``, and
+each node adds one ``ring_clk`` cycle to the ring's latency.
+
+A frame is nine bytes in nine consecutive cycles. The originator must leave
+at least one idle cycle (``ring_in_valid`` low) between frames, so frames
+start at least ten ``ring_clk`` cycles apart. The frame format, the status
+codes and the register map are in the interface specification.
+
+7. Placement and abstract
+=========================
+
+The block was built and checked in R0 only. Other orientations were not
+checked, and a mirror about the vertical axis would reverse the south pin
+order. Over the block, the chip may route on TopMetal2 alone.
+
+The abstract obstructs Metal1 to Metal5 over the whole outline, and
+TopMetal1 everywhere except around the supply pins. It carries every
+TopMetal1 strap of the block as a supply pin, the partitions' straps
+included, so that the chip's TopMetal2 straps can land over the partitions
+as well as over the strip. No halo was derived for the chip. The block's
+own cells stay at least 14.24 um inside the outline, while its pins and its
+supply straps reach the edge.
+
+8. Timing model
+===============
+
+The timing models are written from the routed, extracted block with only
+their own corner loaded, the clock ports undriven and no source latency.
+They hold setup and hold arcs at every timed input, clock-to-output arcs at
+every output, and the clock tree path of each clock. ``scan_en`` and
+``test_mode`` are held constant in both modes and have no arcs. The
+``shift`` models differ from the ``func`` models only at the reset pins,
+because in ``test_mode`` the resets reach every flop. The scan ports' arcs
+are the same in both.
+
+The models leave out the following:
+
+* the 5% on-chip variation on the block's own clock tree and input paths.
+  The setup and hold figures at the inputs are taken without it, so both
+  read optimistic by about 5% of the insertion delay.
+* the slew at an input and at the clock pin, since the setup and hold
+  figures are single values and the clock-to-output tables depend on the
+  load alone.
+* the bound from ``rst_n`` and ``ring_rst_n`` to their synchronizers, which
+  ignores clock latency and has no model arc.
+* crosstalk.
+
+``scripts/model_check.tcl`` compares each port's slack through the ``func``
+model with the flat timing of the routed block (top and partition netlists,
+each level's SPEF) under the same port budgets, at setup and hold. It fails
+when the model is more optimistic than the flat figure by more than
+0.05 ns. On run 18 it fails at both corners, with the differences below
+(model less flat, in ns, to be refreshed).
+
+================================  ================  ================  ================  ================
+Ports                             Setup, slow       Hold, slow        Setup, fast       Hold, fast
+================================  ================  ================  ================  ================
+Beam and observation inputs       +0.175 to +0.190  +0.187 to +0.200  +0.077 to +0.082  +0.082 to +0.087
+Element outputs, partitions 0, 3  +0.100 to +0.150  -0.059 to -0.017  +0.049 to +0.070  -0.015 to +0.001
+Element outputs, partitions 1, 2  +0.014 to +0.051  +0.028 to +0.064  +0.015 to +0.030  +0.021 to +0.036
+Ring inputs                       +0.147 to +0.182  +0.080 to +0.106  +0.059 to +0.072  +0.036 to +0.042
+Ring outputs                      0.000             +0.021 to +0.041  0.000             +0.014 to +0.021
+Scan inputs                       +0.101 to +0.489  -0.038 to +0.211  +0.041 to +0.234  -0.009 to +0.105
+Scan outputs                      -0.046 to +0.129  -0.037 to +0.108  -0.014 to +0.055  +0.004 to +0.054
+================================  ================  ================  ================  ================
+
+With the derates left out of both sessions, the beam, observation and ring
+inputs agree within 0.005 ns at slow, so their difference is the missing
+variation. The element outputs of the outer partitions and scan inputs 2 to
+7 are timed through the partition's own model inside the block's, and their
+difference was not broken down further. Note that the flat hold slack at the
+beam and observation inputs is 0.047 ns at fast, where the model reads
+0.131 ns. Until the models carry the variation, the chip must keep the
+difference above as margin on these ports, or time them from the netlists
+and SPEF.
+
+9. Antenna data
+===============
+
+The abstracts carry no antenna data yet. It is being added to the views
+stage and will appear as antenna gate and diffusion areas on the pins of
+both abstracts in ``build/handoff``. Until then the chip cannot check the
+antenna ratio of its wires that end on a block pin.
+
+10. Kit revisions
+=================
+
+The revisions that timing and sign-off used are listed below.
+
+====================================  =====================================  ==========
+Data                                  Used by                                Revision
+====================================  =====================================  ==========
+Standard-cell Liberty of the kit      flow, flat timing, timing models       0.1.4
+Standard-cell Liberty of the flow     sign-off                               0.1.3
+platform
+SRAM Liberty of the kit, 256x32       flow, flat timing, timing models       1.0.0
+SRAM Liberty of the kit, 256x64       flow, flat timing, timing models       1.0.4
+====================================  =====================================  ==========
+
+Each timing model names its standard-cell revision in its ``comment``. The
+older copy reads up to 0.21 ns faster on the partition's worst paths (run
+16), so the flow's figure is the lower of the two. The SRAM fast views are
+characterised at -55 C, the cells at -40 C.
