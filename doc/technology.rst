@@ -1,0 +1,295 @@
+.. ===========================================================================
+.. technology.rst : SG13G2 technology set-up datasheet
+.. ===========================================================================
+
+=================================
+SG13G2 technology set-up
+=================================
+
+1. Set-up
+=========
+
+The technology set-up is the flow platform on which every stage of
+Mistassini-DBF runs, and the starting point of the next block on IHP
+SG13G2. ``tech/build_setup.tcl`` builds it from the installed PDK
+(``$PDK_ROOT``) and the flow platform (``$FLOW_HOME``), and ``make tech``
+runs it without reading any design file. It restricts the kit and never
+edits the kit's rules. The script is frozen at commit 87bb1f0.
+
+The set-up writes the files listed below into ``build/tech``.
+
+======================  ==================================================================
+File                    Contents
+======================  ==================================================================
+``platform.tcl``        kit paths, corners, cell lists, margins and the procedures that
+                        the stages call
+``rc.tcl``              layer and via RC for estimates before extraction
+``tracks.tcl``          routing tracks, Metal1 to TopMetal2
+``rcx_patterns.rules``  run-time copy of the flow platform's OpenRCX rules
+``sg13g2.lyt``,         run-time copies of the flow platform's KLayout technology, layer
+``sg13g2.lyp``,         properties and GDS layer map
+``sg13g2.map``
+======================  ==================================================================
+
+The stages use the set-up through the procedures below.
+
+==================================  ===============================================
+Procedure                           Action
+==================================  ===============================================
+``read_platform_lefs``              reads the technology, cell and SRAM LEFs
+``read_platform_libs``              reads the Liberty of the named corners
+``set_platform_dont_use``           bars the cells of section 3.1
+``make_platform_tracks``            makes the tracks of section 4
+``set_platform_rc``                 sets the layer RC of section 5
+``set_platform_route_adjustment``   sets the global-route capacity of section 4
+``setup_margin``                    returns a stage's setup margin (section 6)
+==================================  ===============================================
+
+2. Corners and libraries
+========================
+
+Timing uses the three corners below. Setup is signed off at slow and hold
+at slow and fast.
+
+====================  =======  ==========================================  =============================
+Corner                Role     Standard-cell Liberty                       SRAM Liberty
+====================  =======  ==========================================  =============================
+``slow_1p08V_125C``   slow     ``sg13g2_stdcell_slow_1p08V_125C.lib``      ``*_slow_1p08V_125C.lib``
+``typ_1p20V_25C``     typ      ``sg13g2_stdcell_typ_1p20V_25C.lib``        ``*_typ_1p20V_25C.lib``
+``fast_1p32V_m40C``   fast     ``sg13g2_stdcell_fast_1p32V_m40C.lib``      ``*_fast_1p32V_m55C.lib``
+====================  =======  ==========================================  =============================
+
+The kit characterises its SRAMs' fast corner at -55 C, and the set-up pairs
+it with the cells' -40 C corner. The standard cells are timed with the
+kit's Liberty, revision 0.1.4. Sign-off reads the flow platform's copy,
+revision 0.1.3, which times the partition's worst paths up to 0.21 ns faster
+(run 16), so the flow's slack is the lower of the two. The SRAM Liberty is
+revision 1.0.0 for the 256x32 macros and 1.0.4 for the 256x64 macro.
+
+3. Cell lists
+=============
+
+3.1 Barred cells
+----------------
+
+The cells below are barred from synthesis and from every repair, each for
+the reason given.
+
+====================  ===============================================================================
+Cell                  Reason
+====================  ===============================================================================
+``sg13g2_lgcp_1``     clock gates come only from the wrapper, which needs the scan enable of
+                      ``sg13g2_slgcp_1``
+``sg13g2_slgcp_1``    instantiated by the clock-gate wrapper alone, and no tool may add or resize one
+``sg13g2_sighold``    bus keeper, and the design has no tri-state bus
+``sg13g2_ebufn_2``,   tri-state drivers, and the design has no tri-state bus
+``_4``, ``_8``
+``sg13g2_einvn_2``,   tri-state inverters, and the design has no tri-state bus
+``_4``, ``_8``
+``sg13g2_dlhq_1``,    latches; the design has none, so an inferred latch must stop synthesis
+``sg13g2_dlhr_1``,
+``sg13g2_dlhrq_1``
+``sg13g2_dllr_1``,    latches; chains never mix clocks, so no lockup latch is needed
+``sg13g2_dllrq_1``
+``sg13g2_sdfbbp_1``   set-and-reset scan flop; set flops map to reset flops, so that each has a
+                      plain scan twin
+``sg13g2_dfrbp_2``    barred by the stock platform; the drive-1 flop and its scan twin serve
+====================  ===============================================================================
+
+Synthesis also leaves out the scan flops ``sg13g2_sdfrbp_1``, ``_2``,
+``sg13g2_sdfrbpq_1`` and ``_2``, which scan insertion puts in, and the delay
+cells ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1``, which are kept for
+hold repair.
+
+3.2 Cell roles
+--------------
+
+The cells that the stages take for given jobs are listed below.
+
+==================  =============================================================
+Role                Cells
+==================  =============================================================
+Tie high, low       ``sg13g2_tiehi`` (``L_HI``), ``sg13g2_tielo`` (``L_LO``)
+Smallest buffer     ``sg13g2_buf_1``
+Input driver        ``sg13g2_buf_4``, the driving cell of every SDC input
+Clock buffers       ``sg13g2_buf_16``, ``_8``, ``_4``, ``_2``, with ``_16`` at the root
+Clock gate          ``sg13g2_slgcp_1`` (``CLK``, ``GATE``, ``SCE``, ``GCLK``)
+Antenna diode       ``sg13g2_antennanp``
+Fill                ``sg13g2_fill_8``, ``_4``, ``_2``, ``_1``
+Decap               ``sg13g2_decap_8``, ``_4``
+==================  =============================================================
+
+The kit has no dedicated clock buffers. The fanout limit is 8, for the
+clock tree's sink clusters too.
+
+4. Routing tracks
+=================
+
+The stock tracks miss the cell pin grid, so Metal1 to Metal5 get a 0.48 um
+pitch across and 0.42 um along the 3.78 um rows (nine tracks per row). The
+tracks are listed below (um).
+
+===========  ========  =======  ========  =======
+Layer        x offset  x pitch  y offset  y pitch
+===========  ========  =======  ========  =======
+Metal1       0.0       0.48     0.0       0.42
+Metal2       0.0       0.48     0.0       0.42
+Metal3       0.0       0.48     0.0       0.42
+Metal4       0.0       0.48     0.0       0.42
+Metal5       0.0       0.48     0.0       0.42
+TopMetal1    1.46      2.28     1.46      2.28
+TopMetal2    2.0       4.0      2.0       4.0
+===========  ========  =======  ========  =======
+
+Global routing removes the fraction of each layer's capacity given below,
+and a level can add its own on top.
+
+===========  ==========
+Layer        Adjustment
+===========  ==========
+Metal2       0.65
+Metal3       0.5
+Metal4       0.15
+Metal5       0.15
+TopMetal1    0.15
+===========  ==========
+
+5. Layer RC
+===========
+
+5.1 Derivation
+--------------
+
+The stock layer RC (``setRC.tcl`` of the flow platform) put 108 of the 200
+worst paths of run 11's routed partition outside 5% of the OpenRCX-extracted
+delay. Its layer resistance is 1.4 to 5.7 times the wire's own, because it
+carries the vias that its via value of 2 ohm leaves out. The set-up's values
+were derived in three steps:
+
+1. Each routed signal net of 20 um or more in run 11 (7,243 nets) gave its
+   extracted total resistance and capacitance against its routed length per
+   layer, with the via count as a separate term for the resistance. The
+   least-squares fit gives each layer's R and C and 20 ohm per via, the
+   kit's value.
+2. With the fitted values the global-route estimate still read the median
+   path 3% long, because the global route is longer than the detailed one.
+   The fitted R and C were therefore scaled by 0.92, which brings the median
+   ratio to 1.014.
+3. The result is written as a scale on the stock value of each layer, so the
+   set-up stays a restriction of the flow platform's file.
+
+The values are listed below (R in kohm/um, C in pF/um). Metal1 carries no
+routed signal wire in the partition and keeps its stock values.
+
+=======  ===========  ===========  =======  =======  ===========  ===========
+Layer    Stock R      Stock C      R scale  C scale  Set-up R     Set-up C
+=======  ===========  ===========  =======  =======  ===========  ===========
+Metal1   8.54576E-03  1E-10        1        1        8.54576E-03  1E-10
+Metal2   2.53519E-03  1.69121E-04  0.161    0.666    4.08166E-04  1.12635E-04
+Metal3   1.54329E-03  1.82832E-04  0.262    0.973    4.04342E-04  1.77896E-04
+Metal4   6.31424E-04  1.66454E-04  0.638    0.918    4.02849E-04  1.52805E-04
+Metal5   6.84051E-04  8.57431E-05  0.590    1.566    4.03590E-04  1.34274E-04
+=======  ===========  ===========  =======  =======  ===========  ===========
+
+5.2 Vias and placement wires
+----------------------------
+
+The via and wire values are listed below (kohm per cut, kohm/um and pF/um).
+Placement estimates have no vias, so the signal wire takes the routed
+partition's mean resistance per length with its vias included, and its mean
+capacitance.
+
+================  ===========================  ===========================
+Item              Stock                        Set-up
+================  ===========================  ===========================
+Via1 to Via4      2.0E-03                      2.0E-02
+TopVia1           0.4E-03                      0.4E-03
+TopVia2           0.22E-03                     0.22E-03
+Signal wire       2.07259E-03, 1.73072E-04     3.769E-03, 1.618E-04
+Clock wire        2.48603E-03, 1.44812E-04     2.48603E-03, 1.44812E-04
+================  ===========================  ===========================
+
+6. Setup margins
+================
+
+Each stage repairs setup to its margin, so that the figure it reports, less
+the margin, is not more optimistic than the routed and extracted one. The
+margins and their derivation are listed below.
+
+==============  ===========  ===========================================================
+Stage           Margin (ns)  Derivation
+==============  ===========  ===========================================================
+floorplan       1.0          register-to-register slack without wires +0.892 ns on the
+                             frozen netlist against +0.125 ns extracted in run 13, a loss
+                             of 0.77 ns
+place           0.2          about three times the 0.071 ns that run 11 lost from
+                             placement to extraction
+cts             0.1          more than three times the 0.013 ns that run 11 lost from
+                             the tree to extraction
+global_route    0.05         the estimate with the set-up's RC stays pessimistic (-0.346 ns
+                             against -0.017 ns extracted in run 11), so only a small
+                             margin is kept
+detail_route    0.05         as global_route
+==============  ===========  ===========================================================
+
+Hold repair keeps a margin of 0.05 ns. That value was not derived from a
+measurement.
+
+7. Acceptance
+=============
+
+The set-up is accepted on two measured results: on a routed partition the
+delay from the layer RC must lie within 5% of the OpenRCX-extracted delay on
+each of the 200 worst setup paths at slow, and no stage's worst setup slack,
+margin included, may be more optimistic than the routed, extracted figure.
+``scripts/correlate_setup.tcl`` measures both on a final partition database.
+The results on the partitions built with the set-up are listed below.
+
+============================  ==================  ==================  =====================
+Result                        Run 14              Run 16              Bar
+============================  ==================  ==================  =====================
+Paths outside 5%              20 of 200           20 of 200           0 of 200
+Ratio range (median)          0.846 to 1.025      0.753 to 1.022      0.95 to 1.05
+                              (0.999)             (0.991)
+Worst stage less margin       -0.414 ns           -0.339 ns           not above extracted
+(global route)
+Extracted setup WNS at slow   +0.026 ns           +0.011 ns
+============================  ==================  ==================  =====================
+
+Run 14 was recorded at commit 08837f2. Run 16's partition was built from
+commit d25a842 with its fourth ECO round from commit 3046019, recorded at
+commit d1ad6d9, and rebuilt identically from commit 52c5d31.
+
+The margin result is met in both runs. The path result is not met and stays
+open. Every path outside 5% is on the configuration bus (in run 16, 16
+read-data port paths, three register read-back paths and one clock-gate
+enable), where the estimate is 5 to 25% short because the global route of
+the long bus nets near the south pin window is shorter than their detailed
+route. Three attempts missed the bar: the stock RC (108 of 200 in run 11),
+the fitted RC (20 of 200 in runs 14 and 16), and a fresh fit on run 14
+(118 of 200). The ratios spread over 18% in run 14 and 27% in run 16,
+against the 10% that the bar allows.
+
+8. Use on a new block
+=====================
+
+A new block on SG13G2 keeps ``tech/build_setup.tcl`` unchanged, runs
+``make tech`` and sources ``build/tech/platform.tcl`` from each stage. Two
+parts of the set-up rest on Mistassini-DBF and must be checked first:
+
+* the SRAM list holds the three macros of this design, so a block with
+  other macros needs a new revision of the set-up.
+* the reasons for barring tri-state cells, latches and lockup latches hold
+  only while the new block has no tri-state bus, no latch and no chain that
+  mixes clocks.
+
+A new revision must pass the acceptance of section 7 again. With the
+set-up unchanged, the following must still be measured again on the new
+block's first routed partition, since every figure above comes from this
+design:
+
+* the path correlation and the stage margins, with
+  ``scripts/correlate_setup.tcl`` on its final database.
+* the floorplan loss, from its register-to-register slack without wires to
+  its extracted slack.
+* the difference between the two Liberty revisions on its worst paths.
