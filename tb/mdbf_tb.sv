@@ -972,6 +972,23 @@ module mdbf_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- extremes
+  // Scenario limits follows after a main reset. It takes the beam sum of one
+  // element in every partition past its positive limit, in bypass.
+  task automatic test_extremes();
+    test_stream("extremes", 1'b0);
+
+    load_scenario("limits", 1'b0);
+    reset_main_only(4);
+    configure();
+    output_count = 0;
+    stream_run(0, sample_count - 1);
+    drain();
+    if (output_count != sample_count)
+      mismatch($sformatf("limits: %0d outputs for %0d samples", output_count, sample_count));
+    check_status_word(32'h0, "after the limits stream");
+  endtask
+
   // ------------------------------------------------------------------- apply
   function automatic bit in_first_six(input logic [15:0] addr);
     // MU and WEIGHT of pairs 0 to 7 in partition 0, pairs 0 to 3 in partition 1
@@ -2234,7 +2251,7 @@ module mdbf_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload":   test_stream("workload", 1'b1);
-      "extremes":   test_stream("extremes", 1'b0);
+      "extremes":   test_extremes();
       "steps":      test_stream("steps", 1'b0);
       "apply":      test_apply();
       "capture":    test_capture();

@@ -5,7 +5,8 @@ generate.py : scenario vectors for the Mistassini-DBF testbench
 =============================================================================
 
 Run from the repository root as ``python3 tests/cases/generate.py``. It writes
-one folder per scenario (workload, apply, extremes, capture, gaps, steps)
+one folder per scenario (workload, apply, extremes, limits, capture, gaps,
+steps)
 under tests/cases/ and nothing outside it. The seeds are fixed, so every run gives
 the same files. Every file is plain $readmemh data in lower-case hex, one
 word per line, with no header:
@@ -22,6 +23,12 @@ word per line, with no header:
     capture_g0.hex     expected reads of 0x0300 to 0x03ff
     capture_g1.hex     expected reads of 0x0400 to 0x04ff
     tables_after.hex   {address, data} table entries after the update(s)
+
+Scenario limits has the files of workload. Local element 0 of every
+partition takes weights of -1 - 1j on both beams, so full-scale samples of
+-2048 - 2048j drive its beam sum past 8191 in every partition, and local
+element 1 takes the sum to its negative end of -8190. The predistorters are
+left in bypass, so the beam sum reaches the outputs unchanged.
 
 Scenario steps has the files of workload. Its beam samples hold runs of
 full-scale steps (1500/-1500, 2047/-2048 and -2048/2047) on both parts of
@@ -423,6 +430,58 @@ def extremes():
 
 
 # -----------------------------------------------------------------------------
+# Scenario limits
+# -----------------------------------------------------------------------------
+
+LIMIT_WEIGHTS = ((-0x800, -0x800), (0x7FF, -0x800))
+
+
+def beam_sums(beams, mus, weights):
+    """Beam sums of every element before saturation, one list per sample."""
+    front_end = model.MistassiniDbf()
+    sums = []
+    for sample in beams:
+        coefficients = front_end.front_end(sample)
+        row = []
+        for element in range(model.ELEMENTS):
+            v = [model.weight(model.farrow(coefficients[beam], mus[2 * element + beam]),
+                              weights[2 * element + beam]) for beam in range(2)]
+            row.append((v[0][0] + v[1][0], v[0][1] + v[1][1]))
+        sums.append(row)
+    return sums
+
+
+def limits():
+    rng = random.Random(1007)
+    count = 16
+    mus, weights = [], []
+    for s in range(32):
+        local = (s // 2) % model.LOCAL_ELEMENTS
+        mus.append(rng.choice(EDGE_MUS))
+        if local < len(LIMIT_WEIGHTS):
+            weights.append(LIMIT_WEIGHTS[local])
+        else:
+            weights.append((rng.choice(EDGE_WEIGHTS), rng.choice(EDGE_WEIGHTS)))
+
+    components = [FULL_SCALE + [rng.choice(EDGE_VALUES) for _ in range(count - len(FULL_SCALE))]
+                  for _ in range(4)]
+    beams = [((components[0][n], components[1][n]), (components[2][n], components[3][n]))
+             for n in range(count)]
+    ring = config_writes(mus, weights) + APPLY
+    results = configured(ring).run(beams)
+
+    sums = beam_sums(beams, mus, weights)
+    for partition in range(model.PARTITIONS):
+        elements = range(4 * partition, 4 * partition + 4)
+        signs = {saturation_sign(part, 14) for row in sums for e in elements for part in row[e]}
+        lowest = min(part for row in results for e in elements for part in row[e].x)
+        outputs = {part for row in results for e in elements for part in row[e].z}
+        assert signs == {0, 1} and lowest == -8190 and 8191 in outputs, (partition, signs, lowest)
+    write_common(CASES / "limits", beams, results, ring)
+    return f"limits: {count} samples, the beam sum saturates in all {model.PARTITIONS} partitions"
+
+
+# -----------------------------------------------------------------------------
 # Scenario capture
 # -----------------------------------------------------------------------------
 
@@ -659,7 +718,7 @@ def steps():
 # -----------------------------------------------------------------------------
 
 def main():
-    for scenario in (workload, apply_scenario, extremes, capture_scenario, gaps, steps):
+    for scenario in (workload, apply_scenario, extremes, limits, capture_scenario, gaps, steps):
         print(scenario())
 
 
