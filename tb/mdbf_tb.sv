@@ -345,6 +345,7 @@ module mdbf_tb;
   bit           obs_enable        = 1'b0;
   int           obs_due_edge      = -1;
   logic [23:0]  obs_due_word      = '0;
+  bit           obs_every_cycle   = 1'b0;
 
   bit           update_window     = 1'b0;
   int           update_element    = 0;
@@ -530,9 +531,13 @@ module mdbf_tb;
     end
   end
 
-  // Observation samples follow their output sample by two cycles.
+  // Observation samples follow their output sample by two cycles. In the
+  // continuous mode every cycle has one, carrying the edge count.
   always @(negedge clk) begin : obs_driver
-    if (obs_due_edge >= 0 && clk_edge == obs_due_edge) begin
+    if (obs_every_cycle) begin
+      obs_valid      = 1'b1;
+      {obs_i, obs_q} = 24'(clk_edge);
+    end else if (obs_due_edge >= 0 && clk_edge == obs_due_edge) begin
       obs_valid      = 1'b1;
       {obs_i, obs_q} = obs_due_word;
     end else begin
@@ -1548,6 +1553,53 @@ module mdbf_tb;
   endtask
 
   // -------------------------------------------------------------------- ring
+  // With an observation sample in every cycle the observation capture is
+  // written in 256 cycles in a row, and a ring READ of it waits behind them.
+  // A WRITE right behind that READ must find the handshake busy and change
+  // nothing. The capture of element 0 is fed by unchecked samples.
+  task automatic busy_behind_capture_writes();
+    ring_response_t read_response;
+    ring_response_t write_response;
+    logic [31:0] gain;
+    logic [31:0] first_word;
+    logic [31:0] last_word;
+    bit          feeding = 1'b1;
+
+    ring_read(A_OBS_GAIN, gain);
+    obs_every_cycle = 1'b1;
+    fork
+      while (feeding) begin
+        beam_pulse(TAG_UNCHECKED, beam_mem[0][47:0]);
+        repeat (SAMPLE_CYCLES - 2) @(negedge clk);
+      end
+      begin
+        ring_write(A_CAPTURE, 32'h0);
+        ring_send(8'h00, OP_READ, 16'h02ff, 32'h0);
+        ring_send(8'h00, OP_WRITE, A_OBS_GAIN, ~gain);
+        ring_idle();
+        ring_take(OP_READ, 16'h02ff, read_response);
+        ring_take(OP_WRITE, A_OBS_GAIN, write_response);
+        if (read_response.status !== ST_ACCEPTED)
+          mismatch($sformatf("READ of the observation capture after its start: status %s, expected ACCEPTED",
+                             status_name(read_response.status)));
+        if (write_response.status !== ST_BUSY)
+          mismatch($sformatf("WRITE behind a READ that waits for capture writes: status %s, expected BUSY",
+                             status_name(write_response.status)));
+        response_state = ST_PENDING;
+        ring_fetch(16'h02ff, last_word);
+        ring_read(16'h0200, first_word);
+        feeding = 1'b0;
+      end
+    join
+    obs_every_cycle = 1'b0;
+    drain();
+
+    if (last_word !== {8'h00, 24'(first_word + 255)} || first_word[31:24] !== 8'h00)
+      mismatch($sformatf("observation capture from one sample per cycle: entry 0 %08h, entry 255 %08h", first_word,
+                         last_word));
+    ring_check(A_OBS_GAIN, gain, "OBS_GAIN after a WRITE answered BUSY");
+  endtask
+
   task automatic test_ring();
     ring_response_t response;
     ring_response_t burst [7];
@@ -1820,6 +1872,8 @@ module mdbf_tb;
       ring_check(burst_addr[i], burst[i].status === ST_ACCEPTED ? burst_new[i] : burst_old[i],
                  $sformatf("register after a %s back-to-back write", status_name(burst[i].status)));
     check_tables_after();
+
+    busy_behind_capture_writes();
   endtask
 
   // ----------------------------------------------------------- reset checks
