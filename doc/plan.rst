@@ -758,3 +758,93 @@ Update engine           The accumulate adder is written in carry-select form, si
                         Slack without wires +1.28 ns to +1.65 ns.                    ``product[0]`` to
                                                                                      ``accumulator[31]``
 ======================  ==========================================================  ============================
+
+13. Verification
+================
+
+13.1 Testbench runs
+-------------------
+
+The testbench drives the top level from its ports alone. It checks every
+element output against the reference model bit for bit, every ring response
+against the interface specification, and the latency and sample interval of
+section 3.9. The scenario data (beam samples, expected outputs, ring writes
+and capture contents) is made from the reference model by the scenario
+generator beside it. The partition is verified inside the top, where its
+sign-off takes ``u_partition0``. The runs are listed in the following table.
+
+==============  ==========================================================================
+Run             Covers
+==============  ==========================================================================
+``workload``    96 samples at the sustained rate, predistortion in all partitions,
+                latency, latency spread and sample interval
+``apply``       an apply with the beams idle and a preload of elements 0 to 5, then an
+                apply in mid-traffic that switches all 16 elements on one sample
+``extremes``    edge values of samples, ``mu``, weights and gains with partitions 0 and 1
+                predistorted, the output saturated both ways and index 63. After a main
+                reset the scenario ``limits`` takes the beam sum of local element 0 past
+                8191 in every partition, in bypass.
+``steps``       full-scale steps that take c1 beyond 12 bits at 32 delay fractions
+``capture``     a capture with a delay of 5 and its update, ring reads of the capture
+                SRAMs during both, and the tables after the update
+``gaps``        gaps of 9 to 600 cycles, a dropped sample and ``BEAM_OVERRUN``, two
+                captures and updates during traffic with gaps
+``ring``        frame handling, status codes, reset values, unmapped addresses, reads
+                right behind writes, back-to-back writes during an update, and a WRITE
+                right behind a READ of the observation capture that waits while an
+                observation sample arrives in every cycle
+``reset_ring``  ``ring_rst_n`` 0, 1 and 2 cycles after a request, frames during and right
+                after the reset, and resets that end in mid-frame
+``reset_main``  ``rst_n`` 0, 1 and 2 cycles after a request, falling across bytes 6 to 8,
+                released in front of byte 7 and a beam sample, held requests, reset
+                pulses in ``test_mode`` at every pipeline stage, and a clean restart
+``tap``         captures of four bypassed elements checked sample by sample, and gain
+                words that reach every Booth digit
+``discard``     table writes of the captured element after the capture, during it and
+                during its update, and writes to other elements that discard nothing
+==============  ==========================================================================
+
+13.2 Mutants
+------------
+
+The sign-off's mutant check runs the testbench on single faults drawn from
+the RTL. Its runs on run 16's partition and run 18's top left the survivors
+below, each listed with the test that now fails on it or the reason why no
+port can show it.
+
+=================  ================================================  ===========================================
+Level and number   Mutant                                            Test or reason
+=================  ================================================  ===========================================
+partition 2        ``operand_c1_q`` of the Farrow engine keeps its   No port can differ. Until its first load
+                   value through reset                               it is multiplied by a ``mu`` operand that
+                                                                     the same reset cleared.
+partition 24       ``operand_gain0`` of the predistorter keeps its   No port can differ. Its first product
+                   value through reset                               after reset travels with a valid bit and
+                                                                     a ``PD_ENABLE`` copy that the reset
+                                                                     cleared, so no holding register takes it.
+partition 93       ``cfg_rvalid`` keeps its value through reset      Seen at the partition's pin only from the
+                                                                     fall of ``rst_n`` to the next edge, which
+                                                                     loads 0. The top's bus master takes
+                                                                     ``cfg_rvalid`` only with an access
+                                                                     outstanding, and the same reset clears
+                                                                     that access, so no port of the top shows
+                                                                     it.
+top 7              positive saturation of the beam sum gives -1      ``extremes``, scenario ``limits``: element
+                   in ``u_partition2``                               8 must show a Q part of 8191
+top 26             the capture's observation read word keeps its     No port can differ. It is read only in the
+                   value through reset                               cycle after it loads, by a ring read and
+                                                                     by the update engine, whose last load
+                                                                     cycle takes the fresh word.
+top 27             port B of a table in ``u_partition0`` granted in  Port A never reads in two cycles in a row,
+                   a cycle with a port-A read                        so the grant comes one cycle early at
+                                                                     most and an access still completes within
+                                                                     the interface specification's one or two
+                                                                     cycles. The SRAM's functional model
+                                                                     returns the old word to a read at the edge
+                                                                     of a write, as the later write gives. Only
+                                                                     the two-port wrapper's assertion fails,
+                                                                     and the mutant check runs without
+                                                                     assertions.
+top 108            the ring node takes the handshake as idle while   ``ring``: the WRITE behind the waiting
+                   its own request is still up                       READ must get BUSY
+=================  ================================================  ===========================================
