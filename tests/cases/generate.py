@@ -6,9 +6,8 @@ generate.py : scenario vectors for the Mistassini-DBF testbench
 
 Run from the repository root as ``python3 tests/cases/generate.py``. It writes
 one folder per scenario (workload, apply, extremes, limits, capture, gaps,
-steps)
-under tests/cases/ and nothing outside it. The seeds are fixed, so every run gives
-the same files. Every file is plain $readmemh data in lower-case hex, one
+steps) under tests/cases/ and nothing outside it. The seeds are fixed, so
+every run gives the same files. Every file is plain $readmemh data in lower-case hex, one
 word per line, with no header:
 
     beam.hex           {beam0_i, beam0_q, beam1_i, beam1_q}, 12 bits each
