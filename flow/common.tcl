@@ -132,3 +132,77 @@ proc report_sram_hold {file} {
   close $handle
   return $worst
 }
+
+# ============================================================================
+# Register tracing
+# ============================================================================
+
+# Registers and macros reached from a list of nets through combinational
+# cells: forward to the inputs that the nets feed, or backward to the
+# outputs that drive them
+proc registers_reached {nets direction} {
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach next [$inst getITerms] {
+        set onward [expr {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]}]
+        if {$onward && [$next getNet] ne "NULL"} { lappend nets [$next getNet] }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Top registers that launch into or capture from a partition, through its
+# data pins
+proc partition_registers {} {
+  set inputs {}
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "element_partition"} continue
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      if {$name in {clk rst_n scan_en test_mode} || [regexp {^scan_(in|out)} $name]} continue
+      if {[$iterm isInputSignal]} { lappend inputs [$iterm getNet] }
+      if {[$iterm isOutputSignal]} { lappend outputs [$iterm getNet] }
+    }
+  }
+  set registers {}
+  foreach name [concat [registers_reached $inputs backward] [registers_reached $outputs forward]] {
+    if {![[[[ord::get_db_block] findInst $name] getMaster] isBlock]} { lappend registers $name }
+  }
+  return [lsort -unique $registers]
+}
+
+# The partition's insertion delay as its timing view gives it: the mean of
+# the clock pin's min and max clock-tree path, rising, at one corner
+proc partition_insertion {corner} {
+  set file build/element_partition/views/element_partition_$corner.lib
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} { error "$file has no clk pin" }
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> value]} {
+      error "$file gives no $kind at clk"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}

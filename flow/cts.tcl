@@ -48,6 +48,72 @@ proc ungated_root {net} {
   return ""
 }
 
+# A buffer between the loads of a net and the net, at x y (dbu)
+proc buffer_loads {loads master x y name} {
+  set block [ord::get_db_block]
+  set net [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  return $buffer
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc unique_name {prefix} {
+  return ${prefix}_[llength [[ord::get_db_block] getInsts]]
+}
+
+# ============================================================================
+# Clock ports
+# ============================================================================
+
+# Placement buffers long nets, the clock ports' too (run 18's top: clk
+# drove one buffer 664 um east of the port). They are taken out so that
+# the tree starts at the port.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [$block findBTerm [get_name $source]]
+  }
+}
+set port_buffers {}
+foreach bterm $clock_ports {
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+      lappend port_buffers [$inst getName]
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+if {[llength $port_buffers]} { remove_buffers {*}$port_buffers }
+
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
@@ -67,6 +133,22 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Partition clock pins
+# ============================================================================
+
+# The builder puts the partitions on its macro tree with the SRAMs, where
+# run 18's tree left their pins 0.10 ns apart and one at 1.16 ns of slew.
+# Their pins are taken off and get a trunk of their own after the tree.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [lsearch -exact $sram_macros [$master getName]] >= 0} continue
+  set iterm [$inst findITerm clk]
+  lappend partition_pins $iterm
+  $iterm disconnect
+}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
@@ -77,8 +159,8 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
   -sink_clustering_size $max_fanout \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none \
   -repair_clock_nets
 
@@ -116,45 +198,45 @@ foreach entry $sram_clocks {
   set box [$iterm getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
+  set near ""
+  set nearest ""
   foreach leaf $leaves {
     lassign $leaf net leaf_root x y
     if {$leaf_root ne $root} continue
-    if {[leaf_loads $net] >= $max_fanout} continue
     set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $net $distance] }
+    if {[leaf_loads $net] >= $max_fanout} continue
+    if {$near eq "" || $distance < [lindex $near 1]} { set near [list $net $distance] }
   }
-  # With every leaf full, a copy of the nearest leaf buffer is hung on that
-  # leaf's own parent net, beside the SRAM, and drives the SRAM pin alone.
-  if {$best eq ""} {
-    foreach leaf $leaves {
-      lassign $leaf net leaf_root x y
-      if {$leaf_root ne $root} continue
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
-    }
-    if {$best eq ""} {
-      write_db $build/6_cts_failed.odb
-      error "cts: no register leaf of $root for [[$iterm getInst] getName]"
-    }
-    set leaf_driver ""
-    foreach candidate [[lindex $best 0] getITerms] {
-      if {[$candidate isOutputSignal]} { set leaf_driver [$candidate getInst] }
-    }
+  if {$nearest eq ""} {
+    write_db $build/6_cts_failed.odb
+    error "cts: no register leaf of $root for [[$iterm getInst] getName]"
+  }
+
+  # A leaf with room more than 100 um away drives the SRAM pin through the
+  # whole wire (run 18's top: 694 um to the reference SRAM, 0.34 ns of slew
+  # at slow), and with every leaf full there is none. A copy of the nearest
+  # leaf buffer is then hung on that leaf's own parent net, beside the SRAM,
+  # and drives the SRAM pin alone.
+  set best $near
+  if {$near eq "" || [lindex $near 1] > [ord::microns_to_dbu 100.0]} {
+    set leaf_driver [[net_driver [lindex $nearest 0]] getInst]
     set parent [[$leaf_driver findITerm A] getNet]
-    if {[leaf_loads $parent] >= $max_fanout} {
-      write_db $build/6_cts_failed.odb
-      error "cts: no room on the register tree for [[$iterm getInst] getName]"
+    if {[leaf_loads $parent] < $max_fanout} {
+      set name [unique_name clkbuf_sram]
+      set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+      $buffer setLocation $px $py
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $net
+      set best [list $net 0]
     }
-    set name clkbuf_sram_[llength [$block getInsts]]
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $net
-    set best [list $net 0]
+  }
+  if {$best eq ""} {
+    write_db $build/6_cts_failed.odb
+    error "cts: no room on the register tree for [[$iterm getInst] getName]"
   }
   lassign $best net distance
   $iterm connect $net
@@ -174,7 +256,6 @@ close $handle
 # type at the group's centre.
 proc split_clock_net {net} {
   global max_fanout clock_buffers
-  set block [ord::get_db_block]
   set loads {}
   set driver ""
   foreach iterm [$net getITerms] {
@@ -201,19 +282,8 @@ proc split_clock_net {net} {
       incr sum_x [lindex $load 1]
       incr sum_y [lindex $load 2]
     }
-    set name clkbuf_split_[llength [$block getInsts]]
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
+    buffer_loads [lmap load $group {lindex $load 0}] $master \
+      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] [unique_name clkbuf_split]
   }
 }
 
@@ -233,11 +303,104 @@ foreach name $split_nets {
   split_clock_net [$block findNet $name]
 }
 
-detailed_placement
-set tree_cells [dict get [added_cells] clock]
+# ============================================================================
+# Clock port buffers
+# ============================================================================
+
+# Each clock port drives one buffer beside it and nothing else. At the top
+# the register tree and the partition trunk then share that stage. In the
+# partition the pin sees one buffer instead of a 960 um wire to the tree's
+# root (run 16), so the top's driver does not change the insertion delay
+# that the view gives.
+set root_buffer [[ord::get_db] findMaster $clock_root_buffer]
+set core [$block getCoreArea]
+foreach bterm $clock_ports {
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  set port_buffer([$bterm getName]) \
+    [buffer_loads [net_loads [$bterm getNet]] $root_buffer $x $y clkbuf_port_[$bterm getName]]
+}
 
 # ============================================================================
-# Timing repair with propagated clocks
+# Partition trunk
+# ============================================================================
+
+# The partition pins get a binary tree from the clk port buffer, run along
+# the strip's top row below them. Sibling branches have the same length and
+# the same number of stages, so the pins are matched by construction.
+set trunk_stages 0
+
+proc trunk_stage {net x y} {
+  global root_buffer trunk_stages
+  set block [ord::get_db_block]
+  set name [unique_name clkbuf_trunk]
+  set buffer [odb::dbInst_create $block $root_buffer $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  incr trunk_stages
+  return $branch
+}
+
+# Pins sorted by x, each {iterm x}; x is the centre of their span
+proc trunk_branch {net x pins} {
+  global trunk_y trunk_spacing
+  if {[llength $pins] == 1} {
+    [lindex $pins 0 0] connect $net
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  set groups [list [lrange $pins 0 $half-1] [lrange $pins $half end]]
+  set stages 1
+  foreach group $groups {
+    set centre [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2.0}]
+    set stages [expr {max($stages, int(ceil(abs($centre - $x) / $trunk_spacing)))}]
+  }
+  foreach group $groups {
+    set centre [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2.0}]
+    set branch $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set branch [trunk_stage $branch [expr {$x + ($centre - $x) * $stage / $stages}] $trunk_y]
+    }
+    trunk_branch $branch $centre $group
+  }
+}
+
+if {[llength $partition_pins]} {
+  set pins {}
+  foreach iterm $partition_pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $iterm $x]
+  }
+  set pins [lsort -integer -index 1 $pins]
+  set trunk_y 0
+  foreach row [$block getRows] {
+    set trunk_y [expr {max($trunk_y, [[$row getBBox] yMin])}]
+  }
+  set trunk_spacing [ord::microns_to_dbu $trunk_step]
+
+  # Feed from the port buffer to the centre of the pins' span
+  lassign [[$port_buffer(clk) findITerm X] getAvgXY] found start_x start_y
+  set centre [expr {([lindex $pins 0 1] + [lindex $pins end 1]) / 2.0}]
+  set length [expr {abs($centre - $start_x) + abs($trunk_y - $start_y)}]
+  set stages [expr {int(ceil($length / $trunk_spacing))}]
+  set net [[$port_buffer(clk) findITerm X] getNet]
+  set register_side [net_loads $net]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set net [trunk_stage $net [expr {$start_x + ($centre - $start_x) * $stage / $stages}] \
+      [expr {$start_y + ($trunk_y - $start_y) * $stage / $stages}]]
+  }
+  trunk_branch $net $centre $pins
+}
+
+detailed_placement
+
+# ============================================================================
+# Skew
 # ============================================================================
 
 # The SDC is read again once the tree exists: clocks are propagated and the
@@ -245,6 +408,114 @@ set tree_cells [dict get [added_cells] clock]
 set ::clock_tree_built 1
 read_mode_sdc flow
 estimate_parasitics -placement
+
+# Register and SRAM clock pins of clk, with their late arrival at slow
+proc clock_sinks {} {
+  global clock_gate_cell
+  set sinks {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[get_name [[$pin instance] cell]] in [list $clock_gate_cell element_partition]} continue
+    lappend sinks [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Sinks are grouped by the cell that drives them. A group whose pins all
+# arrive more than the level's window before the latest sink gets one
+# buffer stage, about 0.11 ns at slow: in front of its driver when that
+# drives sinks alone, otherwise in front of the group. A group that the
+# stage would make the latest is left as it is.
+set pad_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set pad_delay 0.11
+set pad_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [dict create]
+  set sinks_of [dict create]
+  set latest 0.0
+  foreach entry [clock_sinks] {
+    lassign $entry pin arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} continue
+    dict lappend arrivals $driver $arrival
+    dict lappend sinks_of $driver $iterm
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set padded 0
+  dict for {driver times} $arrivals {
+    if {[tcl::mathfunc::max {*}$times] + $pad_delay > $latest} continue
+    if {[tcl::mathfunc::min {*}$times] >= $latest - $clock_window} continue
+    set inst [$driver getInst]
+    set leaf 1
+    foreach load [net_loads [$driver getNet]] {
+      set master [[$load getInst] getMaster]
+      if {!([$master isSequential] || [$master isBlock]) || [$master getName] eq $clock_gate_cell} { set leaf 0 }
+    }
+    set loads [dict get $sinks_of $driver]
+    if {$leaf} {
+      set loads [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+    }
+    lassign [$inst getLocation] x y
+    buffer_loads $loads $pad_buffer $x $y [unique_name clkbuf_pad]
+    incr padded
+  }
+  incr pad_buffers $padded
+  estimate_parasitics -placement
+  if {!$padded} break
+}
+
+# ============================================================================
+# Balance against the partitions
+# ============================================================================
+
+# Top registers that talk to a partition are balanced to the partitions'
+# mean register arrival, their mean pin arrival plus the insertion delay
+# that the partition's view gives. A buffer goes in after the clk port
+# buffer, on the trunk or on the register side, whichever is early, until
+# the two are within 0.05 ns or the next stage would overshoot.
+set balance_stages 0
+if {[llength $partition_pins]} {
+  set insertion [partition_insertion $slow_corner]
+  set boundary {}
+  foreach name [partition_registers] {
+    foreach pin_name {CLK A_CLK B_CLK} {
+      set iterm [[$block findInst $name] findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend boundary [get_pins $name/$pin_name] }
+    }
+  }
+  set pin_list [lmap iterm $partition_pins {get_pins [[$iterm getInst] getName]/clk}]
+  set port_net [[$port_buffer(clk) findITerm X] getNet]
+  set trunk_side {}
+  foreach load [net_loads $port_net] {
+    if {$load ni $register_side} { lappend trunk_side $load }
+  }
+  lassign [$port_buffer(clk) getLocation] x y
+  set last 0.0
+  for {set stage 0} {$stage < 16} {incr stage} {
+    set offset [expr {[mean_arrival $boundary] - [mean_arrival $pin_list] - $insertion}]
+    if {abs($offset) <= 0.05 || $offset * $last < 0} break
+    set last $offset
+    if {$offset > 0} {
+      set buffer [buffer_loads $trunk_side $root_buffer $x $y [unique_name clkbuf_balance]]
+      set trunk_side [list [$buffer findITerm A]]
+    } else {
+      set buffer [buffer_loads $register_side $root_buffer $x $y [unique_name clkbuf_balance]]
+      set register_side [list [$buffer findITerm A]]
+    }
+    incr balance_stages
+    estimate_parasitics -placement
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+set tree_cells [dict get [added_cells] clock]
 timing_row $summary "tree built"
 report_clock_skew -setup -digits 3 > $build/reports/cts_skew.txt
 
@@ -290,6 +561,9 @@ set added [added_cells]
 puts $summary ""
 puts $summary [format "%-34s %d" "clock tree cells" $tree_cells]
 puts $summary [format "%-34s %s" "clock nets split for fanout" [llength $split_nets]]
+puts $summary [format "%-34s %d" "partition trunk stages" $trunk_stages]
+puts $summary [format "%-34s %d" "skew pad buffers" $pad_buffers]
+puts $summary [format "%-34s %d" "balance stages" $balance_stages]
 dict for {kind count} $added {
   if {$kind ne "clock"} { puts $summary [format "%-34s %d" "$kind buffers (all stages)" $count] }
 }

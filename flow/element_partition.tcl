@@ -100,6 +100,22 @@ set scan_chains {
 }
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Buffers up to 300 um apart and clusters up to 100 um across put the
+# registers within 0.28 ns of each other at 1.48 ns from the pin, where 100
+# and 60 um gave 0.45 ns at 1.80 ns (run 16's placed partition, estimates).
+set cts_buffer_distance 300
+set cts_cluster_diameter 100
+
+# Targets at slow and fast: every register and table SRAM clock pin within
+# the window of the mean register arrival, and that mean at most the limit
+# after the clock pin (ns).
+set clock_window        0.15
+set insertion_limit     1.6
+
+# ============================================================================
 # Routing
 # ============================================================================
 

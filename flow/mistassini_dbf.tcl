@@ -122,6 +122,24 @@ set scan_chains {
 }
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+set cts_buffer_distance 200
+set cts_cluster_diameter 100
+
+# The partition trunk has a stage at least every 500 um.
+set trunk_step          500
+
+# Targets at slow and fast: the four partition pins within the spread
+# limit, every clk register and capture SRAM clock pin within the window
+# of the partitions' mean register arrival, and the mean pin arrival at
+# most the limit (ns).
+set pin_spread_limit    0.05
+set clock_window        0.15
+set insertion_limit     1.5
+
+# ============================================================================
 # Routing
 # ============================================================================
 
