@@ -274,7 +274,9 @@ signoff:
 	  bash scripts/scan_shift_sim.sh $$level || failed="$$failed scan_shift_sim:$$level"; \
 	  bash scripts/reset_sim.sh $$level || failed="$$failed reset_sim:$$level"; \
 	  LEVEL=$$level $(OPENROAD) scripts/ir_drop.tcl || failed="$$failed ir_drop:$$level"; \
-	  LEVEL=$$level $(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report:$$level"; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    LEVEL=$$level CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report:$$level:$$corner"; \
+	  done; \
 	  LEVEL=$$level $(OPENROAD) scripts/check_targets.tcl || failed="$$failed targets:$$level"; \
 	done; \
 	THREADS=$(THREADS) $(STA) scripts/flat_timing.tcl || failed="$$failed flat_timing"; \
