@@ -470,10 +470,22 @@ South pin field                two clusters in the gaps between the capture SRAM
 ===============================
 
 The top-level tree runs from ``clk`` on the west edge along the strip to the
-four partition clock pins and to the top's own sinks. Top-level registers that
-talk to a partition are balanced to the partition's insertion delay as its
-timing view gives it. ``ring_clk`` drives a small tree at the strip's west end.
-In each partition the table SRAMs' clock pins join the register tree.
+four partition clock pins and to the top's own sinks. The pin drives one buffer
+beside it, which feeds both the register tree and a trunk to the partition
+pins. The trunk runs in the strip's top row below the partitions as a binary
+tree. A feed reaches the centre of the four pins, and two branches of 710.4 um
+and four of 355.2 um lead on to them, with the same number of buffer stages on
+every branch of a level, so the pins are matched by construction. Top-level
+registers that talk to a partition are balanced to the partition's insertion
+delay as its timing view gives it, by buffer stages after the pin buffer on
+whichever side is early. ``ring_clk`` drives a small tree at the strip's west
+end.
+
+In each partition the clock pin also drives one buffer beside it, so the top
+sees one small load and the view's insertion delay does not depend on the
+top's driver. The table SRAMs' clock pins join the register tree. At both
+levels a group of sinks that arrives early gets one more buffer stage until
+the level's window (section 9.1) is met.
 
 Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
 Metal5 straps and TopMetal1 straps, and their supply pins are the TopMetal1
@@ -484,6 +496,61 @@ routes up to TopMetal1 and continues the partitions' TopMetal1 straps through
 the strip. Its Metal5 straps cross the capture SRAMs' upright Metal4 bars.
 TopMetal2 belongs to the chip. The static IR-drop limit of 2% per rail is
 shared as 1.2% inside a partition and 0.8% at the top.
+
+9.1 Clock targets
+-----------------
+
+Every port budget of the partition counts from its mean register arrival, and
+the top keeps the rest of each boundary path. The split holds only if the top
+register at the other end of the path is clocked at that same mean. A top
+register clocked late gives the difference from the paths that it launches to
+the partition and takes it from the paths that it captures, and an early one
+does the reverse. The shares were sized without room for this. The broadcast
+and configuration inputs leave the top 3.0 ns for about 0.5 ns of clock to
+output and 2.5 ns of strip wiring, and the element outputs leave it 1.2 ns of
+strip ahead of its 2.6 ns port budget.
+
+Skew across the boundary is therefore held to the window that sign-off allows
+registers on port paths, 2% of the period (0.15 ns), on either side of one
+reference arrival. At the top the reference is the partitions' mean register
+arrival, which is their mean clock pin arrival plus the insertion delay of the
+view (the mean of the clock pin's minimum and maximum clock-tree path). Every
+``clk`` register of the top is held to it, not only those at a partition,
+because the element outputs' strip share also assumes that the top's own mean,
+from which its port budgets count, equals the partitions'. In the partition
+the reference is its own mean register arrival, so that the single insertion
+figure of the view stands for every port register.
+
+The four partition pins are matched to a third of the window. The broadcast
+reaches all four from one launch, so their spread narrows the setup and hold
+window of every broadcast and configuration path at once.
+
+Insertion delay costs 5% of itself at each end of a path whose clock paths
+part early (the OCV derate), and the top's trunk and register tree part at the
+pin buffer. Insertion is therefore limited to what the distances need, with
+one buffer stage (about 0.12 ns at slow) to spare. The partition's sinks lie
+up to 1.5 mm from its clock pin and need about 1.48 ns. Each partition pin is
+2.4 mm of trunk from ``clk``, which takes about 1.39 ns with a stage every
+500 um. ``ring_clk`` has no target, because its only paths are its own and
+the bounded crossings.
+
+The targets are listed below. They apply at slow and at fast, to the late
+rising arrival with the SDC's derates and propagated clocks.
+
+=================  =========================================================  ==============
+Level              Item                                                       Target
+=================  =========================================================  ==============
+element_partition  every register and table SRAM clock pin, against the mean  within 0.15 ns
+                   register arrival
+element_partition  mean register arrival after the clock pin                  at most 1.6 ns
+mistassini_dbf     spread of the four partition clock pins                    at most 0.05 ns
+mistassini_dbf     mean partition clock pin arrival                           at most 1.5 ns
+mistassini_dbf     every ``clk`` register and capture SRAM clock pin,         within 0.15 ns
+                   against the partitions' mean register arrival
+=================  =========================================================  ==============
+
+The project's clock report checks a level's database against them at one
+corner a run and fails on a miss.
 
 10. Test
 ========
