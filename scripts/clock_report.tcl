@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # Run from the repository root:
-#   LEVEL=element_partition [ODB=...] [CORNER=...] openroad -no_init -exit scripts/clock_report.tcl
-# The SPEF of the final database is read where it exists; other databases
-# are timed with placement estimates. Exits 1 on any missed target.
+#   LEVEL=element_partition [ODB=...] [CORNER=...] [SPEF=...] openroad -no_init -exit scripts/clock_report.tcl
+# The SPEF given, or else the final database's own, is read where it
+# exists; other databases are timed with placement estimates. Exits 1 on
+# any missed target.
 
 proc fail {message} {
   puts stderr "clock_report: $message"
@@ -46,7 +47,11 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_platform_rc
 set spef $build/spef/$corner.spef
-if {[file tail $odb] eq "8_final.odb" && [file readable $spef]} {
+if {[info exists ::env(SPEF)]} {
+  if {![file readable $::env(SPEF)]} { fail "cannot read $::env(SPEF)" }
+  read_spef -corner $corner $::env(SPEF)
+  set parasitics "extracted ($::env(SPEF))"
+} elseif {[file tail $odb] eq "8_final.odb" && [file readable $spef]} {
   read_spef -corner $corner $spef
   set parasitics "extracted ($spef)"
 } else {
