@@ -35,8 +35,10 @@ SPEF. RTL and the technology set-up are frozen (RTL at 898affe with three
 later update-engine changes, each with its report line in plan 12.4;
 set-up at 87bb1f0, plan section 11). Flat timing across both levels passes
 (+0.011 ns setup at slow, +0.022 ns hold at fast), and so do the scan,
-reset, IR and target scripts at both levels. The open item stands in
-`signoff/pending`, and each figure names its run in `runs/runs.rst`.
+reset, IR and target scripts at both levels. The clock report, which now
+holds each level to the skew and insertion targets of plan 9.1, fails on
+both final databases. The open items stand in `signoff/pending`, and each
+figure names its run in `runs/runs.rst`.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -62,6 +64,7 @@ reset, IR and target scripts at both levels. The open item stands in
 | Static IR drop 2% per rail (1.2% partition, 0.8% top) | partition 0.036% (run 16), top 0.074% (run 18), sign-off at the workload activity; own script at activity 0.2: partition 0.149% (run 16), top 0.122% (run 18) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels (partition run 16, top run 18) | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
 | Flat timing across the hierarchy | setup +0.011 ns at slow (inside the partition; worst boundary path +0.335 ns), hold +0.022 ns at fast (run 18) | `scripts/flat_timing.tcl` | met |
+| Clock skew and insertion (plan 9.1) | runs 16 and 18 miss: top partition pins 0.548 ns apart, top registers +0.565 ns from the partitions' mean register arrival, partition insertion 1.853 ns; the new trees meet every target at the clock-tree stage (runs/r13), not yet routed | `scripts/clock_report.tcl` | open |
 | Technology set-up: RC within 5% on 200 paths, margins not optimistic | 20 of 200 paths outside 5% (all on the configuration bus), no margin optimistic; three attempts missed; set-up frozen at commit 87bb1f0 | `scripts/correlate_setup.tcl`, run 16, plan 11.2 | open: path bar |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
