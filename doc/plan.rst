@@ -510,9 +510,9 @@ and configuration inputs leave the top 3.0 ns for about 0.5 ns of clock to
 output and 2.5 ns of strip wiring, and the element outputs leave it 1.2 ns of
 strip ahead of its 2.6 ns port budget.
 
-Skew across the boundary is therefore held to the window that sign-off allows
-registers on port paths, 2% of the period (0.15 ns), on either side of one
-reference arrival. At the top the reference is the partitions' mean register
+Skew across the boundary is therefore held to 2% of the period (0.15 ns) on
+either side of one reference arrival, the share of the period that sign-off
+also names for registers on port paths. At the top the reference is the partitions' mean register
 arrival, which is their mean clock pin arrival plus the insertion delay of the
 view (the mean of the clock pin's minimum and maximum clock-tree path). Every
 ``clk`` register of the top is held to it, not only those at a partition,
@@ -529,7 +529,7 @@ Insertion delay costs 5% of itself at each end of a path whose clock paths
 part early (the OCV derate), and the top's trunk and register tree part at the
 pin buffer. Insertion is therefore limited to what the distances need, with
 one buffer stage (about 0.12 ns at slow) to spare. The partition's sinks lie
-up to 1.5 mm from its clock pin and need about 1.48 ns. Each partition pin is
+up to 2 mm of wire from its clock pin and need about 1.48 ns. Each partition pin is
 2.4 mm of trunk from ``clk``, which takes about 1.39 ns with a stage every
 500 um. ``ring_clk`` has no target, because its only paths are its own and
 the bounded crossings.
