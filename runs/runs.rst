@@ -331,3 +331,5 @@ The records are in the files of this folder, one a run or a pair of runs:
   and both levels built by ``make signoff`` from a clean checkout.
 * ``r10_electrical_rounds.rst``: runs 17 and 18, the electrical rounds after
   the top's ECO and its sign-off.
+* ``r13_clock_targets.rst``: the clock trees of run 19's placed partition and
+  of the top of runs 16 to 18 against the skew and insertion targets.
