@@ -100,33 +100,46 @@ foreach inst [$block getInsts] {
 # Global routes
 # ============================================================================
 
-# The guides that the database keeps predate the route stage's antenna
-# diodes, and a repair that reads them stops (RSZ-0074). A level that is
-# routed again from scratch takes a full global route, whose guides also
-# follow the last round's antenna moves (run 15's partition stopped with
-# GRT-0703 on them). Otherwise every net with a diode is routed again
-# globally, which leaves its wires alone.
-if {![info exists eco_route_from_scratch]} {
-  set eco_route_from_scratch 0
+# A level routes the nets that a round changes in one of three ways
+# (eco_route):
+#   changed   only those nets, over the guides and wires of the others
+#   diodes    the same, after every net with a diode is routed again globally
+#   scratch   every net, from a full global route
+# The diodes way is for guides that predate the route stage's antenna
+# diodes, which stopped a repair (RSZ-0074). Note that the end of an
+# incremental global route drops the wires of each net that it routes, so
+# that way also detail-routes every diode net again (1,542 nets at the top).
+# The top's partition-pin diodes are placed before its global route, so its
+# guides reach them. A full global route also follows the last round's
+# antenna moves (run 15's partition stopped with GRT-0703 on them).
+if {![info exists eco_route]} {
+  set eco_route diodes
 }
 set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
 set_platform_route_adjustment
 foreach {layer value} $level_route_adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
-if {$eco_route_from_scratch} {
-  global_route -congestion_iterations 50 -allow_congestion
-} else {
-  global_route -start_incremental
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne [lindex $antenna_cell 0]} continue
-    set iterm [$inst findITerm [lindex $antenna_cell 1]]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    $iterm disconnect
-    $iterm connect $net
+switch $eco_route {
+  scratch {
+    global_route -congestion_iterations 50 -allow_congestion
   }
-  global_route -end_incremental
+  diodes {
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne [lindex $antenna_cell 0]} continue
+      set iterm [$inst findITerm [lindex $antenna_cell 1]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+  }
+  changed {}
+  default {
+    error "eco: eco_route is $eco_route, not changed, diodes or scratch"
+  }
 }
 global_route -start_incremental
 
@@ -402,12 +415,10 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 
 # A level can be routed again in full, global route included. Run 14's
-# top changed about 250 nets in the strip and kept the other guides, and
-# the router then took 37 minutes and stalled on its antenna round (and
-# stalled at 227 markers on the guides of the incremental route in run 15),
-# where the route stage took 8 minutes from a full global route. The
-# partition routes only its changed nets, as in run 14, which keeps the
-# extraction of the others. A round that changed nothing keeps its wires.
+# top kept the guides and took 37 minutes, stalling on its antenna round,
+# and run 15's stalled at 227 markers, where the route stage took 8 minutes
+# from a full global route. Both had routed the diode nets again first. A
+# round that changed nothing keeps its wires.
 proc destroy_signal_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -424,10 +435,15 @@ proc route_from_scratch {report} {
   global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report
 }
 
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} { incr unrouted }
+}
+
 set route_args [list -output_drc ${prefix}_drc.rpt -verbose 1]
 set routed [expr {$rerouted > 0 || [llength $moved] > 0}]
 if {$routed} {
-  if {$eco_route_from_scratch} {
+  if {$eco_route eq "scratch"} {
     route_from_scratch ${prefix}_congestion.rpt
     repair_antennas [lindex $antenna_cell 0] -iterations 3 -ratio_margin 30
     detailed_placement
@@ -482,6 +498,7 @@ puts $summary [format "%-34s %d" "of which macro-output buffers" $macro_buffers]
 puts $summary [format "%-34s %d" "cells resized" $resized]
 puts $summary [format "%-34s %d" "cells moved out of keep-outs" [llength $moved]]
 puts $summary [format "%-34s %d" "nets rerouted" $rerouted]
+puts $summary [format "%-34s %d" "nets without wires at the route" $unrouted]
 puts $summary [format "%-34s %d" "router violations" $violations]
 puts $summary [format "%-34s %d" "antenna nets" $antenna_nets]
 puts $summary [format "%-34s %d" "antenna repair rounds" $rounds]

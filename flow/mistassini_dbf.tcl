@@ -145,6 +145,7 @@ set level_route_adjustment {
 # cfg_addr[5] and its extraction -0.27 ns.
 set eco_setup_margin    0.35
 
-# Each ECO round routes the strip again from a full global route, since an
-# incremental route of its changed nets stalled (runs 14 and 15).
-set eco_route_from_scratch 1
+# Each ECO round routes only the nets that it changed, over the guides and
+# wires of the others. Runs 14 and 15 routed every partition-pin diode net
+# again first, which drops their wires too, and their routers stalled.
+set eco_route           changed
