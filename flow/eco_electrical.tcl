@@ -115,23 +115,29 @@ foreach inst [$block getInsts] {
 # Global routes
 # ============================================================================
 
-# The stored guides predate the last antenna diodes, so every net with a
-# diode is routed again globally, which leaves its wires alone.
+# The level's eco_route as in the ECO rounds. The diodes way routes every
+# net with a diode again globally, and so drops its wires, because the
+# stored guides predate the last antenna diodes.
+if {![info exists eco_route]} {
+  set eco_route diodes
+}
 set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
 set_platform_route_adjustment
 foreach {layer value} $level_route_adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
-global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne [lindex $antenna_cell 0]} continue
-  set iterm [$inst findITerm [lindex $antenna_cell 1]]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} continue
-  $iterm disconnect
-  $iterm connect $net
+if {$eco_route ne "changed"} {
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $antenna_cell 0]} continue
+    set iterm [$inst findITerm [lindex $antenna_cell 1]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
 }
-global_route -end_incremental
 global_route -start_incremental
 
 est::set_parasitics_src placement
