@@ -95,7 +95,7 @@ ECO_INPUTS       := $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/comm
 ELECTRICAL_INPUTS := $(BUILD)/7_eco_4.odb flow/eco_electrical.tcl flow/extract.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 FINAL_INPUTS     := $(BUILD)/7_eco.odb flow/final.tcl flow/stream.py flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 VIEWS_INPUTS     := $(BUILD)/8_final.odb $(foreach c,$(CORNERS),$(BUILD)/spef/$(c).spef) \
-  flow/views.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+  flow/views.tcl flow/pin_antennas.py flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 
 # The top links the partition by its views.
 ifeq ($(LEVEL),$(TOP))

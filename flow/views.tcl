@@ -120,3 +120,7 @@ if {!$replaced} { error "views: no TopMetal1 obstruction in $lef" }
 set handle [open $lef w]
 puts $handle [join $output \n]
 close $handle
+
+# Antenna data on the pins, from this database. The database's Tcl commands
+# give no antenna areas of a master pin, so a Python session reads them.
+exec openroad -python -no_init -exit -threads $::env(THREADS) flow/pin_antennas.py >@ stdout 2>@ stderr
