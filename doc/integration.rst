@@ -87,3 +87,30 @@ shifting. Scan shift runs both clocks at 25 MHz from their own pins.
 The block is one node of the chip's register ring. A frame passes the block in
 one ``ring_clk`` cycle, so each node adds one cycle to the ring's latency. The
 frame format and the register map are in the interface specification.
+
+7. Antenna data
+===============
+
+The block's LEF abstract carries antenna data on every signal pin, written
+from the routed database. The statements are listed below.
+
+===========================  ==============================================================
+Statement                    Value
+===========================  ==============================================================
+``ANTENNAGATEAREA``          Inputs. The sum of the gate areas that the pin's net reaches
+                             inside the block.
+``ANTENNADIFFAREA``          Outputs, from the driving cell's output, and inputs whose net
+                             reaches a diode inside the block.
+``ANTENNAPARTIALMETALAREA``  Every pin. Metal of the pin's net inside the block, per layer.
+``ANTENNAPARTIALCUTAREA``    Every pin. Cuts of the pin's net inside the block, per layer.
+===========================  ==============================================================
+
+The layer named with a gate or diffusion area is the highest metal that the
+net uses inside the block, since a wire on the pin meets those gates and
+diodes only from that layer up. The kit's rules are cumulative on metal
+(ratio 200, relaxed by connected diffusion) and per layer on cuts. Note that
+OpenROAD's ``check_antennas`` reads only the gate and diffusion areas of a
+macro pin and leaves the partial areas out.
+
+An input without ``ANTENNADIFFAREA`` has no diode inside the block, and the
+chip's antenna repair must protect the gates behind it.

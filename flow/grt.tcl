@@ -22,12 +22,12 @@ set start [clock seconds]
 # Partition antennas
 # ============================================================================
 
-# The partition's abstract has no antenna values, so a top net that crosses
-# its edge can break the rule in the GDS while check_antennas passes. Each
-# partition input gets a diode in the strip just below its pin, and each
-# gate that a partition drives gets one beside it. They come before the
-# first parasitic estimate: added after it, repair_design stopped with
-# EST-0104 (inconsistent parasitics state).
+# Each partition input gets a diode in the strip just below its pin, and
+# each gate that a partition drives gets one beside it. They date from
+# abstracts without antenna data and stay until a top is built on
+# partitions with their own input diodes. They come before the first
+# parasitic estimate: added after it, repair_design stopped with EST-0104
+# (inconsistent parasitics state).
 set diode_master [[ord::get_db] findMaster [lindex $antenna_cell 0]]
 set diode_pin [lindex $antenna_cell 1]
 set diodes 0

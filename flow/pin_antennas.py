@@ -173,11 +173,13 @@ inputs = [name for name in figures if block.findBTerm(name).getIoType() == "INPU
 outputs = [name for name in figures if block.findBTerm(name).getIoType() == "OUTPUT"]
 bare = [name for name in inputs if figures[name][1] <= 0.0]
 undriven = [name for name in outputs if figures[name][2] <= 0.0]
+protected = [name for name in inputs if figures[name][2] > 0.0]
 gates = sorted(figures[name][1] for name in inputs)
 print(f"pin_antennas: {len(inputs)} inputs, {len(outputs)} outputs written to {lef_file}")
 if gates:
     print(f"pin_antennas: input gate area {gates[0]:.4f} to {gates[-1]:.4f} um2")
 print(f"pin_antennas: {len(bare)} inputs reach no gate, {len(undriven)} outputs reach no diffusion")
+print(f"pin_antennas: {len(protected)} inputs reach diffusion")
 print(f"pin_antennas: {len(set(macro_pins))} pins reach a macro pin, whose inside metal is not counted")
 print(f"pin_antennas: {len(joined_above)} pins joined above their own layer")
 for name in bare + undriven:

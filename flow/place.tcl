@@ -37,6 +37,55 @@ foreach line [split $sdc_log \n] {
 }
 
 # ============================================================================
+# Input diodes
+# ============================================================================
+
+# Each partition input gets a diode on one of the two rows above its pin,
+# the rows taken in turn so that pins 0.96 um apart fit. A parent's wire on
+# the pin then meets the diode from the pin's own layer up (run 18's top,
+# with the abstract's gate areas in view: four broadcast inputs over 200 on
+# Metal3). The diodes are fixed before global placement, which leaves room
+# for them. Added later and legalized, they lay 70 um from their pins
+# (median), since the port buffers fill the rows there. The clock input gets none,
+# because the tree builder crashed on a diode on the clock net (segfault in
+# its macro latency balancing).
+set input_diodes {}
+if {$level eq "element_partition"} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set diode_master [[ord::get_db] findMaster [lindex $antenna_cell 0]]
+  set half_width [expr {[$diode_master getWidth] / 2}]
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows [list [[$row getBBox] yMin] [$row getOrient] [[$row getBBox] xMin] [$row getSpacing]]
+  }
+  set rows [lrange [lsort -integer -index 0 -unique $rows] 0 1]
+
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set box [$bterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $bterm]
+  }
+
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin centre bterm
+    set index [llength $input_diodes]
+    lassign [lindex $rows [expr {$index % 2}]] row_y orient row_x site
+    set x [expr {$row_x + ($centre - $half_width - $row_x) / $site * $site}]
+    set inst [odb::dbInst_create $block $diode_master input_antenna_$index]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    lappend input_diodes [list $inst $bterm]
+  }
+  global_connect
+}
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
@@ -213,6 +262,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The input diodes join their pins' nets only now. Buffering moves every
+# load of a net, so joined before buffer_ports and repair_design they would
+# end up behind a port or fanout buffer (scan_en's in a trial).
+foreach pair $input_diodes {
+  lassign $pair inst bterm
+  [$inst findITerm [lindex $antenna_cell 1]] connect [$bterm getNet]
+}
 
 # Setup repair against the stage's margin, so that the clock tree and the
 # routes start with the slack they are expected to take away.

@@ -331,3 +331,5 @@ The records are in the files of this folder, one a run or a pair of runs:
   and both levels built by ``make signoff`` from a clean checkout.
 * ``r10_electrical_rounds.rst``: runs 17 and 18, the electrical rounds after
   the top's ECO and its sign-off.
+* ``r14_boundary_antennas.rst``: antenna data in the abstracts and diodes at
+  the partition's inputs, with a trial on run 19's floorplan.

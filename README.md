@@ -36,7 +36,10 @@ later update-engine changes, each with its report line in plan 12.4;
 set-up at 87bb1f0, plan section 11). Flat timing across both levels passes
 (+0.011 ns setup at slow, +0.022 ns hold at fast), and so do the scan,
 reset, IR and target scripts at both levels. The open item stands in
-`signoff/pending`, and each figure names its run in `runs/runs.rst`.
+`signoff/pending`, and each figure names its run in `runs/runs.rst`. Run
+18's top passed sign-off's antenna check against an abstract without
+antenna data. Read against the partition's abstract with that data, it
+fails on four nets at partition inputs (runs/r14).
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -53,7 +56,7 @@ reset, IR and target scripts at both levels. The open item stands in
 | Port budgets and skew at port registers | pass at both levels (runs 16 and 18) | sign-off `constrained`, `clocks` | met |
 | Slew, capacitance, fanout | 0 pins over at both levels (partition run 16, top run 18; the top's run 16 had 4 slew and 3 load pins over) | sign-off `electrical` | met |
 | DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (partition run 16, top run 18; the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
-| Routing, antennas | 0 router violations and 0 antenna nets at both levels (runs 16 and 18); partition inputs are not checked by sign-off for want of antenna data in the abstract | sign-off `routing`, `antenna` | met |
+| Routing, antennas | 0 router violations and 0 antenna nets at both levels (runs 16 and 18), judged without antenna data in the partition's abstract; with the data, run 18's top shows 4 nets over the limit at partition inputs, which the partition's input diodes clear in a trial (runs/r14) | sign-off `routing`, `antenna` | open until the next build |
 | Outline about 3:2, long edge south | 2840.96 x 1915 um (1.48:1), die 5.440 mm2 | floorplan | met |
 | Partitions at 52% utilization | 51.7% at floorplan (52% gives 680.64 x 1507.44 um, plan 12.2) | target check (partition 0 of 406 missed in run 16, top 0 of 596 in run 18) | met |
 | Channels at most 30 um | 29.76 um | target check | met |
@@ -71,11 +74,12 @@ targets with the floorplan's keep-out blockage past the SRAMs' ends. Sign-off
 times the standard cells with the flow platform's copy of the Liberty
 (revision 0.1.3), while the technology set-up and the flat timing script use
 the kit's (revision 0.1.4), which reads up to 0.21 ns slower on the
-partition's worst paths (runs/r09, section 5). A probe with a stricter copy
-of the kit's antenna deck on run 15's top GDS marked three gates inside
-`u_partition0` at ratios of 202.6, 211.7 and 259.2 against 200; sign-off
-does not judge those nets, they were not traced, and the probe was not
-repeated on runs 16 to 18.
+partition's worst paths (runs/r09, section 5). Both abstracts now carry pin
+antenna data, and antennas are judged by sign-off's own check alone. Read
+against run 16's abstract with that data, run 18's routed top fails it on
+four broadcast nets (ratios 265.6 to 401.8 against 200 on Metal3). Every
+partition input but `clk` now gets a diode beside its pin, which clears
+them in a trial on run 19's floorplan (runs/r14).
 
 ## Documents
 
