@@ -267,10 +267,29 @@ and SPEF.
 9. Antenna data
 ===============
 
-The abstracts carry no antenna data yet. It is being added to the views
-stage and will appear as antenna gate and diffusion areas on the pins of
-both abstracts in ``build/handoff``. Until then the chip cannot check the
-antenna ratio of its wires that end on a block pin.
+The block's LEF abstract carries antenna data on every signal pin, written
+from the routed database. The statements are listed below.
+
+===========================  ==============================================================
+Statement                    Value
+===========================  ==============================================================
+``ANTENNAGATEAREA``          Inputs. The sum of the gate areas that the pin's net reaches
+                             inside the block.
+``ANTENNADIFFAREA``          Outputs, from the driving cell's output, and inputs whose net
+                             reaches a diode inside the block.
+``ANTENNAPARTIALMETALAREA``  Every pin. Metal of the pin's net inside the block, per layer.
+``ANTENNAPARTIALCUTAREA``    Every pin. Cuts of the pin's net inside the block, per layer.
+===========================  ==============================================================
+
+The layer named with a gate or diffusion area is the highest metal that the
+net uses inside the block, since a wire on the pin meets those gates and
+diodes only from that layer up. The kit's rules are cumulative on metal
+(ratio 200, relaxed by connected diffusion) and per layer on cuts. OpenROAD's
+``check_antennas`` reads only the gate and diffusion areas of a macro pin and
+leaves the partial areas out.
+
+An input without ``ANTENNADIFFAREA`` has no diode inside the block, and the
+chip's antenna repair must protect the gates behind it.
 
 10. Kit revisions
 =================

@@ -331,7 +331,11 @@ The records are in the files of this folder, one a run or a pair of runs:
   and both levels built by ``make signoff`` from a clean checkout.
 * ``r10_electrical_rounds.rst``: runs 17 and 18, the electrical rounds after
   the top's ECO and its sign-off.
+* ``r12_top_eco_incremental.rst``: the top's ECO rounds routing only the
+  nets that they change, on run 16's routed top.
 * ``r13_clock_targets.rst``: the clock trees of run 19's placed partition and
   of the top of runs 16 to 18 against the skew and insertion targets.
+* ``r14_boundary_antennas.rst``: antenna data in the abstracts and diodes at
+  the partition's inputs, with a trial on run 19's floorplan.
 * ``r15_mutants.rst``: the mutant survivors of runs 16 and 18 and the
   testbench runs added for them.
