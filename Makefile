@@ -292,23 +292,22 @@ handoff:
 # ============================================================================
 
 # Both levels to GDS and views, the sign-off command on each, then the
-# project's own scripts. Every step runs, and the recipe fails at the end if
-# any of them failed.
+# project's own scripts. The partition's checks (scripts/level_checks.sh)
+# run while the top is built, since the top only reads the partition's
+# views. Every step runs, and the recipe fails at the end if any failed.
 signoff:
-	$(MAKE) all THREADS=$(THREADS)
-	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS)
+	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
 	@failed=""; \
-	for level in $(PARTITION) $(TOP); do \
-	  signoff run signoff/$$level.toml --record || failed="$$failed signoff:$$level"; \
-	  bash scripts/scan_shift_sim.sh $$level || failed="$$failed scan_shift_sim:$$level"; \
-	  bash scripts/reset_sim.sh $$level || failed="$$failed reset_sim:$$level"; \
-	  LEVEL=$$level $(OPENROAD) scripts/ir_drop.tcl || failed="$$failed ir_drop:$$level"; \
-	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	    LEVEL=$$level CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report:$$level:$$corner"; \
-	  done; \
-	  LEVEL=$$level $(OPENROAD) scripts/check_targets.tcl || failed="$$failed targets:$$level"; \
-	done; \
-	THREADS=$(THREADS) $(STA) scripts/flat_timing.tcl || failed="$$failed flat_timing"; \
+	echo "[signoff] $(PARTITION) checks in the background, log build/$(PARTITION)/level_checks.log"; \
+	OPENROAD="$(OPENROAD)" bash scripts/level_checks.sh $(PARTITION) > build/$(PARTITION)/level_checks.log 2>&1 & \
+	checks=$$!; \
+	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS) || failed="$$failed build:$(TOP)"; \
+	wait $$checks || failed="$$failed checks:$(PARTITION)"; \
+	cat build/$(PARTITION)/level_checks.log; \
+	if [ -z "$$failed" ]; then \
+	  OPENROAD="$(OPENROAD)" bash scripts/level_checks.sh $(TOP) || failed="$$failed checks:$(TOP)"; \
+	  THREADS=$(THREADS) $(STA) scripts/flat_timing.tcl || failed="$$failed flat_timing"; \
+	fi; \
 	$(OPENROAD) scripts/correlate_setup.tcl || failed="$$failed setup_correlation"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
