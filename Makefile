@@ -62,6 +62,19 @@ define run
 @$(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 40 $(LOGS)/$(2).log; echo "[$(LEVEL)] $(2) failed, see $(LOGS)/$(2).log"; exit 1; }
 endef
 
+# An ECO round that stops with an error or a fault is run once more with
+# sizing and pin swaps alone (flow/eco.tcl), and the first try's log is kept
+# beside the round's own.
+define run_eco
+@mkdir -p $(LOGS) $(BUILD)/reports
+@echo "[$(LEVEL)] eco_$(1)"
+@env $(STAGE_ENV) ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$(1).log 2>&1 || { \
+  mv -f $(LOGS)/eco_$(1).log $(LOGS)/eco_$(1)_first.log; tail -n 20 $(LOGS)/eco_$(1)_first.log; \
+  echo "[$(LEVEL)] eco_$(1) stopped, see $(LOGS)/eco_$(1)_first.log; repeated with sizing and pin swaps alone"; \
+  env $(STAGE_ENV) ECO_ROUND=$(1) ECO_SIZING_ONLY=1 $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$(1).log 2>&1 || { \
+    tail -n 40 $(LOGS)/eco_$(1).log; echo "[$(LEVEL)] eco_$(1) failed, see $(LOGS)/eco_$(1).log"; exit 1; }; }
+endef
+
 # ============================================================================
 # Content stamps
 # ============================================================================
@@ -78,9 +91,9 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 # A recipe is the rule's lines in this file, from its target line to the
-# next blank line, with the run macro and the tool commands that it uses.
+# next blank line, with the run macros and the tool commands that it uses.
 # The thread count stays out of it, as a variable name.
-RECIPE_TEXT = awk -v t='$(1)' 'index($$0, t) == 1 {p = 1} /^define run$$/ {d = 1} \
+RECIPE_TEXT = awk -v t='$(1)' 'index($$0, t) == 1 {p = 1} /^define run(_eco)?$$/ {d = 1} \
   d || p || /^(STAGE_ENV|OPENROAD|STA) / {print} /^endef$$/ {d = 0} p && /^$$/ {exit}' Makefile
 recipe_hash = $(shell $(RECIPE_TEXT) | sha256sum | cut -c1-64)
 
@@ -201,16 +214,16 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.sha
 
 $(BUILD)/7_eco_4.odb: $(STAMPS)/eco.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_route.odb SPEF_DIR=$(BUILD)/eco/spef_1 $(OPENROAD) flow/extract.tcl,eco_1_extract)
-	$(call run,env $(STAGE_ENV) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl,eco_1)
+	$(call run_eco,1)
 	@cat $(BUILD)/reports/eco_1.txt
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_1.odb SPEF_DIR=$(BUILD)/eco/spef_2 $(OPENROAD) flow/extract.tcl,eco_2_extract)
-	$(call run,env $(STAGE_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,eco_2)
+	$(call run_eco,2)
 	@cat $(BUILD)/reports/eco_2.txt
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_2.odb SPEF_DIR=$(BUILD)/eco/spef_3 $(OPENROAD) flow/extract.tcl,eco_3_extract)
-	$(call run,env $(STAGE_ENV) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl,eco_3)
+	$(call run_eco,3)
 	@cat $(BUILD)/reports/eco_3.txt
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_3.odb SPEF_DIR=$(BUILD)/eco/spef_4 $(OPENROAD) flow/extract.tcl,eco_4_extract)
-	$(call run,env $(STAGE_ENV) ECO_ROUND=4 $(OPENROAD) flow/eco.tcl,eco_4)
+	$(call run_eco,4)
 	@cat $(BUILD)/reports/eco_4.txt
 
 # Two electrical rounds on the extraction of the ECO's result, each routing

@@ -225,7 +225,13 @@ electrical_row $electrical "repair_design"
 # Buffering is allowed here, unlike the earlier stages, because the few
 # endpoints left are driven over long wires (run 14: a gain-sum flop
 # driving 269 fF at 0.86 ns slew), which sizing alone cannot mend.
-repair_timing -setup -setup_margin $margin -repair_tns 100
+# A round repeated after a fault in the resizer repairs by sizing and pin
+# swaps alone (ECO_SIZING_ONLY, set by make). Run 16's top faulted in its
+# third round, in buffer removal (signal 11) and, with that skipped, on a
+# buffer tree built from global routes (RSZ-0074).
+set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
+set repair_options [expr {$sizing_only ? {-skip_buffering -skip_buffer_removal} : {}}]
+repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$repair_options
 
 # Rebuffering can string buffers one after another on a side path (run 15's
 # top: 25 in a row, 2.7 ns, on an update-engine product bit). Runs of four
@@ -493,6 +499,7 @@ if {[file exists ${prefix}_drc.rpt]} {
 }
 
 puts $summary ""
+puts $summary [format "%-34s %s" "setup repair" [expr {$sizing_only ? "sizing and pin swaps alone, after a fault" : "full"}]]
 puts $summary [format "%-34s %d" "cells added" $added]
 puts $summary [format "%-34s %d" "of which macro-output buffers" $macro_buffers]
 puts $summary [format "%-34s %d" "cells resized" $resized]
