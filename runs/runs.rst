@@ -304,7 +304,27 @@ figure that the run did not produce.
      - 0
      - 207,018 (final)
 
-Runs 1, 2 and 4 to 18 are described in the records below. The global-route
+   * - 19
+     - partition, outline of 396 rows (runs/r17)
+     - final and views, sign-off not finished
+     - +0.063 (flow, kit's Liberty)
+     - ``-``
+     - +0.192 / +0.056 (flow)
+     - 0
+     - ``-``
+     - ``-``
+
+   * - 19
+     - top, 2840.96 x 1907.44 um die, on run 19's partition views
+     - placement
+     - +0.145
+     - ``-``
+     - -0.665 / -0.277
+     - ``-``
+     - ``-``
+     - ``-``
+
+Runs 1, 2 and 4 to 19 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -339,3 +359,4 @@ The records are in the files of this folder, one a run or a pair of runs:
   the partition's inputs, with a trial on run 19's floorplan.
 * ``r15_mutants.rst``: the mutant survivors of runs 16 and 18 and the
   testbench runs added for them.
+* ``r17_outline.rst``: run 19, both levels on the outline at 52%.
