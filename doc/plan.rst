@@ -821,14 +821,14 @@ Update engine           Operand b is multiplied in nibbles, their sum is        
                         seven beats instead of six (about 13,600 cycles for an       ``operand_b[9]`` to
                         update). Register-to-register slack without wires at the     ``partial_high[21]``
                         top went from +0.398 ns to +1.025 ns, for 671 cells.
-Update engine           The rounding offset is loaded into the accumulator one beat  Run 14's placed top: setup
-                        before the first product, so the adder has no select on its  -0.099 ns from
-                        inputs. The engine's slack without wires went from +1.025    ``half_beat`` to
-                        ns to +1.28 ns.                                              ``accumulator[31]``
-Update engine           The accumulate adder is written in carry-select form, since  Run 14's top at global route:
-                        synthesis mapped the 32-bit add as one ripple chain.         setup -0.823 ns from
-                        Slack without wires +1.28 ns to +1.65 ns.                    ``product[0]`` to
-                                                                                     ``accumulator[31]``
+Update engine           The rounding offset is loaded into the accumulator one      Run 14's placed top: setup
+                        beat before the first product, so the adder has no select   -0.099 ns from
+                        on its inputs. The engine's slack without wires went from   ``half_beat`` to
+                        +1.025 ns to +1.28 ns.                                      ``accumulator[31]``
+Update engine           The accumulate adder is written in carry-select form,       Run 14's top at global route:
+                        since synthesis mapped the 32-bit add as one ripple chain.  setup -0.823 ns from
+                        Slack without wires +1.28 ns to +1.65 ns.                   ``product[0]`` to
+                                                                                    ``accumulator[31]``
 ======================  ==========================================================  ============================
 
 13. Verification
