@@ -109,7 +109,7 @@ CTS_INPUTS       := $(BUILD)/5_place.odb flow/cts.tcl flow/common.tcl $(LEVEL_TC
 GRT_INPUTS       := $(BUILD)/6_cts.odb flow/grt.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 ROUTE_INPUTS     := $(BUILD)/7_grt.odb flow/route.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 ECO_INPUTS       := $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
-ELECTRICAL_INPUTS := $(BUILD)/7_eco_4.odb flow/eco_electrical.tcl flow/extract.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+ELECTRICAL_INPUTS := $(BUILD)/7_eco_4.odb flow/eco_pick.tcl flow/eco_electrical.tcl flow/extract.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 FINAL_INPUTS     := $(BUILD)/7_eco.odb flow/final.tcl flow/stream.py flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 VIEWS_INPUTS     := $(BUILD)/8_final.odb $(foreach c,$(CORNERS),$(BUILD)/spef/$(c).spef) \
   flow/views.tcl flow/pin_antennas.py flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
@@ -226,11 +226,14 @@ $(BUILD)/7_eco_4.odb: $(STAMPS)/eco.sha
 	$(call run_eco,4)
 	@cat $(BUILD)/reports/eco_4.txt
 
-# Two electrical rounds on the extraction of the ECO's result, each routing
-# only the nets that it changes. A clean database passes through unchanged.
+# Two electrical rounds on the extraction of the ECO round whose result
+# times best (flow/eco_pick.tcl), each routing only the nets that it
+# changes. A clean database passes through unchanged.
 $(BUILD)/7_eco.odb: $(STAMPS)/electrical.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_4.odb SPEF_DIR=$(BUILD)/eco/spef_5 $(OPENROAD) flow/extract.tcl,eco_5_extract)
-	$(call run,env $(STAGE_ENV) ELECTRICAL_ROUND=1 INPUT_ODB=$(BUILD)/7_eco_4.odb OUTPUT_ODB=$(BUILD)/7_eco_5.odb SPEF_DIR=$(BUILD)/eco/spef_5 $(OPENROAD) flow/eco_electrical.tcl,eco_electrical_1)
+	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/eco_pick.tcl,eco_pick)
+	@cat $(BUILD)/reports/eco_pick.txt
+	$(call run,env $(STAGE_ENV) ELECTRICAL_ROUND=1 INPUT_ODB=$(BUILD)/7_eco_picked.odb OUTPUT_ODB=$(BUILD)/7_eco_5.odb SPEF_DIR=$(BUILD)/eco/spef_picked $(OPENROAD) flow/eco_electrical.tcl,eco_electrical_1)
 	@cat $(BUILD)/reports/eco_electrical_1.txt
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_5.odb SPEF_DIR=$(BUILD)/eco/spef_6 $(OPENROAD) flow/extract.tcl,eco_6_extract)
 	$(call run,env $(STAGE_ENV) ELECTRICAL_ROUND=2 INPUT_ODB=$(BUILD)/7_eco_5.odb OUTPUT_ODB=$(BUILD)/7_eco_6.odb SPEF_DIR=$(BUILD)/eco/spef_6 $(OPENROAD) flow/eco_electrical.tcl,eco_electrical_2)
