@@ -261,6 +261,10 @@ KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 # The chip times scan shift on the block, whose case analysis differs from
 # func, so the top also gets a shift-mode view at every corner. The top's
 # abstract gets the partitions' supply straps as pins (flow/handoff_lef.tcl).
+# The copied timing views get the on-chip variation in their setup and hold
+# figures, and an early copy each for min analysis (flow/handoff_models.tcl).
+# The flow's own views stay as they are, since the top derates the
+# partition's arcs itself.
 handoff:
 	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
 	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS)
@@ -285,6 +289,16 @@ handoff:
 	  for corner in $(CORNERS); do \
 	    cp build/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/lib/; \
 	    cp build/$$level/spef/$$corner.spef $(HANDOFF)/$$level/spef/$${level}_$$corner.spef; \
+	    for mode in func shift; do \
+	      name=$$level; [ $$mode = func ] || name=$${level}_$$mode; \
+	      [ $$mode = func ] || [ -f $(HANDOFF)/$$level/lib/$${name}_$$corner.lib ] || continue; \
+	      echo "[handoff] variation in $${name}_$$corner"; \
+	      env LEVEL=$$level MODE=$$mode CORNER=$$corner THREADS=$(THREADS) \
+	        INPUT=$(HANDOFF)/$$level/lib/$${name}_$$corner.lib OUTPUT=$(HANDOFF)/$$level/lib/$${name}_$$corner.lib \
+	        EARLY=$(HANDOFF)/$$level/lib/$${name}_early_$$corner.lib REPORT=$(HANDOFF)/logs/models/$${name}_$$corner.txt \
+	        $(STA) flow/handoff_models.tcl > $(HANDOFF)/logs/handoff_models_$${name}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF)/logs/handoff_models_$${name}_$$corner.log; exit 1; }; \
+	    done; \
 	    revision=$$(sed -n 's/.*\$$Revision: *\([0-9.]*\).*/\1/p' $(KIT_LIBS)/sg13g2_stdcell_$$corner.lib); \
 	    [ -n "$$revision" ] || { echo "no revision in the kit Liberty at $$corner"; exit 1; }; \
 	    for lib in $(HANDOFF)/$$level/lib/*_$$corner.lib; do \

@@ -1,22 +1,37 @@
 # ----------------------------------------------------------------------------
-# model_check.tcl : top timing model against flat timing at the ports
+# model_check.tcl : timing model of a level against its flat timing
 # ----------------------------------------------------------------------------
 
 # Run from the repository root:
-#   [MDBF_BUILD=build] [MODEL_DIR=...] [REPORTS=...] [TOLERANCE=0.05] \
-#     sta -no_init -exit -threads 2 scripts/model_check.tcl
-# Exits 1 when a port's model slack is above its flat slack by more than
-# TOLERANCE (ns), when a port or its timing is in one session only, or when
-# a session fails or leaves an unparsed line.
+#   [LEVEL=mistassini_dbf|element_partition] [MDBF_BUILD=build] [MODEL_DIR=...] \
+#     [REPORTS=...] [TOLERANCE=0.05] sta -no_init -exit -threads 2 scripts/model_check.tcl
+# MODEL_DIR defaults to the level's flow views; give build/handoff/<level>/lib
+# to check the hand-off models. Exits 1 when a port's model slack is above
+# its flat slack by more than TOLERANCE (ns), when a port or its timing is in
+# one session only, or when a session fails or leaves an unparsed line.
 
-set root      [expr {[info exists ::env(MDBF_BUILD)] ? $::env(MDBF_BUILD) : "build"}]
-set reports   [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$root/model_check"}]
-set model_dir [expr {[info exists ::env(MODEL_DIR)] ? $::env(MODEL_DIR) : "$root/mistassini_dbf/views"}]
-set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 0.05}]
-set threads   [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 set top       mistassini_dbf
 set partition element_partition
+set level     [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $top}]
+if {$level ni [list $top $partition]} { error "model_check: LEVEL must be $top or $partition" }
+
+set root      [expr {[info exists ::env(MDBF_BUILD)] ? $::env(MDBF_BUILD) : "build"}]
+set reports   [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$root/model_check/$level"}]
+set model_dir [expr {[info exists ::env(MODEL_DIR)] ? $::env(MODEL_DIR) : "$root/$level/views"}]
+set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 0.05}]
+set threads   [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 file mkdir $reports
+
+set supplies {VDD VSS}
+
+# Clocks with a reference register, and the ports of the sample reports
+if {$level eq $top} {
+  set clocks  {clk ring_clk}
+  set samples {{beam0_i[0]} {elem00_i[0]}}
+} else {
+  set clocks  {clk}
+  set samples {{bcast_data[0]} {elem0_i[0]}}
+}
 
 if {![file exists $root/tech/platform.tcl]} { error "model_check: missing $root/tech/platform.tcl" }
 source $root/tech/platform.tcl
@@ -65,6 +80,8 @@ if {![info exists ::env(SIDE)]} {
       continue
     }
 
+    set early_lib $model_dir/${level}_early_$corner.lib
+    puts "$corner model: $model_dir/${level}_$corner.lib[expr {[file exists $early_lib] ? ", min analysis from $early_lib" : ""}]"
     set flat  [read_table $reports/flat_$corner.txt]
     set model [read_table $reports/model_$corner.txt]
     if {![dict size $flat] || ![dict size $model]} {
@@ -78,6 +95,7 @@ if {![info exists ::env(SIDE)]} {
     set rows {}
     set faults {}
     set bounded {}
+    set supply_pins {}
     foreach port $ports {
       foreach check {setup hold} {
         set values {}
@@ -86,6 +104,12 @@ if {![info exists ::env(SIDE)]} {
           lappend values [expr {[dict exists $table $port $check] ? [dict get $table $port $check slack] : "absent"}]
         }
         lassign $values model_slack flat_slack
+        # write_timing_model gives the supply ports of the database as
+        # pins without timing, and the flat netlist has no supply ports.
+        if {$port in $supplies && $model_slack eq "untimed" && $flat_slack eq "absent"} {
+          lappend supply_pins "$port $check"
+          continue
+        }
         if {"absent" in $values} {
           lappend faults "$port $check: absent from the [expr {$model_slack eq "absent" ? "model" : "flat"}] session"
           continue
@@ -154,6 +178,9 @@ if {![info exists ::env(SIDE)]} {
     set untimed 0
     foreach row $rows { if {[lindex $row 4] eq "-"} { incr untimed } }
     foreach line $bounded { puts "$corner bounded from the pin, not judged: $line" }
+    if {[llength $supply_pins]} {
+      puts "$corner supply pins without timing in the model, absent from the flat netlist: [join $supply_pins {, }]"
+    }
     puts "$corner: [llength $rows] port checks compared, $untimed untimed in both, [llength $bounded] not judged,\
       [llength $faults] faults at a tolerance of $tolerance ns"
     foreach fault $faults { puts "model_check: $corner $fault" }
@@ -202,35 +229,43 @@ proc port_slacks {} {
 # As scripts/flat_timing.tcl builds it, but with the clock ports undriven as
 # in the session that wrote the model, since the chip brings its own driver.
 if {$side eq "flat"} {
-  set top_netlist       $root/$top/8_final.v
   set partition_netlist $root/$partition/8_final.v
-  set top_spef          $root/$top/spef/$corner.spef
   set partition_spef    $root/$partition/spef/$corner.spef
-  foreach path [list $top_netlist $partition_netlist $top_spef $partition_spef] {
+  set inputs [list $partition_netlist $partition_spef]
+  if {$level eq $top} {
+    set top_netlist $root/$top/8_final.v
+    set top_spef    $root/$top/spef/$corner.spef
+    lappend inputs $top_netlist $top_spef
+  }
+  foreach path $inputs {
     if {![file exists $path]} { error "model_check: missing $path" }
   }
 
   foreach file [platform_libs $corner] { read_liberty $file }
-  read_verilog $top_netlist
+  if {$level eq $top} { read_verilog $top_netlist }
   read_verilog $partition_netlist
-  link_design -no_black_boxes $top
+  link_design -no_black_boxes $level
 
   set ::SIGNOFF_MODE func
   set ::clock_tree_built 1
   set ::views_sdc 1
-  read_sdc constraints/$top.sdc
+  read_sdc constraints/$level.sdc
 
-  read_spef $top_spef
-  set handle [open $top_netlist]
-  set copies [regexp -all -inline "\\m$partition\\s+(\\S+)\\s*\\(" [read $handle]]
-  close $handle
-  foreach {match copy} $copies { read_spef -path $copy $partition_spef }
-  if {![llength $copies]} { error "model_check: $top_netlist has no $partition instance" }
+  if {$level eq $top} {
+    read_spef $top_spef
+    set handle [open $top_netlist]
+    set copies [regexp -all -inline "\\m$partition\\s+(\\S+)\\s*\\(" [read $handle]]
+    close $handle
+    foreach {match copy} $copies { read_spef -path $copy $partition_spef }
+    if {![llength $copies]} { error "model_check: $top_netlist has no $partition instance" }
+  } else {
+    read_spef $partition_spef
+  }
 
   # The budgets count from the clock's arrival at a reference register
   # near the mean, early and late, which the model session takes over.
   set references {}
-  foreach clock {clk ring_clk} {
+  foreach clock $clocks {
     set names [array names ::clock_arrival::chosen $clock,*]
     if {[llength $names] != 1} { error "model_check: no single reference register for $clock" }
     set pin [get_pins [lindex [split [lindex $names 0] ,] 1]]
@@ -251,9 +286,10 @@ if {$side eq "flat"} {
   }
   close $handle
 
+  lassign $samples from to
   set sample $reports/flat_${corner}_sample.txt
-  report_checks -from [get_ports {beam0_i[0]}] -path_delay min_max -format full_clock_expanded -digits 3 > $sample
-  report_checks -to [get_ports {elem00_i[0]}] -path_delay min_max -format full_clock_expanded -digits 3 >> $sample
+  report_checks -from [get_ports $from] -path_delay min_max -format full_clock_expanded -digits 3 > $sample
+  report_checks -to [get_ports $to] -path_delay min_max -format full_clock_expanded -digits 3 >> $sample
   exit
 }
 
@@ -261,7 +297,8 @@ if {$side eq "flat"} {
 # Model session
 # ============================================================================
 
-set model_lib $model_dir/${top}_$corner.lib
+set model_lib $model_dir/${level}_$corner.lib
+set early_lib $model_dir/${level}_early_$corner.lib
 if {![file exists $model_lib]} { error "model_check: missing $model_lib" }
 
 # Wrapper with one instance of the model, its ports named as the block's
@@ -294,12 +331,19 @@ set wrapper $reports/model_wrapper_$corner.v
 set handle [open $wrapper w]
 puts $handle "module model_top ([join [dict keys $bits] {, }]);"
 puts $handle [join $declarations \n]
-puts $handle "  $top u_model (\n[join $connections ,\n]\n  );"
+puts $handle "  $level u_model (\n[join $connections ,\n]\n  );"
 puts $handle "endmodule"
 close $handle
 
+# A hand-off model comes with an early copy for min analysis.
 read_liberty $cell_lib($corner)
-read_liberty $model_lib
+if {[file exists $early_lib]} {
+  read_liberty -max $model_lib
+  read_liberty -min $early_lib
+  puts "model_check: $early_lib read for min analysis"
+} else {
+  read_liberty $model_lib
+}
 read_verilog $wrapper
 link_design -no_black_boxes model_top
 
@@ -310,7 +354,7 @@ link_design -no_black_boxes model_top
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 set ::views_sdc 1
-read_sdc constraints/$top.sdc
+read_sdc constraints/$level.sdc
 
 set handle [open $reports/flat_$corner.txt]
 foreach line [split [read -nonewline $handle] \n] {
@@ -319,7 +363,7 @@ foreach line [split [read -nonewline $handle] \n] {
   }
 }
 close $handle
-if {[array size reference] != 2} { error "model_check: no clock references in $reports/flat_$corner.txt" }
+if {[array size reference] != [llength $clocks]} { error "model_check: no clock references in $reports/flat_$corner.txt" }
 
 set handle [open $reports/model_$corner.txt w]
 foreach {port check slack clock} [port_slacks] {
@@ -337,6 +381,7 @@ foreach {port check slack clock} [port_slacks] {
 }
 close $handle
 
+lassign $samples from to
 set sample $reports/model_${corner}_sample.txt
-report_checks -from [get_ports {beam0_i[0]}] -path_delay min_max -format full_clock_expanded -digits 3 > $sample
-report_checks -to [get_ports {elem00_i[0]}] -path_delay min_max -format full_clock_expanded -digits 3 >> $sample
+report_checks -from [get_ports $from] -path_delay min_max -format full_clock_expanded -digits 3 > $sample
+report_checks -to [get_ports $to] -path_delay min_max -format full_clock_expanded -digits 3 >> $sample

@@ -6,20 +6,33 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export MDBF_BUILD="${MDBF_BUILD:-build}"
+export LEVEL="${LEVEL:-mistassini_dbf}"
 corner=slow_1p08V_125C
 work=$(mktemp -d)
 
-tclsh tests/cases/model_check_bad.tcl "$MDBF_BUILD/mistassini_dbf/views/mistassini_dbf_$corner.lib" \
-  "$work/mistassini_dbf_$corner.lib" || { echo "could not plant the faults"; exit 1; }
+# A pin left out, an output 1 ns faster, and an early copy whose output is
+# 1 ns slower
+case $LEVEL in
+  mistassini_dbf)    dropped=ring_in_valid; faster=ring_out_valid; later="ring_out_data[0]" ;;
+  element_partition) dropped=cfg_valid;     faster=tap_valid;      later=cfg_rvalid ;;
+  *) echo "unknown LEVEL $LEVEL"; exit 1 ;;
+esac
+
+tclsh tests/cases/model_check_bad.tcl "$MDBF_BUILD/$LEVEL/views/${LEVEL}_$corner.lib" \
+  "$work/${LEVEL}_$corner.lib" "$dropped" "$faster" "$work/${LEVEL}_early_$corner.lib" "$later" \
+  || { echo "could not plant the faults"; exit 1; }
 
 MODEL_DIR=$work REPORTS=$work CORNERS=$corner \
   sta -no_init -exit -threads "${THREADS:-2}" scripts/model_check.tcl > "$work/run.log" 2>&1
 status=$?
-grep -E "ring_in_valid|ring_out_valid|faults at" "$work/run.log"
+grep -F -e "$dropped " -e "$faster " -e "$later " -e "faults at" -e "min analysis" "$work/run.log"
 
-# the check must fail, and name both planted faults
+# the check must fail, and name every planted fault
 [ $status -ne 0 ] || { echo "model check passed on a planted model"; exit 1; }
-grep -q "ring_in_valid setup: absent from the model session" "$work/run.log" || { echo "missing pin not seen"; exit 1; }
-grep -Eq "ring_out_valid setup: model .* 1\.[0-9]+ ns optimistic" "$work/run.log" || { echo "fast output not seen"; exit 1; }
+grep -q "min analysis from $work/${LEVEL}_early_$corner.lib" "$work/run.log" || { echo "early copy not read"; exit 1; }
+grep -qF "$dropped setup: absent from the model session" "$work/run.log" || { echo "missing pin not seen"; exit 1; }
+grep -Eq "^model_check: .* $faster setup: model .* 1\.[0-9]+ ns optimistic" "$work/run.log" || { echo "fast output not seen"; exit 1; }
+grep -Eq "^model_check: .* ${later//[/\\[} hold: model .* (0\.9|1\.)[0-9]+ ns optimistic" "$work/run.log" \
+  || { echo "slow early output not seen"; exit 1; }
 rm -rf "$work"
 echo "planted faults seen"
