@@ -6,14 +6,11 @@
 #   LEVEL=<level> MODE=func|shift CORNER=<corner> INPUT=<lib> OUTPUT=<lib> EARLY=<lib> \
 #     [REPORT=<file>] [MDBF_BUILD=build] [THREADS=2] sta -no_init -exit flow/handoff_models.tcl
 #
-# write_timing_model takes no set_timing_derate into its arcs. A chip that
-# reads the model derates its clock-to-output arcs as cell delays, but not
-# its setup and hold figures, and it takes the early clock-to-output from
-# the same table as the late one. The setup and hold figures here are moved
-# by the difference between the block's timing with the SDC's derate and
-# without. OUTPUT keeps the late clock-to-output and EARLY, a copy for min
-# analysis, gets the early one. OpenSTA merges two unconditional arcs
-# between the same pins, so one library cannot hold both.
+# write_timing_model leaves the SDC's derate out of every arc. The chip
+# derates the clock-to-output arcs as cell delays, but not the setup and
+# hold figures, and takes early and late clock-to-output from one table.
+# OpenSTA merges two unconditional arcs between the same pins, so the early
+# clock-to-output goes into a copy of the model for min analysis (EARLY).
 
 set top       mistassini_dbf
 set partition element_partition
