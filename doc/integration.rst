@@ -21,23 +21,25 @@ is marked "to be refreshed" where the new outline will change it.
 below for the block. The partition's folder holds the same files apart from
 the shift-mode models, for reference.
 
-===========================================  ================================================
-File                                         Contents
-===========================================  ================================================
-``mistassini_dbf.gds``                       layout with the four partitions, the three
-                                             capture SRAMs and standard-cell fill merged; no
-                                             metal density fill
-``mistassini_dbf.lef``                       abstract (section 7)
-``lib/mistassini_dbf_<corner>.lib``          timing model in ``func`` at slow, typical and
-                                             fast (section 8)
-``lib/mistassini_dbf_shift_<corner>.lib``    timing model in ``shift`` at the same corners
-``mistassini_dbf.v``                         netlist without supply pins and fill
-``mistassini_dbf_power.v``                   netlist with supply pins, for LVS
-``spef/mistassini_dbf_<corner>.spef``        top-level parasitics, with the partitions as
-                                             instances
-``sdc/mistassini_dbf_<mode>.sdc``            constraints of ``func`` and ``shift``
-``SHA256SUMS``                               checksums of every file above
-===========================================  ================================================
+=================================================  ================================================
+File                                               Contents
+=================================================  ================================================
+``mistassini_dbf.gds``                             layout with the four partitions, the three
+                                                   capture SRAMs and standard-cell fill merged; no
+                                                   metal density fill
+``mistassini_dbf.lef``                             abstract (section 7)
+``lib/mistassini_dbf_<corner>.lib``                timing model in ``func`` at slow, typical and
+                                                   fast, for max analysis (section 8)
+``lib/mistassini_dbf_early_<corner>.lib``          the same models for min analysis
+``lib/mistassini_dbf_shift_<corner>.lib``          timing model in ``shift`` at the same corners
+``lib/mistassini_dbf_shift_early_<corner>.lib``    the same models for min analysis
+``mistassini_dbf.v``                               netlist without supply pins and fill
+``mistassini_dbf_power.v``                         netlist with supply pins, for LVS
+``spef/mistassini_dbf_<corner>.spef``              top-level parasitics, with the partitions as
+                                                   instances
+``sdc/mistassini_dbf_<mode>.sdc``                  constraints of ``func`` and ``shift``
+``SHA256SUMS``                                     checksums of every file above
+=================================================  ================================================
 
 To time the block from netlists, the partition's SPEF is read into each of
 ``u_partition0`` to ``u_partition3`` by instance path.
@@ -223,11 +225,45 @@ every output, and the clock tree path of each clock. ``scan_en`` and
 because in ``test_mode`` the resets reach every flop. The scan ports' arcs
 are the same in both.
 
+Each model is a pair of libraries of one cell at each corner. The pair is
+listed below for ``func``. The ``shift`` pair carries ``_shift`` after the
+block's name.
+
+==========================================  ========  =======================  ===================
+Library                                     Analysis  Clock-to-output          Setup and hold
+==========================================  ========  =======================  ===================
+``lib/mistassini_dbf_<corner>.lib``         max       late, without derate     with the 5% derate
+``lib/mistassini_dbf_early_<corner>.lib``   min       early, without derate    with the 5% derate
+==========================================  ========  =======================  ===================
+
+The chip must read the pair as the cell's max and min library
+(``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). A single
+library cannot hold both clock-to-output figures, because OpenSTA merges two
+unconditional arcs between the same pins. A tool that reads the first
+library alone takes its late clock-to-output for hold as well, which is
+optimistic by the spread between the block's early and late paths to an
+output (TOPSPREAD).
+
+The chip must derate the block's clock-to-output arcs as it derates its own
+cells, 5% early and late, since those figures carry no variation. The setup
+and hold figures already carry the block's 5% on its clock tree and input
+paths, so no check derate may be set on the block. A chip derate other than
+5% changes the clock-to-output with it, but not the setup and hold figures.
+
+``make handoff`` writes the pair from the view of the routed block. Every
+setup and hold figure is moved, per pin, data transition and clock, by the
+block's worst slack without the derate less its worst slack with it. Where
+the budget counts from a reference register, the change of that register's
+arrival is taken out again, because the chip brings its own budget. The
+early library's clock-to-output is the block's early arrival over the early
+derate. The partition's figures come from its netlist and SPEF, from which
+its model was written. The top's model is written through the partition's
+model, so its derated figures come from the flat netlists of both levels
+with each level's SPEF, and its late clock-to-output is moved by any
+difference between the two as well.
+
 The models leave out the following:
 
-* the 5% on-chip variation on the block's own clock tree and input paths.
-  The setup and hold figures at the inputs are taken without it, so both
-  read optimistic by about 5% of the insertion delay.
 * the slew at an input and at the clock pin, since the setup and hold
   figures are single values and the clock-to-output tables depend on the
   load alone.
@@ -235,34 +271,29 @@ The models leave out the following:
   ignores clock latency and has no model arc.
 * crosstalk.
 
-``scripts/model_check.tcl`` compares each port's slack through the ``func``
-model with the flat timing of the routed block (top and partition netlists,
-each level's SPEF) under the same port budgets, at setup and hold. It fails
-when the model is more optimistic than the flat figure by more than
-0.05 ns. On run 18 it fails at both corners, with the differences below
-(model less flat, in ns, to be refreshed).
+The supply pins ``VDD`` and ``VSS`` appear in the models as input pins
+without timing.
 
-================================  ================  ================  ================  ================
-Ports                             Setup, slow       Hold, slow        Setup, fast       Hold, fast
-================================  ================  ================  ================  ================
-Beam and observation inputs       +0.175 to +0.190  +0.187 to +0.200  +0.077 to +0.082  +0.082 to +0.087
-Element outputs, partitions 0, 3  +0.100 to +0.150  -0.059 to -0.017  +0.049 to +0.070  -0.015 to +0.001
-Element outputs, partitions 1, 2  +0.014 to +0.051  +0.028 to +0.064  +0.015 to +0.030  +0.021 to +0.036
-Ring inputs                       +0.147 to +0.182  +0.080 to +0.106  +0.059 to +0.072  +0.036 to +0.042
-Ring outputs                      0.000             +0.021 to +0.041  0.000             +0.014 to +0.021
-Scan inputs                       +0.101 to +0.489  -0.038 to +0.211  +0.041 to +0.234  -0.009 to +0.105
-Scan outputs                      -0.046 to +0.129  -0.037 to +0.108  -0.014 to +0.055  +0.004 to +0.054
-================================  ================  ================  ================  ================
+``scripts/model_check.tcl`` compares each port's slack through a model with
+the flat timing of the routed block under the same port budgets, at setup
+and hold, at either level. It reads the early library beside a model for
+min analysis, and fails when the model is more optimistic than the flat
+figure by more than 0.05 ns. Its results on run 20 are listed below, as the
+largest difference of model less flat over the judged port checks (ns). The
+flow's views are the models before the correction.
 
-With the derates left out of both sessions, the beam, observation and ring
-inputs agree within 0.005 ns at slow, so their difference is the missing
-variation. The element outputs of the outer partitions and scan inputs 2 to
-7 are timed through the partition's own model inside the block's, and their
-difference was not broken down further. Note that the flat hold slack at the
-beam and observation inputs is 0.047 ns at fast, where the model reads
-0.131 ns. Until the models carry the variation, the chip must keep the
-difference above as margin on these ports, or time them from the netlists
-and SPEF.
+======================  ===========  ==============  =========  ==============  ===============
+Level                   Corner       Models          Checks     Faults          Largest
+                                                     judged     at 0.05 ns      difference
+======================  ===========  ==============  =========  ==============  ===============
+Partition               slow         flow's views    784        488             +1.699
+Partition               slow         hand-off        784        0               +0.012
+Partition               fast         flow's views    784        273             +0.622
+Partition               fast         hand-off        784        0               +0.004
+TOPROWS
+======================  ===========  ==============  =========  ==============  ===============
+
+TRUST
 
 9. Antenna data
 ===============

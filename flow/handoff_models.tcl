@@ -29,9 +29,7 @@ source $root/tech/platform.tcl
 # Liberty
 # ============================================================================
 
-# Timing groups of every pin: {pin type clock start end transitions}, with
-# the group's first and last line numbers and the transitions that its
-# tables give
+# Timing groups: pin, type, clock, line span, transitions
 proc timing_groups {lines} {
   set groups {}
   set pin ""
@@ -78,10 +76,6 @@ proc read_lines {file} {
 # Sessions
 # ============================================================================
 
-# Each session writes {pin kind clock transition value} lines, with
-# reference arrivals as {- reference clock early late}. The block session
-# times the level's own netlists, the views session the top's netlist with
-# the partition views that its model was written from.
 if {[info exists ::env(SIDE)]} {
   set side   $::env(SIDE)
   set output $::env(FIGURES)
@@ -123,7 +117,7 @@ if {[info exists ::env(SIDE)]} {
     dict set references $clock [get_pins $label]
   }
 
-  # Arcs of the model, once per pin, kind and clock
+  # Model arcs
   set arcs {}
   foreach group [timing_groups [read_lines $input]] {
     lassign $group pin type clock start end transitions
@@ -205,8 +199,7 @@ foreach side $sides {
 }
 unset ::env(SIDE) ::env(FIGURES)
 
-# views: derated and underated through the model's own sources;
-# block: derated through the netlists (the views session's at the partition)
+# Figures per session and derate
 set figures {}
 foreach side $sides {
   foreach line [read_lines $work/[file tail [file rootname $output]]_$side.figures] {
@@ -231,9 +224,9 @@ proc figure {side tag args} {
   return [dict get $figures $side $tag {*}$args]
 }
 
-# Setup and hold: the underated check against the derated one. A budget
-# counts from its reference register's arrival, which the chip takes with
-# the derate, so that arrival's own change is taken out again.
+# Setup and hold: underated slack less derated slack. A budget counts from
+# a reference register's arrival, which the chip brings with its own
+# budget, so that arrival's change under the derate is taken out again.
 proc check_shift {name kind clock transition} {
   upvar figures figures block_side block_side
   set model [figure views underated $name $kind $clock $transition]
@@ -253,9 +246,8 @@ proc check_shift {name kind clock transition} {
   return [expr {$model - $block}]
 }
 
-# Clock-to-output, as the chip's derate will scale the arc: the late table
-# keeps the views' late arrival unless the flat netlists differ, and the
-# early arc takes the block's early arrival over the early derate.
+# Clock-to-output before the chip's derate scales it: late from the flat
+# netlists, early from the block's early arrival over the early derate
 proc output_shifts {name clock transition} {
   upvar figures figures block_side block_side
   set model_late   [figure views underated $name max $clock $transition]
@@ -281,7 +273,7 @@ proc shift_values {line amount} {
   return $head[join $shifted ,]$tail
 }
 
-# Tables of one timing group moved per transition; {} leaves a table as it is
+# Table shifts in one timing group
 proc shift_group {lines amounts} {
   set result {}
   set table ""
