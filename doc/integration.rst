@@ -242,7 +242,8 @@ library cannot hold both clock-to-output figures, because OpenSTA merges two
 unconditional arcs between the same pins. A tool that reads the first
 library alone takes its late clock-to-output for hold as well, which is
 optimistic by the spread between the block's early and late paths to an
-output (TOPSPREAD).
+output. On run 20 at slow that is up to 0.077 ns at the element outputs,
+and 1.699 ns at the partition's read-data outputs.
 
 The chip must derate the block's clock-to-output arcs as it derates its own
 cells, 5% early and late, since those figures carry no variation. The setup
@@ -290,10 +291,22 @@ Partition               slow         flow's views    784        488             
 Partition               slow         hand-off        784        0               +0.012
 Partition               fast         flow's views    784        273             +0.622
 Partition               fast         hand-off        784        0               +0.004
-TOPROWS
+Block                   slow         flow's views    1,132      634             +0.508
+Block                   slow         hand-off        1,132      0               +0.015
+Block                   fast         flow's views    1,132      172             +0.247
+Block                   fast         hand-off        1,132      0               +0.006
 ======================  ===========  ==============  =========  ==============  ===============
 
-TRUST
+On run 20 the hand-off models agree with the flat timing at every judged
+port check of both levels, at slow and fast, from 0.019 ns pessimistic to
+0.015 ns optimistic (a scan input at slow). The chip can therefore use them
+without added margin at the data, ring and scan ports, as long as it reads
+both libraries and derates the clock-to-output arcs by 5%. The typical
+corner and the ``shift`` models are corrected in the same way but were not
+checked. The reset pins are bounded from the pin without clock latency,
+which no arc can carry, and the model reads about 1.1 ns more slack there
+at slow (``rst_n`` 5.069 ns against 3.974 ns flat), so the chip must time
+``rst_n`` and ``ring_rst_n`` from the netlists.
 
 9. Antenna data
 ===============

@@ -360,3 +360,5 @@ The records are in the files of this folder, one a run or a pair of runs:
 * ``r15_mutants.rst``: the mutant survivors of runs 16 and 18 and the
   testbench runs added for them.
 * ``r17_outline.rst``: run 19, both levels on the outline at 52%.
+* ``r18_model_check.rst``: the hand-off timing models with the on-chip
+  variation, against flat timing on run 20.

@@ -108,7 +108,7 @@ The flow needs the installed tools of the `chip` machine: Yosys with
 | `bash .ci/run` | The test command (about 20 minutes on this machine): model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its checks, the target check and its planted-fault test, and `signoff run --early` at both levels |
 | `make` | Builds the set-up, the partition to its final database and views, then the top to its final database |
 | `make STAGE LEVEL=element_partition` | One stage (`tech`, `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views`) of one level; `eco` repairs the routed database on its own extraction in four rounds, then two electrical rounds |
-| `make handoff` | Copies GDS, abstract, Liberty and SPEF per corner, netlist and SDC per mode of both levels into `build/handoff` |
+| `make handoff` | Copies GDS, abstract, Liberty and SPEF per corner, netlist and SDC per mode of both levels into `build/handoff`, with the on-chip variation in the Liberty models and an early copy of each for min analysis |
 | `make signoff` | Rebuilds both levels to GDS, runs `signoff run` on each and the project's own scripts |
 | `python3 tests/cases/generate.py` | Regenerates the test vectors from the reference model |
 
@@ -116,6 +116,7 @@ The project's own scripts, each with a `*_bad.sh` that must see it fail on a
 planted fault, are `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh`,
 `scripts/flat_timing.tcl`, `scripts/ir_drop.tcl` (feed points from
 `scripts/ir_sources.tcl`), `scripts/correlate_setup.tcl`,
-`scripts/clock_report.tcl` and `scripts/check_targets.tcl`.
+`scripts/clock_report.tcl`, `scripts/check_targets.tcl` and
+`scripts/model_check.tcl` (a level's timing model against its flat timing).
 
 `build/` holds every result and is not committed.
