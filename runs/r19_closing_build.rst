@@ -85,14 +85,114 @@ Mutants                             survivors 2 and 24, control 93, as named in
 3. Top
 ======
 
-TOP
+The top's stage figures are listed below in the same way.
+
+=========================================  =========  =========  =========
+Stage                                      Setup WNS  Hold slow  Hold fast
+=========================================  =========  =========  =========
+Placement (after repair)                   +0.095     -0.577     -0.240
+Clock tree (final)                         +0.013     +0.174     +0.039
+Global route (after antenna repair)        -0.477     +0.213     +0.055
+Detailed route, extracted                  -0.600     +0.214     +0.028
+ECO round 1 result, extracted              +0.143     +0.214     +0.038
+ECO round 2 result, extracted              +0.165     +0.214     +0.055
+ECO round 3 result, extracted              +0.226     +0.214     +0.055
+ECO round 4 result, extracted              +0.206     +0.214     +0.055
+Final (from round 3, electrical rounds)    +0.227     +0.214     +0.055
+=========================================  =========  =========  =========
+
+Global route had no overflow, and detailed route ended with 0 violations in
+1,336 s. The ECO rounds routed only the nets that they changed (660, 131,
+40 and 36 nets in 916, 742, 249 and 273 s), each with 0 router violations.
+Round 4 stopped in its setup repair on the message below, and its repeat
+with sizing and pin swaps alone finished. Its result timed worse than round
+3's, so the electrical rounds started from round 3. The first electrical
+round upsized 9 drivers and routed 22 nets, and the second passed the
+database on unchanged.
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_07202_/Y' and net '_02261_' at grid (810000, 198000): found route to 1 pins, expected 2
+    [mistassini_dbf] eco_4 stopped, see build/mistassini_dbf/logs/eco_4_first.log; repeated with sizing and pin swaps alone
+
+Sign-off ran on the top's database with the partition's abstract, which now
+carries pin antenna data (154 of 155 inputs reach a diode, ``clk`` aside).
+
+::
+
+    SIGNOFF PASS mistassini_dbf: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    figures: ... die_area_um2=5.419e+06 ... power_mw=59.21 period_ns=7.407 setup_slack_ns=0.43729 hold_slack_ns=0.064274
+
+==================================  ==============================================
+Check                               Result
+==================================  ==============================================
+Sign-off                            PASS, 29 checks (setup +0.437 ns, hold +0.064 ns)
+DRC, LVS                            pass (DRC with 590 rules, without the kit's
+                                    extra rules as the configuration gives)
+Antenna                             0 nets, with the partition's antenna data
+Static IR, sign-off                 VDD 0.058%, VSS 0.073%, limit 0.8%
+Static IR, own script (0.2)         VDD 0.200%, VSS 0.380%, limit 0.8%
+Clock report                        partition pins 0.033 ns apart (at most 0.05),
+                                    pin insertion 1.327 ns (at most 1.5), 0 of
+                                    1,127 sinks outside 2.575 +- 0.15 ns
+Targets                             596 checked, 0 missed
+Scan shift, reset simulation        pass (11 chains)
+==================================  ==============================================
+
+The lock check is not applicable in a clone outside the project's folder,
+and CI runs it (9 of 9 steps passed at commit 49d7946).
+
+The clock figures before and after the trees of runs/r13 are compared below
+(slow corner, extracted).
+
+==========================================  ======================  ======================
+Figure                                      Before (runs 16, 18)    Run 20
+==========================================  ======================  ======================
+Partition insertion delay (at most 1.6)     1.853 ns                1.396 ns
+Partition sinks outside +- 0.15 ns          1                       0 of 2,306
+Top partition pins apart (at most 0.05)     0.548 ns                0.033 ns
+Top partition pin insertion (at most 1.5)   1.152 to 1.700 ns       1.316 to 1.349 ns
+Top registers from the reference            +0.565 ns               +0.024 ns
+Top sinks outside +- 0.15 ns                1,127 of 1,127          0 of 1,127
+==========================================  ======================  ======================
 
 4. Flat timing and correlation
 ==============================
 
-FLAT
+Flat timing (``scripts/flat_timing.tcl``, the kit's Liberty, each partition
+copy by its path with its own SPEF) passes at both corners.
+
+::
+
+    corner           check  worst (ns)   TNS (ns)  worst boundary paths (slack in ns)
+    slow_1p08V_125C  setup       0.054      0.000  top to partition        0.617
+                                                   partition to top        0.399
+    fast_1p32V_m40C  hold        0.055      0.000  top to partition        0.262
+                                                   partition to top        0.349
+
+The set-up's path correlation on the final partition misses its bar, and
+its stage margins hold.
+
+::
+
+    paths            200
+    worst ratio      0.8377
+    outside 5%      15
+
+Eleven paths read below 0.95, all on the configuration bus (eight
+``cfg_rdata`` outputs, 0.838 to 0.947, and three register read-backs), and
+four read above 1.05 (at most 1.056). The median is 0.998. Run 16 had 20
+outside (0.753 to 1.022). The correlation run also warned that 1,001 nets
+of the SPEF were not found in the database (STA-0361, partition port nets
+such as ``c0_i[0]``) and that 14 pins had no global route (EST-0026). These
+were not traced.
 
 5. Not run or open
 ==================
 
-OPEN
+``make signoff`` ended with ``failed: setup_correlation`` and every other
+step passed. The correlation stays in ``signoff/pending``. The build was
+resumed once after a flow change, as section 1 says, so it is not a build
+from an empty folder at one commit. Run 21 repeats it from a clean clone.
+The hand-off views were written by run 20's flow but ``make handoff`` was
+not run in this folder.

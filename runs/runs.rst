@@ -324,7 +324,27 @@ figure that the run did not produce.
      - ``-``
      - ``-``
 
-Runs 1, 2 and 4 to 19 are described in the records below. The global-route
+   * - 20
+     - partition, make signoff at b299970 (runs/r19)
+     - final, signed off
+     - +0.207 (sign-off), +0.054 (flow, kit's Liberty)
+     - 0.0 (flow)
+     - +0.247 / +0.060 (flow), +0.084 worst (sign-off)
+     - 0
+     - 0
+     - 391,622 (final)
+
+   * - 20
+     - top, on run 20's partition views, ECO from round 3
+     - final, signed off
+     - +0.437 (sign-off), +0.227 (flow)
+     - 0.0 (flow)
+     - +0.214 / +0.055 (flow), +0.064 worst (sign-off)
+     - 0
+     - 0
+     - 200,734 (final)
+
+Runs 1, 2 and 4 to 20 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -359,6 +379,10 @@ The records are in the files of this folder, one a run or a pair of runs:
   the partition's inputs, with a trial on run 19's floorplan.
 * ``r15_mutants.rst``: the mutant survivors of runs 16 and 18 and the
   testbench runs added for them.
+* ``r16_handoff.rst``: ``make handoff`` on run 18's block and the first model
+  check.
 * ``r17_outline.rst``: run 19, both levels on the outline at 52%.
 * ``r18_model_check.rst``: the hand-off timing models with the on-chip
   variation, against flat timing on run 20.
+* ``r19_closing_build.rst``: run 20, both levels by ``make signoff`` on the
+  52% outline.
