@@ -772,8 +772,9 @@ would be 1,003,896 um2, or 1,497.1 um high, which rounds to 396 rows
 (1,496.88 um). With the 3.78 um margin below the rows and 6.78 um above them,
 the partition outline is 680.64 x 1507.44 um (1,026,023 um2), and the block's
 die, with the partitions at y 385 um and 15 um above them, is
-2840.96 x 1907.44 um (5,418,968 um2). Run 19's floorplan gives 52.0% over the
-core. Runs up to 18 used 398 rows (680.64 x 1515 um, 51.7%) and a
+2840.96 x 1907.44 um (5,418,968 um2). The floorplans of runs 19 and 20 give
+52.0% over the core, and run 20's placement, with its port buffers, repair
+and input diodes, 54.9% (rows 44.7%). Runs up to 18 used 398 rows (680.64 x 1515 um, 51.7%) and a
 2840.96 x 1915 um die.
 
 The target check counts the partition's rows against the number that puts
