@@ -122,3 +122,9 @@ set insertion_limit     1.6
 # Signals on Metal1 to Metal5, TopMetal1 for the grid alone
 set top_routing_layer   Metal5
 set level_route_adjustment {}
+
+# Nets in the logic cone of the ports that match this pattern, with a pin
+# box over this half-perimeter (um), take twice the minimum spacing on
+# Metal2 to Metal5. An empty pattern keeps every net at minimum spacing.
+set spaced_bus_ports    {}
+set spaced_bus_length   100.0

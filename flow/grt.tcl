@@ -83,6 +83,57 @@ foreach {layer value} $level_route_adjustment {
 }
 
 # ============================================================================
+# Bus spacing
+# ============================================================================
+
+# The configuration bus leaves the pin window as bundles on adjacent tracks,
+# where coupling put the capacitance per length of its long nets at 1.5 to
+# 2.1 times the layer RC (run 16). A level can give those nets twice the
+# minimum spacing. A net is in the bus when it joins a bus port through
+# logic alone.
+proc bus_cone_nets {ports direction} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port $ports { lappend queue [[$block findBTerm $port] getNet] }
+  set nets {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[info exists seen($net)] || [$net getSigType] ne "SIGNAL"} continue
+    set seen($net) 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      if {$direction eq "out" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      foreach other [[$iterm getInst] getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL"} continue
+        if {$direction eq "out" ? [$other isOutputSignal] : [$other isInputSignal]} { lappend queue $next }
+      }
+    }
+  }
+  return $nets
+}
+
+set spaced_nets 0
+if {[info exists spaced_bus_ports] && $spaced_bus_ports ne ""} {
+  create_ndr -name bus_spacing -spacing {Metal2:Metal5 *2} -width {Metal1:TopMetal2 *1}
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $spaced_bus_ports [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "INPUT"} { lappend inputs [$bterm getName] } else { lappend outputs [$bterm getName] }
+  }
+  foreach net [concat [bus_cone_nets $inputs out] [bus_cone_nets $outputs in]] {
+    set box [$net getTermBBox]
+    set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    if {$span < $spaced_bus_length} continue
+    assign_ndr -ndr bus_spacing -net [$net getName]
+    incr spaced_nets
+  }
+}
+
+# ============================================================================
 # Global route
 # ============================================================================
 
@@ -172,6 +223,7 @@ regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 puts $summary ""
 puts $summary [format "%-34s %d" "partition diodes" $diodes]
 dict for {kind count} [added_cells] { puts $summary [format "%-34s %d" "$kind cells (all stages)" $count] }
+puts $summary [format "%-34s %d" "nets at bus spacing" $spaced_nets]
 puts $summary [format "%-34s %s" "overflow" $overflow]
 puts $summary [format "%-34s %s" "antenna nets" $antenna_nets]
 puts $summary [format "%-34s %s" "worst SRAM input hold (ns)" \
