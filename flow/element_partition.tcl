@@ -94,6 +94,11 @@ set sram_halo           {2.0 2.0 2.0 2.0}
 
 set place_density       0.60
 
+# A level can hold part of a block to a box near its pins: bus_region gives
+# the instance patterns to take, the patterns to leave out, and the box.
+# An empty list places every cell freely.
+set bus_region          {}
+
 # Scan chains on clk, stitched by location after global placement
 set scan_chains {
   clk {0 1}

@@ -86,6 +86,32 @@ if {$level eq "element_partition"} {
 }
 
 # ============================================================================
+# Bus region
+# ============================================================================
+
+# Global placement takes a region only as a power domain's group, so the
+# region gets a domain of its own. The domain has no supply of its own,
+# and every later stage sees an ordinary region.
+set region_cells 0
+if {[info exists bus_region] && [llength $bus_region]} {
+  lassign $bus_region take leave box
+  set region [odb::dbRegion_create $block bus_region]
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region bus_group]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set member 0
+    foreach pattern $take { if {[string match $pattern $name]} { set member 1 } }
+    foreach pattern $leave { if {[string match $pattern $name]} { set member 0 } }
+    if {!$member} continue
+    $group addInst $inst
+    incr region_cells
+  }
+  [odb::dbPowerDomain_create $block bus_domain] setGroup $group
+}
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
@@ -420,6 +446,7 @@ foreach inst [$block getInsts] {
 
 set report [open $build/reports/place.txt w]
 puts $report [format "%-32s %d" "cells" $cells]
+puts $report [format "%-32s %d" "cells in the bus region" $region_cells]
 puts $report [format "%-32s %.0f" "cell area (um2)" $cell_um2]
 puts $report [format "%-32s %.1f" "core utilization (%)" [expr {100.0 * ($cell_um2 + $macro_um2) / $core_um2}]]
 puts $report [format "%-32s %.1f" "row utilization (%)" [expr {100.0 * $cell_um2 / $row_um2}]]
