@@ -133,3 +133,9 @@ set level_route_adjustment {}
 # Metal2 to Metal5. An empty pattern keeps every net at minimum spacing.
 set spaced_bus_ports    {}
 set spaced_bus_length   100.0
+
+# Nets in the logic cone of the ports that match this pattern, with a pin
+# box over this half-perimeter (um), get a repeater halfway along after the
+# global route. An empty pattern adds none.
+set repeated_bus_ports  {}
+set repeated_bus_length 150.0

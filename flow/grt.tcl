@@ -163,6 +163,56 @@ if {$overflow != 0} {
 }
 
 # ============================================================================
+# Bus repeaters
+# ============================================================================
+
+# A weak driver on a long bus net turns the coupling that the layer RC
+# leaves out into delay (run 16: sg13g2_o21ai_1 and sg13g2_a21oi_1 on 400
+# um). A level can give each such net a repeater halfway between its
+# driver and the centre of its loads, where a legal site is found by the
+# legalizer.
+set repeaters 0
+if {[info exists repeated_bus_ports] && $repeated_bus_ports ne ""} {
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $repeated_bus_ports [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "INPUT"} { lappend inputs [$bterm getName] } else { lappend outputs [$bterm getName] }
+  }
+  set long_nets {}
+  foreach net [concat [bus_cone_nets $inputs out] [bus_cone_nets $outputs in]] {
+    set box [$net getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] >= $repeated_bus_length} { lappend long_nets $net }
+  }
+  global_route -start_incremental
+  foreach net $long_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign [$load getAvgXY] found lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    set x [ord::dbu_to_microns [expr {round(($dx + $sx / [llength $loads]) / 2)}]]
+    set y [ord::dbu_to_microns [expr {round(($dy + $sy / [llength $loads]) / 2)}]]
+    insert_buffer -net [$net getName] -buffer_cell $driver_cell -location [list $x $y] \
+      -buffer_name bus_repeater_$repeaters
+    incr repeaters
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  timing_row $summary "bus repeaters"
+}
+
+# ============================================================================
 # Repair at global route
 # ============================================================================
 
@@ -224,6 +274,7 @@ puts $summary ""
 puts $summary [format "%-34s %d" "partition diodes" $diodes]
 dict for {kind count} [added_cells] { puts $summary [format "%-34s %d" "$kind cells (all stages)" $count] }
 puts $summary [format "%-34s %d" "nets at bus spacing" $spaced_nets]
+puts $summary [format "%-34s %d" "bus repeaters" $repeaters]
 puts $summary [format "%-34s %s" "overflow" $overflow]
 puts $summary [format "%-34s %s" "antenna nets" $antenna_nets]
 puts $summary [format "%-34s %s" "worst SRAM input hold (ns)" \
