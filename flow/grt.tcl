@@ -184,6 +184,9 @@ if {[info exists repeated_bus_ports] && $repeated_bus_ports ne ""} {
     set box [$net getTermBBox]
     if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] >= $repeated_bus_length} { lappend long_nets $net }
   }
+  # insert_buffer legalizes each repeater and faults (signal 8) when the
+  # legalizer has not been set up in the session, so it runs once first.
+  detailed_placement
   global_route -start_incremental
   foreach net $long_nets {
     set driver ""
