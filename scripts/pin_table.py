@@ -22,8 +22,13 @@ def read_pins(path):
         if use and use.group(1) in ("POWER", "GROUND"):
             continue
         direction = re.search(r"DIRECTION\s+(\w+)", body)
-        layer = re.search(r"LAYER\s+(\S+)", body)
-        rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", body)
+
+        # Antenna statements ahead of PORT name layers too, so the shape is
+        # read from the PORT alone.
+        port = re.search(r"^\s*PORT\s*\n(.*?)^\s*END\s*$", body, re.M | re.S)
+        shape = port.group(1) if port else ""
+        layer = re.search(r"LAYER\s+(\S+)", shape)
+        rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", shape)
         if not (direction and layer and rect):
             sys.exit(f"pin_table: unparsed pin {name} in {path}")
         x0, y0, x1, y1 = (float(value) for value in rect.groups())
