@@ -13,9 +13,8 @@ The beamformer chip carries four Mistassini-DBF blocks for a 64-element
 transmit subarray. Each block is a rectangle with its long edge facing south,
 towards the converter-interface neighbor. The data ports sit on the south
 edge, and the ring, clock, reset and test ports on the west edge. The outline
-is 2840.96 x 1907.44 um (5.419 mm2). Runs up to 18 were built on the earlier
-outline of 2840.96 x 1915 um, so every figure below that comes from run 18
-is marked "to be refreshed" where the new outline will change it.
+is 2840.96 x 1907.44 um (5.419 mm2). The figures below come from run 20
+(commit b299970), which is the build of record, unless another run is named.
 
 ``make handoff`` writes the views into ``build/handoff``. They are listed
 below for the block. The partition's folder holds the same files apart from
@@ -67,7 +66,7 @@ Groups 1 to 3 form the west cluster and groups 4 to 7 the east cluster, in
 the gaps between the capture SRAMs. South pins are 0.24 x 0.72 um on Metal4
 at a 1.92 um pitch, and west pins the same size on Metal3 at 2.52 um. Every
 pin is listed below in that order, then the west edge from south to north,
-with the centre of its shape in block coordinates (run 18, to be refreshed).
+with the centre of its shape in block coordinates (run 20).
 
 .. include:: integration_pins.rst
 
@@ -92,22 +91,35 @@ The port budgets of the interface specification count from the clock's
 arrival at a reference register near the mean insertion delay of the
 block's registers, not from the clock pin. A beam input budget of 2.6 ns
 therefore means data at the pin 2.6 ns after that reference arrival. The
-reference arrivals and the range of the block's insertion delay are listed
-below, measured from the clock pin with the pin undriven, early and late
-with the 5% derate (run 18, to be refreshed).
+reference arrivals and the range of the block's insertion delay on run 20
+are listed below. They were measured on the flat netlists of both levels
+with their extracted parasitics, from the clock pin with the pin undriven,
+early and late with the 5% derate. The range runs from the earliest early
+arrival to the latest late arrival over the clock pins of every flop and
+SRAM on the clock, the partitions' included. ``scripts/model_check.tcl``
+writes the same reference arrivals at the head of its flat reports.
 
 ==============  ===========  =========================  ===========================
 Clock           Corner       Reference arrival (ns)     Insertion delay range (ns)
 ==============  ===========  =========================  ===========================
-``clk``         slow         2.427 early, 2.749 late    0.880 to 3.146
-``clk``         fast         1.089 early, 1.247 late    0.441 to 1.372
-``ring_clk``    slow         1.040 early, 1.186 late    1.001 to 1.140
-``ring_clk``    fast         0.475 early, 0.548 late    0.456 to 0.527
+``clk``         slow         2.295 early, 2.596 late    2.158 to 2.753
+``clk``         fast         1.023 early, 1.174 late    0.958 to 1.244
+``ring_clk``    slow         1.048 early, 1.179 late    1.035 to 1.287
+``ring_clk``    fast         0.474 early, 0.543 late    0.447 to 0.589
 ==============  ===========  =========================  ===========================
 
-The range is the timing model's shortest and longest clock tree path. Run
-18's clock report at slow gives 2.732 to 3.516 ns at the top's flops on
-``clk`` and 1.027 to 1.700 ns at the four partition clock pins.
+The timing models' clock tree paths (``min_clock_tree_path`` and
+``max_clock_tree_path``) are the same arrivals without the derate, with one
+exception. For ``ring_clk`` they run from 1.089 to 1.225 ns at slow and from
+0.470 to 0.561 ns at fast. For ``clk`` the shortest path is 2.271 ns at slow
+and 1.008 ns at fast, but the longest (1.222 and 0.558 ns) is the latest
+partition clock pin's arrival. It leaves out the partition's own tree and
+so reads below the shortest. The chip must take the longest ``clk``
+insertion delay from the table above, not from the models.
+
+Run 20's clock report at slow, with the clock pin driven by the SDC's
+driving cell, gives late arrivals of 2.488 to 2.719 ns at the top's flops
+on ``clk`` and 1.316 to 1.349 ns at the four partition clock pins.
 
 Either reset can be asserted alone while the other domain runs, with the
 effects listed below.
@@ -143,18 +155,20 @@ The static IR-drop limit of 2% per rail is counted from those crossing
 points, so the chip's own drop down to them is outside it. The block shares
 the limit as 1.2% inside a partition and 0.8% at the top, and its analysis
 assumes TopMetal2 straps 10 um wide, ``VDD`` and ``VSS`` in turn, 200 um
-apart for one net. The drops measured on the worst rail are listed below
-(to be refreshed).
+apart for one net. The drops measured on run 20 are listed below.
 
-=================  ======  ==================  =========================
-Level              Limit   Sign-off, workload  Own script, activity 0.2
-=================  ======  ==================  =========================
-Partition, run 16  1.2%    0.036%              0.149% (``VSS``)
-Top, run 18        0.8%    0.074%              0.122% (``VSS``)
-=================  ======  ==================  =========================
+==========  ========  ======  ==================  =========================
+Level       Rail      Limit   Sign-off, workload  Own script, activity 0.2
+==========  ========  ======  ==================  =========================
+Partition   ``VDD``   1.2%    0.033%              0.123%
+Partition   ``VSS``   1.2%    0.044%              0.102%
+Top         ``VDD``   0.8%    0.058%              0.200%
+Top         ``VSS``   0.8%    0.073%              0.380%
+==========  ========  ======  ==================  =========================
 
-The drops of the two levels add, so the block uses about 0.27% of the 2% by
-its own script and 0.11% at sign-off.
+The drops of the two levels add on each rail. Summed, ``VSS`` is the worse
+rail, and the block uses about 0.48% of the 2% on it by its own script and
+0.12% at sign-off (``VDD`` 0.32% and 0.09%).
 
 5. Scan
 =======
@@ -163,7 +177,7 @@ The block has eleven scan chains, ``scan_in[k]`` to ``scan_out[k]`` on the
 west edge. ``scan_en`` and ``test_mode`` are held at 1 in ``shift`` and at 0
 in ``func``. Both clocks shift at 25 MHz from their own pins, and each scan
 port has 25% of the shift period as its budget. The chains are listed below,
-with their lengths from run 18's scan shift simulation.
+with their lengths from run 20's scan shift simulation.
 
 =============  ========================  ============  ======
 Chains         Registers                 Clock         Flops
@@ -210,8 +224,8 @@ TopMetal1 everywhere except around the supply pins. It carries every
 TopMetal1 strap of the block as a supply pin, the partitions' straps
 included, so that the chip's TopMetal2 straps can land over the partitions
 as well as over the strip. No halo was derived for the chip. The block's
-own cells stay at least 14.24 um inside the outline, while its pins and its
-supply straps reach the edge.
+own cells stay at least 14.24 um inside the outline on run 20, while its
+pins and its supply straps reach the edge.
 
 8. Timing model
 ===============
@@ -340,17 +354,21 @@ chip's antenna repair must protect the gates behind it.
 
 The revisions that timing and sign-off used are listed below.
 
-====================================  =====================================  ==========
-Data                                  Used by                                Revision
-====================================  =====================================  ==========
-Standard-cell Liberty of the kit      flow, flat timing, timing models       0.1.4
-Standard-cell Liberty of the flow     sign-off                               0.1.3
-platform
-SRAM Liberty of the kit, 256x32       flow, flat timing, timing models       1.0.0
-SRAM Liberty of the kit, 256x64       flow, flat timing, timing models       1.0.4
-====================================  =====================================  ==========
+============================================  =====================================  ==========
+Data                                          Used by                                Revision
+============================================  =====================================  ==========
+Standard-cell Liberty of the kit              flow, flat timing, timing models       0.1.4
+Standard-cell Liberty of the flow platform    sign-off                               0.1.3
+SRAM Liberty of the kit, 256x32, both ports   flow, flat timing, timing models,      1.0.0
+                                              sign-off
+SRAM Liberty of the kit, 256x64               flow, flat timing, timing models       1.0.4
+SRAM Liberty of the flow platform, 256x64     sign-off                               1.0.4
+============================================  =====================================  ==========
 
 Each timing model names its standard-cell revision in its ``comment``. The
-older copy reads up to 0.21 ns faster on the partition's worst paths (run
-16), so the flow's figure is the lower of the two. The SRAM fast views are
-characterised at -55 C, the cells at -40 C.
+flow platform's 256x64 copy differs from the kit's only in the unit of one
+``max_capacitance``. The older standard-cell copy reads faster. On run 20's
+partition netlist and extraction, the worst setup slack at slow is 0.220 ns
+with it and 0.054 ns with the kit's, so the flow's figure is the lower of
+the two. The SRAM fast views are characterised at -55 C, the
+cells at -40 C.
