@@ -13,8 +13,8 @@ The beamformer chip carries four Mistassini-DBF blocks for a 64-element
 transmit subarray. Each block is a rectangle with its long edge facing south,
 towards the converter-interface neighbor. The data ports sit on the south
 edge, and the ring, clock, reset and test ports on the west edge. The outline
-is 2840.96 x 1907.44 um (5.419 mm2). The figures below come from run 20
-(commit b299970), which is the build of record, unless another run is named.
+is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 20
+(commit b299970), the build of record.
 
 ``make handoff`` writes the views into ``build/handoff``. They are listed
 below for the block. The partition's folder holds the same files apart from
@@ -37,7 +37,7 @@ File                                               Contents
 ``spef/mistassini_dbf_<corner>.spef``              top-level parasitics, with the partitions as
                                                    instances
 ``sdc/mistassini_dbf_<mode>.sdc``                  constraints of ``func`` and ``shift``
-``SHA256SUMS``                                     checksums of every file above
+``../SHA256SUMS``                                  checksums of the files of both levels
 =================================================  ================================================
 
 To time the block from netlists, the partition's SPEF is read into each of
@@ -370,5 +370,5 @@ flow platform's 256x64 copy differs from the kit's only in the unit of one
 ``max_capacitance``. The older standard-cell copy reads faster. On run 20's
 partition netlist and extraction, the worst setup slack at slow is 0.220 ns
 with it and 0.054 ns with the kit's, so the flow's figure is the lower of
-the two. The SRAM fast views are characterised at -55 C, the
-cells at -40 C.
+the two. The SRAM fast views are characterised at -55 C, the cells at
+-40 C.
