@@ -314,7 +314,7 @@ handoff:
 	    cp build/$$level/8_final_$$mode.sdc $(HANDOFF)/$$level/sdc/$${level}_$$mode.sdc; \
 	  done; \
 	done
-	@cd $(HANDOFF) && find . -type f ! -path './logs/*' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@cd $(HANDOFF) && find . -type f ! -path './logs/*' ! -name SHA256SUMS | sort | xargs sha256sum > ../handoff_sums.tmp && mv ../handoff_sums.tmp SHA256SUMS
 	@find $(HANDOFF) -type f | sort
 
 # ============================================================================
