@@ -589,7 +589,8 @@ included, more optimistic than the routed, extracted figure.
 
 The standard cells are timed with the PDK's own Liberty (revision 0.1.4).
 Sign-off times them with the flow platform's copy (revision 0.1.3), which
-reads up to 0.21 ns faster on the partition's worst paths, so the flow's
+reads 0.21 ns (run 16) and 0.166 ns (run 20) faster on the partition's worst
+path, so the flow's
 final slack is the lower of the two figures.
 
 11.1 Layer RC and margins from the routed partition

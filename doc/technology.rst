@@ -62,8 +62,8 @@ Corner                Role     Standard-cell Liberty                       SRAM 
 The kit characterises its SRAMs' fast corner at -55 C, and the set-up pairs
 it with the cells' -40 C corner. The standard cells are timed with the
 kit's Liberty, revision 0.1.4. Sign-off reads the flow platform's copy,
-revision 0.1.3, which times the partition's worst paths up to 0.21 ns faster
-(run 16), so the flow's slack is the lower of the two. The SRAM Liberty is
+revision 0.1.3, which times the partition's worst path 0.21 ns (run 16) and
+0.166 ns (run 20) faster, so the flow's slack is the lower of the two. The SRAM Liberty is
 revision 1.0.0 for the 256x32 macros and 1.0.4 for the 256x64 macro.
 
 3. Cell lists
