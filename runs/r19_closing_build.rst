@@ -194,5 +194,21 @@ were not traced.
 step passed. The correlation stays in ``signoff/pending``. The build was
 resumed once after a flow change, as section 1 says, so it is not a build
 from an empty folder at one commit. Run 21 repeats it from a clean clone.
-The hand-off views were written by run 20's flow but ``make handoff`` was
-not run in this folder.
+``make handoff THREADS=2`` ran afterwards in the same folder at commit
+b95720c, whose stage recipes equal b299970's, so it rebuilt no stage. It
+wrote 36 files into ``build/handoff`` (GDS, abstract, netlists, SDC per mode
+and SPEF per corner for both levels, Liberty models at three corners in
+``func`` for both levels and in ``shift`` for the top, each with an early
+copy). Its ``SHA256SUMS`` listed itself with an empty file's hash, which
+the Makefile no longer does. The model check on those models passes at
+both levels.
+
+::
+
+    element_partition slow_1p08V_125C: 789 port checks compared, 5 untimed in both, 1 not judged, 0 faults at a tolerance of 0.05 ns
+    element_partition fast_1p32V_m40C: 789 port checks compared, 5 untimed in both, 1 not judged, 0 faults at a tolerance of 0.05 ns
+    mistassini_dbf slow_1p08V_125C: 1138 port checks compared, 6 untimed in both, 2 not judged, 0 faults at a tolerance of 0.05 ns
+    mistassini_dbf fast_1p32V_m40C: 1138 port checks compared, 6 untimed in both, 2 not judged, 0 faults at a tolerance of 0.05 ns
+
+The block's GDS merges the partitions and the standard-cell fill but has no
+metal density fill, and sign-off did not check density.
