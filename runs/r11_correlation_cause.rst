@@ -351,13 +351,54 @@ the tolerance. Every default stays as it was, because no attempt has shown
 its timing on a final database. The stage margins were not judged on these
 routed databases, because the margin check belongs to the final database.
 
+4.7 Repeaters in the flow (run 21)
+-----------------------------------
+
+The repeaters went into the flow at commit c85b8da (``repeated_bus_ports``
+set to ``cfg_*``), because they keep hold and the route stage's run time,
+and run 21 built the partition with them from a clean clone by ``make
+signoff THREADS=8``. Global route placed the same 170 repeaters. The first
+ECO round stopped in its setup repair, and its repeat with sizing and pin
+swaps alone finished (runs/r19, section 6).
+
+::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 234 GRT-0703
+
+The electrical rounds started from the third round, at +0.043 ns on its
+extraction, which the final stage kept. The correlation on that database
+misses by one path.
+
+::
+
+    paths            200
+    worst ratio      0.9468
+    outside 5%      1
+
+=================================  ==================  ==================
+Figure (final database)            Run 20              Run 21, repeaters
+=================================  ==================  ==================
+Paths outside 5% of 200            15                  1
+Ratio range                        0.838 to 1.056      0.947 to 1.027
+Worst path                         ``cfg_rdata[25]``   ``register_rdata[0]``
+Setup WNS extracted (ns)           +0.054              +0.043
+Stage margins                      none optimistic     none optimistic
+=================================  ==================  ==================
+
+The one path left is a configuration-register read-back at 0.947, with
+0.191 ns of slack, and the next four (0.951 to 0.956) are read-backs and
+weight clock-gate enables, so the bus still reads short by up to the
+tolerance. The correlation run warned of 15 pins without a global route
+(EST-0026), and whether one of them lies on that path was not traced.
+
 5. Open
 =======
 
-* Neither passing attempt has been through the ECO rounds, the final
-  stage and sign-off. The correlation bar, the stage margins and hold must
-  be measured on a final database built with ``spaced_bus_ports`` set to
-  ``cfg_*``.
+* With the repeaters the final partition misses the bar by one path of 200
+  (0.947 against 0.95). The spacing, which left the wider margin at the
+  route stage, was not carried to a final database, and the two were not
+  tried together.
 * The detailed route with spacing took 17 iterations and 2 h 12 min at 3
   threads to its first database, against 7 iterations and 10 minutes at 8
   threads without it. Its time at 8 threads was not measured.
