@@ -212,3 +212,51 @@ both levels.
 
 The block's GDS merges the partitions and the standard-cell fill but has no
 metal density fill, and sign-off did not check density.
+
+6. Run 21
+=========
+
+Run 21 is ``make signoff THREADS=8`` from a clean clone of commit c85b8da,
+with ``build`` linked to an empty folder and no restart. It differs from
+run 20 by the configuration-bus repeaters of runs/r11 (170 ``sg13g2_buf_4``
+after the partition's global route), besides documents and hand-off
+scripts. Up to the clock tree its partition reports are the same as run
+20's, figure for figure.
+
+The partition's first ECO round stopped in its setup repair on GRT-0703,
+and its repeat with sizing and pin swaps alone took the extracted WNS from
+-0.285 to -0.126 ns. The later rounds ran in full.
+
+::
+
+    round, extracted (func)             setup WNS  setup TNS  hold slow  hold fast
+    round 1                                -0.126     -0.208      0.225      0.016
+    round 2                                -0.004     -0.004      0.222      0.040
+    round 3                                 0.043      0.000      0.224      0.056
+    round 4                                 0.029      0.000      0.224      0.055
+
+    electrical rounds start from       round 3
+
+Both electrical rounds passed the database on unchanged, and the final
+partition is round 3's (+0.043 ns setup, +0.224 and +0.056 ns hold). Its
+checks passed while the top was built.
+
+::
+
+    SIGNOFF PASS element_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.15709 hold_slack_ns=0.081933 ...
+    PASS insertion delay 1.405 ns, at most 1.600
+    PASS 0 of 2306 clk sinks outside 1.405 +- 0.150 ns
+    407 targets checked on element_partition, 0 missed
+    level checks element_partition: every step passed
+
+The correlation on the final partition's database misses by one path of
+200 (0.947, runs/r11 section 4.7), and no stage margin is optimistic
+against its extraction (+0.043 ns).
+
+The top's detailed route ended with 0 violations in 856 s and read
+-1.129 ns on its extraction (run 20: -0.600 ns), and the first ECO round's
+repair reached +0.400 ns on its estimates. The top's later ECO rounds,
+final stage, sign-off, flat timing and the closing correlation step were
+still running when this record was written, and their figures are not
+here.

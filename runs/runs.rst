@@ -344,7 +344,27 @@ figure that the run did not produce.
      - 0
      - 200,734 (final)
 
-Runs 1, 2 and 4 to 20 are described in the records below. The global-route
+   * - 21
+     - partition, make signoff at c85b8da, bus repeaters (runs/r19)
+     - final, signed off
+     - +0.157 (sign-off), +0.043 (flow, kit's Liberty)
+     - 0.0 (flow)
+     - +0.224 / +0.056 (flow), +0.082 worst (sign-off)
+     - 0
+     - 0
+     - 394,191 (final)
+
+   * - 21
+     - top, on run 21's partition views
+     - ECO rounds (running when recorded)
+     - -1.129 (routed, extracted)
+     - -14.4 (routed, extracted)
+     - +0.157 / -0.004 (routed, extracted)
+     - 0
+     - ``-``
+     - ``-``
+
+Runs 1, 2 and 4 to 21 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -384,5 +404,5 @@ The records are in the files of this folder, one a run or a pair of runs:
 * ``r17_outline.rst``: run 19, both levels on the outline at 52%.
 * ``r18_model_check.rst``: the hand-off timing models with the on-chip
   variation, against flat timing on run 20.
-* ``r19_closing_build.rst``: run 20, both levels by ``make signoff`` on the
-  52% outline.
+* ``r19_closing_build.rst``: runs 20 and 21, both levels by ``make signoff``
+  on the 52% outline.

@@ -21,12 +21,19 @@ Both levels give `SIGNOFF PASS` from the `signoff` command in run 20, which
 `SIGNOFF PASS element_partition: 28 passed` and `SIGNOFF PASS
 mistassini_dbf: 29 passed`. The project's own scripts pass at both levels,
 and so does flat timing with the kit's Liberty. The block is not signed off,
-because one result of the technology set-up misses its bar: on the routed
-partition 15 of the 200 worst paths differ from extraction by more than 5%
-(`signoff/pending`). Run 20 was resumed once in its build folder after a
-flow change at the partition's electrical rounds (runs/r19, section 1), so
-it is not a build from an empty folder at one commit. A repeat from a clean
-clone (run 21) was started and is described in runs/r19.
+because one result of the technology set-up misses its bar. Run 20 was
+resumed once in its build folder after a flow change at the partition's
+electrical rounds (runs/r19, section 1), so it is not a build from an empty
+folder at one commit.
+
+Commit c85b8da puts a repeater on each long configuration-bus net of the
+partition, which brings the set-up's path correlation on the final
+partition from 15 to 1 of the 200 worst paths outside 5% (runs/r11). Run
+21 builds that commit by `make signoff` from a clean clone. Its partition
+gives `SIGNOFF PASS element_partition: 28 passed` (setup +0.157 ns, hold
++0.082 ns) with every own script passing. Its top was still in its ECO
+rounds when these figures were written, so the block's figures below are
+run 20's. The open items are in `signoff/pending`.
 
 RTL is frozen (commit 898affe with three later update-engine changes, plan
 12.4), and so is the technology set-up (commit 87bb1f0, plan section 11).
@@ -55,8 +62,8 @@ another run.
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
 | Flat timing across the hierarchy, kit's Liberty | setup +0.054 ns at slow, hold +0.055 ns at fast; worst boundary paths +0.399 and +0.262 ns | `scripts/flat_timing.tcl` | met |
 | Clock skew and insertion (plan 9.1) | partition insertion 1.396 ns, 0 of 2,306 sinks outside +-0.15 ns; top partition pins 0.033 ns apart at 1.327 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
-| Technology set-up: RC within 5% on 200 paths | 15 of 200 outside (0.838 to 1.056, median 0.998), 11 of them on the configuration bus | `scripts/correlate_setup.tcl` | open |
-| Technology set-up: no stage margin optimistic | every stage's WNS less its margin at or below the extracted +0.054 ns | `scripts/correlate_setup.tcl` | met |
+| Technology set-up: RC within 5% on 200 paths | run 21 (c85b8da, bus repeaters): 1 of 200 outside (0.947 to 1.027); run 20: 15 of 200 (0.838 to 1.056), 11 of them on the configuration bus | `scripts/correlate_setup.tcl` | open |
+| Technology set-up: no stage margin optimistic | every stage's WNS less its margin at or below the final extraction (+0.054 ns); against the routed database before the ECO (-0.245 ns) the floorplan, placement and clock-tree figures read optimistic | `scripts/correlate_setup.tcl` | met as plan 11.1 judges it, listed in `signoff/pending` |
 | Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels after the OCV correction (runs/r18) | `scripts/model_check.tcl` | met |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
