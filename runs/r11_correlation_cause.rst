@@ -392,6 +392,61 @@ weight clock-gate enables, so the bus still reads short by up to the
 tolerance. The correlation run warned of 15 pins without a global route
 (EST-0026), and whether one of them lies on that path was not traced.
 
+4.8 Pins without a global route (run 21)
+----------------------------------------
+
+The 15 pins that run 21's final partition reports without a global route
+(EST-0026) were traced on copies of its databases, read-only and at one or
+two threads. Every one belongs to one of 12 buffers that ECO round 1 (10
+cells) or round 2 (two cells) resized, most of them also moved by
+legalization. The round's incremental global route finds a changed pin at
+the access point that the detailed router stored for the cell's old master,
+so the new guides end in the gcell next to the pin. The round's detailed
+router then stores access points for the new master, and every later
+session looks for the pin in a gcell that the route does not reach. The
+estimate leaves such a pin out of its net, and where the pin is the driver
+(10 of the 15) the driver sees no wire at all.
+
+A replay on ``7_route.odb`` that gave the 12 cells their final master and
+place inside ``global_route -start_incremental`` and ``-end_incremental``
+made the same guides as the final database. With the cells' stored access
+points cleared first (``clearPrefAccessPoints``), every guide reached its
+pin. A new full global route of ``8_final.odb``, after its saved guides
+were cleared, left no pin without a route. This corrects section 3.2,
+whose new global routes kept the saved guides and the stored access points.
+
+The short path passes through two of these nets. Its stages on them are
+compared below (ns).
+
+==================================================  =========  ============  =========
+Stage                                               Extracted  Saved guides  New route
+==================================================  =========  ============  =========
+``_23686_`` A to X, drives ``net12942``             0.204      0.181         0.196
+``net12942`` wire, load pin lost                    0.008      0.000         0.005
+``bus_repeater_3512946`` A to X                     0.163      0.141         0.166
+``bus_repeater_9513006`` A to X, driver pin lost    0.200      0.135         0.191
+``net757`` wire                                     0.014      0.000         0.015
+``_24402_`` B1 to Y                                 0.097      0.063         0.094
+Sum                                                 0.686      0.520         0.667
+Path ratio                                                     0.9468        0.9759
+==================================================  =========  ============  =========
+
+``net757`` reads 0 fF of wire on the saved guides against 107.4 fF
+extracted and 96.9 fF on a new route. The two nets account for about
+0.15 ns of the path's 0.417 ns shortfall. The next two worst paths
+(``register_rdata[9]`` at 0.951 and the pair 5 weight clock-gate enable at
+0.951) also pass through pins without a route. A new route alone does not
+meet the bar either. It leaves ``register_rdata[11]`` at 0.9447 (0.9723 on
+the saved guides), so 1 of 200 paths stays outside, with ratios from 0.945
+to 1.029. That route used ``-allow_congestion`` without the flow's
+congestion iterations, and its overflow was not checked.
+
+The fix is to clear the stored access points of every cell that a round
+adds, resizes or moves before its incremental route ends. It changes
+``flow/eco.tcl`` and so every ECO round, and was not in the flow for runs 21
+and 22. Its trial on run 21's partition is runs/r20. It does not prevent the
+GRT-0703 fault of the first round, which has another cause.
+
 5. Open
 =======
 
@@ -402,9 +457,12 @@ tolerance. The correlation run warned of 15 pins without a global route
 * The detailed route with spacing took 17 iterations and 2 h 12 min at 3
   threads to its first database, against 7 iterations and 10 minutes at 8
   threads without it. Its time at 8 threads was not measured.
-* The 14 pins that the final database's global routes miss are not
-  explained. They do not come from guides left by the ECO, since a new
-  global route of the final database misses as many (14).
+* The pins without a global route on the final database come from stale
+  access points in the ECO rounds' incremental routes (section 4.8). The
+  fix was not in a full build when this was written.
+* With every pin routed, one path of 200 still reads short by more than 5%
+  (``register_rdata[11]`` at 0.945), so the configuration bus's layer RC
+  error remains after the topology error is removed.
 * The placement region for the configuration registers (``bus_region``)
   is not usable on this partition. A region for a smaller part of the
   read-back logic, or one that leaves the clock gates free, was not tried.
