@@ -364,7 +364,27 @@ figure that the run did not produce.
      - ``-``
      - ``-``
 
-Runs 1, 2 and 4 to 21 are described in the records below. The global-route
+   * - 22
+     - partition, make signoff at 3debb81, release v1.0 (runs/r21)
+     - final, signed off
+     - +0.157 (sign-off), +0.043 (flow, kit's Liberty)
+     - 0.0 (flow)
+     - +0.224 / +0.056 (flow), +0.082 worst (sign-off)
+     - 0
+     - 0
+     - 394,190 (sign-off)
+
+   * - 22
+     - top, on run 22's partition views (runs/r21)
+     - final, signed off
+     - +0.475 (sign-off), +0.261 (flow, kit's Liberty)
+     - 0.0 (flow)
+     - +0.155 / +0.062 (flow), +0.069 worst (sign-off)
+     - 0
+     - 0
+     - 202,160 (sign-off)
+
+Runs 1, 2 and 4 to 22 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -391,6 +411,9 @@ The records are in the files of this folder, one a run or a pair of runs:
   and both levels built by ``make signoff`` from a clean checkout.
 * ``r10_electrical_rounds.rst``: runs 17 and 18, the electrical rounds after
   the top's ECO and its sign-off.
+* ``r11_correlation_cause.rst``: the set-up's path correlation traced to
+  the configuration bus, the attempts on its cause and the pins without a
+  global route after the ECO rounds.
 * ``r12_top_eco_incremental.rst``: the top's ECO rounds routing only the
   nets that they change, on run 16's routed top.
 * ``r13_clock_targets.rst``: the clock trees of run 19's placed partition and
@@ -406,3 +429,5 @@ The records are in the files of this folder, one a run or a pair of runs:
   variation, against flat timing on run 20.
 * ``r19_closing_build.rst``: runs 20 and 21, both levels by ``make signoff``
   on the 52% outline.
+* ``r21_release_build.rst``: run 22, the release build of v1.0 by ``make
+  signoff`` from a clean clone, ``make handoff`` and the release runs.
