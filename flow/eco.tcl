@@ -92,8 +92,10 @@ proc net_signatures {} {
 
 set before [net_signatures]
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # ============================================================================
@@ -403,6 +405,11 @@ dict for {name items} $after {
   }
   incr rerouted
 }
+
+# The incremental route would find a resized cell's pins at the access
+# points that the router stored for its old master, a gcell away from the new
+# pins. Those of every new, resized or moved cell are cleared, so that the
+# route locates its pins on the cell as it now is.
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -411,6 +418,11 @@ foreach inst [$block getInsts] {
     incr added
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized
+  } elseif {[dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
   }
 }
 
