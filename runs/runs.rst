@@ -406,3 +406,5 @@ The records are in the files of this folder, one a run or a pair of runs:
   variation, against flat timing on run 20.
 * ``r19_closing_build.rst``: runs 20 and 21, both levels by ``make signoff``
   on the 52% outline.
+* ``r20_eco_access_points.rst``: pins that the ECO rounds' incremental
+  global route placed at stale access points, on run 21's partition.
