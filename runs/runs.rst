@@ -429,5 +429,7 @@ The records are in the files of this folder, one a run or a pair of runs:
   variation, against flat timing on run 20.
 * ``r19_closing_build.rst``: runs 20 and 21, both levels by ``make signoff``
   on the 52% outline.
+* ``r20_eco_access_points.rst``: pins that the ECO rounds' incremental
+  global route placed at stale access points, on run 21's partition.
 * ``r21_release_build.rst``: run 22, the release build of v1.0 by ``make
   signoff`` from a clean clone, ``make handoff`` and the release runs.
