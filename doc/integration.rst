@@ -13,8 +13,8 @@ The beamformer chip carries four Mistassini-DBF blocks for a 64-element
 transmit subarray. Each block is a rectangle with its long edge facing south,
 towards the converter-interface neighbor. The data ports sit on the south
 edge, and the ring, clock, reset and test ports on the west edge. The outline
-is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 20
-(commit b299970), the build of record.
+is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 22
+(commit 3debb81, release v1.0), the build of record.
 
 ``make handoff`` writes the views into ``build/handoff``. They are listed
 below for the block. The partition's folder holds the same files apart from
@@ -66,7 +66,7 @@ Groups 1 to 3 form the west cluster and groups 4 to 7 the east cluster, in
 the gaps between the capture SRAMs. South pins are 0.24 x 0.72 um on Metal4
 at a 1.92 um pitch, and west pins the same size on Metal3 at 2.52 um. Every
 pin is listed below in that order, then the west edge from south to north,
-with the centre of its shape in block coordinates (run 20).
+with the centre of its shape in block coordinates (run 22).
 
 .. include:: integration_pins.rst
 
@@ -91,7 +91,7 @@ The port budgets of the interface specification count from the clock's
 arrival at a reference register near the mean insertion delay of the
 block's registers, not from the clock pin. A beam input budget of 2.6 ns
 therefore means data at the pin 2.6 ns after that reference arrival. The
-reference arrivals and the range of the block's insertion delay on run 20
+reference arrivals and the range of the block's insertion delay on run 22
 are listed below. They were measured on the flat netlists of both levels
 with their extracted parasitics, from the clock pin with the pin undriven,
 early and late with the 5% derate. The range runs from the earliest early
@@ -102,24 +102,27 @@ writes the same reference arrivals at the head of its flat reports.
 ==============  ===========  =========================  ===========================
 Clock           Corner       Reference arrival (ns)     Insertion delay range (ns)
 ==============  ===========  =========================  ===========================
-``clk``         slow         2.295 early, 2.596 late    2.158 to 2.753
-``clk``         fast         1.023 early, 1.174 late    0.958 to 1.244
-``ring_clk``    slow         1.048 early, 1.179 late    1.035 to 1.287
-``ring_clk``    fast         0.474 early, 0.543 late    0.447 to 0.589
+``clk``         slow         2.299 early, 2.601 late    2.141 to 2.822
+``clk``         fast         1.019 early, 1.168 late    0.949 to 1.283
+``ring_clk``    slow         1.123 early, 1.279 late    1.039 to 1.290
+``ring_clk``    fast         0.508 early, 0.585 late    0.467 to 0.588
 ==============  ===========  =========================  ===========================
 
 The timing models' clock tree paths (``min_clock_tree_path`` and
 ``max_clock_tree_path``) are the same arrivals without the derate, with one
-exception. For ``ring_clk`` they run from 1.089 to 1.225 ns at slow and from
-0.470 to 0.561 ns at fast. For ``clk`` the shortest path is 2.271 ns at slow
-and 1.008 ns at fast, but the longest (1.222 and 0.558 ns) is the latest
+exception. For ``ring_clk`` they run from 1.094 to 1.229 ns at slow and from
+0.491 to 0.560 ns at fast. For ``clk`` the shortest path is 2.254 ns at slow
+and 0.999 ns at fast, but the longest (1.269 and 0.587 ns) is the latest
 partition clock pin's arrival. It leaves out the partition's own tree and
 so reads below the shortest. The chip must take the longest ``clk``
 insertion delay from the table above, not from the models.
 
-Run 20's clock report at slow, with the clock pin driven by the SDC's
-driving cell, gives late arrivals of 2.488 to 2.719 ns at the top's flops
-on ``clk`` and 1.316 to 1.349 ns at the four partition clock pins.
+Run 22's clock report at slow, with the clock pin driven by the SDC's
+driving cell, gives late arrivals of 2.488 to 2.632 ns at the top's flops
+on ``clk`` and 1.325 to 1.395 ns at the four partition clock pins. The
+partition pins are therefore 0.070 ns apart, which misses the 0.05 ns target
+of the block specification (section 9.1) and is listed as an open item of
+the release.
 
 Either reset can be asserted alone while the other domain runs, with the
 effects listed below.
@@ -155,20 +158,20 @@ The static IR-drop limit of 2% per rail is counted from those crossing
 points, so the chip's own drop down to them is outside it. The block shares
 the limit as 1.2% inside a partition and 0.8% at the top, and its analysis
 assumes TopMetal2 straps 10 um wide, ``VDD`` and ``VSS`` in turn, 200 um
-apart for one net. The drops measured on run 20 are listed below.
+apart for one net. The drops measured on run 22 are listed below.
 
 ==========  ========  ======  ==================  =========================
 Level       Rail      Limit   Sign-off, workload  Own script, activity 0.2
 ==========  ========  ======  ==================  =========================
-Partition   ``VDD``   1.2%    0.033%              0.123%
+Partition   ``VDD``   1.2%    0.033%              0.126%
 Partition   ``VSS``   1.2%    0.044%              0.102%
-Top         ``VDD``   0.8%    0.058%              0.200%
-Top         ``VSS``   0.8%    0.073%              0.380%
+Top         ``VDD``   0.8%    0.056%              0.101%
+Top         ``VSS``   0.8%    0.056%              0.304%
 ==========  ========  ======  ==================  =========================
 
 The drops of the two levels add on each rail. Summed, ``VSS`` is the worse
-rail, and the block uses about 0.48% of the 2% on it by its own script and
-0.12% at sign-off (``VDD`` 0.32% and 0.09%).
+rail, and the block uses about 0.41% of the 2% on it by its own script and
+0.10% at sign-off (``VDD`` 0.23% and 0.09%).
 
 5. Scan
 =======
@@ -177,7 +180,7 @@ The block has eleven scan chains, ``scan_in[k]`` to ``scan_out[k]`` on the
 west edge. ``scan_en`` and ``test_mode`` are held at 1 in ``shift`` and at 0
 in ``func``. Both clocks shift at 25 MHz from their own pins, and each scan
 port has 25% of the shift period as its budget. The chains are listed below,
-with their lengths from run 20's scan shift simulation.
+with their lengths from run 22's scan shift simulation.
 
 =============  ========================  ============  ======
 Chains         Registers                 Clock         Flops
@@ -224,7 +227,7 @@ TopMetal1 everywhere except around the supply pins. It carries every
 TopMetal1 strap of the block as a supply pin, the partitions' straps
 included, so that the chip's TopMetal2 straps can land over the partitions
 as well as over the strip. No halo was derived for the chip. The block's
-own cells stay at least 14.24 um inside the outline on run 20, while its
+own cells stay at least 14.24 um inside the outline on run 22, while its
 pins and its supply straps reach the edge.
 
 8. Timing model
@@ -256,8 +259,8 @@ library cannot hold both clock-to-output figures, because OpenSTA merges two
 unconditional arcs between the same pins. A tool that reads the first
 library alone takes its late clock-to-output for hold as well, which is
 optimistic by the spread between the block's early and late paths to an
-output. On run 20 at slow that is up to 0.077 ns at the element outputs,
-and 1.699 ns at the partition's read-data outputs.
+output. On run 22 at slow that is up to 0.084 ns at the element outputs,
+and 1.401 ns at the partition's read-data outputs.
 
 The chip must derate the block's clock-to-output arcs as it derates its own
 cells, 5% early and late, since those figures carry no variation. The setup
@@ -293,7 +296,7 @@ without timing.
 the flat timing of the routed block under the same port budgets, at setup
 and hold, at either level. It reads the early library beside a model for
 min analysis, and fails when the model is more optimistic than the flat
-figure by more than 0.05 ns. Its results on run 20 are listed below, as the
+figure by more than 0.05 ns. Its results on run 22 are listed below, as the
 largest difference of model less flat over the judged port checks (ns). The
 flow's views are the models before the correction.
 
@@ -301,25 +304,26 @@ flow's views are the models before the correction.
 Level                   Corner       Models          Checks     Faults          Largest
                                                      judged     at 0.05 ns      difference
 ======================  ===========  ==============  =========  ==============  ===============
-Partition               slow         flow's views    784        488             +1.699
-Partition               slow         hand-off        784        0               +0.012
-Partition               fast         flow's views    784        273             +0.622
+Partition               slow         flow's views    784        480             +1.401
+Partition               slow         hand-off        784        0               +0.014
+Partition               fast         flow's views    784        271             +0.542
 Partition               fast         hand-off        784        0               +0.004
-Block                   slow         flow's views    1,132      634             +0.508
-Block                   slow         hand-off        1,132      0               +0.015
-Block                   fast         flow's views    1,132      172             +0.247
-Block                   fast         hand-off        1,132      0               +0.006
+Block                   slow         flow's views    1,132      639             +0.528
+Block                   slow         hand-off        1,132      0               +0.020
+Block                   fast         flow's views    1,132      178             +0.248
+Block                   fast         hand-off        1,132      0               +0.008
 ======================  ===========  ==============  =========  ==============  ===============
 
-On run 20 the hand-off models agree with the flat timing at every judged
+On run 22 the hand-off models agree with the flat timing at every judged
 port check of both levels, at slow and fast, from 0.019 ns pessimistic to
-0.015 ns optimistic (a scan input at slow). The chip can therefore use them
-without added margin at the data, ring and scan ports, as long as it reads
-both libraries and derates the clock-to-output arcs by 5%. The typical
+0.020 ns optimistic (both at a scan input of the block at slow). The chip
+can therefore use them without added margin at the data, ring and scan
+ports, as long as it reads both libraries and derates the clock-to-output
+arcs by 5%. The typical
 corner and the ``shift`` models are corrected in the same way but were not
 checked. The reset pins are bounded from the pin without clock latency,
-which no arc can carry, and the model reads about 1.1 ns more slack there
-at slow (``rst_n`` 5.069 ns against 3.974 ns flat), so the chip must time
+which no arc can carry, and the model reads about 1.2 ns more slack there
+at slow (``rst_n`` 4.957 ns against 3.775 ns flat), so the chip must time
 ``rst_n`` and ``ring_rst_n`` from the netlists.
 
 9. Antenna data
@@ -367,8 +371,8 @@ SRAM Liberty of the flow platform, 256x64     sign-off                          
 
 Each timing model names its standard-cell revision in its ``comment``. The
 flow platform's 256x64 copy differs from the kit's only in the unit of one
-``max_capacitance``. The older standard-cell copy reads faster. On run 20's
-partition netlist and extraction, the worst setup slack at slow is 0.220 ns
-with it and 0.054 ns with the kit's, so the flow's figure is the lower of
+``max_capacitance``. The older standard-cell copy reads faster. On run 22's
+partition netlist and extraction, the worst setup slack at slow is 0.184 ns
+with it and 0.043 ns with the kit's, so the flow's figure is the lower of
 the two. The SRAM fast views are characterised at -55 C, the cells at
 -40 C.
