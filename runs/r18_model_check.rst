@@ -164,3 +164,53 @@ partitions is therefore optimistic by the partition's figures above (up to
 0.24 ns at setup into the configuration inputs and 1.70 ns at hold from
 the read-data outputs, at slow), which only the flat timing of sign-off
 sees. That was not changed here.
+
+6. Run 22
+=========
+
+The model check was run again on the hand-off models of run 22, the release
+build (commit 3debb81, release v1.0), at both levels and at slow and fast.
+Its flat sessions read that build's final netlists and SPEF, and the script
+and constraints were those of the same commit. The flat reports begin with
+the reference arrivals below (block, then partition, at slow).
+
+::
+
+    # reference clk 2.299223 2.601261
+    # reference ring_clk 1.123390 1.278897
+    # reference clk 1.154383 1.318583
+
+The partition's closing lines read:
+
+::
+
+    slow_1p08V_125C: 789 port checks compared, 5 untimed in both, 1 not judged, 0 faults at a tolerance of 0.05 ns
+    fast_1p32V_m40C: 789 port checks compared, 5 untimed in both, 1 not judged, 0 faults at a tolerance of 0.05 ns
+
+The block's closing lines read:
+
+::
+
+    slow_1p08V_125C: 1138 port checks compared, 6 untimed in both, 2 not judged, 0 faults at a tolerance of 0.05 ns
+    fast_1p32V_m40C: 1138 port checks compared, 6 untimed in both, 2 not judged, 0 faults at a tolerance of 0.05 ns
+
+The totals are listed below beside the flow's views and the hand-off
+models' first library read alone, as in section 4.
+
+===========  =========  =============  ==========================  ==================
+Level        Corner     Checks judged  Faults, views / hand-off /  Range, hand-off
+                                       first library alone         (ns)
+===========  =========  =============  ==========================  ==================
+Partition    slow       784            480 / 0 / 178               -0.016 to +0.014
+Partition    fast       784            271 / 0 / 125               -0.006 to +0.004
+Block        slow       1,132          639 / 0 / 462               -0.019 to +0.020
+Block        fast       1,132          178 / 0 / 3                 -0.008 to +0.008
+===========  =========  =============  ==========================  ==================
+
+The extremes are again scan inputs (the block's ``scan_in[4]`` at slow,
+2.875 ns in the model against 2.894 ns flat at setup and 1.481 ns against
+1.461 ns at hold). The first library alone is optimistic at hold by up to
+0.084 ns at the block's element outputs and 1.401 ns at the partition's
+read-data outputs, both at slow. The reset pins stay unjudged (the block's
+``rst_n`` at slow: 4.957 ns in the model, 3.775 ns flat). The typical corner
+and the ``shift`` models were not checked.
