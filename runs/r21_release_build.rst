@@ -226,6 +226,16 @@ extra DRC rules, as a release of over 10,000 cells does. The open items of
 ``signoff/pending`` are the project's own, which the command does not
 judge. The release is commit 3debb81, tagged ``v1.0``.
 
+The model check (``scripts/model_check.tcl``) on the hand-off models of
+this build found no fault at either level or corner (runs/r18, section 6).
+
+::
+
+    element_partition slow_1p08V_125C: 789 port checks compared, 5 untimed in both, 1 not judged, 0 faults at a tolerance of 0.05 ns
+    element_partition fast_1p32V_m40C: 789 port checks compared, 5 untimed in both, 1 not judged, 0 faults at a tolerance of 0.05 ns
+    mistassini_dbf slow_1p08V_125C: 1138 port checks compared, 6 untimed in both, 2 not judged, 0 faults at a tolerance of 0.05 ns
+    mistassini_dbf fast_1p32V_m40C: 1138 port checks compared, 6 untimed in both, 2 not judged, 0 faults at a tolerance of 0.05 ns
+
 7. Not run or open
 ==================
 
