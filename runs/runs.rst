@@ -433,3 +433,5 @@ The records are in the files of this folder, one a run or a pair of runs:
   global route placed at stale access points, on run 21's partition.
 * ``r21_release_build.rst``: run 22, the release build of v1.0 by ``make
   signoff`` from a clean clone, ``make handoff`` and the release runs.
+* ``r22_clock_balance.rst``: the partition clock pin spread of run 22's
+  routed top traced to the global route, and three steps tried on copies.
