@@ -173,10 +173,9 @@ Tap to partition pin           44.0 and 47.2    43.6 and 37.6
 
 The tree is balanced on estimates that do not see the routed detour, so
 the balance of the partition pins rests on how the router lays the long
-trunk nets. A fix would balance the taps against the routed extraction in
-a scripted step on the routed database, or hold the trunk nets to fixed
-layers and tracks. Neither was run. Sign-off's clock and slack checks and
-flat timing pass with this spread.
+trunk nets. The detour comes from the global route, and three steps tried
+on copies of the routed top are in runs/r22. None was taken into the flow.
+Sign-off's clock and slack checks and flat timing pass with this spread.
 
 5. Flat timing and correlation
 ==============================
