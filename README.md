@@ -24,7 +24,7 @@ Flat timing with the kit's Liberty passes, and so does every own script but
 two. The block is not signed off, because those two miss their targets:
 
 * the top's partition clock pins arrive 0.070 ns apart, against 0.05 ns
-  (runs/r21, section 4);
+  (runs/r21 section 4, runs/r22);
 * the technology set-up's path correlation leaves 1 of the 200 worst paths
   outside 5% (runs/r11).
 
