@@ -458,8 +458,9 @@ GRT-0703 fault of the first round, which has another cause.
   threads to its first database, against 7 iterations and 10 minutes at 8
   threads without it. Its time at 8 threads was not measured.
 * The pins without a global route on the final database come from stale
-  access points in the ECO rounds' incremental routes (section 4.8). The
-  fix was not in a full build when this was written.
+  access points in the ECO rounds' incremental routes (section 4.8). With
+  the fix (run 23, runs/r20) no pin lacks a route, and one path of 200 is
+  still outside, a read-data output at 0.918 that was not traced.
 * With every pin routed, one path of 200 still reads short by more than 5%
   (``register_rdata[11]`` at 0.945), so the configuration bus's layer RC
   error remains after the topology error is removed.

@@ -138,7 +138,55 @@ The net on which the repair stopped was not found, because the resizer's
 debug output names no pins. The Makefile's repeat with sizing and pin swaps
 alone therefore stays.
 
-5. Not run
+5. Run 23: the partition's ECO rounds with the fix
+==================================================
+
+Run 23 took run 22's partition folder, whose stages up to the detailed
+route are content-stamped, into a clone of commit cdb6531, which holds the
+fix, and ran ``make views LEVEL=element_partition THREADS=8``. The stamps
+kept every stage to the route, and the ECO rounds, the final stage and the
+views ran again. Round 1 stopped on GRT-0703 again and was repeated with
+sizing alone. Rounds 1 and 2 gave the trial's figures at 8 threads too.
+
+::
+
+    round, extracted (func)             setup WNS  setup TNS  hold slow  hold fast
+    round 1                                -0.112     -0.204      0.228      0.014
+    round 2                                -0.008     -0.008      0.227      0.036
+    round 3                                 0.001      0.000      0.227      0.055
+    round 4                                 0.022      0.000      0.227      0.054
+
+    electrical rounds start from       round 4
+
+The final partition reads +0.022 ns setup (run 22: +0.043 ns from round 3),
+with hold +0.227 and +0.054 ns. The set-up correlation on it
+(``scripts/correlate_setup.tcl``) printed no EST-0026 warning, and still
+misses by one path.
+
+::
+
+    paths            200
+    worst ratio      0.9180
+    outside 5%      1
+
+=====================================  =====================  =====================
+Figure (final partition)               Run 22                 Run 23, fixed
+=====================================  =====================  =====================
+Pins without a route (EST-0026)        15                     0
+Paths outside 5% of 200                1                      1
+Ratio range                            0.947 to 1.027         0.918 to 1.026
+Worst path                             ``register_rdata[0]``  ``cfg_rdata[20]``
+``register_rdata[0]`` ratio            0.947                  0.961
+Setup WNS extracted (ns)               +0.043                 +0.022
+=====================================  =====================  =====================
+
+The read-back paths now lie inside the bar, and the one path outside is a
+read-data output (``cfg_rdata[20]``, 4.319 ns extracted against 3.965 ns
+estimated, with 0.546 ns of slack), which run 22's 200 paths did not hold.
+It was not traced. Sign-off, the top and the other checks were not run on
+run 23.
+
+6. Not run
 ==========
 
 * Rounds 3 and 4, the electrical rounds and the final stage were not run

@@ -384,7 +384,17 @@ figure that the run did not produce.
      - 0
      - 202,160 (sign-off)
 
-Runs 1, 2 and 4 to 22 are described in the records below. The global-route
+   * - 23
+     - partition, ECO rounds with the access-point fix from run 22's route, cdb6531 (runs/r20)
+     - final (no sign-off)
+     - +0.022 (flow, kit's Liberty)
+     - 0.0 (flow)
+     - +0.227 / +0.054 (flow)
+     - 0
+     - ``-``
+     - ``-``
+
+Runs 1, 2 and 4 to 23 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 

@@ -64,7 +64,7 @@ build has run yet (runs/r20).
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
 | Flat timing across the hierarchy, kit's Liberty | setup +0.043 ns at slow, hold +0.056 ns at fast; worst boundary paths +0.728 and +0.196 ns | `scripts/flat_timing.tcl` | met |
 | Clock skew and insertion (plan 9.1) | partition insertion 1.405 ns, 0 of 2,306 sinks outside +-0.15 ns; top partition pin insertion 1.354 ns, 0 of 1,127 sinks outside; top partition pins 0.070 ns apart against 0.05 ns (run 20: 0.033 ns) | `scripts/clock_report.tcl` | open: pin spread |
-| Technology set-up: RC within 5% on 200 paths | 1 of 200 outside (0.947 to 1.027), as in run 21; run 20 without the bus repeaters: 15 of 200 (0.838 to 1.056) | `scripts/correlate_setup.tcl` | open |
+| Technology set-up: RC within 5% on 200 paths | 1 of 200 outside (0.947 to 1.027), as in run 21; run 20 without the bus repeaters: 15 of 200 (0.838 to 1.056); run 23 with the ECO fix of runs/r20, partition only: 1 of 200 (0.918 to 1.026) | `scripts/correlate_setup.tcl` | open |
 | Technology set-up: no stage margin optimistic | every stage's WNS less its margin at or below the final extraction (+0.043 ns); against the routed database before the ECO (-0.285 ns) the floorplan, placement and clock-tree figures read optimistic | `scripts/correlate_setup.tcl` | met as plan 11.1 judges it, listed in `signoff/pending` |
 | Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels on the release build's hand-off models, differences -0.019 to +0.020 ns (runs/r18, section 6) | `scripts/model_check.tcl` | met |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
