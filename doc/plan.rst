@@ -481,6 +481,17 @@ delay as its timing view gives it, by buffer stages after the pin buffer on
 whichever side is early. ``ring_clk`` drives a small tree at the strip's west
 end.
 
+The global route can still detour one branch of the trunk away from its row
+(run 22: the east branch's nets 27% higher in resistance, pins 0.069 ns
+apart on the extraction). Each ECO round therefore measures the pins on its
+extraction and, when they are more than 0.03 ns apart, makes the taps off the
+early branches smaller until they meet the latest pin. Because that moves the
+partitions' reference later, one balance stage is then made smaller to keep
+the top's registers within 0.05 ns of it. Only the nets of the resized
+buffers are routed again, which moves the spread by up to about 0.02 ns, so
+the choice among the ECO rounds passes over a round whose pins are further
+apart than the limit when another round is within it.
+
 In each partition the clock pin also drives one buffer beside it, so the top
 sees one small load and the view's insertion delay does not depend on the
 top's driver. The table SRAMs' clock pins join the register tree. At both
@@ -550,7 +561,8 @@ mistassini_dbf     every ``clk`` register and capture SRAM clock pin,         wi
 =================  =========================================================  ==============
 
 The project's clock report checks a level's database against them at one
-corner a run and fails on a miss.
+corner a run and fails on a miss. The sign-off build runs it at slow and at
+fast on both levels.
 
 10. Test
 ========

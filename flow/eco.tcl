@@ -99,6 +99,151 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Partition clock pins
+# ============================================================================
+
+# The trunk to the partition pins is matched on placement estimates, but
+# the global route can detour one branch (run 22: the east branch's nets
+# 27% higher in resistance, pins 0.069 ns apart on the extraction). When
+# the pins are further apart than the limit less 0.02 ns, the taps off the
+# early branches are made smaller on the routed wires. The taps on the
+# latest pin's own net keep their size, since a resize would route that
+# net again and move the arrival that the others are matched to.
+# Delaying the early pins moves the partitions' reference later, so a
+# clk balance stage is then resized to keep the top's registers on it
+# (run 22's trial without that step put 46 top sinks outside the window).
+# Only the nets of resized cells are routed again, with the round's other
+# changes. Choices are made on the slow corner's arrivals.
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc spread_of {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc arrivals_of {pins} {
+  return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+set taps {}
+set tap_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [lsearch -exact $sram_macros [$master getName]] >= 0} continue
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend taps [$iterm getInst]
+      lappend tap_pins [get_pins [$inst getName]/clk]
+    }
+  }
+}
+
+set trim_sizes {}
+foreach name $clock_buffers {
+  if {$name ni $dont_use} { lappend trim_sizes $name }
+}
+set trim_resized 0
+
+proc trim_row {handle step} {
+  global tap_pins boundary_pins insertion clock_window sinks
+  set pins [arrivals_of $tap_pins]
+  set reference [expr {[mean_of $pins] + $insertion}]
+  set outside 0
+  foreach arrival [arrivals_of $sinks] {
+    if {abs($arrival - $reference) > $clock_window} { incr outside }
+  }
+  puts $handle [format "%-30s %9.3f %9.3f %9.3f %+9.3f %8d %9s" $step \
+    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [spread_of $pins] \
+    [expr {[mean_of [arrivals_of $boundary_pins]] - $reference}] $outside [lindex [timing_figures] 0]]
+  flush $handle
+  return [list [spread_of $pins] [expr {[mean_of [arrivals_of $boundary_pins]] - $reference}] $outside]
+}
+
+if {[llength $taps]} {
+  set trim_report [open ${prefix}_clock_trim.txt w]
+  set insertion [partition_insertion $slow_corner]
+  set boundary_pins {}
+  foreach name [partition_registers] {
+    foreach pin_name {CLK A_CLK B_CLK} {
+      set iterm [[$block findInst $name] findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend boundary_pins [get_pins $name/$pin_name] }
+    }
+  }
+  set sinks {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[get_name [[$pin instance] cell]] in [list $clock_gate_cell element_partition]} continue
+    lappend sinks $pin
+  }
+  puts $trim_report [format "%-30s %9s %9s %9s %9s %8s %9s" step "pin min" "pin max" spread \
+    "top regs" outside "setup WNS"]
+  lassign [trim_row $trim_report "extracted"] spread offset outside
+  set setup_before [lindex [timing_figures] 0]
+
+  # Early taps
+  if {$spread > $pin_spread_limit - 0.02} {
+    set arrivals [arrivals_of $tap_pins]
+    set latest [lindex $taps [lsearch -exact $arrivals [tcl::mathfunc::max {*}$arrivals]]]
+    set late_net [[$latest findITerm A] getNet]
+    set was [lmap tap $taps {[$tap getMaster] getName}]
+    set choices [list {}]
+    foreach tap $taps size $was {
+      set options [expr {[[$tap findITerm A] getNet] eq $late_net ? [list $size] : $trim_sizes}]
+      set grown {}
+      foreach choice $choices {
+        foreach option $options { lappend grown [concat $choice [list $option]] }
+      }
+      set choices $grown
+    }
+    set best [list $spread $was]
+    foreach choice $choices {
+      foreach tap $taps size $choice { replace_cell [$tap getName] $size }
+      set pins [arrivals_of $tap_pins]
+      if {[mean_of $pins] > $insertion_limit} continue
+      if {[lindex [timing_figures] 0] < $setup_before - 0.005} continue
+      if {[spread_of $pins] < [lindex $best 0] - 0.01} { set best [list [spread_of $pins] $choice] }
+    }
+    foreach tap $taps size [lindex $best 1] old $was {
+      replace_cell [$tap getName] $size
+      if {$size ne $old} { incr trim_resized }
+    }
+    lassign [trim_row $trim_report "early taps resized"] spread offset outside
+  }
+
+  # Balance stage
+  if {abs($offset) > 0.05 || $outside > 0} {
+    set stages {}
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_balance_* [$inst getName]]} { lappend stages $inst }
+    }
+    set best [list [expr {abs($offset)}] $outside "" ""]
+    foreach stage $stages {
+      set was [[$stage getMaster] getName]
+      foreach size $trim_sizes {
+        if {$size eq $was} continue
+        replace_cell [$stage getName] $size
+        lassign [trim_row $trim_report "  [$stage getName] $size"] spread_now offset_now outside_now
+        if {[lindex [timing_figures] 0] < $setup_before - 0.005} continue
+        if {$outside_now > [lindex $best 1]} continue
+        if {abs($offset_now) < [lindex $best 0] - 0.01 || $outside_now < [lindex $best 1]} {
+          set best [list [expr {abs($offset_now)}] $outside_now $stage $size]
+        }
+      }
+      replace_cell [$stage getName] $was
+    }
+    lassign $best best_offset best_outside stage size
+    if {$stage ne ""} {
+      replace_cell [$stage getName] $size
+      incr trim_resized
+    }
+    lassign [trim_row $trim_report "balance stage resized"] spread offset outside
+  }
+  close $trim_report
+}
+
+# ============================================================================
 # Global routes
 # ============================================================================
 
@@ -515,6 +660,7 @@ puts $summary [format "%-34s %s" "setup repair" [expr {$sizing_only ? "sizing an
 puts $summary [format "%-34s %d" "cells added" $added]
 puts $summary [format "%-34s %d" "of which macro-output buffers" $macro_buffers]
 puts $summary [format "%-34s %d" "cells resized" $resized]
+puts $summary [format "%-34s %d" "of which clock trim" $trim_resized]
 puts $summary [format "%-34s %d" "cells moved out of keep-outs" [llength $moved]]
 puts $summary [format "%-34s %d" "nets rerouted" $rerouted]
 puts $summary [format "%-34s %d" "nets without wires at the route" $unrouted]

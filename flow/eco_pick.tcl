@@ -46,11 +46,42 @@ foreach corner $corners {
 }
 dict set rounds 4 [timing_figures]
 
+# Partition pin spread of each round at the top, for rounds 1 to 3 from the
+# next round's clock trim report and for round 4 on its own extraction.
+# A round that re-trims the taps routes their nets again, which can move
+# the spread by 0.02 ns, so a round over the limit is passed over when
+# another is within it.
+set spreads [dict create]
+set tap_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "element_partition"} { lappend tap_pins [get_pins [$inst getName]/clk] }
+}
+if {[llength $tap_pins]} {
+  foreach round {1 2 3} {
+    set report $build/reports/eco_[expr {$round + 1}]_clock_trim.txt
+    if {![file exists $report]} { error "eco_pick: missing $report" }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^extracted\s+\S+\s+\S+\s+(\S+)\s} $text -> spread] || ![string is double -strict $spread]} {
+      error "eco_pick: no extracted row in $report"
+    }
+    dict set spreads $round $spread
+  }
+  set arrivals [lmap pin $tap_pins {get_property $pin arrival_max_rise}]
+  dict set spreads 4 [format "%.3f" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+set within 0
+dict for {round spread} $spreads {
+  if {$spread <= $pin_spread_limit} { incr within }
+}
+
 # Pick
 set best ""
 dict for {round figures} $rounds {
   lassign $figures wns tns hold_slow hold_fast
   if {$hold_slow < 0 || $hold_fast < 0} continue
+  if {$within && [dict exists $spreads $round] && [dict get $spreads $round] > $pin_spread_limit} continue
   if {$best eq "" || $wns > $best_wns || ($wns == $best_wns && $tns >= $best_tns)} {
     set best $round
     set best_wns $wns
@@ -60,9 +91,10 @@ dict for {round figures} $rounds {
 if {$best eq ""} { set best 4 }
 
 set summary [open $build/reports/eco_pick.txt w]
-puts $summary [format "%-34s %10s %10s %10s %10s" "round, extracted (func)" "setup WNS" "setup TNS" "hold slow" "hold fast"]
+puts $summary [format "%-34s %10s %10s %10s %10s %10s" "round, extracted (func)" "setup WNS" "setup TNS" "hold slow" "hold fast" "pin spread"]
 dict for {round figures} $rounds {
-  puts $summary [format "%-34s %10s %10s %10s %10s" "round $round" {*}$figures]
+  set spread [expr {[dict exists $spreads $round] ? [dict get $spreads $round] : "-"}]
+  puts $summary [format "%-34s %10s %10s %10s %10s %10s" "round $round" {*}$figures $spread]
 }
 puts $summary ""
 puts $summary [format "%-34s %s" "electrical rounds start from" "round $best"]

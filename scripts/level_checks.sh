@@ -23,6 +23,7 @@ bash scripts/scan_shift_sim.sh "$level"         || failed="$failed scan_shift_si
 bash scripts/reset_sim.sh "$level"              || failed="$failed reset_sim:$level"
 LEVEL=$level $openroad scripts/ir_drop.tcl      || failed="$failed ir_drop:$level"
 LEVEL=$level $openroad scripts/clock_report.tcl || failed="$failed clock_report:$level"
+LEVEL=$level CORNER=fast_1p32V_m40C $openroad scripts/clock_report.tcl || failed="$failed clock_report_fast:$level"
 LEVEL=$level $openroad scripts/check_targets.tcl || failed="$failed targets:$level"
 
 echo "${failed# }" > "build/$level/level_checks_failed.txt"
