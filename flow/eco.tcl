@@ -105,15 +105,20 @@ foreach inst [$block getInsts] {
 # The trunk to the partition pins is matched on placement estimates, but
 # the global route can detour one branch (run 22: the east branch's nets
 # 27% higher in resistance, pins 0.069 ns apart on the extraction). When
-# the pins are further apart than the limit less 0.02 ns, the taps off the
-# early branches are made smaller on the routed wires. The taps on the
-# latest pin's own net keep their size, since a resize would route that
-# net again and move the arrival that the others are matched to.
+# the pins are further apart than the limit less 0.02 ns, every trunk stage
+# whose input net does not lead to the latest pin tries each clock buffer
+# size on the routed wires, and the set with the smallest spread is kept.
+# The stages on the latest pin's own nets keep their size, since a resize
+# would route those nets again and move the arrival that the others are
+# matched to. A set may not raise the slew at a partition pin over 0.12 ns
+# at slow, because the view's insertion delay does not follow that slew.
 # Delaying the early pins moves the partitions' reference later, so a
 # clk balance stage is then resized to keep the top's registers on it
 # (run 22's trial without that step put 46 top sinks outside the window).
-# Only the nets of resized cells are routed again, with the round's other
-# changes. Choices are made on the slow corner's arrivals.
+# A choice may cost setup WNS only while it stays above 0.05 ns, since the
+# round's repair follows. Only the nets of resized cells are routed again,
+# with the round's other changes. Choices are made on the slow corner's
+# arrivals.
 proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -146,6 +151,26 @@ foreach name $clock_buffers {
   if {$name ni $dont_use} { lappend trim_sizes $name }
 }
 set trim_resized 0
+set trim_nets [dict create]
+
+# Nets of a resized trunk or balance stage keep their guides, so that only
+# the detailed route is redone on them. A new global route of a trunk net
+# moved its pin by up to 0.05 ns in run 22's trial. The nets into the
+# partition pins are short and are routed again in full.
+proc trim_resize {inst size} {
+  global trim_resized trim_nets
+  if {[[$inst getMaster] getName] eq $size} return
+  replace_cell [$inst getName] $size
+  incr trim_resized
+  foreach pin {A X} {
+    set net [[$inst findITerm $pin] getNet]
+    set partition 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "element_partition"} { set partition 1 }
+    }
+    if {!$partition} { dict set trim_nets [$net getName] 1 }
+  }
+}
 
 proc trim_row {handle step} {
   global tap_pins boundary_pins insertion clock_window sinks
@@ -180,36 +205,56 @@ if {[llength $taps]} {
   puts $trim_report [format "%-30s %9s %9s %9s %9s %8s %9s" step "pin min" "pin max" spread \
     "top regs" outside "setup WNS"]
   lassign [trim_row $trim_report "extracted"] spread offset outside
-  set setup_before [lindex [timing_figures] 0]
+  set setup_floor [expr {min([lindex [timing_figures] 0] - 0.005, 0.05)}]
 
-  # Early taps
+  # Early branches
   if {$spread > $pin_spread_limit - 0.02} {
     set arrivals [arrivals_of $tap_pins]
-    set latest [lindex $taps [lsearch -exact $arrivals [tcl::mathfunc::max {*}$arrivals]]]
-    set late_net [[$latest findITerm A] getNet]
-    set was [lmap tap $taps {[$tap getMaster] getName}]
+    set latest [lsearch -exact $arrivals [tcl::mathfunc::max {*}$arrivals]]
+    set late_nets {}
+    set net [[sta::sta_to_db_pin [lindex $tap_pins $latest]] getNet]
+    while {$net ne "NULL"} {
+      lappend late_nets $net
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match clkbuf_trunk_* [$driver getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    set stages {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_trunk_* [$inst getName]]} continue
+      if {[[$inst findITerm A] getNet] in $late_nets} continue
+      lappend stages $inst
+    }
+    set was [lmap stage $stages {[$stage getMaster] getName}]
     set choices [list {}]
-    foreach tap $taps size $was {
-      set options [expr {[[$tap findITerm A] getNet] eq $late_net ? [list $size] : $trim_sizes}]
+    foreach stage $stages {
       set grown {}
       foreach choice $choices {
-        foreach option $options { lappend grown [concat $choice [list $option]] }
+        foreach option $trim_sizes { lappend grown [concat $choice [list $option]] }
       }
       set choices $grown
     }
+    if {[llength $choices] > 256} { error "eco: [llength $stages] trunk stages off the latest pin's path" }
     set best [list $spread $was]
     foreach choice $choices {
-      foreach tap $taps size $choice { replace_cell [$tap getName] $size }
+      foreach stage $stages size $choice { replace_cell [$stage getName] $size }
       set pins [arrivals_of $tap_pins]
       if {[mean_of $pins] > $insertion_limit} continue
-      if {[lindex [timing_figures] 0] < $setup_before - 0.005} continue
+      set slews [lmap pin $tap_pins {get_property $pin slew_max_rise}]
+      if {[tcl::mathfunc::max {*}$slews] > 0.12} continue
+      if {[lindex [timing_figures] 0] < $setup_floor} continue
       if {[spread_of $pins] < [lindex $best 0] - 0.01} { set best [list [spread_of $pins] $choice] }
     }
-    foreach tap $taps size [lindex $best 1] old $was {
-      replace_cell [$tap getName] $size
-      if {$size ne $old} { incr trim_resized }
+    foreach stage $stages size $was {
+      replace_cell [$stage getName] $size
     }
-    lassign [trim_row $trim_report "early taps resized"] spread offset outside
+    foreach stage $stages size [lindex $best 1] {
+      trim_resize $stage $size
+    }
+    lassign [trim_row $trim_report "early branches resized"] spread offset outside
   }
 
   # Balance stage
@@ -225,7 +270,7 @@ if {[llength $taps]} {
         if {$size eq $was} continue
         replace_cell [$stage getName] $size
         lassign [trim_row $trim_report "  [$stage getName] $size"] spread_now offset_now outside_now
-        if {[lindex [timing_figures] 0] < $setup_before - 0.005} continue
+        if {[lindex [timing_figures] 0] < $setup_floor} continue
         if {$outside_now > [lindex $best 1]} continue
         if {abs($offset_now) < [lindex $best 0] - 0.01 || $outside_now < [lindex $best 1]} {
           set best [list [expr {abs($offset_now)}] $outside_now $stage $size]
@@ -235,8 +280,7 @@ if {[llength $taps]} {
     }
     lassign $best best_offset best_outside stage size
     if {$stage ne ""} {
-      replace_cell [$stage getName] $size
-      incr trim_resized
+      trim_resize $stage $size
     }
     lassign [trim_row $trim_report "balance stage resized"] spread offset outside
   }
@@ -532,9 +576,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # A net whose pins changed loses its wires and is marked for the
-# incremental global route by connecting one of its pins again.
+# incremental global route by connecting one of its pins again. The clock
+# trim's nets keep their guides.
 set after [net_signatures]
 set rerouted 0
+set guides_kept 0
 dict for {name items} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
   set net [$block findNet $name]
@@ -542,13 +588,17 @@ dict for {name items} $after {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr rerouted
+  if {[dict exists $trim_nets $name]} {
+    incr guides_kept
+    continue
+  }
   set iterms [$net getITerms]
   if {[llength $iterms]} {
     set iterm [lindex $iterms 0]
     $iterm disconnect
     $iterm connect $net
   }
-  incr rerouted
 }
 
 # The incremental route would find a resized cell's pins at the access
@@ -661,6 +711,7 @@ puts $summary [format "%-34s %d" "cells added" $added]
 puts $summary [format "%-34s %d" "of which macro-output buffers" $macro_buffers]
 puts $summary [format "%-34s %d" "cells resized" $resized]
 puts $summary [format "%-34s %d" "of which clock trim" $trim_resized]
+puts $summary [format "%-34s %d" "clock trim nets on kept guides" $guides_kept]
 puts $summary [format "%-34s %d" "cells moved out of keep-outs" [llength $moved]]
 puts $summary [format "%-34s %d" "nets rerouted" $rerouted]
 puts $summary [format "%-34s %d" "nets without wires at the route" $unrouted]
