@@ -484,13 +484,14 @@ end.
 The global route can still detour one branch of the trunk away from its row
 (run 22: the east branch's nets 27% higher in resistance, pins 0.069 ns
 apart on the extraction). Each ECO round therefore measures the pins on its
-extraction and, when they are more than 0.03 ns apart, makes the taps off the
-early branches smaller until they meet the latest pin. Because that moves the
-partitions' reference later, one balance stage is then made smaller to keep
-the top's registers within 0.05 ns of it. Only the nets of the resized
-buffers are routed again, which moves the spread by up to about 0.02 ns, so
-the choice among the ECO rounds passes over a round whose pins are further
-apart than the limit when another round is within it.
+extraction and, when they are more than 0.03 ns apart, resizes the trunk
+stages off the latest pin's path until they meet it, with at most 0.12 ns of
+slew at a partition pin. Because that moves the partitions' reference later,
+one balance stage is then made smaller to keep the top's registers within
+0.05 ns of it. The resized stages' nets keep their guides and only their
+detailed route is redone, since a new global route of a trunk net moved its
+pin by up to 0.05 ns. The choice among the ECO rounds passes over a round
+whose pins are further apart than the limit when another round is within it.
 
 In each partition the clock pin also drives one buffer beside it, so the top
 sees one small load and the view's insertion delay does not depend on the

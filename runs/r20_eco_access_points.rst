@@ -183,8 +183,42 @@ Setup WNS extracted (ns)               +0.043                 +0.022
 The read-back paths now lie inside the bar, and the one path outside is a
 read-data output (``cfg_rdata[20]``, 4.319 ns extracted against 3.965 ns
 estimated, with 0.546 ns of slack), which run 22's 200 paths did not hold.
-It was not traced. Sign-off, the top and the other checks were not run on
-run 23.
+Sign-off, the top and the other checks were not run on run 23.
+
+The path was traced afterwards on run 23's final database, timed both ways
+as the correlation script times it (4.3187 ns extracted, 3.9647 ns on the
+layer RC). Two nets carry three quarters of the difference. Each is a long
+net driven by a drive-1 select gate and runs between neighbours on both
+adjacent tracks. The table below lists them.
+
+========================  ==================  ============  ============  ==========
+Net                       Driver              C layer RC    C extracted   Share (ns)
+                                              (fF)          (fF)
+========================  ==================  ============  ============  ==========
+``net13057``              ``_25544_``         24.2          38.1          0.19
+                          (a21oi_1), 128 um
+                          of Metal4
+``net13031``              ``_25545_``         16.3          22.6          0.073
+                          (o21ai_1), in the
+                          south pin window
+========================  ==================  ============  ============  ==========
+
+``net13057`` carries 11.2 fF of coupling to each of its two neighbours, so
+it extracts at 0.25 fF/um against the set-up's Metal4 average of 0.153. Its
+routed length matches its guide within 16%, no pin of the path lacks a
+route, and no ECO round resized or moved a cell of it. The launch clock adds
+0.056 ns, as on every register path of the set, and the other stages 0.036
+ns. The same 0.354 ns on a 7.6 ns register path would read 0.953. Raising
+the layer C to the fitted values brings this path in and puts 152 others
+outside (worst 1.103), so it is no fix. A repeater beside each weak driver,
+or double spacing on the long read-bus nets, would act on the cause. Neither
+was run.
+
+The trace also found that the fit of layer RC in the correlation script
+passes escaped net names to the timer, which finds none of them (over 1,000
+STA-0361 warnings), so the fitted figures leave out every net with a bracket
+in its name, the configuration and tap buses among them. The fit is printed
+beside the bar and does not bear on the paths' ratios.
 
 6. Not run
 ==========
