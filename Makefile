@@ -8,6 +8,7 @@ THREADS ?= 4
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    := /tmp
+PYTHON_EXE ?= python3
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -111,6 +112,7 @@ ROUTE_INPUTS     := $(BUILD)/7_grt.odb flow/route.tcl flow/common.tcl $(LEVEL_TC
 ECO_INPUTS       := $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 ELECTRICAL_INPUTS := $(BUILD)/7_eco_4.odb flow/eco_pick.tcl flow/eco_electrical.tcl flow/extract.tcl flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 FINAL_INPUTS     := $(BUILD)/7_eco.odb flow/final.tcl flow/stream.py flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
+FILL_INPUTS      := $(BUILD)/8_final.gds flow/fill.py
 VIEWS_INPUTS     := $(BUILD)/8_final.odb $(foreach c,$(CORNERS),$(BUILD)/spef/$(c).spef) \
   flow/views.tcl flow/pin_antennas.py flow/common.tcl $(LEVEL_TCL) $(SDC) $(PLATFORM)
 
@@ -144,13 +146,14 @@ $(eval $(call stamp,route,$(ROUTE_INPUTS),$(call recipe_hash,$$(BUILD)/7_route.o
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(call recipe_hash,$$(BUILD)/7_eco_4.odb:)))
 $(eval $(call stamp,electrical,$(ELECTRICAL_INPUTS),$(call recipe_hash,$$(BUILD)/7_eco.odb:)))
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(call recipe_hash,$$(FINAL_FILES) &:)))
+$(eval $(call stamp,fill,$(FILL_INPUTS),$(call recipe_hash,$$(BUILD)/8_filled.gds:)))
 $(eval $(call stamp,views,$(VIEWS_INPUTS),$(call recipe_hash,$$(LEVEL_VIEWS) &:)))
 
 # ============================================================================
 # Stages
 # ============================================================================
 
-.PHONY: all tech synth scan floorplan pdn place cts grt route eco final views handoff signoff ci-flow clean FORCE
+.PHONY: all tech synth scan floorplan pdn place cts grt route eco final fill views handoff signoff ci-flow clean FORCE
 FORCE:
 
 # The partition is built and its views written before the top reads them.
@@ -169,6 +172,7 @@ grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb
+fill: $(BUILD)/8_filled.gds
 views: $(LEVEL_VIEWS)
 
 ifeq ($(LEVEL),$(TOP))
@@ -244,6 +248,12 @@ $(FINAL_FILES) &: $(STAMPS)/final.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/final.tcl,final)
 	@cat $(BUILD)/reports/final.txt
 
+# Metal and Activ fill go into a copy of the final GDS alone, so the
+# database, extraction and views stay unfilled.
+$(BUILD)/8_filled.gds: $(STAMPS)/fill.sha
+	$(call run,env THREADS=$(THREADS) $(PYTHON_EXE) flow/fill.py $(BUILD)/8_final.gds $@,fill)
+	@grep '^fill:' $(LOGS)/fill.log
+
 # Each timing view is written in a session with only its own corner loaded.
 # With several loaded, the fast view takes the slow clock-to-output.
 $(LEVEL_VIEWS) &: $(STAMPS)/views.sha
@@ -257,7 +267,8 @@ $(LEVEL_VIEWS) &: $(STAMPS)/views.sha
 # ============================================================================
 
 # GDS, abstract, Liberty and SPEF per corner, netlist and SDC per mode, for
-# the block and for the partition inside it
+# the block and for the partition inside it. The block's GDS is the filled
+# one, with the partitions merged.
 HANDOFF  := build/handoff
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
@@ -271,6 +282,7 @@ KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 handoff:
 	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
 	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS)
+	$(MAKE) fill LEVEL=$(TOP) THREADS=$(THREADS)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/logs
 	@echo "[handoff] top abstract"
@@ -285,7 +297,8 @@ handoff:
 	done
 	@for level in $(TOP) $(PARTITION); do \
 	  mkdir -p $(HANDOFF)/$$level/spef $(HANDOFF)/$$level/lib $(HANDOFF)/$$level/sdc; \
-	  cp build/$$level/8_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  gds=build/$$level/8_final.gds; [ $$level != $(TOP) ] || gds=build/$$level/8_filled.gds; \
+	  cp $$gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp build/$$level/8_final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp build/$$level/8_final_physical.v $(HANDOFF)/$$level/$${level}_power.v; \
 	  [ $$level = $(TOP) ] || cp build/$$level/views/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
