@@ -86,9 +86,21 @@ The decks' run times are given in the table below, in seconds from their
 logs. The unfilled run was stopped once its density and front-end decks had
 ended, to free threads for the filled run, so it wrote no ``report.json``.
 A first filled run at ``-j 2`` was stopped after 9 minutes and started
-again at ``-j 4``. Sign-off's comparison of the filled GDS with the
-database is reported in ``report.json`` only, so its verdict is not known
-yet either.
+again at ``-j 4``, which took 2,889 s in all and ended as follows.
+
+::
+
+    FAIL  drc          3 of 8 items passed, 2889 s
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (1420.48, 953.72) in mistassini_dbf
+            fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (1420.48, 953.72) in mistassini_dbf
+            fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' at (1420.48, 953.72) in mistassini_dbf
+            fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.' at (1420.48, 953.72) in mistassini_dbf
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1420.48, 953.72) in mistassini_dbf
+
+The items that passed are ``gds/cells``, ``gds/wires`` and ``deck``, so the
+filled GDS matches the database, and the five density rules are the only
+markers. The decks' run times are given in the table below, in seconds from
+their logs.
 
 ==============================  ==============  ==============
 Deck                            Unfilled        Filled
@@ -96,17 +108,14 @@ Deck                            Unfilled        Filled
 Density (``density.log``)       2,122           1,074
 Front end (``front.log``)       2,114           1,855
 Wells (``wells.log``)           not ended       717
-Back end (``back.log``)         not ended       not ended
+Back end (``back.log``)         not ended       1,805
 ==============================  ==============  ==============
 
-The filled front-end deck, which holds the Activ filler rules (AFil.c,
-AFil.c1, AFil.d, AFil.e), ended with no marker, as did the wells deck. The
-unfilled front-end deck had none either. The filled back-end deck, which
-holds the metal and TopMetal1 filler rules (MFil.c, MFil.a2, TM1Fil.c,
-TM1Fil.a1) and every metal spacing rule, was still running (at M2.b after
-20 minutes, following 14 minutes of loading) when this record was written,
-so the fill's metal spacing is not yet judged. Its result will be in
-``build/signoff_fill/drc`` (``report.json``, ``drc/back.lyrdb``).
+The front-end deck holds the Activ filler rules (AFil.c, AFil.c1, AFil.d,
+AFil.e), and the back-end deck the metal and TopMetal1 filler rules
+(MFil.c, MFil.a2, TM1Fil.c, TM1Fil.a1) with every metal spacing rule. Each
+ended with no marker on the filled GDS, as did the wells deck. The unfilled
+front-end deck had no marker either.
 
 3. Density
 ==========
@@ -173,10 +182,8 @@ judges them.
 
 The following were not run or did not end:
 
-* The filled back-end DRC deck, as described in section 2. Until it ends
-  clean, the metal fill is not shown to keep its spacing.
-* LVS of the filled GDS (``--only lvs``), for lack of time. Fill is not yet
-  shown free of shorts.
+* LVS of the filled GDS (``--only lvs``), for lack of time. Fill is not
+  shown free of shorts by LVS, only by the spacing rules above.
 * The unfilled run's wells and back-end decks, stopped as described.
 * ``make fill`` and ``make handoff`` themselves. Only the script was run,
   and the Makefile was read with ``make -n``.
