@@ -445,5 +445,7 @@ The records are in the files of this folder, one a run or a pair of runs:
   signoff`` from a clean clone, ``make handoff`` and the release runs.
 * ``r22_clock_balance.rst``: the partition clock pin spread of run 22's
   routed top traced to the global route, and three steps tried on copies.
+* ``r23_clock_trim.rst``: the partition clock pin trim in the ECO rounds,
+  tried on run 22's routed top in three versions.
 * ``r24_metal_fill.rst``: metal and Activ fill of the top's GDS, judged by
   sign-off with the kit's density rules before and after fill.

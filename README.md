@@ -78,8 +78,9 @@ sign-off figures are in `runs/signoff.csv`, and every run is listed in
 ## Hand-off
 
 `make handoff` writes the views that chip integration needs into
-`build/handoff`, from the final databases: GDS (with standard-cell fill but
-no metal density fill, which sign-off did not check), LEF abstract with pin
+`build/handoff`, from the final databases: GDS (the top's with metal and
+Activ fill from `flow/fill.py`, which still leaves five of the kit's global
+density rules short, runs/r24 and `signoff/pending`), LEF abstract with pin
 antenna data, Liberty timing models at slow, typical and fast in `func`
 (each with the on-chip variation and an early copy for min analysis) and in
 `shift` for the top, SPEF per corner, netlists with and without power, and
