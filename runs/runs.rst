@@ -394,7 +394,27 @@ figure that the run did not produce.
      - ``-``
      - ``-``
 
-Runs 1, 2 and 4 to 23 are described in the records below. The global-route
+   * - 24
+     - partition, make signoff at 5139c8c (runs/r25)
+     - final, signed off
+     - +0.182 (sign-off), +0.022 (flow, kit's Liberty)
+     - 0.0 (flow)
+     - +0.227 / +0.054 (flow), +0.083 worst (sign-off)
+     - 0
+     - 0
+     - 394,298 (sign-off)
+
+   * - 24
+     - top, on run 24's partition views, clock trim in the ECO rounds (runs/r25)
+     - final, signed off
+     - +0.415 (sign-off), +0.156 (flow, kit's Liberty)
+     - 0.0 (flow)
+     - +0.200 / +0.053 (flow), +0.073 worst (sign-off)
+     - 0
+     - 0
+     - 201,288 (sign-off)
+
+Runs 1, 2 and 4 to 24 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -449,3 +469,5 @@ The records are in the files of this folder, one a run or a pair of runs:
   tried on run 22's routed top in three versions.
 * ``r24_metal_fill.rst``: metal and Activ fill of the top's GDS, judged by
   sign-off with the kit's density rules before and after fill.
+* ``r25_closing_build.rst``: run 24, both levels by ``make signoff`` from a
+  clean clone with the partition clock trim.

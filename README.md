@@ -12,60 +12,52 @@ gain-table predistorter with two 256x32 two-port SRAMs. The top level
 the update engine that corrects the gain tables while traffic runs, and the
 block's node of the chip's register ring.
 
-![Routed block without fill, run 22: four partitions (green) over the top's strip, capture SRAMs (orange), standard cells (blue)](runs/layout_mistassini_dbf.png)
+![Routed block without fill, run 24: four partitions (green) over the top's strip, capture SRAMs (orange), standard cells (blue)](runs/layout_mistassini_dbf.png)
 
 ## State
 
-Release v1.0 is commit 3debb81. Run 22 built it by `make signoff THREADS=8`
-from a fresh clone with an empty build folder, in one pass with no restart
-(runs/r21). Both levels pass the `signoff` command: `SIGNOFF PASS
-element_partition: 29 passed` and `SIGNOFF PASS mistassini_dbf: 30 passed`.
-Flat timing with the kit's Liberty passes, and so does every own script but
-two. The block is not signed off, because those two miss their targets:
+Run 24 built commit 5139c8c by `make signoff THREADS=8` from a fresh clone
+with an empty build folder, in one pass (runs/r25). Both levels pass the
+`signoff` command, `SIGNOFF PASS element_partition: 29 passed` and `SIGNOFF
+PASS mistassini_dbf: 30 passed`, and flat timing with the kit's Liberty and
+every own script pass but one. The block is not signed off, because the
+technology set-up's path correlation leaves 1 of the 200 worst paths outside
+5% (`cfg_rdata[20]` at 0.918, runs/r20 section 5). That row stands in
+`signoff/pending` after three attempts on its cause and three fits before
+them, with the set-up's second result as it reads before the ECO rounds and
+the hand-off fill's density, which sign-off does not judge. The partition
+clock pins, 0.070 ns apart in run 22, now meet the 0.05 ns limit (0.027 ns
+at slow, 0.036 ns at fast) by a trim in the ECO rounds (runs/r23).
 
-* the top's partition clock pins arrive 0.070 ns apart, against 0.05 ns
-  (runs/r21 section 4, runs/r22);
-* the technology set-up's path correlation leaves 1 of the 200 worst paths
-  outside 5% (runs/r11).
-
-Both stand in `signoff/pending`, with the set-up's second result, whose
-reading against the routed database before the ECO rounds is listed there
-too. `signoff run --release` passes at each level on the same build
-(`SIGNOFF PASS element_partition: 30 passed` and `SIGNOFF PASS
-mistassini_dbf: 31 passed`), since the open items are the project's own
-scripts, which it does not judge. `make handoff` built the hand-off views
-from the same build (runs/r21, section 6).
-
-RTL is frozen (commit 898affe with three later update-engine changes, plan
-12.4), and so is the technology set-up (commit 87bb1f0, plan section 11).
-Every figure below comes from run 22 at commit 3debb81 unless the row names
-another run. Commits after v1.0 hold records and one ECO change that no full
-build has run yet (runs/r20).
+Release v1.0 is commit 3debb81 (run 22, runs/r21). RTL is frozen (commit
+898affe with three later update-engine changes, plan 12.4), and so is the
+technology set-up (commit 87bb1f0, plan section 11). Every figure below
+comes from run 24 at commit 5139c8c unless the row names another run.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
-| Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, sign-off run 22 | met |
-| Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, sign-off run 22 | met |
+| Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, sign-off run 24 | met |
+| Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, sign-off run 24 | met |
 | Bit-exact against the reference model | every bench run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` | met |
 | Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | sign-off `coverage` | met |
 | Mutants 85% | partition 28 of 30 (control 19 of 20), top 28 of 30 (20 of 20); survivors named in plan 13 | sign-off `mutants` | met |
 | Cells: 18,000 per partition, 13,000 at the top | 21,303 and 6,915 synthesized cells | sign-off `size` | recorded |
-| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | partition +0.157 ns, top +0.475 ns (through the partition view) | sign-off `slack` | met |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.082 ns, top +0.069 ns | sign-off `slack` | met |
+| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | partition +0.182 ns, top +0.415 ns (through the partition view) | sign-off `slack` | met |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.083 ns, top +0.073 ns | sign-off `slack` | met |
 | Ring 20 MHz and scan shift 25 MHz | met at both levels | sign-off `slack` | met |
 | Port budgets and skew at port registers | pass at both levels | sign-off `constrained`, `clocks` | met |
 | Slew, capacitance, fanout | 0 pins over at both levels | sign-off `electrical` | met |
 | DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
 | Routing, antennas | 0 router violations and 0 antenna nets at both levels; the top judged with the partition's pin antenna data, every partition input but `clk` with its own diode | sign-off `routing`, `antenna` | met |
-| Outline about 3:2, long edge south, at most 5,419,000 um2 | 2840.96 x 1907.44 um (1.49:1), 5,418,968 um2 | floorplan, sign-off `goals` | met |
+| Outline about 3:2, long edge south, at most 5,419,000 um2 | 2840.96 x 1907.44 um (1.49:1), 5,418,961 um2 | floorplan, sign-off `goals` | met |
 | Partitions at 52% utilization, at most 1,026,100 um2 | 52.0% at floorplan (396 rows), 54.9% placed; 680.64 x 1507.44 um, 1,026,023 um2 | target check, sign-off `goals` | met |
 | Channels at most 30 um, pin sides and order, layers | 407 targets at the partition and 596 at the top, 0 missed | `scripts/check_targets.tcl` | met |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.044%, top 0.056%; own script at activity 0.2: partition 0.126%, top 0.304% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.043%, top 0.057%; own script at activity 0.2: partition 0.126%, top 0.268% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
-| Flat timing across the hierarchy, kit's Liberty | setup +0.043 ns at slow, hold +0.056 ns at fast; worst boundary paths +0.728 and +0.196 ns | `scripts/flat_timing.tcl` | met |
-| Clock skew and insertion (plan 9.1) | partition insertion 1.405 ns, 0 of 2,306 sinks outside +-0.15 ns; top partition pin insertion 1.354 ns, 0 of 1,127 sinks outside; top partition pins 0.070 ns apart against 0.05 ns (run 20: 0.033 ns) | `scripts/clock_report.tcl` | open: pin spread |
-| Technology set-up: RC within 5% on 200 paths | 1 of 200 outside (0.947 to 1.027), as in run 21; run 20 without the bus repeaters: 15 of 200 (0.838 to 1.056); run 23 with the ECO fix of runs/r20, partition only: 1 of 200 (0.918 to 1.026) | `scripts/correlate_setup.tcl` | open |
-| Technology set-up: no stage margin optimistic | every stage's WNS less its margin at or below the final extraction (+0.043 ns); against the routed database before the ECO (-0.285 ns) the floorplan, placement and clock-tree figures read optimistic | `scripts/correlate_setup.tcl` | met as plan 11.1 judges it, listed in `signoff/pending` |
+| Flat timing across the hierarchy, kit's Liberty | setup +0.022 ns at slow, hold +0.053 ns at fast; worst boundary paths +0.462 and +0.183 ns | `scripts/flat_timing.tcl` | met |
+| Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.405 ns at slow and 0.631 ns at fast, 0 of 2,306 sinks outside +-0.15 ns; top partition pins 0.027 ns apart at slow and 0.036 ns at fast (run 22: 0.070 ns), pin insertion 1.363 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
+| Technology set-up: RC within 5% on 200 paths | 1 of 200 outside (0.918 to 1.026), `cfg_rdata[20]`, coupling on two long nets from drive-1 gates; run 22: 1 of 200 (0.947 to 1.027); run 20 without the bus repeaters: 15 of 200 (0.838 to 1.056) | `scripts/correlate_setup.tcl` | open |
+| Technology set-up: no stage margin optimistic | every stage's WNS less its margin at or below the final extraction (+0.022 ns); against the routed database before the ECO (-0.285 ns) the floorplan, placement and clock-tree figures read optimistic | `scripts/correlate_setup.tcl` | met as plan 11.1 judges it, listed in `signoff/pending` |
 | Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels on the release build's hand-off models, differences -0.019 to +0.020 ns (runs/r18, section 6) | `scripts/model_check.tcl` | met |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
