@@ -126,10 +126,41 @@ outside 5% (0.918 to 1.026), the read-data output ``cfg_rdata[20]``, whose
 cause is traced in r20 section 5. No stage margin reads optimistic against
 the final extraction (+0.022 ns).
 
-5. Not run
+5. Hand-off and release runs
+============================
+
+``make handoff THREADS=8`` then ran on the same build and wrote 36 files
+and ``SHA256SUMS`` into ``build/handoff``, the top's GDS now filled. The
+fill stage took 195 s at 8 workers and added the following, as on run 22's
+copy in r24.
+
+::
+
+    fill: Metal1         40305       459816   8.49%
+    fill: Metal2        107613      1116828  20.61%
+    fill: Metal3         91156       965960  17.83%
+    fill: Metal4        118933      1350944  24.93%
+    fill: Metal5        189758      2280260  42.08%
+    fill: TopMetal1       1455       144900   2.67%
+    fill: Activ           7990       144607   2.67%
+
+``signoff run --release`` ran at each level on the same build, each with
+its own ``--out`` and 4 cores, side by side.
+
+::
+
+    SIGNOFF PASS element_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mistassini_dbf: 31 passed; not applicable: frozen, rebuilt, faults
+
+The model check (``scripts/model_check.tcl``) on the hand-off models found
+0 faults at slow and fast at both levels (789 port checks at the partition,
+1,138 at the top, tolerance 0.05 ns). The model's slack differed from flat
+timing by -0.013 to +0.014 ns at the partition and -0.006 to +0.016 ns at
+the top.
+
+6. Not run
 ==========
 
 * The top's DRC left out the kit's extra rules, as a release of over 10,000
   cells does, and sign-off checked no density on the unfilled GDS.
-* Sign-off and flat timing judge the unfilled GDS and databases. The
-  hand-off's filled GDS was judged only on run 22's copy (r24).
+* Sign-off and flat timing judge the unfilled GDS and databases.

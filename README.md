@@ -27,7 +27,12 @@ technology set-up's path correlation leaves 1 of the 200 worst paths outside
 them, with the set-up's second result as it reads before the ECO rounds and
 the hand-off fill's density, which sign-off does not judge. The partition
 clock pins, 0.070 ns apart in run 22, now meet the 0.05 ns limit (0.027 ns
-at slow, 0.036 ns at fast) by a trim in the ECO rounds (runs/r23).
+at slow, 0.036 ns at fast) by a trim in the ECO rounds (runs/r23). On the
+same build, `signoff run --release` passes at each level (`SIGNOFF PASS
+element_partition: 30 passed`, `SIGNOFF PASS mistassini_dbf: 31 passed`),
+since the open item is an own script, which it does not judge, and `make
+handoff` wrote the hand-off views with the top's GDS filled (runs/r25
+section 5).
 
 Release v1.0 is commit 3debb81 (run 22, runs/r21). RTL is frozen (commit
 898affe with three later update-engine changes, plan 12.4), and so is the
@@ -58,7 +63,7 @@ comes from run 24 at commit 5139c8c unless the row names another run.
 | Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.405 ns at slow and 0.631 ns at fast, 0 of 2,306 sinks outside +-0.15 ns; top partition pins 0.027 ns apart at slow and 0.036 ns at fast (run 22: 0.070 ns), pin insertion 1.363 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
 | Technology set-up: RC within 5% on 200 paths | 1 of 200 outside (0.918 to 1.026), `cfg_rdata[20]`, coupling on two long nets from drive-1 gates; run 22: 1 of 200 (0.947 to 1.027); run 20 without the bus repeaters: 15 of 200 (0.838 to 1.056) | `scripts/correlate_setup.tcl` | open |
 | Technology set-up: no stage margin optimistic | every stage's WNS less its margin at or below the final extraction (+0.022 ns); against the routed database before the ECO (-0.285 ns) the floorplan, placement and clock-tree figures read optimistic | `scripts/correlate_setup.tcl` | met as plan 11.1 judges it, listed in `signoff/pending` |
-| Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels on the release build's hand-off models, differences -0.019 to +0.020 ns (runs/r18, section 6) | `scripts/model_check.tcl` | met |
+| Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels on run 24's hand-off models, differences -0.013 to +0.016 ns (runs/r25, section 5) | `scripts/model_check.tcl` | met |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
 Sign-off times the standard cells with the flow platform's copy of the
