@@ -55,7 +55,7 @@ comes from run 24 at commit 5139c8c unless the row names another run.
 | DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
 | Routing, antennas | 0 router violations and 0 antenna nets at both levels; the top judged with the partition's pin antenna data, every partition input but `clk` with its own diode | sign-off `routing`, `antenna` | met |
 | Outline about 3:2, long edge south, at most 5,419,000 um2 | 2840.96 x 1907.44 um (1.49:1), 5,418,961 um2 | floorplan, sign-off `goals` | met |
-| Partitions at 52% utilization, at most 1,026,100 um2 | 52.0% at floorplan (396 rows), 54.9% placed; 680.64 x 1507.44 um, 1,026,023 um2 | target check, sign-off `goals` | met |
+| Partitions at 52% utilization, at most 1,026,100 um2 | 52.0% at floorplan (396 rows), 54.9% placed; 680.64 x 1507.44 um, 1,026,024 um2 | target check, sign-off `goals` | met |
 | Channels at most 30 um, pin sides and order, layers | 407 targets at the partition and 596 at the top, 0 missed | `scripts/check_targets.tcl` | met |
 | Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.043%, top 0.057%; own script at activity 0.2: partition 0.126%, top 0.268% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
@@ -64,6 +64,7 @@ comes from run 24 at commit 5139c8c unless the row names another run.
 | Technology set-up: RC within 5% on 200 paths | 1 of 200 outside (0.918 to 1.026), `cfg_rdata[20]`, coupling on two long nets from drive-1 gates; run 22: 1 of 200 (0.947 to 1.027); run 20 without the bus repeaters: 15 of 200 (0.838 to 1.056) | `scripts/correlate_setup.tcl` | open |
 | Technology set-up: no stage margin optimistic | every stage's WNS less its margin at or below the final extraction (+0.022 ns); against the routed database before the ECO (-0.285 ns) the floorplan, placement and clock-tree figures read optimistic | `scripts/correlate_setup.tcl` | met as plan 11.1 judges it, listed in `signoff/pending` |
 | Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels on run 24's hand-off models, differences -0.013 to +0.016 ns (runs/r25, section 5) | `scripts/model_check.tcl` | met |
+| Hand-off GDS with fill, kit's density rules | Activ, Metal4, Metal5 and every 800 um window pass after fill; M1.j 33.48%, M2.j 34.02%, M3.j 34.87% against 35%, TM1.c 20.28% against 25%, TM2.c 0% (TopMetal2 is the chip's) on run 22's copy (runs/r24) | sign-off `drc` with `density = true` on a scratch configuration | open, listed in `signoff/pending` |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
 Sign-off times the standard cells with the flow platform's copy of the
