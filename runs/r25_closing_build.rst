@@ -152,6 +152,14 @@ its own ``--out`` and 4 cores, side by side.
     SIGNOFF PASS element_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS mistassini_dbf: 31 passed; not applicable: frozen, rebuilt, faults
 
+The filled GDS was then judged by sign-off's LVS in a scratch copy of the
+top's configuration that reads ``8_filled.gds`` (not committed), with its
+own ``--out``. The fill shorts nothing.
+
+::
+
+    PASS  lvs          12 of 12 items passed, 606 s
+
 The model check (``scripts/model_check.tcl``) on the hand-off models found
 0 faults at slow and fast at both levels (789 port checks at the partition,
 1,138 at the top, tolerance 0.05 ns). The model's slack differed from flat
