@@ -111,7 +111,7 @@ The flow needs the installed tools of the `chip` machine: Yosys with
 | --- | --- |
 | `bash .ci/run` | The test command (about 20 minutes on this machine): model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its checks, the target check and its planted-fault test, and `signoff run --early` at both levels |
 | `make` | Builds the set-up, the partition to its final database and views, then the top to its final database |
-| `make STAGE LEVEL=element_partition` | One stage (`tech`, `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `fill` (top only), `views`) of one level; `eco` repairs the routed database on its own extraction in four rounds, then two electrical rounds from the round whose result times best |
+| `make STAGE LEVEL=element_partition` | One stage (`tech`, `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `fill` (top only), `views`) of one level; `eco` repairs the routed database on its own extraction in four rounds, which at the top also trim the partition clock pins, then two electrical rounds from the round whose result times best |
 | `make handoff` | Fills the top's GDS (`make fill LEVEL=mistassini_dbf`) and copies GDS, abstract, Liberty and SPEF per corner, netlist and SDC per mode of both levels into `build/handoff`, with the on-chip variation in the Liberty models and an early copy of each for min analysis |
 | `make signoff` | Rebuilds both levels to GDS, runs `signoff run` on each and the project's own scripts (the partition's while the top is built) |
 | `python3 tests/cases/generate.py` | Regenerates the test vectors from the reference model |
