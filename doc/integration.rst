@@ -130,7 +130,7 @@ filler datatype). Its pins are 0.027 ns apart at slow and 0.036 ns at fast,
 and its model check writes reference arrivals of 2.334 ns early and 2.639 ns
 late at slow and 1.024 and 1.173 ns at fast for ``clk``, and 1.113 and 1.268
 ns at slow and 0.499 and 0.575 ns at fast for ``ring_clk``. Its insertion
-delay ranges were not measured. The filled GDS still breaks five of the
+delay ranges were not measured. The filled GDS still breaks four of the
 kit's global density rules, TM2.c among them, which only the chip can meet.
 
 Either reset can be asserted alone while the other domain runs, with the

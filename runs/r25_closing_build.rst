@@ -152,13 +152,37 @@ its own ``--out`` and 4 cores, side by side.
     SIGNOFF PASS element_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS mistassini_dbf: 31 passed; not applicable: frozen, rebuilt, faults
 
-The filled GDS was then judged by sign-off's LVS in a scratch copy of the
-top's configuration that reads ``8_filled.gds`` (not committed), with its
-own ``--out``. The fill shorts nothing.
+The filled GDS was then judged by sign-off's LVS and DRC in a scratch copy
+of the top's configuration that reads ``8_filled.gds`` with ``[decks]
+density = true`` (not committed), each with its own ``--out``. The fill
+shorts nothing, and the decks found no marker but four global density
+rules.
 
 ::
 
     PASS  lvs          12 of 12 items passed, 606 s
+    FAIL  drc          3 of 7 items passed, 1446 s
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+            fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+            fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.'
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+The density deck read the following global figures. Metal3 now passes by
+0.01 points, against 34.87% on run 22's copy (r24).
+
+==========  =============  ==========
+Layer       Global limits  Filled
+==========  =============  ==========
+Activ       35 to 55%      35.07%
+GatPoly     at least 15%   22.09%
+Metal1      35 to 60%      33.47%
+Metal2      35 to 60%      34.16%
+Metal3      35 to 60%      35.01%
+Metal4      35 to 60%      41.18%
+Metal5      35 to 60%      53.00%
+TopMetal1   25 to 70%      20.30%
+TopMetal2   25 to 70%      0.00%
+==========  =============  ==========
 
 The model check (``scripts/model_check.tcl``) on the hand-off models found
 0 faults at slow and fast at both levels (789 port checks at the partition,

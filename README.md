@@ -64,7 +64,7 @@ comes from run 24 at commit 5139c8c unless the row names another run.
 | Technology set-up: RC within 5% on 200 paths | 1 of 200 outside (0.918 to 1.026), `cfg_rdata[20]`, coupling on two long nets from drive-1 gates; run 22: 1 of 200 (0.947 to 1.027); run 20 without the bus repeaters: 15 of 200 (0.838 to 1.056) | `scripts/correlate_setup.tcl` | open |
 | Technology set-up: no stage margin optimistic | every stage's WNS less its margin at or below the final extraction (+0.022 ns); against the routed database before the ECO (-0.285 ns) the floorplan, placement and clock-tree figures read optimistic | `scripts/correlate_setup.tcl` | met as plan 11.1 judges it, listed in `signoff/pending` |
 | Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels on run 24's hand-off models, differences -0.013 to +0.016 ns (runs/r25, section 5) | `scripts/model_check.tcl` | met |
-| Hand-off GDS with fill, kit's density rules | Activ, Metal4, Metal5 and every 800 um window pass after fill; M1.j 33.48%, M2.j 34.02%, M3.j 34.87% against 35%, TM1.c 20.28% against 25%, TM2.c 0% (TopMetal2 is the chip's) on run 22's copy (runs/r24) | sign-off `drc` with `density = true` on a scratch configuration | open, listed in `signoff/pending` |
+| Hand-off GDS with fill, kit's density rules | Activ 35.07%, Metal3 35.01%, Metal4, Metal5 and every 800 um window pass after fill; M1.j 33.47% and M2.j 34.16% against 35%, TM1.c 20.30% against 25%, TM2.c 0% (TopMetal2 is the chip's); no other DRC marker, LVS clean | sign-off `drc` with `density = true` and `lvs` on a scratch configuration reading the filled GDS | open, listed in `signoff/pending` |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
 Sign-off times the standard cells with the flow platform's copy of the
@@ -77,8 +77,8 @@ sign-off figures are in `runs/signoff.csv`, and every run is listed in
 
 `make handoff` writes the views that chip integration needs into
 `build/handoff`, from the final databases: GDS (the top's with metal and
-Activ fill from `flow/fill.py`, which still leaves five of the kit's global
-density rules short, runs/r24 and `signoff/pending`), LEF abstract with pin
+Activ fill from `flow/fill.py`, which still leaves four of the kit's global
+density rules short, runs/r25 and `signoff/pending`), LEF abstract with pin
 antenna data, Liberty timing models at slow, typical and fast in `func`
 (each with the on-chip variation and an early copy for min analysis) and in
 `shift` for the top, SPEF per corner, netlists with and without power, and
