@@ -206,3 +206,139 @@ proc partition_insertion {corner} {
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
+
+# ============================================================================
+# Macro outputs
+# ============================================================================
+
+# A read-data register that lies far from its SRAM pin loads the pin with
+# the whole wire (run 14: 69 fF against the pin's 64 fF, registers 240 um
+# away), and repair_design leaves nets that a macro or a partition drives
+# alone (run 14's top: slew and fanout misses on partition outputs). A macro
+# output gets a buffer of its own beside the pin when a load lies over 50 um
+# away, and a partition output also when its net breaks a slew, load or
+# fanout limit. repair_design then treats the buffer's net like any other.
+# Partition outputs were buffered only on a broken limit until a trial at
+# fd172c3 showed scan_out[1] of u_partition2 driving 720 um of strip wire
+# to its first buffer (0.475 pF, 2.98 ns of slew, -0.874 ns routed).
+proc buffer_macro_outputs {prefix} {
+  global clock_buffers sram_macros max_fanout
+  set block [ord::get_db_block]
+  set over {}
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)$} [string trim $line] -> pin]} { lappend over $pin }
+  }
+  set master [[ord::get_db] findMaster [lindex $clock_buffers 2]]
+  set reach [ord::microns_to_dbu 50.0]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set sram [expr {[lsearch -exact $sram_macros [[$inst getMaster] getName]] >= 0}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+      lassign [$iterm getAvgXY] found px py
+      set far 0
+      set broken 0
+      set loads 0
+      foreach load [$net getITerms] {
+        if {[lsearch -exact $over "[[$load getInst] getName]/[[$load getMTerm] getName]"] >= 0} { set broken 1 }
+        if {$load eq $iterm} continue
+        incr loads
+        lassign [$load getAvgXY] found lx ly
+        if {abs($lx - $px) + abs($ly - $py) > $reach} { set far 1 }
+      }
+      if {!$far && !$broken && ($sram || $loads <= $max_fanout)} continue
+      set name ${prefix}_macro_buffer_$count
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $px $py
+      $buffer setPlacementStatus PLACED
+      set pin_net [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm X] connect $net
+      incr count
+    }
+  }
+  return $count
+}
+
+# ============================================================================
+# Weak drivers of long nets
+# ============================================================================
+
+# The set-up gives each cell the longest wire it may drive before coupling
+# that the layer RC leaves out costs more than its budget (max_wire_length).
+# A longer net gets the smallest stronger size of its driver that covers
+# it, or, where the kit has none, a buffer beside the driver that takes
+# every load. Clock nets, port nets, macro drivers and hold delay cells are
+# left alone. The length is the net's pin box, as the placer sees it.
+# insert_buffer legalizes each buffer, so the legalizer must have run in
+# the session first.
+proc repair_weak_drivers {prefix} {
+  global max_wire_length dont_use clock_buffers
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set resized 0
+  set buffered 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+        if {[regexp {^(CLK|A_CLK|B_CLK|clk|ring_clk)$} [[$iterm getMTerm] getName]]} { set clock 1 }
+      }
+    }
+    if {$driver eq "" || !$loads || $clock} continue
+    set master [[$driver getInst] getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || ![dict exists $max_wire_length $name] || [string match *dlygate* $name]} continue
+    set box [$net getTermBBox]
+    set length [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    if {$length <= [dict get $max_wire_length $name]} continue
+    lappend nets [list $net $driver $name $length]
+  }
+
+  foreach entry $nets {
+    lassign $entry net driver name length
+    set stronger ""
+    if {[regexp {^(.*_)(\d+)$} $name -> base drive]} {
+      foreach size {2 4 8 16} {
+        set candidate $base$size
+        if {$size <= $drive || [lsearch -exact $dont_use $candidate] >= 0} continue
+        if {![dict exists $max_wire_length $candidate] || [$db findMaster $candidate] eq "NULL"} continue
+        if {[dict get $max_wire_length $candidate] >= $length} {
+          set stronger $candidate
+          break
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell [[$driver getInst] getName] $stronger
+      incr resized
+      continue
+    }
+    set buffer [lindex $clock_buffers 0]
+    foreach candidate [lreverse $clock_buffers] {
+      if {[dict get $max_wire_length $candidate] >= $length} {
+        set buffer $candidate
+        break
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -net [$net getName] -buffer_cell $buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_weak_driver_$buffered
+    incr buffered
+  }
+  return [list [llength $nets] $resized $buffered]
+}

@@ -343,52 +343,9 @@ remove_fillers
 # Macro outputs
 # ============================================================================
 
-# A read-data register that lies far from its SRAM pin loads the pin with
-# the whole wire (run 14: 69 fF against the pin's 64 fF, registers 240 um
-# away), and repair_design leaves nets that a macro or a partition drives
-# alone (run 14's top: slew and fanout misses on partition outputs). An SRAM
-# output gets a buffer of its own beside the pin when a load lies over 50 um
-# away, and a partition output when its net breaks a slew, load or fanout
-# limit. repair_design then treats the buffer's net like any other.
-set over {}
-tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
-foreach line [split $text \n] {
-  if {[regexp {^(\S+)\s.*\(VIOLATED\)$} [string trim $line] -> pin]} { lappend over $pin }
-}
-set macro_buffer [[ord::get_db] findMaster [lindex $clock_buffers 2]]
-set reach [ord::microns_to_dbu 50.0]
-set macro_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set sram [expr {[lsearch -exact $sram_macros [[$inst getMaster] getName]] >= 0}]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    lassign [$iterm getAvgXY] found px py
-    set far 0
-    set broken 0
-    set loads 0
-    foreach load [$net getITerms] {
-      if {[lsearch -exact $over "[[$load getInst] getName]/[[$load getMTerm] getName]"] >= 0} { set broken 1 }
-      if {$load eq $iterm} continue
-      incr loads
-      lassign [$load getAvgXY] found lx ly
-      if {abs($lx - $px) + abs($ly - $py) > $reach} { set far 1 }
-    }
-    if {$sram ? !$far : (!$broken && $loads <= $max_fanout)} continue
-    set name eco${round}_macro_buffer_$macro_buffers
-    set buffer [odb::dbInst_create $block $macro_buffer $name]
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
-    set pin_net [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    $iterm connect $pin_net
-    [$buffer findITerm A] connect $pin_net
-    [$buffer findITerm X] connect $net
-    incr macro_buffers
-  }
-}
+# Placement buffers them already. A round buffers only what the routes
+# have made far or broken since.
+set macro_buffers [buffer_macro_outputs eco$round]
 timing_row $summary "macro outputs buffered (func)"
 
 # ============================================================================
@@ -397,13 +354,14 @@ timing_row $summary "macro outputs buffered (func)"
 
 # Sign-off extracts with the kit's rules at the slow corner's larger RC,
 # so slew and load are repaired with a margin of a fifth. The setup margin
-# is the route stage's plus 0.05 ns, or the level's own figure, because the
-# ECO's estimates of the nets that it changes read better than the
-# extraction that follows (run 14's partition: 0.05 ns).
+# is 0.1 ns, or the level's own figure, because the ECO's estimates of the
+# nets that it changes read better than the extraction that follows (run
+# 14's partition: 0.05 ns). It is the ECO's own, since the ECO starts from
+# the extraction and the stage margins cover what routing takes.
 if {![info exists eco_setup_margin]} {
-  set eco_setup_margin 0.05
+  set eco_setup_margin 0.1
 }
-set margin [expr {[setup_margin detail_route] + $eco_setup_margin}]
+set margin $eco_setup_margin
 # scan_en and test_mode are held at 0 in the flow's timing, and a net held
 # constant is not repaired (run 15's top: a scan-enable net of 1,400 um at
 # 2.58 ns of slew), so the case analysis is lifted for the repair.

@@ -50,7 +50,12 @@ read_mode_sdc flow
 # paths would count from the DEF's folder, so they are written absolute.
 set lefs [platform_lefs]
 set gds_files [list $cell_gds]
-foreach macro $sram_macros { lappend gds_files $sram_gds($macro) }
+set used {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set macro [[$inst getMaster] getName]
+  if {[lsearch -exact $sram_macros $macro] >= 0 && [lsearch -exact $used $macro] < 0} { lappend used $macro }
+}
+foreach macro [lsort $used] { lappend gds_files $sram_gds($macro) }
 if {$level eq "mistassini_dbf"} {
   lappend lefs build/element_partition/views/element_partition.lef
   lappend gds_files build/element_partition/8_final.gds

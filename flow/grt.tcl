@@ -216,6 +216,20 @@ if {[info exists repeated_bus_ports] && $repeated_bus_ports ne ""} {
 }
 
 # ============================================================================
+# Weak drivers of long nets
+# ============================================================================
+
+# Placement's pass again, for the nets that the tree, hold repair and
+# legalization have made long since.
+detailed_placement
+global_route -start_incremental
+lassign [repair_weak_drivers grt] weak_nets weak_resized weak_buffered
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+timing_row $summary "weak drivers of long nets"
+
+# ============================================================================
 # Repair at global route
 # ============================================================================
 
@@ -249,7 +263,12 @@ timing_row $summary "rerouted (func)"
 # Antennas
 # ============================================================================
 
-repair_antennas [lindex $antenna_cell 0] -iterations 3 -ratio_margin 30
+# Its reroute may leave a gcell or two over capacity at the south pin
+# window, where the jumpers add wire (a trial at commit fd172c3 plus the
+# weak-driver pass: one track over in one gcell, and the stage stopped on
+# GRT-0232). The detailed router clears such a spill, and the route stage
+# fails on any violation it leaves.
+repair_antennas [lindex $antenna_cell 0] -iterations 3 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
 tee -variable antenna_log [list check_antennas -report_file $build/reports/grt_antennas.txt]
@@ -278,6 +297,9 @@ puts $summary [format "%-34s %d" "partition diodes" $diodes]
 dict for {kind count} [added_cells] { puts $summary [format "%-34s %d" "$kind cells (all stages)" $count] }
 puts $summary [format "%-34s %d" "nets at bus spacing" $spaced_nets]
 puts $summary [format "%-34s %d" "bus repeaters" $repeaters]
+puts $summary [format "%-34s %d" "weak drivers of long nets" $weak_nets]
+puts $summary [format "%-34s %d" "  resized" $weak_resized]
+puts $summary [format "%-34s %d" "  buffered beside the driver" $weak_buffered]
 puts $summary [format "%-34s %s" "overflow" $overflow]
 puts $summary [format "%-34s %s" "antenna nets" $antenna_nets]
 puts $summary [format "%-34s %s" "worst SRAM input hold (ns)" \

@@ -157,11 +157,11 @@ set level_route_adjustment {
 # ECO
 # ============================================================================
 
-# The ECO repairs setup against the route stage's margin plus this much. A
-# net that the ECO changes is estimated from placement, and the strip's long
-# nets route longer than that: run 15's first round read +0.120 ns on
-# cfg_addr[5] and its extraction -0.27 ns.
-set eco_setup_margin    0.35
+# The ECO repairs setup against this margin. A net that the ECO changes is
+# estimated from placement, and the strip's long nets route longer than
+# that: run 15's first round read +0.120 ns on cfg_addr[5] and its
+# extraction -0.27 ns.
+set eco_setup_margin    0.40
 
 # Each ECO round routes only the nets that it changed, over the guides and
 # wires of the others. Runs 14 and 15 routed every partition-pin diode net

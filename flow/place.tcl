@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source build/tech/platform.tcl
+source flow/common.tcl
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
@@ -277,8 +278,13 @@ foreach tie [list $tie_lo $tie_hi] {
   repair_tie_fanout -separation 2.0 $library/$cell/$port
 }
 
-# Ports get their buffers once the chains have reached them.
+# Ports get their buffers once the chains have reached them. Macro outputs
+# are buffered here too, so that every stage times the paths that the
+# routed block will have (run 24: 119 buffers at the partition and 93 at the
+# top were first added by the ECO, where they gained the top 0.225 ns).
 buffer_ports
+estimate_parasitics -placement
+set macro_buffers [buffer_macro_outputs place]
 estimate_parasitics -placement
 
 # scan_en and test_mode are held constant in the flow's timing, and repair
@@ -296,6 +302,11 @@ foreach pair $input_diodes {
   lassign $pair inst bterm
   [$inst findITerm [lindex $antenna_cell 1]] connect [$bterm getNet]
 }
+
+detailed_placement
+lassign [repair_weak_drivers place] weak_nets weak_resized weak_buffered
+detailed_placement
+estimate_parasitics -placement
 
 # Setup repair against the stage's margin, so that the clock tree and the
 # routes start with the slack they are expected to take away.
@@ -450,6 +461,10 @@ puts $report [format "%-32s %d" "cells in the bus region" $region_cells]
 puts $report [format "%-32s %.0f" "cell area (um2)" $cell_um2]
 puts $report [format "%-32s %.1f" "core utilization (%)" [expr {100.0 * ($cell_um2 + $macro_um2) / $core_um2}]]
 puts $report [format "%-32s %.1f" "row utilization (%)" [expr {100.0 * $cell_um2 / $row_um2}]]
+puts $report [format "%-32s %d" "macro-output buffers" $macro_buffers]
+puts $report [format "%-32s %d" "weak drivers of long nets" $weak_nets]
+puts $report [format "%-32s %d" "  resized" $weak_resized]
+puts $report [format "%-32s %d" "  buffered beside the driver" $weak_buffered]
 puts $report [format "%-32s %.3f" "setup WNS before repair (ns)" [expr {$wns_before * 1e9}]]
 puts $report [format "%-32s %.3f" "setup WNS at $slow_corner (ns)" [expr {$wns * 1e9}]]
 puts $report [format "%-32s %.3f" "setup TNS at $slow_corner (ns)" [expr {$tns * 1e9}]]

@@ -27,18 +27,35 @@ set sram_corner {
   fast_1p32V_m40C fast_1p32V_m55C
 }
 
-set macros {
-  RM_IHPSG13_2P_256x32_c2_bm_bist
-  RM_IHPSG13_1P_256x32_c2_bm_bist
-  RM_IHPSG13_1P_256x64_c2_bm_bist
-}
-
 set missing {}
 proc need {path} {
   global missing
   if {![file exists $path]} { lappend missing $path }
   return $path
 }
+
+# Every SRAM of the kit with a LEF, a GDS, a Verilog model and a Liberty
+# view at each corner is taken, so that a block names its own macros.
+# One that lacks a view is left out and listed in platform.tcl.
+set macros {}
+set macros_left_out {}
+foreach lef [lsort [glob -nocomplain $srams/lef/*.lef]] {
+  set macro [file rootname [file tail $lef]]
+  set absent {}
+  foreach path [list $srams/gds/$macro.gds $srams/verilog/$macro.v] {
+    if {![file exists $path]} { lappend absent [file tail $path] }
+  }
+  foreach corner $corners {
+    set lib $srams/lib/${macro}_[dict get $sram_corner $corner].lib
+    if {![file exists $lib]} { lappend absent [file tail $lib] }
+  }
+  if {[llength $absent]} {
+    lappend macros_left_out $macro "no [join $absent {, }]"
+  } else {
+    lappend macros $macro
+  }
+}
+if {![llength $macros]} { lappend missing "an SRAM with every view under $srams" }
 
 set tech_lef [need $cells/lef/sg13g2_tech.lef]
 set cell_lef [need $cells/lef/sg13g2_stdcell.lef]
@@ -159,13 +176,74 @@ set wire_rc {
 # Floorplan: register-to-register slack without wires, 0.892 ns on the
 # frozen netlist, lost 0.77 ns by run 13's extraction (+0.125 ns).
 set setup_margin {
-  floorplan    1.0
-  place        0.2
-  cts          0.1
-  global_route 0.05
-  detail_route 0.05
+  floorplan    1.2
+  place        0.5
+  cts          0.4
+  global_route 0.1
+  detail_route 0.1
 }
 set hold_margin 0.05
+
+# Longest wire per driver. The layer RC has no coupling, and a net run
+# between neighbours on both sides at the minimum pitch extracts up to
+# 1.58 times its layer-RC capacitance (the read-back net of run 24). A
+# driver may take a wire whose extra capacitance costs at most 0.07 ns
+# through its slow-corner drive resistance, a third of the 5% band on a
+# 4.3 ns path. Longer nets get a stronger driver or a repeater beside it.
+set coupling_factor  1.58
+set coupling_budget  0.07
+
+# ============================================================================
+# Drive resistance
+# ============================================================================
+
+# Slope of each output's slowest delay table between 23.4 and 64.8 fF at
+# the third input slew (kohm, from ns over pF), at the slow corner.
+proc drive_resistances {lib} {
+  set handle [open $lib]
+  set cell ""
+  set output 0
+  set table 0
+  set loads {}
+  set rows {}
+  set result {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} { set output 0; continue }
+    if {[regexp {^\s*pin\s*\(} $line]} { set output 0; continue }
+    if {[regexp {direction\s*:\s*"?output"?} $line]} { set output 1; continue }
+    if {$output && [regexp {^\s*cell_(rise|fall)\s*\(} $line]} {
+      set table 1
+      set loads {}
+      set rows {}
+      continue
+    }
+    if {!$table} continue
+    if {[regexp {index_2\s*\(\s*"([^"]+)"} $line -> text]} { set loads [split [string map {" " ""} $text] ,] }
+    if {[regexp {^\s*(values\s*\(\s*)?"([^"]+)"} $line -> head text]} { lappend rows [split [string map {" " ""} $text] ,] }
+    if {[regexp {^\s*\}} $line]} {
+      set table 0
+      if {[llength $loads] < 4 || [llength $rows] < 3} continue
+      set row [lindex $rows 2]
+      set slope [expr {([lindex $row 3] - [lindex $row 1]) / ([lindex $loads 3] - [lindex $loads 1])}]
+      if {![dict exists $result $cell] || $slope > [dict get $result $cell]} { dict set result $cell $slope }
+    }
+  }
+  close $handle
+  return $result
+}
+
+set resistance [drive_resistances $cell_lib(slow_1p08V_125C)]
+if {[dict size $resistance] < 40} {
+  puts stderr "build_setup: only [dict size $resistance] drive resistances read from $cell_lib(slow_1p08V_125C)"
+  exit 1
+}
+set wire_cap [lindex [dict get $wire_rc signal] 1]
+set max_wire_length {}
+dict for {cell ohms} [lsort -stride 2 $resistance] {
+  if {$ohms <= 0} continue
+  set length [expr {$coupling_budget / ($ohms * ($coupling_factor - 1.0) * $wire_cap)}]
+  dict set max_wire_length $cell [format %.0f $length]
+}
 
 # ============================================================================
 # Layer RC from the stock platform
@@ -253,6 +331,9 @@ lappend lines ""
 
 lappend lines "# SRAM macros"
 lappend lines [column sram_macros $macros]
+lappend lines "set sram_macros_left_out {"
+foreach {macro reason} $macros_left_out { lappend lines [format "  %-34s %s" $macro [list $reason]] }
+lappend lines "}"
 foreach macro $macros {
   lappend lines [column sram_lef($macro) $sram_lef($macro)]
   lappend lines [column sram_gds($macro) $sram_gds($macro)]
@@ -305,6 +386,16 @@ lappend lines ""
 lappend lines "# Setup margin by stage (ns), from the RC correlation of a routed partition"
 lappend lines [column setup_margin $setup_margin]
 lappend lines [column hold_margin $hold_margin]
+lappend lines ""
+
+lappend lines "# Longest wire (um) that each cell drives, from its slow-corner drive"
+lappend lines "# resistance (kohm) and a coupling factor of $coupling_factor within $coupling_budget ns"
+lappend lines "set drive_resistance {"
+dict for {cell ohms} $resistance { lappend lines [format "  %-22s %7.3f" $cell $ohms] }
+lappend lines "}"
+lappend lines "set max_wire_length {"
+dict for {cell length} $max_wire_length { lappend lines [format "  %-22s %6s" $cell $length] }
+lappend lines "}"
 lappend lines ""
 
 lappend lines "# ============================================================================"
