@@ -75,6 +75,17 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# The top's bench sees the partition only through the top's ports, where a
+# partition pin that misbehaves only while rst_n is asserted does not show.
+[[extra_bench]]
+top      = "mdbf_partition_tb"
+files    = ["tb/mdbf_partition_tb.sv"]
+plusargs = ["+test=reset_bus"]
+
+# ============================================================================
 # Scan
 # ============================================================================
 

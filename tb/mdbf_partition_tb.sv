@@ -1,0 +1,394 @@
+// ===========================================================================
+// mdbf_partition_tb.sv : element partition bus handshakes across rst_n
+// ===========================================================================
+`timescale 1ns / 1ps
+
+module mdbf_partition_tb;
+
+  // =========================================================================
+  // Constants
+  // =========================================================================
+  localparam int  SAMPLE_CYCLES    = 8;
+  localparam int  COMPLETION_LIMIT = 8;
+  localparam int  OUTPUT_LIMIT     = 40;
+  localparam real WATCHDOG_NS      = 1.0e5;
+
+  localparam logic [9:0] L_MU     = 10'h000;
+  localparam logic [9:0] L_WEIGHT = 10'h008;
+  localparam logic [9:0] L_TAP0   = 10'h100;
+  localparam logic [9:0] L_TAP1   = 10'h200;
+
+  // =========================================================================
+  // Design under test
+  // =========================================================================
+  logic         clk         = 1'b0;
+  logic         rst_n       = 1'b1;
+  logic         test_mode   = 1'b0;
+  logic         scan_en     = 1'b0;
+  logic [1:0]   scan_in     = '0;
+  logic [1:0]   scan_out;
+  logic         bcast_valid = 1'b0;
+  logic [99:0]  bcast_data  = '0;
+  logic         cfg_valid   = 1'b0;
+  logic         cfg_write   = 1'b0;
+  logic [9:0]   cfg_addr    = '0;
+  logic [31:0]  cfg_wdata   = '0;
+  logic         cfg_apply   = 1'b0;
+  logic         cfg_rvalid;
+  logic [31:0]  cfg_rdata;
+  logic         tap_enable  = 1'b1;
+  logic [1:0]   tap_element = 2'd0;
+  logic         tap_valid;
+  logic [91:0]  tap_data;
+  logic         elem_valid;
+  logic [111:0] elem_bus;
+
+  element_partition dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .bcast_valid (bcast_valid),
+    .bcast_data  (bcast_data),
+    .cfg_valid   (cfg_valid),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_apply   (cfg_apply),
+    .cfg_rvalid  (cfg_rvalid),
+    .cfg_rdata   (cfg_rdata),
+    .tap_enable  (tap_enable),
+    .tap_element (tap_element),
+    .tap_valid   (tap_valid),
+    .tap_data    (tap_data),
+    .elem_valid  (elem_valid),
+    .elem0_i     (elem_bus[111:98]),
+    .elem0_q     (elem_bus[97:84]),
+    .elem1_i     (elem_bus[83:70]),
+    .elem1_q     (elem_bus[69:56]),
+    .elem2_i     (elem_bus[55:42]),
+    .elem2_q     (elem_bus[41:28]),
+    .elem3_i     (elem_bus[27:14]),
+    .elem3_q     (elem_bus[13:0])
+  );
+
+  // =========================================================================
+  // Clock
+  // =========================================================================
+  real clk_period = 7.407;
+
+  initial begin : clk_source
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 7.407;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // =========================================================================
+  // Result reporting
+  // =========================================================================
+  string test_name   = "reset_bus";
+  int    error_count = 0;
+
+  // The simulator stops at the first $error by default, so the verdict line
+  // is printed ahead of it.
+  function automatic void mismatch(input string text);
+    error_count++;
+    $display("BENCH FAIL %s (at %0t ps)", text, $time);
+    $error("%s", text);
+  endfunction
+
+  task automatic fail(input string text);
+    $display("BENCH FAIL %s", text);
+    $fatal(1, "%s", text);
+  endtask
+
+  task automatic finish_run();
+    if (error_count != 0)
+      fail($sformatf("%s: %0d mismatches", test_name, error_count));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, WATCHDOG_NS / 1000.0));
+  end
+
+  // =========================================================================
+  // Reset monitor
+  // =========================================================================
+  // Checks start once the first reset has held for two clk edges, because
+  // in netlist simulation the flops start from random values and the
+  // synchronizer output may already be low, with no edge to clear them.
+  bit reset_checks_on = 1'b0;
+  int reset_edges     = 0;
+
+  function automatic void check_idle(input string when);
+    if (cfg_rvalid !== 1'b0 || cfg_rdata !== '0)
+      mismatch($sformatf("cfg_rvalid %b, cfg_rdata %08h %s", cfg_rvalid, cfg_rdata, when));
+    if (tap_valid !== 1'b0 || tap_data !== '0)
+      mismatch($sformatf("tap_valid %b, tap_data %023h %s", tap_valid, tap_data, when));
+    if (elem_valid !== 1'b0 || elem_bus !== '0)
+      mismatch($sformatf("elem_valid %b, element outputs %028h %s", elem_valid, elem_bus, when));
+  endfunction
+
+  // The reset is asynchronous, so the outputs must be clear 1 ps after it
+  // falls, before any clk edge can load them.
+  always @(negedge rst_n) begin : reset_fall_monitor
+    #0.001;
+    if (reset_checks_on) check_idle("right after rst_n fell");
+  end
+
+  // =========================================================================
+  // Bus monitor
+  // =========================================================================
+  // Sampled at the rising edge, so every value is the one held through the
+  // cycle before it. One access is outstanding at a time.
+  int          clk_edge        = 0;
+  int          outstanding     = 0;
+  bit          completion_seen = 1'b0;
+  int          completion_edge = 0;
+  logic [31:0] completion_data = '0;
+  int          elem_count      = 0;
+  int          tap_count       = 0;
+
+  always @(posedge clk) begin : bus_monitor
+    clk_edge++;
+
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 2) reset_checks_on = 1'b1;
+      if (reset_checks_on) check_idle("at a clk edge while rst_n is asserted");
+      outstanding     = 0;
+      completion_seen = 1'b0;
+    end else if (reset_checks_on) begin
+      if (cfg_rvalid === 1'b1) begin
+        if (outstanding == 0) mismatch("cfg_rvalid with no access outstanding");
+        else outstanding--;
+        completion_seen = 1'b1;
+        completion_edge = clk_edge;
+        completion_data = cfg_rdata;
+      end else begin
+        if (cfg_rvalid !== 1'b0) mismatch($sformatf("cfg_rvalid %b", cfg_rvalid));
+        if (cfg_rdata !== '0) mismatch($sformatf("cfg_rdata %08h while cfg_rvalid is low", cfg_rdata));
+      end
+
+      if (elem_valid === 1'b1) elem_count++;
+      else if (elem_valid !== 1'b0) mismatch($sformatf("elem_valid %b", elem_valid));
+      if (tap_valid === 1'b1) begin
+        tap_count++;
+        if (elem_valid !== 1'b1) mismatch("tap_valid without elem_valid");
+      end else begin
+        if (tap_valid !== 1'b0) mismatch($sformatf("tap_valid %b", tap_valid));
+        if (tap_data !== '0) mismatch($sformatf("tap_data %023h while tap_valid is low", tap_data));
+      end
+    end
+  end
+
+  // =========================================================================
+  // Bus driver
+  // =========================================================================
+  function automatic bit table_address(input logic [9:0] addr);
+    return addr[9:8] == 2'b01 || addr[9:8] == 2'b10;
+  endfunction
+
+  // Address and data stay on the bus after the valid cycle, as the top's
+  // master leaves them.
+  task automatic issue(input bit write, input logic [9:0] addr, input logic [31:0] data, output int issue_edge);
+    @(negedge clk);
+    cfg_valid = 1'b1;
+    cfg_write = write;
+    cfg_addr  = addr;
+    cfg_wdata = write ? data : $urandom;
+    outstanding++;
+    completion_seen = 1'b0;
+    issue_edge = clk_edge + 1;
+    @(negedge clk);
+    cfg_valid = 1'b0;
+  endtask
+
+  task automatic access(input bit write, input logic [9:0] addr, input logic [31:0] data, output logic [31:0] rdata);
+    int issue_edge;
+    int latency;
+    issue(write, addr, data, issue_edge);
+    for (int wait_cycles = 0; !completion_seen; wait_cycles++) begin
+      if (wait_cycles > COMPLETION_LIMIT)
+        fail($sformatf("%s of %03h: no cfg_rvalid within %0d cycles", write ? "write" : "read", addr,
+                       COMPLETION_LIMIT));
+      @(negedge clk);
+    end
+    completion_seen = 1'b0;
+    rdata   = completion_data;
+    latency = completion_edge - issue_edge;
+    if (!table_address(addr) && latency != 1)
+      mismatch($sformatf("register access to %03h completed after %0d cycles, expected 1", addr, latency));
+  endtask
+
+  task automatic write_word(input logic [9:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    access(1'b1, addr, data, rdata);
+    if (rdata !== '0) mismatch($sformatf("write of %03h returned cfg_rdata %08h", addr, rdata));
+  endtask
+
+  task automatic check_word(input logic [9:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    access(1'b0, addr, 32'h0, rdata);
+    if (rdata !== expected) mismatch($sformatf("%s (%03h): read %08h, expected %08h", what, addr, rdata, expected));
+  endtask
+
+  // =========================================================================
+  // Broadcast stream
+  // =========================================================================
+  bit stream_on = 1'b0;
+
+  initial begin : bcast_driver
+    forever begin
+      @(negedge clk);
+      if (stream_on) begin
+        bcast_valid = 1'b1;
+        bcast_data  = {$urandom, $urandom, $urandom, $urandom};
+        @(negedge clk);
+        bcast_valid = 1'b0;
+        bcast_data  = ~bcast_data;
+        repeat (SAMPLE_CYCLES - 2) @(negedge clk);
+      end
+    end
+  end
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+  task automatic reset_release();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic power_up_reset();
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    reset_release();
+  endtask
+
+  // rst_n falls offset ns after the edge that raised the flag (cfg_rvalid,
+  // else elem_valid), which must still be high then, and is held for three
+  // edges.
+  int flagged_resets = 0;
+
+  function automatic bit flag_high(input bit on_elem);
+    return on_elem ? elem_valid === 1'b1 : cfg_rvalid === 1'b1;
+  endfunction
+
+  task automatic reset_in_cycle(input bit on_elem, input real offset, input string what);
+    string flag;
+    bit seen;
+    flag = on_elem ? "elem_valid" : "cfg_rvalid";
+    seen = 1'b0;
+    for (int cycles = 0; cycles < OUTPUT_LIMIT && !seen; cycles++) begin
+      @(posedge clk);
+      #0.1;
+      seen = flag_high(on_elem);
+    end
+    if (!seen) fail($sformatf("bench: no %s to reset in, %s", flag, what));
+    #(offset - 0.1);
+    if (!flag_high(on_elem)) fail($sformatf("bench: %s fell before rst_n, %s", flag, what));
+    rst_n = 1'b0;
+    flagged_resets++;
+    repeat (3) @(posedge clk);
+    reset_release();
+  endtask
+
+  // =========================================================================
+  // Runs
+  // =========================================================================
+
+  // --------------------------------------------------------------- reset_bus
+  // rst_n falls in the completion cycle of each kind of access, at three
+  // points of the cycle, with broadcast traffic running. Registers restart
+  // from zero and table entries keep the word they hold.
+  task automatic bus_reset_case(input bit write, input logic [9:0] addr, input real offset);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int issue_edge;
+    string what;
+    what = $sformatf("%s of %03h, rst_n %.1f ns after the edge", write ? "write" : "read", addr, offset);
+
+    // nonzero, so a read leaves cfg_rdata set when rst_n falls
+    value = table_address(addr) ? $urandom : (addr[3] ? $urandom & 32'h0fff_0fff : $urandom & 32'h0000_0fff);
+    value[0] = 1'b1;
+    if (!write) write_word(addr, value);
+
+    fork
+      issue(write, addr, value, issue_edge);
+      reset_in_cycle(1'b0, offset, what);
+    join
+
+    expected = table_address(addr) ? value : 32'h0;
+    check_word(addr, expected, {"after ", what});
+  endtask
+
+  // just after the edge, mid-cycle and just before the next edge
+  function automatic real reset_offset(input int index);
+    case (index)
+      0:       return 0.5;
+      1:       return clk_period / 2.0;
+      default: return clk_period - 0.5;
+    endcase
+  endfunction
+
+  // MU[3], WEIGHT[6], a tap-0 and a tap-1 entry
+  function automatic logic [9:0] case_address(input int index);
+    case (index)
+      0:       return L_MU + 10'd3;
+      1:       return L_WEIGHT + 10'd6;
+      2:       return L_TAP0 + 10'h2c;
+      default: return L_TAP1 + 10'hc1;
+    endcase
+  endfunction
+
+  task automatic test_reset_bus();
+    power_up_reset();
+    stream_on = 1'b1;
+
+    for (int a = 0; a < 4; a++)
+      for (int o = 0; o < 3; o++) begin
+        bus_reset_case(1'b1, case_address(a), reset_offset(o));
+        bus_reset_case(1'b0, case_address(a), reset_offset(o));
+      end
+
+    // element outputs and tap bus, with every pair weighted
+    for (int s = 0; s < 8; s++) begin
+      write_word(L_MU + 10'(s), 32'h0000_0200 + 32'(s));
+      write_word(L_WEIGHT + 10'(s), 32'h07ff_0400);
+    end
+    @(negedge clk);
+    cfg_apply = 1'b1;
+    @(negedge clk);
+    cfg_apply = 1'b0;
+    for (int o = 0; o < 3; o++) begin
+      tap_element = 2'(o);
+      reset_in_cycle(1'b1, reset_offset(o), $sformatf("element outputs, rst_n %.1f ns after the edge",
+                                                      reset_offset(o)));
+    end
+    stream_on = 1'b0;
+
+    $display("rst_n in a flagged cycle: %0d times; %0d element outputs, %0d tap words out of reset",
+             flagged_resets, elem_count, tap_count);
+    if (flagged_resets != 27) fail($sformatf("bench: %0d resets in a flagged cycle, 27 planned", flagged_resets));
+    if (elem_count == 0 || tap_count == 0)
+      fail($sformatf("bench: %0d element outputs and %0d tap words seen", elem_count, tap_count));
+  endtask
+
+  // =========================================================================
+  // Run selection
+  // =========================================================================
+  initial begin : sequencer
+    if (!$value$plusargs("test=%s", test_name)) test_name = "reset_bus";
+    if (test_name == "reset_bus") test_reset_bus();
+    else fail($sformatf("unknown test %s", test_name));
+    finish_run();
+  end
+
+endmodule
