@@ -891,6 +891,24 @@ Run             Covers
                 during its update, and writes to other elements that discard nothing
 ==============  ==========================================================================
 
+Inside the top, a partition pin that is wrong only while ``rst_n`` is asserted
+reaches no port of the top, and the sign-off does not let a bench look inside
+its design. A second testbench, ``mdbf_partition_tb``, therefore drives one
+partition from its own ports, with a beam sample broadcast every eight
+cycles. The sign-off counts it for coverage and mutants, though not at a
+release, and leaves it out of its bench check. Its run is listed below.
+
+==============  ==========================================================================
+Run             Covers
+==============  ==========================================================================
+``reset_bus``   ``rst_n`` falling in the ``cfg_rvalid`` cycle of register and table reads
+                and writes and in an ``elem_valid`` cycle with the tap bus on, 0.5 ns
+                after the edge, half a cycle after it and 0.5 ns before the next one.
+                ``cfg_rvalid``, ``tap_valid``, ``elem_valid`` and their data must be zero
+                1 ps after ``rst_n`` falls and at every edge while it is asserted.
+                Registers read 0 after the reset and table entries keep their word.
+==============  ==========================================================================
+
 13.2 Mutants
 ------------
 
@@ -909,13 +927,15 @@ partition 24       ``operand_gain0`` of the predistorter keeps its   No port can
                    value through reset                               after reset travels with a valid bit and
                                                                      a ``PD_ENABLE`` copy that the reset
                                                                      cleared, so no holding register takes it.
-partition 93       ``cfg_rvalid`` keeps its value through reset      Seen at the partition's pin only from the
-                                                                     fall of ``rst_n`` to the next edge, which
-                                                                     loads 0. The top's bus master takes
-                                                                     ``cfg_rvalid`` only with an access
-                                                                     outstanding, and the same reset clears
-                                                                     that access, so no port of the top shows
-                                                                     it.
+partition 93       ``cfg_rvalid`` keeps its value through reset      ``reset_bus`` of the partition bench:
+                                                                     ``cfg_rvalid`` must be low 1 ps after
+                                                                     ``rst_n`` falls in its cycle. No port of
+                                                                     the top shows it, because the top's bus
+                                                                     master takes ``cfg_rvalid`` only with an
+                                                                     access outstanding and the same reset
+                                                                     clears that access, so a release's
+                                                                     mutant check, which runs the top's bench
+                                                                     alone, still counts it as a survivor.
 top 7              positive saturation of the beam sum gives -1      ``extremes``, scenario ``limits``: element
                    in ``u_partition2``                               8 must show a Q part of 8191
 top 26             the capture's observation read word keeps its     No port can differ. It is read only in the

@@ -471,3 +471,4 @@ The records are in the files of this folder, one a run or a pair of runs:
   sign-off with the kit's density rules before and after fill.
 * ``r25_closing_build.rst``: run 24, both levels by ``make signoff`` from a
   clean clone with the partition clock trim.
+* ``r27_mutant_93.rst``: the partition bench that catches mutant 93.

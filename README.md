@@ -45,7 +45,7 @@ comes from run 24 at commit 5139c8c unless the row names another run.
 | Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, sign-off run 24 | met |
 | Bit-exact against the reference model | every bench run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` | met |
 | Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | sign-off `coverage` | met |
-| Mutants 85% | partition 28 of 30 (control 19 of 20), top 28 of 30 (20 of 20); survivors named in plan 13 | sign-off `mutants` | met |
+| Mutants 85% | partition 28 of 30 (control 20 of 20 with the partition bench, 19 of 20 by the top's bench alone), top 28 of 30 (20 of 20); survivors named in plan 13 | sign-off `mutants` | met |
 | Cells: 18,000 per partition, 13,000 at the top | 21,303 and 6,915 synthesized cells | sign-off `size` | recorded |
 | 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | partition +0.182 ns, top +0.415 ns (through the partition view) | sign-off `slack` | met |
 | Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.083 ns, top +0.073 ns | sign-off `slack` | met |
