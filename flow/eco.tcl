@@ -311,6 +311,15 @@ set_platform_route_adjustment
 foreach {layer value} $level_route_adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
+
+# The router reads the database's guides only when a command asks for its
+# routes, so an incremental route started before that holds none. The
+# resizer then has no route to merge when it removes a buffer whose pins
+# lie in two gcells (GRT-0703 on a bus repeater), nor to build a buffer
+# tree on (RSZ-0074), so the guides are read first.
+if {$eco_route ne "scratch"} {
+  grt::have_routes
+}
 switch $eco_route {
   scratch {
     global_route -congestion_iterations 50 -allow_congestion
