@@ -338,6 +338,9 @@ handoff:
 # project's own scripts. The partition's checks (scripts/level_checks.sh)
 # run while the top is built, since the top only reads the partition's
 # views. Every step runs, and the recipe fails at the end if any failed.
+# The setup correlation names the path result (partition only) and each
+# level's margin result apart by its exit status, and a run that could not
+# measure fails under its own name.
 signoff:
 	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
 	@failed=""; \
@@ -351,7 +354,16 @@ signoff:
 	  OPENROAD="$(OPENROAD)" bash scripts/level_checks.sh $(TOP) || failed="$$failed checks:$(TOP)"; \
 	  THREADS=$(THREADS) $(STA) scripts/flat_timing.tcl || failed="$$failed flat_timing"; \
 	fi; \
-	$(OPENROAD) scripts/correlate_setup.tcl || failed="$$failed setup_correlation"; \
+	for level in $(PARTITION) $(TOP); do \
+	  LEVEL=$$level $(OPENROAD) scripts/correlate_setup.tcl; \
+	  case $$? in \
+	    0) ;; \
+	    2) failed="$$failed setup_correlation";; \
+	    4) failed="$$failed setup_margins_before_eco:$$level";; \
+	    6) failed="$$failed setup_correlation setup_margins_before_eco:$$level";; \
+	    *) failed="$$failed correlate_setup:$$level";; \
+	  esac; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -242,7 +242,10 @@ The set-up is accepted on two measured results: on a routed partition the
 delay from the layer RC must lie within 5% of the OpenRCX-extracted delay on
 each of the 200 worst setup paths at slow, and no stage's worst setup slack,
 margin included, may be more optimistic than the routed, extracted figure.
-``scripts/correlate_setup.tcl`` measures both on a final partition database.
+``scripts/correlate_setup.tcl`` measures the paths on the final partition
+database. It judges the margins at both levels against the routed database
+before the ECO rounds, extracted with the set-up's OpenRCX rules, because the
+ECO rounds repair what routing left and no stage predicts them.
 The results on the partitions built with the set-up are listed below.
 
 ============================  ==================  ==================  =====================
@@ -288,8 +291,8 @@ set-up unchanged, the following must still be measured again on the new
 block's first routed partition, since every figure above comes from this
 design:
 
-* the path correlation and the stage margins, with
-  ``scripts/correlate_setup.tcl`` on its final database.
+* the path correlation on its final database and the stage margins on its
+  routed database, with ``scripts/correlate_setup.tcl``.
 * the floorplan loss, from its register-to-register slack without wires to
   its extracted slack.
 * the difference between the two Liberty revisions on its worst paths.

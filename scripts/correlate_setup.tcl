@@ -3,18 +3,26 @@
 # ----------------------------------------------------------------------------
 
 # Run from the repository root:
-#   [LEVEL=element_partition] [MDBF_BUILD=build] [ODB=...] [SPEF=...] [REPORTS=...] \
-#     [RC_FILE=...] [SETUP_MARGIN="floorplan 0.6 place 0.6 ..."] \
+#   [LEVEL=element_partition] [MDBF_BUILD=build] [ODB=...] [SPEF=...] [ROUTED_ODB=...] \
+#     [REPORTS=...] [RC_FILE=...] [SETUP_MARGIN="floorplan 0.6 place 0.6 ..."] \
 #     openroad -no_init -exit -threads 4 scripts/correlate_setup.tcl
 # RC_FILE and SETUP_MARGIN stand in for the set-up's layer RC and margins, to
-# try corrected values without rebuilding the platform. Exits 1 when a path
-# misses by more than the tolerance, a margin is optimistic, or an input or
-# a stage figure is missing.
+# try corrected values without rebuilding the platform. Paths are judged at
+# the partition only, margins at both levels. Exits 2 when a path misses by
+# more than the tolerance, 4 when a margin is optimistic, 6 for both, and 1
+# when an input, a net, a path or a stage figure is missing.
 
 set level   [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "element_partition"}]
 set root    [expr {[info exists ::env(MDBF_BUILD)] ? $::env(MDBF_BUILD) : "build"}]
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$root/$level/correlation"}]
 file mkdir $reports
+
+if {$level ni {element_partition mistassini_dbf}} { error "correlate_setup: unknown level $level" }
+set judge_paths [expr {$level eq "element_partition"}]
+
+# The routed database before the ECO rounds is extracted by a second run of
+# this script, because one OpenROAD session holds a single database.
+set routed_only [info exists ::env(ROUTED_ONLY)]
 
 # ============================================================================
 # Acceptance
@@ -38,7 +46,10 @@ foreach name {tracks_tcl rc_tcl rcx_rules} {
   set $name [regsub {^build/} [set $name] "$root/"]
 }
 
-if {[info exists ::env(ODB)]} {
+set routed_odb [expr {[info exists ::env(ROUTED_ODB)] ? $::env(ROUTED_ODB) : "$root/$level/7_route.odb"}]
+if {$routed_only} {
+  set odb_file $routed_odb
+} elseif {[info exists ::env(ODB)]} {
   set odb_file $::env(ODB)
 } elseif {[file exists $root/$level/8_final.odb]} {
   set odb_file $root/$level/8_final.odb
@@ -51,7 +62,10 @@ if {[info exists ::env(SETUP_MARGIN)]} { set setup_margin $::env(SETUP_MARGIN) }
 
 # The flow's SPEF belongs to its final database; a routed database alone is
 # extracted here with the same rules.
-if {[info exists ::env(SPEF)]} {
+if {$routed_only} {
+  set spef_file $reports/routed_$slow_corner.spef
+  set extract 1
+} elseif {[info exists ::env(SPEF)]} {
   set spef_file $::env(SPEF)
   set extract 0
 } elseif {[file tail $odb_file] eq "8_final.odb" && [file exists $root/$level/spef/$slow_corner.spef]} {
@@ -62,11 +76,17 @@ if {[info exists ::env(SPEF)]} {
   set extract 1
 }
 
+set views $root/element_partition/views
 set missing {}
-foreach path [list $odb_file $rc_file constraints/$level.sdc] {
+foreach path [list $odb_file $routed_odb $rc_file constraints/$level.sdc] {
   if {![file exists $path]} { lappend missing $path }
 }
-if {$extract && ![file exists $rcx_rules]} { lappend missing $rcx_rules }
+if {$level eq "mistassini_dbf"} {
+  foreach path [list $views/element_partition.lef $views/element_partition_$slow_corner.lib] {
+    if {![file exists $path]} { lappend missing $path }
+  }
+}
+if {![file exists $rcx_rules]} { lappend missing $rcx_rules }
 if {!$extract && ![file exists $spef_file]} { lappend missing $spef_file }
 foreach {stage name} $stage_reports {
   if {![file exists $root/$level/reports/$name]} { lappend missing $root/$level/reports/$name }
@@ -81,7 +101,11 @@ if {[llength $missing]} { error "correlate_setup: missing [join $missing {, }]" 
 # ============================================================================
 
 read_platform_lefs
+if {$level eq "mistassini_dbf"} { read_lef $views/element_partition.lef }
 read_platform_libs [list $slow_corner]
+if {$level eq "mistassini_dbf"} {
+  read_liberty -corner $slow_corner $views/element_partition_$slow_corner.lib
+}
 read_db $odb_file
 set block [ord::get_db_block]
 
@@ -94,9 +118,29 @@ if {$extract} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef_file
 }
-read_spef $spef_file
+# A SPEF net or pin that the database does not hold is only a warning to
+# read_spef, and its parasitics would be lost.
+tee -variable spef_log [list read_spef $spef_file]
+set spef_warnings [regexp -all -line -inline {^\[WARNING.*} $spef_log]
+if {[llength $spef_warnings]} {
+  error "correlate_setup: [llength $spef_warnings] warnings reading [file tail $spef_file], first: [lindex $spef_warnings 0]"
+}
 tee -quiet -variable annotation {report_parasitic_annotation}
 set unannotated [expr {[regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : "unknown"}]
+
+proc worst_setup {} {
+  global slow_corner
+  return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $slow_corner] max]}]
+}
+
+set extracted_wns [worst_setup]
+
+if {$routed_only} {
+  set handle [open $reports/routed_wns.txt w]
+  puts $handle [format %.6f $extracted_wns]
+  close $handle
+  exit 0
+}
 
 # ============================================================================
 # Worst paths with extracted parasitics
@@ -120,7 +164,9 @@ proc collect_paths {count} {
 proc pin_or_port {name} {
   set pin [sta::find_pin $name]
   if {$pin ne "NULL"} { return $pin }
-  return [get_ports $name]
+  set port [get_ports -quiet $name]
+  if {![llength $port]} { error "correlate_setup: no pin or port $name" }
+  return $port
 }
 
 # Arrival at the end of exactly these pins, or "" when no such path is timed
@@ -133,56 +179,53 @@ proc path_arrival {pins} {
   return [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
 }
 
-proc worst_setup {} {
-  global slow_corner
-  return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $slow_corner] max]}]
-}
-
-set extracted_wns [worst_setup]
-set extracted_paths [collect_paths $path_count]
-if {[llength $extracted_paths] < $path_count} {
-  error "correlate_setup: only [llength $extracted_paths] setup paths in group clk"
+set rows {}
+set outside 0
+set worst_ratio 1.0
+set lost 0
+if {$judge_paths} {
+  set extracted_paths [collect_paths $path_count]
+  if {[llength $extracted_paths] < $path_count} {
+    error "correlate_setup: only [llength $extracted_paths] setup paths in group clk"
+  }
 }
 
 # ============================================================================
 # Same paths with the set-up's layer RC
 # ============================================================================
 
-# The routed database keeps its global routes when the flow saved them;
-# otherwise they are made again with the flow's layers and adjustments.
-source $rc_file
-if {![grt::have_routes]} {
-  set_routing_layers -signal Metal2-[expr {$level eq "mistassini_dbf" ? "TopMetal1" : "Metal5"}] \
-    -clock Metal2-[expr {$level eq "mistassini_dbf" ? "TopMetal1" : "Metal5"}]
-  set_platform_route_adjustment
-  global_route -allow_congestion
-}
-estimate_parasitics -global_routing
-set estimated_wns [worst_setup]
+if {$judge_paths} {
+  # The routed database keeps its global routes when the flow saved them;
+  # otherwise they are made again with the flow's layers and adjustments.
+  source $rc_file
+  if {![grt::have_routes]} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    set_platform_route_adjustment
+    global_route -allow_congestion
+  }
+  estimate_parasitics -global_routing
+  set estimated_wns [worst_setup]
 
-set rows {}
-set outside 0
-set worst_ratio 1.0
-set lost 0
-set index 0
-foreach path $extracted_paths {
-  lassign $path slack arrival pins
-  incr index
-  set estimate [path_arrival $pins]
-  if {$estimate eq ""} {
-    incr lost
-    lappend rows [format "%4d %8.3f %9.3f %9s %7s  %s" $index $slack $arrival - - [lindex $pins end]]
-    continue
+  set index 0
+  foreach path $extracted_paths {
+    lassign $path slack arrival pins
+    incr index
+    set estimate [path_arrival $pins]
+    if {$estimate eq ""} {
+      incr lost
+      lappend rows [format "%4d %8.3f %9.3f %9s %7s  %s" $index $slack $arrival - - [lindex $pins end]]
+      continue
+    }
+    set ratio [expr {$estimate / $arrival}]
+    if {abs($ratio - 1.0) > abs($worst_ratio - 1.0)} { set worst_ratio $ratio }
+    set mark ""
+    if {abs($ratio - 1.0) > $tolerance} {
+      incr outside
+      set mark " *"
+    }
+    lappend rows [format "%4d %8.3f %9.3f %9.3f %7.4f  %s%s" $index $slack $arrival $estimate $ratio \
+      [lindex $pins end] $mark]
   }
-  set ratio [expr {$estimate / $arrival}]
-  if {abs($ratio - 1.0) > abs($worst_ratio - 1.0)} { set worst_ratio $ratio }
-  set mark ""
-  if {abs($ratio - 1.0) > $tolerance} {
-    incr outside
-    set mark " *"
-  }
-  lappend rows [format "%4d %8.3f %9.3f %9.3f %7.4f  %s%s" $index $slack $arrival $estimate $ratio \
-    [lindex $pins end] $mark]
 }
 
 # ============================================================================
@@ -205,6 +248,20 @@ proc stage_wns {file} {
   return $wns
 }
 
+# Routed database before the ECO rounds, extracted at slow by a second run
+set routed_wns_file $reports/routed_wns.txt
+file delete $routed_wns_file
+set command [list env ROUTED_ONLY=1 LEVEL=$level MDBF_BUILD=$root REPORTS=$reports ROUTED_ODB=$routed_odb \
+  openroad -no_init -exit -threads [sta::thread_count] [info script]]
+if {[catch {exec {*}$command >@ stdout 2>@ stderr}] || ![file exists $routed_wns_file]} {
+  error "correlate_setup: extraction of [file tail $routed_odb] failed"
+}
+set handle [open $routed_wns_file]
+set routed_wns [string trim [read $handle]]
+close $handle
+
+# Each stage is judged against the routed figure, since the ECO rounds
+# repair what routing left and no stage predicts them.
 set margin_rows {}
 set optimistic 0
 set unrecorded 0
@@ -213,18 +270,18 @@ foreach {stage name} $stage_reports {
   set margin [dict get $setup_margin $stage]
   if {$wns eq ""} {
     incr unrecorded
-    lappend margin_rows [format "%-14s %8s %8.3f %14s %10.3f  %s" $stage - $margin - $extracted_wns \
-      "not recorded in $name"]
+    lappend margin_rows [format "%-14s %8s %8.3f %14s %8.3f %8.3f  %s" $stage - $margin - $routed_wns \
+      $extracted_wns "not recorded in $name"]
     continue
   }
   set predicted [expr {$wns - $margin}]
   set verdict "not optimistic"
-  if {$predicted > $extracted_wns + 0.0005} {
+  if {$predicted > $routed_wns + 0.0005} {
     incr optimistic
-    set verdict "OPTIMISTIC by [format %.3f [expr {$predicted - $extracted_wns}]] ns"
+    set verdict "OPTIMISTIC by [format %.3f [expr {$predicted - $routed_wns}]] ns"
   }
-  lappend margin_rows [format "%-14s %8.3f %8.3f %14.3f %10.3f  %s" $stage $wns $margin $predicted \
-    $extracted_wns $verdict]
+  lappend margin_rows [format "%-14s %8.3f %8.3f %14.3f %8.3f %8.3f  %s" $stage $wns $margin $predicted \
+    $routed_wns $extracted_wns $verdict]
 }
 
 # ============================================================================
@@ -233,11 +290,13 @@ foreach {stage name} $stage_reports {
 
 # Routed length per layer (um) and via count of every signal net. The
 # report crashes on -net *, so the nets are named, and it gives the layers
-# only with -verbose.
+# only with -verbose. The database escapes bus brackets (foo\[3\]), which the
+# timer's name match takes literally, so the names are given without the
+# backslashes. Nets are keyed the same way in the SPEF totals.
 proc layer_lengths {file} {
   set names {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "SIGNAL"} { lappend names [$net getName] }
+    if {[$net getSigType] eq "SIGNAL"} { lappend names [string map {\\ {}} [$net getName]] }
   }
   suppress_message GRT 240
   report_wire_length -net $names -detailed_route -verbose -file $file
@@ -247,7 +306,7 @@ proc layer_lengths {file} {
   while {[gets $handle line] >= 0} {
     set fields [regexp -all -inline {\S+} $line]
     if {[lindex $fields 0] ne "drt:"} continue
-    set net [lindex $fields 1]
+    set net [string map {\\ {}} [lindex $fields 1]]
     foreach column $columns value $fields {
       if {$column eq "#vias"} { dict set lengths $net vias $value }
       if {[regexp {^(\w+)_wl$} $column -> layer] && $layer ne "total" && $value > 0} {
@@ -256,6 +315,14 @@ proc layer_lengths {file} {
     }
   }
   close $handle
+
+  set absent {}
+  foreach name $names {
+    if {![dict exists $lengths $name]} { lappend absent $name }
+  }
+  if {[llength $absent]} {
+    error "correlate_setup: [llength $absent] of [llength $names] signal nets not in the wire-length report, first: [lindex $absent 0]"
+  }
   return $lengths
 }
 
@@ -352,7 +419,7 @@ proc fit_layers {layers samples} {
 
 set fit_rows {}
 set fit_note ""
-if {$outside || $optimistic || $lost} {
+if {$judge_paths && ($outside || $optimistic || $lost)} {
   set lengths [layer_lengths $reports/wire_lengths.csv]
   set totals [spef_totals $spef_file]
   set layers {}
@@ -363,8 +430,12 @@ if {$outside || $optimistic || $lost} {
   # and nets under 20 um are left out.
   set samples_r {}
   set samples_c {}
+  set unextracted {}
   foreach net [dict keys $lengths] {
-    if {![dict exists $totals $net]} continue
+    if {![dict exists $totals $net]} {
+      lappend unextracted $net
+      continue
+    }
     set row {}
     set sum 0.0
     foreach layer $layers {
@@ -377,6 +448,9 @@ if {$outside || $optimistic || $lost} {
     lassign [dict get $totals $net] res cap
     lappend samples_r [list [concat $row $vias] $res]
     lappend samples_c [list $row $cap]
+  }
+  if {[llength $unextracted]} {
+    error "correlate_setup: [llength $unextracted] routed nets not in [file tail $spef_file], first: [lindex $unextracted 0]"
   }
 
   # Vias take their own term in the resistance, so that the layers' values
@@ -411,26 +485,40 @@ if {$outside || $optimistic || $lost} {
 # Report
 # ============================================================================
 
+proc stamp {file} {
+  return "[file tail $file] ([clock format [file mtime $file] -format {%Y-%m-%d %H:%M} -gmt 1] UTC)"
+}
+
 set report $reports/correlation.txt
 set handle [open $report w]
 puts $handle "level            $level"
-puts $handle "database         [file tail $odb_file] ([clock format [file mtime $odb_file] -format {%Y-%m-%d %H:%M} -gmt 1] UTC)"
+puts $handle "database         [stamp $odb_file]"
 puts $handle "parasitics       [file tail $spef_file] ([expr {$extract ? "extracted here" : [info exists ::env(SPEF)] ? "as given" : "the flow's"}]) against [file tail $rc_file]"
+puts $handle "routed database  [stamp $routed_odb], before the ECO rounds, extracted here"
 puts $handle "corner           $slow_corner, func"
 puts $handle "unannotated      $unannotated drivers in the SPEF, clock-tree dummy loads included"
-puts $handle [format "setup WNS        %.3f ns extracted, %.3f ns from layer RC" $extracted_wns $estimated_wns]
+if {$judge_paths} {
+  puts $handle [format "setup WNS        %.3f ns extracted, %.3f ns from layer RC, %.3f ns routed before the ECO rounds" \
+    $extracted_wns $estimated_wns $routed_wns]
+  puts $handle ""
+  puts $handle "Paths: data arrival with the layer RC over the extracted arrival"
+  puts $handle [format "%4s %8s %9s %9s %7s  %s" path slack extracted "layer RC" ratio endpoint]
+  puts $handle [join $rows \n]
+  puts $handle ""
+  puts $handle [format "paths            %d" [llength $extracted_paths]]
+  puts $handle [format "worst ratio      %.4f" $worst_ratio]
+  puts $handle [format "outside %.0f%%      %d" [expr {100 * $tolerance}] $outside]
+  puts $handle [format "not timed again  %d" $lost]
+} else {
+  puts $handle [format "setup WNS        %.3f ns extracted, %.3f ns routed before the ECO rounds" \
+    $extracted_wns $routed_wns]
+  puts $handle ""
+  puts $handle "Paths: judged at the partition"
+}
 puts $handle ""
-puts $handle "Paths: data arrival with the layer RC over the extracted arrival"
-puts $handle [format "%4s %8s %9s %9s %7s  %s" path slack extracted "layer RC" ratio endpoint]
-puts $handle [join $rows \n]
-puts $handle ""
-puts $handle [format "paths            %d" [llength $extracted_paths]]
-puts $handle [format "worst ratio      %.4f" $worst_ratio]
-puts $handle [format "outside %.0f%%      %d" [expr {100 * $tolerance}] $outside]
-puts $handle [format "not timed again  %d" $lost]
-puts $handle ""
-puts $handle "Stages: recorded setup WNS less the stage margin against the extracted WNS (ns)"
-puts $handle [format "%-14s %8s %8s %14s %10s  %s" stage WNS margin "WNS - margin" extracted verdict]
+puts $handle "Stages: recorded setup WNS less the stage margin against the extracted WNS of the routed"
+puts $handle "database before the ECO rounds (routed), with the final database's beside it (final), ns"
+puts $handle [format "%-14s %8s %8s %14s %8s %8s  %s" stage WNS margin "WNS - margin" routed final verdict]
 puts $handle [join $margin_rows \n]
 if {[llength $fit_rows]} {
   puts $handle ""
@@ -449,11 +537,22 @@ if {$fit_note ne ""} {
 close $handle
 puts [exec cat $report]
 
+# A path that is not timed again or a stage without a figure leaves the
+# result unmeasured, so it fails as a broken run (1) and not as a miss.
 set failures {}
-if {$outside} { lappend failures "$outside of [llength $extracted_paths] paths outside [expr {100 * $tolerance}]%" }
-if {$lost} { lappend failures "$lost paths not timed again with the layer RC" }
-if {$optimistic} { lappend failures "$optimistic stage margins optimistic" }
-if {$unrecorded} { lappend failures "$unrecorded stages without a recorded setup WNS" }
-if {[llength $failures]} {
-  error "correlate_setup: [join $failures {; }]"
+set status 0
+if {$outside} {
+  lappend failures "$outside of [llength $extracted_paths] paths outside [expr {100 * $tolerance}]%"
+  set status [expr {$status | 2}]
 }
+if {$optimistic} {
+  lappend failures "$optimistic stage margins optimistic against the routed database before the ECO rounds"
+  set status [expr {$status | 4}]
+}
+if {$lost} { lappend failures "$lost paths not timed again with the layer RC" }
+if {$unrecorded} { lappend failures "$unrecorded stages without a recorded setup WNS" }
+if {$lost || $unrecorded} { set status 1 }
+if {[llength $failures]} {
+  puts "correlate_setup: [join $failures {; }]"
+}
+exit $status
