@@ -181,6 +181,28 @@ foreach clock [lsort [array names flops]] {
   puts ""
 }
 
+# Partition clock pins one by one, each against the mean of the others
+if {$level eq "mistassini_dbf"} {
+  puts [format "%-26s %9s %9s %9s %9s" "partition clock pin (ns)" arrival "to others" slew "to others"]
+  foreach pin $partitions {
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq ""} { fail "no clock slew at [get_full_name $pin]" }
+    set other_arrivals {}
+    set other_slews {}
+    foreach other $partitions {
+      if {$other eq $pin} continue
+      lappend other_arrivals [get_property $other arrival_max_rise]
+      lappend other_slews [get_property $other slew_max_rise]
+    }
+    if {![llength $other_arrivals]} { fail "one partition clock pin only" }
+    puts [format "%-26s %9.3f %+9.3f %9.3f %+9.3f" [get_full_name $pin] \
+      $arrival [expr {$arrival - [tcl::mathop::+ {*}$other_arrivals] / [llength $other_arrivals]}] \
+      $slew [expr {$slew - [tcl::mathop::+ {*}$other_slews] / [llength $other_slews]}]]
+  }
+  puts ""
+}
+
 # Clock network cells and nets, with the default activity of the clocks
 tee -quiet -variable text {report_power -digits 4}
 foreach line [split $text \n] {
@@ -235,6 +257,17 @@ if {$level eq "element_partition"} {
       $pin_spread $early_pin $first $late_pin $last $pin_spread_limit]
   judge [expr {$pin_mean <= $insertion_limit}] \
     [format "partition pin insertion delay %.3f ns, at most %.3f" $pin_mean $insertion_limit]
+
+  # The partition view's insertion delay is taken at a sharp edge on its
+  # clock pin, so the trim keeps the pin slew within this bound.
+  set pin_slew_limit 0.12
+  set slowest {"" 0.0}
+  foreach pin $partitions {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > [lindex $slowest 1]} { set slowest [list [get_full_name $pin] $slew] }
+  }
+  judge [expr {[lindex $slowest 1] <= $pin_slew_limit}] \
+    [format "partition pin slew %.3f ns at %s, at most %.3f" [lindex $slowest 1] [lindex $slowest 0] $pin_slew_limit]
   puts [format "reference    %.3f ns: pins %.3f and the view's insertion delay %.3f" \
     $reference $pin_mean $insertion]
   set boundary_pins [pins_of $flops(clk) $boundary_registers]
