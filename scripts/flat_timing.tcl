@@ -7,8 +7,10 @@
 # Inputs default to MDBF_BUILD/<level>/8_final.v and spef/<corner>.spef. A copy
 # can take its own SPEF from PARTITION_SPEF_<instance>, for example
 # PARTITION_SPEF_u_partition2. Exits 1 on negative setup slack at slow or
-# hold slack at fast, a missing file, a link error, more unannotated drivers
-# with loads than MAX_UNANNOTATED (default 10), or an unparsed report.
+# hold slack at fast, a copy's clk insertion more than 0.05 ns from the
+# partition's view or hand-off models, a missing file, a link error, more
+# unannotated drivers with loads than MAX_UNANNOTATED (default 10), or an
+# unparsed report.
 
 set root    [expr {[info exists ::env(MDBF_BUILD)] ? $::env(MDBF_BUILD) : "build"}]
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$root/flat"}]
@@ -256,6 +258,135 @@ foreach {category from to} $categories {
 }
 
 # ============================================================================
+# Partition clock insertion
+# ============================================================================
+
+# Each copy's insertion, from its clk pin to its register clock pins, is set
+# against the clock tree paths of the partition's view and hand-off models.
+# Those paths are taken at a sharp edge on the pin and without the derate,
+# so the derates are lifted here and any difference is the pin's own edge.
+# The hierarchical pin has no arrival, so the pin buffer's input stands for
+# it, which leaves out about 1 ps of wire that the view counts.
+set insertion_tolerance 0.05
+
+proc clock_tree_paths {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} { error "flat_timing: $file has no clk pin" }
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> value]} {
+      error "flat_timing: $file gives no rising $kind at clk"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+set models [list view $root/$partition/views/${partition}_$corner.lib]
+set handoff $root/handoff/$partition/lib
+if {[file isdirectory $handoff]} {
+  lappend models hand-off $handoff/${partition}_$corner.lib \
+    "hand-off early" $handoff/${partition}_early_$corner.lib
+  set handoff_note "hand-off models read from $handoff"
+} else {
+  set handoff_note "hand-off models not read, no $handoff"
+}
+foreach {model file} $models {
+  if {![file exists $file]} { error "flat_timing: missing $file ($model)" }
+  set paths($model) [clock_tree_paths $file]
+}
+
+# Pin buffer and pin slew, with the derates still set
+foreach copy $copies {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $copy/clk]] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+    if {[get_property [$pin instance] ref_name] eq [lindex $antenna_cell 0]} continue
+    lappend loads $pin
+  }
+  if {[llength $loads] != 1} {
+    error "flat_timing: $copy/clk drives [llength $loads] cells, expected its pin buffer alone"
+  }
+  set clock_pin($copy) [lindex $loads 0]
+  set pin_slew($copy) [get_property $clock_pin($copy) slew_max_rise]
+  set sink_pins($copy) {}
+}
+
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set name [get_full_name $pin]
+  foreach copy $copies {
+    if {[string first "$copy/" $name] == 0} { lappend sink_pins($copy) $pin }
+  }
+}
+
+unset_timing_derate
+set insertion_file $reports/flat_${corner}_insertion.txt
+set handle [open $insertion_file w]
+puts $handle "clk insertion of each partition copy at $corner, rising, without derate (ns)"
+puts $handle "flat figures from the pin buffer's input ([get_full_name $clock_pin([lindex $copies 0])] and the like)"
+puts $handle ""
+puts $handle [format "%-14s %9s %9s %9s %9s %9s" copy "pin slew" registers min mean max]
+set insertion_lines {}
+foreach copy $copies {
+  if {![llength $sink_pins($copy)]} { error "flat_timing: no clk register in $copy" }
+  set pin_early [get_property $clock_pin($copy) arrival_min_rise]
+  set pin_late [get_property $clock_pin($copy) arrival_max_rise]
+  set early {}
+  set late {}
+  foreach pin $sink_pins($copy) {
+    set min [get_property $pin arrival_min_rise]
+    set max [get_property $pin arrival_max_rise]
+    if {![string is double -strict $min] || ![string is double -strict $max] || abs($max) > 1e3} {
+      error "flat_timing: no clock arrival at [get_full_name $pin]"
+    }
+    lappend early [expr {$min - $pin_early}]
+    lappend late [expr {$max - $pin_late}]
+  }
+  set flat($copy) [list [tcl::mathfunc::min {*}$early] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+    [tcl::mathfunc::max {*}$late]]
+  puts $handle [format "%-14s %9.3f %9d %9.3f %9.3f %9.3f" $copy $pin_slew($copy) [llength $late] {*}$flat($copy)]
+  lappend insertion_lines [format "%-20s pin slew %.3f, insertion %.3f to %.3f, mean %.3f" \
+    "$copy clk" $pin_slew($copy) [lindex $flat($copy) 0] [lindex $flat($copy) 2] [lindex $flat($copy) 1]]
+}
+
+# The model's insertion figure, the mean of its two paths, stands for the
+# mean register arrival at the top, so the flat mean is held to it too.
+puts $handle ""
+puts $handle [format "%-16s %-14s %9s %9s %9s   %s" model copy "min" "mean" "max" "flat less model"]
+set insertion_misses {}
+foreach {model file} $models {
+  lassign $paths($model) model_min model_max
+  set model_mean [expr {($model_min + $model_max) / 2.0}]
+  set worst {"" "" 0.0 0.0 0.0}
+  foreach copy $copies {
+    set differences {}
+    foreach figure {min mean max} value $flat($copy) reference [list $model_min $model_mean $model_max] {
+      set difference [expr {$value - $reference}]
+      lappend differences $difference
+      if {abs($difference) > abs([lindex $worst 2])} {
+        set worst [list $copy $figure $difference $value $reference]
+      }
+    }
+    puts $handle [format "%-16s %-14s %+9.3f %+9.3f %+9.3f" $model $copy {*}$differences]
+  }
+  lassign $worst copy figure difference value reference
+  lappend insertion_lines [format "%-20s min %.3f, mean %.3f, max %.3f; worst %+.3f (%s %s), at most %.3f" \
+    $model $model_min $model_mean $model_max $difference $copy $figure $insertion_tolerance]
+  if {abs($difference) > $insertion_tolerance} {
+    lappend insertion_misses [format "%s %s: %s clk insertion %s %.3f ns against %.3f, %+.3f ns, more than %.3f apart" \
+      $model [file tail $file] $copy $figure $value $reference $difference $insertion_tolerance]
+  }
+}
+puts $handle ""
+puts $handle $handoff_note
+close $handle
+lappend insertion_lines $handoff_note
+
+# ============================================================================
 # Summary
 # ============================================================================
 
@@ -265,5 +396,13 @@ foreach line [lrange $lines 1 end] {
   puts $handle [format "%-16s %-6s %10s %10s  %s" "" "" "" "" $line]
 }
 puts $handle [format "%-16s %-6s %10s %10s  %s" "" "" "" "" "[llength $unannotated] unannotated drivers with loads, [llength $partial] partly annotated, $idle without loads, [llength $copies] copies"]
+foreach line $insertion_lines {
+  puts $handle [format "%-16s %-6s %10s %10s  %s" "" "" "" "" $line]
+}
 close $handle
 puts [exec cat $reports/flat_$corner.summary]
+
+foreach text $insertion_misses {
+  puts "flat_timing: $text"
+}
+if {[llength $insertion_misses]} { exit 1 }
