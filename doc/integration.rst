@@ -133,6 +133,40 @@ ns at slow and 0.499 and 0.575 ns at fast for ``ring_clk``. Its insertion
 delay ranges were not measured. The filled GDS still breaks four of the
 kit's global density rules, TM2.c among them, which only the chip can meet.
 
+Run 24's partition clock pins are listed below at slow and at fast. Arrival
+and slew come from the clock report on the top's final database with its
+extraction, late and with the derate. The insertion runs from each pin to
+the partition's 2,306 register and table SRAM clock pins in the flat timing
+of both netlists with their SPEFs, without the derate (earliest, mean and
+latest). The last column is the largest difference of the flat figures from
+the view's clock tree paths (1.132 and 1.396 ns at slow, 0.508 and 0.627 ns
+at fast) and from their mean, which the top takes as the partitions'
+insertion delay. The hand-off models carry the same paths.
+
+================  ======  ============  =========  ===================  ==============
+Partition         Corner  Arrival (ns)  Slew (ns)  Insertion (ns)       Flat less view
+                                                   min, mean, max       (ns)
+================  ======  ============  =========  ===================  ==============
+``u_partition0``  slow    1.365         0.039      1.152, 1.301, 1.417  +0.037 (mean)
+``u_partition1``  slow    1.359         0.039      1.152, 1.301, 1.417  +0.037 (mean)
+``u_partition2``  slow    1.377         0.038      1.152, 1.300, 1.417  +0.036 (mean)
+``u_partition3``  slow    1.350         0.037      1.151, 1.299, 1.416  +0.035 (mean)
+``u_partition0``  fast    0.592         0.018      0.513, 0.585, 0.632  +0.017 (mean)
+``u_partition1``  fast    0.585         0.017      0.513, 0.585, 0.632  +0.017 (mean)
+``u_partition2``  fast    0.621         0.018      0.513, 0.585, 0.632  +0.017 (mean)
+``u_partition3``  fast    0.597         0.017      0.512, 0.584, 0.632  +0.017 (mean)
+================  ======  ============  =========  ===================  ==============
+
+The four pins' slews lie within 0.002 ns of each other at either corner and
+far below the 0.12 ns that the block specification (section 9) allows the
+trim.
+Because the view is taken at a sharp edge, the pin's slew makes the earliest
+and latest flat paths 0.019 to 0.021 ns longer than the view's at slow and
+0.005 ns longer at fast. The mean reads further off, because the view's
+figure is the midpoint of the earliest and latest register, not the mean of
+all registers. Every difference is inside the 0.05 ns that the model check
+allows, and the flat timing script fails beyond it.
+
 Either reset can be asserted alone while the other domain runs, with the
 effects listed below.
 

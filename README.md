@@ -59,7 +59,7 @@ comes from run 24 at commit 5139c8c unless the row names another run.
 | Channels at most 30 um, pin sides and order, layers | 407 targets at the partition and 596 at the top, 0 missed | `scripts/check_targets.tcl` | met |
 | Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.043%, top 0.057%; own script at activity 0.2: partition 0.126%, top 0.268% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
-| Flat timing across the hierarchy, kit's Liberty | setup +0.022 ns at slow, hold +0.053 ns at fast; worst boundary paths +0.462 and +0.183 ns | `scripts/flat_timing.tcl` | met |
+| Flat timing across the hierarchy, kit's Liberty | setup +0.022 ns at slow, hold +0.053 ns at fast; worst boundary paths +0.462 and +0.183 ns; each copy's clk insertion within 0.037 ns (slow) and 0.017 ns (fast) of the partition's view and hand-off models, 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
 | Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.405 ns at slow and 0.631 ns at fast, 0 of 2,306 sinks outside +-0.15 ns; top partition pins 0.027 ns apart at slow and 0.036 ns at fast (run 22: 0.070 ns), pin insertion 1.363 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
 | Technology set-up: RC within 5% on 200 paths | 1 of 200 outside (0.918 to 1.026), `cfg_rdata[20]`, coupling on two long nets from drive-1 gates; run 22: 1 of 200 (0.947 to 1.027); run 20 without the bus repeaters: 15 of 200 (0.838 to 1.056) | `scripts/correlate_setup.tcl` | open |
 | Technology set-up: no stage margin optimistic | every stage's WNS less its margin at or below the final extraction (+0.022 ns); against the routed database before the ECO (-0.285 ns) the floorplan, placement and clock-tree figures read optimistic | `scripts/correlate_setup.tcl` | met as plan 11.1 judges it, listed in `signoff/pending` |
