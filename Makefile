@@ -359,9 +359,9 @@ signoff:
 	  case $$? in \
 	    0) ;; \
 	    2) failed="$$failed setup_correlation";; \
-	    4) failed="$$failed setup_margins_before_eco:$$level";; \
-	    6) failed="$$failed setup_correlation setup_margins_before_eco:$$level";; \
-	    *) failed="$$failed correlate_setup:$$level";; \
+	    4) failed="$$failed setup_margins_before_eco_$$level";; \
+	    6) failed="$$failed setup_correlation setup_margins_before_eco_$$level";; \
+	    *) failed="$$failed correlate_setup_$$level";; \
 	  esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

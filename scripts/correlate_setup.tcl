@@ -113,9 +113,12 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 
+# The kit's rules hold the nominal process. The slow corner's extraction
+# takes their capacitance times 1.12, as the flow's and sign-off's do.
 if {$extract} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
+  adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
   write_spef $spef_file
 }
 # A SPEF net or pin that the database does not hold is only a warning to

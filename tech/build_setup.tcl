@@ -173,12 +173,14 @@ set wire_rc {
   signal    {3.769E-03 1.618E-04}
 }
 
-# Floorplan: register-to-register slack without wires, 0.892 ns on the
-# frozen netlist, lost 0.77 ns by run 13's extraction (+0.125 ns).
+# Each margin covers what the stage lost on the way to the routed and
+# extracted database before the ECO rounds, at the slow corner's
+# extraction, in the trial builds of both levels at this revision
+# (technology datasheet, setup margins).
 set setup_margin {
   floorplan    1.2
-  place        0.5
-  cts          0.4
+  place        0.65
+  cts          0.55
   global_route 0.1
   detail_route 0.1
 }
