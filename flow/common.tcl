@@ -285,6 +285,7 @@ proc repair_weak_drivers {prefix} {
   set resized 0
   set buffered 0
   set nets {}
+  set resizes {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
     set driver ""
@@ -323,8 +324,7 @@ proc repair_weak_drivers {prefix} {
       }
     }
     if {$stronger ne ""} {
-      replace_cell [[$driver getInst] getName] $stronger
-      incr resized
+      lappend resizes [list [[$driver getInst] getName] $stronger]
       continue
     }
     set buffer [lindex $clock_buffers 0]
@@ -339,6 +339,13 @@ proc repair_weak_drivers {prefix} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${prefix}_weak_driver_$buffered
     incr buffered
+  }
+  # Resizing comes after every buffer: at the top's global route an
+  # insert_buffer after a replace_cell stopped with EST-0104 (inconsistent
+  # parasitics state), and buffers first, then the resizes, passed.
+  foreach resize $resizes {
+    replace_cell {*}$resize
+    incr resized
   }
   return [list [llength $nets] $resized $buffered]
 }
