@@ -14,7 +14,9 @@ Mistassini-DBF runs, and the starting point of the next block on IHP
 SG13G2. ``tech/build_setup.tcl`` builds it from the installed PDK
 (``$PDK_ROOT``) and the flow platform (``$FLOW_HOME``), and ``make tech``
 runs it without reading any design file. It restricts the kit and never
-edits the kit's rules. The script is frozen at commit 87bb1f0.
+edits the kit's rules. The current revision, the second, is frozen at commit
+cd6d960, and the release build runs it unchanged. The first revision was
+frozen at commit 87bb1f0 and served runs 14 to 24.
 
 The set-up writes the files listed below into ``build/tech``.
 
@@ -44,6 +46,9 @@ Procedure                           Action
 ``set_platform_route_adjustment``   sets the global-route capacity of section 4
 ``setup_margin``                    returns a stage's setup margin (section 6)
 ==================================  ===============================================
+
+A stage reads the SRAM macros that its level instantiates from the list of
+every SRAM of the kit (section 3.4), and streams only those into its GDS.
 
 2. Corners and libraries
 ========================
@@ -121,6 +126,52 @@ Decap               ``sg13g2_decap_8``, ``_4``
 
 The kit has no dedicated clock buffers. The fanout limit is 8, for the
 clock tree's sink clusters too.
+
+3.3 Longest wire per driver
+---------------------------
+
+The layer RC has no coupling term. A net that runs between neighbours on
+both adjacent tracks at the minimum pitch extracts up to 1.58 times its
+layer-RC capacitance (the read-back net of run 24), and a weak driver turns
+that difference into delay that no estimate shows. The set-up therefore
+gives every cell the longest wire that it may drive,
+
+   L = 0.07 ns / (R x (1.58 - 1) x 1.618E-04 pF/um)
+
+where R is the cell's drive resistance at slow, the slope of its slowest
+delay table between 23.4 and 64.8 fF at the third input slew, and 0.07 ns
+is a third of the 5% band on a 4.3 ns path. The values for common drives are
+listed below.
+
+======================================  ==========  ===========
+Cell                                    R (kohm)    L (um)
+======================================  ==========  ===========
+``sg13g2_nor4_1``                       18.6        40
+``sg13g2_a221oi_1``, ``sg13g2_nor3_1``  13.9        54
+``sg13g2_o21ai_1``                      10.6        70
+``sg13g2_a21oi_1``, ``sg13g2_xor2_1``   9.1         82
+``sg13g2_nand2_1``                      6.8         109
+``sg13g2_buf_1``, ``sg13g2_inv_1``      4.4         170
+``sg13g2_sdfrbpq_1``                    4.4         171
+``sg13g2_buf_2``                        2.2         342
+``sg13g2_buf_4``                        1.1         684
+``sg13g2_buf_8``                        0.55        1365
+======================================  ==========  ===========
+
+At placement and after global route, every signal net whose pin box is
+longer than its driver's L gets the smallest stronger size of the driver
+that covers it, or, where the kit has none, a buffer beside the driver that
+takes every load. Clock nets, port nets, macro drivers and hold delay cells
+are left alone. ``platform.tcl`` holds R and L for every cell
+(``drive_resistance``, ``max_wire_length``).
+
+3.4 SRAM macros
+---------------
+
+The set-up takes every SRAM of the kit that has a LEF, a GDS, a Verilog
+model and a Liberty view at each corner (28 macros in the installed kit, of
+which this design uses three). A macro that lacks a view is left out and
+named in ``sram_macros_left_out`` with the missing files.
 
 4. Routing tracks
 =================
