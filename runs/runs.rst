@@ -472,3 +472,5 @@ The records are in the files of this folder, one a run or a pair of runs:
 * ``r25_closing_build.rst``: run 24, both levels by ``make signoff`` from a
   clean clone with the partition clock trim.
 * ``r27_mutant_93.rst``: the partition bench that catches mutant 93.
+* ``r30_release_build.rst``: runs 25 and 26, the release 1.1 builds; run
+  25's top stopped at global route (EST-0104), cause and fix.

@@ -34,6 +34,21 @@ since the open item is an own script, which it does not judge, and `make
 handoff` wrote the hand-off views with the top's GDS filled (runs/r25
 section 5).
 
+Since run 24 the technology set-up has a second revision (commit cd6d960,
+doc/technology.rst section 1): every kit SRAM with all its views, a
+longest wire for each driver with the weak drivers of longer nets resized
+or buffered at placement and after global route, SRAM and partition outputs
+buffered at placement, and stage margins from the measured losses. Its
+first clean build, run 25 (runs/r30), passes sign-off at the partition
+(`SIGNOFF PASS element_partition: 29 passed`, setup +0.171 ns at slow, hold
++0.085 ns at fast), leaves 2 of 200 paths outside 5% in the correlation
+(0.9432 to 1.0381, two configuration read-back paths) and one stage margin
+0.010 ns optimistic against the routed database before the ECO rounds
+(the floorplan's). Its top stopped at global route on EST-0104, fixed in
+commit 0eb53d5; run 26 from a clean clone of that commit is the release 1.1
+candidate, and until its record lands release 1.1 is not made. The table
+below still gives run 24.
+
 Release v1.0 is commit 3debb81 (run 22, runs/r21). RTL is frozen (commit
 898affe with three later update-engine changes, plan 12.4), and so is the
 technology set-up (commit 87bb1f0, plan section 11). Every figure below
