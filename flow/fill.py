@@ -31,19 +31,23 @@ def um(value):
 
 # Each pass places boxes of width x height with at least space between them
 # and at least keep-out from the layer's own shapes, in the parts of a tile
-# that the earlier passes left. Metal(n) boxes stay 2 to 4 um wide, inside
+# that the earlier passes left. A pass repeats with a new origin on what is
+# left until no box fits, so narrow gaps (between the rails of a row, or
+# between straps) take boxes too. Metal(n) boxes stay 2 to 4 um wide, inside
 # both readings of the kit's filler width rules, and TopMetal1 boxes 5 to
 # 10 um.
 #
-#   name         drawn     fill      passes (width, height)                              space  keep-out
+#   name         drawn     fill      passes (width, height)                                  space  keep-out
+METAL_PASSES = [(4.0, 4.0), (4.0, 3.0), (3.0, 4.0), (4.0, 2.0), (2.0, 4.0), (3.0, 3.0), (3.0, 2.0), (2.0, 3.0), (2.0, 2.0)]
 LAYERS = [
-    ("Metal1",    (8, 0),   (8, 22),   [(4.0, 4.0), (4.0, 2.0), (2.0, 4.0), (2.0, 2.0)],     0.6,   0.5),
-    ("Metal2",    (10, 0),  (10, 22),  [(4.0, 4.0), (4.0, 2.0), (2.0, 4.0), (2.0, 2.0)],     0.6,   0.5),
-    ("Metal3",    (30, 0),  (30, 22),  [(4.0, 4.0), (4.0, 2.0), (2.0, 4.0), (2.0, 2.0)],     0.6,   0.5),
-    ("Metal4",    (50, 0),  (50, 22),  [(4.0, 4.0), (4.0, 2.0), (2.0, 4.0), (2.0, 2.0)],     0.6,   0.5),
-    ("Metal5",    (67, 0),  (67, 22),  [(4.0, 4.0), (4.0, 2.0), (2.0, 4.0), (2.0, 2.0)],     0.6,   0.5),
-    ("TopMetal1", (126, 0), (126, 22), [(10.0, 10.0), (10.0, 5.0), (5.0, 10.0), (5.0, 5.0)], 3.05,  3.05),
-    ("Activ",     (1, 0),   (1, 22),   [(4.8, 4.8), (4.8, 2.0), (2.0, 4.8), (2.0, 2.0)],     1.2,   1.2),
+    ("Metal1",    (8, 0),   (8, 22),   METAL_PASSES,                                              0.6,   0.5),
+    ("Metal2",    (10, 0),  (10, 22),  METAL_PASSES,                                              0.6,   0.5),
+    ("Metal3",    (30, 0),  (30, 22),  METAL_PASSES,                                              0.6,   0.5),
+    ("Metal4",    (50, 0),  (50, 22),  [(4.0, 4.0), (4.0, 2.0), (2.0, 4.0), (2.0, 2.0)],         0.6,   0.5),
+    ("Metal5",    (67, 0),  (67, 22),  [(4.0, 4.0), (4.0, 2.0), (2.0, 4.0), (2.0, 2.0)],         0.6,   0.5),
+    ("TopMetal1", (126, 0), (126, 22), [(10.0, 10.0), (10.0, 7.5), (7.5, 10.0), (10.0, 5.0),
+                                        (5.0, 10.0), (7.5, 7.5), (7.5, 5.0), (5.0, 7.5), (5.0, 5.0)], 3.05,  3.05),
+    ("Activ",     (1, 0),   (1, 22),   [(4.8, 4.8), (4.8, 2.0), (2.0, 4.8), (2.0, 2.0)],         1.2,   1.2),
 ]
 
 TILE = um(200.0)
@@ -98,6 +102,19 @@ def free_area(name, space, keep_out, window):
     return (inner & db.Region(window)) - blocked
 
 
+def covered_area(drawn, boxes, tile):
+    """Drawn and fill area of a tile, as the kit's density rules count it."""
+    covered = db.Region()
+    drawn_index = layout.find_layer(drawn[0], 0)
+    if drawn_index is not None:
+        covered.insert(db.RecursiveShapeIterator(layout, top, drawn_index, tile, True))
+    covered += boxes
+    slit_index = layout.find_layer(drawn[0], 24)
+    if slit_index is not None:
+        covered -= db.Region(db.RecursiveShapeIterator(layout, top, slit_index, tile, True))
+    return (covered & db.Region(tile)).area()
+
+
 def fill_tile(tile):
     halo = um(12.0)
     window = tile.enlarged(halo, halo)
@@ -108,7 +125,6 @@ def fill_tile(tile):
         scratch.dbu = dbu
         target_layer = scratch.layer(*fill)
         tile_cell = scratch.create_cell("TILE")
-        boxes = []
         for width, height in passes:
             if region.is_empty():
                 break
@@ -117,12 +133,13 @@ def fill_tile(tile):
             box_cell.shapes(target_layer).insert(db.Box(half, half, half + um(width), half + um(height)))
             footprint = db.Box(0, 0, um(width + space), um(height + space))
             remaining = db.Region()
-            tile_cell.fill_region(region, box_cell.cell_index(), footprint, None, remaining, db.Vector(), None)
+            tile_cell.fill_region_multi(region, box_cell.cell_index(), footprint,
+                                        db.Vector(footprint.width(), 0), db.Vector(0, footprint.height()),
+                                        db.Vector(), remaining, db.Box())
             region = remaining
-        for shape in db.Region(tile_cell.begin_shapes_rec(target_layer)).each():
-            box = shape.bbox()
-            boxes.append((box.left, box.bottom, box.right, box.top))
-        result[name] = boxes
+        filled = db.Region(tile_cell.begin_shapes_rec(target_layer))
+        boxes = [(box.left, box.bottom, box.right, box.top) for box in (shape.bbox() for shape in filled.each())]
+        result[name] = (boxes, covered_area(drawn, filled, tile))
     return result
 
 
@@ -142,18 +159,22 @@ with multiprocessing.get_context("fork").Pool(threads) as pool:
 
 die_area = die.area() * dbu * dbu
 print(f"fill: {len(tiles)} tiles of {TILE * dbu:.0f} um, {threads} workers, {time.time() - start:.0f} s")
-print(f"fill: {'layer':<10} {'boxes':>9} {'area um2':>12} {'of die':>7}")
+print(f"fill: {'layer':<10} {'boxes':>9} {'area um2':>12} {'of die':>7} {'density':>8}")
 for name, drawn, fill, *_ in LAYERS:
     shapes = top.shapes(fill_indexes[name])
     count = 0
     area = 0
+    covered = 0
     for result in results:
-        for left, bottom, right, top_edge in result[name]:
+        boxes, tile_covered = result[name]
+        for left, bottom, right, top_edge in boxes:
             shapes.insert(db.Box(left, bottom, right, top_edge))
             count += 1
             area += (right - left) * (top_edge - bottom)
+        covered += tile_covered
     area *= dbu * dbu
-    print(f"fill: {name:<10} {count:>9} {area:>12.0f} {100 * area / die_area:>6.2f}%")
+    covered *= dbu * dbu
+    print(f"fill: {name:<10} {count:>9} {area:>12.0f} {100 * area / die_area:>6.2f}% {100 * covered / die_area:>7.2f}%")
 
 layout.write(target)
 print(f"fill: wrote {target}")

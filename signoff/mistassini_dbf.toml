@@ -2,13 +2,17 @@
 # mistassini_dbf.toml : sign-off of the Mistassini-DBF top level
 # ----------------------------------------------------------------------------
 
-include = ["signoff/mistassini_dbf.limits.toml", "signoff/mistassini_dbf.sources.toml"]
+include = ["signoff/mistassini_dbf.limits.toml", "signoff/mistassini_dbf.sources.toml",
+           "signoff/mistassini_dbf.$variant.toml"]
 design  = "design.json"
+
+# The hand-off's filled GDS is judged by -D variant=filled.
+[vars]
+variant = "unfilled"
 
 [files]
 synth = "build/mistassini_dbf/1_synth.v"
 odb   = "build/mistassini_dbf/8_final.odb"
-gds   = "build/mistassini_dbf/8_final.gds"
 
 # ============================================================================
 # Modes
@@ -103,12 +107,3 @@ scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses every reset synchronizer, so scan drives the reset pins directly; both resets are held inactive while shifting"
-
-# ============================================================================
-# Decks
-# ============================================================================
-
-# The kit's extra rules are left out as at a release of a block over 10,000
-# cells. With them, the top's DRC of run 11 had not ended after an hour.
-[decks]
-extra_rules = false
