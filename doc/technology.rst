@@ -264,24 +264,26 @@ Clock wire        2.48603E-03, 1.44812E-04     2.48603E-03, 1.44812E-04
 ================
 
 Each stage repairs setup to its margin, so that the figure it reports, less
-the margin, is not more optimistic than the routed and extracted one. The
-margins and their derivation are listed below.
+the margin, is not more optimistic than the routed and extracted figure
+before the ECO rounds. Revision 2 (commit cd6d960) takes the margins from
+the losses that the trial builds of that revision measured from each stage
+to the routed database before the ECO rounds: the partition lost 0.40 ns
+from placement and 0.34 ns from the tree, and the global route's estimate
+read at or below the routed figure (-0.216 ns against -0.142 ns).
 
-==============  ===========  ===========================================================
-Stage           Margin (ns)  Derivation
-==============  ===========  ===========================================================
-floorplan       1.0          register-to-register slack without wires +0.892 ns on the
-                             frozen netlist against +0.125 ns extracted in run 13, a loss
-                             of 0.77 ns
-place           0.2          about three times the 0.071 ns that run 11 lost from
-                             placement to extraction
-cts             0.1          more than three times the 0.013 ns that run 11 lost from
-                             the tree to extraction
-global_route    0.05         the estimate with the set-up's RC stays pessimistic (-0.346 ns
-                             against -0.017 ns extracted in run 11), so only a small
-                             margin is kept
-detail_route    0.05         as global_route
-==============  ===========  ===========================================================
+==============  ==========  ==========  ==================================================
+Stage           Revision 1  Revision 2  Derivation of revision 2
+==============  ==========  ==========  ==================================================
+floorplan       1.0         1.2         register-to-register slack without wires
+                                        (+0.892 ns) against the trial's routed figure
+place           0.2         0.65        the trial partition's 0.40 ns loss from
+                                        placement, with the top's larger spread
+cts             0.1         0.55        the trial partition's 0.34 ns loss from the tree
+global_route    0.05        0.1         the estimate stays pessimistic
+detail_route    0.05        0.1         as global_route
+ECO rounds      --          0.1 / 0.40  partition / top, the top's for the update
+                                        engine's product path
+==============  ==========  ==========  ==================================================
 
 Hold repair keeps a margin of 0.05 ns. That value was not derived from a
 measurement.
@@ -292,37 +294,50 @@ measurement.
 The set-up is accepted on two measured results: on a routed partition the
 delay from the layer RC must lie within 5% of the OpenRCX-extracted delay on
 each of the 200 worst setup paths at slow, and no stage's worst setup slack,
-margin included, may be more optimistic than the routed, extracted figure.
-``scripts/correlate_setup.tcl`` measures the paths on the final partition
-database. It judges the margins at both levels against the routed database
-before the ECO rounds, extracted with the set-up's OpenRCX rules, because the
-ECO rounds repair what routing left and no stage predicts them.
-The results on the partitions built with the set-up are listed below.
+less its margin, may be more optimistic than the routed, extracted figure
+before the ECO rounds, at both levels. ``scripts/correlate_setup.tcl``
+measures the paths on the final partition database and the margins on each
+level's routed database before the ECO rounds, extracted with the set-up's
+OpenRCX rules at the slow corner's scale.
 
-============================  ==================  ==================  =====================
-Result                        Run 14              Run 16              Bar
-============================  ==================  ==================  =====================
-Paths outside 5%              20 of 200           20 of 200           0 of 200
-Ratio range (median)          0.846 to 1.025      0.753 to 1.022      0.95 to 1.05
-                              (0.999)             (0.991)
-Worst stage less margin       -0.414 ns           -0.339 ns           not above extracted
-(global route)
-Extracted setup WNS at slow   +0.026 ns           +0.011 ns
-============================  ==================  ==================  =====================
+Path correlation, every attempt on a final partition (design changes beside
+the RC fits):
 
-Run 14 was recorded at commit 08837f2. Run 16's partition was built from
-commit d25a842 with its fourth ECO round from commit 3046019, recorded at
-commit d1ad6d9, and rebuilt identically from commit 52c5d31.
+==========  ==========  ==================================================  ==================
+Run         Commit      Change                                              Paths outside 5%
+==========  ==========  ==================================================  ==================
+11          --          stock layer RC                                      108 of 200
+14          08837f2     fitted layer RC (revision 1)                        20 (0.846-1.025)
+14, refit   --          fresh fit on run 14                                 118 of 200
+16          d1ad6d9     revision 1                                          20 (0.753-1.022)
+11, route   --          double spacing on the long bus nets, route stage    0 of 200, not
+                        only                                                carried to a final
+                                                                            database
+20          --          revision 1, before the bus repeaters                15 (0.838-1.056)
+22          3debb81     bus repeaters on the configuration bus              1 (0.947-1.027)
+24          5139c8c     pin access points refreshed after the ECO rounds    1 (0.918-1.026)
+25          cd6d960     revision 2: weak drivers of long nets resized or    2 (0.9432-1.0381)
+                        buffered at placement and after global route
+==========  ==========  ==================================================  ==================
 
-The margin result is met in both runs. The path result is not met and stays
-open. Every path outside 5% is on the configuration bus (in run 16, 16
-read-data port paths, three register read-back paths and one clock-gate
-enable), where the estimate is 5 to 25% short because the global route of
-the long bus nets near the south pin window is shorter than their detailed
-route. Three attempts missed the bar: the stock RC (108 of 200 in run 11),
-the fitted RC (20 of 200 in runs 14 and 16), and a fresh fit on run 14
-(118 of 200). The ratios spread over 18% in run 14 and 27% in run 16,
-against the 10% that the bar allows.
+Stage margins against the routed database before the ECO rounds:
+
+==========  ==========  ===============================================================
+Run         Commit      Result
+==========  ==========  ===============================================================
+24          5139c8c     revision 1; partition routed -0.285 ns: floorplan (-0.108),
+                        placement (-0.019) and tree (-0.021) read optimistic; top
+                        routed -0.855 ns
+25          cd6d960     revision 2; partition routed -0.318 ns: floorplan -0.308 reads
+                        0.010 ns optimistic, placement -0.387, tree -0.354 and global
+                        route -0.329 do not; the top did not build
+==========  ==========  ===============================================================
+
+Neither result is met by the builds so far, and both stay open. The paths
+outside 5% are configuration read-back paths, whose long nets run between
+neighbours on both adjacent tracks and extract more coupling than the layer
+RC gives. Double spacing on those nets is the next attempt and was not run
+on a final database.
 
 8. Use on a new block
 =====================
@@ -331,8 +346,10 @@ A new block on SG13G2 keeps ``tech/build_setup.tcl`` unchanged, runs
 ``make tech`` and sources ``build/tech/platform.tcl`` from each stage. Two
 parts of the set-up rest on Mistassini-DBF and must be checked first:
 
-* the SRAM list holds the three macros of this design, so a block with
-  other macros needs a new revision of the set-up.
+* ``make tech`` takes every SRAM macro of the kit that has LEF, GDS,
+  Verilog and the three corners' Liberty (section 3.4), so a block with
+  other kit macros uses the set-up unchanged; its stages stream only the
+  macros that it places.
 * the reasons for barring tri-state cells, latches and lockup latches hold
   only while the new block has no tri-state bus, no latch and no chain that
   mixes clocks.
