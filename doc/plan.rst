@@ -748,6 +748,26 @@ detail_route    -0.364      0.05          -0.414
 The set-up is frozen at the commit that the README names, and closure uses it
 unchanged. The path bar stays listed as missed.
 
+11.3 Revision 2
+---------------
+
+Revision 2 of the set-up is frozen at commit cd6d960 (Technology datasheet,
+sections 1, 3.3, 3.4 and 6). It takes every SRAM macro of the kit with all
+its views, gives each driving cell a longest wire, against which the flow
+resizes or buffers the drivers of longer nets at placement and after global
+route, and takes its stage margins from the losses measured to the routed
+database before the ECO rounds (floorplan 1.2, placement 0.65, tree 0.55,
+global and detailed route 0.1 ns). Commit 0eb53d5 changes only the order of
+the flow's weak-driver pass (buffers before resizes), after run 25's top
+stopped on it.
+
+Run 25 (commit cd6d960, runs/r30) built the partition with revision 2:
+2 of 200 paths outside 5% (0.9432 to 1.0381) and the floorplan's margin
+0.010 ns optimistic against the routed database before the ECO rounds
+(-0.318 ns). Every attempt at both results, with its run, commit and
+figure, is listed in the Technology datasheet, section 7. Both results
+stay open.
+
 12. Sizes and margins
 =====================
 
