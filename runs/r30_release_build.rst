@@ -71,9 +71,32 @@ Run 26
 ------
 
 ``make signoff THREADS=8`` from a fresh clone of commit 0eb53d5 with an
-empty build folder, started 17:07. Its figures are given in the README and
-below once it has ended; what it had not reached when this record was last
-written is stated there.
+empty build folder, started 17:07. The partition passes sign-off::
+
+  SIGNOFF PASS element_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.202 ns at slow and hold +0.081 ns at fast, 27,011 placed
+cells. The top got through global route (41 weak-driver nets: 28 resized,
+13 buffered; 1,023 macro-output buffers and 1,593 weak-driver nets at
+placement) and detailed route (0 router violations, 1 antenna net). Its
+stage figures, read from the flow's reports (the top's margins are judged
+by ``scripts/correlate_setup.tcl`` only at the end of ``make signoff``):
+
+================  ==========  ========  ============  ==========================
+Top stage         WNS (ns)    margin    WNS - margin  against routed -0.445 ns
+================  ==========  ========  ============  ==========================
+place             +0.216      0.65      -0.434        0.011 ns optimistic
+cts               +0.053      0.55      -0.497        not optimistic
+global_route      -0.423      0.1       -0.523        not optimistic
+================  ==========  ========  ============  ==========================
+
+The routed figure is the flow's first ECO round's extraction of the routed
+database at the slow corner (``eco_1.txt``: routed, extracted (func)
+-0.445 ns; run 24: -0.855 ns), and its first round's repair estimate reads
++0.401 ns. When this record was written (18:35) the top's ECO rounds were
+running; the top's sign-off, flat timing, the partition's path correlation
+and both levels' margin tables of this build had not been made, and the
+figures above are not sign-off's.
 
 Not run
 -------

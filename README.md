@@ -45,9 +45,12 @@ first clean build, run 25 (runs/r30), passes sign-off at the partition
 (0.9432 to 1.0381, two configuration read-back paths) and one stage margin
 0.010 ns optimistic against the routed database before the ECO rounds
 (the floorplan's). Its top stopped at global route on EST-0104, fixed in
-commit 0eb53d5; run 26 from a clean clone of that commit is the release 1.1
-candidate, and until its record lands release 1.1 is not made. The table
-below still gives run 24.
+commit 0eb53d5. Run 26, from a clean clone of that commit, passes sign-off
+at the partition (setup +0.202 ns, hold +0.081 ns) and routed the top (the
+routed database before the ECO rounds at -0.445 ns by the flow's
+extraction, against run 24's -0.855 ns); its top's ECO rounds, sign-off and
+the correlation had not ended when this was written, so release 1.1 is not
+made and v1.0 stands. The table below still gives run 24.
 
 Release v1.0 is commit 3debb81 (run 22, runs/r21). RTL is frozen (commit
 898affe with three later update-engine changes, plan 12.4), and so is the
