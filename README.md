@@ -91,6 +91,31 @@ timing script use the kit's (revision 0.1.4), which reads slower. The
 sign-off figures are in `runs/signoff.csv`, and every run is listed in
 `runs/runs.rst`.
 
+## Open
+
+- Release 1.1 is not made: run 26 (commit 0eb53d5) had not ended its top
+  when this was written; `make handoff`, `signoff run --release` at each
+  level and the filled GDS under the density rules were not run on it.
+- Path correlation: 2 of 200 paths outside 5% on run 25's final partition
+  (0.9432 to 1.0381, configuration read-back); double spacing on the long
+  read-bus nets was not carried to a final database (`signoff/pending`).
+- Stage margins against the routed database before the ECO rounds: run
+  25's partition floorplan figure 0.010 ns optimistic; run 26's top
+  placement figure 0.011 ns optimistic by the flow's own extraction
+  (`signoff/pending`, runs/r30).
+- Hand-off fill density: run 24's figures stand (M1.j 33.47%, M2.j 34.16%,
+  TM1.c 20.30%, TM2.c 0%). `flow/fill.py` now fills the gaps that its
+  larger boxes leave and `signoff/mistassini_dbf.toml` judges the filled
+  GDS by `-D variant=filled`, but neither has run on a top yet. On run 25's
+  partition GDS alone the new fill gave Metal1 43.69%, Metal2 33.27%,
+  Metal3 34.50%, TopMetal1 19.20% and Activ 35.71% (its own count). The
+  kit's filler width and spacing rules belong to its extra deck, which
+  sign-off leaves out above 10,000 cells, so they are not judged.
+- The partition clock pin figures (slew and
+  insertion at slow and fast, the hand-off model's insertion within 0.05
+  ns) stand from run 24 (`doc/integration.rst`); they were not measured on
+  run 26.
+
 ## Hand-off
 
 `make handoff` writes the views that chip integration needs into
