@@ -414,7 +414,47 @@ figure that the run did not produce.
      - 0
      - 201,288 (sign-off)
 
-Runs 1, 2 and 4 to 24 are described in the records below. The global-route
+   * - 25
+     - partition, make signoff at cd6d960, set-up revision 2 (runs/r30)
+     - final, signed off
+     - +0.171 (sign-off), +0.090 (correlation, kit's Liberty)
+     - ``-``
+     - +0.085 worst (sign-off)
+     - 0
+     - 0
+     - 404,179 (sign-off)
+
+   * - 25
+     - top, same build (runs/r30)
+     - global route, stopped on EST-0104
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+
+   * - 26
+     - partition, make signoff at 0eb53d5 (runs/r30)
+     - final, signed off
+     - +0.202 (sign-off)
+     - ``-``
+     - +0.081 worst (sign-off)
+     - 0
+     - 0
+     - ``-``
+
+   * - 26
+     - top, same build (runs/r30)
+     - routed, extracted before the ECO rounds (flow); ECO rounds running when recorded
+     - -0.445 (flow)
+     - -1.505 (flow)
+     - +0.207 / +0.024 (flow)
+     - 0
+     - ``-``
+     - ``-``
+
+Runs 1, 2 and 4 to 26 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
