@@ -221,8 +221,13 @@ proc partition_insertion {corner} {
 # Partition outputs were buffered only on a broken limit until a trial at
 # fd172c3 showed scan_out[1] of u_partition2 driving 720 um of strip wire
 # to its first buffer (0.475 pF, 2.98 ns of slew, -0.874 ns routed).
+# The top's partition-pin diodes are left out of the loads. Counted, they
+# put each partition output 75 to 80 um from its nearest load after global
+# route, and every ECO round of run 27 buffered all 951 outputs again, with
+# the new buffers legalized up to 173 um away and the round's detailed
+# route starting from 38,722 markers.
 proc buffer_macro_outputs {prefix} {
-  global clock_buffers sram_macros max_fanout
+  global clock_buffers sram_macros max_fanout antenna_cell
   set block [ord::get_db_block]
   set over {}
   tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
@@ -246,6 +251,7 @@ proc buffer_macro_outputs {prefix} {
       foreach load [$net getITerms] {
         if {[lsearch -exact $over "[[$load getInst] getName]/[[$load getMTerm] getName]"] >= 0} { set broken 1 }
         if {$load eq $iterm} continue
+        if {[[[$load getInst] getMaster] getName] eq [lindex $antenna_cell 0]} continue
         incr loads
         lassign [$load getAvgXY] found lx ly
         if {abs($lx - $px) + abs($ly - $py) > $reach} { set far 1 }
