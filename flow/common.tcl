@@ -221,12 +221,13 @@ proc partition_insertion {corner} {
 # Partition outputs were buffered only on a broken limit until a trial at
 # fd172c3 showed scan_out[1] of u_partition2 driving 720 um of strip wire
 # to its first buffer (0.475 pF, 2.98 ns of slew, -0.874 ns routed).
-# The top's partition-pin diodes are left out of the loads. Counted, they
-# put each partition output 75 to 80 um from its nearest load after global
-# route, and every ECO round of run 27 buffered all 951 outputs again, with
-# the new buffers legalized up to 173 um away and the round's detailed
-# route starting from 38,722 markers.
-proc buffer_macro_outputs {prefix} {
+# In the ECO rounds a pin whose only load is already a buffer is left
+# alone, since a new buffer at the pin would be legalized no nearer, and
+# the top's partition-pin diodes are never counted as loads. Without both, every ECO
+# round of run 27 buffered all 951 partition outputs again (a diode and the
+# placement's buffer 75 to 80 um from the pin), legalized the new buffers
+# up to 173 um away and started its detailed route from 38,722 markers.
+proc buffer_macro_outputs {prefix {keep_buffered 0}} {
   global clock_buffers sram_macros max_fanout antenna_cell
   set block [ord::get_db_block]
   set over {}
@@ -253,10 +254,15 @@ proc buffer_macro_outputs {prefix} {
         if {$load eq $iterm} continue
         if {[[[$load getInst] getMaster] getName] eq [lindex $antenna_cell 0]} continue
         incr loads
+        set last $load
         lassign [$load getAvgXY] found lx ly
         if {abs($lx - $px) + abs($ly - $py) > $reach} { set far 1 }
       }
       if {!$far && !$broken && ($sram || $loads <= $max_fanout)} continue
+      if {$keep_buffered && $loads == 1} {
+        set cell [lindex [get_lib_cells -quiet */[[[$last getInst] getMaster] getName]] 0]
+        if {$cell ne "" && [get_property $cell is_buffer]} continue
+      }
       set name ${prefix}_macro_buffer_$count
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation $px $py

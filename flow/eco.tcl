@@ -354,7 +354,7 @@ remove_fillers
 
 # Placement buffers them already. A round buffers only what the routes
 # have made far or broken since.
-set macro_buffers [buffer_macro_outputs eco$round]
+set macro_buffers [buffer_macro_outputs eco$round 1]
 timing_row $summary "macro outputs buffered (func)"
 
 # ============================================================================
