@@ -761,12 +761,16 @@ global and detailed route 0.1 ns). Commit 0eb53d5 changes only the order of
 the flow's weak-driver pass (buffers before resizes), after run 25's top
 stopped on it.
 
-Run 25 (commit cd6d960, runs/r30) built the partition with revision 2:
-2 of 200 paths outside 5% (0.9432 to 1.0381) and the floorplan's margin
-0.010 ns optimistic against the routed database before the ECO rounds
-(-0.318 ns). Every attempt at both results, with its run, commit and
-figure, is listed in the Technology datasheet, section 7. Both results
-stay open.
+The release 1.1 build, run 30 (commit 6ec08e8, runs/r31), runs revision 2
+unchanged. Its final partition leaves 2 of 200 paths outside 5% (0.9440 to
+1.0401, two configuration read-back paths). Against the routed database
+before the ECO rounds every partition stage's margin holds (routed -0.269
+ns), and the top's placement figure reads 0.011 ns optimistic (-0.434
+against -0.445 ns). A third revision with floorplan and placement margins
+of 1.25 and 0.7 ns was tried (run 29) and not adopted, because it moved six
+partition clock pins out of the insertion window of section 9.1. Every
+attempt at both results, with its run, commit and figure, is listed in the
+Technology datasheet, section 7. Both results stay open.
 
 12. Sizes and margins
 =====================

@@ -318,6 +318,11 @@ Run         Commit      Change                                              Path
 24          5139c8c     pin access points refreshed after the ECO rounds    1 (0.918-1.026)
 25          cd6d960     revision 2: weak drivers of long nets resized or    2 (0.9432-1.0381)
                         buffered at placement and after global route
+27          0ada22d     revision 2, repeated                                2 (0.9440-1.0401)
+28          --          double spacing on the configuration bus nets over   not reached: the
+                        100 um                                              router gave up the
+                                                                            rule on 46 of them
+30          6ec08e8     revision 2, the release 1.1 build                   2 (0.9440-1.0401)
 ==========  ==========  ==================================================  ==================
 
 Stage margins against the routed database before the ECO rounds:
@@ -331,13 +336,28 @@ Run         Commit      Result
 25          cd6d960     revision 2; partition routed -0.318 ns: floorplan -0.308 reads
                         0.010 ns optimistic, placement -0.387, tree -0.354 and global
                         route -0.329 do not; the top did not build
+27          0ada22d     revision 2; partition routed -0.269 ns, no stage optimistic;
+                        top routed -0.445 ns: placement -0.434 reads 0.011 ns
+                        optimistic, tree -0.497 and global route -0.523 do not
+                        (run 26 at 0eb53d5 gave the same top figures)
+29          --          revision 3 trial (floorplan 1.25, placement 0.7); partition
+                        routed -0.183 ns, no stage optimistic, but 6 of 2,306 clock
+                        pins outside the insertion window; top not built; not adopted
+30          6ec08e8     revision 2, the release 1.1 build; as run 27 (partition
+                        routed -0.269 ns, no stage optimistic; top placement 0.011 ns
+                        optimistic against -0.445 ns)
 ==========  ==========  ===============================================================
 
-Neither result is met by the builds so far, and both stay open. The paths
-outside 5% are configuration read-back paths, whose long nets run between
-neighbours on both adjacent tracks and extract more coupling than the layer
-RC gives. Double spacing on those nets is the next attempt and was not run
-on a final database.
+Neither result is met on the release build, and both stay open. Two
+configuration read-back paths lie outside 5%, and on both the layer RC gives
+the shorter delay, because their long nets run between neighbours on both
+adjacent tracks and extract more coupling than the layer RC holds. Double
+spacing on those nets (run 28) was given up by the global router at the pin
+window, where the bundle converges, so it could not be judged on a final
+database. The margins hold at the partition and miss at the top's placement
+by 0.011 ns. A third revision with larger floorplan and placement margins
+(run 29) held the partition's margins but moved six register clock pins out
+of the insertion window, so it was not adopted.
 
 8. Use on a new block
 =====================

@@ -454,7 +454,67 @@ figure that the run did not produce.
      - ``-``
      - ``-``
 
-Runs 1, 2 and 4 to 26 are described in the records below. The global-route
+   * - 27
+     - partition, make signoff at 0ada22d (runs/r31)
+     - final, signed off
+     - +0.202 (sign-off), +0.083 (correlation, kit's Liberty)
+     - ``-``
+     - +0.081 worst (sign-off)
+     - 0
+     - 0
+     - 404,203 (sign-off)
+
+   * - 27
+     - top, same build (runs/r31)
+     - first ECO round, stopped (detailed route not converging, 23,511 markers)
+     - -0.445 (routed, before the ECO rounds)
+     - -1.505 (flow)
+     - +0.207 / +0.024 (flow)
+     - 0
+     - 23,511
+     - ``-``
+
+   * - 28
+     - partition, bus spacing trial (runs/r31)
+     - global route, stopped (rule given up on 46 nets)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+
+   * - 29
+     - partition, set-up revision 3 trial (runs/r31)
+     - final, signed off; clock report 6 pins outside
+     - +0.217 (sign-off)
+     - ``-``
+     - +0.079 worst (sign-off)
+     - 0
+     - 0
+     - 404,539 (sign-off)
+
+   * - 30
+     - partition, make signoff at 6ec08e8, release 1.1 (runs/r31)
+     - final, signed off
+     - +0.202 (sign-off), +0.083 (correlation, kit's Liberty)
+     - ``-``
+     - +0.081 worst (sign-off)
+     - 0
+     - 0
+     - 404,203 (sign-off)
+
+   * - 30
+     - top, same build (runs/r31)
+     - final, signed off
+     - +0.474 (sign-off), +0.245 (flow)
+     - ``-``
+     - +0.070 worst (sign-off)
+     - 0
+     - 0
+     - 227,869 (sign-off)
+
+Runs 1, 2 and 4 to 30 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -514,3 +574,6 @@ The records are in the files of this folder, one a run or a pair of runs:
 * ``r27_mutant_93.rst``: the partition bench that catches mutant 93.
 * ``r30_release_build.rst``: runs 25 and 26, the release 1.1 builds; run
   25's top stopped at global route (EST-0104), cause and fix.
+* ``r31_release_build.rst``: runs 27 to 30: the top's ECO rounds that
+  buffered every partition output again, bus spacing, a third set-up
+  revision, and the release 1.1 build.

@@ -12,77 +12,65 @@ gain-table predistorter with two 256x32 two-port SRAMs. The top level
 the update engine that corrects the gain tables while traffic runs, and the
 block's node of the chip's register ring.
 
-![Routed block without fill, run 24: four partitions (green) over the top's strip, capture SRAMs (orange), standard cells (blue)](runs/layout_mistassini_dbf.png)
+![Routed block without fill, run 30: four partitions (green) over the top's strip, capture SRAMs (orange), standard cells (blue)](runs/layout_mistassini_dbf.png)
 
 ## State
 
-Run 24 built commit 5139c8c by `make signoff THREADS=8` from a fresh clone
-with an empty build folder, in one pass (runs/r25). Both levels pass the
-`signoff` command, `SIGNOFF PASS element_partition: 29 passed` and `SIGNOFF
-PASS mistassini_dbf: 30 passed`, and flat timing with the kit's Liberty and
-every own script pass but one. The block is not signed off, because the
-technology set-up's path correlation leaves 1 of the 200 worst paths outside
-5% (`cfg_rdata[20]` at 0.918, runs/r20 section 5). That row stands in
-`signoff/pending` after three attempts on its cause and three fits before
-them, with the set-up's second result as it reads before the ECO rounds and
-the hand-off fill's density, which sign-off does not judge. The partition
-clock pins, 0.070 ns apart in run 22, now meet the 0.05 ns limit (0.027 ns
-at slow, 0.036 ns at fast) by a trim in the ECO rounds (runs/r23). On the
-same build, `signoff run --release` passes at each level (`SIGNOFF PASS
-element_partition: 30 passed`, `SIGNOFF PASS mistassini_dbf: 31 passed`),
-since the open item is an own script, which it does not judge, and `make
-handoff` wrote the hand-off views with the top's GDS filled (runs/r25
-section 5).
+Release 1.1 is commit 6ec08e8, built as run 30 by `make signoff THREADS=8`
+from a fresh clone with an empty build folder, in one pass of about two
+hours (runs/r31). Both levels pass the `signoff` command, `SIGNOFF PASS
+element_partition: 29 passed` and `SIGNOFF PASS mistassini_dbf: 30 passed`,
+and so do flat timing with the kit's Liberty and every own script but the
+technology set-up's two results. The block is therefore not signed off.
+`make signoff` exits with `failed: setup_correlation
+setup_margins_before_eco_mistassini_dbf`:
 
-Since run 24 the technology set-up has a second revision (commit cd6d960,
-doc/technology.rst section 1): every kit SRAM with all its views, a
-longest wire for each driver with the weak drivers of longer nets resized
-or buffered at placement and after global route, SRAM and partition outputs
-buffered at placement, and stage margins from the measured losses. Its
-first clean build, run 25 (runs/r30), passes sign-off at the partition
-(`SIGNOFF PASS element_partition: 29 passed`, setup +0.171 ns at slow, hold
-+0.085 ns at fast), leaves 2 of 200 paths outside 5% in the correlation
-(0.9432 to 1.0381, two configuration read-back paths) and one stage margin
-0.010 ns optimistic against the routed database before the ECO rounds
-(the floorplan's). Its top stopped at global route on EST-0104, fixed in
-commit 0eb53d5. Run 26, from a clean clone of that commit, passes sign-off
-at the partition (setup +0.202 ns, hold +0.081 ns) and routed the top (the
-routed database before the ECO rounds at -0.445 ns by the flow's
-extraction, against run 24's -0.855 ns); its top's ECO rounds, sign-off and
-the correlation had not ended when this was written, so release 1.1 is not
-made and v1.0 stands. The table below still gives run 24.
+- the path correlation leaves 2 of the 200 worst partition paths outside
+  5% (0.9440 to 1.0401), two configuration read-back paths on which the
+  layer RC gives the shorter delay.
+- the top's placement figure less its margin reads 0.011 ns more optimistic
+  than the routed database before the ECO rounds (-0.434 against -0.445
+  ns). Every partition stage holds.
 
-Release v1.0 is commit 3debb81 (run 22, runs/r21). RTL is frozen (commit
-898affe with three later update-engine changes, plan 12.4), and so is the
-technology set-up (commit 87bb1f0, plan section 11). Every figure below
-comes from run 24 at commit 5139c8c unless the row names another run.
+Both stand in `signoff/pending` with the attempts on their causes
+(technology datasheet, section 7), as does the hand-off fill's density, which
+sign-off's own run does not judge. On the same build, `signoff run
+--release` passes at each level (`SIGNOFF PASS element_partition: 30
+passed`, `SIGNOFF PASS mistassini_dbf: 31 passed`), since the open items
+are the project's own scripts, which it does not judge, and `make handoff`
+wrote the 36 hand-off files with the top's GDS filled.
+
+The set-up used is revision 2 (commit cd6d960, technology datasheet,
+section 1), unchanged. Release v1.0 is commit 3debb81 (run 22, runs/r21).
+RTL is frozen (commit 898affe with three later update-engine changes, plan
+12.4). Every figure below comes from run 30 at commit 6ec08e8.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
-| Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, sign-off run 24 | met |
-| Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, sign-off run 24 | met |
+| Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, sign-off run 30 | met |
+| Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, sign-off run 30 | met |
 | Bit-exact against the reference model | every bench run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` | met |
 | Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | sign-off `coverage` | met |
-| Mutants 85% | partition 28 of 30 (control 20 of 20 with the partition bench, 19 of 20 by the top's bench alone), top 28 of 30 (20 of 20); survivors named in plan 13 | sign-off `mutants` | met |
+| Mutants 85% | partition 29 of 30 (control 20 of 20), top 28 of 30 (control 20 of 20); survivors named in plan 13 | sign-off `mutants` | met |
 | Cells: 18,000 per partition, 13,000 at the top | 21,303 and 6,915 synthesized cells | sign-off `size` | recorded |
-| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | partition +0.182 ns, top +0.415 ns (through the partition view) | sign-off `slack` | met |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.083 ns, top +0.073 ns | sign-off `slack` | met |
+| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | partition +0.202 ns, top +0.474 ns (through the partition view) | sign-off `slack` | met |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.081 ns, top +0.070 ns | sign-off `slack` | met |
 | Ring 20 MHz and scan shift 25 MHz | met at both levels | sign-off `slack` | met |
 | Port budgets and skew at port registers | pass at both levels | sign-off `constrained`, `clocks` | met |
 | Slew, capacitance, fanout | 0 pins over at both levels | sign-off `electrical` | met |
 | DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
 | Routing, antennas | 0 router violations and 0 antenna nets at both levels; the top judged with the partition's pin antenna data, every partition input but `clk` with its own diode | sign-off `routing`, `antenna` | met |
 | Outline about 3:2, long edge south, at most 5,419,000 um2 | 2840.96 x 1907.44 um (1.49:1), 5,418,961 um2 | floorplan, sign-off `goals` | met |
-| Partitions at 52% utilization, at most 1,026,100 um2 | 52.0% at floorplan (396 rows), 54.9% placed; 680.64 x 1507.44 um, 1,026,024 um2 | target check, sign-off `goals` | met |
+| Partitions at 52% utilization, at most 1,026,100 um2 | 52.0% at floorplan (396 rows), 56.1% placed; 680.64 x 1507.44 um, 1,026,024 um2 | target check, sign-off `goals` | met |
 | Channels at most 30 um, pin sides and order, layers | 407 targets at the partition and 596 at the top, 0 missed | `scripts/check_targets.tcl` | met |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.043%, top 0.057%; own script at activity 0.2: partition 0.126%, top 0.268% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.044%, top 0.075%; own script at activity 0.2: partition 0.125%, top 0.395% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
-| Flat timing across the hierarchy, kit's Liberty | setup +0.022 ns at slow, hold +0.053 ns at fast; worst boundary paths +0.462 and +0.183 ns; each copy's clk insertion within 0.037 ns (slow) and 0.017 ns (fast) of the partition's view and hand-off models, 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
-| Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.405 ns at slow and 0.631 ns at fast, 0 of 2,306 sinks outside +-0.15 ns; top partition pins 0.027 ns apart at slow and 0.036 ns at fast (run 22: 0.070 ns), pin insertion 1.363 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
-| Technology set-up: RC within 5% on 200 paths | 1 of 200 outside (0.918 to 1.026), `cfg_rdata[20]`, coupling on two long nets from drive-1 gates; run 22: 1 of 200 (0.947 to 1.027); run 20 without the bus repeaters: 15 of 200 (0.838 to 1.056) | `scripts/correlate_setup.tcl` | open |
-| Technology set-up: no stage margin optimistic | every stage's WNS less its margin at or below the final extraction (+0.022 ns); against the routed database before the ECO (-0.285 ns) the floorplan, placement and clock-tree figures read optimistic | `scripts/correlate_setup.tcl` | met as plan 11.1 judges it, listed in `signoff/pending` |
+| Flat timing across the hierarchy, kit's Liberty | setup +0.083 ns at slow, hold +0.053 ns at fast; worst boundary paths +1.227 and +0.144 ns; each copy's clk insertion within 0.022 ns (slow) and 0.010 ns (fast) of the partition's view and hand-off models, 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
+| Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.405 ns at slow and 0.627 ns at fast, 0 of 2,306 sinks outside +-0.15 ns; top partition pins 0.029 ns apart at slow and 0.016 ns at fast (run 22: 0.070 ns), pin slew at most 0.038 ns, pin insertion 1.451 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
+| Technology set-up: RC within 5% on 200 paths | 2 of 200 outside (0.9440 to 1.0401), `cfg_rdata[30]` and `u_config.register_rdata[0]`, coupling on the long read-back nets; earlier attempts: run 20 without bus repeaters 15 of 200, run 22 with them 1, run 24 1, revision 2's weak-driver pass 2 (runs 25, 27, 30), double spacing given up by the router (run 28) | `scripts/correlate_setup.tcl` | open, listed in `signoff/pending` |
+| Technology set-up: no stage margin optimistic | against the routed database before the ECO rounds: partition, every stage holds (routed -0.269 ns); top, placement reads 0.011 ns optimistic (-0.434 against -0.445 ns), the other stages hold | `scripts/correlate_setup.tcl` | open at the top, listed in `signoff/pending` |
 | Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels on run 24's hand-off models, differences -0.013 to +0.016 ns (runs/r25, section 5) | `scripts/model_check.tcl` | met |
-| Hand-off GDS with fill, kit's density rules | Activ 35.07%, Metal3 35.01%, Metal4, Metal5 and every 800 um window pass after fill; M1.j 33.47% and M2.j 34.16% against 35%, TM1.c 20.30% against 25%, TM2.c 0% (TopMetal2 is the chip's); no other DRC marker, LVS clean | sign-off `drc` with `density = true` and `lvs` on a scratch configuration reading the filled GDS | open, listed in `signoff/pending` |
+| Hand-off GDS with fill, kit's density rules | every density rule passes but TM1.c (TopMetal1 20.51% by the fill's own count, 25% needed) and TM2.c (TopMetal2 is the chip's); Metal1 47.17%, Metal2 36.59%, Activ 35.59% | sign-off `drc` on the filled variant of the top's configuration (`-D variant=filled`) | open, listed in `signoff/pending` |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
 Sign-off times the standard cells with the flow platform's copy of the
@@ -93,35 +81,34 @@ sign-off figures are in `runs/signoff.csv`, and every run is listed in
 
 ## Open
 
-- Release 1.1 is not made: run 26 (commit 0eb53d5) had not ended its top
-  when this was written; `make handoff`, `signoff run --release` at each
-  level and the filled GDS under the density rules were not run on it.
-- Path correlation: 2 of 200 paths outside 5% on run 25's final partition
-  (0.9432 to 1.0381, configuration read-back); double spacing on the long
-  read-bus nets was not carried to a final database (`signoff/pending`).
-- Stage margins against the routed database before the ECO rounds: run
-  25's partition floorplan figure 0.010 ns optimistic; run 26's top
-  placement figure 0.011 ns optimistic by the flow's own extraction
-  (`signoff/pending`, runs/r30).
-- Hand-off fill density: run 24's figures stand (M1.j 33.47%, M2.j 34.16%,
-  TM1.c 20.30%, TM2.c 0%). `flow/fill.py` now fills the gaps that its
-  larger boxes leave and `signoff/mistassini_dbf.toml` judges the filled
-  GDS by `-D variant=filled`, but neither has run on a top yet. On run 25's
-  partition GDS alone the new fill gave Metal1 43.69%, Metal2 33.27%,
-  Metal3 34.50%, TopMetal1 19.20% and Activ 35.71% (its own count). The
-  kit's filler width and spacing rules belong to its extra deck, which
-  sign-off leaves out above 10,000 cells, so they are not judged.
-- The partition clock pin figures (slew and
-  insertion at slow and fast, the hand-off model's insertion within 0.05
-  ns) stand from run 24 (`doc/integration.rst`); they were not measured on
-  run 26.
+- Path correlation: 2 of 200 paths outside 5% on run 30's final partition
+  (0.9440 to 1.0401, configuration read-back). Repeaters, refreshed access
+  points and revision 2's weak-driver pass each missed, and the global
+  router gave up double spacing on those nets at the pin window (run 28),
+  so that attempt never reached a final database (`signoff/pending`).
+- Stage margins against the routed database before the ECO rounds: the
+  top's placement figure reads 0.011 ns optimistic. A third set-up revision
+  with a placement margin of 0.7 ns (run 29) held the partition's margins
+  but moved six partition clock pins out of the insertion window, and was
+  not adopted (`signoff/pending`, runs/r31).
+- Hand-off fill density: on run 30's filled GDS every density rule of the
+  kit passes but TM1.c (TopMetal1 20.51% by the fill's own count, 25%
+  needed), where the fill's 5 to 10 um boxes with 3.05 um of keep-out from
+  the grid's straps added only 2.86% of the die, and TM2.c, which only the
+  chip can meet. The kit's filler width and
+  spacing rules belong to its extra deck, which sign-off leaves out above
+  10,000 cells, so they are not judged (`signoff/pending`).
+- The top's third ECO round crashed inside OpenROAD's resizer (signal 11
+  in `rsz::Resizer::stitchTrees`, during buffer removal) and was repeated
+  with sizing and pin swaps alone, as the flow does for a round that stops.
+  The partition's rounds ran in full.
 
 ## Hand-off
 
 `make handoff` writes the views that chip integration needs into
 `build/handoff`, from the final databases: GDS (the top's with metal and
-Activ fill from `flow/fill.py`, which still leaves four of the kit's global
-density rules short, runs/r25 and `signoff/pending`), LEF abstract with pin
+Activ fill from `flow/fill.py`, judged against the kit's density rules in
+runs/r31 and `signoff/pending`), LEF abstract with pin
 antenna data, Liberty timing models at slow, typical and fast in `func`
 (each with the on-chip variation and an early copy for min analysis) and in
 `shift` for the top, SPEF per corner, netlists with and without power, and
