@@ -13,8 +13,8 @@ The beamformer chip carries four Mistassini-DBF blocks for a 64-element
 transmit subarray. Each block is a rectangle with its long edge facing south,
 towards the converter-interface neighbor. The data ports sit on the south
 edge, and the ring, clock, reset and test ports on the west edge. The outline
-is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 22
-(commit 3debb81, release v1.0), the build of record.
+is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 30
+(commit 6ec08e8, release 1.1 candidate), unless it names an earlier run.
 
 ``make handoff`` writes the views into ``build/handoff``. They are listed
 below for the block. The partition's folder holds the same files apart from
@@ -24,8 +24,8 @@ the shift-mode models, for reference.
 File                                               Contents
 =================================================  ================================================
 ``mistassini_dbf.gds``                             layout with the four partitions, the three
-                                                   capture SRAMs and standard-cell fill merged; no
-                                                   metal density fill
+                                                   capture SRAMs, standard-cell fill, and metal
+                                                   and Activ fill merged
 ``mistassini_dbf.lef``                             abstract (section 7)
 ``lib/mistassini_dbf_<corner>.lib``                timing model in ``func`` at slow, typical and
                                                    fast, for max analysis (section 8)
@@ -42,6 +42,11 @@ File                                               Contents
 
 To time the block from netlists, the partition's SPEF is read into each of
 ``u_partition0`` to ``u_partition3`` by instance path.
+
+The block's metal and Activ fill is drawn on the kit's filler datatype. It
+does not meet every global density rule of the kit. On run 24's filled GDS,
+sign-off's density deck found M1.j, M2.j, TM1.c and TM2.c broken, which only
+the chip can meet. Run 30's filled GDS was not checked for density.
 
 2. Pins
 =======
@@ -91,7 +96,7 @@ The port budgets of the interface specification count from the clock's
 arrival at a reference register near the mean insertion delay of the
 block's registers, not from the clock pin. A beam input budget of 2.6 ns
 therefore means data at the pin 2.6 ns after that reference arrival. The
-reference arrivals and the range of the block's insertion delay on run 22
+reference arrivals and the range of the block's insertion delay on run 30
 are listed below. They were measured on the flat netlists of both levels
 with their extracted parasitics, from the clock pin with the pin undriven,
 early and late with the 5% derate. The range runs from the earliest early
@@ -102,44 +107,35 @@ writes the same reference arrivals at the head of its flat reports.
 ==============  ===========  =========================  ===========================
 Clock           Corner       Reference arrival (ns)     Insertion delay range (ns)
 ==============  ===========  =========================  ===========================
-``clk``         slow         2.299 early, 2.601 late    2.141 to 2.822
-``clk``         fast         1.019 early, 1.168 late    0.949 to 1.283
-``ring_clk``    slow         1.123 early, 1.279 late    1.039 to 1.290
-``ring_clk``    fast         0.508 early, 0.585 late    0.467 to 0.588
+``clk``         slow         2.409 early, 2.727 late    2.283 to 2.915
+``clk``         fast         1.109 early, 1.271 late    0.992 to 1.336
+``ring_clk``    slow         1.166 early, 1.326 late    1.099 to 1.349
+``ring_clk``    fast         0.531 early, 0.610 late    0.495 to 0.619
 ==============  ===========  =========================  ===========================
 
 The timing models' clock tree paths (``min_clock_tree_path`` and
 ``max_clock_tree_path``) are the same arrivals without the derate, with one
-exception. For ``ring_clk`` they run from 1.094 to 1.229 ns at slow and from
-0.491 to 0.560 ns at fast. For ``clk`` the shortest path is 2.254 ns at slow
-and 0.999 ns at fast, but the longest (1.269 and 0.587 ns) is the latest
+exception. For ``ring_clk`` they run from 1.157 to 1.285 ns at slow and from
+0.522 to 0.590 ns at fast. For ``clk`` the shortest path is 2.404 ns at slow
+and 1.045 ns at fast, but the longest (1.336 and 0.636 ns) is the latest
 partition clock pin's arrival. It leaves out the partition's own tree and
 so reads below the shortest. The chip must take the longest ``clk``
 insertion delay from the table above, not from the models.
 
-Run 22's clock report at slow, with the clock pin driven by the SDC's
-driving cell, gives late arrivals of 2.488 to 2.632 ns at the top's flops
-on ``clk`` and 1.325 to 1.395 ns at the four partition clock pins. The
-partition pins are therefore 0.070 ns apart, which misses the 0.05 ns target
-of the block specification (section 9.1) and is listed as an open item of
-the release.
+The top's ECO rounds trim the four partition clock pins towards each
+other. Run 30's clock report at slow, with the clock pin driven by the SDC's
+driving cell, gives late arrivals of 2.651 to 2.820 ns at the top's flops
+on ``clk`` and 1.440 to 1.469 ns at the partition clock pins. The partition
+pins are therefore 0.029 ns apart at slow, and 0.016 ns at fast, inside the
+0.05 ns target of the block specification (section 9.1).
 
-A later build, run 24 at commit 5139c8c, trims the partition clock pins in
-its ECO rounds and fills the block's GDS (metal and Activ fill, on the kit's
-filler datatype). Its pins are 0.027 ns apart at slow and 0.036 ns at fast,
-and its model check writes reference arrivals of 2.334 ns early and 2.639 ns
-late at slow and 1.024 and 1.173 ns at fast for ``clk``, and 1.113 and 1.268
-ns at slow and 0.499 and 0.575 ns at fast for ``ring_clk``. Its insertion
-delay ranges were not measured. The filled GDS still breaks four of the
-kit's global density rules, TM2.c among them, which only the chip can meet.
-
-Run 24's partition clock pins are listed below at slow and at fast. Arrival
-and slew come from the clock report on the top's final database with its
+The partition clock pins are listed below at slow and at fast. Arrival and
+slew come from the clock report on the top's final database with its
 extraction, late and with the derate. The insertion runs from each pin to
 the partition's 2,306 register and table SRAM clock pins in the flat timing
 of both netlists with their SPEFs, without the derate (earliest, mean and
 latest). The last column is the largest difference of the flat figures from
-the view's clock tree paths (1.132 and 1.396 ns at slow, 0.508 and 0.627 ns
+the view's clock tree paths (1.137 and 1.418 ns at slow, 0.513 and 0.630 ns
 at fast) and from their mean, which the top takes as the partitions'
 insertion delay. The hand-off models carry the same paths.
 
@@ -147,21 +143,21 @@ insertion delay. The hand-off models carry the same paths.
 Partition         Corner  Arrival (ns)  Slew (ns)  Insertion (ns)       Flat less view
                                                    min, mean, max       (ns)
 ================  ======  ============  =========  ===================  ==============
-``u_partition0``  slow    1.365         0.039      1.152, 1.301, 1.417  +0.037 (mean)
-``u_partition1``  slow    1.359         0.039      1.152, 1.301, 1.417  +0.037 (mean)
-``u_partition2``  slow    1.377         0.038      1.152, 1.300, 1.417  +0.036 (mean)
-``u_partition3``  slow    1.350         0.037      1.151, 1.299, 1.416  +0.035 (mean)
-``u_partition0``  fast    0.592         0.018      0.513, 0.585, 0.632  +0.017 (mean)
-``u_partition1``  fast    0.585         0.017      0.513, 0.585, 0.632  +0.017 (mean)
-``u_partition2``  fast    0.621         0.018      0.513, 0.585, 0.632  +0.017 (mean)
-``u_partition3``  fast    0.597         0.017      0.512, 0.584, 0.632  +0.017 (mean)
+``u_partition0``  slow    1.443         0.036      1.155, 1.298, 1.437  +0.021 (mean)
+``u_partition1``  slow    1.440         0.038      1.156, 1.299, 1.438  +0.022 (mean)
+``u_partition2``  slow    1.469         0.038      1.157, 1.300, 1.438  +0.022 (mean)
+``u_partition3``  slow    1.450         0.037      1.156, 1.299, 1.438  +0.022 (mean)
+``u_partition0``  fast    0.680         0.016      0.518, 0.581, 0.635  +0.009 (mean)
+``u_partition1``  fast    0.677         0.017      0.518, 0.581, 0.635  +0.010 (mean)
+``u_partition2``  fast    0.691         0.018      0.518, 0.582, 0.636  +0.010 (mean)
+``u_partition3``  fast    0.675         0.017      0.518, 0.581, 0.635  +0.010 (mean)
 ================  ======  ============  =========  ===================  ==============
 
 The four pins' slews lie within 0.002 ns of each other at either corner and
 far below the 0.12 ns that the block specification (section 9) allows the
 trim.
 Because the view is taken at a sharp edge, the pin's slew makes the earliest
-and latest flat paths 0.019 to 0.021 ns longer than the view's at slow and
+and latest flat paths 0.019 to 0.020 ns longer than the view's at slow and
 0.005 ns longer at fast. The mean reads further off, because the view's
 figure is the midpoint of the earliest and latest register, not the mean of
 all registers. Every difference is inside the 0.05 ns that the model check
@@ -201,20 +197,20 @@ The static IR-drop limit of 2% per rail is counted from those crossing
 points, so the chip's own drop down to them is outside it. The block shares
 the limit as 1.2% inside a partition and 0.8% at the top, and its analysis
 assumes TopMetal2 straps 10 um wide, ``VDD`` and ``VSS`` in turn, 200 um
-apart for one net. The drops measured on run 22 are listed below.
+apart for one net. The drops measured on run 30 are listed below.
 
 ==========  ========  ======  ==================  =========================
 Level       Rail      Limit   Sign-off, workload  Own script, activity 0.2
 ==========  ========  ======  ==================  =========================
-Partition   ``VDD``   1.2%    0.033%              0.126%
-Partition   ``VSS``   1.2%    0.044%              0.102%
-Top         ``VDD``   0.8%    0.056%              0.101%
-Top         ``VSS``   0.8%    0.056%              0.304%
+Partition   ``VDD``   1.2%    0.030%              0.125%
+Partition   ``VSS``   1.2%    0.044%              0.103%
+Top         ``VDD``   0.8%    0.049%              0.165%
+Top         ``VSS``   0.8%    0.075%              0.395%
 ==========  ========  ======  ==================  =========================
 
 The drops of the two levels add on each rail. Summed, ``VSS`` is the worse
-rail, and the block uses about 0.41% of the 2% on it by its own script and
-0.10% at sign-off (``VDD`` 0.23% and 0.09%).
+rail, and the block uses about 0.50% of the 2% on it by its own script and
+0.12% at sign-off (``VDD`` 0.29% and 0.08%).
 
 5. Scan
 =======
@@ -223,7 +219,7 @@ The block has eleven scan chains, ``scan_in[k]`` to ``scan_out[k]`` on the
 west edge. ``scan_en`` and ``test_mode`` are held at 1 in ``shift`` and at 0
 in ``func``. Both clocks shift at 25 MHz from their own pins, and each scan
 port has 25% of the shift period as its budget. The chains are listed below,
-with their lengths from run 22's scan shift simulation.
+with their lengths from run 30's scan shift simulation.
 
 =============  ========================  ============  ======
 Chains         Registers                 Clock         Flops
@@ -270,7 +266,7 @@ TopMetal1 everywhere except around the supply pins. It carries every
 TopMetal1 strap of the block as a supply pin, the partitions' straps
 included, so that the chip's TopMetal2 straps can land over the partitions
 as well as over the strip. No halo was derived for the chip. The block's
-own cells stay at least 14.24 um inside the outline on run 22, while its
+own cells stay at least 14.24 um inside the outline on run 30, while its
 pins and its supply straps reach the edge.
 
 8. Timing model
@@ -339,23 +335,24 @@ without timing.
 the flat timing of the routed block under the same port budgets, at setup
 and hold, at either level. It reads the early library beside a model for
 min analysis, and fails when the model is more optimistic than the flat
-figure by more than 0.05 ns. Its results on run 22 are listed below, as the
-largest difference of model less flat over the judged port checks (ns). The
-flow's views are the models before the correction.
+figure by more than 0.05 ns. Its results are listed below, as the largest
+difference of model less flat over the judged port checks (ns). The flow's
+views are the models before the correction. The rows of the hand-off models
+are still those of run 22.
 
-======================  ===========  ==============  =========  ==============  ===============
-Level                   Corner       Models          Checks     Faults          Largest
-                                                     judged     at 0.05 ns      difference
-======================  ===========  ==============  =========  ==============  ===============
-Partition               slow         flow's views    784        480             +1.401
-Partition               slow         hand-off        784        0               +0.014
-Partition               fast         flow's views    784        271             +0.542
-Partition               fast         hand-off        784        0               +0.004
-Block                   slow         flow's views    1,132      639             +0.528
-Block                   slow         hand-off        1,132      0               +0.020
-Block                   fast         flow's views    1,132      178             +0.248
-Block                   fast         hand-off        1,132      0               +0.008
-======================  ===========  ==============  =========  ==============  ===============
+======================  ===========  ==================  =========  ==============  ===============
+Level                   Corner       Models              Checks     Faults          Largest
+                                                         judged     at 0.05 ns      difference
+======================  ===========  ==================  =========  ==============  ===============
+Partition               slow         flow's views        784        482             +1.278
+Partition               slow         hand-off, run 22    784        0               +0.014
+Partition               fast         flow's views        784        264             +0.501
+Partition               fast         hand-off, run 22    784        0               +0.004
+Block                   slow         flow's views        1,132      645             +0.485
+Block                   slow         hand-off, run 22    1,132      0               +0.020
+Block                   fast         flow's views        1,132      247             +0.250
+Block                   fast         hand-off, run 22    1,132      0               +0.008
+======================  ===========  ==================  =========  ==============  ===============
 
 On run 22 the hand-off models agree with the flat timing at every judged
 port check of both levels, at slow and fast, from 0.019 ns pessimistic to
@@ -414,8 +411,8 @@ SRAM Liberty of the flow platform, 256x64     sign-off                          
 
 Each timing model names its standard-cell revision in its ``comment``. The
 flow platform's 256x64 copy differs from the kit's only in the unit of one
-``max_capacitance``. The older standard-cell copy reads faster. On run 22's
-partition netlist and extraction, the worst setup slack at slow is 0.184 ns
-with it and 0.043 ns with the kit's, so the flow's figure is the lower of
+``max_capacitance``. The older standard-cell copy reads faster. On run 30's
+partition netlist and extraction, the worst setup slack at slow is 0.243 ns
+with it and 0.083 ns with the kit's, so the flow's figure is the lower of
 the two. The SRAM fast views are characterised at -55 C, the cells at
 -40 C.
