@@ -71,7 +71,7 @@ Groups 1 to 3 form the west cluster and groups 4 to 7 the east cluster, in
 the gaps between the capture SRAMs. South pins are 0.24 x 0.72 um on Metal4
 at a 1.92 um pitch, and west pins the same size on Metal3 at 2.52 um. Every
 pin is listed below in that order, then the west edge from south to north,
-with the centre of its shape in block coordinates (run 22).
+with the centre of its shape in block coordinates (run 30).
 
 .. include:: integration_pins.rst
 
@@ -160,8 +160,9 @@ Because the view is taken at a sharp edge, the pin's slew makes the earliest
 and latest flat paths 0.019 to 0.020 ns longer than the view's at slow and
 0.005 ns longer at fast. The mean reads further off, because the view's
 figure is the midpoint of the earliest and latest register, not the mean of
-all registers. Every difference is inside the 0.05 ns that the model check
-allows, and the flat timing script fails beyond it.
+all registers. Every difference, against the view and the hand-off models
+alike, is inside the 0.05 ns that the model check allows, and the flat
+timing script fails beyond it.
 
 Either reset can be asserted alone while the other domain runs, with the
 effects listed below.
@@ -298,8 +299,8 @@ library cannot hold both clock-to-output figures, because OpenSTA merges two
 unconditional arcs between the same pins. A tool that reads the first
 library alone takes its late clock-to-output for hold as well, which is
 optimistic by the spread between the block's early and late paths to an
-output. On run 22 at slow that is up to 0.084 ns at the element outputs,
-and 1.401 ns at the partition's read-data outputs.
+output. On run 30 at slow that is up to 0.087 ns at the element outputs,
+and 1.278 ns at the partition's read-data outputs.
 
 The chip must derate the block's clock-to-output arcs as it derates its own
 cells, 5% early and late, since those figures carry no variation. The setup
@@ -335,35 +336,33 @@ without timing.
 the flat timing of the routed block under the same port budgets, at setup
 and hold, at either level. It reads the early library beside a model for
 min analysis, and fails when the model is more optimistic than the flat
-figure by more than 0.05 ns. Its results are listed below, as the largest
-difference of model less flat over the judged port checks (ns). The flow's
-views are the models before the correction. The rows of the hand-off models
-are still those of run 22.
+figure by more than 0.05 ns. Its results on run 30 are listed below, as the
+largest difference of model less flat over the judged port checks (ns). The
+flow's views are the models before the correction.
 
-======================  ===========  ==================  =========  ==============  ===============
-Level                   Corner       Models              Checks     Faults          Largest
-                                                         judged     at 0.05 ns      difference
-======================  ===========  ==================  =========  ==============  ===============
-Partition               slow         flow's views        784        482             +1.278
-Partition               slow         hand-off, run 22    784        0               +0.014
-Partition               fast         flow's views        784        264             +0.501
-Partition               fast         hand-off, run 22    784        0               +0.004
-Block                   slow         flow's views        1,132      645             +0.485
-Block                   slow         hand-off, run 22    1,132      0               +0.020
-Block                   fast         flow's views        1,132      247             +0.250
-Block                   fast         hand-off, run 22    1,132      0               +0.008
-======================  ===========  ==================  =========  ==============  ===============
+======================  ===========  ==============  =========  ==============  ===============
+Level                   Corner       Models          Checks     Faults          Largest
+                                                     judged     at 0.05 ns      difference
+======================  ===========  ==============  =========  ==============  ===============
+Partition               slow         flow's views    784        482             +1.278
+Partition               slow         hand-off        784        0               +0.015
+Partition               fast         flow's views    784        264             +0.501
+Partition               fast         hand-off        784        0               +0.005
+Block                   slow         flow's views    1,132      645             +0.485
+Block                   slow         hand-off        1,132      0               +0.037
+Block                   fast         flow's views    1,132      247             +0.250
+Block                   fast         hand-off        1,132      0               +0.016
+======================  ===========  ==============  =========  ==============  ===============
 
-On run 22 the hand-off models agree with the flat timing at every judged
-port check of both levels, at slow and fast, from 0.019 ns pessimistic to
-0.020 ns optimistic (both at a scan input of the block at slow). The chip
-can therefore use them without added margin at the data, ring and scan
-ports, as long as it reads both libraries and derates the clock-to-output
-arcs by 5%. The typical
-corner and the ``shift`` models are corrected in the same way but were not
-checked. The reset pins are bounded from the pin without clock latency,
+On run 30 the hand-off models agree with the flat timing at every judged
+port check of both levels, at slow and fast, from 0.036 ns pessimistic to
+0.037 ns optimistic (setup and hold of the block's ``scan_in[4]`` at slow).
+The chip can therefore use them without added margin at the data, ring and
+scan ports, as long as it reads both libraries and derates the
+clock-to-output arcs by 5%. The typical corner and the ``shift`` models are
+corrected in the same way but were not checked. The reset pins are bounded from the pin without clock latency,
 which no arc can carry, and the model reads about 1.2 ns more slack there
-at slow (``rst_n`` 4.957 ns against 3.775 ns flat), so the chip must time
+at slow (``rst_n`` 5.715 ns against 4.507 ns flat), so the chip must time
 ``rst_n`` and ``ring_rst_n`` from the netlists.
 
 9. Antenna data
