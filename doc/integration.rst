@@ -14,7 +14,7 @@ transmit subarray. Each block is a rectangle with its long edge facing south,
 towards the converter-interface neighbor. The data ports sit on the south
 edge, and the ring, clock, reset and test ports on the west edge. The outline
 is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 30
-(commit 6ec08e8, release 1.1 candidate), unless it names an earlier run.
+(commit 6ec08e8, release 1.1 candidate).
 
 ``make handoff`` writes the views into ``build/handoff``. They are listed
 below for the block. The partition's folder holds the same files apart from
@@ -43,10 +43,12 @@ File                                               Contents
 To time the block from netlists, the partition's SPEF is read into each of
 ``u_partition0`` to ``u_partition3`` by instance path.
 
-The block's metal and Activ fill is drawn on the kit's filler datatype. It
-does not meet every global density rule of the kit. On run 24's filled GDS,
-sign-off's density deck found M1.j, M2.j, TM1.c and TM2.c broken, which only
-the chip can meet. Run 30's filled GDS was not checked for density.
+The block's metal and Activ fill is drawn on the kit's filler datatype. On
+run 30's filled GDS, sign-off's DRC with the kit's density rules found two
+global rules broken: TM1.c (TopMetal1 at 20.51%, at least 25% required) and
+TM2.c (no TopMetal2, which over the block is the chip's). Activ (35.60%) and
+Metal1 to Metal5 (36.59% to 54.74%) lie within their limits. The kit's extra
+rules, among them the filler width and spacing rules, were not run.
 
 2. Pins
 =======
