@@ -14,7 +14,7 @@ transmit subarray. Each block is a rectangle with its long edge facing south,
 towards the converter-interface neighbor. The data ports sit on the south
 edge, and the ring, clock, reset and test ports on the west edge. The outline
 is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 30
-(commit 6ec08e8, release 1.1 candidate).
+(commit 6ec08e8, release 1.1).
 
 ``make handoff`` writes the views into ``build/handoff``. They are listed
 below for the block. The partition's folder holds the same files apart from
@@ -45,10 +45,11 @@ To time the block from netlists, the partition's SPEF is read into each of
 
 The block's metal and Activ fill is drawn on the kit's filler datatype. On
 run 30's filled GDS, sign-off's DRC with the kit's density rules found two
-global rules broken: TM1.c (TopMetal1 at 20.51%, at least 25% required) and
-TM2.c (no TopMetal2, which over the block is the chip's). Activ (35.60%) and
-Metal1 to Metal5 (36.59% to 54.74%) lie within their limits. The kit's extra
-rules, among them the filler width and spacing rules, were not run.
+global rules broken: TM1.c (TopMetal1, at least 25% required) and TM2.c (no
+TopMetal2, which over the block is the chip's). By the fill's own count
+TopMetal1 lies at 20.51%, Activ at 35.59% and Metal1 to Metal5 at 36.59% to
+54.74%. The kit's extra rules, among them the filler width and spacing
+rules, were not run.
 
 2. Pins
 =======
@@ -302,7 +303,9 @@ unconditional arcs between the same pins. A tool that reads the first
 library alone takes its late clock-to-output for hold as well, which is
 optimistic by the spread between the block's early and late paths to an
 output. On run 30 at slow that is up to 0.087 ns at the element outputs,
-and 1.278 ns at the partition's read-data outputs.
+and 1.278 ns at the partition's read-data outputs. At fast it is up to
+0.055 ns at the element outputs, where 200 port checks of the block read
+more than 0.05 ns optimistic with the first library alone.
 
 The chip must derate the block's clock-to-output arcs as it derates its own
 cells, 5% early and late, since those figures carry no variation. The setup

@@ -69,7 +69,7 @@ RTL is frozen (commit 898affe with three later update-engine changes, plan
 | Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.405 ns at slow and 0.627 ns at fast, 0 of 2,306 sinks outside +-0.15 ns; top partition pins 0.029 ns apart at slow and 0.016 ns at fast (run 22: 0.070 ns), pin slew at most 0.038 ns, pin insertion 1.451 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
 | Technology set-up: RC within 5% on 200 paths | 2 of 200 outside (0.9440 to 1.0401), `cfg_rdata[30]` and `u_config.register_rdata[0]`, coupling on the long read-back nets; earlier attempts: run 20 without bus repeaters 15 of 200, run 22 with them 1, run 24 1, revision 2's weak-driver pass 2 (runs 25, 27, 30), double spacing given up by the router (run 28) | `scripts/correlate_setup.tcl` | open, listed in `signoff/pending` |
 | Technology set-up: no stage margin optimistic | against the routed database before the ECO rounds: partition, every stage holds (routed -0.269 ns); top, placement reads 0.011 ns optimistic (-0.434 against -0.445 ns), the other stages hold | `scripts/correlate_setup.tcl` | open at the top, listed in `signoff/pending` |
-| Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels on run 24's hand-off models, differences -0.013 to +0.016 ns (runs/r25, section 5) | `scripts/model_check.tcl` | met |
+| Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels on run 30's hand-off models, differences -0.036 to +0.037 ns (integration notes, section 8) | `scripts/model_check.tcl` | met |
 | Hand-off GDS with fill, kit's density rules | every density rule passes but TM1.c (TopMetal1 20.51% by the fill's own count, 25% needed) and TM2.c (TopMetal2 is the chip's); Metal1 47.17%, Metal2 36.59%, Activ 35.59% | sign-off `drc` on the filled variant of the top's configuration (`-D variant=filled`) | open, listed in `signoff/pending` |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
