@@ -767,8 +767,9 @@ unchanged. Its final partition leaves 2 of 200 paths outside 5% (0.9440 to
 before the ECO rounds every partition stage's margin holds (routed -0.269
 ns), and the top's placement figure reads 0.011 ns optimistic (-0.434
 against -0.445 ns). A third revision with floorplan and placement margins
-of 1.25 and 0.7 ns was tried (run 29) and not adopted, because it moved six
-partition clock pins out of the insertion window of section 9.1. Every
+of 1.25 and 0.7 ns was tried (run 29) and not adopted, because it left six
+of the partition's clock sinks outside the insertion window of
+section 9.1. Every
 attempt at both results, with its run, commit and figure, is listed in the
 Technology datasheet, section 7. Both results stay open.
 

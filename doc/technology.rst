@@ -341,8 +341,9 @@ Run         Commit      Result
                         optimistic, tree -0.497 and global route -0.523 do not
                         (run 26 at 0eb53d5 gave the same top figures)
 29          --          revision 3 trial (floorplan 1.25, placement 0.7); partition
-                        routed -0.183 ns, no stage optimistic, but 6 of 2,306 clock
-                        pins outside the insertion window; top not built; not adopted
+                        routed -0.183 ns by the flow, no stage optimistic, but 6 of
+                        2,306 clock sinks outside the insertion window; top not
+                        built; not adopted
 30          6ec08e8     revision 2, the release 1.1 build; as run 27 (partition
                         routed -0.269 ns, no stage optimistic; top placement 0.011 ns
                         optimistic against -0.445 ns)
@@ -356,8 +357,8 @@ spacing on those nets (run 28) was given up by the global router at the pin
 window, where the bundle converges, so it could not be judged on a final
 database. The margins hold at the partition and miss at the top's placement
 by 0.011 ns. A third revision with larger floorplan and placement margins
-(run 29) held the partition's margins but moved six register clock pins out
-of the insertion window, so it was not adopted.
+(run 29) held the partition's margins but left six of the partition's
+clock sinks outside the insertion window, so it was not adopted.
 
 8. Use on a new block
 =====================

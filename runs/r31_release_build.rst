@@ -88,9 +88,9 @@ A trial of a third set-up revision, with floorplan and placement margins of
 1.25 and 0.7 ns (the largest losses of runs 25 and 26 rounded up), from a
 fresh clone at 8 threads. The partition signs off (``SIGNOFF PASS
 element_partition: 29 passed``, setup +0.217 ns, hold +0.079 ns) and its
-routed database before the ECO rounds reads -0.183 ns, so every stage
-margin holds there. Its clock report, however, finds 6 of 2,306 register
-clock pins outside 1.410 +- 0.150 ns at slow (1.285 to 1.569 ns), where
+routed database before the ECO rounds reads -0.183 ns by the flow's own
+extraction, so every stage margin holds there. Its clock report, however, finds 6 of 2,306 clock
+sinks outside 1.410 +- 0.150 ns at slow (1.285 to 1.569 ns), where
 revision 2 had none. The top was stopped in its first ECO round for the
 cause above. Revision 3 was not adopted, and the top's placement margin
 stays 0.011 ns optimistic.
@@ -125,8 +125,9 @@ final, extracted (flow)             +0.083 ns           +0.245 ns
 ECO rounds stopped and repeated     none                round 3
 macro-output buffers, ECO round 1   0                   20
 IR drop, sign-off (worse rail)      0.044%              0.075%
-flat timing (kit's Liberty)         setup +0.083 ns at slow, hold +0.053 ns at fast
-partition clock pins (top)          0.029 ns apart at slow, 0.016 ns at fast
+flat setup, slow (kit's Liberty)    ``-``               +0.083 ns
+flat hold, fast (kit's Liberty)     ``-``               +0.053 ns
+partition pins apart, slow / fast   ``-``               0.029 / 0.016 ns
 ==================================  ==================  ==================
 
 The top's four ECO rounds read +0.141, +0.205, +0.227 and +0.245 ns on

@@ -89,15 +89,15 @@ sign-off figures are in `runs/signoff.csv`, and every run is listed in
 - Stage margins against the routed database before the ECO rounds: the
   top's placement figure reads 0.011 ns optimistic. A third set-up revision
   with a placement margin of 0.7 ns (run 29) held the partition's margins
-  but moved six partition clock pins out of the insertion window, and was
-  not adopted (`signoff/pending`, runs/r31).
+  but left six of the partition's 2,306 clock sinks outside the
+  insertion window, and was not adopted (`signoff/pending`, runs/r31).
 - Hand-off fill density: on run 30's filled GDS every density rule of the
   kit passes but TM1.c (TopMetal1 20.51% by the fill's own count, 25%
   needed), where the fill's 5 to 10 um boxes with 3.05 um of keep-out from
   the grid's straps added only 2.86% of the die, and TM2.c, which only the
-  chip can meet. The kit's filler width and
-  spacing rules belong to its extra deck, which sign-off leaves out above
-  10,000 cells, so they are not judged (`signoff/pending`).
+  chip can meet. The kit's filler width and spacing rules belong to its
+  extra deck, which sign-off leaves out above 10,000 cells, so they are not
+  judged (`signoff/pending`).
 - The top's third ECO round crashed inside OpenROAD's resizer (signal 11
   in `rsz::Resizer::stitchTrees`, during buffer removal) and was repeated
   with sizing and pin swaps alone, as the flow does for a round that stops.
