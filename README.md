@@ -17,8 +17,8 @@ block's node of the chip's register ring.
 ## State
 
 Release 1.1 is commit 6ec08e8, built as run 30 by `make signoff THREADS=8`
-from a fresh clone with an empty build folder, in one pass of about two
-hours (runs/r31). Both levels pass the `signoff` command, `SIGNOFF PASS
+from a fresh clone with an empty build folder, in one pass of 1 hour 45
+minutes (runs/r31). Both levels pass the `signoff` command, `SIGNOFF PASS
 element_partition: 29 passed` and `SIGNOFF PASS mistassini_dbf: 30 passed`,
 and so do flat timing with the kit's Liberty and every own script but the
 technology set-up's two results. The block is therefore not signed off.
