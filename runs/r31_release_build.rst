@@ -73,7 +73,7 @@ configuration-bus nets over 100 um at twice the minimum spacing
 (``spaced_bus_ports`` set to ``cfg_*``, the way that gave 0 of 200 at the
 route stage in r11), at 4 threads. Its first global route took 24 minutes
 (about 2.5 without the rule), and the router gave up the rule on 46 nets
-to clear congestion, among them ``u_config.cfg_rdata[12]`` to ``[31]``::
+to clear congestion, among them 18 of ``u_config.cfg_rdata[12]`` to ``[31]``::
 
   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_config.cfg_rdata\[30\]
 
