@@ -389,6 +389,9 @@ electrical_row $electrical "repair_design"
 # buffer tree built from global routes (RSZ-0074).
 set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
 set repair_options [expr {$sizing_only ? {-skip_buffering -skip_buffer_removal} : {}}]
+if {!$sizing_only && [info exists eco_skip_buffer_removal] && $eco_skip_buffer_removal} {
+  lappend repair_options -skip_buffer_removal
+}
 repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$repair_options
 
 # Rebuffering can string buffers one after another on a side path (run 15's
@@ -673,7 +676,10 @@ if {[file exists ${prefix}_drc.rpt]} {
 }
 
 puts $summary ""
-puts $summary [format "%-34s %s" "setup repair" [expr {$sizing_only ? "sizing and pin swaps alone, after a fault" : "full"}]]
+set repair_kind full
+if {"-skip_buffer_removal" in $repair_options} { set repair_kind "without buffer removal" }
+if {$sizing_only} { set repair_kind "sizing and pin swaps alone, after a fault" }
+puts $summary [format "%-34s %s" "setup repair" $repair_kind]
 puts $summary [format "%-34s %d" "cells added" $added]
 puts $summary [format "%-34s %d" "of which macro-output buffers" $macro_buffers]
 puts $summary [format "%-34s %d" "cells resized" $resized]

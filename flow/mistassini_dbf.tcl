@@ -167,3 +167,8 @@ set eco_setup_margin    0.40
 # wires of the others. Runs 14 and 15 routed every partition-pin diode net
 # again first, which drops their wires too, and their routers stalled.
 set eco_route           changed
+
+# Buffer removal is left out of the top's setup repair. In runs 27 to 30 it
+# removed no buffer in any top round, and in run 30's third round it
+# crashed inside the resizer (signal 11 in stitchTrees, under UnbufferMove).
+set eco_skip_buffer_removal 1
