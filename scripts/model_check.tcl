@@ -3,10 +3,12 @@
 # ----------------------------------------------------------------------------
 
 # Run from the repository root:
-#   [LEVEL=mistassini_dbf|element_partition] [MDBF_BUILD=build] [MODEL_DIR=...] \
-#     [REPORTS=...] [TOLERANCE=0.05] sta -no_init -exit -threads 2 scripts/model_check.tcl
+#   [LEVEL=mistassini_dbf|element_partition] [MODE=func|shift] [MDBF_BUILD=build] \
+#     [MODEL_DIR=...] [CORNERS=...] [REPORTS=...] [TOLERANCE=0.05] \
+#     sta -no_init -exit -threads 2 scripts/model_check.tcl
 # MODEL_DIR defaults to the level's flow views; give build/handoff/<level>/lib
-# to check the hand-off models. Exits 1 when a port's model slack is above
+# to check the hand-off models. MODE=shift reads the <level>_shift models
+# and times both sessions in shift. Exits 1 when a port's model slack is above
 # its flat slack by more than TOLERANCE (ns), when a port or its timing is in
 # one session only, or when a session fails or leaves an unparsed line.
 
@@ -14,9 +16,12 @@ set top       mistassini_dbf
 set partition element_partition
 set level     [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $top}]
 if {$level ni [list $top $partition]} { error "model_check: LEVEL must be $top or $partition" }
+set mode      [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} { error "model_check: MODE must be func or shift" }
+set model_name [expr {$mode eq "func" ? $level : "${level}_$mode"}]
 
 set root      [expr {[info exists ::env(MDBF_BUILD)] ? $::env(MDBF_BUILD) : "build"}]
-set reports   [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$root/model_check/$level"}]
+set reports   [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$root/model_check/$model_name"}]
 set model_dir [expr {[info exists ::env(MODEL_DIR)] ? $::env(MODEL_DIR) : "$root/$level/views"}]
 set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 0.05}]
 set threads   [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
@@ -80,8 +85,9 @@ if {![info exists ::env(SIDE)]} {
       continue
     }
 
-    set early_lib $model_dir/${level}_early_$corner.lib
-    puts "$corner model: $model_dir/${level}_$corner.lib[expr {[file exists $early_lib] ? ", min analysis from $early_lib" : ""}]"
+    set label [expr {$mode eq "func" ? $corner : "$corner $mode"}]
+    set early_lib $model_dir/${model_name}_early_$corner.lib
+    puts "$label model: $model_dir/${model_name}_$corner.lib[expr {[file exists $early_lib] ? ", min analysis from $early_lib" : ""}]"
     set flat  [read_table $reports/flat_$corner.txt]
     set model [read_table $reports/model_$corner.txt]
     if {![dict size $flat] || ![dict size $model]} {
@@ -177,13 +183,13 @@ if {![info exists ::env(SIDE)]} {
     }
     set untimed 0
     foreach row $rows { if {[lindex $row 4] eq "-"} { incr untimed } }
-    foreach line $bounded { puts "$corner bounded from the pin, not judged: $line" }
+    foreach line $bounded { puts "$label bounded from the pin, not judged: $line" }
     if {[llength $supply_pins]} {
-      puts "$corner supply pins without timing in the model, absent from the flat netlist: [join $supply_pins {, }]"
+      puts "$label supply pins without timing in the model, absent from the flat netlist: [join $supply_pins {, }]"
     }
-    puts "$corner: [llength $rows] port checks compared, $untimed untimed in both, [llength $bounded] not judged,\
+    puts "$label: [llength $rows] port checks compared, $untimed untimed in both, [llength $bounded] not judged,\
       [llength $faults] faults at a tolerance of $tolerance ns"
-    foreach fault $faults { puts "model_check: $corner $fault" }
+    foreach fault $faults { puts "model_check: $label $fault" }
     if {[llength $faults]} { set failed 1 }
   }
   exit $failed
@@ -246,7 +252,7 @@ if {$side eq "flat"} {
   read_verilog $partition_netlist
   link_design -no_black_boxes $level
 
-  set ::SIGNOFF_MODE func
+  set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
   set ::views_sdc 1
   read_sdc constraints/$level.sdc
@@ -297,8 +303,8 @@ if {$side eq "flat"} {
 # Model session
 # ============================================================================
 
-set model_lib $model_dir/${level}_$corner.lib
-set early_lib $model_dir/${level}_early_$corner.lib
+set model_lib $model_dir/${model_name}_$corner.lib
+set early_lib $model_dir/${model_name}_early_$corner.lib
 if {![file exists $model_lib]} { error "model_check: missing $model_lib" }
 
 # Wrapper with one instance of the model, its ports named as the block's
@@ -351,7 +357,7 @@ link_design -no_black_boxes model_top
 # ports count from the clock edge. They are moved here to the flat
 # session's reference arrivals, late for setup and early for hold, as that
 # session takes them.
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 set ::views_sdc 1
 read_sdc constraints/$level.sdc

@@ -7,8 +7,20 @@ cd "$(dirname "$0")/.."
 
 export MDBF_BUILD="${MDBF_BUILD:-build}"
 export LEVEL="${LEVEL:-mistassini_dbf}"
-corner=slow_1p08V_125C
+export MODE="${MODE:-func}"
+corner=${CORNER:-slow_1p08V_125C}
 work=$(mktemp -d)
+
+# The flow writes no shift view, so a shift model is planted in copies of
+# the hand-off model and its early copy.
+model=$LEVEL
+source=$MDBF_BUILD/$LEVEL/views/${LEVEL}_$corner.lib
+early_source=""
+if [ "$MODE" = shift ]; then
+  model=${LEVEL}_shift
+  source=$MDBF_BUILD/handoff/$LEVEL/lib/${model}_$corner.lib
+  early_source=$MDBF_BUILD/handoff/$LEVEL/lib/${model}_early_$corner.lib
+fi
 
 # A pin left out, an output 1 ns faster, and an early copy whose output is
 # 1 ns slower
@@ -18,9 +30,9 @@ case $LEVEL in
   *) echo "unknown LEVEL $LEVEL"; exit 1 ;;
 esac
 
-tclsh tests/cases/model_check_bad.tcl "$MDBF_BUILD/$LEVEL/views/${LEVEL}_$corner.lib" \
-  "$work/${LEVEL}_$corner.lib" "$dropped" "$faster" "$work/${LEVEL}_early_$corner.lib" "$later" \
-  || { echo "could not plant the faults"; exit 1; }
+tclsh tests/cases/model_check_bad.tcl "$source" \
+  "$work/${model}_$corner.lib" "$dropped" "$faster" "$work/${model}_early_$corner.lib" "$later" \
+  $early_source || { echo "could not plant the faults"; exit 1; }
 
 MODEL_DIR=$work REPORTS=$work CORNERS=$corner \
   sta -no_init -exit -threads "${THREADS:-2}" scripts/model_check.tcl > "$work/run.log" 2>&1
@@ -29,7 +41,7 @@ grep -F -e "$dropped " -e "$faster " -e "$later " -e "faults at" -e "min analysi
 
 # the check must fail, and name every planted fault
 [ $status -ne 0 ] || { echo "model check passed on a planted model"; exit 1; }
-grep -q "min analysis from $work/${LEVEL}_early_$corner.lib" "$work/run.log" || { echo "early copy not read"; exit 1; }
+grep -q "min analysis from $work/${model}_early_$corner.lib" "$work/run.log" || { echo "early copy not read"; exit 1; }
 grep -qF "$dropped setup: absent from the model session" "$work/run.log" || { echo "missing pin not seen"; exit 1; }
 grep -Eq "^model_check: .* $faster setup: model .* 1\.[0-9]+ ns optimistic" "$work/run.log" || { echo "fast output not seen"; exit 1; }
 grep -Eq "^model_check: .* ${later//[/\\[} hold: model .* (0\.9|1\.)[0-9]+ ns optimistic" "$work/run.log" \

@@ -3,15 +3,16 @@
 # ----------------------------------------------------------------------------
 
 # Run with tclsh:
-#   model_check_bad.tcl <model.lib> <output.lib> <dropped> <faster> [<early.lib> <later>]
+#   model_check_bad.tcl <model.lib> <output.lib> <dropped> <faster> [<early.lib> <later> [<early input>]]
 # Drops pin <dropped> from the model and makes the <faster> clock-to-output
 # 1 ns faster. With an early copy named, that copy leaves out <dropped> too
 # and makes the <later> clock-to-output 1 ns slower, as a min-analysis
 # library that hides a hold miss. scripts/model_check.tcl must report the
 # first as absent, the second as optimistic at setup and the third as
-# optimistic at hold.
+# optimistic at hold. The early copy is planted in <early input> when one is
+# given, and in <model.lib> otherwise.
 
-lassign $argv input output dropped faster early later
+lassign $argv input output dropped faster early later early_input
 
 set handle [open $input]
 set lines [split [read -nonewline $handle] \n]
@@ -64,6 +65,11 @@ puts $handle [join [plant $lines $dropped $faster -1.0] \n]
 close $handle
 
 if {$early ne ""} {
+  if {$early_input ne ""} {
+    set handle [open $early_input]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+  }
   set result [plant $lines $dropped $later 1.0]
   set library [file tail [file rootname $early]]
   lset result 0 [regsub {^library\s*\(\s*\S+\s*\)} [lindex $result 0] "library ($library)"]
