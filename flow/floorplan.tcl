@@ -221,15 +221,40 @@ puts $report [format "%-24s %.1f" "row utilization (%)" [expr {100.0 * $cell_um2
 puts $report [format "%-24s %d" "rows" [llength [$block getRows]]]
 
 # Register-to-register slack without wires. Other groups are left out,
-# because high-fanout nets such as the reset get their buffers only at
-# placement.
-set ends [find_timing_paths -path_delay max -path_group clk -group_path_count 1 \
-  -scenes $slow_corner]
+# and so is an endpoint whose worst path runs through a net of more than
+# 64 loads, because high-fanout nets such as the reset get their buffers
+# only at placement. At the top the synchronized reset reaches the
+# partitions' rst_n pins in group clk over one net of 1,094 loads, while
+# the datapath nets on the worst paths of both levels have 10 at most.
+set floorplan_fanout_limit 64
+set ends [find_timing_paths -path_delay max -path_group clk -group_path_count 1000 \
+  -endpoint_path_count 1 -sort_by_slack -scenes $slow_corner]
 if {![llength $ends]} { error "floorplan: no setup path in group clk" }
-set wns [get_property [lindex $ends 0] slack]
+set wns ""
+set left_out 0
+foreach end $ends {
+  set buffered 0
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ni {output inout}} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1 > $floorplan_fanout_limit} {
+      set buffered 1
+      break
+    }
+  }
+  if {!$buffered} {
+    set wns [get_property $end slack]
+    break
+  }
+  incr left_out
+}
+if {$wns eq ""} { error "floorplan: every one of [llength $ends] setup paths runs through a net of more than $floorplan_fanout_limit loads" }
 set margin [setup_margin floorplan]
 puts $report [format "%-32s %.3f" "setup WNS at $slow_corner (ns)" $wns]
 puts $report [format "%-32s %.3f" "WNS less margin (ns)" [expr {$wns - $margin}]]
+puts $report [format "%-32s %d" "endpoints left out (fanout)" $left_out]
 puts $report ""
 puts $report [format "%-40s %-34s %-22s %s" instance master "lower left (um)" orientation]
 foreach inst $placed {
