@@ -426,6 +426,59 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# The builder times its delay buffers with its own wire model. In run 29
+# it put two ahead of the weight gates, whose X1 gate and wide gated trees
+# already made their registers the latest, and 6 of them fell outside the
+# window once extracted (run 30 passed by 0.004 ns on the same registers).
+# While the latest sink lies more than the window less the level's drift
+# guard after the mean, the delay buffer on its path is taken out if every
+# sink behind it stays inside that target. The guard keeps room for the
+# drift from placement estimates to extraction.
+set trimmed 0
+if {[info exists clock_drift_guard]} {
+  set tree_window [expr {$clock_window - $clock_drift_guard}]
+  for {set round 1} {$round <= 3} {incr round} {
+    set sinks [clock_sinks]
+    set mean [mean_arrival [lmap entry $sinks {lindex $entry 0}]]
+    set behind [dict create]
+    set last [lindex $sinks 0]
+    set last_path {}
+    foreach entry $sinks {
+      lassign $entry pin arrival
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set path {}
+      while {[set driver [net_driver $net]] ne ""} {
+        set inst [$driver getInst]
+        if {[string match delaybuf* [$inst getName]]} {
+          dict lappend behind [$inst getName] $arrival
+          lappend path [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+      }
+      if {$arrival > [lindex $last 1] || $entry eq [lindex $sinks 0]} {
+        set last $entry
+        set last_path $path
+      }
+    }
+    if {[lindex $last 1] - $mean <= $tree_window} break
+    set removed ""
+    foreach name $last_path {
+      set stage [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {[tcl::mathfunc::min {*}[dict get $behind $name]] - $stage < $mean - $tree_window} continue
+      set removed $name
+      break
+    }
+    if {$removed eq ""} break
+    puts [format "cts: %s taken out, latest %.3f ns against mean %.3f" $removed [lindex $last 1] $mean]
+    remove_buffers $removed
+    estimate_parasitics -placement
+    incr trimmed
+  }
+}
+
 # Sinks are grouped by the cell that drives them. A group whose pins all
 # arrive more than the level's window before the latest sink gets one
 # buffer stage, about 0.11 ns at slow: in front of its driver when that
@@ -562,6 +615,7 @@ puts $summary ""
 puts $summary [format "%-34s %d" "clock tree cells" $tree_cells]
 puts $summary [format "%-34s %s" "clock nets split for fanout" [llength $split_nets]]
 puts $summary [format "%-34s %d" "partition trunk stages" $trunk_stages]
+puts $summary [format "%-34s %d" "latency buffers removed" $trimmed]
 puts $summary [format "%-34s %d" "skew pad buffers" $pad_buffers]
 puts $summary [format "%-34s %d" "balance stages" $balance_stages]
 dict for {kind count} $added {

@@ -120,6 +120,11 @@ set cts_cluster_diameter 100
 set clock_window        0.15
 set insertion_limit     1.6
 
+# Part of the window kept for the drift from the tree's placement estimates
+# to extraction: the gated branches came out up to 0.069 ns later against
+# the mean in run 29.
+set clock_drift_guard   0.07
+
 # ============================================================================
 # Routing
 # ============================================================================
