@@ -175,11 +175,13 @@ set wire_rc {
 
 # Each margin covers what the stage lost on the way to the routed and
 # extracted database before the ECO rounds, at the slow corner's
-# extraction, in the trial builds of both levels at this revision
-# (technology datasheet, setup margins).
+# extraction, in the builds of both levels before this revision
+# (technology datasheet, setup margins). Revision 3 takes the floorplan
+# and placement margins from the top's losses in run 30 (1.876 and
+# 0.661 ns), once the top's floorplan figure left out its reset net.
 set setup_margin {
-  floorplan    1.2
-  place        0.65
+  floorplan    2.0
+  place        0.7
   cts          0.55
   global_route 0.1
   detail_route 0.1
