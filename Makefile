@@ -289,11 +289,13 @@ handoff:
 	@env BUILD=build/$(TOP) INPUT=build/$(TOP)/views/$(TOP).lef OUTPUT=$(HANDOFF)/$(TOP)/$(TOP).lef \
 	  $(OPENROAD) flow/handoff_lef.tcl > $(HANDOFF)/logs/handoff_lef.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/logs/handoff_lef.log; exit 1; }
-	@for corner in $(CORNERS); do \
-	  echo "[handoff] shift view $$corner"; \
-	  env LEVEL=$(TOP) BUILD=build/$(TOP) CORNER=$$corner OUTPUT=$(HANDOFF)/$(TOP)/lib/$(TOP)_shift_$$corner.lib \
-	    $(OPENROAD) flow/shift_view.tcl > $(HANDOFF)/logs/shift_view_$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF)/logs/shift_view_$$corner.log; exit 1; }; \
+	@for level in $(TOP) $(PARTITION); do \
+	  for corner in $(CORNERS); do \
+	    echo "[handoff] shift view $$level $$corner"; \
+	    env LEVEL=$$level BUILD=build/$$level CORNER=$$corner OUTPUT=$(HANDOFF)/$$level/lib/$${level}_shift_$$corner.lib \
+	      $(OPENROAD) flow/shift_view.tcl > $(HANDOFF)/logs/shift_view_$${level}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(HANDOFF)/logs/shift_view_$${level}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	@for level in $(TOP) $(PARTITION); do \
 	  mkdir -p $(HANDOFF)/$$level/spef $(HANDOFF)/$$level/lib $(HANDOFF)/$$level/sdc; \
