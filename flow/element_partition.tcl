@@ -75,9 +75,12 @@ set pin_order(window) {
 # top, so the top's straps continue these over every copy. The offset (from
 # the core's west edge) puts two VDD straps across the 47 um VDD! bars of
 # both table SRAMs: VDD at 114.72 and 138.40 over the west one, 540.96 and
-# 564.64 over the east one.
+# 564.64 over the east one. The straps are 3.0 um wide, because at 2.2 um
+# their 9.64 um gaps take no TopMetal1 fill (a box needs 5 um and 3 um of
+# space each side), and the top's filled GDS read 20.9% against the kit's
+# 25% minimum density (run 30).
 set rail_width          0.44
-set tm1_width           2.2
+set tm1_width           3.0
 set tm1_pitch           23.68
 set tm1_offset          15.2
 

@@ -93,7 +93,7 @@ set pin_order(control) {
 # They run over the whole height, partitions and channels included, and are
 # the block's supply pins.
 set rail_width          0.44
-set tm1_width           2.2
+set tm1_width           3.0
 set tm1_pitch           23.68
 set tm1_offset          20.0
 

@@ -41,7 +41,9 @@ add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offse
   -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
   -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rail vias keep five cuts across however wide the TopMetal1 strap is,
+# so that the stacks block no more Metal2 and Metal4 tracks.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 5
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ============================================================================
