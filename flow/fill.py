@@ -34,8 +34,8 @@ def um(value):
 # that the earlier passes left. A pass repeats with a new origin on what is
 # left until no box fits, so narrow gaps (between the rails of a row, or
 # between straps) take boxes too. Metal(n) boxes stay 2 to 4 um wide, inside
-# both readings of the kit's filler width rules, and TopMetal1 boxes 5 to
-# 10 um.
+# both readings of the kit's filler width rules. TopMetal1 first takes boxes
+# sized to its gaps (see below), and the passes fill what those leave.
 #
 #   name         drawn     fill      passes (width, height)                                  space  keep-out
 METAL_PASSES = [(4.0, 4.0), (4.0, 3.0), (3.0, 4.0), (4.0, 2.0), (2.0, 4.0), (3.0, 3.0), (3.0, 2.0), (2.0, 3.0), (2.0, 2.0)]
@@ -61,6 +61,17 @@ CELL_LAYERS = {"Activ"}
 SRAM_PREFIX = "RM_IHPSG13_"
 SRAM_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 SRAM_MARGIN = um(1.0)
+
+# TopMetal1 straps leave gaps of various widths, so each rectangle of the
+# free area is split into as few boxes as fit, each between TM1Fil.a (5 um)
+# and TM1Fil.a1 (10 um) on a side. Fixed box sizes leave up to a box and a
+# space unused at the side of each gap.
+#
+#   name         smallest  largest
+SIZED_LAYERS = {
+    "TopMetal1": (5.0,      10.0),
+}
+GRID = um(0.005)
 
 # ============================================================================
 # Keep-outs
@@ -115,6 +126,52 @@ def covered_area(drawn, boxes, tile):
     return (covered & db.Region(tile)).area()
 
 
+def spread(low, high, space, smallest, largest):
+    """Box edges along one side of a footprint rectangle."""
+    length = high - low
+    count = -(-length // (largest + space))
+    while count and length // count - space < smallest + 2 * GRID:
+        count -= 1
+    edges = []
+    for step in range(count):
+        start = low + length * step // count + space // 2
+        end = low + length * (step + 1) // count - (space - space // 2)
+        edges.append((-(-start // GRID) * GRID, end // GRID * GRID))
+    return edges
+
+
+def sized_boxes(region, space, smallest, largest):
+    """Boxes sized to the rectangles of a footprint region, and the rest."""
+    smallest, largest, space = um(smallest), um(largest), um(space)
+    reach = (smallest + space) // 2
+    usable = region.sized(-reach, -reach, 5).sized(reach, reach, 5)
+    boxes = []
+    used = db.Region()
+    for polygon in usable.each():
+        best = None
+        for mode in (db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids):
+            candidate = []
+            taken = []
+            for part in db.Region(polygon).decompose_trapezoids_to_region(mode).each():
+                # An angled edge gives a trapezoid, whose bounding box would
+                # reach past the free area, so it is left to the passes.
+                if not part.is_box():
+                    continue
+                rectangle = part.bbox()
+                columns = spread(rectangle.left, rectangle.right, space, smallest, largest)
+                rows = spread(rectangle.bottom, rectangle.top, space, smallest, largest)
+                if columns and rows:
+                    candidate += [db.Box(left, bottom, right, top_edge)
+                                  for left, right in columns for bottom, top_edge in rows]
+                    taken.append(rectangle)
+            area = sum(box.area() for box in candidate)
+            if best is None or area > best[0]:
+                best = (area, candidate, taken)
+        boxes += best[1]
+        used.insert(best[2])
+    return boxes, region - used
+
+
 def fill_tile(tile):
     halo = um(12.0)
     window = tile.enlarged(halo, halo)
@@ -125,6 +182,10 @@ def fill_tile(tile):
         scratch.dbu = dbu
         target_layer = scratch.layer(*fill)
         tile_cell = scratch.create_cell("TILE")
+        if name in SIZED_LAYERS:
+            boxes, region = sized_boxes(region, space, *SIZED_LAYERS[name])
+            for box in boxes:
+                tile_cell.shapes(target_layer).insert(box)
         for width, height in passes:
             if region.is_empty():
                 break
