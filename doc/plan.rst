@@ -773,6 +773,29 @@ section 9.1. Every
 attempt at both results, with its run, commit and figure, is listed in the
 Technology datasheet, section 7. Both results stay open.
 
+11.4 Revision 3
+---------------
+
+Revision 3 of the set-up is frozen at commit 5ba4359 (Technology
+datasheet, sections 1 and 6). It keeps revision 2 and raises the floorplan
+and placement margins to 2.0 and 0.7 ns, the top's losses in run 30 with a
+guard. The top's floorplan figure was first measured as the partition's
+is, without the endpoints behind the reset net that placement buffers.
+The partition's tree stage takes out a delay buffer on its latest branch
+while that branch lies within 0.07 ns of the window's edge, so that the
+drift from estimates to extraction keeps it inside (runs/r34, section 4).
+
+The release 1.2 build, run 32 (commit 26a135e, runs/r35), runs revision 3
+unchanged. Its final partition leaves none of the 200 paths outside 5%
+(0.9529 to 1.0399), and no stage of either level, less its margin, reads
+above the routed database before the ECO rounds (partition -0.203 ns, top
+-0.399 ns). Both results are met on that build. The lowest paths are still
+configuration read-back paths, whose coupling the layer RC does not hold,
+and the clock's layer-RC estimate stays 2.2% short of its extraction
+(runs/r34, section 5), so the path result has little margin on a new
+build. Every attempt, with its run, commit and figure, is listed in the
+Technology datasheet, section 7.
+
 12. Sizes and margins
 =====================
 

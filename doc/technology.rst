@@ -14,9 +14,11 @@ Mistassini-DBF runs, and the starting point of the next block on IHP
 SG13G2. ``tech/build_setup.tcl`` builds it from the installed PDK
 (``$PDK_ROOT``) and the flow platform (``$FLOW_HOME``), and ``make tech``
 runs it without reading any design file. It restricts the kit and never
-edits the kit's rules. The current revision, the second, is frozen at commit
-cd6d960, and the release build runs it unchanged. The first revision was
-frozen at commit 87bb1f0 and served runs 14 to 24.
+edits the kit's rules. The current revision, the third, is frozen at commit
+5ba4359 and changes only the floorplan and placement margins (section 6).
+The release 1.2 build runs it unchanged. The second revision was frozen at
+commit cd6d960 and served runs 25 to 30, the first at commit 87bb1f0 for
+runs 14 to 24.
 
 The set-up writes the files listed below into ``build/tech``.
 
@@ -265,25 +267,35 @@ Clock wire        2.48603E-03, 1.44812E-04     2.48603E-03, 1.44812E-04
 
 Each stage repairs setup to its margin, so that the figure it reports, less
 the margin, is not more optimistic than the routed and extracted figure
-before the ECO rounds. Revision 2 (commit cd6d960) takes the margins from
-the losses that the trial builds of that revision measured from each stage
-to the routed database before the ECO rounds: the partition lost 0.40 ns
-from placement and 0.34 ns from the tree, and the global route's estimate
-read at or below the routed figure (-0.216 ns against -0.142 ns).
+before the ECO rounds. Revision 3 (commit 5ba4359) takes the floorplan and
+placement margins from the top's losses in run 30, the release 1.1 build:
+1.876 ns from the floorplan, once its figure leaves out the reset net that
+placement buffers, and 0.661 ns from placement. The partition lost 1.161 and
+0.532 ns over the same steps. The tree and route margins of revision 2
+hold at both levels (run 30: losses of 0.498 and 0.037 ns at most).
 
-==============  ==========  ==========  ==================================================
-Stage           Revision 1  Revision 2  Derivation of revision 2
-==============  ==========  ==========  ==================================================
-floorplan       1.0         1.2         register-to-register slack without wires
-                                        (+0.892 ns) against the trial's routed figure
-place           0.2         0.65        the trial partition's 0.40 ns loss from
-                                        placement, with the top's larger spread
-cts             0.1         0.55        the trial partition's 0.34 ns loss from the tree
-global_route    0.05        0.1         the estimate stays pessimistic
-detail_route    0.05        0.1         as global_route
-ECO rounds      --          0.1 / 0.40  partition / top, the top's for the update
-                                        engine's product path
-==============  ==========  ==========  ==================================================
+==============  ==========  ==========  ==========  ==================================================
+Stage           Revision 1  Revision 2  Revision 3  Derivation of revision 3
+==============  ==========  ==========  ==========  ==================================================
+floorplan       1.0         1.2         2.0         the top's 1.876 ns loss from its register-to-register
+                                                    slack without wires (+1.431 ns), guard 0.124 ns
+place           0.2         0.65        0.7         the top's 0.661 ns loss from placement, guard
+                                                    0.039 ns
+cts             0.1         0.55        0.55        the top's 0.498 ns loss from the tree, guard
+                                                    0.052 ns
+global_route    0.05        0.1         0.1         the estimate stays at or below the routed figure
+detail_route    0.05        0.1         0.1         as global_route
+ECO rounds      --          0.1 / 0.40  0.1 / 0.40  partition / top, the top's for the update
+                                                    engine's product path
+==============  ==========  ==========  ==========  ==================================================
+
+Most of the top's loss from placement lies in the placement estimate: on
+one routed database the top's worst path reads 0.463 ns slower with the
+global-route estimate than with the placement wire, because the placement
+wire carries the routed partition's mean capacitance per length and short
+nets carry 25 to 36% more (runs/r34, section 1). A placement wire fitted
+on path delays would leave a smaller loss to the margin. It was not made
+in this revision.
 
 Hold repair keeps a margin of 0.05 ns. That value was not derived from a
 measurement.
@@ -323,6 +335,13 @@ Run         Commit      Change                                              Path
                         100 um                                              router gave up the
                                                                             rule on 46 of them
 30          6ec08e8     revision 2, the release 1.1 build                   2 (0.9440-1.0401)
+31          --          clock nets at twice the minimum spacing, from run   2 (0.9708-1.0517)
+                        30's tree
+32          26a135e     revision 3, the partition tree's latency-buffer     0 (0.9529-1.0399)
+                        trim, the release 1.2 build
+33          --          configuration bus buffers 60 um north of the pin    1 (0.9472-1.0395)
+                        window, spaced bus nets beyond them, from run 30's
+                        tree
 ==========  ==========  ==================================================  ==================
 
 Stage margins against the routed database before the ECO rounds:
@@ -347,18 +366,23 @@ Run         Commit      Result
 30          6ec08e8     revision 2, the release 1.1 build; as run 27 (partition
                         routed -0.269 ns, no stage optimistic; top placement 0.011 ns
                         optimistic against -0.445 ns)
+32          26a135e     revision 3, the release 1.2 build; partition routed -0.203
+                        ns, top routed -0.399 ns, no stage of either level
+                        optimistic, the top's floorplan line judged (-0.569 ns)
 ==========  ==========  ===============================================================
 
-Neither result is met on the release build, and both stay open. Two
-configuration read-back paths lie outside 5%, and on both the layer RC gives
-the shorter delay, because their long nets run between neighbours on both
-adjacent tracks and extract more coupling than the layer RC holds. Double
-spacing on those nets (run 28) was given up by the global router at the pin
-window, where the bundle converges, so it could not be judged on a final
-database. The margins hold at the partition and miss at the top's placement
-by 0.011 ns. A third revision with larger floorplan and placement margins
-(run 29) held the partition's margins but left six of the partition's
-clock sinks outside the insertion window, so it was not adopted.
+Both results are met on the release 1.2 build, run 32, with revision 3
+unchanged. The path result has little margin: the lowest paths are
+configuration read-back paths at 0.953 to 0.957, whose long nets run
+between neighbours on both adjacent tracks and extract more coupling than
+the layer RC holds. The clock's layer-RC estimate is 2.2% short of its
+extraction at every partition sink (runs/r34, section 5). Clock nets
+cannot take their own values in the flow's estimate, and spacing them
+(run 31) turned the error to +2.6% and put two multiplier paths above
+1.05. Buffers at the pin window with the bus nets spaced beyond them (run
+33) kept the rule on every net but left one read-back net of 186 um,
+split by its repeater into two halves under 100 um, at minimum spacing.
+Neither trial was taken into the release.
 
 8. Use on a new block
 =====================

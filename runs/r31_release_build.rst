@@ -90,7 +90,7 @@ fresh clone at 8 threads. The partition signs off (``SIGNOFF PASS
 element_partition: 29 passed``, setup +0.217 ns, hold +0.079 ns) and its
 routed database before the ECO rounds reads -0.183 ns by the flow's own
 extraction, so every stage margin holds there. Its clock report, however, finds 6 of 2,306 clock
-sinks outside 1.410 +- 0.150 ns at slow (1.285 to 1.569 ns), where
+sinks outside 1.410 +- 0.150 ns at slow (the sinks span 1.285 to 1.569 ns), where
 revision 2 had none. The top was stopped in its first ECO round for the
 cause above. Revision 3 was not adopted, and the top's placement margin
 stays 0.011 ns optimistic.

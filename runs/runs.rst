@@ -514,7 +514,47 @@ figure that the run did not produce.
      - 0
      - 227,869 (sign-off)
 
-Runs 1, 2 and 4 to 30 are described in the records below. The global-route
+   * - 31
+     - partition, clock nets at double spacing, from run 30's tree (runs/r34)
+     - final, not signed off
+     - -0.210 (routed, before the ECO rounds), +0.070 (final, flow)
+     - ``-``
+     - ``-``
+     - 0
+     - 0
+     - ``-``
+
+   * - 32
+     - partition, make signoff at 26a135e, release 1.2 (runs/r35)
+     - final, signed off
+     - +0.203 (sign-off), +0.096 (flow)
+     - ``-``
+     - +0.083 worst (sign-off)
+     - 0
+     - 0
+     - 403,307 (sign-off)
+
+   * - 32
+     - top, same build (runs/r35)
+     - final, signed off
+     - +0.549 (sign-off), +0.298 (flow)
+     - ``-``
+     - +0.081 worst (sign-off)
+     - 0
+     - 0
+     - 225,693 (sign-off)
+
+   * - 33
+     - partition, configuration buffers at the pin window, from run 30's tree (runs/r36)
+     - final, not signed off
+     - -0.120 (routed, before the ECO rounds), +0.037 (final, flow)
+     - ``-``
+     - ``-``
+     - 0
+     - 0
+     - ``-``
+
+Runs 1, 2 and 4 to 33 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
@@ -577,3 +617,14 @@ The records are in the files of this folder, one a run or a pair of runs:
 * ``r31_release_build.rst``: runs 27 to 30: the top's ECO rounds that
   buffered every partition output again, bus spacing, a third set-up
   revision, and the release 1.1 build.
+* ``r32_topmetal1_fill.rst``: TopMetal1 fill boxes sized to the gaps, on
+  run 30's top, and why fill alone could not meet TM1.c.
+* ``r33_model_check_typ_shift.rst``: the model check on run 30's typical
+  and shift hand-off models.
+* ``r34_setup_causes.rst``: the top's loss from the tree to global route,
+  the top's floorplan figure, run 29's six late clock sinks, the clock
+  estimate against extraction, and run 31 (clock nets spaced).
+* ``r35_release_build.rst``: run 32, the release 1.2 build by ``make
+  signoff`` from a clean clone, ``make handoff`` and the release runs.
+* ``r36_window_buffers.rst``: run 33, configuration bus buffers north of
+  the partition's pin window with the bus nets spaced beyond them.

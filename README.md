@@ -12,49 +12,45 @@ gain-table predistorter with two 256x32 two-port SRAMs. The top level
 the update engine that corrects the gain tables while traffic runs, and the
 block's node of the chip's register ring.
 
-![Routed block without fill, run 30: four partitions (green) over the top's strip, capture SRAMs (orange), standard cells (blue)](runs/layout_mistassini_dbf.png)
+![Routed block without fill, run 32: four partitions (green) over the top's strip, capture SRAMs (orange), standard cells (blue)](runs/layout_mistassini_dbf.png)
 
 ## State
 
-Release 1.1 is commit 6ec08e8, built as run 30 by `make signoff THREADS=8`
-from a fresh clone with an empty build folder, in one pass of 1 hour 45
-minutes (runs/r31). Both levels pass the `signoff` command, `SIGNOFF PASS
-element_partition: 29 passed` and `SIGNOFF PASS mistassini_dbf: 30 passed`,
-and so do flat timing with the kit's Liberty and every own script but the
-technology set-up's two results. The block is therefore not signed off.
-`make signoff` exits with `failed: setup_correlation
-setup_margins_before_eco_mistassini_dbf`:
+Release 1.2 is commit 26a135e, built as run 32 by `make signoff THREADS=8`
+from a fresh clone with an empty build folder, in one pass of 2 hours 3
+minutes (runs/r35). Both levels pass the `signoff` command, `SIGNOFF PASS
+element_partition: 29 passed` and `SIGNOFF PASS mistassini_dbf: 30
+passed`, and so do flat timing with the kit's Liberty and every own script,
+the technology set-up's two results included. `make signoff` ended with
+`make signoff: every step passed`, so the block is signed off on this
+build:
 
-- the path correlation leaves 2 of the 200 worst partition paths outside
-  5% (0.9440 to 1.0401), two configuration read-back paths on which the
-  layer RC gives the shorter delay.
-- the top's placement figure less its margin reads 0.011 ns more optimistic
-  than the routed database before the ECO rounds (-0.434 against -0.445
-  ns). Every partition stage holds.
+- the path correlation leaves none of the 200 worst partition paths
+  outside 5% (0.9529 to 1.0399). The lowest paths are still configuration
+  read-back paths, 0.003 inside the limit.
+- no stage of either level, less its margin, reads more optimistic than the
+  routed database before the ECO rounds (partition -0.203 ns, top -0.399
+  ns). The top's floorplan line is now measured and judged.
 
-Both stand in `signoff/pending` with the attempts on their causes
-(technology datasheet, section 7), as does the hand-off fill's density, which
-sign-off's own run does not judge. On the same build, `signoff run
---release` passes at each level (`SIGNOFF PASS element_partition: 30
-passed`, `SIGNOFF PASS mistassini_dbf: 31 passed`), since the open items
-are the project's own scripts, which it does not judge, and `make handoff`
-wrote the 36 hand-off files with the top's GDS filled.
+FILL_RESULT
 
-The set-up used is revision 2 (commit cd6d960, technology datasheet,
-section 1), unchanged. Release v1.0 is commit 3debb81 (run 22, runs/r21).
-RTL is frozen (commit 898affe with three later update-engine changes, plan
-12.4). Every figure below comes from run 30 at commit 6ec08e8.
+The set-up used is revision 3 (frozen at commit 5ba4359, technology
+datasheet, sections 1 and 6), unchanged. It changes only the floorplan and
+placement margins (2.0 and 0.7 ns). Release 1.1 is commit 6ec08e8 (run 30,
+runs/r31) and release 1.0 is commit 3debb81 (run 22, runs/r21). RTL is
+frozen (commit 898affe with three later update-engine changes, plan 12.4).
+Every figure below comes from run 32 at commit 26a135e.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
-| Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, sign-off run 30 | met |
-| Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, sign-off run 30 | met |
+| Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, sign-off run 32 | met |
+| Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, sign-off run 32 | met |
 | Bit-exact against the reference model | every bench run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` | met |
 | Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | sign-off `coverage` | met |
 | Mutants 85% | partition 29 of 30 (control 20 of 20), top 28 of 30 (control 20 of 20); survivors named in plan 13 | sign-off `mutants` | met |
 | Cells: 18,000 per partition, 13,000 at the top | 21,303 and 6,915 synthesized cells | sign-off `size` | recorded |
-| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | partition +0.202 ns, top +0.474 ns (through the partition view) | sign-off `slack` | met |
-| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.081 ns, top +0.070 ns | sign-off `slack` | met |
+| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | partition +0.203 ns, top +0.549 ns (through the partition view) | sign-off `slack` | met |
+| Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.083 ns, top +0.081 ns | sign-off `slack` | met |
 | Ring 20 MHz and scan shift 25 MHz | met at both levels | sign-off `slack` | met |
 | Port budgets and skew at port registers | pass at both levels | sign-off `constrained`, `clocks` | met |
 | Slew, capacitance, fanout | 0 pins over at both levels | sign-off `electrical` | met |
@@ -63,14 +59,14 @@ RTL is frozen (commit 898affe with three later update-engine changes, plan
 | Outline about 3:2, long edge south, at most 5,419,000 um2 | 2840.96 x 1907.44 um (1.49:1), 5,418,961 um2 | floorplan, sign-off `goals` | met |
 | Partitions at 52% utilization, at most 1,026,100 um2 | 52.0% at floorplan (396 rows), 56.1% placed; 680.64 x 1507.44 um, 1,026,024 um2 | target check, sign-off `goals` | met |
 | Channels at most 30 um, pin sides and order, layers | 407 targets at the partition and 596 at the top, 0 missed | `scripts/check_targets.tcl` | met |
-| Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.044%, top 0.075%; own script at activity 0.2: partition 0.125%, top 0.395% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
+| Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.031%, top 0.052%; own script at activity 0.2: partition 0.111%, top 0.278% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
-| Flat timing across the hierarchy, kit's Liberty | setup +0.083 ns at slow, hold +0.053 ns at fast; worst boundary paths +1.227 and +0.144 ns; each copy's clk insertion within 0.022 ns (slow) and 0.010 ns (fast) of the partition's view and hand-off models, 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
-| Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.405 ns at slow and 0.627 ns at fast, 0 of 2,306 sinks outside +-0.15 ns; top partition pins 0.029 ns apart at slow and 0.016 ns at fast (run 22: 0.070 ns), pin slew at most 0.038 ns, pin insertion 1.451 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
-| Technology set-up: RC within 5% on 200 paths | 2 of 200 outside (0.9440 to 1.0401), `cfg_rdata[30]` and `u_config.register_rdata[0]`, coupling on the long read-back nets; earlier attempts: run 20 without bus repeaters 15 of 200, run 22 with them 1, run 24 1, revision 2's weak-driver pass 2 (runs 25, 27, 30), double spacing given up by the router (run 28) | `scripts/correlate_setup.tcl` | open, listed in `signoff/pending` |
-| Technology set-up: no stage margin optimistic | against the routed database before the ECO rounds: partition, every stage holds (routed -0.269 ns); top, placement reads 0.011 ns optimistic (-0.434 against -0.445 ns), the other stages hold | `scripts/correlate_setup.tcl` | open at the top, listed in `signoff/pending` |
-| Hand-off timing models against flat timing, 0.05 ns | 0 faults at slow and fast at both levels on run 30's hand-off models, differences -0.036 to +0.037 ns (integration notes, section 8) | `scripts/model_check.tcl` | met |
-| Hand-off GDS with fill, kit's density rules | every density rule passes but TM1.c (TopMetal1 20.51% by the fill's own count, 25% needed) and TM2.c (TopMetal2 is the chip's); Metal1 47.17%, Metal2 36.59%, Activ 35.59% | sign-off `drc` on the filled variant of the top's configuration (`-D variant=filled`) | open, listed in `signoff/pending` |
+| Flat timing across the hierarchy, kit's Liberty | setup +0.107 ns at slow, hold +0.058 ns at fast; worst boundary paths +1.436 and +0.160 ns; each copy's clk insertion within 0.038 ns (slow) and 0.017 ns (fast) of the partition's view, HANDOFF_FLAT, 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
+| Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.393 ns at slow and 0.623 ns at fast, 0 of 2,306 sinks outside +-0.15 ns (latest sink 0.035 ns inside at slow); top partition pins 0.013 ns apart at slow and 0.023 ns at fast, pin slew at most 0.039 ns, pin insertion 1.458 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
+| Technology set-up: RC within 5% on 200 paths | 0 of 200 outside (0.9529 to 1.0399), lowest `u_config.register_rdata[5]`; earlier builds: run 20 15 of 200, runs 22 and 24 1, runs 25 to 30 2; trials: clock nets spaced (run 31) 2, configuration buffers at the pin window (run 33) 1 | `scripts/correlate_setup.tcl` | met |
+| Technology set-up: no stage margin optimistic | against the routed database before the ECO rounds (partition -0.203 ns, top -0.399 ns) every stage of both levels holds, the top's floorplan line included; smallest guards 0.099 ns (partition) and 0.062 ns (top) | `scripts/correlate_setup.tcl` | met |
+| Hand-off timing models against flat timing, 0.05 ns | MODEL_RESULT | `scripts/model_check.tcl` | MODEL_STATE |
+| Hand-off GDS with fill, kit's density rules | FILL_ROW | sign-off `drc` on the filled variant of the top's configuration (`-D variant=filled`) | FILL_STATE |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
 Sign-off times the standard cells with the flow platform's copy of the
