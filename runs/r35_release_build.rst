@@ -118,5 +118,45 @@ that stopped, now on the chain removal rather than in the resizer.
 5. Hand-off
 ===========
 
-``make handoff`` on this build wrote the hand-off folder with the top's GDS
-filled and the partition's shift models. The results are in section 6.
+``make handoff`` on this build wrote 42 files and ``SHA256SUMS``, with the
+top's GDS filled and, new in this release, the partition's shift models at
+the three corners. The fill's own count::
+
+  fill: TopMetal1       2815       167587   3.09%   27.16%
+  fill: Metal1        136536      1182337  21.82%   47.18%
+  fill: Activ           9187       156076   2.88%   35.56%
+
+Sign-off's DRC of the filled GDS with the kit's density rules
+(``signoff run signoff/mistassini_dbf.toml -D variant=filled --only drc``)
+fails TM2.c alone, since TopMetal2 belongs to the chip::
+
+  FAIL  drc          3 of 4 items passed, 930 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1420.48, 953.72) in mistassini_dbf
+
+TM1.c passes: the TopMetal1 straps are 3.0 um wide, where run 30's 2.2 um
+straps left gaps of 9.64 um that no filler box fits and the layer at 20.51%
+(runs/r32). The kit's extra deck with the filler width and spacing rules
+was not run.
+
+The model check on the hand-off models (``scripts/model_check.tcl`` with
+``MODEL_DIR=build/handoff/<level>/lib``, ``MODE=func`` and ``shift``, all
+three corners) found no fault:
+
+==================  ======  ===========  ============  ===================
+Level               Mode    Corners      Port checks   Worst model over flat
+==================  ======  ===========  ============  ===================
+element_partition   func    slow, typ,   789 each      +0.013 ns (slow)
+                            fast
+element_partition   shift   slow, typ,   789 each      +0.013 ns (slow)
+                            fast
+mistassini_dbf      func    slow, typ,   1,138 each    +0.032 ns (slow)
+                            fast
+mistassini_dbf      shift   slow, typ,   1,138 each    +0.032 ns (slow)
+                            fast
+==================  ======  ===========  ============  ===================
+
+Flat timing run again with the hand-off models read gives the figures of
+section 1, and each copy's clock insertion lies within 0.038 ns (slow) and
+0.017 ns (fast) of the hand-off models and their early copies.
+
+RELEASE_SECTION

@@ -32,7 +32,11 @@ build:
   routed database before the ECO rounds (partition -0.203 ns, top -0.399
   ns). The top's floorplan line is now measured and judged.
 
-FILL_RESULT
+On the same build `make handoff` wrote the 42 hand-off files with the
+top's GDS filled and the partition's shift models, and `signoff run
+--release` passes at each level (RELEASE_LINES). Sign-off's DRC of the
+filled GDS with the kit's density rules fails only TM2.c, the TopMetal2
+density, which belongs to the chip (`signoff/pending`).
 
 The set-up used is revision 3 (frozen at commit 5ba4359, technology
 datasheet, sections 1 and 6), unchanged. It changes only the floorplan and
@@ -61,12 +65,12 @@ Every figure below comes from run 32 at commit 26a135e.
 | Channels at most 30 um, pin sides and order, layers | 407 targets at the partition and 596 at the top, 0 missed | `scripts/check_targets.tcl` | met |
 | Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.031%, top 0.052%; own script at activity 0.2: partition 0.111%, top 0.278% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
-| Flat timing across the hierarchy, kit's Liberty | setup +0.107 ns at slow, hold +0.058 ns at fast; worst boundary paths +1.436 and +0.160 ns; each copy's clk insertion within 0.038 ns (slow) and 0.017 ns (fast) of the partition's view, HANDOFF_FLAT, 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
+| Flat timing across the hierarchy, kit's Liberty | setup +0.107 ns at slow, hold +0.058 ns at fast; worst boundary paths +1.436 and +0.160 ns; each copy's clk insertion within 0.038 ns (slow) and 0.017 ns (fast) of the partition's view and of the hand-off models and their early copies (rerun after `make handoff`), 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
 | Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.393 ns at slow and 0.623 ns at fast, 0 of 2,306 sinks outside +-0.15 ns (latest sink 0.035 ns inside at slow); top partition pins 0.013 ns apart at slow and 0.023 ns at fast, pin slew at most 0.039 ns, pin insertion 1.458 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
 | Technology set-up: RC within 5% on 200 paths | 0 of 200 outside (0.9529 to 1.0399), lowest `u_config.register_rdata[5]`; earlier builds: run 20 15 of 200, runs 22 and 24 1, runs 25 to 30 2; trials: clock nets spaced (run 31) 2, configuration buffers at the pin window (run 33) 1 | `scripts/correlate_setup.tcl` | met |
 | Technology set-up: no stage margin optimistic | against the routed database before the ECO rounds (partition -0.203 ns, top -0.399 ns) every stage of both levels holds, the top's floorplan line included; smallest guards 0.099 ns (partition) and 0.062 ns (top) | `scripts/correlate_setup.tcl` | met |
-| Hand-off timing models against flat timing, 0.05 ns | MODEL_RESULT | `scripts/model_check.tcl` | MODEL_STATE |
-| Hand-off GDS with fill, kit's density rules | FILL_ROW | sign-off `drc` on the filled variant of the top's configuration (`-D variant=filled`) | FILL_STATE |
+| Hand-off timing models against flat timing, 0.05 ns | 0 faults on run 32's hand-off models at slow, typical and fast, in `func` and in `shift`, at both levels (the partition's shift models are new in release 1.2); model less flat from -0.031 to +0.032 ns (integration notes, section 8) | `scripts/model_check.tcl` | met |
+| Hand-off GDS with fill, kit's density rules | every density rule passes but TM2.c (TopMetal2 is the chip's); TopMetal1 27.16%, Metal1 47.18%, Metal2 36.56%, Activ 35.56% by the fill's own count (run 30: TopMetal1 20.51% failed TM1.c) | sign-off `drc` on the filled variant of the top's configuration (`-D variant=filled`) | met but TM2.c, which only the chip can meet; listed in `signoff/pending` |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
 Sign-off times the standard cells with the flow platform's copy of the
@@ -77,37 +81,37 @@ sign-off figures are in `runs/signoff.csv`, and every run is listed in
 
 ## Open
 
-- Path correlation: 2 of 200 paths outside 5% on run 30's final partition
-  (0.9440 to 1.0401, configuration read-back). Repeaters, refreshed access
-  points and revision 2's weak-driver pass each missed, and the global
-  router gave up double spacing on those nets at the pin window (run 28),
-  so that attempt never reached a final database (`signoff/pending`).
-- Stage margins against the routed database before the ECO rounds: the
-  top's placement figure reads 0.011 ns optimistic. A third set-up revision
-  with a placement margin of 0.7 ns (run 29) held the partition's margins
-  but left six of the partition's 2,306 clock sinks outside the
-  insertion window, and was not adopted (`signoff/pending`, runs/r31).
-- Hand-off fill density: on run 30's filled GDS every density rule of the
-  kit passes but TM1.c (TopMetal1 20.51% by the fill's own count, 25%
-  needed), where the fill's 5 to 10 um boxes with 3.05 um of keep-out from
-  the grid's straps added only 2.86% of the die, and TM2.c, which only the
-  chip can meet. The kit's filler width and spacing rules belong to its
-  extra deck, which sign-off leaves out above 10,000 cells, so they are not
-  judged (`signoff/pending`).
-- The top's third ECO round crashed inside OpenROAD's resizer (signal 11
-  in `rsz::Resizer::stitchTrees`, during buffer removal) and was repeated
-  with sizing and pin swaps alone, as the flow does for a round that stops.
-  The partition's rounds ran in full.
+- The top's ECO rounds 2, 3 and 4 stopped at the flow's removal of
+  rebuffer chains, inside the incremental global route (`GRT-0013`, a net
+  missing from the router's structures), and were repeated with sizing and
+  pin swaps alone, as the flow does for a round that stops. Skipping the
+  resizer's buffer removal ended the fault of run 30's third round
+  (signal 11 under `UnbufferMove`), but the release build still depends on
+  the repeat of a stopped round (runs/r35, section 4).
+- The path correlation passes with little margin: its lowest paths, the
+  configuration read-back, lie 0.003 inside 5%, and the clock's layer-RC
+  estimate stays 2.2% short of extraction. Clock nets cannot take their
+  own values in OpenROAD's estimate; spacing them (run 31) and buffering
+  the bus at the pin window (run 33) were tried and not taken (runs/r34,
+  runs/r36).
+- The placement margin's guard at the top is 0.151 ns on this build but
+  was derived with 0.039 ns on run 30. The placement wire estimate reads
+  short nets 25 to 36% low at both levels; a refit on path delays was not
+  made (runs/r34, section 1).
+- Hand-off fill density: TM2.c (TopMetal2, 0% against 25%) can only be
+  met at the chip, which owns TopMetal2. The kit's filler width and spacing
+  rules belong to its extra deck, which sign-off leaves out above 10,000
+  cells, so they are not judged (`signoff/pending`).
 
 ## Hand-off
 
 `make handoff` writes the views that chip integration needs into
 `build/handoff`, from the final databases: GDS (the top's with metal and
 Activ fill from `flow/fill.py`, judged against the kit's density rules in
-runs/r31 and `signoff/pending`), LEF abstract with pin
+runs/r35 and `signoff/pending`), LEF abstract with pin
 antenna data, Liberty timing models at slow, typical and fast in `func`
 (each with the on-chip variation and an early copy for min analysis) and in
-`shift` for the top, SPEF per corner, netlists with and without power, and
+`shift` for both levels, SPEF per corner, netlists with and without power, and
 SDC per mode, for the block and for the partition inside it. The
 integration notes (`doc/integration.rst`) say how to use them. `make tech`
 builds the technology set-up from the installed kit alone
