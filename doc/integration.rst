@@ -13,12 +13,13 @@ The beamformer chip carries four Mistassini-DBF blocks for a 64-element
 transmit subarray. Each block is a rectangle with its long edge facing south,
 towards the converter-interface neighbor. The data ports sit on the south
 edge, and the ring, clock, reset and test ports on the west edge. The outline
-is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 30
-(commit 6ec08e8, release 1.1).
+is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 32
+(commit 26a135e, release 1.2, set-up revision 3) unless another run is
+named.
 
 ``make handoff`` writes the views into ``build/handoff``. They are listed
-below for the block. The partition's folder holds the same files apart from
-the shift-mode models, for reference.
+below for the block. The partition's folder holds the same files, its
+shift-mode models included, for reference.
 
 =================================================  ================================================
 File                                               Contents
@@ -43,13 +44,15 @@ File                                               Contents
 To time the block from netlists, the partition's SPEF is read into each of
 ``u_partition0`` to ``u_partition3`` by instance path.
 
-The block's metal and Activ fill is drawn on the kit's filler datatype. On
-run 30's filled GDS, sign-off's DRC with the kit's density rules found two
-global rules broken: TM1.c (TopMetal1, at least 25% required) and TM2.c (no
-TopMetal2, which over the block is the chip's). By the fill's own count
-TopMetal1 lies at 20.51%, Activ at 35.59% and Metal1 to Metal5 at 36.59% to
-54.74%. The kit's extra rules, among them the filler width and spacing
-rules, were not run.
+The block's metal and Activ fill is drawn on the kit's filler datatype. By
+the fill's own count on run 32, TopMetal1 lies at 27.16% (TM1.c requires at
+least 25%), Activ at 35.56% and Metal1 to Metal5 at 36.56% to 54.33%.
+Sign-off's DRC of run 32's filled GDS with the kit's density rules passes
+TM1.c, which run 30 broke at 20.51% with 2.2 um straps. It breaks one global
+rule, TM2.c (TopMetal2, at least 25% required), because TopMetal2 over the
+block is the chip's and the block has none. That run treats the partitions
+and SRAMs as black boxes, and the kit's extra rules, among them the filler
+width and spacing rules, were not run.
 
 2. Pins
 =======
@@ -74,7 +77,9 @@ Groups 1 to 3 form the west cluster and groups 4 to 7 the east cluster, in
 the gaps between the capture SRAMs. South pins are 0.24 x 0.72 um on Metal4
 at a 1.92 um pitch, and west pins the same size on Metal3 at 2.52 um. Every
 pin is listed below in that order, then the west edge from south to north,
-with the centre of its shape in block coordinates (run 30).
+with the centre of its shape in block coordinates. The table was generated
+from run 30's abstract, and every one of the 572 pins of run 32's abstract
+lies at the same position on the same layer.
 
 .. include:: integration_pins.rst
 
@@ -99,7 +104,7 @@ The port budgets of the interface specification count from the clock's
 arrival at a reference register near the mean insertion delay of the
 block's registers, not from the clock pin. A beam input budget of 2.6 ns
 therefore means data at the pin 2.6 ns after that reference arrival. The
-reference arrivals and the range of the block's insertion delay on run 30
+reference arrivals and the range of the block's insertion delay on run 32
 are listed below. They were measured on the flat netlists of both levels
 with their extracted parasitics, from the clock pin with the pin undriven,
 early and late with the 5% derate. The range runs from the earliest early
@@ -110,26 +115,29 @@ writes the same reference arrivals at the head of its flat reports.
 ==============  ===========  =========================  ===========================
 Clock           Corner       Reference arrival (ns)     Insertion delay range (ns)
 ==============  ===========  =========================  ===========================
-``clk``         slow         2.409 early, 2.727 late    2.283 to 2.915
-``clk``         fast         1.109 early, 1.271 late    0.992 to 1.336
-``ring_clk``    slow         1.166 early, 1.326 late    1.099 to 1.349
-``ring_clk``    fast         0.531 early, 0.610 late    0.495 to 0.619
+``clk``         slow         2.404 early, 2.717 late    2.325 to 2.868
+``clk``         fast         1.101 early, 1.260 late    1.009 to 1.326
+``ring_clk``    slow         1.114 early, 1.268 late    1.057 to 1.299
+``ring_clk``    fast         0.501 early, 0.578 late    0.468 to 0.582
 ==============  ===========  =========================  ===========================
 
 The timing models' clock tree paths (``min_clock_tree_path`` and
-``max_clock_tree_path``) are the same arrivals without the derate, with one
-exception. For ``ring_clk`` they run from 1.157 to 1.285 ns at slow and from
-0.522 to 0.590 ns at fast. For ``clk`` the shortest path is 2.404 ns at slow
-and 1.045 ns at fast, but the longest (1.336 and 0.636 ns) is the latest
-partition clock pin's arrival. It leaves out the partition's own tree and
-so reads below the shortest. The chip must take the longest ``clk``
-insertion delay from the table above, not from the models.
+``max_clock_tree_path``, rising edge) are the same arrivals without the
+derate, except on ``clk``. For ``ring_clk`` they run from 1.112 to 1.237 ns
+at slow and from 0.492 to 0.554 ns at fast. For ``clk`` the longest path
+(1.333 ns at slow, 0.637 ns at fast) is the latest partition clock pin's
+arrival. It leaves out the partition's own tree and so reads below every
+register. At slow the shortest path (1.306 ns) is also a partition clock
+pin's arrival (``u_partition3``), where run 30's model gave a register at
+2.404 ns. At fast the shortest path is the earliest register, at 1.063 ns.
+The chip must take the ``clk`` insertion delay from the table above, not
+from the models.
 
 The top's ECO rounds trim the four partition clock pins towards each
-other. Run 30's clock report at slow, with the clock pin driven by the SDC's
-driving cell, gives late arrivals of 2.651 to 2.820 ns at the top's flops
-on ``clk`` and 1.440 to 1.469 ns at the partition clock pins. The partition
-pins are therefore 0.029 ns apart at slow, and 0.016 ns at fast, inside the
+other. Run 32's clock report at slow, with the clock pin driven by the SDC's
+driving cell, gives late arrivals of 2.704 to 2.856 ns at the top's flops
+on ``clk`` and 1.452 to 1.465 ns at the partition clock pins. The partition
+pins are therefore 0.013 ns apart at slow, and 0.023 ns at fast, inside the
 0.05 ns target of the block specification (section 9.1).
 
 The partition clock pins are listed below at slow and at fast. Arrival and
@@ -138,7 +146,7 @@ extraction, late and with the derate. The insertion runs from each pin to
 the partition's 2,306 register and table SRAM clock pins in the flat timing
 of both netlists with their SPEFs, without the derate (earliest, mean and
 latest). The last column is the largest difference of the flat figures from
-the view's clock tree paths (1.137 and 1.418 ns at slow, 0.513 and 0.630 ns
+the view's clock tree paths (1.122 and 1.376 ns at slow, 0.499 and 0.619 ns
 at fast) and from their mean, which the top takes as the partitions'
 insertion delay. The hand-off models carry the same paths.
 
@@ -146,26 +154,25 @@ insertion delay. The hand-off models carry the same paths.
 Partition         Corner  Arrival (ns)  Slew (ns)  Insertion (ns)       Flat less view
                                                    min, mean, max       (ns)
 ================  ======  ============  =========  ===================  ==============
-``u_partition0``  slow    1.443         0.036      1.155, 1.298, 1.437  +0.021 (mean)
-``u_partition1``  slow    1.440         0.038      1.156, 1.299, 1.438  +0.022 (mean)
-``u_partition2``  slow    1.469         0.038      1.157, 1.300, 1.438  +0.022 (mean)
-``u_partition3``  slow    1.450         0.037      1.156, 1.299, 1.438  +0.022 (mean)
-``u_partition0``  fast    0.680         0.016      0.518, 0.581, 0.635  +0.009 (mean)
-``u_partition1``  fast    0.677         0.017      0.518, 0.581, 0.635  +0.010 (mean)
-``u_partition2``  fast    0.691         0.018      0.518, 0.582, 0.636  +0.010 (mean)
-``u_partition3``  fast    0.675         0.017      0.518, 0.581, 0.635  +0.010 (mean)
+``u_partition0``  slow    1.460         0.036      1.141, 1.286, 1.395  +0.036 (mean)
+``u_partition1``  slow    1.458         0.038      1.142, 1.287, 1.397  +0.038 (mean)
+``u_partition2``  slow    1.465         0.039      1.142, 1.287, 1.397  +0.038 (mean)
+``u_partition3``  slow    1.452         0.038      1.142, 1.286, 1.396  +0.037 (mean)
+``u_partition0``  fast    0.693         0.017      0.504, 0.576, 0.624  +0.017 (mean)
+``u_partition1``  fast    0.689         0.017      0.504, 0.577, 0.625  +0.017 (mean)
+``u_partition2``  fast    0.681         0.018      0.505, 0.577, 0.625  +0.017 (mean)
+``u_partition3``  fast    0.670         0.017      0.504, 0.577, 0.624  +0.017 (mean)
 ================  ======  ============  =========  ===================  ==============
 
-The four pins' slews lie within 0.002 ns of each other at either corner and
-far below the 0.12 ns that the block specification (section 9) allows the
-trim.
-Because the view is taken at a sharp edge, the pin's slew makes the earliest
-and latest flat paths 0.019 to 0.020 ns longer than the view's at slow and
-0.005 ns longer at fast. The mean reads further off, because the view's
-figure is the midpoint of the earliest and latest register, not the mean of
-all registers. Every difference, against the view and the hand-off models
-alike, is inside the 0.05 ns that the model check allows, and the flat
-timing script fails beyond it.
+The four pins' slews lie within 0.003 ns of each other at slow and 0.001 ns
+at fast, far below the 0.12 ns that the block specification (section 9)
+allows the trim. Because the view is taken at a sharp edge, the pin's slew
+makes the earliest and latest flat paths 0.019 to 0.021 ns longer than the
+view's at slow and 0.005 ns longer at fast. The mean reads further off,
+because the view's figure is the midpoint of the earliest and latest
+register, not the mean of all registers. Every difference, against the view
+and the hand-off models alike, is inside the 0.05 ns that the model check
+allows, and the flat timing script fails beyond it.
 
 Either reset can be asserted alone while the other domain runs, with the
 effects listed below.
@@ -190,7 +197,7 @@ has seen ``ring_in_valid`` low.
 4. Power
 ========
 
-The block's supply pins are TopMetal1 straps of ``VDD`` and ``VSS``, 2.2 um
+The block's supply pins are TopMetal1 straps of ``VDD`` and ``VSS``, 3.0 um
 wide, one strap of each net every 23.68 um with the other net halfway
 between. They run north to south over the partitions and through the strip.
 The chip's TopMetal2 straps run east to west above the block and must land
@@ -201,20 +208,20 @@ The static IR-drop limit of 2% per rail is counted from those crossing
 points, so the chip's own drop down to them is outside it. The block shares
 the limit as 1.2% inside a partition and 0.8% at the top, and its analysis
 assumes TopMetal2 straps 10 um wide, ``VDD`` and ``VSS`` in turn, 200 um
-apart for one net. The drops measured on run 30 are listed below.
+apart for one net. The drops measured on run 32 are listed below.
 
 ==========  ========  ======  ==================  =========================
 Level       Rail      Limit   Sign-off, workload  Own script, activity 0.2
 ==========  ========  ======  ==================  =========================
-Partition   ``VDD``   1.2%    0.030%              0.125%
-Partition   ``VSS``   1.2%    0.044%              0.103%
-Top         ``VDD``   0.8%    0.049%              0.165%
-Top         ``VSS``   0.8%    0.075%              0.395%
+Partition   ``VDD``   1.2%    0.031%              0.111%
+Partition   ``VSS``   1.2%    0.029%              0.108%
+Top         ``VDD``   0.8%    0.038%              0.125%
+Top         ``VSS``   0.8%    0.052%              0.278%
 ==========  ========  ======  ==================  =========================
 
 The drops of the two levels add on each rail. Summed, ``VSS`` is the worse
-rail, and the block uses about 0.50% of the 2% on it by its own script and
-0.12% at sign-off (``VDD`` 0.29% and 0.08%).
+rail, and the block uses about 0.39% of the 2% on it by its own script and
+0.08% at sign-off (``VDD`` 0.24% and 0.07%).
 
 5. Scan
 =======
@@ -223,7 +230,7 @@ The block has eleven scan chains, ``scan_in[k]`` to ``scan_out[k]`` on the
 west edge. ``scan_en`` and ``test_mode`` are held at 1 in ``shift`` and at 0
 in ``func``. Both clocks shift at 25 MHz from their own pins, and each scan
 port has 25% of the shift period as its budget. The chains are listed below,
-with their lengths from run 30's scan shift simulation.
+with their lengths from run 32's scan shift simulation.
 
 =============  ========================  ============  ======
 Chains         Registers                 Clock         Flops
@@ -270,7 +277,7 @@ TopMetal1 everywhere except around the supply pins. It carries every
 TopMetal1 strap of the block as a supply pin, the partitions' straps
 included, so that the chip's TopMetal2 straps can land over the partitions
 as well as over the strip. No halo was derived for the chip. The block's
-own cells stay at least 14.24 um inside the outline on run 30, while its
+own cells stay at least 14.24 um inside the outline on run 32, while its
 pins and its supply straps reach the edge.
 
 8. Timing model
@@ -283,7 +290,8 @@ every output, and the clock tree path of each clock. ``scan_en`` and
 ``test_mode`` are held constant in both modes and have no arcs. The
 ``shift`` models differ from the ``func`` models only at the reset pins,
 because in ``test_mode`` the resets reach every flop. The scan ports' arcs
-are the same in both.
+are the same in both, and every other figure of the two agrees within
+0.001 ns on run 32.
 
 Each model is a pair of libraries of one cell at each corner. The pair is
 listed below for ``func``. The ``shift`` pair carries ``_shift`` after the
@@ -302,10 +310,11 @@ library cannot hold both clock-to-output figures, because OpenSTA merges two
 unconditional arcs between the same pins. A tool that reads the first
 library alone takes its late clock-to-output for hold as well, which is
 optimistic by the spread between the block's early and late paths to an
-output. On run 30 at slow that is up to 0.087 ns at the element outputs,
-and 1.278 ns at the partition's read-data outputs. At fast it is up to
-0.055 ns at the element outputs, where 200 port checks of the block read
-more than 0.05 ns optimistic with the first library alone.
+output. On run 32 at slow that is up to 0.089 ns at the element outputs,
+and 1.172 ns at the partition's read-data outputs. At fast it is up to
+0.057 ns at the element outputs. There 433 port checks of the block (425 at
+the element outputs, 8 at ``scan_out``) read more than 0.05 ns optimistic
+with the first library alone.
 
 The chip must derate the block's clock-to-output arcs as it derates its own
 cells, 5% early and late, since those figures carry no variation. The setup
@@ -341,34 +350,38 @@ without timing.
 the flat timing of the routed block under the same port budgets, at setup
 and hold, at either level. It reads the early library beside a model for
 min analysis, and fails when the model is more optimistic than the flat
-figure by more than 0.05 ns. Its results on run 30 are listed below, as the
-largest difference of model less flat over the judged port checks (ns). The
-flow's views are the models before the correction.
+figure by more than 0.05 ns. Its results on run 32 in ``func`` are listed
+below, as the largest difference of model less flat over the judged port
+checks (ns). The flow's views are the models before the correction.
 
 ======================  ===========  ==============  =========  ==============  ===============
 Level                   Corner       Models          Checks     Faults          Largest
                                                      judged     at 0.05 ns      difference
 ======================  ===========  ==============  =========  ==============  ===============
-Partition               slow         flow's views    784        482             +1.278
-Partition               slow         hand-off        784        0               +0.015
-Partition               fast         flow's views    784        264             +0.501
-Partition               fast         hand-off        784        0               +0.005
-Block                   slow         flow's views    1,132      645             +0.485
-Block                   slow         hand-off        1,132      0               +0.037
-Block                   fast         flow's views    1,132      247             +0.250
-Block                   fast         hand-off        1,132      0               +0.016
+Partition               slow         flow's views    784        472             +1.172
+Partition               slow         hand-off        784        0               +0.013
+Partition               typical      hand-off        784        0               +0.007
+Partition               fast         flow's views    784        268             +0.454
+Partition               fast         hand-off        784        0               +0.004
+Block                   slow         flow's views    1,132      645             +0.486
+Block                   slow         hand-off        1,132      0               +0.032
+Block                   typical      hand-off        1,132      0               +0.021
+Block                   fast         flow's views    1,132      252             +0.245
+Block                   fast         hand-off        1,132      0               +0.014
 ======================  ===========  ==============  =========  ==============  ===============
 
-On run 30 the hand-off models agree with the flat timing at every judged
-port check of both levels, at slow and fast, from 0.036 ns pessimistic to
-0.037 ns optimistic (setup and hold of the block's ``scan_in[4]`` at slow).
-The chip can therefore use them without added margin at the data, ring and
-scan ports, as long as it reads both libraries and derates the
-clock-to-output arcs by 5%. The typical corner and the ``shift`` models are
-corrected in the same way but were not checked. The reset pins are bounded from the pin without clock latency,
-which no arc can carry, and the model reads about 1.2 ns more slack there
-at slow (``rst_n`` 5.715 ns against 4.507 ns flat), so the chip must time
-``rst_n`` and ``ring_rst_n`` from the netlists.
+On run 32 the hand-off models agree with the flat timing at every judged
+port check of both levels and at every corner, from 0.031 ns pessimistic to
+0.032 ns optimistic (setup and hold of the block's ``scan_in[4]`` at slow).
+The ``shift`` models of both levels, the partition's now among them, were
+checked in the same way at the three corners, with 0 faults and the same
+extremes as in ``func``. The chip can therefore use the models without
+added margin at the data, ring and scan ports, as long as it reads both
+libraries and derates the clock-to-output arcs by 5%. The reset pins are
+bounded from the pin without clock latency, which no arc can carry, and the
+model reads about 1.2 ns more slack there at slow (``rst_n`` 5.718 ns
+against 4.520 ns flat), so the chip must time ``rst_n`` and ``ring_rst_n``
+from the netlists.
 
 9. Antenna data
 ===============
@@ -415,8 +428,8 @@ SRAM Liberty of the flow platform, 256x64     sign-off                          
 
 Each timing model names its standard-cell revision in its ``comment``. The
 flow platform's 256x64 copy differs from the kit's only in the unit of one
-``max_capacitance``. The older standard-cell copy reads faster. On run 30's
-partition netlist and extraction, the worst setup slack at slow is 0.243 ns
-with it and 0.083 ns with the kit's, so the flow's figure is the lower of
+``max_capacitance``. The older standard-cell copy reads faster. On run 32's
+partition netlist and extraction, the worst setup slack at slow is 0.183 ns
+with it and 0.096 ns with the kit's, so the flow's figure is the lower of
 the two. The SRAM fast views are characterised at -55 C, the cells at
 -40 C.
