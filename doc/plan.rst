@@ -791,7 +791,8 @@ unchanged. Its final partition leaves none of the 200 paths outside 5%
 above the routed database before the ECO rounds (partition -0.203 ns, top
 -0.399 ns). Both results are met on that build. The lowest paths are still
 configuration read-back paths, whose coupling the layer RC does not hold,
-and the clock's layer-RC estimate stays 2.2% short of its extraction
+and the clock's layer-RC estimate is 3.2% short of its extraction on
+run 32 (2.2% on run 30)
 (runs/r34, section 5), so the path result has little margin on a new
 build. Every attempt, with its run, commit and figure, is listed in the
 Technology datasheet, section 7.

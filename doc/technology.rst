@@ -375,8 +375,9 @@ Both results are met on the release 1.2 build, run 32, with revision 3
 unchanged. The path result has little margin: the lowest paths are
 configuration read-back paths at 0.953 to 0.957, whose long nets run
 between neighbours on both adjacent tracks and extract more coupling than
-the layer RC holds. The clock's layer-RC estimate is 2.2% short of its
-extraction at every partition sink (runs/r34, section 5). Clock nets
+the layer RC holds. The clock's layer-RC estimate is short of its
+extraction at every partition sink, by 3.2% on average in run 32 and 2.2%
+in run 30 (runs/r34, section 5; runs/r35, section 3). Clock nets
 cannot take their own values in the flow's estimate, and spacing them
 (run 31) turned the error to +2.6% and put two multiplier paths above
 1.05. Buffers at the pin window with the bus nets spaced beyond them (run

@@ -53,7 +53,8 @@ The range is 0.9529 to 1.0399. The lowest paths are still configuration
 read-back paths (``u_config.register_rdata[5]`` at 0.9529,
 ``register_rdata[0]`` at 0.9567), and ``cfg_rdata[30]`` is no longer among
 the 200. The lower end lies 0.003 inside the limit, so the cause of runs
-25 to 30 (coupling on the read-back nets, and a clock estimate 2.2% short)
+25 to 30 (coupling on the read-back nets, and a clock estimate short of
+extraction)
 is still present and only the margin has changed: the trimmed tree and its
 slower branches moved these paths' slack, not their wires (runs/r34,
 sections 4 and 5).
@@ -91,7 +92,11 @@ final database reads, at slow and fast::
   PASS 0 of 2306 clk sinks outside 0.623 +- 0.150 ns (earliest ... 0.566, latest u_config.weight_active[157]$_DFF_PN0_/CLK 0.673)
 
 so the late side keeps 0.035 ns of the window at slow, where run 30 kept
-0.004 ns. At the top the four partition clock pins lie 0.013 ns apart at
+0.004 ns. The layer-RC estimate of the clock arrival at the 2,306 sinks is
+3.2% short of this extraction on average (0.949 to 0.997, -0.045 ns), where
+run 30's was 2.2% short. The trimmed tree has 647 cells against 705, so
+more of its delay lies in wire, which the estimate reads short; this was
+not traced further. At the top the four partition clock pins lie 0.013 ns apart at
 slow and 0.023 ns at fast, with a pin slew of at most 0.039 ns, and 0 of
 the top's 1,127 sinks lie outside its window. In flat timing each copy's
 mean insertion lies within 0.038 ns (slow) and 0.017 ns (fast) of the
@@ -159,4 +164,26 @@ Flat timing run again with the hand-off models read gives the figures of
 section 1, and each copy's clock insertion lies within 0.038 ns (slow) and
 0.017 ns (fast) of the hand-off models and their early copies.
 
-RELEASE_SECTION
+6. Release runs
+===============
+
+Each level's figures were written to ``runs/signoff.csv`` by a run of its
+own with ``--record`` (sign-off refuses to record in a release run), and
+``signoff run --release`` was then run on each level of this build::
+
+  SIGNOFF PASS element_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS mistassini_dbf: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS element_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS mistassini_dbf: 31 passed; not applicable: frozen, rebuilt, faults
+
+The first two lines are the record runs, the last two the release runs.
+CI (``.ci/run`` under ``env -i`` with an empty home) passed 9 of 9 on a
+clone of commit 8561403, which holds the recorded figures.
+
+7. Not run
+==========
+
+* The kit's extra DRC deck (sign-off leaves it out above 10,000 cells), on
+  the unfilled and the filled GDS.
+* A planted-fault test of the model check on the partition's new shift
+  models (the block's shift models were planted in runs/r33).

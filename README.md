@@ -34,7 +34,9 @@ build:
 
 On the same build `make handoff` wrote the 42 hand-off files with the
 top's GDS filled and the partition's shift models, and `signoff run
---release` passes at each level (RELEASE_LINES). Sign-off's DRC of the
+--release` passes at each level (`SIGNOFF PASS element_partition: 30
+passed`, `SIGNOFF PASS mistassini_dbf: 31 passed`), after a run of
+each with `--record` wrote their figures to `runs/signoff.csv`. Sign-off's DRC of the
 filled GDS with the kit's density rules fails only TM2.c, the TopMetal2
 density, which belongs to the chip (`signoff/pending`).
 
@@ -90,7 +92,8 @@ sign-off figures are in `runs/signoff.csv`, and every run is listed in
   the repeat of a stopped round (runs/r35, section 4).
 - The path correlation passes with little margin: its lowest paths, the
   configuration read-back, lie 0.003 inside 5%, and the clock's layer-RC
-  estimate stays 2.2% short of extraction. Clock nets cannot take their
+  estimate is 3.2% short of extraction on run 32's partition sinks
+  (2.2% on run 30). Clock nets cannot take their
   own values in OpenROAD's estimate; spacing them (run 31) and buffering
   the bus at the pin window (run 33) were tried and not taken (runs/r34,
   runs/r36).
