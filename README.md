@@ -45,7 +45,8 @@ datasheet, sections 1 and 6), unchanged. It changes only the floorplan and
 placement margins (2.0 and 0.7 ns). Release 1.1 is commit 6ec08e8 (run 30,
 runs/r31) and release 1.0 is commit 3debb81 (run 22, runs/r21). RTL is
 frozen (commit 898affe with three later update-engine changes, plan 12.4).
-Every figure below comes from run 32 at commit 26a135e.
+Every figure below comes from run 32 at commit 26a135e; the commits after
+it change only documents and records.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
