@@ -68,6 +68,7 @@ endef
 # beside the round's own.
 define run_eco
 @mkdir -p $(LOGS) $(BUILD)/reports
+@rm -f $(LOGS)/eco_$(1)_first.log
 @echo "[$(LEVEL)] eco_$(1)"
 @env $(STAGE_ENV) ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$(1).log 2>&1 || { \
   mv -f $(LOGS)/eco_$(1).log $(LOGS)/eco_$(1)_first.log; tail -n 20 $(LOGS)/eco_$(1)_first.log; \
@@ -366,6 +367,8 @@ signoff:
 	    *) failed="$$failed correlate_setup_$$level";; \
 	  esac; \
 	done; \
+	repeated=$$(cd build && ls */logs/eco_*_first.log 2>/dev/null | sed 's|/logs/eco_\([0-9]*\)_first.log| round \1|' | tr '\n' ',' | sed 's/,$$//'); \
+	echo "make signoff: ECO rounds repeated with sizing alone after a fault: $${repeated:-none}"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

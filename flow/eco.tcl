@@ -399,6 +399,16 @@ repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$repair_options
 # or more new buffers, each driving only the next, are removed, and sizing
 # alone repairs what they were for. Shorter runs are ordinary buffering
 # (run 15's partition lost 0.34 ns when pairs were removed too).
+#
+# A run is taken out by its connections: the last buffer's loads go back to
+# the run's input net, and the buffers and their nets are deleted. The
+# resizer's remove_buffers asks the incremental global route to merge the
+# routes of the nets that it joins, and in run 32's top rounds 2, 3 and 4
+# the router held no entry for the net ahead of a run (GRT-0013 on _02473_
+# and _00775_, whose guides were in the database), so those rounds stopped
+# and were repeated with sizing alone. Here the input net's pins change, so
+# it is routed again like every net that a round changes (below), and the
+# router is not asked to merge.
 set next [dict create]
 set pointed [dict create]
 foreach inst [$block getInsts] {
@@ -409,13 +419,13 @@ foreach inst [$block getInsts] {
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
   }
-  if {[llength $loads] != 1} continue
+  if {[llength $loads] != 1 || [llength [$output getBTerms]]} continue
   set load [lindex $loads 0]
   if {[dict exists $masters [$load getName]] || ![string match rebuffer* [$load getName]]} continue
   dict set next [$inst getName] [$load getName]
   dict set pointed [$load getName] 1
 }
-set chained {}
+set chains {}
 dict for {head following} $next {
   if {[dict exists $pointed $head]} continue
   set run [list $head]
@@ -424,10 +434,38 @@ dict for {head following} $next {
     set name [dict get $next $name]
     lappend run $name
   }
-  if {[llength $run] >= 4} { lappend chained {*}$run }
+  if {[llength $run] >= 4} { lappend chains $run }
 }
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
+set chain_buffers 0
+foreach run $chains {
+  set head [$block findInst [lindex $run 0]]
+  set tail [$block findInst [lindex $run end]]
+  set input [[$head findITerm A] getNet]
+  set output [[$tail findITerm X] getNet]
+  set nets [lmap name $run {[[$block findInst $name] findITerm X] getNet}]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $tail} { lappend loads $iterm }
+  }
+  set ports [$output getBTerms]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach bterm $ports {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  foreach name $run {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  incr chain_buffers [llength $run]
+}
+if {$chain_buffers > 0} {
+  puts "eco: [llength $chains] rebuffer runs of $chain_buffers buffers removed"
   repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $margin
@@ -681,6 +719,7 @@ if {"-skip_buffer_removal" in $repair_options} { set repair_kind "without buffer
 if {$sizing_only} { set repair_kind "sizing and pin swaps alone, after a fault" }
 puts $summary [format "%-34s %s" "setup repair" $repair_kind]
 puts $summary [format "%-34s %d" "cells added" $added]
+puts $summary [format "%-34s %d" "rebuffer runs removed (buffers)" $chain_buffers]
 puts $summary [format "%-34s %d" "of which macro-output buffers" $macro_buffers]
 puts $summary [format "%-34s %d" "cells resized" $resized]
 puts $summary [format "%-34s %d" "of which clock trim" $trim_resized]
