@@ -554,6 +554,36 @@ figure that the run did not produce.
      - 0
      - ``-``
 
+   * - 34
+     - top, ECO rounds 2 to 4 on run 32's routed top, rebuffer runs taken out by their connections (runs/r37)
+     - ECO round 4, not signed off
+     - +0.383 (best round, extracted, flow)
+     - ``-``
+     - +0.218 / +0.058 (flow)
+     - ``-``
+     - 0
+     - ``-``
+
+   * - 35
+     - top, the same with the incremental route restarted before remove_buffers (runs/r37)
+     - ECO round 4, not signed off
+     - +0.393 (best round, extracted, flow)
+     - ``-``
+     - +0.218 / +0.058 (flow)
+     - ``-``
+     - 0
+     - ``-``
+
+   * - 37
+     - partition, run 33's window buffers with the rule on both halves of each repeated net, from run 32's tree (runs/r39)
+     - final, not signed off
+     - -0.107 (routed, before the ECO rounds), +0.075 (final, flow)
+     - ``-``
+     - ``-``
+     - 0
+     - 0
+     - ``-``
+
 Runs 1, 2 and 4 to 33 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
@@ -628,3 +658,7 @@ The records are in the files of this folder, one a run or a pair of runs:
   signoff`` from a clean clone, ``make handoff`` and the release runs.
 * ``r36_window_buffers.rst``: run 33, configuration bus buffers north of
   the partition's pin window with the bus nets spaced beyond them.
+* ``r37_eco_rebuffer_runs.rst``: runs 34 and 35, the top's ECO rounds 2 to
+  4 replayed on run 32's routed top without the router's route merge.
+* ``r39_window_rule_halves.rst``: run 37, the pin window buffers with the
+  spacing rule on both halves of each repeated bus net.
