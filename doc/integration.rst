@@ -13,9 +13,11 @@ The beamformer chip carries four Mistassini-DBF blocks for a 64-element
 transmit subarray. Each block is a rectangle with its long edge facing south,
 towards the converter-interface neighbor. The data ports sit on the south
 edge, and the ring, clock, reset and test ports on the west edge. The outline
-is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 32
-(commit 26a135e, release 1.2, set-up revision 3) unless another run is
-named.
+is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 36
+(commit acdd052, release 1.3, set-up revision 3) unless another run is
+named. Run 36's partition equals run 32's (release 1.2): netlist, views
+and abstract byte for byte, extraction but for its date, and GDS by
+KLayout's layout comparison. Its top differs from run 32's only from the second ECO round on.
 
 ``make handoff`` writes the views into ``build/handoff``. They are listed
 below for the block. The partition's folder holds the same files, its
@@ -45,14 +47,15 @@ To time the block from netlists, the partition's SPEF is read into each of
 ``u_partition0`` to ``u_partition3`` by instance path.
 
 The block's metal and Activ fill is drawn on the kit's filler datatype. By
-the fill's own count on run 32, TopMetal1 lies at 27.16% (TM1.c requires at
+the fill's own count on run 36, TopMetal1 lies at 27.16% (TM1.c requires at
 least 25%), Activ at 35.56% and Metal1 to Metal5 at 36.56% to 54.33%.
-Sign-off's DRC of run 32's filled GDS with the kit's density rules passes
+Sign-off's DRC of run 36's filled GDS with the kit's density rules passes
 TM1.c, which run 30 broke at 20.51% with 2.2 um straps. It breaks one global
 rule, TM2.c (TopMetal2, at least 25% required), because TopMetal2 over the
-block is the chip's and the block has none. That run treats the partitions
-and SRAMs as black boxes, and the kit's extra rules, among them the filler
-width and spacing rules, were not run.
+block is the chip's and the block has none. That run includes the kit's
+extra rules, among them the filler width and spacing rules, which pass. It
+treats the partitions and SRAMs as black boxes; each partition's own
+sign-off runs the same rules inside it.
 
 2. Pins
 =======
@@ -78,8 +81,8 @@ the gaps between the capture SRAMs. South pins are 0.24 x 0.72 um on Metal4
 at a 1.92 um pitch, and west pins the same size on Metal3 at 2.52 um. Every
 pin is listed below in that order, then the west edge from south to north,
 with the centre of its shape in block coordinates. The table was generated
-from run 30's abstract, and every one of the 572 pins of run 32's abstract
-lies at the same position on the same layer.
+from run 36's abstract, and its 572 pins lie where those of runs 30 and 32
+did, on the same layers.
 
 .. include:: integration_pins.rst
 
@@ -104,8 +107,8 @@ The port budgets of the interface specification count from the clock's
 arrival at a reference register near the mean insertion delay of the
 block's registers, not from the clock pin. A beam input budget of 2.6 ns
 therefore means data at the pin 2.6 ns after that reference arrival. The
-reference arrivals and the range of the block's insertion delay on run 32
-are listed below. They were measured on the flat netlists of both levels
+reference arrivals on run 36 (the same as on run 32) and the range of the
+block's insertion delay on run 32 are listed below. They were measured on the flat netlists of both levels
 with their extracted parasitics, from the clock pin with the pin undriven,
 early and late with the 5% derate. The range runs from the earliest early
 arrival to the latest late arrival over the clock pins of every flop and
@@ -134,7 +137,7 @@ The chip must take the ``clk`` insertion delay from the table above, not
 from the models.
 
 The top's ECO rounds trim the four partition clock pins towards each
-other. Run 32's clock report at slow, with the clock pin driven by the SDC's
+other. Run 36's clock report at slow, with the clock pin driven by the SDC's
 driving cell, gives late arrivals of 2.704 to 2.856 ns at the top's flops
 on ``clk`` and 1.452 to 1.465 ns at the partition clock pins. The partition
 pins are therefore 0.013 ns apart at slow, and 0.023 ns at fast, inside the
@@ -208,7 +211,7 @@ The static IR-drop limit of 2% per rail is counted from those crossing
 points, so the chip's own drop down to them is outside it. The block shares
 the limit as 1.2% inside a partition and 0.8% at the top, and its analysis
 assumes TopMetal2 straps 10 um wide, ``VDD`` and ``VSS`` in turn, 200 um
-apart for one net. The drops measured on run 32 are listed below.
+apart for one net. The drops measured on run 36 are listed below.
 
 ==========  ========  ======  ==================  =========================
 Level       Rail      Limit   Sign-off, workload  Own script, activity 0.2
@@ -230,7 +233,7 @@ The block has eleven scan chains, ``scan_in[k]`` to ``scan_out[k]`` on the
 west edge. ``scan_en`` and ``test_mode`` are held at 1 in ``shift`` and at 0
 in ``func``. Both clocks shift at 25 MHz from their own pins, and each scan
 port has 25% of the shift period as its budget. The chains are listed below,
-with their lengths from run 32's scan shift simulation.
+with their lengths from run 36's scan shift simulation.
 
 =============  ========================  ============  ======
 Chains         Registers                 Clock         Flops
@@ -277,7 +280,7 @@ TopMetal1 everywhere except around the supply pins. It carries every
 TopMetal1 strap of the block as a supply pin, the partitions' straps
 included, so that the chip's TopMetal2 straps can land over the partitions
 as well as over the strip. No halo was derived for the chip. The block's
-own cells stay at least 14.24 um inside the outline on run 32, while its
+own cells stay at least 14.24 um inside the outline on run 36, while its
 pins and its supply straps reach the edge.
 
 8. Timing model
@@ -291,7 +294,7 @@ every output, and the clock tree path of each clock. ``scan_en`` and
 ``shift`` models differ from the ``func`` models only at the reset pins,
 because in ``test_mode`` the resets reach every flop. The scan ports' arcs
 are the same in both, and every other figure of the two agrees within
-0.001 ns on run 32.
+0.001 ns on runs 32 and 36.
 
 Each model is a pair of libraries of one cell at each corner. The pair is
 listed below for ``func``. The ``shift`` pair carries ``_shift`` after the
@@ -350,7 +353,7 @@ without timing.
 the flat timing of the routed block under the same port budgets, at setup
 and hold, at either level. It reads the early library beside a model for
 min analysis, and fails when the model is more optimistic than the flat
-figure by more than 0.05 ns. Its results on run 32 in ``func`` are listed
+figure by more than 0.05 ns. Its results on run 36 in ``func`` are listed
 below, as the largest difference of model less flat over the judged port
 checks (ns). The flow's views are the models before the correction.
 
@@ -370,10 +373,10 @@ Block                   fast         flow's views    1,132      252             
 Block                   fast         hand-off        1,132      0               +0.014
 ======================  ===========  ==============  =========  ==============  ===============
 
-On run 32 the hand-off models agree with the flat timing at every judged
+On run 36 the hand-off models agree with the flat timing at every judged
 port check of both levels and at every corner, from 0.031 ns pessimistic to
 0.032 ns optimistic (setup and hold of the block's ``scan_in[4]`` at slow).
-The ``shift`` models of both levels, the partition's now among them, were
+The ``shift`` models of both levels were
 checked in the same way at the three corners, with 0 faults and the same
 extremes as in ``func``. The chip can therefore use the models without
 added margin at the data, ring and scan ports, as long as it reads both
@@ -428,8 +431,8 @@ SRAM Liberty of the flow platform, 256x64     sign-off                          
 
 Each timing model names its standard-cell revision in its ``comment``. The
 flow platform's 256x64 copy differs from the kit's only in the unit of one
-``max_capacitance``. The older standard-cell copy reads faster. On run 32's
-partition netlist and extraction, the worst setup slack at slow is 0.183 ns
+``max_capacitance``. The older standard-cell copy reads faster. On the
+partition netlist of runs 32 and 36 and extraction, the worst setup slack at slow is 0.183 ns
 with it and 0.096 ns with the kit's, so the flow's figure is the lower of
 the two. The SRAM fast views are characterised at -55 C, the cells at
 -40 C.

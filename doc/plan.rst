@@ -785,17 +785,21 @@ The partition's tree stage takes out a delay buffer on its latest branch
 while that branch lies within 0.07 ns of the window's edge, so that the
 drift from estimates to extraction keeps it inside (runs/r34, section 4).
 
-The release 1.2 build, run 32 (commit 26a135e, runs/r35), runs revision 3
-unchanged. Its final partition leaves none of the 200 paths outside 5%
-(0.9529 to 1.0399), and no stage of either level, less its margin, reads
-above the routed database before the ECO rounds (partition -0.203 ns, top
--0.399 ns). Both results are met on that build. The lowest paths are still
-configuration read-back paths, whose coupling the layer RC does not hold,
-and the clock's layer-RC estimate is 3.2% short of its extraction on
-run 32 (2.2% on run 30)
-(runs/r34, section 5), so the path result has little margin on a new
-build. Every attempt, with its run, commit and figure, is listed in the
-Technology datasheet, section 7.
+The release 1.2 build, run 32 (commit 26a135e, runs/r35), and the release
+1.3 build, run 36 (commit acdd052, runs/r38), run revision 3 unchanged, and
+run 36's partition equals run 32's (netlist, views and abstract byte for
+byte, GDS and extraction in content). The final partition leaves
+none of the 200 paths outside 5% (0.9529 to 1.0414), and no stage of
+either level, less its margin, reads above the routed database before the
+ECO rounds (partition -0.203 ns, top -0.399 ns). Both results are met on
+both builds. The lowest paths are still configuration read-back paths,
+whose coupling the layer RC does not hold, and the clock's layer-RC
+estimate is 3.2% short of its extraction on runs 32 and 36 (2.2% on run
+30) (runs/r34, section 5), so the path result has little margin on a new
+build. Run 37 spaced both halves of each repeated read-back net at the pin
+window: the read-back paths came within 0.9667, but Farrow datapath paths
+went to 1.0490 (runs/r39). Every attempt, with its run, commit and figure,
+is listed in the Technology datasheet, section 7.
 
 12. Sizes and margins
 =====================

@@ -337,11 +337,15 @@ Run         Commit      Change                                              Path
 30          6ec08e8     revision 2, the release 1.1 build                   2 (0.9440-1.0401)
 31          --          clock nets at twice the minimum spacing, from run   2 (0.9708-1.0517)
                         30's tree
-32          26a135e     revision 3, the partition tree's latency-buffer     0 (0.9529-1.0399)
+32          26a135e     revision 3, the partition tree's latency-buffer     0 (0.9529-1.0414)
                         trim, the release 1.2 build
 33          --          configuration bus buffers 60 um north of the pin    1 (0.9472-1.0395)
                         window, spaced bus nets beyond them, from run 30's
                         tree
+36          acdd052     revision 3, the release 1.3 build; partition equal  0 (0.9529-1.0414)
+                        to run 32's
+37          --          run 33's window buffers with the rule on both       0 (0.9667-1.0490)
+                        halves of each repeated net, from run 32's tree
 ==========  ==========  ==================================================  ==================
 
 Stage margins against the routed database before the ECO rounds:
@@ -369,21 +373,34 @@ Run         Commit      Result
 32          26a135e     revision 3, the release 1.2 build; partition routed -0.203
                         ns, top routed -0.399 ns, no stage of either level
                         optimistic, the top's floorplan line judged (-0.569 ns)
+36          acdd052     revision 3, the release 1.3 build; as run 32 (the top's
+                        changes begin after its routed database)
 ==========  ==========  ===============================================================
 
-Both results are met on the release 1.2 build, run 32, with revision 3
-unchanged. The path result has little margin: the lowest paths are
-configuration read-back paths at 0.953 to 0.957, whose long nets run
-between neighbours on both adjacent tracks and extract more coupling than
-the layer RC holds. The clock's layer-RC estimate is short of its
-extraction at every partition sink, by 3.2% on average in run 32 and 2.2%
-in run 30 (runs/r34, section 5; runs/r35, section 3). Clock nets
-cannot take their own values in the flow's estimate, and spacing them
-(run 31) turned the error to +2.6% and put two multiplier paths above
-1.05. Buffers at the pin window with the bus nets spaced beyond them (run
-33) kept the rule on every net but left one read-back net of 186 um,
-split by its repeater into two halves under 100 um, at minimum spacing.
-Neither trial was taken into the release.
+Both results are met on the release 1.3 build, run 36, with revision 3
+unchanged, as they were on the release 1.2 build, run 32, whose partition
+run 36 repeats (netlist, views and abstract byte for byte, GDS and
+extraction in content). The path result has little margin: the
+lowest paths are configuration read-back paths at 0.953 to 0.957, whose
+long nets run between neighbours on both adjacent tracks and extract more
+coupling than the layer RC holds. The upper end, 1.0414, is a Farrow
+datapath path whose layer RC reads longer than its extraction (the record
+of run 32 gave 1.0399, the second highest). The clock's layer-RC estimate
+is short of its extraction at every partition sink, by 3.2% on average in
+runs 32 and 36 and 2.2% in run 30 (runs/r34, section 5; runs/r35, section
+3). Clock nets cannot take their own values in the flow's estimate, and
+spacing them (run 31) turned the error to +2.6% and put two multiplier
+paths above 1.05. Buffers at the pin window with the bus nets spaced
+beyond them (run 33) kept the rule on every net but left one read-back net
+of 186 um, split by its repeater into two halves under 100 um, at minimum
+spacing. With the rule on both halves (run 37) no path was outside, and
+the read-back paths rose to 0.9667 and above, but the seven Farrow
+``w1_ii`` paths rose from an average of 1.0305 to 1.0433 and the highest
+reached 1.0490, so the smallest distance to the limit fell from 0.003 to
+0.001 (runs/r39). In the final databases of runs 30 to 37 the 200 ratios
+spread over 0.081 to 0.096 of the 0.10 that the limit allows, so a single
+value per layer can hold both the bundled read-back nets and the sparser
+datapath only just. None of the three trials was taken into a release.
 
 8. Use on a new block
 =====================

@@ -574,6 +574,26 @@ figure that the run did not produce.
      - 0
      - ``-``
 
+   * - 36
+     - partition, make signoff at acdd052, release 1.3, equal to run 32's (runs/r38)
+     - final, signed off
+     - +0.203 (sign-off), +0.096 (flow)
+     - ``-``
+     - +0.083 worst (sign-off)
+     - 0
+     - 0
+     - 403,307 (sign-off)
+
+   * - 36
+     - top, same build (runs/r38)
+     - final, signed off
+     - +0.633 (sign-off), +0.383 (flow)
+     - ``-``
+     - +0.081 worst (sign-off)
+     - 0
+     - 0
+     - 225,978 (sign-off)
+
    * - 37
      - partition, run 33's window buffers with the rule on both halves of each repeated net, from run 32's tree (runs/r39)
      - final, not signed off
@@ -660,5 +680,7 @@ The records are in the files of this folder, one a run or a pair of runs:
   the partition's pin window with the bus nets spaced beyond them.
 * ``r37_eco_rebuffer_runs.rst``: runs 34 and 35, the top's ECO rounds 2 to
   4 replayed on run 32's routed top without the router's route merge.
+* ``r38_release_build.rst``: run 36, the release 1.3 build by ``make
+  signoff`` from a clean clone, ``make handoff`` and the release runs.
 * ``r39_window_rule_halves.rst``: run 37, the pin window buffers with the
   spacing rule on both halves of each repeated bus net.

@@ -18,7 +18,7 @@ element_partition,wire_length_um,1.25783e+06
 mistassini_dbf,bench_latency_cycles,22
 mistassini_dbf,bench_latency_spread_cycles,0
 mistassini_dbf,bench_sample_interval_cycles,8
-mistassini_dbf,cell_area_um2,225693
+mistassini_dbf,cell_area_um2,225978
 mistassini_dbf,core_area_um2,5.27186e+06
 mistassini_dbf,die_area_um2,5.41896e+06
 mistassini_dbf,excepted_endpoints,3590
@@ -26,8 +26,8 @@ mistassini_dbf,exceptions,9
 mistassini_dbf,hold_slack_ns,0.081351
 mistassini_dbf,max_delays_ns,42
 mistassini_dbf,period_ns,7.407
-mistassini_dbf,power_mw,57.7538
-mistassini_dbf,setup_slack_ns,0.549362
+mistassini_dbf,power_mw,57.7539
+mistassini_dbf,setup_slack_ns,0.633191
 mistassini_dbf,synth_cells,6915
 mistassini_dbf,timed_endpoints,10024
-mistassini_dbf,wire_length_um,1.87581e+06
+mistassini_dbf,wire_length_um,1.87607e+06

@@ -12,68 +12,79 @@ gain-table predistorter with two 256x32 two-port SRAMs. The top level
 the update engine that corrects the gain tables while traffic runs, and the
 block's node of the chip's register ring.
 
-![Routed block without fill, run 32: four partitions (green) over the top's strip, capture SRAMs (orange), standard cells (blue)](runs/layout_mistassini_dbf.png)
+![Routed block without fill, run 36: four partitions (green) over the top's strip, capture SRAMs (orange), standard cells (blue)](runs/layout_mistassini_dbf.png)
 
 ## State
 
-Release 1.2 is commit 26a135e, built as run 32 by `make signoff THREADS=8`
-from a fresh clone with an empty build folder, in one pass of 2 hours 3
-minutes (runs/r35). Both levels pass the `signoff` command, `SIGNOFF PASS
+Release 1.3 is commit acdd052, built as run 36 by `make signoff THREADS=8`
+from a fresh clone with an empty build folder, in one pass of 2 hours 14
+minutes (runs/r38). Both levels pass the `signoff` command, `SIGNOFF PASS
 element_partition: 29 passed` and `SIGNOFF PASS mistassini_dbf: 30
 passed`, and so do flat timing with the kit's Liberty and every own script,
 the technology set-up's two results included. `make signoff` ended with
-`make signoff: every step passed`, so the block is signed off on this
-build:
+`make signoff: ECO rounds repeated with sizing alone after a fault: none`
+and `make signoff: every step passed`, so the block is signed off on this
+build, and no step of it depended on repeating a round that stopped:
 
+- the top's ECO rounds now take rebuffer runs out by their connections,
+  so rounds 2, 3 and 4 ran in full where release 1.2 had to repeat them
+  (runs/r37); the top's final WNS is +0.383 ns against +0.298 ns.
 - the path correlation leaves none of the 200 worst partition paths
-  outside 5% (0.9529 to 1.0399). The lowest paths are still configuration
+  outside 5% (0.9529 to 1.0414). The lowest paths are still configuration
   read-back paths, 0.003 inside the limit.
 - no stage of either level, less its margin, reads more optimistic than the
   routed database before the ECO rounds (partition -0.203 ns, top -0.399
-  ns). The top's floorplan line is now measured and judged.
+  ns). The top's floorplan line is measured and judged.
 
-On the same build `make handoff` wrote the 42 hand-off files with the
-top's GDS filled and the partition's shift models, and `signoff run
---release` passes at each level (`SIGNOFF PASS element_partition: 30
-passed`, `SIGNOFF PASS mistassini_dbf: 31 passed`), after a run of
-each with `--record` wrote their figures to `runs/signoff.csv`. Sign-off's DRC of the
-filled GDS with the kit's density rules fails only TM2.c, the TopMetal2
-density, which belongs to the chip (`signoff/pending`).
+The partition came out of this build equal to release 1.2's (netlist,
+views and abstract byte for byte, extraction equal but for its date, GDS
+equal by KLayout's layout comparison), so
+every partition figure is that of runs 32 and 36 alike; only the top
+changed, from its second ECO round on.
+
+On the same build `make handoff` wrote the hand-off files with the top's
+GDS filled, and `signoff run --release` passes at each level
+(`SIGNOFF PASS element_partition: 30 passed`, `SIGNOFF PASS
+mistassini_dbf: 31 passed`), after a run of each with `--record` wrote
+their figures to `runs/signoff.csv`. Sign-off's DRC of the filled GDS with
+the kit's density and extra rules fails only TM2.c, the TopMetal2 density, which
+belongs to the chip (`signoff/pending`).
 
 The set-up used is revision 3 (frozen at commit 5ba4359, technology
-datasheet, sections 1 and 6), unchanged. It changes only the floorplan and
-placement margins (2.0 and 0.7 ns). Release 1.1 is commit 6ec08e8 (run 30,
-runs/r31) and release 1.0 is commit 3debb81 (run 22, runs/r21). RTL is
-frozen (commit 898affe with three later update-engine changes, plan 12.4).
-Every figure below comes from run 32 at commit 26a135e; the commits after
-it change only documents and records.
+datasheet, sections 1 and 6), unchanged. Release 1.2 is commit 26a135e
+(run 32, runs/r35), release 1.1 is commit 6ec08e8 (run 30, runs/r31) and
+release 1.0 is commit 3debb81 (run 22, runs/r21). RTL is frozen (commit
+898affe with three later update-engine changes, plan 12.4). Every figure
+below comes from run 36 at commit acdd052; the commits after it change only
+documents, records and the filled variant's sign-off configuration, which
+now runs the kit's extra rules.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
-| Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, sign-off run 32 | met |
-| Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, sign-off run 32 | met |
+| Throughput: one sample per beam every 8 cycles | 8 cycles | bench `workload`, sign-off run 36 | met |
+| Latency at most 26 cycles, identical for all 16 elements | 22 cycles, spread 0 | bench `workload`, sign-off run 36 | met |
 | Bit-exact against the reference model | every bench run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` | met |
 | Line and branch coverage 90% | partition 100% and 99.0%, top 99.5% and 98.0% | sign-off `coverage` | met |
 | Mutants 85% | partition 29 of 30 (control 20 of 20), top 28 of 30 (control 20 of 20); survivors named in plan 13 | sign-off `mutants` | met |
 | Cells: 18,000 per partition, 13,000 at the top | 21,303 and 6,915 synthesized cells | sign-off `size` | recorded |
-| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | partition +0.203 ns, top +0.549 ns (through the partition view) | sign-off `slack` | met |
+| 135 MHz at slow with 5% OCV and 0.22 ns uncertainty | partition +0.203 ns, top +0.633 ns (through the partition view) | sign-off `slack` | met |
 | Hold at slow and fast, 50 ps uncertainty, both modes | partition +0.083 ns, top +0.081 ns | sign-off `slack` | met |
 | Ring 20 MHz and scan shift 25 MHz | met at both levels | sign-off `slack` | met |
 | Port budgets and skew at port registers | pass at both levels | sign-off `constrained`, `clocks` | met |
 | Slew, capacitance, fanout | 0 pins over at both levels | sign-off `electrical` | met |
-| DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` | met |
+| DRC and LVS with the kit's decks | 0 DRC markers and LVS clean at both levels (the top's unfilled GDS without the kit's extra rules, as at a release; its filled GDS with them, see below) | sign-off `drc`, `lvs` | met |
 | Routing, antennas | 0 router violations and 0 antenna nets at both levels; the top judged with the partition's pin antenna data, every partition input but `clk` with its own diode | sign-off `routing`, `antenna` | met |
 | Outline about 3:2, long edge south, at most 5,419,000 um2 | 2840.96 x 1907.44 um (1.49:1), 5,418,961 um2 | floorplan, sign-off `goals` | met |
 | Partitions at 52% utilization, at most 1,026,100 um2 | 52.0% at floorplan (396 rows), 56.1% placed; 680.64 x 1507.44 um, 1,026,024 um2 | target check, sign-off `goals` | met |
 | Channels at most 30 um, pin sides and order, layers | 407 targets at the partition and 596 at the top, 0 missed | `scripts/check_targets.tcl` | met |
 | Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.031%, top 0.052%; own script at activity 0.2: partition 0.111%, top 0.278% | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
-| Flat timing across the hierarchy, kit's Liberty | setup +0.107 ns at slow, hold +0.058 ns at fast; worst boundary paths +1.436 and +0.160 ns; each copy's clk insertion within 0.038 ns (slow) and 0.017 ns (fast) of the partition's view and of the hand-off models and their early copies (rerun after `make handoff`), 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
+| Flat timing across the hierarchy, kit's Liberty | setup +0.107 ns at slow, hold +0.058 ns at fast; worst boundary paths +1.512 and +0.160 ns; each copy's clk insertion within 0.038 ns (slow) and 0.017 ns (fast) of the partition's view and of the hand-off models and their early copies (rerun after `make handoff`), 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
 | Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.393 ns at slow and 0.623 ns at fast, 0 of 2,306 sinks outside +-0.15 ns (latest sink 0.035 ns inside at slow); top partition pins 0.013 ns apart at slow and 0.023 ns at fast, pin slew at most 0.039 ns, pin insertion 1.458 ns, 0 of 1,127 sinks outside | `scripts/clock_report.tcl` | met |
-| Technology set-up: RC within 5% on 200 paths | 0 of 200 outside (0.9529 to 1.0399), lowest `u_config.register_rdata[5]`; earlier builds: run 20 15 of 200, runs 22 and 24 1, runs 25 to 30 2; trials: clock nets spaced (run 31) 2, configuration buffers at the pin window (run 33) 1 | `scripts/correlate_setup.tcl` | met |
+| Technology set-up: RC within 5% on 200 paths | 0 of 200 outside (0.9529 to 1.0414), lowest `u_config.register_rdata[5]`; earlier builds: run 20 15 of 200, runs 22 and 24 1, runs 25 to 30 2; trials: clock nets spaced (run 31) 2, configuration buffers at the pin window (run 33) 1, the same with the rule on both halves of each repeated net (run 37) 0 (0.9667 to 1.0490, upper end 0.001 inside) | `scripts/correlate_setup.tcl` | met |
 | Technology set-up: no stage margin optimistic | against the routed database before the ECO rounds (partition -0.203 ns, top -0.399 ns) every stage of both levels holds, the top's floorplan line included; smallest guards 0.099 ns (partition) and 0.062 ns (top) | `scripts/correlate_setup.tcl` | met |
-| Hand-off timing models against flat timing, 0.05 ns | 0 faults on run 32's hand-off models at slow, typical and fast, in `func` and in `shift`, at both levels (the partition's shift models are new in release 1.2); model less flat from -0.031 to +0.032 ns (integration notes, section 8) | `scripts/model_check.tcl` | met |
-| Hand-off GDS with fill, kit's density rules | every density rule passes but TM2.c (TopMetal2 is the chip's); TopMetal1 27.16%, Metal1 47.18%, Metal2 36.56%, Activ 35.56% by the fill's own count (run 30: TopMetal1 20.51% failed TM1.c) | sign-off `drc` on the filled variant of the top's configuration (`-D variant=filled`) | met but TM2.c, which only the chip can meet; listed in `signoff/pending` |
+| Hand-off timing models against flat timing, 0.05 ns | 0 faults on run 36's hand-off models at slow, typical and fast, in `func` and in `shift`, at both levels; model less flat from -0.031 to +0.032 ns (integration notes, section 8); the planted-fault test sees its three faults in the partition's shift models as in the block's | `scripts/model_check.tcl` | met |
+| Hand-off GDS with fill, kit's density rules | every rule of the kit's deck, its density and extra rules included (862 rules and density), passes but TM2.c (TopMetal2 is the chip's); TopMetal1 27.16%, Metal1 47.18%, Metal2 36.56%, Activ 35.56% by the fill's own count (run 30: TopMetal1 20.51% failed TM1.c) | sign-off `drc` on the filled variant of the top's configuration (`-D variant=filled`) | met but TM2.c, which only the chip can meet; listed in `signoff/pending` |
 | Design review R1 to R16 | each with its test or run in `doc/design_review.rst` | bench, runs | R1 to R5 and R9 to R16 met in the bench; R6 to R8 met at both levels (run 14: grid checks, rotated SRAM route and DRC, SRAM hold at slow and fast) |
 
 Sign-off times the standard cells with the flow platform's copy of the
@@ -84,35 +95,35 @@ sign-off figures are in `runs/signoff.csv`, and every run is listed in
 
 ## Open
 
-- The top's ECO rounds 2, 3 and 4 stopped at the flow's removal of
-  rebuffer chains, inside the incremental global route (`GRT-0013`, a net
-  missing from the router's structures), and were repeated with sizing and
-  pin swaps alone, as the flow does for a round that stops. Skipping the
-  resizer's buffer removal ended the fault of run 30's third round
-  (signal 11 under `UnbufferMove`), but the release build still depends on
-  the repeat of a stopped round (runs/r35, section 4).
 - The path correlation passes with little margin: its lowest paths, the
   configuration read-back, lie 0.003 inside 5%, and the clock's layer-RC
-  estimate is 3.2% short of extraction on run 32's partition sinks
-  (2.2% on run 30). Clock nets cannot take their
-  own values in OpenROAD's estimate; spacing them (run 31) and buffering
-  the bus at the pin window (run 33) were tried and not taken (runs/r34,
-  runs/r36).
+  estimate is 3.2% short of extraction on the partition's sinks (runs 32
+  and 36; 2.2% on run 30). Clock nets cannot take their own values in
+  OpenROAD's estimate. Spacing the clock nets (run 31), buffering the bus
+  at the pin window (run 33) and the same with the rule on both halves of
+  each repeated net (run 37) were tried and not taken: run 37 lifts the
+  lower end to 0.9667 but brings the Farrow datapath's upper end to 1.0490,
+  0.001 inside (runs/r34, runs/r36, runs/r39). One value per layer holds
+  both ends only just.
+- Should an ECO round stop again, the flow still repeats it with sizing
+  and pin swaps alone, and `make signoff` names the repeated rounds; the
+  cause of run 32's `GRT-0013` inside the router was not found, only
+  avoided (runs/r37).
 - The placement margin's guard at the top is 0.151 ns on this build but
   was derived with 0.039 ns on run 30. The placement wire estimate reads
   short nets 25 to 36% low at both levels; a refit on path delays was not
   made (runs/r34, section 1).
 - Hand-off fill density: TM2.c (TopMetal2, 0% against 25%) can only be
-  met at the chip, which owns TopMetal2. The kit's filler width and spacing
-  rules belong to its extra deck, which sign-off leaves out above 10,000
-  cells, so they are not judged (`signoff/pending`).
+  met at the chip, which owns TopMetal2 (`signoff/pending`). The filled
+  variant now runs the kit's extra rules too, the filler width and spacing
+  rules among them, and they pass (runs/r38, section 5).
 
 ## Hand-off
 
 `make handoff` writes the views that chip integration needs into
 `build/handoff`, from the final databases: GDS (the top's with metal and
-Activ fill from `flow/fill.py`, judged against the kit's density rules in
-runs/r35 and `signoff/pending`), LEF abstract with pin
+Activ fill from `flow/fill.py`, judged against the kit's density and extra rules in
+runs/r38 and `signoff/pending`), LEF abstract with pin
 antenna data, Liberty timing models at slow, typical and fast in `func`
 (each with the on-chip variation and an early copy for min analysis) and in
 `shift` for both levels, SPEF per corner, netlists with and without power, and
