@@ -16,7 +16,7 @@ SG13G2. ``tech/build_setup.tcl`` builds it from the installed PDK
 runs it without reading any design file. It restricts the kit and never
 edits the kit's rules. The current revision, the third, is frozen at commit
 5ba4359 and changes only the floorplan and placement margins (section 6).
-The release 1.2 build runs it unchanged. The second revision was frozen at
+The release 1.2 and 1.3 builds (runs 32 and 36) run it unchanged. The second revision was frozen at
 commit cd6d960 and served runs 25 to 30, the first at commit 87bb1f0 for
 runs 14 to 24.
 
