@@ -194,6 +194,9 @@ own with ``--record`` (sign-off refuses to record in a release run), and
   SIGNOFF PASS mistassini_dbf: 31 passed; not applicable: frozen, rebuilt, faults
 
 The first two lines are the record runs, the last two the release runs.
+CI (``.ci/run`` under ``env -i`` with an empty home) passed 9 of 9 on a
+clone of commit 71eb71c, which holds the recorded figures.
+
 The recorded top figures moved from run 32's: setup slack 0.549 to 0.633
 ns, cell area 225,693 to 225,978 um2, wire length 1,875,810 to 1,876,070 um.
 

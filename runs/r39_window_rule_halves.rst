@@ -7,9 +7,10 @@
 Run 37: pin window buffers, spacing rule on both halves of a long net
 =====================================================================
 
-Run 37 is a trial on the element partition and is not merged. It carries
-run 33's configuration bus buffers north of the pin window (runs/r36) onto
-commit acdd052, with one change: when a long window net gets its bus
+Run 37 is a trial on the element partition and is not merged (local
+branch ``window2``, commit 4c61b0e). It carries run 33's configuration bus
+buffers north of the pin window (runs/r36) onto commit acdd052, with one
+change: when a long window net gets its bus
 repeater before the first route, both halves take the double-spacing rule,
 whatever their own length. Run 33 had left ``cfg_rdata[17]``'s 185.7 um net
 split into halves of 89.3 and 94.8 um, neither over the 100 um at which a
