@@ -280,12 +280,53 @@ Local address    Name              Acc   Reset    Fields
 0x010 + s        MU_ACTIVE[s]      R     0        active copy
 0x018 + s        WEIGHT_ACTIVE[s]  R     0        active copy
 0x020            CONTROL           R/W   0        0 PD_ENABLE
+0x021            CLIP              R/W1C 0        3:0 CLIP[e], output saturation of local element e
 0x100 + i        TAP0[i]           R/W   none     tap-0 table entry i = {element, index}
 0x200 + i        TAP1[i]           R/W   none     tap-1 table entry
 ===============  ================  ====  =======  ===================================================
 
 Pair ``s`` is element ``s/2`` (rounded down) and beam ``s mod 2``. Table
 contents are undefined after power-up and kept through reset.
+
+4.4 Output clipping flags
+-------------------------
+
+CLIP records that an element's output was limited. ``CLIP[e]`` is set at the
+``clk`` edge at which the element output registers load a sample of local
+element ``e`` whose I or Q the output saturation changed, that is, whose value
+before saturation was above 8191 or below -8192. All four elements of a
+partition load at the same edge, so one sample can set several bits at once.
+A set bit stays set until it is cleared. An array controller reads the flags
+to lower the weights or the gains of the element.
+
+A write clears each bit that is 1 in the write data and leaves each bit that
+is 0. When a bit is set and cleared at the same edge, it stays set, so that no
+event is lost. Bits 31 to 4 read 0 and ignore writes. Register accesses are
+taken at the edge at which the partition samples ``cfg_valid`` (5.2), with the
+outcomes below.
+
+======================================================  =============================================
+Case                                                    Outcome
+======================================================  =============================================
+read at the edge that sets a bit                        that bit reads 0; a later read returns 1
+write 1 to a bit at the edge that sets it               the bit is 1 after the edge
+write 1 to a set bit, no saturation at that edge        the bit is 0 after the edge
+write 0 to a set bit                                    the bit stays 1
+first access after ``rst_n`` ends                       a read returns 0; a clear leaves 0
+``rst_n`` asserted, flags set                           every bit is 0 from the assertion on
+``ring_rst_n`` alone asserted, flags set                the flags keep their values
+PD_ENABLE at 0                                          no bit is set; bits already set stay set
+======================================================  =============================================
+
+With PD_ENABLE at 0 the output is the beam sum, which lies within the 14-bit
+range already, so the output saturation never changes it. The beam sum's own
+saturation is not recorded. With 12-bit operands and weights down to 0x800,
+each beam's weighted value lies in -4095 to 4095 on I and -4094 to 4096 on Q,
+so the sum of two beams exceeds the 14-bit range only as Q at +8192 (both beams
+at -2048 on I and Q, both weight parts 0x800, mu 0). A flag for it could never
+be set on I or on negative Q. CLIP of partition ``p`` is at ring address
+0x1000 + 0x400 p + 0x021, and element ``e`` of partition ``p`` is block element
+``4p + e``.
 
 5. Configuration bus
 ====================
