@@ -179,3 +179,81 @@ that covers it. A test named here is a run of the top-level testbench
        decided from that sample at byte 8 (specification, section 6).
      - ``reset_main``: ``rst_n`` falling at steps across bytes 6 to 8 of a
        table write; NOT_READY never with a write, ACCEPTED always with one.
+
+3. Review of the first change after release
+===========================================
+
+The change of release 1.4, the output clipping flags (specification, section
+3.10), was reviewed against the requirements, its plan and the released
+design: the interface, the plan, the RTL of the beam combiner, predistorter
+and partition configuration, the flow and the Makefile, and the sign-off's
+rules for frozen layouts and equivalence. Its findings are listed below in
+the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With 12-bit operands and weights down to 0x800, the two-beam sum leaves
+       the 14-bit range only as Q at +8192. A flag for the beam sum would be
+       dead logic on I and on negative Q, and its mutants would survive.
+     - serious
+     - CLIP records the output saturation only, and the specification says
+       why the beam sum's is not recorded (section 3.10; interface
+       specification, section 4.4).
+     - ``clip``: each end on I and on Q at the output, on four elements; the
+       beam sum's mutant stays covered by ``extremes`` (section 13.2, top 7).
+   * - E2
+     - The top's stages from scan on hash the partition's views. An ECO that
+       writes its views there runs the top again from scan, which moves its
+       placement and tree, and the top's frozen check fails.
+     - serious
+     - Base and ECO in folders of their own. The top's final database is the
+       base's, and its sign-off, views and hand-off read the ECO's partition.
+       The set-up's correlation is judged on the base and reported on the ECO.
+     - Top sign-off with ``[frozen]`` keeping netlist, placement, clock tree,
+       pins, pin order, outline and every routing layer.
+   * - E3
+     - The tree's leaves hold up to eight sinks, the fanout limit, and the
+       output registers' leaves are gated by ``hold_done``. A flag there would
+       miss a clear in seven cycles of eight.
+     - serious
+     - Flags on the ungated ``clk`` with an enable, on a leaf with room inside
+       the sink window, or on a new leaf buffer listed by name in the frozen
+       check's exceptions.
+     - ``clip_edges`` of the partition bench: a clear in each of the eight
+       slots; clock report and electrical checks after the ECO.
+   * - E4
+     - Flags off the scan chains break full scan unseen by the target check.
+       The new chain hops and the new paths from ``cfg_addr`` and
+       ``cfg_wdata`` start with little hold slack at the fast corner.
+     - serious
+     - The flags are scan flops stitched into the nearest chain. The ECO stage
+       repairs setup, hold in ``func`` and ``shift``, and the design rules on
+       its own nets, and lists every cell that it adds.
+     - Scan shift simulation of every chain; sign-off hold in both modes.
+   * - E5
+     - No netlist, view or GDS checksum of run 36 is committed, so a clean
+       checkout cannot tell whether the rebuilt base is the released layout.
+     - serious
+     - A committed record of the release build's checksums and per-layer GDS
+       shape digests, compared with the rebuilt base in every ``make signoff``
+       (``scripts/release_record.py``).
+     - The comparison in the release build's log; the record's own
+       bad-input test (``scripts/release_record_bad.sh``).
+   * - E6
+     - After ``rst_n`` rises, the ring side's ready flag needs two ``ring_clk``
+       edges, so the top's first bus access comes about 20 ``clk`` cycles
+       later. A clear ahead of the read would also hide a flag that survives
+       reset.
+     - minor
+     - The partition bench reads at the first edge after its reset
+       synchronizer releases, then clears, then reads. The top bench's first
+       access after ``rst_n`` is a read.
+     - ``clip_edges`` of the partition bench and ``clip`` of the top bench.

@@ -277,6 +277,28 @@ takes the cycle that the second Horner step had at degree 2. Four cycles
 remain. A stage added to one path is added in every partition and every
 broadcast path.
 
+3.10 Output clipping flags
+--------------------------
+
+Release 1.4 adds CLIP (interface specification, section 4.4), one flag per
+local element in the partition's configuration registers. At the edge at
+which the holding registers pass to the output registers (E22,
+``hold_done``), the predistorter raises ``clip_set[e]`` when the 18-bit held
+I or Q of element ``e`` lies above 8191 or below -8192, that is, when the
+saturation to 14 bits changes it. Each flag is a register on the ungated
+``clk`` with an enable, loaded at every edge with
+``clip_set | (flag & ~clear)``, where ``clear`` is a write to local address
+0x021 with that bit at 1. The output registers' clock is gated by
+``hold_done``, so a flag there would miss a clear in seven cycles of eight,
+and a clear at the setting edge would win. The read-back word at 0x021 holds
+the four flags in bits 3 to 0, and a read takes them as they were before the
+edge at which it is taken.
+
+The beam combiner's own saturation is not flagged. Each beam's weighted value
+lies in -4095 to 4095 on I and -4094 to 4096 on Q, so the sum of two beams
+leaves the 14-bit range only as Q at +8192. A flag for it could be set on
+positive Q alone, and the mutants of its other three cases would survive.
+
 4. Shared operands and configuration timing
 ===========================================
 

@@ -435,6 +435,9 @@ proc clock_loads {net} {
   return $loads
 }
 
+# Arrivals on placement estimates throughout, so that the reference and
+# each trial are taken alike
+estimate_parasitics -placement
 set arrivals {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   if {[get_name [[$pin instance] cell]] in [concat $clock_gate_cell $sram_macros]} continue
@@ -463,44 +466,86 @@ foreach inst [$block getInsts] {
   lappend leaves [list $inst [expr {$max_fanout - [llength $loads]}]]
 }
 
-set reach_leaf [ord::microns_to_dbu 60.0]
+# A hook-up is tried on placement estimates and kept when the flag's clock
+# and the leaf's other sinks stay 0.03 ns inside the window. A new leaf
+# buffer beside the flop, driven from an ungated leaf's own input, is the
+# fallback: it is listed, and its size is the one that puts the flag
+# nearest the reference (a buf_16 with three loads was 0.2 ns early).
+proc clock_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc hookup_inside {flop leaf} {
+  global reference clock_window
+  estimate_parasitics -placement
+  foreach iterm [concat [list [$flop findITerm CLK]] [clock_loads [[$leaf findITerm X] getNet]]] {
+    if {abs([clock_arrival $iterm] - $reference) > $clock_window - 0.03} { return 0 }
+  }
+  return 1
+}
+
+# A new leaf aims 0.08 ns late. The clear of a flag starts at the
+# configuration inputs, 3.0 ns into the cycle, and the placement estimate
+# read run 38's clear paths 0.39 ns better than the extraction, so the flags
+# take useful skew that the window leaves room for.
+set clock_late_target 0.08
+set reach_leaf [ord::microns_to_dbu 200.0]
 set new_leaves {}
 set clock_hookups {}
 foreach flop $new_flops {
-  set best ""
+  set candidates {}
   foreach entry $leaves {
     lassign $entry leaf room
     if {$room < 1} continue
     set gap [distance [centre_of $leaf] [centre_of $flop]]
-    if {$gap > $reach_leaf} continue
-    if {$best eq "" || $gap < [lindex $best 1]} { set best [list $leaf $gap] }
+    if {$gap <= $reach_leaf} { lappend candidates [list $leaf $gap] }
   }
-  if {$best eq ""} {
-    # No leaf with room in reach: a new leaf buffer beside the flop,
-    # driven from the nearest ungated leaf's own input.
-    set nearest ""
-    foreach entry $leaves {
-      set leaf [lindex $entry 0]
-      set gap [distance [centre_of $leaf] [centre_of $flop]]
-      if {$nearest eq "" || $gap < [lindex $nearest 1]} { set nearest [list $leaf $gap] }
+  set chosen ""
+  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 7] {
+    set leaf [lindex $candidate 0]
+    [$flop findITerm CLK] connect [[$leaf findITerm X] getNet]
+    if {[hookup_inside $flop $leaf]} {
+      set chosen $leaf
+      break
     }
-    if {$nearest eq ""} { error "eco_functional: no ungated clock leaf inside the sink window" }
-    set model [lindex $nearest 0]
-    set name eco_clkbuf_leaf_[llength $new_leaves]
-    set leaf [odb::dbInst_create $block [$model getMaster] $name]
-    [$leaf findITerm A] connect [[$model findITerm A] getNet]
-    [$leaf findITerm X] connect [odb::dbNet_create $block ${name}_net]
-    $leaf setLocation {*}[$flop getLocation]
-    $leaf setPlacementStatus PLACED
-    lappend new_cells $leaf
-    lappend new_leaves $leaf
-    lappend leaves [list $leaf $max_fanout]
-    set best [list $leaf 0]
+    [$flop findITerm CLK] disconnect
   }
-  set leaf [lindex $best 0]
-  [$flop findITerm CLK] connect [[$leaf findITerm X] getNet]
-  lappend clock_hookups [list [$flop getName] [$leaf getName]]
-  set index [lsearch -exact [lmap entry $leaves {lindex $entry 0}] $leaf]
+  if {$chosen eq ""} {
+    set parents [lrange [lsort -integer -index 1 [lmap entry $leaves {list [lindex $entry 0] \
+      [distance [centre_of [lindex $entry 0]] [centre_of $flop]]}]] 0 2]
+    if {![llength $parents]} { error "eco_functional: no ungated clock leaf inside the sink window" }
+    set name eco_clkbuf_leaf_[llength $new_leaves]
+    set chosen [odb::dbInst_create $block [[lindex $parents 0 0] getMaster] $name]
+    [$chosen findITerm X] connect [odb::dbNet_create $block ${name}_net]
+    [$flop findITerm CLK] connect [[$chosen findITerm X] getNet]
+    $chosen setLocation {*}[$flop getLocation]
+    $chosen setPlacementStatus PLACED
+    set best ""
+    foreach parent $parents {
+      [$chosen findITerm A] connect [[[lindex $parent 0] findITerm A] getNet]
+      foreach size $clock_buffers {
+        $chosen swapMaster [$db findMaster $size]
+        estimate_parasitics -placement
+        set offset [expr {[clock_arrival [$flop findITerm CLK]] - $reference}]
+        set miss [expr {abs($offset - $clock_late_target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss [lindex $parent 0] $size $offset] }
+      }
+      [$chosen findITerm A] disconnect
+    }
+    lassign $best miss parent size offset
+    [$chosen findITerm A] connect [[$parent findITerm A] getNet]
+    $chosen swapMaster [$db findMaster $size]
+    if {abs($offset) > $clock_window - 0.03} {
+      error "eco_functional: new leaf for [$flop getName] lies [format %.3f $offset] ns from the reference"
+    }
+    lappend new_cells $chosen
+    lappend new_leaves $chosen
+    lappend leaves [list $chosen $max_fanout]
+  }
+  lappend clock_hookups [list [$flop getName] [$chosen getName] \
+    [format %.3f [expr {[clock_arrival [$flop findITerm CLK]] - $reference}]]]
+  puts "eco_functional: clock of [join [lindex $clock_hookups end] { from }] ns"
+  set index [lsearch -exact [lmap entry $leaves {lindex $entry 0}] $chosen]
   lset leaves $index 1 [expr {[lindex $leaves $index 1] - 1}]
 }
 
@@ -632,13 +677,14 @@ proc legalize_new {} {
 
 # Setup first, in two rounds, since legalization lengthens some of the
 # nets that the first round sized for. The margin covers the difference
-# between the estimates and the extraction that follows.
-foreach margin {0.3 0.2} {
+# between the estimates and the extraction that follows, 0.39 ns on the
+# flags' clear paths in run 38, which repaired to 0.2 ns.
+foreach margin {0.5 0.4} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffer_removal
-  if {$margin == 0.3} {
+  if {$margin == 0.5} {
     set movable {}
     foreach inst [$block getInsts] {
       if {![dict exists $masters [$inst getName]] && ![dict exists $is_fill [[$inst getMaster] getName]]} {
@@ -664,6 +710,17 @@ foreach blockage $held {
 check_placement -verbose
 estimate_parasitics -placement
 timing_row $summary "placed, estimated (func)"
+# Setup slack at each register that the change adds or alters
+proc change_endpoints {file} {
+  global patch_flops patch_changed
+  set handle [open $file w]
+  foreach entry [concat $patch_flops $patch_changed] {
+    set pin [get_pins "[lindex $entry 0]/D"]
+    puts $handle [format "%-44s %8.3f" [lindex $entry 0] [get_property $pin slack_max]]
+  }
+  close $handle
+}
+change_endpoints ${prefix}_endpoints_placed.txt
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
   report_checks -path_delay max -group_path_count 5 -digits 3 -fields {cap slew fanout} > ${prefix}_placed_paths.txt
   close $summary
@@ -676,7 +733,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
 # ============================================================================
 
 set after [net_signatures]
-set rerouted 0
+set rerouted_names [dict create]
 dict for {name items} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
   set net [$block findNet $name]
@@ -684,7 +741,7 @@ dict for {name items} $after {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  dict set rerouted_names $name 1
   set iterms [$net getITerms]
   if {[llength $iterms]} {
     set iterm [lindex $iterms 0]
@@ -720,6 +777,98 @@ set antenna_nets 0
 regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 global_connect
 check_placement -verbose
+
+# ============================================================================
+# Repair on the route's extraction
+# ============================================================================
+
+# The placement estimate reads the flags' clear paths about 0.4 ns better
+# than the extraction (run 38), so the route is extracted with the rules
+# and scaling of the final stage (flow/final.tcl) and the change's own
+# endpoints are repaired on that, with released cells and nets held as
+# before. Only the nets that the round changes are routed again.
+proc extract_routed {dir} {
+  global corners slow_corner fast_corner rcx_rules
+  file mkdir $dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  foreach corner $corners {
+    set factor [expr {$corner eq $slow_corner ? 1.12 : ($corner eq $fast_corner ? 0.88 : 1.0)}]
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    write_spef $dir/$corner.spef
+  }
+}
+
+proc read_routed {mode dir} {
+  global corners
+  read_mode_sdc $mode
+  foreach corner $corners {
+    read_spef -corner $corner $dir/$corner.spef
+  }
+}
+
+set routed_rounds 0
+for {set round 1} {$round <= 2} {incr round} {
+  extract_routed $build/eco/spef_routed_$round
+  read_routed flow $build/eco/spef_routed_$round
+  timing_row $summary "routed, extracted $round (func)"
+  change_endpoints ${prefix}_endpoints_routed_$round.txt
+  set worst [tcl::mathfunc::min {*}[lmap entry [concat $patch_flops $patch_changed] {
+    get_property [get_pins "[lindex $entry 0]/D"] slack_max}]]
+  set hold_worst [lindex [timing_figures] 3]
+  if {($worst >= 0.1 && $hold_worst >= 0.0) || $round == 2} break
+  incr routed_rounds
+
+  set before_round [net_signatures]
+  grt::have_routes
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  foreach name $held_cells { [$block findInst $name] setDoNotTouch 1 }
+  foreach name $held_nets { [$block findNet $name] setDoNotTouch 1 }
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+  read_mode_sdc shift
+  repair_timing -hold -hold_margin $hold_margin
+  read_mode_sdc flow
+  set placed_new [legalize_new]
+  foreach name $held_cells { [$block findInst $name] setDoNotTouch 0 }
+  foreach name $held_nets { [$block findNet $name] setDoNotTouch 0 }
+
+  dict for {name items} [net_signatures] {
+    if {[dict exists $before_round $name] && [dict get $before_round $name] eq $items} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {![dict exists $before $name] || [dict get $before $name] ne $items} { dict set rerouted_names $name 1 }
+    set iterms [$net getITerms]
+    if {[llength $iterms]} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach inst $placed_new {
+    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+  tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
+  if {[regexp {Found (\d+) net violations} $antenna_log -> count] && $count > 0} {
+    remove_fillers
+    repair_antennas [lindex $antenna_cell 0] -iterations 1 -ratio_margin 10
+    detailed_placement
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_args
+  }
+  tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
+  set antenna_nets 0
+  regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
+  global_connect
+  check_placement -verbose
+}
+set rerouted [dict size $rerouted_names]
 
 write_db $build/7_eco.odb
 
@@ -774,6 +923,7 @@ puts $summary [format "%-34s %s" "scan flops stitched between" $stitched]
 puts $summary [format "%-34s %d" "router violations" $violations]
 puts $summary [format "%-34s %d" "antenna nets" $antenna_nets]
 puts $summary [format "%-34s %d" "antenna repair rounds" $rounds]
+puts $summary [format "%-34s %d" "repair rounds on the extraction" $routed_rounds]
 puts $summary [format "%-34s %d" "run time (s)" [expr {[clock seconds] - $start}]]
 close $summary
 
@@ -783,7 +933,7 @@ foreach entry [lsort -index 0 $added] { puts $cells [format "added    %-40s %s" 
 foreach entry [lsort -index 0 $removed] { puts $cells [format "removed  %-40s %s" {*}$entry] }
 foreach name [lsort $resized] { puts $cells "resized  $name" }
 foreach name [lsort $moved] { puts $cells "moved    $name" }
-foreach entry $clock_hookups { puts $cells [format "clock    %-40s %s" {*}$entry] }
+foreach entry $clock_hookups { puts $cells [format "clock    %-40s %-24s %+.3f ns from the reference" {*}$entry] }
 foreach leaf $new_leaves { puts $cells "leaf     [$leaf getName]" }
 close $cells
 puts [exec cat $prefix.txt]

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Run from the repository root:
-#   [LEVEL=element_partition] [MDBF_BUILD=build] [ODB=...] [SPEF=...] [ROUTED_ODB=...] \
+#   [LEVEL=element_partition] [MDBF_BUILD=build] [ODB=...] [SPEF=...] [ROUTED_ODB=...] [PATHS_ONLY=1] \
 #     [REPORTS=...] [RC_FILE=...] [SETUP_MARGIN="floorplan 0.6 place 0.6 ..."] \
 #     openroad -no_init -exit -threads 4 scripts/correlate_setup.tcl
 # RC_FILE and SETUP_MARGIN stand in for the set-up's layer RC and margins, to
@@ -23,6 +23,11 @@ set judge_paths [expr {$level eq "element_partition"}]
 # The routed database before the ECO rounds is extracted by a second run of
 # this script, because one OpenROAD session holds a single database.
 set routed_only [info exists ::env(ROUTED_ONLY)]
+
+# PATHS_ONLY measures the paths alone, for a database that the flow's
+# stages did not make (a functional ECO), whose stage margins belong to the
+# database that it started from.
+set paths_only [info exists ::env(PATHS_ONLY)]
 
 # ============================================================================
 # Acceptance
@@ -89,6 +94,7 @@ if {$level eq "mistassini_dbf"} {
 if {![file exists $rcx_rules]} { lappend missing $rcx_rules }
 if {!$extract && ![file exists $spef_file]} { lappend missing $spef_file }
 foreach {stage name} $stage_reports {
+  if {$paths_only} break
   if {![file exists $root/$level/reports/$name]} { lappend missing $root/$level/reports/$name }
 }
 foreach stage $stages {
@@ -251,6 +257,12 @@ proc stage_wns {file} {
   return $wns
 }
 
+set margin_rows {}
+set optimistic 0
+set unrecorded 0
+set routed_wns ""
+if {!$paths_only} {
+
 # Routed database before the ECO rounds, extracted at slow by a second run
 set routed_wns_file $reports/routed_wns.txt
 file delete $routed_wns_file
@@ -265,9 +277,6 @@ close $handle
 
 # Each stage is judged against the routed figure, since the ECO rounds
 # repair what routing left and no stage predicts them.
-set margin_rows {}
-set optimistic 0
-set unrecorded 0
 foreach {stage name} $stage_reports {
   set wns [stage_wns $root/$level/reports/$name]
   set margin [dict get $setup_margin $stage]
@@ -285,6 +294,7 @@ foreach {stage name} $stage_reports {
   }
   lappend margin_rows [format "%-14s %8.3f %8.3f %14.3f %8.3f %8.3f  %s" $stage $wns $margin $predicted \
     $routed_wns $extracted_wns $verdict]
+}
 }
 
 # ============================================================================
@@ -497,12 +507,19 @@ set handle [open $report w]
 puts $handle "level            $level"
 puts $handle "database         [stamp $odb_file]"
 puts $handle "parasitics       [file tail $spef_file] ([expr {$extract ? "extracted here" : [info exists ::env(SPEF)] ? "as given" : "the flow's"}]) against [file tail $rc_file]"
-puts $handle "routed database  [stamp $routed_odb], before the ECO rounds, extracted here"
+if {!$paths_only} {
+  puts $handle "routed database  [stamp $routed_odb], before the ECO rounds, extracted here"
+}
 puts $handle "corner           $slow_corner, func"
 puts $handle "unannotated      $unannotated drivers in the SPEF, clock-tree dummy loads included"
-if {$judge_paths} {
+if {$judge_paths && $paths_only} {
+  puts $handle [format "setup WNS        %.3f ns extracted, %.3f ns from layer RC" $extracted_wns $estimated_wns]
+}
+if {$judge_paths && !$paths_only} {
   puts $handle [format "setup WNS        %.3f ns extracted, %.3f ns from layer RC, %.3f ns routed before the ECO rounds" \
     $extracted_wns $estimated_wns $routed_wns]
+}
+if {$judge_paths} {
   puts $handle ""
   puts $handle "Paths: data arrival with the layer RC over the extracted arrival"
   puts $handle [format "%4s %8s %9s %9s %7s  %s" path slack extracted "layer RC" ratio endpoint]
@@ -519,10 +536,14 @@ if {$judge_paths} {
   puts $handle "Paths: judged at the partition"
 }
 puts $handle ""
-puts $handle "Stages: recorded setup WNS less the stage margin against the extracted WNS of the routed"
-puts $handle "database before the ECO rounds (routed), with the final database's beside it (final), ns"
-puts $handle [format "%-14s %8s %8s %14s %8s %8s  %s" stage WNS margin "WNS - margin" routed final verdict]
-puts $handle [join $margin_rows \n]
+if {$paths_only} {
+  puts $handle "Stages: not judged here (PATHS_ONLY)"
+} else {
+  puts $handle "Stages: recorded setup WNS less the stage margin against the extracted WNS of the routed"
+  puts $handle "database before the ECO rounds (routed), with the final database's beside it (final), ns"
+  puts $handle [format "%-14s %8s %8s %14s %8s %8s  %s" stage WNS margin "WNS - margin" routed final verdict]
+  puts $handle [join $margin_rows \n]
+}
 if {[llength $fit_rows]} {
   puts $handle ""
   puts $handle "Layer RC fitted to the extracted nets' totals (kohm/um, pF/um)"
