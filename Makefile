@@ -394,7 +394,7 @@ endef
 
 $(eval $(call eco_stamp,src,$(ECO_PATCH) $(ECO_SOURCES),$(call recipe_hash,$$(ECO_SRC)/applied:)))
 $(eval $(call eco_stamp,synth,$(ECO_RTL) flow/synth.tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_PART)/1_synth.v:)))
-$(eval $(call eco_stamp,patch,$(BASE_FINAL) $(ECO_PART)/1_synth.v flow/eco_patch.py flow/eco_functional.tcl flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_PART)/7_eco.odb:)))
+$(eval $(call eco_stamp,patch,$(BASE_FINAL) $(ECO_PART)/1_synth.v flow/eco_patch.py flow/eco_functional.tcl flow/eco_routed.tcl flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_PART)/7_eco.odb:)))
 $(eval $(call eco_stamp,final,$(ECO_PART)/7_eco.odb flow/final.tcl flow/stream.py flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_FINAL) &:)))
 $(eval $(call eco_stamp,views,$(ECO_FINAL) flow/views.tcl flow/pin_antennas.py flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_VIEWS) &:)))
 $(eval $(call eco_stamp,top,$(addprefix $(BASE_TOP)/,$(BASE_TOP_FILES)) $(ECO_VIEWS) $(ECO_PART)/8_final.gds flow/stream_top.tcl flow/stream.py $(PLATFORM),$(call recipe_hash,$$(ECO_TOP)/8_final.gds:)))
@@ -433,7 +433,8 @@ $(ECO_PART)/1_synth.v: $(ECO_STAMPS)/synth.sha
 	@tail -n 3 $(ECO_PART)/reports/synth_stat.txt
 
 # The patch is taken from the base's final netlist and the new synthesis,
-# and made on the base's final database.
+# and made on the base's final database. Its route is then extracted and
+# the change's endpoints repaired on that, in a session of its own.
 $(ECO_PART)/7_eco.odb: $(ECO_STAMPS)/patch.sha
 	@mkdir -p $(ECO_PART)/reports $(ECO_PART)/logs
 	$(call eco_run,$(PYTHON_EXE) flow/eco_patch.py --liberty $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -443,6 +444,8 @@ $(ECO_PART)/7_eco.odb: $(ECO_STAMPS)/patch.sha
 	@sed -n '1,/^gates copied/p' $(ECO_PART)/reports/eco_patch.txt
 	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) BASE=$(BASE_PART) THREADS=$(THREADS) $(OPENROAD) flow/eco_functional.tcl,eco_functional)
 	@cat $(ECO_PART)/reports/eco_functional.txt
+	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) THREADS=$(THREADS) $(OPENROAD) flow/eco_routed.tcl,eco_routed)
+	@cat $(ECO_PART)/reports/eco_functional_routed.txt
 
 $(ECO_FINAL) &: $(ECO_STAMPS)/final.sha
 	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) THREADS=$(THREADS) $(OPENROAD) flow/final.tcl,final)

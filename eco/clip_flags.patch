@@ -835,874 +835,6 @@ index d991741..ee7789c 100644
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-diff --git a/tests/cases/clip/beam.hex b/tests/cases/clip/beam.hex
-new file mode 100644
-index 0000000..9e8ad14
---- /dev/null
-+++ b/tests/cases/clip/beam.hex
-@@ -0,0 +1,72 @@
-+008008087fbe
-+ff0f4c26bfa7
-+f78fda33006f
-+f57256df8d50
-+00f051d5d10f
-+f6a2c7138e47
-+4b0b504b0b50
-+1622d7f3ef55
-+e9dd03f0c026
-+1c41340b2e98
-+d60f3ae9101f
-+050fca08fe4c
-+feefe7fdf01d
-+5dca245dca24
-+10f002eead83
-+034f16fbc05d
-+fd007206cf82
-+30b18fcc0ef0
-+1332350dc01d
-+ffedabcddfa5
-+7088f87088f8
-+014f440e0f59
-+f27e7dfdff8e
-+030ffb24af4e
-+2811b5f09ec6
-+159234015ff7
-+fccf29052088
-+7ff8017ff801
-+ff8ff102bfe9
-+0ad1990c1e36
-+e9a13be4ce6c
-+0fafae27f0f6
-+003052e42d24
-+eb9fa20a8fb5
-+4b0b504b0b50
-+2b6e69fe2fe1
-+fd9ee4008099
-+1501b7e9a1cb
-+5dca245dca24
-+00100a1a3f8a
-+feff522bbed6
-+0e12ae0160b4
-+7088f87088f8
-+0221fcefafe1
-+034f870ca0d2
-+07719208f001
-+7ff8017ff801
-+fb528b0490c5
-+ee7068e380ef
-+0fcf86e990d9
-+4b0b504b0b50
-+02ce52d4510c
-+0cc2d8e5217a
-+2c6e61f83e4c
-+079da1186114
-+5dca245dca24
-+012242cec081
-+23e184df32a2
-+ff60a710626f
-+033244fc5f85
-+7088f87088f8
-+f37fe42e010f
-+17024719c1b1
-+29701df3bf9e
-+0aff5dfb2f18
-+7ff8017ff801
-+e1200d03ee93
-+fe3055f782ea
-+f37d9800cfc8
-+00800ae12f2e
-+2b20fa0e00f0
-+100e2303b03a
-diff --git a/tests/cases/clip/clip.hex b/tests/cases/clip/clip.hex
-new file mode 100644
-index 0000000..d816e12
---- /dev/null
-+++ b/tests/cases/clip/clip.hex
-@@ -0,0 +1,72 @@
-+f0000
-+f0000
-+f0000
-+f0000
-+f0000
-+f0000
-+f0002
-+f0000
-+f0000
-+f0000
-+f0000
-+f0000
-+f0000
-+f0040
-+f0000
-+f0000
-+f0000
-+f0000
-+f0000
-+f0000
-+f0800
-+f0000
-+f0000
-+f0000
-+f0000
-+f0000
-+f0000
-+f1000
-+f0000
-+f0000
-+f0000
-+f0000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+00000
-+f0000
-+f0000
-+f0002
-+f0000
-+f0000
-+f0000
-+f0000
-+f0040
-+f0000
-+f0000
-+f0000
-+f0000
-+f0800
-+f0000
-+f0000
-+f0000
-+f0000
-+f1000
-+f0000
-+f0000
-+f0000
-+f0000
-+f0000
-+f0000
-diff --git a/tests/cases/clip/expect.hex b/tests/cases/clip/expect.hex
-new file mode 100644
-index 0000000..dde3478
---- /dev/null
-+++ b/tests/cases/clip/expect.hex
-@@ -0,0 +1,72 @@
-+004ffef01c7fcf017bfee0067fed006bfe8009c044fe3c02c00dc012011403d0023ff20133ff50110098ff33f73ff38021fffc00d005bfda
-+028ffa60bafed404b7fc0019401003a3fad017813df6e40e0028c0f504a01720217f90070803504502d6fb4bda4fa8404801b407b0283f5c
-+0977fa60cbc0650470093048c036092bee702d431ef67bf98065c21b040421a06fbedc09440c8fe4c2fd00ebd20f53807cff1c1250bbbe3f
-+05c7eb7f2fbf6701c007606b3f80fd67edf03a3f920a4408b08b3f2103b3dcf0167ec8fd87e3602cfcceffa42bf029419af9f00f40177e4a
-+f853e6bf5b8192f94ffd8fcffed7f663f7fff7bc740c37e35fd5be12fb93db6f7a7faef577fdbfb2bdb9049428b0c300b80403f48f390021
-+fc7bffc02e811102d41130247f71f6b3fad004feb0fd3bee30693ec6012fe8ef8f008a012bfa9fb640da04d3f5b05840abfb53ecbfbdc05b
-+00ebd517ffc00d1237a56f933dd60d4c0840c0c471da4c96f00cff4c0e74456040bf451183eb5258895bda8f6b5f1cc16d0f58430fd8fd33
-+02380ca02d026a07cffdb045fce9fd1bd950208283fdb3e57090be6aff600620327e620f93f80f7540b508dbf6cf93bff403b45a60b23ed2
-+f6d7f20f637c9df8cbeb5fc280c20537f52006ff0809a0350fb8407b021bfd1fec800ffce407a0e73d53f7a81b502fc03404abf31f98c129
-+051c0f60c43fba044bf89fe0bf37fb200c402ec086f6ac013012fea701b0039002c0360407e9101382d2fe63db0fd7805a00740460437eaa
-+f9f3f37ed73f02f948036022007c0243d8a01f3f4911bc0ea026c0b50247ecdfeeff01fd800050443b15fe6c306021c0c102c7f63fcc0059
-+032bf7c03b7db80083ec4fe0801bfdcc00b051bfabfda018f0107f5d0553fadfecffb1002be250858096f8d3f4effa016c024bf25fd3be18
-+fff7f6dfebfff9005ffa60097f5a0087efd031005c0113fe10183fcd00a3ff9ff57f6000abfd4ffb3fb3ffa0036ff480870368089ff53f74
-+02f7f302ed744817a3728f473edb0ecc2060a745218003ffffd2bf4a127862508100cf19f3d6b2eccbb4d11f445ecfc05a11bc3e60323da4
-+02b00bfffdbd3e0793c6f017bd990727d3f09303ae00801ed077bed005680ec09bbd6b115fe4d0a03fe3f5fbff7f0680e908004740f27dee
-+f9c3f82ff47f8dfe57ee4fc97f2afe6fee3019bfcc0060048ff23f64fff000cfde7fc00183fff01fbfe0fd6801a007c05a07e8012fca3ff7
-+00f40840127fee0100033006c00bfebbfdd00c0047ff480130117ffd016c00d002c01801f3fb2003804afffbfbaff0800dfee7fd601f3fed
-+fcd7f8cff640680377f32fdfbe45f8a0159fe23ebc00b3f9efe0bd58f9afe19fb3809ef9bbf34fde7fcd01f003b0a2bf6eff24195f96c033
-+f0c800c08b0248050c091fd57e4ef5cc051f79fe70f5b7d2e008fdb5f873f60f3181c0016015af7701b008dbe140a2beeeff93fc7f5b42d2
-+f983f7af137ccdf95be7efbd005903b803ffec3f090d942ecf937fa6fe5fef9ff64042f90ffd60d87c35f87027c03affb603e8047fad4108
-+0128021386b1cc150775ae957e5a0d1c28f12e0722c7ace18f94be5413e8616067819b173fd3a00e9fffc7af233eb340961144229027fda5
-+075819c0447e43096fdea026bd8d0df7bc30e6c85efcc410a08c0011081432d0abfde615d3f22065c138f9d3ee8e47403611406851247da8
-+02bffe7fb8fde5fc47eeaffb807e054bed704980cd031017e004c0ea057c0650373f6e00aff9d07ebf0ff81c10ffba8074059400000f3fac
-+045fffd0bc3f440573fcc00c3fe001abf850358131f68006303d406905a4164015ff7f0687f7f025c2f5fc3fd90fa2c0b3026403504fbe6e
-+0187f56077806e07b7f78022be59fd2c0b5feec071fb9ff95035fdf5fd2bf88ffdbfd70117fadfdb01b402a3e2d019ffe4fc5431b0047f3b
-+f7f7f9406582b105dc061fff3e2bf674067fb77f44fb07dd30343df1f937f49f7ec0ae003811cf51c19c0843e760913ef2fd900e3fb14124
-+fc0ff7800b3f9aff67ff9ff500090383ffffbf3fdfffa405dff3c079fe84070ff24033ffcc10c01ec033ff3ffed01bbf740020022fd2c0d2
-+075bef53fff0041a575e6f15fe851c4846c105c931c010ffefc13f4b17747f90e0814e219fc3f4008ff90016000e0500280e5c3dc07dfc81
-+0584156009ffd307efe4503fbd1f0b6bbaa0c848f3ff8c0230b18001094c2c70c7fcb316ebf1500b002aff6bfdbe4800180eb05ca17ebdd2
-+ffbbf9606ebfaf0500018023befdfd9bf980334029fb84016068feaa0187f94fed3fbf01bbfab00a01b6ff47e650118093fe380b8fe3bf1f
-+fa93dfdf31bfccfce802203e3f15fc03dfd053bdf10ef8052070fed302cbdbffa13e96fbc7f04019fd60fe4030d07181a90008025fa03f75
-+fe4be410cf808805d4005fe7ff4bffa80350140025f223f9700280060060139fccff9902300b4fe442cd034fbccffb403403effebfabbed6
-+0168014f917d760087ee6027bfb401dff9302f403406ec28a030bf6103b3ed30303fc800d3e6a0a2be45f5d81bbffc4089fccc12e022bfae
-+fbc7ea1fd87f57fd2ff97fefff77fd6fe00067ff3b027c0a902fffbf046ff9cfac7ec900a7f4b02a7f61fd5c09f01a01a50753f07f96ff15
-+069beb5257b6a20f97a0df7e3eed0ec41ab0b10474da80960fec3fa20df442d0797fec12ebdc1257895eda836a0f0480e60bdc2c903bbce5
-+034c1430a63e4a08dbcf2fd97da109c3f36047850bf5a01b6017ff4f01102a80913f1b0f53f8c06d8298f92bd68f14bef20cc85100ecbeab
-+fd2c1d1ff87f7dfe4bf71fcc804702c8022fde4161007c083fd40069ff480fe02bc0c9044807f020ffe1fdf401ffc47ebb0370025052c162
-+00c812affa838201b813fffb7fa2fac4177f957f88005bc7efd27f3ef777f9fff700f2fbcc0e5f1fbfea0e08016032fe83fbcc08102a80eb
-+fcd3f9e2edb44a12978e0f293ef20f2c35c04644b3d120bb8fabbf530d2850c057c2111667eb42ed8bb6d123448f30ff370b242640057f86
-+06081250693f94094fea0051fda609dbc9109245e6f97006c0af4066066029b0a0bd97155bf7901b01a4fe53e5ced2c0400adc4d7138fdb5
-+04ebf310aabe2805c7f6c033ffdc06e3f2f04a8216f5581d804f40f80694192041ff0108fffd407602aaf8a3d56f8000d9012010d0463e6a
-+0513f7303dc36207ac17c06b3ea5fdd3facfe880aefc27c9e05d3f8bfc43fe500ebf20018009af2780f70d8bf09ff03ff9fb2c22b04abed3
-+ff27e20383b1f217bf757f2f7e3b14c832a08505edc7c0e10fc93f4e112c60c076813f1b0be483838e0ec7c31f0eedfff00e9c3f1ffebdfc
-+0468188fc701dd087bf4606e7ca2042bc1407b05100393e230c7bf2901a4102082bd68114bf38f88ff1c07740e4f19400209445c613ffe04
-+fc07f5903f8059007c02efeebff8000405ffcdff9bfc0bfa7fe7402ffe2806cfd60052fef8115fe9c0fe0167f02025ff9b00abfabfba00a6
-+023c077041819304b00fc030bfaffe5006dfd58072fbebe6d0273fe8fe1801d00ec04201e0074f9b4106064fefaff87f85fadc0a403b8017
-+027fdf63ff30041b235f5f15fde2183832e0cbc73fc008ffefd07f3414fc70b09fc0dd2033d713ff0ffcc00b002e9a006512a44c3029bcc5
-+06881d2fff83500b2c01809bfc6605c7b6107a065c000bcb00f97fcf01b01eb0a0fce8160fff2f2c3ffe0d40002ed4bfd8097066f1907dae
-+fcfff6cf4b40fbfc540cc0230078fdb3fc4fb3be000c03e98ff28002fb8be21fe14030f6400eefc5bdaa06343d2073c036fd77f59f8780ce
-+fdbc05afe8c025fc23fbcfb5c058fd1c18dfdb3ed10223fc1f7f7f49faeff81fd6c116f9f4036fe87fbe01c40480453f3e0017eecfd1c0c0
-+ff4403f7fffffe0defa8af697f510acc1eb07384f4da84958fbf3f410bc84cc057c19a112be42258095bda5769ef2e3f6f0d281ec0257f4e
-+02741daf3abf22fc97df5fe83ebd0703e2402c42ab096c0bdfff7fce00c40d106e3ef605bbfb8039bd0afdf02aff58bf2b0ea0415100bf77
-+fb74227fbc0552ffe8176fd43f90f48c174fa13e8a02a3b24fbdbe1ff53be92f9b41e0f9b80b8eea7eed10b00a9092fe51faaff0eff6019a
-+f62ffe00b43c3002d7de4f967f6600c42a5fc97f76f5443bbf86be6afe58017fbf41f1fee80120f3831af637e0d05d3e8c01d807af88c1b6
-+fc381ad0a83e8900d7e21fa640020437fd1ffa02d9f818114fc6807d018825f027405308500c506282a1f933e03f773ec10b280d005780d7
-+077c06c2eb343f186774bf79bf54108c2770d588b28000000fc87ff312345de0f881361adbdbb2f0cb9ad15b42be3e7fca0f384ce0babd5f
-+02401e3f1b03090393f8c0413d2800b3d5f063c37f0d7bd23069fef0fb5bf9c037fe4508e3fa3f347c45086c24cf92ff7e07545b00cffebc
-+f774025ff944b50030171fbc3f52f66027bf083ccafffbb87fa13e9bf4cff02f4ac2c3f770190ebabfcf0daffe80f27d98fc8ff67f6e820e
-+f9f417102902e100c4196fe7c0dffdcc221f5dffa6fbffcf1fa7c0d1f7f00cafdac1fafea4388f56c0ab1053ecf032fd0bfacbef9ff48322
-+011804cff9c22e030c12804a8011fda808bfc5bf9500b3e6902fffc4fc1bf34001c06ffdd0086f847fd5078bff40303f8cf36402f01a40c6
-+ff8fd5338231df18177d2f19be080fb828509e4449c7fce02fd73ee910045b006fc0b71f5bd04ff9dfffc75f1d9ed5009c1350447fe8bc78
-+067813a0a0413c0a57f7404e7e520efbb9b08b4632f86befe0fb41ff06c83cc0d2fcea191c06cfb08265037bdc9e54804209884731dd7cd4
-+09280280d403cf0c5822e06a7f9d01b40a3f77c1cef403ba0041008ffb401440507fef01cc161f3302b00e63d83fb0beb2f8801ec082ff96
-+fd6bff90767f7f04dbf7eff93eff028027ff500059fad8014fd07f36f9140500100189ff14131009826d0007e070343ddbf9b828effc41b2
-+f7e40c1012fe25016be83fc2bf53fee402bfdc403bfe44123fe43f09ffac031fdec0ca027ffeb06fc0a9f8cbfaa020bf36034c057fe24173
-+0343ea13ff70151a475a3edffd8213602b911488f1bfc9007fba7ea21a30920085c0a5222bc4140390130046000e4940c119105340477c9c
-+0790197f87be7a038fe7906abd670cefa9b0c1055a05780ff11880b80bf828e0e4bbd6152fe120553e40fa441ace5b017710885c2162fd41
-+03abf5dfcf42fafe3c123016c018fe17f82fe07f540207ca4feac043fb90007ff8ffb8f9140c4f5a3f880fcc119ff43fe8ff97fe4fe23f15
-+00d810cfc33cb7fb4bf6bfcfc1c307a411ffe2407602c825bf9a01b202c80bc054c120ffa400b0d37f5ef50c0c0fd53f4dff4beb002b016b
-+02700abf74ff2afbeff03fe4401ffd27fc103dffb40624070fe1bf23013feef0087fd7fe07e5c027bdf7fc3c1cdff9809d027ffb0018ff55
-+fcd00161134267062000afccbedef92c1eafbb7fd7ef7fe06fcc3e3cf86c0e7fad812c01540c9f76037b06c3c7a033bef401b00c0fdc008b
-+fc580d00527e1d0213eadfcd402a07d8127f9341d9fd2c173fb78080fd781c5042014003d813a0770150f8e3e96fc8bddd013410b01fc168
-diff --git a/tests/cases/clip/obs.hex b/tests/cases/clip/obs.hex
-new file mode 100644
-index 0000000..2ab0f05
---- /dev/null
-+++ b/tests/cases/clip/obs.hex
-@@ -0,0 +1,72 @@
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-+000000
-diff --git a/tests/cases/clip/params.hex b/tests/cases/clip/params.hex
-new file mode 100644
-index 0000000..2027779
---- /dev/null
-+++ b/tests/cases/clip/params.hex
-@@ -0,0 +1,8 @@
-+00000000
-+00000000
-+00000000
-+00000000
-+00000000
-+00000048
-+00000000
-+00000000
-diff --git a/tests/cases/clip/ring_init.hex b/tests/cases/clip/ring_init.hex
-new file mode 100644
-index 0000000..4065532
---- /dev/null
-+++ b/tests/cases/clip/ring_init.hex
-@@ -0,0 +1,536 @@
-+100000000e3e
-+100100000ae3
-+100200000000
-+100300000000
-+10040000019c
-+100500000488
-+10060000039a
-+100700000b08
-+10080bc30310
-+100905630e87
-+100a07ff0000
-+100b07ff0000
-+100c053e0ced
-+100d051c015e
-+100e0cfc0c2d
-+100f04370ffe
-+14000000005d
-+140100000a7d
-+140200000840
-+14030000071c
-+140400000000
-+140500000000
-+14060000014c
-+1407000006f7
-+14080f5b051b
-+140905970eab
-+140a0b05033a
-+140b00ec0725
-+140c08000000
-+140d08000000
-+140e0db20c80
-+140f03b90420
-+180000000495
-+18010000034f
-+18020000075c
-+180300000c02
-+180400000b31
-+180500000370
-+180600000000
-+180700000000
-+18080c1202e5
-+180902770554
-+180a0fa10495
-+180b045d0d4e
-+180c02dc02e9
-+180d06220228
-+180e000007ff
-+180f000007ff
-+1c0000000000
-+1c0100000000
-+1c02000007f4
-+1c030000075c
-+1c040000034f
-+1c0500000e0b
-+1c0600000e63
-+1c0700000998
-+1c0800000800
-+1c0900000800
-+1c0a008609ec
-+1c0b097e0093
-+1c0c009e0533
-+1c0d0e540493
-+1c0e011604c5
-+1c0f059a0beb
-+1100321900a6
-+11013953fdc4
-+1102369700a4
-+11034c7bfdb8
-+110447b1fe21
-+11053417002f
-+110634920046
-+110743a100ce
-+11404954fe33
-+11413335fea6
-+11424b5f0270
-+11434d74fc06
-+11444731ffc5
-+11454dc2027b
-+1146412afd6c
-+114739980223
-+1148497602e1
-+11494dccffc2
-+114a40dbfca9
-+115c7fff7fff
-+116340000000
-+116a40000000
-+116f40000000
-+11804e59fc7e
-+11814e5dfcbd
-+11824c5003ab
-+118332e00166
-+1184338dfcb7
-+1185387dff64
-+11863ae70190
-+11874730fd5c
-+1188354d026c
-+118f3b2f0134
-+11903f6803c6
-+11924f98026b
-+11934cf9011f
-+11973d2c037a
-+119a40000000
-+119b40000000
-+11c047bdfc68
-+11c1478b0282
-+11c23efd0080
-+11c332ebffd2
-+11c438670178
-+11c546d9fff1
-+11c63277ff3d
-+11c73c94fc6c
-+11c84218fc85
-+11c93afdff4c
-+11ca44ad0087
-+11cb491efd01
-+120001f7025e
-+120102e60126
-+120203400061
-+1203fd62fefa
-+1204031efc9a
-+1205ffb70312
-+1206ff5f01fc
-+1207fc8400c8
-+124000d901f7
-+12410115020e
-+124201d4020b
-+1243fd6a00dc
-+12440044fce6
-+1245ffcdfe73
-+1246fd8903a4
-+1247ff4d0349
-+124800ef0237
-+1249fe76ffba
-+124afcb702eb
-+125c00000000
-+126300000000
-+126a00000000
-+126f00000000
-+1280fd8d03f2
-+1281feda035b
-+1282fde1fea4
-+12830104009c
-+1284fe82025d
-+128503e9fdac
-+1286ff0d01b6
-+1287fdbe00ac
-+1288029d0359
-+128f0280fc15
-+1290fc98fd88
-+1292fd2c02a5
-+12930036fe9e
-+12970128020b
-+129a00000000
-+129b00000000
-+12c000440345
-+12c102afff94
-+12c2ff6d009e
-+12c3fefb0192
-+12c4010ffc13
-+12c5fe42ff5e
-+12c601be00d0
-+12c7ffddffa3
-+12c80224fcdb
-+12c9013ffdb1
-+12ca00c4ffa4
-+12cb03990369
-+15004a16fc70
-+15014d3b01c7
-+15023006fe3c
-+15033e3cfd9b
-+1504493bfce0
-+15053c890090
-+15063848ff5e
-+1507382b035a
-+15083687fcaf
-+15093ac8011e
-+150a379cff5f
-+150b42a6ffab
-+150c34f00384
-+150d390efcc9
-+150e3872021f
-+150f4c5f035e
-+154044d001c8
-+15414915033d
-+1542353302b3
-+1543312f0393
-+15444c5a01dc
-+15453057fe91
-+154648c8fe08
-+1547315d002a
-+15494c670075
-+154a402a01eb
-+154b34c4fe59
-+154c36d002cc
-+154d3d6dfeed
-+154e3218fd1d
-+154f4d3efc87
-+15504f9cfea6
-+15513336fd61
-+15534a5301d8
-+1580383dfca3
-+1581324100a8
-+15824bccfe50
-+158331fa02e4
-+158431acfd4b
-+15853bda03b3
-+15864e2bfeaa
-+15873fa3feb3
-+1588453702a2
-+15894643fc3c
-+158a44c003bb
-+159c40000000
-+15a37fff7fff
-+15aa40000000
-+15af40000000
-+15c040b40172
-+15c149bcfe17
-+15c2431202a7
-+15c34f4dfdab
-+15c44a79fd81
-+15c533b9ff17
-+15c63b30ff66
-+15c74f800375
-+15c846a901a5
-+1600019cfc18
-+160103ecffdf
-+16020269fd94
-+1603fd1dfc38
-+1604fcbf01b7
-+1605fe5202d6
-+1606fd6ffd98
-+1607034afc31
-+1608fd1bff6f
-+160900fcfe87
-+160a017ffd64
-+160b0307ff23
-+160c025fff94
-+160d01ccfc3a
-+160e028ffc15
-+160fffbb037a
-+1640ff6200ee
-+1641fccffebf
-+1642fcd2fca5
-+1643015d0314
-+1644024b02e5
-+1645fe97003a
-+1646026f00e3
-+1647feb5ffb8
-+1649002402f0
-+164afecf0337
-+164b035b01f6
-+164cfe13016e
-+164dfc89fd2a
-+164e029700c0
-+164fff8e00ac
-+1650021ffe57
-+1651ff800135
-+1653ffee039e
-+1680ff15fe94
-+168102a7fda2
-+1682feb1fc25
-+16830206020d
-+1684fc23fea6
-+1685fe3afecb
-+16860052032c
-+16870350026e
-+1688001e0090
-+1689fc8bff92
-+168aff6401d8
-+169c00000000
-+16a300000000
-+16aa00000000
-+16af00000000
-+16c0017cfede
-+16c10191fc09
-+16c2027b03f7
-+16c3fe370050
-+16c4033a0367
-+16c5017f033d
-+16c602c3fcb2
-+16c701ddfc86
-+16c8017afc51
-+1900475200e8
-+1901448ffd6f
-+190243f4ff0c
-+19034e4c00d1
-+190440dafc7c
-+190541870237
-+1906468cfc99
-+19074842fd8c
-+1908336d023e
-+19093e5703fb
-+190a47fb009c
-+190b45730385
-+190d40b10348
-+190e4ad700af
-+190f4295fda7
-+19103b00025a
-+19113fdbfe9e
-+19134f270277
-+1914454400e9
-+19403131ff93
-+1941351bfc91
-+194240880281
-+194346a7fe17
-+194442b00268
-+194534a4ffb7
-+19464ee50046
-+1947479d03a3
-+194834d80302
-+19494170ff28
-+194a48c70276
-+198033a1fde3
-+19813dcafe32
-+19823b1dfeb3
-+19834241fe42
-+19843c4900cf
-+19853ee2016e
-+19864efe020e
-+1987309f0268
-+19883ec4fdbe
-+1989328cfd42
-+198a40d202f6
-+198b3925fc1f
-+198c410503f4
-+198d3b380221
-+198e4549fee8
-+198f4b87fc71
-+19903dda0214
-+199232900032
-+19944123fcfb
-+19c04b710198
-+19c1452dfdae
-+19c24e98fe19
-+19c34c2003e9
-+19c4408cfdc2
-+19c54b0f03ec
-+19c638530315
-+19c731970056
-+19c84cd302cf
-+19c93f2c03a6
-+19ca36b7fe6e
-+19dc40000000
-+19e340000000
-+19ea7fff7fff
-+19ef40000000
-+1a0003a4fd40
-+1a01fd1c00b4
-+1a02fd09fd8b
-+1a030178fed4
-+1a04fd24fe40
-+1a0503900094
-+1a06ff070332
-+1a070320fd9d
-+1a08fc36005d
-+1a090048fcd7
-+1a0a01f0ff10
-+1a0bffb5fc3d
-+1a0d03f1fd43
-+1a0efe2f030b
-+1a0ffdf30351
-+1a1001a0fd30
-+1a11ff5501aa
-+1a13028003ee
-+1a14025cfc70
-+1a40fd02ff91
-+1a41026afed7
-+1a42fdfbfdf0
-+1a43fd8701db
-+1a4400f400df
-+1a45fd5402ac
-+1a4603480259
-+1a47fcbafe36
-+1a48febd019b
-+1a490253004a
-+1a4afd240367
-+1a80fe2f03c9
-+1a81fcb6fd58
-+1a82fe240138
-+1a830025ff86
-+1a8400ef03c6
-+1a85fcc6fe36
-+1a860021037b
-+1a87fc52014d
-+1a88ff1eff7c
-+1a890039ff80
-+1a8a02d702ea
-+1a8bfc6b0210
-+1a8cfca50310
-+1a8dfd5bfc50
-+1a8efe3202f9
-+1a8f0291fefc
-+1a90016702f5
-+1a92fcbcfc87
-+1a94feb8fc45
-+1ac00313fc24
-+1ac10087018c
-+1ac2ff1f0015
-+1ac3039602c9
-+1ac4fd64fef6
-+1ac5fe42fd40
-+1ac6fde501ee
-+1ac7fc58ff53
-+1ac803c80163
-+1ac90092fcb8
-+1aca0288fe03
-+1adc00000000
-+1ae300000000
-+1aea00000000
-+1aef00000000
-+1d0041f2024e
-+1d013e7e0207
-+1d024f78009d
-+1d03480800f4
-+1d0440b8019c
-+1d054244fc79
-+1d063d3700fc
-+1d074f1003e1
-+1d0830d90007
-+1d093f05fc50
-+1d0a368701f3
-+1d1c40000000
-+1d2340000000
-+1d2a40000000
-+1d2f7fff7fff
-+1d403d17fd0e
-+1d4146eb0013
-+1d423b0d011b
-+1d433ae401d1
-+1d444a26ff90
-+1d45424bfdf3
-+1d46417d0176
-+1d474ddd01be
-+1d484be300d9
-+1d4945c5004b
-+1d4a43b4fd79
-+1d4b4d31fe2b
-+1d4c47d8feb1
-+1d4d4df502df
-+1d8035cffc46
-+1d814b8efe44
-+1d823e13013f
-+1d83394ffca4
-+1d8432da01c0
-+1d854c0b032b
-+1d86398201c6
-+1d87494efc91
-+1d88327cfd46
-+1d8a4e1d0046
-+1d8b35e70172
-+1d8c480d006e
-+1d8d33e703b9
-+1d8e43f701fb
-+1d8f489a018b
-+1d90396f0006
-+1dc036d20022
-+1dc13a46fdd2
-+1dc2323c016c
-+1dc3497101ec
-+1dc4349a0231
-+1dc53b03fdbc
-+1dc64fbc039b
-+1dc736ea02b4
-+1dc83cabfe40
-+1dc93e4b0257
-+1dcb390cfdd9
-+1dcc342e01a0
-+1dcd3494fd91
-+1dce3cec0298
-+1dcf4ac8fecd
-+1e00fca500d5
-+1e01fc1b0300
-+1e02fe4003fb
-+1e03fc77fce1
-+1e0402d1fe89
-+1e0501b902e1
-+1e06015e0385
-+1e07fe42fd2e
-+1e08034afda0
-+1e0900a3fcd4
-+1e0a023c0302
-+1e1c00000000
-+1e2300000000
-+1e2a00000000
-+1e2f00000000
-+1e40fd3efcb7
-+1e41fda4fc9d
-+1e4202f3ff1b
-+1e43fecdfdd2
-+1e44ffae0344
-+1e45fcddfc2f
-+1e46fdbc016f
-+1e47038dfdb2
-+1e48ffbe0063
-+1e49fc61fc43
-+1e4a03b4036d
-+1e4b008401d1
-+1e4c0360021e
-+1e4d015d011a
-+1e80fe6900ff
-+1e810294fc9a
-+1e8203f90256
-+1e83fd700023
-+1e8401ab00ea
-+1e85008b0397
-+1e86022dfc0d
-+1e87fc32fce3
-+1e88006bfe82
-+1e8afede016d
-+1e8bffca00d1
-+1e8c0030fdf9
-+1e8d023efe50
-+1e8efda4023c
-+1e8f019afca2
-+1e9000eafd7b
-+1ec0fc7d0067
-+1ec1feb00366
-+1ec2fe1703a2
-+1ec3fda9fe29
-+1ec4032c012c
-+1ec50133017e
-+1ec60228ffaa
-+1ec7024d01a3
-+1ec80000fc03
-+1ec9ffc3ff85
-+1ecbff5101ff
-+1eccfc15022b
-+1ecdfd1601a4
-+1ecefe88fce3
-+1ecf01ff00e2
-+102000000001
-+142000000001
-+182000000001
-+1c2000000001
-+000200000000
-+ffffffffffff
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
 index 96e90b6..7ebd29d 100644
 --- a/tests/cases/generate.py

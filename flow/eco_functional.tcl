@@ -778,99 +778,21 @@ regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 global_connect
 check_placement -verbose
 
-# ============================================================================
-# Repair on the route's extraction
-# ============================================================================
-
-# The placement estimate reads the flags' clear paths about 0.4 ns better
-# than the extraction (run 38), so the route is extracted with the rules
-# and scaling of the final stage (flow/final.tcl) and the change's own
-# endpoints are repaired on that, with released cells and nets held as
-# before. Only the nets that the round changes are routed again.
-proc extract_routed {dir} {
-  global corners slow_corner fast_corner rcx_rules
-  file mkdir $dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  foreach corner $corners {
-    set factor [expr {$corner eq $slow_corner ? 1.12 : ($corner eq $fast_corner ? 0.88 : 1.0)}]
-    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-    write_spef $dir/$corner.spef
-  }
-}
-
-proc read_routed {mode dir} {
-  global corners
-  read_mode_sdc $mode
-  foreach corner $corners {
-    read_spef -corner $corner $dir/$corner.spef
-  }
-}
-
-set routed_rounds 0
-for {set round 1} {$round <= 2} {incr round} {
-  extract_routed $build/eco/spef_routed_$round
-  read_routed flow $build/eco/spef_routed_$round
-  timing_row $summary "routed, extracted $round (func)"
-  change_endpoints ${prefix}_endpoints_routed_$round.txt
-  set worst [tcl::mathfunc::min {*}[lmap entry [concat $patch_flops $patch_changed] {
-    get_property [get_pins "[lindex $entry 0]/D"] slack_max}]]
-  set hold_worst [lindex [timing_figures] 3]
-  if {($worst >= 0.1 && $hold_worst >= 0.0) || $round == 2} break
-  incr routed_rounds
-
-  set before_round [net_signatures]
-  grt::have_routes
-  global_route -start_incremental
-  est::set_parasitics_src placement
-  foreach name $held_cells { [$block findInst $name] setDoNotTouch 1 }
-  foreach name $held_nets { [$block findNet $name] setDoNotTouch 1 }
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-  read_mode_sdc shift
-  repair_timing -hold -hold_margin $hold_margin
-  read_mode_sdc flow
-  set placed_new [legalize_new]
-  foreach name $held_cells { [$block findInst $name] setDoNotTouch 0 }
-  foreach name $held_nets { [$block findNet $name] setDoNotTouch 0 }
-
-  dict for {name items} [net_signatures] {
-    if {[dict exists $before_round $name] && [dict get $before_round $name] eq $items} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    if {![dict exists $before $name] || [dict get $before $name] ne $items} { dict set rerouted_names $name 1 }
-    set iterms [$net getITerms]
-    if {[llength $iterms]} {
-      set iterm [lindex $iterms 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  foreach inst $placed_new {
-    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-  }
-  global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
-  detailed_route {*}$route_args
-  tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
-  if {[regexp {Found (\d+) net violations} $antenna_log -> count] && $count > 0} {
-    remove_fillers
-    repair_antennas [lindex $antenna_cell 0] -iterations 1 -ratio_margin 10
-    detailed_placement
-    filler_placement $fill_cells
-    global_connect
-    detailed_route {*}$route_args
-  }
-  tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
-  set antenna_nets 0
-  regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
-  global_connect
-  check_placement -verbose
-}
 set rerouted [dict size $rerouted_names]
+set routed_rounds 0
 
-write_db $build/7_eco.odb
+# The state that the repair on the route's extraction (flow/eco_routed.tcl)
+# needs: the held cells and nets, and the released cells' masters and places.
+set handle [open $build/eco_released.tcl w]
+puts $handle "# Written by flow/eco_functional.tcl; read by flow/eco_routed.tcl."
+puts $handle [list set held_cells $held_cells]
+puts $handle [list set held_nets $held_nets]
+puts $handle [list set masters $masters]
+puts $handle [list set places $places]
+puts $handle [list set rerouted_names $rerouted_names]
+close $handle
+
+write_db $build/7_eco_routed.odb
 
 # ============================================================================
 # Report
@@ -923,7 +845,6 @@ puts $summary [format "%-34s %s" "scan flops stitched between" $stitched]
 puts $summary [format "%-34s %d" "router violations" $violations]
 puts $summary [format "%-34s %d" "antenna nets" $antenna_nets]
 puts $summary [format "%-34s %d" "antenna repair rounds" $rounds]
-puts $summary [format "%-34s %d" "repair rounds on the extraction" $routed_rounds]
 puts $summary [format "%-34s %d" "run time (s)" [expr {[clock seconds] - $start}]]
 close $summary
 
