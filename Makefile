@@ -394,7 +394,7 @@ endef
 
 $(eval $(call eco_stamp,src,$(ECO_PATCH) $(ECO_SOURCES),$(call recipe_hash,$$(ECO_SRC)/applied:)))
 $(eval $(call eco_stamp,synth,$(ECO_RTL) flow/synth.tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_PART)/1_synth.v:)))
-$(eval $(call eco_stamp,patch,$(BASE_FINAL) $(ECO_PART)/1_synth.v flow/eco_patch.py flow/eco_functional.tcl flow/eco_routed.tcl flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_PART)/7_eco.odb:)))
+$(eval $(call eco_stamp,patch,$(BASE_FINAL) $(ECO_PART)/1_synth.v flow/eco_patch.py flow/eco_functional.tcl flow/eco_routed.tcl flow/extract.tcl flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_PART)/7_eco.odb:)))
 $(eval $(call eco_stamp,final,$(ECO_PART)/7_eco.odb flow/final.tcl flow/stream.py flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_FINAL) &:)))
 $(eval $(call eco_stamp,views,$(ECO_FINAL) flow/views.tcl flow/pin_antennas.py flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_VIEWS) &:)))
 $(eval $(call eco_stamp,top,$(addprefix $(BASE_TOP)/,$(BASE_TOP_FILES)) $(ECO_VIEWS) $(ECO_PART)/8_final.gds flow/stream_top.tcl flow/stream.py $(PLATFORM),$(call recipe_hash,$$(ECO_TOP)/8_final.gds:)))
@@ -444,6 +444,7 @@ $(ECO_PART)/7_eco.odb: $(ECO_STAMPS)/patch.sha
 	@sed -n '1,/^gates copied/p' $(ECO_PART)/reports/eco_patch.txt
 	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) BASE=$(BASE_PART) THREADS=$(THREADS) $(OPENROAD) flow/eco_functional.tcl,eco_functional)
 	@cat $(ECO_PART)/reports/eco_functional.txt
+	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) ODB=$(ECO_PART)/7_eco_routed.odb SPEF_DIR=$(ECO_PART)/eco/spef_routed $(OPENROAD) flow/extract.tcl,eco_routed_extract)
 	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) THREADS=$(THREADS) $(OPENROAD) flow/eco_routed.tcl,eco_routed)
 	@cat $(ECO_PART)/reports/eco_functional_routed.txt
 

@@ -109,24 +109,13 @@ proc change_endpoints {file} {
 }
 
 # The placement estimate read run 38's clear paths of the flags about 0.4 ns
-# better than the extraction, so the route is extracted here with the rules
-# and scaling of the final stage (flow/final.tcl), in a session of its own
-# (with the estimates of flow/eco_functional.tcl loaded, the repair stopped
-# with EST-0104). The change's own endpoints are repaired on that, with the
-# released cells and nets held, and only the nets that the round changes
-# are routed again.
-proc extract_routed {dir} {
-  global corners slow_corner fast_corner rcx_rules
-  file mkdir $dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  foreach corner $corners {
-    set factor [expr {$corner eq $slow_corner ? 1.12 : ($corner eq $fast_corner ? 0.88 : 1.0)}]
-    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-    write_spef $dir/$corner.spef
-  }
-}
-
+# better than the extraction, so the change's own endpoints are repaired on
+# the route's extraction (flow/extract.tcl, run by make on
+# 7_eco_routed.odb), in a session of its own: with the estimates of
+# flow/eco_functional.tcl loaded the repair stopped with EST-0104, and an
+# extraction in this session left wires that the router would not take
+# again (DRT-1010). The released cells and nets are held, and only the nets
+# that the round changes are routed again.
 proc worst_endpoint {} {
   global patch_flops patch_changed
   return [tcl::mathfunc::min {*}[lmap entry [concat $patch_flops $patch_changed] {
@@ -135,7 +124,6 @@ proc worst_endpoint {} {
 
 set summary [open ${prefix}_routed.txt w]
 timing_header $summary
-extract_routed $build/eco/spef_routed
 read_mode_sdc flow
 foreach corner $corners {
   read_spef -corner $corner $build/eco/spef_routed/$corner.spef
