@@ -436,3 +436,33 @@ partition netlist of runs 32 and 36 and extraction, the worst setup slack at slo
 with it and 0.096 ns with the kit's, so the flow's figure is the lower of
 the two. The SRAM fast views are characterised at -55 C, the cells at
 -40 C.
+
+11. Release 1.4
+===============
+
+Release 1.4 adds one register, CLIP at local address 0x021 of each partition
+(ring address 0x1000 + 0x400 p + 0x021), which records for each element
+that the output saturation changed a sample (interface specification,
+section 4.4). No port, pin, pin order, budget, clock, reset or scan port
+changes, and the element outputs, ``elem_valid``, the latency of 22 cycles
+and the throughput are the same cycle for cycle. A controller that never
+accesses 0x021 sees release 1.3's behaviour.
+
+The change was made as a functional ECO on release 1.3's routed partition
+(run 41, runs/r41), with every released cell in place. The top's database
+is release 1.3's, and its GDS holds the changed partition. The items that
+differ for integration are listed below.
+
+==============================  ===============================================================
+Item                            Release 1.4 against release 1.3
+==============================  ===============================================================
+Partition GDS and abstract      the ECO's cells in the configuration area; pins, pin shapes,
+                                outline and supply straps unchanged
+Partition timing view           arcs from ``cfg_addr``, ``cfg_wdata``, ``cfg_valid`` and
+                                ``cfg_write`` to the flags and the read-back register; the
+                                figures are those of sign-off (README)
+Scan chain 0 of each partition  four flops longer (1,156 flops), the flags between
+                                ``u_config.table_b_addr[2]`` and ``u_config.table_select``
+Block netlist and top views     the top's netlist is release 1.3's; its views are written
+                                again with the changed partition's views
+==============================  ===============================================================

@@ -272,18 +272,18 @@ Capture words read back as follows: reference ``x_i`` in bits 27 to 14 and
 
 Each partition decodes a 10-bit local address.
 
-===============  ================  ====  =======  ===================================================
-Local address    Name              Acc   Reset    Fields
-===============  ================  ====  =======  ===================================================
-0x000 + s        MU[s]             R/W   0        11:0 delay fraction of pair s, shadow copy
-0x008 + s        WEIGHT[s]         R/W   0        27:16 weight I, 11:0 weight Q, shadow copy
-0x010 + s        MU_ACTIVE[s]      R     0        active copy
-0x018 + s        WEIGHT_ACTIVE[s]  R     0        active copy
-0x020            CONTROL           R/W   0        0 PD_ENABLE
-0x021            CLIP              R/W1C 0        3:0 CLIP[e], output saturation of local element e
-0x100 + i        TAP0[i]           R/W   none     tap-0 table entry i = {element, index}
-0x200 + i        TAP1[i]           R/W   none     tap-1 table entry
-===============  ================  ====  =======  ===================================================
+===============  ================  =====  =======  ===================================================
+Local address    Name              Acc    Reset    Fields
+===============  ================  =====  =======  ===================================================
+0x000 + s        MU[s]             R/W    0        11:0 delay fraction of pair s, shadow copy
+0x008 + s        WEIGHT[s]         R/W    0        27:16 weight I, 11:0 weight Q, shadow copy
+0x010 + s        MU_ACTIVE[s]      R      0        active copy
+0x018 + s        WEIGHT_ACTIVE[s]  R      0        active copy
+0x020            CONTROL           R/W    0        0 PD_ENABLE
+0x021            CLIP              R/W1C  0        3:0 CLIP[e], output saturation of local element e
+0x100 + i        TAP0[i]           R/W    none     tap-0 table entry i = {element, index}
+0x200 + i        TAP1[i]           R/W    none     tap-1 table entry
+===============  ================  =====  =======  ===================================================
 
 Pair ``s`` is element ``s/2`` (rounded down) and beam ``s mod 2``. Table
 contents are undefined after power-up and kept through reset.

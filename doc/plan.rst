@@ -964,6 +964,11 @@ Run             Covers
                 words that reach every Booth digit
 ``discard``     table writes of the captured element after the capture, during it and
                 during its update, and writes to other elements that discard nothing
+``clip``        release 1.4: output saturation at each end on I and on Q, on elements
+                1, 6, 11 and 12, with every other flag of the block read as 0, clears by
+                writes of 1 and not of 0, PD_ENABLE at 0, ``ring_rst_n`` alone with flags
+                set, and ``rst_n`` alone in mid-traffic, after which the first access is
+                a read of CLIP
 ==============  ==========================================================================
 
 Inside the top, a partition pin that is wrong only while ``rst_n`` is asserted
@@ -982,6 +987,11 @@ Run             Covers
                 ``cfg_rvalid``, ``tap_valid``, ``elem_valid`` and their data must be zero
                 1 ps after ``rst_n`` falls and at every edge while it is asserted.
                 Registers read 0 after the reset and table entries keep their word.
+``clip_edges``  release 1.4: a read of CLIP at the edge that sets it (0, then 1), a clear
+                at that edge (the bit stays set), a clear in each of the eight slots and
+                with the slots idle, bits 31 to 4 after writes of ones, and after
+                ``rst_n`` a read at the first edge after the synchronizer releases, a
+                clear and a read
 ==============  ==========================================================================
 
 13.2 Mutants

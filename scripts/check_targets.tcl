@@ -283,12 +283,15 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
   set wire [$net getWire]
   if {$wire eq "NULL"} { continue }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} { continue }
-    if {[[$shape getTechLayer] getRoutingLevel] > $highest} {
-      miss layers "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-      break
-    }
+  # A routed database's wires are read through a decoder, since dbWire
+  # has no list of its shapes.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] <= $highest} { continue }
+    miss layers "net [$net getName] is routed on [$layer getName]"
+    break
   }
 }
 
