@@ -608,6 +608,36 @@ Runs 1, 2 and 4 to 33 are described in the records below. The global-route
 overflow of run 2's top was measured on its placed database with the set-up's
 layer adjustments.
 
+   * - 38 to 40
+     - partition, functional ECO trials for CLIP on a copy of run 36's build (runs/r40)
+     - final, not signed off
+     - -0.186, 0.000, +0.037 (final, flow)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+
+   * - 41
+     - partition, release 1.4: make signoff in a fresh clone, base equal to release 1.3, ECO (runs/r41)
+     - final, signed off
+     - +0.137 (sign-off), +0.037 (flow)
+     - ``-``
+     - +0.080 worst (sign-off)
+     - 0
+     - 0
+     - 404,063 (sign-off)
+
+   * - 41
+     - top, release 1.4: release 1.3's database with the ECO partition (runs/r41)
+     - final, frozen check on the pending list (tool)
+     - +0.633 (sign-off)
+     - ``-``
+     - +0.081 worst (sign-off)
+     - 0
+     - 0
+     - 225,980 (sign-off)
+
 2. Records
 ==========
 
@@ -684,3 +714,6 @@ The records are in the files of this folder, one a run or a pair of runs:
   signoff`` from a clean clone, ``make handoff`` and the release runs.
 * ``r39_window_rule_halves.rst``: run 37, the pin window buffers with the
   spacing rule on both halves of each repeated bus net.
+* ``r40_functional_eco.rst``: runs 38 to 40, the CLIP flags as a
+  functional ECO on release 1.3's routed partition.
+* ``r41_release_build.rst``: run 41, the release 1.4 build.

@@ -20,8 +20,12 @@ odb   = "build/eco/build/mistassini_dbf/8_final.odb"
 # Frozen
 # ============================================================================
 
+# The top's final database is release 1.3's own file, which the check does
+# not take as its own start, so the start is release 1.3's database ahead
+# of the final stage (7_eco.odb), to which that stage adds only the supply
+# connections.
 [frozen]
-start  = "build/mistassini_dbf/8_final.odb"
+start  = "build/mistassini_dbf/7_eco.odb"
 keep   = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 

@@ -16,48 +16,57 @@ block's node of the chip's register ring.
 
 ## State
 
-Release 1.3 is commit acdd052, built as run 36 by `make signoff THREADS=8`
-from a fresh clone with an empty build folder, in one pass of 2 hours 14
-minutes (runs/r38). Both levels pass the `signoff` command, `SIGNOFF PASS
-element_partition: 29 passed` and `SIGNOFF PASS mistassini_dbf: 30
-passed`, and so do flat timing with the kit's Liberty and every own script,
-the technology set-up's two results included. `make signoff` ended with
-`make signoff: ECO rounds repeated with sizing alone after a fault: none`
-and `make signoff: every step passed`, so the block is signed off on this
-build, and no step of it depended on repeating a round that stopped:
+Release 1.4 adds one status register, CLIP, which records per element that
+the output saturation changed a sample (interface specification, section
+4.4; specification, section 3.10). It was made as a functional ECO on
+release 1.3's routed partition (runs/r40): the released partition and top
+are rebuilt from release 1.3's files and shown equal to release 1.3 by a
+committed record (`eco/release_1.3.record`, `scripts/release_record.py`),
+the new RTL is synthesized from a patched copy of the sources
+(`eco/clip_flags.patch`), and `flow/eco_patch.py`, `flow/eco_functional.tcl`
+and `flow/eco_routed.tcl` patch the released database with every released
+cell in place. The top's database is release 1.3's; its GDS, views and
+hand-off take the changed partition.
 
-- the top's ECO rounds now take rebuffer runs out by their connections,
-  so rounds 2, 3 and 4 ran in full where release 1.2 had to repeat them
-  (runs/r37); the top's final WNS is +0.383 ns against +0.298 ns.
-- the path correlation leaves none of the 200 worst partition paths
-  outside 5% (0.9529 to 1.0414). The lowest paths are still configuration
-  read-back paths, 0.003 inside the limit.
-- no stage of either level, less its margin, reads more optimistic than the
-  routed database before the ECO rounds (partition -0.203 ns, top -0.399
-  ns). The top's floorplan line is measured and judged.
+Run 41 built release 1.4 by `make signoff THREADS=8` in a fresh clone with
+an empty build folder (runs/r41). The base came out equal to release 1.3
+(`release_record: 187 items, 187 same, 0 DIFFERENT, 0 MISSING, 4 inputs
+added: PASS`). The partition passes sign-off with its frozen check judged,
+`SIGNOFF PASS element_partition_eco: 30 passed`. The run's `make signoff`
+did not end by itself: it was stopped by mistake during the partition's
+checks, and the remaining steps were run by hand with the same commands
+(runs/r41). The state of the top and of the hand-off is given there and
+in the open items below.
 
-The partition came out of this build equal to release 1.2's (netlist,
-views and abstract byte for byte, extraction equal but for its date, GDS
-equal by KLayout's layout comparison), so
-every partition figure is that of runs 32 and 36 alike; only the top
-changed, from its second ECO round on.
+The change against release 1.3, partition at sign-off (runs 36 and 41) and
+the ECO stage's own figures, is listed below.
 
-On the same build `make handoff` wrote the hand-off files with the top's
-GDS filled, and `signoff run --release` passes at each level
-(`SIGNOFF PASS element_partition: 30 passed`, `SIGNOFF PASS
-mistassini_dbf: 31 passed`), after a run of each with `--record` wrote
-their figures to `runs/signoff.csv`. Sign-off's DRC of the filled GDS with
-the kit's density and extra rules fails only TM2.c, the TopMetal2 density, which
-belongs to the chip (`signoff/pending`).
+| Figure | Release 1.3 (run 36) | Release 1.4 (run 41) |
+| --- | --- | --- |
+| Setup at slow, sign-off | +0.203 ns | +0.137 ns |
+| Hold at fast, sign-off | +0.083 ns | +0.080 ns |
+| Final WNS, flow's extraction | +0.096 ns | +0.037 ns |
+| Placed cells | 26,952 | 27,011 |
+| Cell area | 403,307 um2 | 404,063 um2 |
+| Frozen: cells added, removed, resized, moved | - | 59, 0, 0, 0 (limit 270 added) |
+| Nets rerouted | - | 158 by sign-off's count; 105 of 26,926 (0.39%) by the ECO's |
+| Path correlation, 200 worst paths | 0 outside, 0.9529 to 1.0414 | judged on the base (run 41 equal to run 36: 0 outside, 0.9529); the ECO partition's in runs/r41 |
+| Mutants, coverage (partition) | 29 of 30; lines 100%, branches 99.0% | 96.7%; lines 100%, branches 99.0% |
+| Run time | partition flow 37 min (run 41's base) | ECO stage 7 min (synthesis to 7_eco.odb), with final and views 9 min |
+
+Release 1.3 is commit acdd052, built as run 36 (runs/r38) and signed off at
+both levels (`SIGNOFF PASS element_partition: 29 passed`, `SIGNOFF PASS
+mistassini_dbf: 30 passed`, and 30 and 31 with `--release`). Its figures
+are those of the table of targets below, which is release 1.3's unless a
+row names release 1.4.
 
 The set-up used is revision 3 (frozen at commit 5ba4359, technology
 datasheet, sections 1 and 6), unchanged. Release 1.2 is commit 26a135e
 (run 32, runs/r35), release 1.1 is commit 6ec08e8 (run 30, runs/r31) and
 release 1.0 is commit 3debb81 (run 22, runs/r21). RTL is frozen (commit
-898affe with three later update-engine changes, plan 12.4). Every figure
-below comes from run 36 at commit acdd052; the commits after it change only
-documents, records and the filled variant's sign-off configuration, which
-now runs the kit's extra rules.
+898affe with three later update-engine changes, plan 12.4); release 1.4's
+change to it is the patch in `eco/`. Every figure in the table below comes
+from run 36 at commit acdd052.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -94,6 +103,16 @@ sign-off figures are in `runs/signoff.csv`, and every run is listed in
 `runs/runs.rst`.
 
 ## Open
+
+- Release 1.4's top: its sign-off run, its `--release` runs, `make
+  handoff` and the model check on the new hand-off models were not all
+  finished when this commit landed; runs/r41 gives the state of each, and
+  the top's verdict of run 41 is not claimed here until it is recorded
+  there.
+- Release 1.4's partition passes sign-off with 0.137 ns of setup slack
+  against release 1.3's 0.203 ns. The flags' clear paths start at the
+  configuration inputs (3.0 ns input delay) and run through release 1.3's
+  own address decode, whose cells the ECO may not resize (runs/r40).
 
 - The path correlation passes with little margin: its lowest paths, the
   configuration read-back, lie 0.003 inside 5%, and the clock's layer-RC
@@ -154,11 +173,12 @@ The flow needs the installed tools of the `chip` machine: Yosys with
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | The test command (about 20 minutes on this machine): model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its checks, the target check and its planted-fault test, and `signoff run --early` at both levels |
+| `bash .ci/run` | The test command (about 20 minutes on this machine): model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels for release 1.3's sources and for release 1.4's patched copy (`make eco-src`), the partition's flow through placement with its checks, the target check and its planted-fault test, and `signoff run --early` at both levels |
 | `make` | Builds the set-up, the partition to its final database and views, then the top to its final database |
 | `make STAGE LEVEL=element_partition` | One stage (`tech`, `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `fill` (top only), `views`) of one level; `eco` repairs the routed database on its own extraction in four rounds, which at the top also trim the partition clock pins, then two electrical rounds from the round whose result times best |
+| `make eco` | Release 1.4's functional ECO: the base (release 1.3) at both levels, the patched sources (`make eco-src`), the new synthesis, the patch of the released partition, its final database and views, and the top's GDS, views and filled GDS in `build/eco` |
 | `make handoff` | Fills the top's GDS (`make fill LEVEL=mistassini_dbf`) and copies GDS, abstract, Liberty and SPEF per corner, netlist and SDC per mode of both levels into `build/handoff`, with the on-chip variation in the Liberty models and an early copy of each for min analysis |
-| `make signoff` | Rebuilds both levels to GDS, runs `signoff run` on each and the project's own scripts (the partition's while the top is built) |
+| `make signoff` | Rebuilds release 1.3 at both levels, compares it with its record, builds release 1.4's ECO, runs `signoff run` on release 1.4's partition and top and the project's own scripts, and the set-up's correlation on the base |
 | `python3 tests/cases/generate.py` | Regenerates the test vectors from the reference model |
 
 The project's own scripts, each with a `*_bad.sh` that must see it fail on a
