@@ -277,6 +277,28 @@ takes the cycle that the second Horner step had at degree 2. Four cycles
 remain. A stage added to one path is added in every partition and every
 broadcast path.
 
+3.10 Output clipping flags
+--------------------------
+
+Release 1.4 adds CLIP (interface specification, section 4.4), one flag per
+local element in the partition's configuration registers. At the edge at
+which the holding registers pass to the output registers (E22,
+``hold_done``), the predistorter raises ``clip_set[e]`` when the 18-bit held
+I or Q of element ``e`` lies above 8191 or below -8192, that is, when the
+saturation to 14 bits changes it. Each flag is a register on the ungated
+``clk`` with an enable, loaded at every edge with
+``clip_set | (flag & ~clear)``, where ``clear`` is a write to local address
+0x021 with that bit at 1. The output registers' clock is gated by
+``hold_done``, so a flag there would miss a clear in seven cycles of eight,
+and a clear at the setting edge would win. The read-back word at 0x021 holds
+the four flags in bits 3 to 0, and a read takes them as they were before the
+edge at which it is taken.
+
+The beam combiner's own saturation is not flagged. Each beam's weighted value
+lies in -4095 to 4095 on I and -4094 to 4096 on Q, so the sum of two beams
+leaves the 14-bit range only as Q at +8192. A flag for it could be set on
+positive Q alone, and the mutants of its other three cases would survive.
+
 4. Shared operands and configuration timing
 ===========================================
 
@@ -942,6 +964,11 @@ Run             Covers
                 words that reach every Booth digit
 ``discard``     table writes of the captured element after the capture, during it and
                 during its update, and writes to other elements that discard nothing
+``clip``        release 1.4: output saturation at each end on I and on Q, on elements
+                1, 6, 11 and 12, with every other flag of the block read as 0, clears by
+                writes of 1 and not of 0, PD_ENABLE at 0, ``ring_rst_n`` alone with flags
+                set, and ``rst_n`` alone in mid-traffic, after which the first access is
+                a read of CLIP
 ==============  ==========================================================================
 
 Inside the top, a partition pin that is wrong only while ``rst_n`` is asserted
@@ -960,6 +987,11 @@ Run             Covers
                 ``cfg_rvalid``, ``tap_valid``, ``elem_valid`` and their data must be zero
                 1 ps after ``rst_n`` falls and at every edge while it is asserted.
                 Registers read 0 after the reset and table entries keep their word.
+``clip_edges``  release 1.4: a read of CLIP at the edge that sets it (0, then 1), a clear
+                at that edge (the bit stays set), a clear in each of the eight slots and
+                with the slots idle, bits 31 to 4 after writes of ones, and after
+                ``rst_n`` a read at the first edge after the synchronizer releases, a
+                clear and a read
 ==============  ==========================================================================
 
 13.2 Mutants
