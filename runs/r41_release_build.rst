@@ -73,11 +73,26 @@ Nets rerouted                            -                   158
 Mutants                                  29 of 30            96.7%
 =======================================  ==================  ==================
 
+With the ``tool:`` row in ``signoff/pending`` the top's run gives::
+
+  SIGNOFF OPEN mistassini_dbf_eco (not signed off): 30 passed; open: frozen; not applicable: rebuilt, faults, record
+
+with setup +0.633 ns and hold +0.081 ns, release 1.3's figures, since the
+changed partition's view leaves the top's worst paths as they were.
+
+The ECO partition's path correlation, for information (``PATHS_ONLY=1``,
+which first stopped on the ECO folder's missing ``7_route.odb`` and now
+leaves the routed database out)::
+
+  setup WNS        0.037 ns extracted, -0.156 ns from layer RC
+  worst ratio      0.9521
+  outside 5%      0
+
+from 0.9521 (``u_config.register_rdata[5]``) to 1.0414.
+
 4. Not run or not finished
 ==========================
 
-At this record's commit the top's run with the ``tool:`` row, ``signoff run
---release`` at both levels, ``make handoff``, the model check on release
-1.4's hand-off models, the flat timing of release 1.4 and the ECO
-partition's path correlation for information had not finished or not been
-run.
+``signoff run --release`` at both levels, ``make handoff``, the model check
+on release 1.4's hand-off models and the flat timing of release 1.4 were not
+run in this session. ``make signoff`` did not end by itself (section 2).

@@ -83,7 +83,7 @@ if {$routed_only} {
 
 set views $root/element_partition/views
 set missing {}
-foreach path [list $odb_file $routed_odb $rc_file constraints/$level.sdc] {
+foreach path [concat [list $odb_file] [expr {$paths_only ? {} : [list $routed_odb]}] [list $rc_file constraints/$level.sdc]] {
   if {![file exists $path]} { lappend missing $path }
 }
 if {$level eq "mistassini_dbf"} {

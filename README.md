@@ -104,11 +104,14 @@ sign-off figures are in `runs/signoff.csv`, and every run is listed in
 
 ## Open
 
-- Release 1.4's top: its sign-off run, its `--release` runs, `make
-  handoff` and the model check on the new hand-off models were not all
-  finished when this commit landed; runs/r41 gives the state of each, and
-  the top's verdict of run 41 is not claimed here until it is recorded
-  there.
+- Release 1.4's top gives `SIGNOFF OPEN mistassini_dbf_eco: 30 passed;
+  open: frozen`: the frozen check refuses a start that holds the final
+  layout, and the top's database is release 1.3's by design. It is a
+  `tool:` row in `signoff/pending`, with the byte-for-byte comparison that
+  stands in (runs/r41). The block is therefore not signed off at release
+  1.4. The `--release` runs, `make handoff`, the model check and the flat
+  timing of release 1.4 were not run, and run 41's `make signoff` was
+  stopped by a mistake and finished by hand (runs/r41).
 - Release 1.4's partition passes sign-off with 0.137 ns of setup slack
   against release 1.3's 0.203 ns. The flags' clear paths start at the
   configuration inputs (3.0 ns input delay) and run through release 1.3's
