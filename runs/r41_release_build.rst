@@ -95,4 +95,6 @@ from 0.9521 (``u_config.register_rdata[5]``) to 1.0414.
 
 ``signoff run --release`` at both levels, ``make handoff``, the model check
 on release 1.4's hand-off models and the flat timing of release 1.4 were not
-run in this session. ``make signoff`` did not end by itself (section 2).
+run in this session. CI (``.ci/run`` with ``env -i`` and an empty HOME) passed
+13 of 13 steps on a clone of commit 361275a, among them the function checks
+of release 1.4's patched sources at both levels. ``make signoff`` did not end by itself (section 2).
