@@ -57,7 +57,8 @@
       "+test=reset_ring",
       "+test=reset_main",
       "+test=tap",
-      "+test=discard"
+      "+test=discard",
+      "+test=clip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,6 +38,7 @@ WEIGHT_BASE       = 0x008
 MU_ACTIVE_BASE    = 0x010
 WEIGHT_ACTIVE_BASE = 0x018
 CONTROL_ADDRESS   = 0x020
+CLIP_ADDRESS      = 0x021
 TAP0_BASE         = 0x100
 TAP1_BASE         = 0x200
 
@@ -182,11 +183,16 @@ def amplitude_index(x):
 # Predistorter
 # -----------------------------------------------------------------------------
 
-def tap_sum(x, g0, x_prev, g1):
+def rounded_tap_sum(x, g0, x_prev, g1):
     s0 = complex_product(x, g0)
     s1 = complex_product(x_prev, g1)
     assert fits(s0[0], 31) and fits(s0[1], 31) and fits(s1[0], 31) and fits(s1[1], 31)
-    return (sat(rnd(s0[0] + s1[0], 14), 14), sat(rnd(s0[1] + s1[1], 14), 14))
+    return (rnd(s0[0] + s1[0], 14), rnd(s0[1] + s1[1], 14))
+
+
+def tap_sum(x, g0, x_prev, g1):
+    total = rounded_tap_sum(x, g0, x_prev, g1)
+    return (sat(total[0], 14), sat(total[1], 14))
 
 
 @dataclass
@@ -196,6 +202,12 @@ class ElementSample:
     z: tuple
     g0_word: int
     g1_word: int
+    unsaturated: tuple = None
+
+    @property
+    def clipped(self):
+        """True when the output saturation changed I or Q."""
+        return self.unsaturated is not None and self.unsaturated != self.z
 
     @property
     def tap_word(self):
@@ -223,6 +235,7 @@ class Partition:
     tap1: list = field(default_factory=lambda: [None] * TABLE_ENTRIES)
     x_prev: list = field(default_factory=lambda: [(0, 0)] * LOCAL_ELEMENTS)
     a_prev: list = field(default_factory=lambda: [0] * LOCAL_ELEMENTS)
+    clip: int = 0
 
     def write(self, local, data):
         data &= 0xFFFFFFFF
@@ -232,6 +245,8 @@ class Partition:
             self.weight_shadow[local - WEIGHT_BASE] = data & 0x0FFF0FFF
         elif local == CONTROL_ADDRESS:
             self.pd_enable = bool(data & 1)
+        elif local == CLIP_ADDRESS:
+            self.clip &= ~data & 0xF
         elif TAP0_BASE <= local < TAP0_BASE + TABLE_ENTRIES:
             self.tap0[local - TAP0_BASE] = data
         elif TAP1_BASE <= local < TAP1_BASE + TABLE_ENTRIES:
@@ -248,6 +263,8 @@ class Partition:
             return self.weight_active[local - WEIGHT_ACTIVE_BASE]
         if local == CONTROL_ADDRESS:
             return int(self.pd_enable)
+        if local == CLIP_ADDRESS:
+            return self.clip
         if TAP0_BASE <= local < TAP0_BASE + TABLE_ENTRIES:
             return self.tap0[local - TAP0_BASE]
         if TAP1_BASE <= local < TAP1_BASE + TABLE_ENTRIES:
@@ -267,12 +284,16 @@ class Partition:
         self.a_prev[element] = a
 
         if not self.pd_enable:
-            return ElementSample(x, a, x, BYPASS_G0_WORD, BYPASS_G1_WORD)
+            return ElementSample(x, a, x, BYPASS_G0_WORD, BYPASS_G1_WORD, x)
 
         g0_word = self.read_gain(0, element * INDEXES + a)
         g1_word = self.read_gain(1, element * INDEXES + a_prev)
-        z = tap_sum(x, gain_from_word(g0_word), x_prev, gain_from_word(g1_word))
-        return ElementSample(x, a, z, g0_word, g1_word)
+        total = rounded_tap_sum(x, gain_from_word(g0_word), x_prev, gain_from_word(g1_word))
+        z = (sat(total[0], 14), sat(total[1], 14))
+        sample = ElementSample(x, a, z, g0_word, g1_word, total)
+        if sample.clipped:
+            self.clip |= 1 << element
+        return sample
 
     def apply(self):
         self.mu_active = list(self.mu_shadow)
@@ -301,7 +322,9 @@ class MistassiniDbf:
 
     Ring accesses are modelled whole. Frame timing, the framing after a ring
     reset, the ready-flag sample and the handshake are left to the testbench,
-    and so are the drop rule and BEAM_OVERRUN.
+    and so are the drop rule and BEAM_OVERRUN. CLIP is set when a sample is
+    processed, so a clear and a set at one edge are also left to the
+    testbench.
 
     APPLY copies the shadow settings to the active ones at once. The block
     copies them at the end of the sample in progress, which gives the same

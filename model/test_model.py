@@ -258,6 +258,132 @@ def test_tap_word_layout():
 
 
 # -----------------------------------------------------------------------------
+# Output clipping flags
+# -----------------------------------------------------------------------------
+
+DIAGONAL_GAIN = 0x7FFF7FFF      # 2 + 2j, less one LSB per part
+UNITY_GAIN = 0x40000000
+
+
+def clipping_partition(element):
+    partition = model.Partition(pd_enable=True)
+    for index in range(model.INDEXES):
+        partition.tap0[element * model.INDEXES + index] = DIAGONAL_GAIN
+        partition.tap1[element * model.INDEXES + index] = 0
+    return partition
+
+
+@pytest.mark.parametrize("element, x, z, unsaturated", [
+    # (3000 - 3000j) (32767 + 32767j) / 2^14 = 11999.6
+    (0, (3000, -3000), (8191, 0), (12000, 0)),
+    (1, (-3000, 3000), (-8192, 0), (-12000, 0)),
+    (2, (3000, 3000), (0, 8191), (0, 12000)),
+    (3, (-3000, -3000), (0, -8192), (0, -12000)),
+])
+def test_clip_at_each_end(element, x, z, unsaturated):
+    partition = clipping_partition(element)
+    sample = partition.predistort(element, x, model.amplitude_index(x))
+    assert sample.z == z
+    assert sample.unsaturated == unsaturated
+    assert sample.clipped
+    assert partition.clip == 1 << element
+    assert partition.read(model.CLIP_ADDRESS) == 1 << element
+
+
+def test_clip_not_set_inside_range():
+    partition = clipping_partition(2)
+    sample = partition.predistort(2, (2000, -2000), 23)
+    assert sample.z == sample.unsaturated == (8000, 0)
+    assert not sample.clipped
+    assert partition.clip == 0
+
+
+@pytest.mark.parametrize("part", [0, 1])
+@pytest.mark.parametrize("x, x_prev, total", [
+    ((8191, 8191), (0, 0), 8191),
+    ((8191, 8191), (1, 1), 8192),       # one over, by the tap-1 term
+    ((-8192, -8192), (0, 0), -8192),
+    ((-8192, -8192), (-1, -1), -8193),
+])
+def test_clip_threshold(part, x, x_prev, total):
+    # unity gains on both taps; the other part stays at zero
+    partition = model.Partition(pd_enable=True)
+    partition.tap0[0] = UNITY_GAIN
+    partition.tap1[0] = UNITY_GAIN
+    x = (x[0], 0) if part == 0 else (0, x[1])
+    x_prev = (x_prev[0], 0) if part == 0 else (0, x_prev[1])
+    partition.x_prev[0] = x_prev
+    sample = partition.predistort(0, x, 0)
+    assert sample.unsaturated[part] == total and sample.unsaturated[1 - part] == 0
+    assert sample.clipped == (not model.fits(total, 14))
+    assert partition.clip == (1 if sample.clipped else 0)
+
+
+def test_clip_write_one_to_clear():
+    partition = model.Partition()
+    partition.clip = 0xF
+    partition.write(model.CLIP_ADDRESS, 0)
+    assert partition.read(model.CLIP_ADDRESS) == 0xF
+    partition.write(model.CLIP_ADDRESS, 0xFFFFFFF0)
+    assert partition.read(model.CLIP_ADDRESS) == 0xF
+    partition.write(model.CLIP_ADDRESS, 0x5)
+    assert partition.read(model.CLIP_ADDRESS) == 0xA
+    partition.write(model.CLIP_ADDRESS, 0xFFFFFFFF)
+    assert partition.read(model.CLIP_ADDRESS) == 0
+
+
+def test_bypass_sets_no_clip():
+    # with the predistorter on, this sample clips element 1 on I
+    partition = clipping_partition(1)
+    partition.pd_enable = False
+    partition.clip = 0x4
+    sample = partition.predistort(1, (3000, -3000), 35)
+    assert sample.z == (3000, -3000)
+    assert not sample.clipped
+    assert partition.clip == 0x4
+
+
+def test_block_clip_flags():
+    # element 5 (partition 1, local element 1) weighted 1 on both beams at
+    # mu 0, so x = 2 rnd(2047 b / 2048) for a beam sample b on both beams
+    block = model.MistassiniDbf()
+    clip_address = 0x1000 + 0x400 * 1 + 0x021
+    control_address = 0x1000 + 0x400 * 1 + 0x020
+    for pair in (2, 3):
+        block.ring_write(0x1000 + 0x400 * 1 + 0x008 + pair, 0x07FF0000)
+    for index in range(model.INDEXES):
+        for local in range(model.LOCAL_ELEMENTS):
+            gain = DIAGONAL_GAIN if local == 1 else UNITY_GAIN
+            block.ring_write(model.table_address(1, 0, local * 64 + index), gain)
+            block.ring_write(model.table_address(1, 1, local * 64 + index), 0)
+    block.ring_write(0x0002, 0)
+    clipping = ((1500, -1500), (1500, -1500))
+    quiet = ((0, 0), (0, 0))
+
+    # bypass after reset, then the predistorter on
+    assert not any(s.clipped for s in block.step(*clipping))
+    assert block.ring_read(clip_address) == 0
+    block.ring_write(control_address, 1)
+    samples = block.step(*clipping)
+    assert samples[5].x == (2998, -2998) and samples[5].z == (8191, 0)
+    assert [s.clipped for s in samples] == [e == 5 for e in range(16)]
+    assert block.ring_read(clip_address) == 0x2
+    assert [block.ring_read(0x1000 + 0x400 * p + 0x021) for p in (0, 2, 3)] == [0, 0, 0]
+    block.step(*quiet)
+    assert block.ring_read(clip_address) == 0x2
+    block.ring_write(clip_address, 0xD)
+    assert block.ring_read(clip_address) == 0x2
+    block.ring_write(clip_address, 0x2)
+    assert block.ring_read(clip_address) == 0
+
+    # set flags stay through bypass, which sets none
+    block.step(*clipping)
+    block.ring_write(control_address, 0)
+    assert not any(s.clipped for s in block.step(*clipping))
+    assert block.ring_read(clip_address) == 0x2
+
+
+# -----------------------------------------------------------------------------
 # Configuration timing
 # -----------------------------------------------------------------------------
 

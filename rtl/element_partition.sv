@@ -56,6 +56,7 @@ module element_partition (
   logic [11:0]      slot_weight_i;
   logic [11:0]      slot_weight_q;
   logic             pd_enable;
+  logic [3:0]       clip_set;
 
   logic             v_valid;
   logic [2:0]       v_pair;
@@ -129,6 +130,7 @@ module element_partition (
     .slot_weight_i (slot_weight_i),
     .slot_weight_q (slot_weight_q),
     .pd_enable     (pd_enable),
+    .clip_set      (clip_set),
     .table_read    (table_read),
     .tap0_b_enable (tap0_b_enable),
     .tap1_b_enable (tap1_b_enable),
@@ -193,7 +195,8 @@ module element_partition (
     .tap_data    (tap_data),
     .elem_valid  (elem_valid),
     .elem_i      (elem_i),
-    .elem_q      (elem_q)
+    .elem_q      (elem_q),
+    .clip_set    (clip_set)
   );
 
   // gain tables

@@ -23,6 +23,9 @@ module mdbf_partition_config (
   output logic [11:0] slot_weight_q,
   output logic        pd_enable,
 
+  // output saturation per element
+  input  logic [3:0]  clip_set,
+
   // table port B
   input  logic        table_read,
   output logic        tap0_b_enable,
@@ -54,6 +57,9 @@ module mdbf_partition_config (
   logic [1:0]  read_done;
 
   logic        active_clk;
+
+  logic [3:0]  clip;
+  logic [3:0]  clip_clear;
 
   // address decode
   assign table_space    = (cfg_addr[9:8] == 2'b01) | (cfg_addr[9:8] == 2'b10);
@@ -141,6 +147,19 @@ module mdbf_partition_config (
     end
   end
 
+  // CLIP
+  // The flags run on the ungated clock, because a write-one-to-clear can
+  // come in any slot, and a set at the clearing edge wins.
+  assign clip_clear = {4{register_write & (cfg_addr == 10'h021)}} & cfg_wdata[3:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip <= '0;
+    end else begin
+      clip <= clip_set | (clip & ~clip_clear);
+    end
+  end
+
   // register read-back
   always_comb begin
     read_word = '0;
@@ -149,7 +168,7 @@ module mdbf_partition_config (
       7'h01: read_word = {4'b0, weight_shadow[cfg_addr[2:0]][23:12], 4'b0, weight_shadow[cfg_addr[2:0]][11:0]};
       7'h02: read_word = {20'b0, mu_active[cfg_addr[2:0]]};
       7'h03: read_word = {4'b0, weight_active[cfg_addr[2:0]][23:12], 4'b0, weight_active[cfg_addr[2:0]][11:0]};
-      7'h04: read_word = {31'b0, pd_enable & (cfg_addr[2:0] == 3'd0)};
+      7'h04: read_word = {28'b0, {4{cfg_addr[2:0] == 3'd1}} & clip} | {31'b0, pd_enable & (cfg_addr[2:0] == 3'd0)};
       default: read_word = '0;
     endcase
   end

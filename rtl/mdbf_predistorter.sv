@@ -30,7 +30,10 @@ module mdbf_predistorter (
   // element outputs
   output logic               elem_valid,
   output logic [3:0][13:0]   elem_i,
-  output logic [3:0][13:0]   elem_q
+  output logic [3:0][13:0]   elem_q,
+
+  // output saturation per element
+  output logic        [3:0]  clip_set
 );
 
   function automatic logic signed [13:0] saturate_14(input logic signed [17:0] value);
@@ -40,6 +43,10 @@ module mdbf_predistorter (
       return -14'sd8192;
     end
     return value[13:0];
+  endfunction
+
+  function automatic logic out_of_range_14(input logic signed [17:0] value);
+    return (value > 18'sd8191) | (value < -18'sd8192);
   endfunction
 
   // One row of 3:2 compressors, as {sum, carry}
@@ -495,6 +502,11 @@ module mdbf_predistorter (
         elem_q[e] <= saturate_14(hold_z[e][17:0]);
       end
     end
+  end
+
+  // saturation at the output registers' load
+  for (genvar e = 0; e < 4; e++) begin : g_clip
+    assign clip_set[e] = hold_done & (out_of_range_14(hold_z[e][35:18]) | out_of_range_14(hold_z[e][17:0]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -11,10 +11,13 @@ module mdbf_partition_tb;
   localparam int  SAMPLE_CYCLES    = 8;
   localparam int  COMPLETION_LIMIT = 8;
   localparam int  OUTPUT_LIMIT     = 40;
+  localparam int  LOAD_EDGES       = 19;
   localparam real WATCHDOG_NS      = 1.0e5;
 
   localparam logic [9:0] L_MU     = 10'h000;
   localparam logic [9:0] L_WEIGHT = 10'h008;
+  localparam logic [9:0] L_CONTROL = 10'h020;
+  localparam logic [9:0] L_CLIP   = 10'h021;
   localparam logic [9:0] L_TAP0   = 10'h100;
   localparam logic [9:0] L_TAP1   = 10'h200;
 
@@ -152,6 +155,7 @@ module mdbf_partition_tb;
   logic [31:0] completion_data = '0;
   int          elem_count      = 0;
   int          tap_count       = 0;
+  int          load_edge       = -1;
 
   always @(posedge clk) begin : bus_monitor
     clk_edge++;
@@ -174,8 +178,10 @@ module mdbf_partition_tb;
         if (cfg_rdata !== '0) mismatch($sformatf("cfg_rdata %08h while cfg_rvalid is low", cfg_rdata));
       end
 
-      if (elem_valid === 1'b1) elem_count++;
-      else if (elem_valid !== 1'b0) mismatch($sformatf("elem_valid %b", elem_valid));
+      if (elem_valid === 1'b1) begin
+        elem_count++;
+        load_edge = clk_edge - 1;
+      end else if (elem_valid !== 1'b0) mismatch($sformatf("elem_valid %b", elem_valid));
       if (tap_valid === 1'b1) begin
         tap_count++;
         if (elem_valid !== 1'b1) mismatch("tap_valid without elem_valid");
@@ -381,12 +387,203 @@ module mdbf_partition_tb;
       fail($sformatf("bench: %0d element outputs and %0d tap words seen", elem_count, tap_count));
   endtask
 
+  // -------------------------------------------------------------- clip_edges
+  // Element e is weighted 1, -1, j and -j on both beams at mu 0, and its tap-0
+  // table holds 2 + 2j from index 44 up, and for elements 0 and 1 from index
+  // 24 up. A level L on c0 = L - Lj of both beams then gives index 47 at 2047,
+  // where all four saturate (I high, I low, Q high, Q low), and index 35 at
+  // 1500, where only elements 0 and 1 do.
+  localparam int FULL_LEVEL = 2047;
+  localparam int HALF_LEVEL = 1500;
+
+  localparam logic [111:0] FULL_OUTPUTS = {14'sd8191, 14'sd0, -14'sd8192, 14'sd0,
+                                           14'sd0, 14'sd8191, 14'sd0, -14'sd8192};
+  localparam logic [111:0] HALF_OUTPUTS = {14'sd8191, 14'sd0, -14'sd8192, 14'sd0,
+                                           14'sd2998, 14'sd2998, -14'sd3000, -14'sd3000};
+
+  int load_delay   = LOAD_EDGES;
+  int last_capture = -SAMPLE_CYCLES;
+
+  // first capture edge a few cycles ahead that keeps samples eight apart
+  function automatic int next_capture();
+    return clk_edge + 3 > last_capture + SAMPLE_CYCLES ? clk_edge + 3 : last_capture + SAMPLE_CYCLES;
+  endfunction
+
+  // Returns at the falling clk edge in front of rising edge number target
+  task automatic before_edge(input int target);
+    do @(negedge clk); while (clk_edge < target - 1);
+    if (clk_edge != target - 1) fail($sformatf("bench: edge %0d already passed at edge %0d", target, clk_edge));
+  endtask
+
+  task automatic broadcast_at(input int target, input int level);
+    logic [49:0] beam_word;
+    beam_word = {13'h0, 13'h0, 12'(-level), 12'(level)};
+    if (target - last_capture < SAMPLE_CYCLES)
+      fail($sformatf("bench: broadcast at edge %0d, %0d cycles after the last", target, target - last_capture));
+    last_capture = target;
+    before_edge(target);
+    bcast_valid = 1'b1;
+    bcast_data  = {beam_word, beam_word};
+    @(negedge clk);
+    bcast_valid = 1'b0;
+    bcast_data  = ~bcast_data;
+  endtask
+
+  // register access taken at rising edge number target
+  task automatic access_at(input int target, input bit write, input logic [9:0] addr, input logic [31:0] data,
+                           output logic [31:0] rdata);
+    before_edge(target - 1);
+    access(write, addr, data, rdata);
+    if (completion_edge != target + 1)
+      fail($sformatf("bench: access meant for edge %0d completed at edge %0d", target, completion_edge));
+  endtask
+
+  task automatic read_clip_at(input int target, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    access_at(target, 1'b0, L_CLIP, 32'h0, rdata);
+    if (rdata !== expected) mismatch($sformatf("CLIP %s: read %08h, expected %08h", what, rdata, expected));
+  endtask
+
+  task automatic clear_clip_at(input int target, input logic [31:0] data);
+    logic [31:0] rdata;
+    access_at(target, 1'b1, L_CLIP, data, rdata);
+  endtask
+
+  // Outputs hold until the next sample loads.
+  task automatic check_outputs(input int capture, input logic [111:0] expected, input int level);
+    while (clk_edge <= capture + load_delay) @(negedge clk);
+    if (elem_bus !== expected)
+      mismatch($sformatf("element outputs of level %0d: %028h, expected %028h", level, elem_bus, expected));
+  endtask
+
+  // broadcast, saturation and flags checked, ahead of the next case
+  task automatic set_flags(input logic [31:0] expected, input string when);
+    int capture;
+    capture = next_capture();
+    broadcast_at(capture, FULL_LEVEL);
+    check_outputs(capture, FULL_OUTPUTS, FULL_LEVEL);
+    check_word(L_CLIP, expected, {"CLIP ", when});
+  endtask
+
+  task automatic clip_setup();
+    for (int e = 0; e < 4; e++) begin
+      logic [31:0] weight;
+      case (e)
+        0:       weight = 32'h07ff_0000;
+        1:       weight = 32'h0800_0000;
+        2:       weight = 32'h0000_07ff;
+        default: weight = 32'h0000_0800;
+      endcase
+      write_word(L_WEIGHT + 10'(2 * e), weight);
+      write_word(L_WEIGHT + 10'(2 * e + 1), weight);
+    end
+    @(negedge clk);
+    cfg_apply = 1'b1;
+    @(negedge clk);
+    cfg_apply = 1'b0;
+
+    for (int e = 0; e < 4; e++)
+      for (int index = 0; index < 64; index++) begin
+        bit doubled = index >= 44 || (e < 2 && index >= 24);
+        write_word(L_TAP0 + 10'(64 * e + index), doubled ? 32'h7fff_7fff : 32'h4000_0000);
+        write_word(L_TAP1 + 10'(64 * e + index), 32'h0);
+      end
+    write_word(L_CONTROL, 32'h1);
+  endtask
+
+  task automatic test_clip_edges();
+    int capture;
+    int quiet;
+    int released;
+
+    power_up_reset();
+    check_word(L_CLIP, 32'h0, "CLIP after reset");
+    clip_setup();
+    check_word(L_CLIP, 32'h0, "CLIP after the set-up");
+
+    // load edge of a saturating sample, upper bits
+    capture = next_capture();
+    broadcast_at(capture, FULL_LEVEL);
+    for (int cycles = 0; cycles < OUTPUT_LIMIT && elem_count == 0; cycles++) @(negedge clk);
+    if (elem_count == 0) fail("bench: no element outputs from the first broadcast");
+    if (load_edge - capture != LOAD_EDGES)
+      mismatch($sformatf("outputs loaded %0d edges after the broadcast capture, expected %0d", load_edge - capture,
+                         LOAD_EDGES));
+    load_delay = load_edge - capture;
+    check_outputs(capture, FULL_OUTPUTS, FULL_LEVEL);
+    check_word(L_CLIP, 32'hf, "CLIP after a sample that saturates all four elements");
+    write_word(L_CLIP, 32'hffff_fff0);
+    check_word(L_CLIP, 32'hf, "CLIP after a write of fffffff0");
+    write_word(L_CLIP, 32'hffff_ffff);
+    check_word(L_CLIP, 32'h0, "CLIP after a write of ffffffff");
+
+    // read at the setting edge and one edge later
+    capture = next_capture();
+    broadcast_at(capture, FULL_LEVEL);
+    read_clip_at(capture + load_delay, 32'h0, "read at the edge that sets all four bits");
+    check_word(L_CLIP, 32'hf, "CLIP read after the one at the setting edge");
+    write_word(L_CLIP, 32'hf);
+    capture = next_capture();
+    broadcast_at(capture, FULL_LEVEL);
+    read_clip_at(capture + load_delay + 1, 32'hf, "read one edge after the setting edge");
+    write_word(L_CLIP, 32'hf);
+    check_word(L_CLIP, 32'h0, "CLIP after a write of f");
+
+    // clears at the setting edge and one edge later
+    capture = next_capture();
+    broadcast_at(capture, FULL_LEVEL);
+    clear_clip_at(capture + load_delay, 32'hf);
+    check_word(L_CLIP, 32'hf, "CLIP after a write of f at the edge that sets all four bits");
+    capture = next_capture();
+    broadcast_at(capture, HALF_LEVEL);
+    clear_clip_at(capture + load_delay, 32'hf);
+    check_outputs(capture, HALF_OUTPUTS, HALF_LEVEL);
+    check_word(L_CLIP, 32'h3, "CLIP after a write of f at the edge that sets bits 1 and 0 again");
+    set_flags(32'hf, "after a saturating sample");
+    capture = next_capture();
+    broadcast_at(capture, FULL_LEVEL);
+    clear_clip_at(capture + load_delay + 1, 32'hf);
+    check_word(L_CLIP, 32'h0, "CLIP after a write of f one edge after the setting edge");
+
+    // a clear in every slot of a quiet sample, then with the slots idle
+    for (int slot = 0; slot < SAMPLE_CYCLES; slot++) begin
+      set_flags(32'hf, $sformatf("before the clear in slot %0d", slot));
+      quiet = next_capture();
+      fork
+        for (int n = 0; n < 3; n++) broadcast_at(quiet + SAMPLE_CYCLES * n, 0);
+        clear_clip_at(quiet + 1 + slot, 32'hf);
+      join
+      check_word(L_CLIP, 32'h0, $sformatf("CLIP after a write of f at the end of slot %0d", slot));
+    end
+    set_flags(32'hf, "before the clear with the slots idle");
+    clear_clip_at(clk_edge + 2 * SAMPLE_CYCLES, 32'hf);
+    check_word(L_CLIP, 32'h0, "CLIP after a write of f with the slots idle");
+
+    // rst_n while set, with a saturating sample on its way
+    set_flags(32'hf, "before rst_n");
+    capture = next_capture();
+    broadcast_at(capture, FULL_LEVEL);
+    before_edge(capture + 10);
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = clk_edge;
+    read_clip_at(released + 3, 32'h0, "first access after rst_n");
+    write_word(L_CLIP, 32'hf);
+    check_word(L_CLIP, 32'h0, "CLIP after a clear behind rst_n");
+    repeat (OUTPUT_LIMIT) @(negedge clk);
+    check_word(L_CLIP, 32'h0, "CLIP once the sample caught by rst_n would have loaded");
+  endtask
+
   // =========================================================================
   // Run selection
   // =========================================================================
   initial begin : sequencer
     if (!$value$plusargs("test=%s", test_name)) test_name = "reset_bus";
     if (test_name == "reset_bus") test_reset_bus();
+    else if (test_name == "clip_edges") test_clip_edges();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end

@@ -194,6 +194,7 @@ module mdbf_tb;
   logic [35:0]  cap_obs_mem  [256];
   logic [35:0]  cap_g0_mem   [256];
   logic [35:0]  cap_g1_mem   [256];
+  logic [23:0]  clip_mem     [MAX_SAMPLES];
 
   string case_dir;
   int    sample_count = 0;
@@ -275,6 +276,15 @@ module mdbf_tb;
     load_list("ring_b.hex", b_list, b_count);
   endtask
 
+  task automatic load_clip();
+    int count = 0;
+    foreach (clip_mem[i]) clip_mem[i] = '1;
+    $readmemh(case_file("clip.hex"), clip_mem);
+    while (count < MAX_SAMPLES && clip_mem[count][23:20] == 4'h0) count++;
+    if (count != sample_count)
+      fail($sformatf("%s holds %0d lines for %0d beam samples", case_file("clip.hex"), count, sample_count));
+  endtask
+
   function automatic int param(input int index);
     return int'(param_mem[index][31:0]);
   endfunction
@@ -291,6 +301,7 @@ module mdbf_tb;
   function automatic logic [15:0] mu_active_addr(input int p, input int s);     return part_addr(p, 16 + s);     endfunction
   function automatic logic [15:0] weight_active_addr(input int p, input int s); return part_addr(p, 24 + s);     endfunction
   function automatic logic [15:0] control_addr(input int p);                    return part_addr(p, 32);         endfunction
+  function automatic logic [15:0] clip_addr(input int p);                       return part_addr(p, 33);         endfunction
   function automatic logic [15:0] tap0_addr(input int p, input int entry);      return part_addr(p, 256 + entry); endfunction
   function automatic logic [15:0] tap1_addr(input int p, input int entry);      return part_addr(p, 512 + entry); endfunction
 
@@ -1611,9 +1622,9 @@ module mdbf_tb;
     logic [15:0] unmapped [12];
     int          control_neighbours [5];
 
-    unmapped = '{16'h0006, 16'h0007, 16'h00ff, 16'h0500, 16'h0fff, 16'h1021,
+    unmapped = '{16'h0006, 16'h0007, 16'h00ff, 16'h0500, 16'h0fff, 16'h1022,
                  16'h10ff, 16'h1300, 16'h17ff, 16'h2000, 16'h8000, 16'hffff};
-    control_neighbours = '{'h021, 'h028, 'h030, 'h060, 'h0a0};
+    control_neighbours = '{'h022, 'h028, 'h030, 'h060, 'h0a0};
     load_scenario("capture", 1'b1);
     reset_both();
 
@@ -1638,6 +1649,7 @@ module mdbf_tb;
                    $sformatf("WEIGHT_ACTIVE[%0d] of partition %0d after reset", s, p));
       end
       ring_check(control_addr(p), 32'h0, $sformatf("CONTROL of partition %0d after reset", p));
+      ring_check(clip_addr(p), 32'h0, $sformatf("CLIP of partition %0d after reset", p));
     end
 
     // unknown operations change nothing
@@ -1656,10 +1668,10 @@ module mdbf_tb;
     // unmapped addresses
     foreach (unmapped[i]) ring_check(unmapped[i], 32'h0, "unmapped address");
     ring_write(16'h0006, 32'hffff_ffff);
-    ring_write(16'h1021, 32'hffff_ffff);
+    ring_write(16'h1022, 32'hffff_ffff);
     ring_write(16'h1300, 32'hffff_ffff);
     ring_check(16'h0006, 32'h0, "unmapped address after a write");
-    ring_check(16'h1021, 32'h0, "unmapped address after a write");
+    ring_check(16'h1022, 32'h0, "unmapped address after a write");
     ring_check(16'h1300, 32'h0, "unmapped address after a write");
     ring_check(control_addr(0), 32'h0, "CONTROL of partition 0 after unmapped writes");
     ring_check(mu_addr(0, 1), 32'h0, "MU[1] of partition 0 after unmapped writes");
@@ -2298,6 +2310,128 @@ module mdbf_tb;
     check_status_word(32'h0, "after the main resets");
   endtask
 
+  // -------------------------------------------------------------------- clip
+  logic [15:0] clip_expected = '0;
+
+  function automatic logic [15:0] clip_set_by(input int first, input int last);
+    logic [15:0] flags = '0;
+    for (int n = first; n <= last; n++) flags |= clip_mem[n][15:0];
+    return flags;
+  endfunction
+
+  task automatic check_clip(input logic [15:0] expected, input string when);
+    for (int p = 0; p < 4; p++)
+      ring_check(clip_addr(p), 32'(expected[4 * p +: 4]), $sformatf("CLIP of partition %0d %s", p, when));
+  endtask
+
+  task automatic clip_run(input int first, input int last);
+    stream_run(first, last);
+    drain();
+    clip_expected |= clip_set_by(first, last);
+  endtask
+
+  task automatic set_pd_enable(input bit value);
+    for (int p = 0; p < 4; p++) ring_write(control_addr(p), 32'(value));
+  endtask
+
+  // Writes of 0, of 1 to every other bit and to the other partitions leave
+  // the flag set, and a write of 1 to it clears it.
+  task automatic clip_clear_checks(input int element, input string when);
+    int p = element / 4;
+    logic [31:0] bit_mask = 32'(1 << (element % 4));
+
+    ring_write(clip_addr(p), 32'h0);
+    check_clip(clip_expected, {"after a write of 0, ", when});
+    ring_write(clip_addr(p), ~bit_mask);
+    check_clip(clip_expected, $sformatf("after a write of %08h, %s", ~bit_mask, when));
+    for (int q = 0; q < 4; q++)
+      if (q != p) ring_write(clip_addr(q), 32'hffff_ffff);
+    check_clip(clip_expected, {"after writes of ffffffff to the other partitions, ", when});
+    ring_write(clip_addr(p), bit_mask);
+    clip_expected &= ~16'(1 << element);
+    check_clip(clip_expected, $sformatf("after a write of %08h, %s", bit_mask, when));
+  endtask
+
+  task automatic test_clip();
+    int          clipping [$];
+    int          bypass_first = -1;
+    int          enable_first = -1;
+    int          target = -1;
+    int          next = 0;
+    int          target_partition;
+
+    load_scenario("clip", 1'b0);
+    load_clip();
+    for (int n = 0; n < sample_count; n++) begin
+      if (bypass_first < 0 && clip_mem[n][19:16] == 4'h0) bypass_first = n;
+      if (bypass_first >= 0 && enable_first < 0 && clip_mem[n][19:16] == 4'hf) enable_first = n;
+      if (bypass_first < 0 && clip_mem[n][15:0] != '0) clipping.push_back(n);
+      if (enable_first >= 0 && clip_mem[n][15:0] != '0) target = n;
+    end
+    if (clipping.size() != 4 || bypass_first < 0 || enable_first < 0 || target < 0 || target == enable_first)
+      fail($sformatf("bench: clip.hex gives %0d clipping samples, bypass from %0d, enabled again from %0d",
+                     clipping.size(), bypass_first, enable_first));
+    foreach (clipping[i])
+      if (!$onehot(clip_mem[clipping[i]][15:0]))
+        fail($sformatf("bench: clipping sample %0d sets CLIP bits %04h", clipping[i], clip_mem[clipping[i]][15:0]));
+    target_partition = $clog2(clip_mem[target][15:0]) / 4;
+    $display("clip: samples %0d, %0d, %0d and %0d saturate one element each, PD_ENABLE 0 for samples %0d to %0d",
+             clipping[0], clipping[1], clipping[2], clipping[3], bypass_first, enable_first - 1);
+
+    reset_both();
+    check_clip(16'h0, "after reset");
+    configure();
+
+    // one saturation at a time, cleared after each but the last
+    foreach (clipping[i]) begin
+      int element = $clog2(clip_mem[clipping[i]][15:0]);
+      clip_run(next, clipping[i]);
+      next = clipping[i] + 1;
+      check_clip(clip_expected, $sformatf("after sample %0d saturated element %0d", clipping[i], element));
+      if (i < 3) clip_clear_checks(element, $sformatf("set by sample %0d", clipping[i]));
+    end
+    clip_run(next, bypass_first - 1);
+    check_clip(clip_expected, "after the samples with PD_ENABLE set");
+
+    // PD_ENABLE at 0
+    set_pd_enable(1'b0);
+    clip_run(bypass_first, enable_first - 1);
+    check_clip(clip_expected, "after the clipping samples with PD_ENABLE at 0");
+    set_pd_enable(1'b1);
+    clip_run(enable_first, target - 1);
+    check_clip(clip_expected, "after PD_ENABLE is set again");
+
+    // ring_rst_n alone
+    ring_idle(2);
+    ring_rst_n = 1'b0;
+    ring_idle(3);
+    ring_rst_n = 1'b1;
+    ring_idle(4);
+    response_state = ST_EMPTY;
+    ring_expect_status(OP_FETCH, 16'h0000, 32'h0, ST_EMPTY, "FETCH after ring_rst_n");
+    check_clip(clip_expected, "after ring_rst_n");
+
+    // rst_n while the last clipping sample is in the partitions
+    fork
+      stream_run(target, sample_count - 1);
+      begin
+        wait (beam_tag == target);
+        repeat (12) @(negedge clk);
+        rst_n = 1'b0;
+        zero_outputs = 1'b1;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (4) @(negedge ring_clk);
+        ring_check(clip_addr(target_partition), 32'h0,
+                   $sformatf("CLIP of partition %0d, first access after rst_n", target_partition));
+        check_clip(16'h0, "after rst_n");
+      end
+    join
+    drain();
+    check_clip(16'h0, "after the stream that follows rst_n");
+    check_status_word(32'h0, "after the clip stream");
+  endtask
+
   // =========================================================================
   // Run selection
   // =========================================================================
@@ -2315,6 +2449,7 @@ module mdbf_tb;
       "reset_main": test_reset_main();
       "tap":        test_tap();
       "discard":    test_discard();
+      "clip":       test_clip();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

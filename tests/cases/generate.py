@@ -6,7 +6,7 @@ generate.py : scenario vectors for the Mistassini-DBF testbench
 
 Run from the repository root as ``python3 tests/cases/generate.py``. It writes
 one folder per scenario (workload, apply, extremes, limits, capture, gaps,
-steps) under tests/cases/ and nothing outside it. The seeds are fixed, so
+steps, clip) under tests/cases/ and nothing outside it. The seeds are fixed, so
 every run gives the same files. Every file is plain $readmemh data in lower-case hex, one
 word per line, with no header:
 
@@ -22,6 +22,9 @@ word per line, with no header:
     capture_g0.hex     expected reads of 0x0300 to 0x03ff
     capture_g1.hex     expected reads of 0x0400 to 0x04ff
     tables_after.hex   {address, data} table entries after the update(s)
+    clip.hex           {PD_ENABLE[3:0], CLIP[15:0]} per sample (clip only),
+                       PD_ENABLE of partition p in bit 16 + p while the sample
+                       runs and the CLIP bits it sets, element e in bit e
 
 Scenario limits has the files of workload. Local element 0 of every
 partition takes weights of -1 - 1j on both beams, so full-scale samples of
@@ -29,12 +32,21 @@ partition takes weights of -1 - 1j on both beams, so full-scale samples of
 element 1 takes the sum to its negative end of -8190. The predistorters are
 left in bypass, so the beam sum reaches the outputs unchanged.
 
+Scenario clip has the files of workload and clip.hex. Elements 1, 6, 11 and 12
+take weights of 1, -1, j and -j on both beams at mu 0, and each has a gain of
+2 + 2j at one high index of its tap-0 table, where the other elements have
+unity. A beam sample of L - Lj on both beams then saturates exactly one output
+part at one end, I high, I low, Q high and Q low in that order. The stream
+runs with the predistorters on, then off with the same clipping samples, then
+on again. All other samples stay below index 24.
+
 Scenario steps has the files of workload. Its beam samples hold runs of
 full-scale steps (1500/-1500, 2047/-2048 and -2048/2047) on both parts of
 both beams between ordinary samples, so that c1 takes values beyond 12 bits
 at every delay fraction, and its 32 delay fractions spread over 0 to 4095.
 """
 
+import copy
 import math
 import random
 import sys
@@ -713,11 +725,121 @@ def steps():
 
 
 # -----------------------------------------------------------------------------
+# Scenario clip
+# -----------------------------------------------------------------------------
+
+# (element, part, sign) of the saturation that each clipping sample causes,
+# the beam level that gives it, and the weight that turns it to that part
+CLIP_EVENTS = ((1, 0, 1), (6, 0, -1), (11, 1, 1), (12, 1, -1))
+CLIP_LEVELS = (1200, 1500, 1800, 2047)
+CLIP_WEIGHTS = {(0, 1): (0x7FF, 0), (0, -1): (-0x800, 0), (1, 1): (0, 0x7FF), (1, -1): (0, -0x800)}
+CLIP_SEGMENTS = ((32, (6, 13, 20, 27), True),
+                 (16, (2, 6, 10, 14), False),
+                 (24, (2, 7, 12, 17), True))
+DIAGONAL_GAIN = 0x7FFF7FFF
+UNITY_WORD = 0x40000000
+HIGH_INDEX = 24
+QUIET_LEVEL = 900
+
+
+def clip_flags(samples):
+    return sum(1 << e for e, sample in enumerate(samples) if sample.clipped)
+
+
+def clip_line(pd_enable, flags):
+    return f"{(0xF0000 if pd_enable else 0) | flags:05x}"
+
+
+def check_clip_event(samples, event):
+    element, part, sign = event
+    total = samples[element].unsaturated
+    assert clip_flags(samples) == 1 << element, (event, hex(clip_flags(samples)))
+    assert saturation_sign(total[part], 14) == sign and model.fits(total[1 - part], 14), (event, total)
+
+
+def clip_scenario():
+    rng = random.Random(1008)
+    mus = [rng.randrange(4096) for _ in range(32)]
+    weights = [random_weight(rng) for _ in range(32)]
+    for element, part, sign in CLIP_EVENTS:
+        for beam in range(2):
+            mus[2 * element + beam] = 0
+            weights[2 * element + beam] = CLIP_WEIGHTS[(part, sign)]
+    clipping = [((level, -level), (level, -level)) for level in CLIP_LEVELS]
+
+    beams, enabled, events = [], [], []
+    for count, offsets, pd_enable in CLIP_SEGMENTS:
+        for offset in range(count):
+            if offset in offsets:
+                events.append((len(beams), offsets.index(offset)))
+                beams.append(clipping[offsets.index(offset)])
+            else:
+                beams.append((random_sample(rng, 0, QUIET_LEVEL), random_sample(rng, 0, QUIET_LEVEL)))
+            enabled.append(pd_enable)
+    config = config_writes(mus, weights)
+
+    # tables: 2 + 2j only where each clipping element meets its own level
+    bypass = configured(config + APPLY).run(beams)
+    peaks = {(CLIP_EVENTS[k][0], bypass[n][CLIP_EVENTS[k][0]].a) for n, k in events}
+    assert len(peaks) == len(CLIP_EVENTS) and min(a for _, a in peaks) >= HIGH_INDEX, peaks
+    gains = {}
+    for entry in sorted(read_entries(bypass, range(4))):
+        partition, table, index = entry
+        element = 4 * partition + index // model.INDEXES
+        a = index % model.INDEXES
+        if table == 0:
+            if (element, a) in peaks:
+                gains[entry] = DIAGONAL_GAIN
+            else:
+                gains[entry] = UNITY_WORD if a >= HIGH_INDEX else unity_gain(rng)
+        else:
+            gains[entry] = 0 if a >= HIGH_INDEX else small_gain(rng)
+
+    ring = config + table_writes(gains) + control_writes(range(4)) + APPLY
+    block = configured(ring)
+    results, lines = [], []
+    event_at = dict(events)
+    for n, sample in enumerate(beams):
+        if n > 0 and enabled[n] != enabled[n - 1]:
+            for partition in range(model.PARTITIONS):
+                block.ring_write(partition_address(partition, model.CONTROL_ADDRESS), int(enabled[n]))
+
+            # the bypassed segment would clip with the predistorters on
+            if not enabled[n]:
+                probe = copy.deepcopy(block)
+                for partition in probe.partitions:
+                    partition.pd_enable = True
+                for m in range(n, len(beams)):
+                    if enabled[m]:
+                        break
+                    samples = probe.step(*beams[m])
+                    if m in event_at:
+                        check_clip_event(samples, CLIP_EVENTS[event_at[m]])
+                    else:
+                        assert clip_flags(samples) == 0, m
+
+        samples = block.step(*sample)
+        results.append(samples)
+        if enabled[n] and n in event_at:
+            check_clip_event(samples, CLIP_EVENTS[event_at[n]])
+        else:
+            assert clip_flags(samples) == 0, n
+        lines.append(clip_line(enabled[n], clip_flags(samples)))
+
+    folder = CASES / "clip"
+    write_common(folder, beams, results, ring)
+    write_lines(folder, "clip.hex", lines)
+    indexes = sorted(a for _, a in peaks)
+    return (f"clip: {len(beams)} samples, {len(events)} clipping samples at indexes {indexes}, "
+            f"{len(gains)} entries")
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 def main():
-    for scenario in (workload, apply_scenario, extremes, limits, capture_scenario, gaps, steps):
+    for scenario in (workload, apply_scenario, extremes, limits, capture_scenario, gaps, steps, clip_scenario):
         print(scenario())
 
 
