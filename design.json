@@ -3,6 +3,7 @@
   "files": [
     "rtl/mdbf_sync2.sv",
     "rtl/mdbf_reset_sync.sv",
+    "rtl/mdbf_memory_reset.sv",
     "rtl/mdbf_clock_gate.sv",
     "rtl/mdbf_table_ram.sv",
     "rtl/mdbf_slot_sequencer.sv",

@@ -2,6 +2,7 @@
   "top": "element_partition",
   "files": [
     "rtl/mdbf_reset_sync.sv",
+    "rtl/mdbf_memory_reset.sv",
     "rtl/mdbf_clock_gate.sv",
     "rtl/mdbf_table_ram.sv",
     "rtl/mdbf_slot_sequencer.sv",

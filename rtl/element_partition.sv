@@ -42,6 +42,8 @@ module element_partition (
 );
 
   logic             rst_sync_n;
+  logic             memory_rst_n;
+  logic             test_rst_n;
 
   logic             apply_copy;
   logic             slot_valid;
@@ -92,6 +94,16 @@ module element_partition (
     .rst_sync_n (rst_sync_n)
   );
 
+  // reset of the table interfaces, asserted at a clk edge
+  mdbf_memory_reset u_memory_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rst_sync_n   (rst_sync_n),
+    .test_mode    (test_mode),
+    .memory_rst_n (memory_rst_n),
+    .test_rst_n   (test_rst_n)
+  );
+
   // scan chains are stitched after synthesis
   assign scan_out = 2'b00;
 
@@ -117,6 +129,8 @@ module element_partition (
   mdbf_partition_config u_config (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .memory_rst_n  (memory_rst_n),
+    .test_rst_n    (test_rst_n),
     .scan_en       (scan_en),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
@@ -162,41 +176,45 @@ module element_partition (
 
   // beam combiner
   mdbf_beam_combiner u_beam_combiner (
-    .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .v_valid     (v_valid),
-    .v_pair      (v_pair),
-    .v_i         (v_i),
-    .v_q         (v_q),
-    .sum_valid   (sum_valid),
-    .sum_element (sum_element),
-    .sum_i       (sum_i),
-    .sum_q       (sum_q)
+    .clk          (clk),
+    .rst_n        (rst_sync_n),
+    .memory_rst_n (memory_rst_n),
+    .test_rst_n   (test_rst_n),
+    .v_valid      (v_valid),
+    .v_pair       (v_pair),
+    .v_i          (v_i),
+    .v_q          (v_q),
+    .sum_valid    (sum_valid),
+    .sum_element  (sum_element),
+    .sum_i        (sum_i),
+    .sum_q        (sum_q)
   );
 
   // predistorter
   mdbf_predistorter u_predistorter (
-    .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .scan_en     (scan_en),
-    .sum_valid   (sum_valid),
-    .sum_element (sum_element),
-    .sum_i       (sum_i),
-    .sum_q       (sum_q),
-    .pd_enable   (pd_enable),
-    .table_read  (table_read),
-    .tap0_addr   (tap0_a_addr),
-    .tap1_addr   (tap1_a_addr),
-    .tap0_rdata  (tap0_a_rdata),
-    .tap1_rdata  (tap1_a_rdata),
-    .tap_enable  (tap_enable),
-    .tap_element (tap_element),
-    .tap_valid   (tap_valid),
-    .tap_data    (tap_data),
-    .elem_valid  (elem_valid),
-    .elem_i      (elem_i),
-    .elem_q      (elem_q),
-    .clip_set    (clip_set)
+    .clk          (clk),
+    .rst_n        (rst_sync_n),
+    .memory_rst_n (memory_rst_n),
+    .test_rst_n   (test_rst_n),
+    .scan_en      (scan_en),
+    .sum_valid    (sum_valid),
+    .sum_element  (sum_element),
+    .sum_i        (sum_i),
+    .sum_q        (sum_q),
+    .pd_enable    (pd_enable),
+    .table_read   (table_read),
+    .tap0_addr    (tap0_a_addr),
+    .tap1_addr    (tap1_a_addr),
+    .tap0_rdata   (tap0_a_rdata),
+    .tap1_rdata   (tap1_a_rdata),
+    .tap_enable   (tap_enable),
+    .tap_element  (tap_element),
+    .tap_valid    (tap_valid),
+    .tap_data     (tap_data),
+    .elem_valid   (elem_valid),
+    .elem_i       (elem_i),
+    .elem_q       (elem_q),
+    .clip_set     (clip_set)
   );
 
   // gain tables

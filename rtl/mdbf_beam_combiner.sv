@@ -5,6 +5,8 @@
 module mdbf_beam_combiner (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               memory_rst_n,
+  input  logic               test_rst_n,
 
   // weighted pairs in pair order
   input  logic               v_valid,
@@ -47,8 +49,15 @@ module mdbf_beam_combiner (
   assign total_i = beam0_i + v_i;
   assign total_q = beam0_q + v_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The sums address the tables' port A and their valid enables its read,
+  // so they take the memory reset.
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      sum_valid   <= 1'b0;
+      sum_element <= '0;
+      sum_i       <= '0;
+      sum_q       <= '0;
+    end else if (!memory_rst_n) begin
       sum_valid   <= 1'b0;
       sum_element <= '0;
       sum_i       <= '0;

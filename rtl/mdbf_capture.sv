@@ -5,6 +5,8 @@
 module mdbf_capture (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             memory_rst_n,
+  input  logic             test_rst_n,
   input  logic             scan_en,
   input  logic             obs_valid,
   input  logic [11:0]      obs_i,
@@ -69,8 +71,14 @@ module mdbf_capture (
   logic        data_clk;
 
   // observation input registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Every register that reaches an SRAM pin takes the memory reset, which
+  // clears it at a clk edge, so no pin changes inside the macro's setup and
+  // hold window when rst_n falls.
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      observation_valid  <= 1'b0;
+      observation_sample <= 24'd0;
+    end else if (!memory_rst_n) begin
       observation_valid  <= 1'b0;
       observation_sample <= 24'd0;
     end else begin
@@ -92,21 +100,25 @@ module mdbf_capture (
 
   mdbf_clock_gate u_tap_gate (
     .clk       (clk),
-    .enable    (tap_take),
+    .enable    (tap_take | !memory_rst_n),
     .scan_en   (scan_en),
     .gated_clk (tap_clk)
   );
 
-  always_ff @(posedge tap_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge tap_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      tap_word <= 92'd0;
+    end else if (!memory_rst_n) begin
       tap_word <= 92'd0;
     end else begin
       tap_word <= tap_merged;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      reference_write <= 1'b0;
+    end else if (!memory_rst_n) begin
       reference_write <= 1'b0;
     end else begin
       reference_write <= tap_take & ~discard;
@@ -122,13 +134,22 @@ module mdbf_capture (
   // capture sequence
   mdbf_clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (busy | start | discard),
+    .enable    (busy | start | discard | !memory_rst_n),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
 
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge capture_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      busy              <= 1'b0;
+      done              <= 1'b0;
+      element           <= 4'd0;
+      delay             <= 8'd0;
+      armed             <= 1'b0;
+      reference_count   <= 9'd0;
+      observation_count <= 9'd0;
+      skip_count        <= 8'd0;
+    end else if (!memory_rst_n) begin
       busy              <= 1'b0;
       done              <= 1'b0;
       element           <= 4'd0;
@@ -179,23 +200,31 @@ module mdbf_capture (
 
   // The read address is latched, so a ring reset during a long wait behind
   // observation writes cannot change the word that is read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
       ring_pending <= 1'b0;
       ring_select  <= 2'd0;
       ring_index   <= 8'd0;
-      ring_wait    <= 1'b0;
-      update_wait  <= 1'b0;
+    end else if (!memory_rst_n) begin
+      ring_pending <= 1'b0;
+      ring_select  <= 2'd0;
+      ring_index   <= 8'd0;
+    end else if (ring_read) begin
+      ring_pending <= 1'b1;
+      ring_select  <= ring_read_select;
+      ring_index   <= ring_read_index;
+    end else if (ring_issue) begin
+      ring_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_wait         <= 1'b0;
+      update_wait       <= 1'b0;
       update_data_valid <= 1'b0;
       ring_read_done    <= 1'b0;
     end else begin
-      if (ring_read) begin
-        ring_pending <= 1'b1;
-        ring_select  <= ring_read_select;
-        ring_index   <= ring_read_index;
-      end else if (ring_issue) begin
-        ring_pending <= 1'b0;
-      end
       ring_wait         <= ring_issue;
       ring_read_done    <= ring_wait;
       update_wait       <= update_read_grant;

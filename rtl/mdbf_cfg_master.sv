@@ -5,6 +5,8 @@
 module mdbf_cfg_master (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            memory_rst_n,
+  input  logic            test_rst_n,
   input  logic            scan_en,
   input  logic            ring_start,
   input  logic            ring_write,
@@ -61,15 +63,21 @@ module mdbf_cfg_master (
   end
 
   // access words
+  // A partition loads its table interface from these words, so they take the
+  // memory reset and stay stable when rst_n falls.
   mdbf_clock_gate u_bus_gate (
     .clk       (clk),
-    .enable    (issue),
+    .enable    (issue | !memory_rst_n),
     .scan_en   (scan_en),
     .gated_clk (bus_clk)
   );
 
-  always_ff @(posedge bus_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge bus_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      cfg_write <= 1'b0;
+      cfg_addr  <= 10'd0;
+      cfg_wdata <= 32'd0;
+    end else if (!memory_rst_n) begin
       cfg_write <= 1'b0;
       cfg_addr  <= 10'd0;
       cfg_wdata <= 32'd0;

@@ -5,6 +5,8 @@
 module mdbf_partition_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
+  input  logic        test_rst_n,
   input  logic        scan_en,
 
   // configuration bus
@@ -139,8 +141,11 @@ module mdbf_partition_config (
   end
 
   // CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // pd_enable gates the port-A read, so it takes the memory reset.
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      pd_enable <= 1'b0;
+    end else if (!memory_rst_n) begin
       pd_enable <= 1'b0;
     end else if (register_write & (cfg_addr == 10'h020)) begin
       pd_enable <= cfg_wdata[0];
@@ -184,15 +189,23 @@ module mdbf_partition_config (
   end
 
   // held table access
+  // Everything that drives a table pin is cleared at a clk edge by the
+  // memory reset, never by rst_n directly, so port B cannot see a pin change
+  // inside the macro's setup and hold window.
   mdbf_clock_gate u_hold_gate (
     .clk       (clk),
-    .enable    (table_start),
+    .enable    (table_start | !memory_rst_n),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge hold_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      table_select  <= 1'b0;
+      table_b_write <= 1'b0;
+      table_b_addr  <= '0;
+      table_b_wdata <= '0;
+    end else if (!memory_rst_n) begin
       table_select  <= 1'b0;
       table_b_write <= 1'b0;
       table_b_addr  <= '0;
@@ -210,13 +223,21 @@ module mdbf_partition_config (
   assign tap0_b_enable = grant & !table_select;
   assign tap1_b_enable = grant & table_select;
 
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      table_pending <= 1'b0;
+    end else if (!memory_rst_n) begin
+      table_pending <= 1'b0;
+    end else begin
+      table_pending <= table_start | (table_pending & !grant);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_pending <= 1'b0;
       read_granted  <= '0;
       read_done     <= '0;
     end else begin
-      table_pending <= table_start | (table_pending & !grant);
       read_granted  <= {tap1_b_enable, tap0_b_enable} & {2{!table_b_write}};
       read_done     <= read_granted;
     end

@@ -5,6 +5,8 @@
 module mdbf_predistorter (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               memory_rst_n,
+  input  logic               test_rst_n,
   input  logic               scan_en,
 
   // beam sum of one element
@@ -220,17 +222,26 @@ module mdbf_predistorter (
 
     mdbf_clock_gate u_history_gate (
       .clk       (clk),
-      .enable    (sum_valid & (sum_element == 2'(e))),
+      .enable    ((sum_valid & (sum_element == 2'(e))) | !memory_rst_n),
       .scan_en   (scan_en),
       .gated_clk (history_clk)
     );
 
     always_ff @(posedge history_clk or negedge rst_n) begin
       if (!rst_n) begin
-        x_held     <= '0;
+        x_held <= '0;
+      end else begin
+        x_held <= {sum_i, sum_q};
+      end
+    end
+
+    // the tap-1 address
+    always_ff @(posedge history_clk or negedge test_rst_n) begin
+      if (!test_rst_n) begin
+        index_held <= '0;
+      end else if (!memory_rst_n) begin
         index_held <= '0;
       end else begin
-        x_held     <= {sum_i, sum_q};
         index_held <= index;
       end
     end

@@ -37,6 +37,7 @@ module mdbf_ring_node (
   logic [2:0]       status;
   logic [2:0]       access_status;
   logic [2:0]       status_byte;
+  logic             acknowledge_rst_n;
   logic             acknowledge_sync;
   logic             handshake_idle;
   logic             access_frame;
@@ -57,9 +58,15 @@ module mdbf_ring_node (
   logic [3:0][7:0]  response_bytes;
   logic [7:0]       forward_data;
 
+  // The main side's reset also clears the acknowledge synchronizer, through
+  // the ready flag, so that an acknowledge that rst_n has withdrawn cannot
+  // complete the access. The main side then performs it again after its
+  // reset, and only that acknowledge completes it.
+  assign acknowledge_rst_n = rst_n & main_ready;
+
   mdbf_sync2 u_acknowledge_sync (
     .clk   (ring_clk),
-    .rst_n (rst_n),
+    .rst_n (acknowledge_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );

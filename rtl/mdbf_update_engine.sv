@@ -5,6 +5,8 @@
 module mdbf_update_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
+  input  logic        test_rst_n,
   input  logic        scan_en,
   input  logic        start,
   input  logic [4:0]  start_shift,
@@ -123,7 +125,7 @@ module mdbf_update_engine (
 
   mdbf_clock_gate u_engine_gate (
     .clk       (clk),
-    .enable    (busy | start),
+    .enable    (busy | start | !memory_rst_n),
     .scan_en   (scan_en),
     .gated_clk (engine_clk)
   );
@@ -135,8 +137,20 @@ module mdbf_update_engine (
   assign write_request = (state == STATE_WRITE0) | (state == STATE_WRITE1);
   assign advance       = write_done & ((state == STATE_WRITE1) | (entry == 8'd0));
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The entry sequence drives the capture SRAMs' read enable and address, so
+  // it takes the memory reset.
+  always_ff @(posedge engine_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      state <= STATE_IDLE;
+      done  <= 1'b0;
+      entry <= 8'd0;
+      pair  <= 3'd0;
+      beat  <= 3'd0;
+      half_beat  <= 1'b0;
+      shift_beat <= 1'b0;
+      shift <= 5'd0;
+      gain  <= 32'd0;
+    end else if (!memory_rst_n) begin
       state <= STATE_IDLE;
       done  <= 1'b0;
       entry <= 8'd0;

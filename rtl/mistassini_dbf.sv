@@ -61,6 +61,8 @@ module mistassini_dbf (
 
   // resets
   logic              main_rst_n;
+  logic              memory_rst_n;
+  logic              test_rst_n;
   logic              ring_side_rst_n;
   logic              main_ready;
 
@@ -136,6 +138,16 @@ module mistassini_dbf (
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (main_rst_n)
+  );
+
+  // reset of the capture SRAM interfaces, asserted at a clk edge
+  mdbf_memory_reset u_memory_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rst_sync_n   (main_rst_n),
+    .test_mode    (test_mode),
+    .memory_rst_n (memory_rst_n),
+    .test_rst_n   (test_rst_n)
   );
 
   mdbf_reset_sync u_ring_reset_sync (
@@ -215,6 +227,8 @@ module mistassini_dbf (
   mdbf_cfg_master u_cfg_master (
     .clk               (clk),
     .rst_n             (main_rst_n),
+    .memory_rst_n      (memory_rst_n),
+    .test_rst_n        (test_rst_n),
     .scan_en           (scan_en),
     .ring_start        (partition_start),
     .ring_write        (held_write),
@@ -274,6 +288,8 @@ module mistassini_dbf (
   mdbf_capture u_capture (
     .clk               (clk),
     .rst_n             (main_rst_n),
+    .memory_rst_n      (memory_rst_n),
+    .test_rst_n        (test_rst_n),
     .scan_en           (scan_en),
     .obs_valid         (obs_valid),
     .obs_i             (obs_i),
@@ -306,6 +322,8 @@ module mistassini_dbf (
   mdbf_update_engine u_update_engine (
     .clk              (clk),
     .rst_n            (main_rst_n),
+    .memory_rst_n     (memory_rst_n),
+    .test_rst_n       (test_rst_n),
     .scan_en          (scan_en),
     .start            (update_start),
     .start_shift      (update_shift),
