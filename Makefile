@@ -270,13 +270,8 @@ $(LEVEL_VIEWS) &: $(STAMPS)/views.sha
 # GDS, abstract, Liberty and SPEF per corner, netlist and SDC per mode, for
 # the block and for the partition inside it. The block's GDS is the filled
 # one, with the partitions merged.
-HANDOFF  := $(CURDIR)/build/handoff
+HANDOFF  := build/handoff
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-
-# The hand-off is release 1.4's, taken from the ECO's folder (below), whose
-# build/ holds the changed partition and the top with it. HANDOFF_FROM=.
-# takes release 1.3's from the base.
-HANDOFF_FROM ?= build/eco
 
 # The chip times scan shift on the block, whose case analysis differs from
 # func, so the top also gets a shift-mode view at every corner. The top's
@@ -289,14 +284,13 @@ handoff:
 	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
 	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS)
 	$(MAKE) fill LEVEL=$(TOP) THREADS=$(THREADS)
-	[ "$(HANDOFF_FROM)" = . ] || $(MAKE) eco-partition eco-top THREADS=$(THREADS)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/logs
-	@echo "[handoff] top abstract, from $(HANDOFF_FROM)"
-	@cd $(HANDOFF_FROM) && env BUILD=build/$(TOP) INPUT=build/$(TOP)/views/$(TOP).lef OUTPUT=$(HANDOFF)/$(TOP)/$(TOP).lef \
+	@echo "[handoff] top abstract"
+	@env BUILD=build/$(TOP) INPUT=build/$(TOP)/views/$(TOP).lef OUTPUT=$(HANDOFF)/$(TOP)/$(TOP).lef \
 	  $(OPENROAD) flow/handoff_lef.tcl > $(HANDOFF)/logs/handoff_lef.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/logs/handoff_lef.log; exit 1; }
-	@cd $(HANDOFF_FROM) && for level in $(TOP) $(PARTITION); do \
+	@for level in $(TOP) $(PARTITION); do \
 	  for corner in $(CORNERS); do \
 	    echo "[handoff] shift view $$level $$corner"; \
 	    env LEVEL=$$level BUILD=build/$$level CORNER=$$corner OUTPUT=$(HANDOFF)/$$level/lib/$${level}_shift_$$corner.lib \
@@ -304,7 +298,7 @@ handoff:
 	      || { tail -n 20 $(HANDOFF)/logs/shift_view_$${level}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	@cd $(HANDOFF_FROM) && for level in $(TOP) $(PARTITION); do \
+	@for level in $(TOP) $(PARTITION); do \
 	  mkdir -p $(HANDOFF)/$$level/spef $(HANDOFF)/$$level/lib $(HANDOFF)/$$level/sdc; \
 	  gds=build/$$level/8_final.gds; [ $$level != $(TOP) ] || gds=build/$$level/8_filled.gds; \
 	  cp $$gds $(HANDOFF)/$$level/$$level.gds; \
@@ -340,180 +334,28 @@ handoff:
 	@find $(HANDOFF) -type f | sort
 
 # ============================================================================
-# Functional ECO: output clipping flags (release 1.4)
-# ============================================================================
-
-# Release 1.3 keeps its sources and its build folders, so the base above is
-# the released design, built as it was. The change is a patch of the RTL,
-# benches and model (eco/clip_flags.patch), applied to a copy of the
-# sources, and a scripted patch of the base partition's routed database.
-# The ECO's folder is laid out like the repository, with links to its
-# scripts, so that its build/element_partition is the changed partition and
-# its build/mistassini_dbf the top that holds it. The flow's scripts, which
-# name those folders, then read the changed partition there unchanged (the
-# links are absolute, since build/ may itself be a link). The top's
-# database is the base's, and only its GDS, views and hand-off are made
-# again. The sign-off configurations read the design descriptions that the
-# first recipe below writes there, with the patched sources' paths.
-ECO         := build/eco
-ECO_PATCH   := eco/clip_flags.patch
-ECO_SRC     := $(ECO)/src
-ECO_PART    := $(ECO)/build/$(PARTITION)
-ECO_TOP     := $(ECO)/build/$(TOP)
-ECO_STAMPS  := $(ECO)/stamps
-ECO_LOGS    := $(ECO)/logs
-ECO_VIEWS   := $(ECO_PART)/views/$(PARTITION).lef $(foreach c,$(CORNERS),$(ECO_PART)/views/$(PARTITION)_$(c).lib)
-ECO_FINAL   := $(ECO_PART)/8_final.odb $(ECO_PART)/8_final.def $(ECO_PART)/8_final.gds $(ECO_PART)/8_final.v \
-  $(foreach c,$(CORNERS),$(ECO_PART)/spef/$(c).spef) $(ECO_PART)/8_final_func.sdc $(ECO_PART)/8_final_shift.sdc
-ECO_TOP_VIEWS := $(ECO_TOP)/views/$(TOP).lef $(foreach c,$(CORNERS),$(ECO_TOP)/views/$(TOP)_$(c).lib)
-ECO_ROOT_LINKS := flow scripts constraints tech signoff tests
-ifneq ($(MAKECMDGOALS),tech)
-  ECO_SOURCES := $(shell find rtl tb model tests designs design.json -type f | sort)
-  ECO_RTL     := $(addprefix $(ECO_SRC)/,$(shell jq -r '.files[]' designs/$(PARTITION).json))
-endif
-BASE_PART   := build/$(PARTITION)
-BASE_TOP    := build/$(TOP)
-BASE_FINAL  := $(BASE_PART)/8_final.odb $(BASE_PART)/8_final.v $(BASE_PART)/8_final.def \
-  $(foreach c,$(CORNERS),$(BASE_PART)/spef/$(c).spef)
-BASE_TOP_FILES := 8_final.odb 8_final.def 8_final.v 8_final_physical.v 8_final_func.sdc 8_final_shift.sdc \
-  $(foreach c,$(CORNERS),spef/$(c).spef) reports/scan_chains.txt
-
-define eco_stamp
-$(ECO_STAMPS)/$(1).sha: $(2) FORCE
-	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "$(3)  recipe"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
-endef
-
-# A tool run with its log under build/eco/logs
-define eco_run
-@mkdir -p $(ECO_LOGS)
-@echo "[eco] $(2)"
-@( $(1) ) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -n 40 $(ECO_LOGS)/$(2).log; echo "[eco] $(2) failed, see $(ECO_LOGS)/$(2).log"; exit 1; }
-endef
-
-$(eval $(call eco_stamp,src,$(ECO_PATCH) $(ECO_SOURCES),$(call recipe_hash,$$(ECO_SRC)/applied:)))
-$(eval $(call eco_stamp,synth,$(ECO_RTL) flow/synth.tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_PART)/1_synth.v:)))
-$(eval $(call eco_stamp,patch,$(BASE_FINAL) $(ECO_PART)/1_synth.v flow/eco_patch.py flow/eco_functional.tcl flow/eco_routed.tcl flow/extract.tcl flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_PART)/7_eco.odb:)))
-$(eval $(call eco_stamp,final,$(ECO_PART)/7_eco.odb flow/final.tcl flow/stream.py flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_FINAL) &:)))
-$(eval $(call eco_stamp,views,$(ECO_FINAL) flow/views.tcl flow/pin_antennas.py flow/common.tcl flow/$(PARTITION).tcl constraints/$(PARTITION).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_VIEWS) &:)))
-$(eval $(call eco_stamp,top,$(addprefix $(BASE_TOP)/,$(BASE_TOP_FILES)) $(ECO_VIEWS) $(ECO_PART)/8_final.gds flow/stream_top.tcl flow/stream.py $(PLATFORM),$(call recipe_hash,$$(ECO_TOP)/8_final.gds:)))
-$(eval $(call eco_stamp,top_views,$(ECO_TOP)/8_final.gds $(ECO_VIEWS) flow/views.tcl flow/pin_antennas.py flow/common.tcl flow/$(TOP).tcl constraints/$(TOP).sdc $(PLATFORM),$(call recipe_hash,$$(ECO_TOP_VIEWS) &:)))
-$(eval $(call eco_stamp,top_fill,$(ECO_TOP)/8_final.gds flow/fill.py,$(call recipe_hash,$$(ECO_TOP)/8_filled.gds:)))
-
-.PHONY: eco eco-src eco-partition eco-top
-eco-src: $(ECO_SRC)/applied
-eco-partition: $(ECO_VIEWS)
-eco-top: $(ECO_TOP_VIEWS) $(ECO_TOP)/8_filled.gds
-
-# The base is built first, through its own rules.
-eco:
-	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
-	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS)
-	$(MAKE) eco-partition eco-top THREADS=$(THREADS)
-
-$(ECO_SRC)/applied: $(ECO_STAMPS)/src.sha
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC) $(ECO_LOGS)
-	@cp -r rtl tb model tests designs design.json $(ECO_SRC)/
-	$(call eco_run,patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -i $(CURDIR)/$(ECO_PATCH),patch_sources)
-	@for pair in $(PARTITION):designs/$(PARTITION).json $(TOP):design.json; do \
-	  jq --arg prefix $(ECO_SRC)/ '.files |= map($$prefix + .) | .bench.files |= map($$prefix + .) | .bench.data |= map($$prefix + .) | .model = $$prefix + .model' \
-	    $(ECO_SRC)/$${pair#*:} > $(ECO)/$${pair%%:*}.json; \
-	done
-	@for link in $(ECO_ROOT_LINKS); do ln -sfn $(CURDIR)/$$link $(ECO)/$$link; done
-	@mkdir -p $(ECO)/build && ln -sfn $(CURDIR)/build/tech $(ECO)/build/tech
-	@touch $@
-
-$(ECO_RTL): $(ECO_SRC)/applied
-
-$(ECO_PART)/1_synth.v: $(ECO_STAMPS)/synth.sha
-	@mkdir -p $(ECO_PART)/reports
-	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) THREADS=$(THREADS) RTL_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl,synth)
-	@tail -n 3 $(ECO_PART)/reports/synth_stat.txt
-
-# The patch is taken from the base's final netlist and the new synthesis,
-# and made on the base's final database. Its route is then extracted and
-# the change's endpoints repaired on that, in a session of its own.
-$(ECO_PART)/7_eco.odb: $(ECO_STAMPS)/patch.sha
-	@mkdir -p $(ECO_PART)/reports $(ECO_PART)/logs
-	$(call eco_run,$(PYTHON_EXE) flow/eco_patch.py --liberty $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-	  --base $(BASE_PART)/8_final.v --base-def $(BASE_PART)/8_final.def --new $(ECO_PART)/1_synth.v \
-	  --tcl $(ECO_PART)/eco_patch.tcl --report $(ECO_PART)/reports/eco_patch.txt,eco_patch)
-	@sed -n '1,/^gates copied/p' $(ECO_PART)/reports/eco_patch.txt
-	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) BASE=$(BASE_PART) THREADS=$(THREADS) $(OPENROAD) flow/eco_functional.tcl,eco_functional)
-	@cat $(ECO_PART)/reports/eco_functional.txt
-	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) ODB=$(ECO_PART)/7_eco_routed.odb SPEF_DIR=$(ECO_PART)/eco/spef_routed $(OPENROAD) flow/extract.tcl,eco_routed_extract)
-	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) THREADS=$(THREADS) $(OPENROAD) flow/eco_routed.tcl,eco_routed)
-	@cat $(ECO_PART)/reports/eco_functional_routed.txt
-
-$(ECO_FINAL) &: $(ECO_STAMPS)/final.sha
-	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) THREADS=$(THREADS) $(OPENROAD) flow/final.tcl,final)
-	@cat $(ECO_PART)/reports/final.txt
-
-$(ECO_VIEWS) &: $(ECO_STAMPS)/views.sha
-	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) THREADS=$(THREADS) CORNER=slow_1p08V_125C $(OPENROAD) flow/views.tcl,views_slow_1p08V_125C)
-	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) THREADS=$(THREADS) CORNER=typ_1p20V_25C $(OPENROAD) flow/views.tcl,views_typ_1p20V_25C)
-	$(call eco_run,env LEVEL=$(PARTITION) BUILD=$(ECO_PART) THREADS=$(THREADS) CORNER=fast_1p32V_m40C $(OPENROAD) flow/views.tcl,views_fast_1p32V_m40C)
-	@ls $(ECO_VIEWS) > /dev/null
-
-# The top's final files are the base's, and its GDS holds the changed
-# partition. Its tools run in the ECO's folder.
-$(ECO_TOP)/8_final.gds: $(ECO_STAMPS)/top.sha
-	@mkdir -p $(ECO_TOP)/spef $(ECO_TOP)/reports $(ECO_TOP)/logs
-	@for file in $(BASE_TOP_FILES); do cp $(BASE_TOP)/$$file $(ECO_TOP)/$$file; done
-	$(call eco_run,cd $(ECO) && env LEVEL=$(TOP) BUILD=build/$(TOP) $(OPENROAD) flow/stream_top.tcl,stream_top)
-
-$(ECO_TOP_VIEWS) &: $(ECO_STAMPS)/top_views.sha
-	$(call eco_run,cd $(ECO) && env LEVEL=$(TOP) BUILD=build/$(TOP) THREADS=$(THREADS) CORNER=slow_1p08V_125C $(OPENROAD) flow/views.tcl,top_views_slow_1p08V_125C)
-	$(call eco_run,cd $(ECO) && env LEVEL=$(TOP) BUILD=build/$(TOP) THREADS=$(THREADS) CORNER=typ_1p20V_25C $(OPENROAD) flow/views.tcl,top_views_typ_1p20V_25C)
-	$(call eco_run,cd $(ECO) && env LEVEL=$(TOP) BUILD=build/$(TOP) THREADS=$(THREADS) CORNER=fast_1p32V_m40C $(OPENROAD) flow/views.tcl,top_views_fast_1p32V_m40C)
-	@ls $(ECO_TOP_VIEWS) > /dev/null
-
-$(ECO_TOP)/8_filled.gds: $(ECO_STAMPS)/top_fill.sha
-	$(call eco_run,env THREADS=$(THREADS) $(PYTHON_EXE) flow/fill.py $(ECO_TOP)/8_final.gds $@,top_fill)
-	@grep '^fill:' $(ECO_LOGS)/top_fill.log
-
-# ============================================================================
 # Sign-off
 # ============================================================================
 
-# Release 1.4: the base (release 1.3) at both levels, shown equal to release
-# 1.3 by its record (scripts/release_record.py), then the functional ECO
-# and the sign-off command and the project's own scripts on the changed
-# partition and on the top that holds it. The partition's checks
-# (scripts/level_checks.sh) run while the top's GDS and views are made. The
-# set-up's results are judged on the base, as the flow built it: the path
-# correlation at the partition and the stage margins at both levels. The
-# ECO partition's path correlation is reported for information only. Every
-# step runs, and the recipe fails at the end if any failed. A run that
-# could not measure fails under its own name.
-ECO_CHECKS := cd $(ECO) && OPENROAD="$(OPENROAD)" SIGNOFF_ROOT=$(CURDIR)
-
+# Both levels to GDS and views, the sign-off command on each, then the
+# project's own scripts. The partition's checks (scripts/level_checks.sh)
+# run while the top is built, since the top only reads the partition's
+# views. Every step runs, and the recipe fails at the end if any failed.
+# The setup correlation names the path result (partition only) and each
+# level's margin result apart by its exit status, and a run that could not
+# measure fails under its own name.
 signoff:
 	$(MAKE) views LEVEL=$(PARTITION) THREADS=$(THREADS)
-	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS)
-	$(MAKE) fill LEVEL=$(TOP) THREADS=$(THREADS)
 	@failed=""; \
-	echo "[signoff] base against the record of release 1.3, log build/release_record.log"; \
-	$(PYTHON_EXE) scripts/release_record.py compare --build build --record eco/release_1.3.record \
-	  > build/release_record.log 2>&1 || failed="$$failed base_equals_release_1.3"; \
-	tail -n 1 build/release_record.log; \
-	$(MAKE) eco-partition THREADS=$(THREADS) || failed="$$failed build:eco_$(PARTITION)"; \
-	echo "[signoff] ECO partition checks in the background, log $(ECO_PART)/level_checks.log"; \
-	( $(ECO_CHECKS) SIGNOFF_CONFIG=signoff/$(PARTITION)_eco.toml ODB=build/$(PARTITION)/8_final.odb \
-	  FLOORPLAN_ODB=$(CURDIR)/$(BASE_PART)/3_floorplan.odb bash scripts/level_checks.sh $(PARTITION) ) \
-	  > $(ECO_PART)/level_checks.log 2>&1 & \
+	echo "[signoff] $(PARTITION) checks in the background, log build/$(PARTITION)/level_checks.log"; \
+	OPENROAD="$(OPENROAD)" bash scripts/level_checks.sh $(PARTITION) > build/$(PARTITION)/level_checks.log 2>&1 & \
 	checks=$$!; \
-	$(MAKE) eco-top THREADS=$(THREADS) || failed="$$failed build:eco_$(TOP)"; \
-	wait $$checks || failed="$$failed checks:eco_$(PARTITION)"; \
-	cat $(ECO_PART)/level_checks.log; \
+	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS) || failed="$$failed build:$(TOP)"; \
+	wait $$checks || failed="$$failed checks:$(PARTITION)"; \
+	cat build/$(PARTITION)/level_checks.log; \
 	if [ -z "$$failed" ]; then \
-	  ( $(ECO_CHECKS) SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml ODB=build/$(TOP)/8_final.odb \
-	    FLOORPLAN_ODB=$(CURDIR)/$(BASE_TOP)/3_floorplan.odb bash scripts/level_checks.sh $(TOP) ) \
-	    || failed="$$failed checks:eco_$(TOP)"; \
-	  ( cd $(ECO) && THREADS=$(THREADS) $(STA) scripts/flat_timing.tcl ) || failed="$$failed flat_timing"; \
+	  OPENROAD="$(OPENROAD)" bash scripts/level_checks.sh $(TOP) || failed="$$failed checks:$(TOP)"; \
+	  THREADS=$(THREADS) $(STA) scripts/flat_timing.tcl || failed="$$failed flat_timing"; \
 	fi; \
 	for level in $(PARTITION) $(TOP); do \
 	  LEVEL=$$level $(OPENROAD) scripts/correlate_setup.tcl; \
@@ -525,9 +367,6 @@ signoff:
 	    *) failed="$$failed correlate_setup_$$level";; \
 	  esac; \
 	done; \
-	echo "[signoff] path correlation of the ECO partition, for information"; \
-	LEVEL=$(PARTITION) MDBF_BUILD=$(ECO)/build PATHS_ONLY=1 $(OPENROAD) scripts/correlate_setup.tcl; \
-	case $$? in 0|2) ;; *) failed="$$failed correlate_setup_eco_$(PARTITION)";; esac; \
 	repeated=$$(cd build && ls */logs/eco_*_first.log 2>/dev/null | sed 's|/logs/eco_\([0-9]*\)_first.log| round \1|' | tr '\n' ',' | sed 's/,$$//'); \
 	echo "make signoff: ECO rounds repeated with sizing alone after a fault: $${repeated:-none}"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -4,9 +4,6 @@
 # ----------------------------------------------------------------------------
 # Run from the repository root, on a level whose GDS and views are built:
 #   [OPENROAD=openroad] bash scripts/level_checks.sh element_partition|mistassini_dbf
-# For the functional ECO it runs from the ECO's folder, whose build/ holds
-# the changed levels, with SIGNOFF_CONFIG and SIGNOFF_ROOT naming the
-# configuration and the repository that sign-off runs from.
 # Every check runs. The failed ones are listed on the last line and in
 # build/<level>/level_checks_failed.txt, and the exit status is 1 if any
 # failed. make signoff runs it on the partition while the top is built.
@@ -21,8 +18,7 @@ esac
 openroad=${OPENROAD:-openroad -no_init -exit}
 
 failed=""
-config=${SIGNOFF_CONFIG:-signoff/$level.toml}
-(cd "${SIGNOFF_ROOT:-.}" && signoff run "$config" --record) || failed="$failed signoff:$(basename "$config" .toml)"
+signoff run "signoff/$level.toml" --record     || failed="$failed signoff:$level"
 bash scripts/scan_shift_sim.sh "$level"         || failed="$failed scan_shift_sim:$level"
 bash scripts/reset_sim.sh "$level"              || failed="$failed reset_sim:$level"
 LEVEL=$level $openroad scripts/ir_drop.tcl      || failed="$failed ir_drop:$level"
