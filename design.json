@@ -2,6 +2,7 @@
   "top": "mistassini_dbf",
   "files": [
     "rtl/mdbf_sync2.sv",
+    "rtl/mdbf_sync2_clear.sv",
     "rtl/mdbf_reset_sync.sv",
     "rtl/mdbf_memory_reset.sv",
     "rtl/mdbf_clock_gate.sv",

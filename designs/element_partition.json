@@ -29,6 +29,7 @@
     "top": "mdbf_tb",
     "files": [
       "rtl/mdbf_sync2.sv",
+      "rtl/mdbf_sync2_clear.sv",
       "rtl/mdbf_front_end.sv",
       "rtl/mdbf_ring_node.sv",
       "rtl/mdbf_ring_bridge.sv",

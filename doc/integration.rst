@@ -99,7 +99,7 @@ Pin               Requirement
 ``ring_clk``      20 MHz in ``func``, 25 MHz in ``shift``. No phase relation to ``clk``.
 ``rst_n``         Asynchronous, active low, at least 20 ns wide with ``clk`` running. Released
                   within the block by two-stage synchronizers on ``clk``. The SRAM interfaces
-                  are cleared at the second or third ``clk`` edge after the fall, so SRAM
+                  are cleared at the third or fourth ``clk`` edge after the fall, so SRAM
                   contents are kept whatever the moment at which it comes.
 ``ring_rst_n``    Asynchronous, active low, at least 100 ns wide. Released within the block
                   by a two-stage synchronizer on ``ring_clk``.

@@ -76,11 +76,13 @@ cleared asynchronously, because a pin that changes inside the macro's setup
 and hold window can write a partly cleared word at a partly cleared address,
 and the SRAM contents outlive the reset. At each level a memory reset takes
 the synchronized reset's assertion through two more stages on ``clk`` and
-clears these registers synchronously, at the second or third ``clk`` edge
-after ``rst_n`` falls. It is released at the same edge as the synchronized
-reset. The SRAM pins therefore change only after ``clk`` edges, an access
-already granted in those edges is completed whole, and the minimum ``rst_n``
-width of 20 ns covers the two stages. The registers on the memory reset are
+clears these registers synchronously, at the third or fourth ``clk`` edge
+after ``rst_n`` falls, so ``clk`` must run during the reset. It is released at
+the same edge as the synchronized reset. The SRAM pins therefore change only
+after ``clk`` edges, an access already granted in those edges is completed
+whole, and the minimum ``rst_n`` width of 20 ns covers the two stages. Until
+the memory reset acts, the synchronized reset keeps observation samples and
+tap words from being taken into the capture. The registers on the memory reset are
 listed below. In ``test_mode`` they are cleared by ``rst_n`` directly, like
 every other register.
 
@@ -108,8 +110,9 @@ Reset            Effect
                  predistorter to bypass, because SRAM contents are undefined after power-up. Table
                  and capture SRAM contents are kept. Clears the main side's acknowledge. The ring
                  side's ready flag falls at once, so ring accesses get the not-ready status, and
-                 it clears the ring side's acknowledge synchronizer, so an access whose request
-                 is up completes only on an acknowledge raised after the reset.
+                 it clears the first stage of the ring side's acknowledge synchronizer, so an
+                 access whose request is up completes only on an acknowledge raised after the
+                 reset.
 ``ring_rst_n``   Clears the ring node's frame state, response register status and request. Stops
                  forwarding while asserted. The held operation, address and data registers keep
                  their value. After release, the ring side raises no request until the acknowledge
@@ -412,10 +415,13 @@ raises a new request, and it takes no frame until it has seen ``ring_in_valid``
 low, so a reset that ends in mid-frame never makes a data byte the start of a
 frame. The ring side's main-domain ready flag is cleared asynchronously by
 ``rst_n`` and released through a two-stage synchronizer on ``ring_clk``. The
-flag also clears the ring side's acknowledge synchronizer. Without that, an
-acknowledge already in its first stage when ``rst_n`` falls would complete the
-access at the next ring edge, although the reset undid the WRITE or the READ's
-data predates it, and the main side would find no request to restart. For a
+flag also clears the first stage of the ring side's acknowledge synchronizer.
+Without that, an acknowledge already in its first stage when ``rst_n`` falls
+would complete the access at the next ring edge, although the reset undid the
+WRITE or the READ's data predates it, and the main side would find no request
+to restart. The second stage is cleared only by the ring reset, so the
+acknowledge that the ring side uses still changes only at ``ring_clk`` edges.
+An acknowledge that the second stage has taken completes the access. For a
 WRITE or READ the flag is sampled into one register at the edge that takes
 byte 7, and the frame is decided from that one sample at the edge that takes
 byte 8. The status and the request therefore always agree, and the sample has

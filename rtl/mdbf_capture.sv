@@ -73,7 +73,9 @@ module mdbf_capture (
   // observation input registers
   // Every register that reaches an SRAM pin takes the memory reset, which
   // clears it at a clk edge, so no pin changes inside the macro's setup and
-  // hold window when rst_n falls.
+  // hold window when rst_n falls. Until it acts, the synchronized rst_n keeps
+  // samples and tap words from being taken, so no port accepts a transfer
+  // while rst_n is asserted.
   always_ff @(posedge clk or negedge test_rst_n) begin
     if (!test_rst_n) begin
       observation_valid  <= 1'b0;
@@ -82,7 +84,7 @@ module mdbf_capture (
       observation_valid  <= 1'b0;
       observation_sample <= 24'd0;
     end else begin
-      observation_valid  <= obs_valid;
+      observation_valid  <= obs_valid & rst_n;
       observation_sample <= {obs_i, obs_q};
     end
   end
@@ -100,7 +102,7 @@ module mdbf_capture (
 
   mdbf_clock_gate u_tap_gate (
     .clk       (clk),
-    .enable    (tap_take | !memory_rst_n),
+    .enable    ((tap_take & rst_n) | !memory_rst_n),
     .scan_en   (scan_en),
     .gated_clk (tap_clk)
   );
@@ -121,7 +123,7 @@ module mdbf_capture (
     end else if (!memory_rst_n) begin
       reference_write <= 1'b0;
     end else begin
-      reference_write <= tap_take & ~discard;
+      reference_write <= tap_take & ~discard & rst_n;
     end
   end
 

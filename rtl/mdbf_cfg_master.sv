@@ -64,7 +64,7 @@ module mdbf_cfg_master (
 
   // access words
   // A partition loads its table interface from these words, so they take the
-  // memory reset and stay stable when rst_n falls.
+  // memory reset and change only at clk edges when rst_n falls.
   mdbf_clock_gate u_bus_gate (
     .clk       (clk),
     .enable    (issue | !memory_rst_n),

@@ -37,7 +37,6 @@ module mdbf_ring_node (
   logic [2:0]       status;
   logic [2:0]       access_status;
   logic [2:0]       status_byte;
-  logic             acknowledge_rst_n;
   logic             acknowledge_sync;
   logic             handshake_idle;
   logic             access_frame;
@@ -58,17 +57,16 @@ module mdbf_ring_node (
   logic [3:0][7:0]  response_bytes;
   logic [7:0]       forward_data;
 
-  // The main side's reset also clears the acknowledge synchronizer, through
-  // the ready flag, so that an acknowledge that rst_n has withdrawn cannot
-  // complete the access. The main side then performs it again after its
-  // reset, and only that acknowledge completes it.
-  assign acknowledge_rst_n = rst_n & main_ready;
-
-  mdbf_sync2 u_acknowledge_sync (
-    .clk   (ring_clk),
-    .rst_n (acknowledge_rst_n),
-    .d     (acknowledge),
-    .q     (acknowledge_sync)
+  // The main side's reset clears the first stage through the ready flag, so
+  // an acknowledge that rst_n withdrew before the second stage took it
+  // cannot complete the access. The main side then performs it again after
+  // its reset, and only that acknowledge completes it.
+  mdbf_sync2_clear u_acknowledge_sync (
+    .clk     (ring_clk),
+    .rst_n   (rst_n),
+    .clear_n (main_ready),
+    .d       (acknowledge),
+    .q       (acknowledge_sync)
   );
 
   // frame alignment after reset

@@ -94,7 +94,7 @@ reason = "held read data loads before the acknowledge rises and stays stable whi
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "rst_n reaches only two synchronizers. On clk, the main reset clears the main side and the partitions' reset pins asynchronously and releases them at a clk edge; the registers that drive a capture SRAM pin (capture sequence and sample registers, the update sequence and the bus words that a partition loads into its table interface) are cleared instead by the memory reset, which takes the assertion through two more stages and clears them synchronously, so those pins change only after clk edges. On ring_clk, the ready flag is sampled by one register with byte 7 and used a ring period later, and it also clears the acknowledge synchronizer, so an acknowledge that rst_n withdrew cannot complete an access; its release is taken on ring_clk and timed"
+reason = "rst_n reaches only two synchronizers. On clk, the main reset clears the main side and the partitions' reset pins asynchronously and releases them at a clk edge; the registers that drive a capture SRAM pin (capture sequence and sample registers, the update sequence and the bus words that a partition loads into its table interface) are cleared instead by the memory reset, which takes the assertion through two more stages and clears them synchronously, so those pins change only after clk edges. Until the memory reset acts, the synchronized reset gates the capture's sample and tap inputs at their registers' D pins, so no sample is taken while rst_n is asserted. On ring_clk, the ready flag is sampled by one register with byte 7 and used a ring period later, and it also clears the first stage of the acknowledge synchronizer, whose second stage (cleared only by the ring reset) resolves that clear, so the acknowledge that the ring logic uses changes only at ring_clk edges and one that rst_n withdrew before the second stage took it cannot complete an access; the flag's release is taken on ring_clk and timed"
 
 [[crossing]]
 scheme = "reset"
