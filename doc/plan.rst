@@ -421,7 +421,10 @@ would complete the access at the next ring edge, although the reset undid the
 WRITE or the READ's data predates it, and the main side would find no request
 to restart. The second stage is cleared only by the ring reset, so the
 acknowledge that the ring side uses still changes only at ``ring_clk`` edges.
-An acknowledge that the second stage has taken completes the access. For a
+An acknowledge that the second stage has taken completes the access, within
+one ``ring_clk`` period of the fall of ``rst_n``. The main side therefore starts
+no access until 16 ``clk`` cycles after its reset ends, so its held read data
+stays stable until the ring side has taken it. For a
 WRITE or READ the flag is sampled into one register at the edge that takes
 byte 7, and the frame is decided from that one sample at the edge that takes
 byte 8. The status and the request therefore always agree, and the sample has

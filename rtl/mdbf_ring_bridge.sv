@@ -18,13 +18,15 @@ module mdbf_ring_bridge (
   input  logic [31:0] local_read_data
 );
 
-  logic request_sync;
-  logic active;
-  logic withdrawn;
-  logic start;
-  logic open;
-  logic done;
-  logic read_clk;
+  logic       request_sync;
+  logic [3:0] settle_count;
+  logic       settled;
+  logic       active;
+  logic       withdrawn;
+  logic       start;
+  logic       open;
+  logic       done;
+  logic       read_clk;
 
   mdbf_sync2 u_request_sync (
     .clk   (clk),
@@ -33,8 +35,24 @@ module mdbf_ring_bridge (
     .q     (request_sync)
   );
 
+  // settling time after reset
+  // A request still up when rst_n ends may already be complete on the ring
+  // side, whose acknowledge synchronizer took the acknowledge before the
+  // reset. The ring side lowers it within one ring_clk period of the fall,
+  // so no access starts until 16 clk cycles after the reset, which keeps the
+  // held read data stable until the ring side has taken it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 4'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  assign settled = &settle_count;
+
   // access execution
-  assign start           = request_sync & ~acknowledge & ~active;
+  assign start           = request_sync & ~acknowledge & ~active & settled;
   assign open            = active | start;
   assign done            = partition_done | local_done;
   assign partition_start = start & (address_page == 4'h1);
