@@ -95,7 +95,8 @@ low) between frames. A node takes frames only after it has sampled
 neither forwards nor executes the rest of that frame and starts with the next
 one. A node in step also takes a frame that follows the previous one with no
 idle cycle, because its byte count wraps after byte 8. A frame that is cut
-short by ``ring_in_valid`` going low is forwarded as received and not executed.
+short by ``ring_in_valid`` going low is not executed, and the bytes that
+arrived are forwarded as in a whole frame.
 
 ======  =========  ==================================================================
 Byte    Field      Meaning
@@ -153,6 +154,7 @@ Code    Name          Meaning
 ======  ============  ==============================================================
 
 The response register stays DONE, with its data, until the next READ starts.
+With PENDING or EMPTY, DATA holds no result and its value is not specified.
 
 3.4 Handshake
 -------------
@@ -170,6 +172,14 @@ ring side sees the acknowledge through a two-stage
 synchronizer, copies the read data into the response register (state DONE for
 a READ), and lowers the request. The main side then lowers the acknowledge,
 and the handshake is idle when the ring side sees it low.
+
+Without a reset, the main side performs an accepted WRITE or READ at a ``clk``
+edge from the third after the ``ring_clk`` edge that takes byte 8, and the
+handshake is idle again within seven ``ring_clk`` cycles of that edge. The
+exact ``clk`` edge is not specified. A frame at the minimum spacing after it
+is therefore never BUSY, and a FETCH at that spacing after a READ returns
+DONE. A READ of a capture SRAM can take up to 256 ``clk`` cycles longer while
+capture writes go on (6.2).
 
 The outcomes of a reset during a transfer are listed below.
 
@@ -191,6 +201,8 @@ being synchronized
 ``rst_n`` falls between the edges that   The sample at byte 7 was ready, so the frame is accepted.
 take bytes 7 and 8                       Its access is performed when the main reset ends, as for
                                          ``rst_n`` while the request is up.
+``rst_n`` and ``ring_rst_n``             The access may or may not be performed. Accesses after
+overlapping                              both resets are served as usual.
 =======================================  ======================================================
 
 After ``ring_rst_n`` rises between two ``ring_clk`` edges, the ring node
@@ -239,7 +251,9 @@ Addr     Name          Acc    Reset        Fields
 0x0001   STATUS        R/W1C  0x00000000   0 BEAM_OVERRUN (sticky, write 1 to clear),
                                            1 CAPTURE_BUSY, 2 CAPTURE_DONE, 3 UPDATE_BUSY,
                                            4 UPDATE_DONE (bits 1 to 4 read-only),
-                                           5 CAPTURE_DISCARDED (sticky, write 1 to clear)
+                                           5 CAPTURE_DISCARDED (sticky, write 1 to clear),
+                                           an event at the clearing edge leaves a sticky
+                                           bit set
 0x0002   APPLY         W      0            any write sends one ``cfg_apply`` to all partitions
 0x0003   CAPTURE       R/W    0x00000000   3:0 ELEMENT, 15:8 DELAY; a write starts a capture
 0x0004   UPDATE        R/W    0x00000000   4:0 SHIFT; a write starts an update
@@ -250,7 +264,10 @@ A write to CAPTURE while a capture or an update runs is stored but starts
 nothing. A capture takes ELEMENT and DELAY at its start, and an update takes
 SHIFT and OBS_GAIN at its start, so later writes do not affect a run. Writes to
 the capture words are ignored, and APPLY reads 0. A write to UPDATE starts an update only when CAPTURE_DONE is 1 and
-neither engine runs. A start clears that engine's DONE bit.
+neither engine runs. A start clears that engine's DONE bit. An update takes
+13,550 to 14,061 ``clk`` cycles from the edge that performs the UPDATE write
+to the edge that sets UPDATE_DONE, longer by the time that ring accesses made
+during it take on the configuration bus and the capture SRAMs.
 
 A ring WRITE to a tap-0 or tap-1 entry of the captured element discards the
 capture while CAPTURE_BUSY, CAPTURE_DONE or UPDATE_BUSY is 1. The captured

@@ -188,10 +188,10 @@ max-plus-half-min approximation of ``|x|``:
 
 ``m = max(|xi|, |xq|) + floor(min(|xi|, |xq|) / 2)``, ``a = min(63, floor(m / 128))``.
 
-``|xi|`` of -8192 is 8192. The approximation is within -11.8% and +0% of the
-true magnitude, which moves an entry's bin by at most one step of 128 at full
-scale. The table entries are calibrated against the same index, so the error
-does not bias the correction.
+``|xi|`` of -8192 is 8192. Apart from the floor, which takes off at most 0.5,
+``m`` is 0% to 11.8% above the true magnitude, so below the clamp an entry's
+bin lies up to seven steps above that of ``|x|``. The table entries are
+calibrated against the same index, so the error does not bias the correction.
 
 3.7 Predistorter
 ----------------
@@ -234,7 +234,10 @@ only the adder.
 
 ``CONTROL.PD_ENABLE`` of 0 (the reset value) puts the predistorter in bypass.
 Then ``z = x``, the tables are not read, and the element history still moves.
-In bypass the tap bus reports ``G0 = 0x40000000`` and ``G1 = 0``.
+In bypass the tap bus reports ``G0 = 0x40000000`` and ``G1 = 0``. A change of
+PD_ENABLE takes effect for each element from its first table read
+(E10 + 2e) after the edge that writes CONTROL, so one sample can hold elements
+in both modes.
 
 3.8 Element outputs
 -------------------
@@ -413,9 +416,13 @@ ring. The selected partition sends, for that element, the predistorter input
 observation port gives the observed samples. The capture stores the reference
 ``x`` of the first 256 tap samples, their gains, and the observation samples
 ``D`` to ``D + 255``, where observation sample 0 is the first ``obs_valid``
-sampled in the cycle in which the first captured sample shows on
-``elem_valid``, or later. ``D`` is the ring-set delay (0 to 255). The capture
-ends when all three SRAMs hold 256 entries.
+taken at the ``clk`` edge that ends the cycle in which the first captured
+sample shows on ``elem_valid``, or at a later edge. ``D`` is the ring-set
+delay (0 to 255). A capture starts at the edge that performs the CAPTURE
+write, and its first tap sample is the first sample of the element whose read
+data register (E11 + 2e) loads at that edge or later. The capture ends when
+all three SRAMs hold 256 entries, and CAPTURE_BUSY falls and CAPTURE_DONE
+rises at the edge after the one that writes the last of them.
 
 7.2 Update
 ----------
