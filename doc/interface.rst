@@ -181,7 +181,11 @@ is therefore never BUSY, and a FETCH at that spacing after a READ returns
 DONE. A READ of a capture SRAM can take up to 256 ``clk`` cycles longer while
 capture writes go on (6.2).
 
-The outcomes of a reset during a transfer are listed below.
+The request counts as up from the ``ring_clk`` edge that takes byte 8 until
+the second stage of the ring side's synchronizer has taken the acknowledge,
+which is never before the second ``ring_clk`` edge after byte 8. After a main
+reset, the main side starts no access until 16 ``clk`` cycles after the reset
+ends. The outcomes of a reset during a transfer are listed below.
 
 =======================================  ======================================================
 Event                                    Outcome
@@ -195,6 +199,10 @@ the request                              operation, address and data. The result
                                          its reset ends, with the same held values. A WRITE is
                                          therefore performed after the reset, a READ completes
                                          with data read after the reset.
+``rst_n`` after the second stage of the  The access completes with its result from before the
+ring side's synchronizer has taken the   reset, at the next ``ring_clk`` edge. The register
+acknowledge                              that a WRITE wrote is then cleared by the reset as
+                                         usual.
 A frame whose byte 7 is sampled while    WRITE and READ return NOT_READY and are not executed.
 ``rst_n`` is asserted or its release is  FETCH returns the response register as usual.
 being synchronized
