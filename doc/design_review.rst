@@ -243,10 +243,10 @@ the same form.
        checkout cannot tell whether the rebuilt base is the released layout.
      - serious
      - A committed record of the release build's checksums and per-layer GDS
-       shape digests, compared with the rebuilt base in every ``make signoff``
-       (``scripts/release_record.py``).
-     - The comparison in the release build's log; the record's own
-       bad-input test (``scripts/release_record_bad.sh``).
+       shape digests, compared with the rebuilt base in release 1.4's
+       ``make signoff`` (``eco/scripts/release_record.py``).
+     - The comparison in run 41's log; the record's own bad-input test
+       (``eco/scripts/release_record_bad.sh``).
    * - E6
      - After ``rst_n`` rises, the ring side's ready flag needs two ``ring_clk``
        edges, so the top's first bus access comes about 20 ``clk`` cycles
@@ -257,3 +257,85 @@ the same form.
        synchronizer releases, then clears, then reads. The top bench's first
        access after ``rst_n`` is a read.
      - ``clip_edges`` of the partition bench and ``clip`` of the top bench.
+
+4. Review of the main reset change
+==================================
+
+The main reset change (specification, sections 2.3 and 6) clears the first
+stage of the ring side's acknowledge synchronizer with the main-domain ready
+flag and puts every register that reaches an SRAM pin on a memory reset that
+asserts at a ``clk`` edge. It was reviewed against the requirements, the plan,
+the interface specification, the integration notes and the RTL of the first
+version of the change, with zero-delay simulations of the capture and the
+ring node and a structural trace from every SRAM pin to its registers. Its
+findings and the fixes that followed are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The first version cleared both stages of the acknowledge synchronizer.
+       Its output then changed at any moment against ``ring_clk`` and fed the
+       request, the read state, the response gate and the held-word gate,
+       which could split when ``rst_n`` fell within a few ns of a ring edge.
+       A READ could then return the previous READ's data, or stay PENDING.
+     - serious
+     - Only the first stage is cleared (``mdbf_sync2_clear``), so the second
+       stage resolves the clear and the acknowledge still changes only at
+       ``ring_clk`` edges. An acknowledge that the second stage has taken
+       completes the access (interface specification, section 3.4).
+     - ``reset_main``: ``rst_n`` falling from byte 8 to three ring edges
+       after it, for a WRITE and a READ, with FETCHes during and after the
+       reset; sign-off ``crossings``.
+   * - F2
+     - An acknowledge that the second stage took before ``rst_n`` fell
+       completes the access up to one ring period after the fall. A main
+       side that restarts the still-raised request before that reloads the
+       held read data while the ring side copies it, so the response can
+       mix two reads.
+     - serious
+     - The main side starts no access until 16 ``clk`` cycles after its
+       reset ends.
+     - ``reset_main`` sweep of ``rst_n`` across the completing ring edge.
+   * - F3
+     - On the memory reset the observation input registers kept taking
+       samples at the first two ``clk`` edges after ``rst_n`` fell, and the
+       capture wrote them, although no port may accept a transfer while the
+       logic behind it is in reset.
+     - serious
+     - The synchronized reset gates the sample, tap and write-strobe inputs
+       of the capture at their registers' D pins until the memory reset acts.
+     - ``reset_main``: ``rst_n`` falling in mid-cycle during a capture, with
+       the observation entries checked afterwards.
+   * - F4
+     - The tap word and the reference write strobe both sample the
+       partitions' tap bus, which ``rst_n`` clears asynchronously, so a fall
+       just before a tap sample can write the previous word or one with bits
+       cleared into an aborted capture's entry.
+     - minor
+     - The synchronized reset also gates both at their D pins (F3). It does
+       not remove the race against the partitions' asynchronous clear, which
+       is listed as a weakness.
+     - Not covered by a test. Zero-delay simulation cannot show it.
+   * - F5
+     - The plan and the integration notes gave the second or third ``clk``
+       edge for the memory reset. The RTL clears at the third, or the fourth
+       when the first stage misses the fall, and needs ``clk`` running.
+     - minor
+     - The documents give the third or fourth edge and ask for ``clk``
+       during the reset.
+     - Documents.
+
+The review also recorded these weaknesses, which stand. The race of F4
+remains. The partitions'
+table interface samples ``cfg_valid``, which the top clears asynchronously;
+a split repeats the last port-B access whole, and only a metastable clock
+gate latch could tear it. With ``clk`` stopped during ``rst_n``, the memory
+reset does not act, and the update engine keeps running after the reset. SRAM
+pins are not gated during scan shift.
