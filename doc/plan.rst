@@ -1006,8 +1006,14 @@ Run             Covers
 ``reset_ring``  ``ring_rst_n`` 0, 1 and 2 cycles after a request, frames during and right
                 after the reset, and resets that end in mid-frame
 ``reset_main``  ``rst_n`` 0, 1 and 2 cycles after a request, falling across bytes 6 to 8,
-                released in front of byte 7 and a beam sample, held requests, reset
-                pulses in ``test_mode`` at every pipeline stage, and a clean restart
+                released in front of byte 7 and a beam sample, and held requests. In a
+                WRITE and a READ of OBS_GAIN, ``rst_n`` falls every 5 ns from byte 8 to
+                past the third ring edge after it. A fall before the second ring edge
+                after byte 8 must restart the access, with FETCHes PENDING during the
+                reset, and a later one may give either whole outcome. Also ``rst_n``
+                while a capture writes its SRAMs and during a ring READ of a capture
+                word, reset pulses in ``test_mode`` at every pipeline stage, and a
+                clean restart
 ``tap``         captures of four bypassed elements checked sample by sample, and gain
                 words that reach every Booth digit
 ``discard``     table writes of the captured element after the capture, during it and
@@ -1018,6 +1024,11 @@ Run             Covers
                 set, and ``rst_n`` alone in mid-traffic, after which the first access is
                 a read of CLIP
 ==============  ==========================================================================
+
+In every run the SRAM models (``tb/mdbf_sram_models.sv``, the kit's
+behavioural cores with a monitor on each port) fail when an enable, address,
+data or mask pin changes other than at a rising edge of its clock, except
+during the ``test_mode`` pulses.
 
 Inside the top, a partition pin that is wrong only while ``rst_n`` is asserted
 reaches no port of the top, and the sign-off does not let a bench look inside
@@ -1030,11 +1041,13 @@ release, and leaves it out of its bench check. Its run is listed below.
 Run             Covers
 ==============  ==========================================================================
 ``reset_bus``   ``rst_n`` falling in the ``cfg_rvalid`` cycle of register and table reads
-                and writes and in an ``elem_valid`` cycle with the tap bus on, 0.5 ns
-                after the edge, half a cycle after it and 0.5 ns before the next one.
-                ``cfg_rvalid``, ``tap_valid``, ``elem_valid`` and their data must be zero
-                1 ps after ``rst_n`` falls and at every edge while it is asserted.
-                Registers read 0 after the reset and table entries keep their word.
+                and writes, while a table write waits for its port-B grant, in the cycle
+                in which port B writes, and in an ``elem_valid`` cycle with the tap bus
+                on, 0.5 ns after the edge, half a cycle after it and 0.5 ns before the
+                next one. ``cfg_rvalid``, ``tap_valid``, ``elem_valid`` and their data
+                must be zero 1 ps after ``rst_n`` falls and at every edge while it is
+                asserted. Registers read 0 after the reset, and table entries keep
+                their word or take the new one whole.
 ``clip_edges``  release 1.4: a read of CLIP at the edge that sets it (0, then 1), a clear
                 at that edge (the bit stays set), a clear in each of the eight slots and
                 with the slots idle, bits 31 to 4 after writes of ones, and after

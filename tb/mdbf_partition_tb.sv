@@ -354,6 +354,106 @@ module mdbf_partition_tb;
     endcase
   endfunction
 
+  // Port B of a table is granted only in a cycle without a port-A read, so
+  // with PD_ENABLE set and samples flowing a table write issued in some
+  // slots waits for its grant. Latencies are measured per slot first, with
+  // the issue edge eight cycles or fewer after a broadcast capture edge.
+  int write_latency [1:SAMPLE_CYCLES];
+  int port_b_resets = 0;
+
+  task automatic pd_enable_settle();
+    write_word(L_CONTROL, 32'h1);
+    repeat (4 * SAMPLE_CYCLES) @(negedge clk);
+  endtask
+
+  // returns 0.1 ns after the rising edge slot - 1 edges after a broadcast
+  // capture, once the bus monitor has counted that edge
+  task automatic align_slot(input int slot);
+    do @(posedge clk); while (bcast_valid !== 1'b1);
+    repeat (slot - 1) @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic timed_table_write(input int slot, input logic [9:0] addr, input logic [31:0] data,
+                                   output int latency);
+    logic [31:0] rdata;
+    int issue_edge;
+    align_slot(slot);
+    issue_edge = clk_edge + 1;
+    access(1'b1, addr, data, rdata);
+    latency = completion_edge - issue_edge;
+  endtask
+
+  task automatic measure_write_latency();
+    for (int slot = 1; slot <= SAMPLE_CYCLES; slot++)
+      timed_table_write(slot, L_TAP1 + 10'h3e, 32'(slot), write_latency[slot]);
+  endtask
+
+  // rst_n falls offset ns after edge E + cycles, E being the edge that takes
+  // cfg_valid. cfg_rvalid of a table write follows the port-B write edge
+  // E + latency - 1, so cycle E + latency - 2 is the one in which port B
+  // writes and the cycles before it wait for the grant.
+  task automatic port_b_reset_case(input int slot, input int cycles, input real offset, input logic [9:0] addr,
+                                   input string what);
+    logic [9:0]  guard = {addr[9:8], 8'h00};
+    logic [31:0] guard_value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    int latency;
+    int issue_edge;
+
+    guard_value = $urandom;
+    old_value   = $urandom;
+    new_value   = ~old_value;
+    write_word(guard, guard_value);
+    write_word(addr, old_value);
+    timed_table_write(slot, addr, old_value, latency);
+    if (latency != write_latency[slot])
+      fail($sformatf("bench: table write in slot %0d took %0d cycles, %0d when measured", slot, latency,
+                     write_latency[slot]));
+
+    align_slot(slot);
+    fork
+      issue(1'b1, addr, new_value, issue_edge);
+      begin
+        repeat (cycles + 1) @(posedge clk);
+        #(offset);
+        if (cfg_rvalid !== 1'b0) fail($sformatf("bench: cfg_rvalid already high, %s", what));
+        rst_n = 1'b0;
+        port_b_resets++;
+      end
+    join
+    repeat (3) @(posedge clk);
+    reset_release();
+
+    access(1'b0, addr, 32'h0, rdata);
+    if (rdata !== old_value && rdata !== new_value)
+      mismatch($sformatf("table entry %03h after rst_n %s: %08h, neither the old %08h nor the new %08h", addr, what,
+                         rdata, old_value, new_value));
+    check_word(guard, guard_value, $sformatf("table entry 0 after rst_n %s", what));
+    pd_enable_settle();
+  endtask
+
+  task automatic port_b_resets_all();
+    int slot_wait = 1;
+    pd_enable_settle();
+    measure_write_latency();
+    for (int slot = 1; slot <= SAMPLE_CYCLES; slot++)
+      if (write_latency[slot] > write_latency[slot_wait]) slot_wait = slot;
+    if (write_latency[slot_wait] < 3)
+      fail($sformatf("bench: no table write waits for its port-B grant (latency %0d at most)",
+                     write_latency[slot_wait]));
+    $display("table write latency by slot: %p", write_latency);
+
+    for (int o = 0; o < 3; o++) begin
+      port_b_reset_case(slot_wait, 0, reset_offset(o), L_TAP0 + 10'h5a,
+                        $sformatf("while a write waits for its grant, %.1f ns after the edge", reset_offset(o)));
+      port_b_reset_case(slot_wait, write_latency[slot_wait] - 2, reset_offset(o), L_TAP1 + 10'ha5,
+                        $sformatf("in the port-B write cycle, %.1f ns after the edge", reset_offset(o)));
+    end
+  endtask
+
   task automatic test_reset_bus();
     power_up_reset();
     stream_on = 1'b1;
@@ -378,11 +478,15 @@ module mdbf_partition_tb;
       reset_in_cycle(1'b1, reset_offset(o), $sformatf("element outputs, rst_n %.1f ns after the edge",
                                                       reset_offset(o)));
     end
+
+    // table writes caught by rst_n before cfg_rvalid
+    port_b_resets_all();
     stream_on = 1'b0;
 
     $display("rst_n in a flagged cycle: %0d times; %0d element outputs, %0d tap words out of reset",
              flagged_resets, elem_count, tap_count);
     if (flagged_resets != 27) fail($sformatf("bench: %0d resets in a flagged cycle, 27 planned", flagged_resets));
+    if (port_b_resets != 6) fail($sformatf("bench: %0d resets around port-B writes, 6 planned", port_b_resets));
     if (elem_count == 0 || tap_count == 0)
       fail($sformatf("bench: %0d element outputs and %0d tap words seen", elem_count, tap_count));
   endtask

@@ -2208,6 +2208,9 @@ module mdbf_tb;
   // One sample is sent per pulse and the pulse moves one stage further each
   // time. Outputs are zero because the configuration is already reset.
   task automatic test_mode_resets();
+    // rst_n clears the memory interface registers directly in test mode,
+    // so the SRAM pin monitors are off
+    mdbf_sram_check::enabled = 1'b0;
     test_mode = 1'b1;
     for (int stage = 0; stage < LATENCY_LIMIT; stage++) begin
       beam_pulse(TAG_ZERO, beam_mem[stage % sample_count][47:0]);
@@ -2222,6 +2225,7 @@ module mdbf_tb;
       repeat (LATENCY_LIMIT + 8) @(negedge clk);
     end
     test_mode = 1'b0;
+    mdbf_sram_check::enabled = 1'b1;
   endtask
 
   // A WRITE whose byte 7 comes at the third ring edge after rst_n rises,
@@ -2264,6 +2268,188 @@ module mdbf_tb;
     ring_check(other, held_value[other], "table entry after a WRITE answered BUSY");
   endtask
 
+  // The request is up from T8, the ring edge that takes byte 8, until the
+  // second stage of the ring side's acknowledge synchronizer has taken the
+  // acknowledge, which is T8 + 2 at the earliest. A fall of rst_n before
+  // then must restart the access. A later fall may find it complete or not,
+  // and either whole outcome is taken. Falls within 1 ns of T8 + 2 are not
+  // judged.
+  localparam real REQUEST_UP_NS   = 4.0 * RING_HALF_NS - 1.0;
+  localparam real EITHER_NS       = 4.0 * RING_HALF_NS + 1.0;
+  localparam real MAIN_RESET_NS   = 200.0;
+  localparam logic [31:0] HELD_WRITE_VALUE = 32'h5A5A_0000;
+  localparam logic [31:0] HELD_READ_VALUE  = 32'hCAFE_0000;
+
+  typedef enum { MADE_AFTER, MADE_BEFORE, MADE_NEITHER } outcome_t;
+
+  // rst_n falls offset ns after T8 of a WRITE or READ of OBS_GAIN and is
+  // held 200 ns. A FETCH follows with no idle cycle, so its byte 3 comes at
+  // T8 + 4, while rst_n is still asserted.
+  task automatic main_reset_in_request(input logic [7:0] op, input real offset, output outcome_t outcome);
+    ring_response_t response;
+    ring_response_t fetch_response;
+    logic [31:0] data;
+    logic [7:0]  state_before = response_state;
+    logic [31:0] data_before  = response_data;
+    bit          restart      = offset < REQUEST_UP_NS;
+    string       what;
+
+    if (!restart && offset <= EITHER_NS)
+      fail($sformatf("bench: rst_n %0.1f ns after T8 is within 1 ns of T8 + 2", offset));
+    what = $sformatf("%s of OBS_GAIN, rst_n %0.1f ns after T8", op == OP_WRITE ? "WRITE" : "READ", offset);
+
+    if (op == OP_READ) ring_write(A_OBS_GAIN, HELD_READ_VALUE);
+    ring_idle(4);
+    fork
+      begin
+        ring_wait_byte(8);
+        #(offset);
+        rst_n = 1'b0;
+        zero_outputs = 1'b1;
+        #(MAIN_RESET_NS);
+        rst_n = 1'b1;
+      end
+      begin
+        ring_send(8'h00, op, A_OBS_GAIN, op == OP_WRITE ? HELD_WRITE_VALUE : 32'h0);
+        ring_send(8'h00, OP_FETCH, 16'h0000, 32'h0);
+        ring_idle();
+        ring_take(op, A_OBS_GAIN, response);
+        ring_take(OP_FETCH, 16'h0000, fetch_response);
+      end
+    join
+
+    if (response.status !== ST_ACCEPTED)
+      mismatch($sformatf("%s: status %s, expected ACCEPTED", what, status_name(response.status)));
+
+    // WRITE, the register holds the written value or its reset value
+    if (op == OP_WRITE) begin
+      if (fetch_response.status !== state_before || fetch_response.data_out !== data_before)
+        mismatch($sformatf("%s: FETCH during rst_n gave %s %08h, expected %s %08h", what,
+                           status_name(fetch_response.status), fetch_response.data_out, status_name(state_before),
+                           data_before));
+      ring_read(A_OBS_GAIN, data);
+      outcome = data === HELD_WRITE_VALUE ? MADE_AFTER : data === OBS_GAIN_RESET ? MADE_BEFORE : MADE_NEITHER;
+      if (restart && outcome != MADE_AFTER)
+        mismatch($sformatf("%s: OBS_GAIN %08h after the reset, expected %08h from the restarted WRITE", what, data,
+                           HELD_WRITE_VALUE));
+      else if (outcome == MADE_NEITHER)
+        mismatch($sformatf("%s: OBS_GAIN %08h after the reset, neither %08h nor its reset value %08h", what, data,
+                           HELD_WRITE_VALUE, OBS_GAIN_RESET));
+      return;
+    end
+
+    // READ, PENDING then the value read after the reset, or DONE with the
+    // old value throughout
+    response_state = ST_PENDING;
+    ring_fetch(A_OBS_GAIN, data);
+    if (fetch_response.status === ST_PENDING && data === OBS_GAIN_RESET)
+      outcome = MADE_AFTER;
+    else if (fetch_response.status === ST_DONE && fetch_response.data_out === HELD_READ_VALUE &&
+             data === HELD_READ_VALUE)
+      outcome = MADE_BEFORE;
+    else
+      outcome = MADE_NEITHER;
+    if (restart && outcome != MADE_AFTER)
+      mismatch($sformatf("%s: FETCH during rst_n gave %s %08h and after the reset DONE %08h, expected %s",
+                         what, status_name(fetch_response.status), fetch_response.data_out, data,
+                         $sformatf("PENDING and then DONE %08h", OBS_GAIN_RESET)));
+    else if (outcome == MADE_NEITHER)
+      mismatch($sformatf("%s: FETCH during rst_n gave %s %08h and after the reset DONE %08h, %s", what,
+                         status_name(fetch_response.status), fetch_response.data_out, data,
+                         $sformatf("neither PENDING then %08h nor DONE %08h twice", OBS_GAIN_RESET, HELD_READ_VALUE)));
+  endtask
+
+  // The two named cases drop rst_n 1 ns after T8 + 1, when the acknowledge
+  // may already sit in the first stage of the synchronizer. The sweep then
+  // covers T8 to a little past T8 + 3 in 5 ns steps.
+  task automatic main_reset_request_window();
+    outcome_t outcome;
+    int counts [3][2];
+    main_reset_in_request(OP_WRITE, 2.0 * RING_HALF_NS + 1.0, outcome);
+    main_reset_in_request(OP_READ, 2.0 * RING_HALF_NS + 1.0, outcome);
+    foreach (counts[i, j]) counts[i][j] = 0;
+    for (int step = 0; step < 32; step++) begin
+      real offset = 3.0 + 5.0 * step;
+      main_reset_in_request(OP_WRITE, offset, outcome);
+      counts[outcome][offset > EITHER_NS]++;
+      main_reset_in_request(OP_READ, offset, outcome);
+      counts[outcome][offset > EITHER_NS]++;
+    end
+    $display("rst_n from T8 to T8 + 2: %0d accesses made after the reset, %0d not",
+             counts[MADE_AFTER][0], counts[MADE_BEFORE][0] + counts[MADE_NEITHER][0]);
+    $display("rst_n from T8 + 2 to T8 + 3: %0d accesses made after the reset, %0d before it, %0d neither",
+             counts[MADE_AFTER][1], counts[MADE_BEFORE][1], counts[MADE_NEITHER][1]);
+  endtask
+
+  // rst_n falls mid-cycle while a capture writes its SRAMs, 256 observation
+  // samples in a row and a tap sample every eight cycles.
+  task automatic main_reset_in_capture();
+    logic [31:0] words [4];
+    bit          feeding = 1'b1;
+
+    obs_every_cycle = 1'b1;
+    fork
+      while (feeding) begin
+        beam_pulse(TAG_UNCHECKED, beam_mem[0][47:0]);
+        repeat (SAMPLE_CYCLES - 2) @(negedge clk);
+      end
+      begin
+        ring_write(A_CAPTURE, 32'h0000_0305);
+        repeat (60) @(posedge clk);
+        #(0.4 * clk_period);
+        rst_n = 1'b0;
+        zero_outputs = 1'b1;
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (4) @(negedge clk);
+        feeding = 1'b0;
+      end
+    join
+    obs_every_cycle = 1'b0;
+    drain();
+
+    foreach (words[k]) ring_read(16'h0200 + 16'(k), words[k]);
+    for (int k = 1; k < 4; k++)
+      if (words[k] !== {8'h00, 24'(words[0] + k)})
+        mismatch($sformatf("observation capture %0d after rst_n in a capture: %08h, entry 0 holds %08h", k,
+                           words[k], words[0]));
+  endtask
+
+  // rst_n falls at half-cycle steps over the first 45 ns after T8 of a READ
+  // of an observation capture word, across the main side's SRAM read. The
+  // READ restarts after the reset and finds the word kept.
+  task automatic main_reset_in_capture_read();
+    localparam logic [15:0] ENTRY = 16'h0203;
+    ring_response_t response;
+    logic [31:0] kept;
+    logic [31:0] data;
+
+    ring_read(ENTRY, kept);
+    for (int step = 0; step < 12; step++) begin
+      real offset = 1.0 + step * clk_period / 2.0;
+      ring_idle(4);
+      fork
+        begin
+          ring_wait_byte(8);
+          #(offset);
+          rst_n = 1'b0;
+          #(MAIN_RESET_NS);
+          rst_n = 1'b1;
+        end
+        ring_frame(OP_READ, ENTRY, 32'h0, response);
+      join
+      if (response.status !== ST_ACCEPTED)
+        mismatch($sformatf("READ of %04h, rst_n %0.1f ns after T8: status %s", ENTRY, offset,
+                           status_name(response.status)));
+      response_state = ST_PENDING;
+      ring_fetch(ENTRY, data);
+      if (data !== kept)
+        mismatch($sformatf("READ of %04h, rst_n %0.1f ns after T8: %08h after the reset, %08h before", ENTRY, offset,
+                           data, kept));
+    end
+  endtask
+
   task automatic test_reset_main();
     logic [15:0] targets [4];
     reset_case_t cases [6];
@@ -2293,6 +2479,11 @@ module mdbf_tb;
     stream_stop  = 1'b0;
     stream_pause = 1'b0;
     drain();
+
+    // held accesses with the beams idle, then SRAM traffic
+    main_reset_request_window();
+    main_reset_in_capture();
+    main_reset_in_capture_read();
 
     test_mode_resets();
 
