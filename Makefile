@@ -340,7 +340,9 @@ handoff:
 # Both levels to GDS and views, the sign-off command on each, then the
 # project's own scripts. The partition's checks (scripts/level_checks.sh)
 # run while the top is built, since the top only reads the partition's
-# views. Every step runs, and the recipe fails at the end if any failed.
+# views. The top's checks need the top built and the partition's sign-off
+# passed, whatever its own scripts found. Every other step runs, and the
+# recipe fails at the end if any failed.
 # The setup correlation names the path result (partition only) and each
 # level's margin result apart by its exit status, and a run that could not
 # measure fails under its own name.
@@ -353,7 +355,7 @@ signoff:
 	$(MAKE) views LEVEL=$(TOP) THREADS=$(THREADS) || failed="$$failed build:$(TOP)"; \
 	wait $$checks || failed="$$failed checks:$(PARTITION)"; \
 	cat build/$(PARTITION)/level_checks.log; \
-	if [ -z "$$failed" ]; then \
+	if [[ "$$failed" != *build:* ]] && ! grep -q 'signoff:' build/$(PARTITION)/level_checks_failed.txt; then \
 	  OPENROAD="$(OPENROAD)" bash scripts/level_checks.sh $(TOP) || failed="$$failed checks:$(TOP)"; \
 	  THREADS=$(THREADS) $(STA) scripts/flat_timing.tcl || failed="$$failed flat_timing"; \
 	fi; \
