@@ -427,6 +427,9 @@ module mdbf_partition_tb;
     repeat (3) @(posedge clk);
     reset_release();
 
+    // PD_ENABLE has been 1 since the last settle
+    check_word(L_CONTROL, 32'h0, $sformatf("CONTROL after rst_n %s", what));
+
     access(1'b0, addr, 32'h0, rdata);
     if (rdata !== old_value && rdata !== new_value)
       mismatch($sformatf("table entry %03h after rst_n %s: %08h, neither the old %08h nor the new %08h", addr, what,
@@ -482,6 +485,24 @@ module mdbf_partition_tb;
     // table writes caught by rst_n before cfg_rvalid
     port_b_resets_all();
     stream_on = 1'b0;
+
+    // In test mode rst_n clears every register directly, CONTROL included,
+    // and the SRAM pins may move with it.
+    repeat (20) @(negedge clk);
+    write_word(L_CONTROL, 32'h1);
+    @(negedge clk);
+    mdbf_sram_check::enabled = 1'b0;
+    test_mode = 1'b1;
+    @(posedge clk);
+    #1.0;
+    rst_n = 1'b0;
+    #1.0;
+    rst_n = 1'b1;
+    @(negedge clk);
+    test_mode = 1'b0;
+    mdbf_sram_check::enabled = 1'b1;
+    repeat (4) @(negedge clk);
+    check_word(L_CONTROL, 32'h0, "CONTROL after a short rst_n pulse in test mode");
 
     $display("rst_n in a flagged cycle: %0d times; %0d element outputs, %0d tap words out of reset",
              flagged_resets, elem_count, tap_count);
