@@ -126,7 +126,7 @@ ifeq ($(LEVEL),$(TOP))
   GRT_INPUTS       += $(VIEWS_FILES)
   ROUTE_INPUTS     += $(VIEWS_FILES)
   ECO_INPUTS       += $(VIEWS_FILES)
-  ELECTRICAL_INPUTS += $(VIEWS_FILES)
+  ELECTRICAL_INPUTS += $(VIEWS_FILES) flow/eco_clock_pins.tcl
   FINAL_INPUTS     += $(VIEWS_FILES) $(PARTITION_GDS)
   VIEWS_INPUTS     += $(VIEWS_FILES)
 endif
@@ -233,7 +233,9 @@ $(BUILD)/7_eco_4.odb: $(STAMPS)/eco.sha
 
 # Two electrical rounds on the extraction of the ECO round whose result
 # times best (flow/eco_pick.tcl), each routing only the nets that it
-# changes. A clean database passes through unchanged.
+# changes. A clean database passes through unchanged. At the top, the
+# partition clock pin drivers are then sized on the extraction of the
+# result (flow/eco_clock_pins.tcl).
 $(BUILD)/7_eco.odb: $(STAMPS)/electrical.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_4.odb SPEF_DIR=$(BUILD)/eco/spef_5 $(OPENROAD) flow/extract.tcl,eco_5_extract)
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/eco_pick.tcl,eco_pick)
@@ -243,7 +245,14 @@ $(BUILD)/7_eco.odb: $(STAMPS)/electrical.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_5.odb SPEF_DIR=$(BUILD)/eco/spef_6 $(OPENROAD) flow/extract.tcl,eco_6_extract)
 	$(call run,env $(STAGE_ENV) ELECTRICAL_ROUND=2 INPUT_ODB=$(BUILD)/7_eco_5.odb OUTPUT_ODB=$(BUILD)/7_eco_6.odb SPEF_DIR=$(BUILD)/eco/spef_6 $(OPENROAD) flow/eco_electrical.tcl,eco_electrical_2)
 	@cat $(BUILD)/reports/eco_electrical_2.txt
+ifeq ($(LEVEL),$(TOP))
+	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_6.odb SPEF_DIR=$(BUILD)/eco/spef_7 $(OPENROAD) flow/extract.tcl,eco_7_extract)
+	$(call run,env $(STAGE_ENV) INPUT_ODB=$(BUILD)/7_eco_6.odb OUTPUT_ODB=$(BUILD)/7_eco_7.odb SPEF_DIR=$(BUILD)/eco/spef_7 $(OPENROAD) flow/eco_clock_pins.tcl,eco_clock_pins)
+	@cat $(BUILD)/reports/eco_clock_pins.txt
+	@cp $(BUILD)/7_eco_7.odb $@
+else
 	@cp $(BUILD)/7_eco_6.odb $@
+endif
 
 $(FINAL_FILES) &: $(STAMPS)/final.sha
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/final.tcl,final)
