@@ -1100,4 +1100,18 @@ top 27             port B of a table in ``u_partition0`` granted in  Port A neve
                                                                      assertions.
 top 108            the ring node takes the handshake as idle while   ``ring``: the WRITE behind the waiting
                    its own request is still up                       READ must get BUSY
+partition 10       the table hold gate is enabled by                 No port can differ. The hold registers
+(run 42)           ``memory_rst_n`` instead of its inverse           then follow the bus in every cycle, but
+                                                                     the bus holds an access's words until it
+                                                                     completes, and they reach only SRAM pins
+                                                                     that no enable uses. They are not cleared
+                                                                     at reset, which no enable shows either.
+partition 32       ``PD_ENABLE`` keeps its value through a           ``reset_bus`` of the partition bench:
+(run 42)           ``test_mode`` reset                               CONTROL must read 0 after a short
+                                                                     ``rst_n`` pulse in ``test_mode``
+top (run 42)       bit 10 of the beam sum's memory-reset value       No port can differ. The sum is loaded
+                   set                                               again at the first edge after the
+                                                                     reset, and until then its valid bit is
+                                                                     low, so it reaches only port-A address
+                                                                     pins that no enable uses.
 =================  ================================================  ===========================================
