@@ -13,11 +13,9 @@ The beamformer chip carries four Mistassini-DBF blocks for a 64-element
 transmit subarray. Each block is a rectangle with its long edge facing south,
 towards the converter-interface neighbor. The data ports sit on the south
 edge, and the ring, clock, reset and test ports on the west edge. The outline
-is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 36
-(commit acdd052, release 1.3, set-up revision 3) unless another run is
-named. Run 36's partition equals run 32's (release 1.2): netlist, views
-and abstract byte for byte, extraction but for its date, and GDS by
-KLayout's layout comparison. Its top differs from run 32's only from the second ECO round on.
+is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 42
+(commit cd05047, release 1.5, set-up revision 3) unless another run is
+named. Run 42 built both levels anew from release 1.5's RTL.
 
 ``make handoff`` writes the views into ``build/handoff``. They are listed
 below for the block. The partition's folder holds the same files, its
@@ -47,9 +45,9 @@ To time the block from netlists, the partition's SPEF is read into each of
 ``u_partition0`` to ``u_partition3`` by instance path.
 
 The block's metal and Activ fill is drawn on the kit's filler datatype. By
-the fill's own count on run 36, TopMetal1 lies at 27.16% (TM1.c requires at
-least 25%), Activ at 35.56% and Metal1 to Metal5 at 36.56% to 54.33%.
-Sign-off's DRC of run 36's filled GDS with the kit's density rules passes
+the fill's own count on run 42, TopMetal1 lies at 27.14% (TM1.c requires at
+least 25%), Activ at 35.61% and Metal1 to Metal5 at 36.54% to 53.69%.
+Sign-off's DRC of run 42's filled GDS with the kit's density rules passes
 TM1.c, which run 30 broke at 20.51% with 2.2 um straps. It breaks one global
 rule, TM2.c (TopMetal2, at least 25% required), because TopMetal2 over the
 block is the chip's and the block has none. That run includes the kit's
@@ -81,8 +79,8 @@ the gaps between the capture SRAMs. South pins are 0.24 x 0.72 um on Metal4
 at a 1.92 um pitch, and west pins the same size on Metal3 at 2.52 um. Every
 pin is listed below in that order, then the west edge from south to north,
 with the centre of its shape in block coordinates. The table was generated
-from run 36's abstract, and its 572 pins lie where those of runs 30 and 32
-did, on the same layers.
+from run 42's abstract, and its 572 pins lie where those of runs 30, 32 and
+36 did, on the same layers.
 
 .. include:: integration_pins.rst
 
@@ -109,8 +107,8 @@ The port budgets of the interface specification count from the clock's
 arrival at a reference register near the mean insertion delay of the
 block's registers, not from the clock pin. A beam input budget of 2.6 ns
 therefore means data at the pin 2.6 ns after that reference arrival. The
-reference arrivals on run 36 (the same as on run 32) and the range of the
-block's insertion delay on run 32 are listed below. They were measured on the flat netlists of both levels
+reference arrivals and the range of the block's insertion delay on run 42
+are listed below. They were measured on the flat netlists of both levels
 with their extracted parasitics, from the clock pin with the pin undriven,
 early and late with the 5% derate. The range runs from the earliest early
 arrival to the latest late arrival over the clock pins of every flop and
@@ -120,38 +118,42 @@ writes the same reference arrivals at the head of its flat reports.
 ==============  ===========  =========================  ===========================
 Clock           Corner       Reference arrival (ns)     Insertion delay range (ns)
 ==============  ===========  =========================  ===========================
-``clk``         slow         2.404 early, 2.717 late    2.325 to 2.868
-``clk``         fast         1.101 early, 1.260 late    1.009 to 1.326
-``ring_clk``    slow         1.114 early, 1.268 late    1.057 to 1.299
-``ring_clk``    fast         0.501 early, 0.578 late    0.468 to 0.582
+``clk``         slow         2.490 early, 2.811 late    2.325 to 2.879
+``clk``         fast         1.121 early, 1.280 late    0.999 to 1.328
+``ring_clk``    slow         1.041 early, 1.172 late    1.036 to 1.336
+``ring_clk``    fast         0.448 early, 0.507 late    0.447 to 0.613
 ==============  ===========  =========================  ===========================
 
 The timing models' clock tree paths (``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising edge) are the same arrivals without the
-derate, except on ``clk``. For ``ring_clk`` they run from 1.112 to 1.237 ns
-at slow and from 0.492 to 0.554 ns at fast. For ``clk`` the longest path
-(1.333 ns at slow, 0.637 ns at fast) is the latest partition clock pin's
+derate, except on ``clk``. For ``ring_clk`` they run from 1.091 to 1.273 ns
+at slow and from 0.471 to 0.583 ns at fast. For ``clk`` the longest path
+(1.370 ns at slow, 0.639 ns at fast) is the latest partition clock pin's
 arrival. It leaves out the partition's own tree and so reads below every
-register. At slow the shortest path (1.306 ns) is also a partition clock
-pin's arrival (``u_partition3``), where run 30's model gave a register at
-2.404 ns. At fast the shortest path is the earliest register, at 1.063 ns.
-The chip must take the ``clk`` insertion delay from the table above, not
-from the models.
+register, and below the shortest path too. The shortest path is the
+earliest register at both corners (2.447 ns at slow, 1.051 ns at fast),
+where run 36's model gave a partition clock pin at slow (1.306 ns). The
+chip must take the ``clk`` insertion delay from the table above, not from
+the models.
 
 The top's ECO rounds trim the four partition clock pins towards each
-other. Run 36's clock report at slow, with the clock pin driven by the SDC's
-driving cell, gives late arrivals of 2.704 to 2.856 ns at the top's flops
-on ``clk`` and 1.452 to 1.465 ns at the partition clock pins. The partition
-pins are therefore 0.013 ns apart at slow, and 0.023 ns at fast, inside the
-0.05 ns target of the block specification (section 9.1).
+other, and a last step sizes the pins' drivers on the final extraction.
+Run 42's clock report at slow, with the clock pin driven by the SDC's
+driving cell, gives late arrivals of 2.682 to 2.874 ns at the top's flops
+on ``clk`` and 1.450 to 1.504 ns at the partition clock pins. The partition
+pins are therefore 0.054 ns apart at slow, which misses the 0.05 ns target
+of the block specification (section 9.1) by 0.004 ns, and 0.028 ns apart at
+fast. The flat timing of both levels follows each pin's own arrival, and it
+passes with a worst setup slack of 0.112 ns at slow and a worst hold slack
+of 0.016 ns at fast.
 
 The partition clock pins are listed below at slow and at fast. Arrival and
 slew come from the clock report on the top's final database with its
 extraction, late and with the derate. The insertion runs from each pin to
-the partition's 2,306 register and table SRAM clock pins in the flat timing
+the partition's 2,312 register and table SRAM clock pins in the flat timing
 of both netlists with their SPEFs, without the derate (earliest, mean and
 latest). The last column is the largest difference of the flat figures from
-the view's clock tree paths (1.122 and 1.376 ns at slow, 0.499 and 0.619 ns
+the view's clock tree paths (1.155 and 1.351 ns at slow, 0.529 and 0.619 ns
 at fast) and from their mean, which the top takes as the partitions'
 insertion delay. The hand-off models carry the same paths.
 
@@ -159,23 +161,23 @@ insertion delay. The hand-off models carry the same paths.
 Partition         Corner  Arrival (ns)  Slew (ns)  Insertion (ns)       Flat less view
                                                    min, mean, max       (ns)
 ================  ======  ============  =========  ===================  ==============
-``u_partition0``  slow    1.460         0.036      1.141, 1.286, 1.395  +0.036 (mean)
-``u_partition1``  slow    1.458         0.038      1.142, 1.287, 1.397  +0.038 (mean)
-``u_partition2``  slow    1.465         0.039      1.142, 1.287, 1.397  +0.038 (mean)
-``u_partition3``  slow    1.452         0.038      1.142, 1.286, 1.396  +0.037 (mean)
-``u_partition0``  fast    0.693         0.017      0.504, 0.576, 0.624  +0.017 (mean)
-``u_partition1``  fast    0.689         0.017      0.504, 0.577, 0.625  +0.017 (mean)
-``u_partition2``  fast    0.681         0.018      0.505, 0.577, 0.625  +0.017 (mean)
-``u_partition3``  fast    0.670         0.017      0.504, 0.577, 0.624  +0.017 (mean)
+``u_partition0``  slow    1.450         0.036      1.173, 1.287, 1.369  +0.034 (mean)
+``u_partition1``  slow    1.462         0.038      1.175, 1.288, 1.371  +0.035 (mean)
+``u_partition2``  slow    1.504         0.039      1.175, 1.289, 1.371  +0.036 (mean)
+``u_partition3``  slow    1.472         0.038      1.175, 1.288, 1.371  +0.035 (mean)
+``u_partition0``  fast    0.668         0.016      0.533, 0.585, 0.624  +0.011 (mean)
+``u_partition1``  fast    0.679         0.018      0.534, 0.586, 0.625  +0.012 (mean)
+``u_partition2``  fast    0.695         0.018      0.534, 0.586, 0.625  +0.012 (mean)
+``u_partition3``  fast    0.666         0.017      0.533, 0.585, 0.624  +0.011 (mean)
 ================  ======  ============  =========  ===================  ==============
 
-The four pins' slews lie within 0.003 ns of each other at slow and 0.001 ns
+The four pins' slews lie within 0.003 ns of each other at slow and 0.002 ns
 at fast, far below the 0.12 ns that the block specification (section 9)
 allows the trim. Because the view is taken at a sharp edge, the pin's slew
-makes the earliest and latest flat paths 0.019 to 0.021 ns longer than the
-view's at slow and 0.005 ns longer at fast. The mean reads further off,
-because the view's figure is the midpoint of the earliest and latest
-register, not the mean of all registers. Every difference, against the view
+makes the earliest and latest flat paths 0.018 to 0.020 ns longer than the
+view's at slow and 0.004 to 0.005 ns longer at fast. The mean reads
+further off, because the view's figure is the midpoint of the earliest and
+latest register, not the mean of all registers. Every difference, against the view
 and the hand-off models alike, is inside the 0.05 ns that the model check
 allows, and the flat timing script fails beyond it.
 
@@ -213,20 +215,20 @@ The static IR-drop limit of 2% per rail is counted from those crossing
 points, so the chip's own drop down to them is outside it. The block shares
 the limit as 1.2% inside a partition and 0.8% at the top, and its analysis
 assumes TopMetal2 straps 10 um wide, ``VDD`` and ``VSS`` in turn, 200 um
-apart for one net. The drops measured on run 36 are listed below.
+apart for one net. The drops measured on run 42 are listed below.
 
 ==========  ========  ======  ==================  =========================
 Level       Rail      Limit   Sign-off, workload  Own script, activity 0.2
 ==========  ========  ======  ==================  =========================
-Partition   ``VDD``   1.2%    0.031%              0.111%
-Partition   ``VSS``   1.2%    0.029%              0.108%
-Top         ``VDD``   0.8%    0.038%              0.125%
-Top         ``VSS``   0.8%    0.052%              0.278%
+Partition   ``VDD``   1.2%    0.027%              0.135%
+Partition   ``VSS``   1.2%    0.029%              0.090%
+Top         ``VDD``   0.8%    0.042%              0.145%
+Top         ``VSS``   0.8%    0.066%              0.352%
 ==========  ========  ======  ==================  =========================
 
 The drops of the two levels add on each rail. Summed, ``VSS`` is the worse
-rail, and the block uses about 0.39% of the 2% on it by its own script and
-0.08% at sign-off (``VDD`` 0.24% and 0.07%).
+rail, and the block uses about 0.44% of the 2% on it by its own script and
+0.09% at sign-off (``VDD`` 0.28% and 0.07%).
 
 5. Scan
 =======
@@ -235,15 +237,15 @@ The block has eleven scan chains, ``scan_in[k]`` to ``scan_out[k]`` on the
 west edge. ``scan_en`` and ``test_mode`` are held at 1 in ``shift`` and at 0
 in ``func``. Both clocks shift at 25 MHz from their own pins, and each scan
 port has 25% of the shift period as its budget. The chains are listed below,
-with their lengths from run 36's scan shift simulation.
+with their lengths from run 42's scan shift simulation.
 
 =============  ========================  ============  ======
 Chains         Registers                 Clock         Flops
 =============  ========================  ============  ======
-0, 2, 4, 6     one in each partition     ``clk``       1,152
-1, 3, 5, 7     one in each partition     ``clk``       1,150
-8              top                       ``clk``       563
-9              top                       ``clk``       561
+0, 2, 4, 6     one in each partition     ``clk``       1,155
+1, 3, 5, 7     one in each partition     ``clk``       1,153
+8              top                       ``clk``       567
+9              top                       ``clk``       563
 10             top                       ``ring_clk``  159
 =============  ========================  ============  ======
 
@@ -282,7 +284,7 @@ TopMetal1 everywhere except around the supply pins. It carries every
 TopMetal1 strap of the block as a supply pin, the partitions' straps
 included, so that the chip's TopMetal2 straps can land over the partitions
 as well as over the strip. No halo was derived for the chip. The block's
-own cells stay at least 14.24 um inside the outline on run 36, while its
+own cells stay at least 14.24 um inside the outline on run 42, while its
 pins and its supply straps reach the edge.
 
 8. Timing model
@@ -296,7 +298,7 @@ every output, and the clock tree path of each clock. ``scan_en`` and
 ``shift`` models differ from the ``func`` models only at the reset pins,
 because in ``test_mode`` the resets reach every flop. The scan ports' arcs
 are the same in both, and every other figure of the two agrees within
-0.001 ns on runs 32 and 36.
+0.001 ns on run 42.
 
 Each model is a pair of libraries of one cell at each corner. The pair is
 listed below for ``func``. The ``shift`` pair carries ``_shift`` after the
@@ -355,38 +357,39 @@ without timing.
 the flat timing of the routed block under the same port budgets, at setup
 and hold, at either level. It reads the early library beside a model for
 min analysis, and fails when the model is more optimistic than the flat
-figure by more than 0.05 ns. Its results on run 36 in ``func`` are listed
-below, as the largest difference of model less flat over the judged port
-checks (ns). The flow's views are the models before the correction.
+figure by more than 0.05 ns. Its results in ``func`` are listed below, as
+the largest difference of model less flat over the judged port checks (ns).
+The hand-off models were checked on run 42 at slow, typical and fast. The
+flow's views, which are the models before the correction, were last checked
+on run 36.
 
-======================  ===========  ==============  =========  ==============  ===============
-Level                   Corner       Models          Checks     Faults          Largest
-                                                     judged     at 0.05 ns      difference
-======================  ===========  ==============  =========  ==============  ===============
-Partition               slow         flow's views    784        472             +1.172
-Partition               slow         hand-off        784        0               +0.013
-Partition               typical      hand-off        784        0               +0.007
-Partition               fast         flow's views    784        268             +0.454
-Partition               fast         hand-off        784        0               +0.004
-Block                   slow         flow's views    1,132      645             +0.486
-Block                   slow         hand-off        1,132      0               +0.032
-Block                   typical      hand-off        1,132      0               +0.021
-Block                   fast         flow's views    1,132      252             +0.245
-Block                   fast         hand-off        1,132      0               +0.014
-======================  ===========  ==============  =========  ==============  ===============
+=========  =======  ==============  ===  =========  ==========  ==========
+Level      Corner   Models          Run  Checks     Faults      Largest
+                                         judged     at 0.05 ns  difference
+=========  =======  ==============  ===  =========  ==========  ==========
+Partition  slow     flow's views    36   784        472         +1.172
+Partition  slow     hand-off        42   784        0           +0.010
+Partition  typical  hand-off        42   784        0           +0.006
+Partition  fast     flow's views    36   784        268         +0.454
+Partition  fast     hand-off        42   784        0           +0.004
+Block      slow     flow's views    36   1,132      645         +0.486
+Block      slow     hand-off        42   1,132      0           +0.041
+Block      typical  hand-off        42   1,132      0           +0.026
+Block      fast     flow's views    36   1,132      252         +0.245
+Block      fast     hand-off        42   1,132      0           +0.017
+=========  =======  ==============  ===  =========  ==========  ==========
 
-On run 36 the hand-off models agree with the flat timing at every judged
-port check of both levels and at every corner, from 0.031 ns pessimistic to
-0.032 ns optimistic (setup and hold of the block's ``scan_in[4]`` at slow).
-The ``shift`` models of both levels were
-checked in the same way at the three corners, with 0 faults and the same
-extremes as in ``func``. The chip can therefore use the models without
-added margin at the data, ring and scan ports, as long as it reads both
-libraries and derates the clock-to-output arcs by 5%. The reset pins are
-bounded from the pin without clock latency, which no arc can carry, and the
-model reads about 1.2 ns more slack there at slow (``rst_n`` 5.718 ns
-against 4.520 ns flat), so the chip must time ``rst_n`` and ``ring_rst_n``
-from the netlists.
+On run 42 the hand-off models agree with the flat timing at every judged
+port check of both levels at every corner, from 0.040 ns pessimistic to
+0.041 ns optimistic (setup and hold of the block's ``scan_in[5]`` at slow).
+The ``shift`` models of both levels were checked in the same way at the
+same corners, with 0 faults and the same extremes as in ``func``. The chip
+can therefore use the models without added margin at the data, ring and
+scan ports, as long as it reads both libraries and derates the
+clock-to-output arcs by 5%. The reset pins are bounded from the pin without
+clock latency, which no arc can carry, and the model reads about 1.1 ns
+more slack there at slow (``rst_n`` 5.628 ns against 4.548 ns flat), so the
+chip must time ``rst_n`` and ``ring_rst_n`` from the netlists.
 
 9. Antenna data
 ===============
@@ -439,32 +442,30 @@ with it and 0.096 ns with the kit's, so the flow's figure is the lower of
 the two. The SRAM fast views are characterised at -55 C, the cells at
 -40 C.
 
-11. Release 1.4
+11. Release 1.5
 ===============
 
-Release 1.4 adds one register, CLIP at local address 0x021 of each partition
-(ring address 0x1000 + 0x400 p + 0x021), which records for each element
-that the output saturation changed a sample (interface specification,
-section 4.4). No port, pin, pin order, budget, clock, reset or scan port
-changes, and the element outputs, ``elem_valid``, the latency of 22 cycles
-and the throughput are the same cycle for cycle. A controller that never
-accesses 0x021 sees release 1.3's behaviour.
+Release 1.5 is a new layout of both levels, built from RTL that holds release
+1.4's CLIP register and the mends to the main reset. Every file of the
+hand-off is new and must replace release 1.4's as a set. The pin table
+generated from run 42's abstract is identical to run 36's, which releases
+1.3 and 1.4 share, so the pins, their order, layers and positions and the
+outline are unchanged. The port budgets are unchanged too. The items that
+differ for chip integration are listed below.
 
-The change was made as a functional ECO on release 1.3's routed partition
-(run 41, runs/r41), with every released cell in place. The top's database
-is release 1.3's, and its GDS holds the changed partition. The items that
-differ for integration are listed below.
-
-==============================  ===============================================================
-Item                            Release 1.4 against release 1.3
-==============================  ===============================================================
-Partition GDS and abstract      the ECO's cells in the configuration area; pins, pin shapes,
-                                outline and supply straps unchanged
-Partition timing view           arcs from ``cfg_addr``, ``cfg_wdata``, ``cfg_valid`` and
-                                ``cfg_write`` to the flags and the read-back register; the
-                                figures are those of sign-off (README)
-Scan chain 0 of each partition  four flops longer (1,156 flops), the flags between
-                                ``u_config.table_b_addr[2]`` and ``u_config.table_select``
-Block netlist and top views     the top's netlist is release 1.3's; its views are written
-                                again with the changed partition's views
-==============================  ===============================================================
+====================  ===========================================================================
+Item                  Release 1.5 against release 1.4
+====================  ===========================================================================
+Views                 GDS, abstract, netlists, parasitics and timing models of both levels are
+                      new, from a new synthesis, placement and route
+``rst_n``             ``clk`` must run while ``rst_n`` is low (at least 20 ns). The SRAM
+                      interfaces are cleared at the third or fourth ``clk`` edge after the fall,
+                      so table and capture SRAM contents survive a reset at any moment
+Ring access after     the main side starts no access until 16 ``clk`` cycles after its reset
+``rst_n``             ends, and a WRITE or READ accepted in that time is performed after it
+                      (interface specification, section 3.4)
+Scan chains           1,155 and 1,153 flops in each partition (release 1.4: 1,156 and 1,150),
+                      567, 563 and 159 at the top (release 1.4: 563, 561 and 159)
+CLIP register         as in release 1.4, at local address 0x021 of each partition (interface
+                      specification, section 4.4), now built from the RTL
+====================  ===========================================================================

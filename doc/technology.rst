@@ -346,6 +346,7 @@ Run         Commit      Change                                              Path
                         to run 32's
 37          --          run 33's window buffers with the rule on both       0 (0.9667-1.0490)
                         halves of each repeated net, from run 32's tree
+42          cd05047     revision 3, the release 1.5 build from new RTL      0 (0.9533-1.0286)
 ==========  ==========  ==================================================  ==================
 
 Stage margins against the routed database before the ECO rounds:
@@ -375,12 +376,17 @@ Run         Commit      Result
                         optimistic, the top's floorplan line judged (-0.569 ns)
 36          acdd052     revision 3, the release 1.3 build; as run 32 (the top's
                         changes begin after its routed database)
+42          cd05047     revision 3, the release 1.5 build, new RTL; partition routed
+                        -0.064 ns, top routed -0.096 ns, no stage of either level
+                        optimistic; paths 0 of 200 outside (0.9533 to 1.0286)
 ==========  ==========  ===============================================================
 
-Both results are met on the release 1.3 build, run 36, with revision 3
-unchanged, as they were on the release 1.2 build, run 32, whose partition
-run 36 repeats (netlist, views and abstract byte for byte, GDS and
-extraction in content). The path result has little margin: the
+Both results are met on the release 1.5 build, run 42, with revision 3
+unchanged, as they were on the release 1.3 build, run 36, and the release
+1.2 build, run 32, whose partition run 36 repeats (netlist, views and
+abstract byte for byte, GDS and extraction in content). The figures below
+are those of runs 32 and 36 unless run 42 is named. The path result has
+little margin: the
 lowest paths are configuration read-back paths at 0.953 to 0.957, whose
 long nets run between neighbours on both adjacent tracks and extract more
 coupling than the layer RC holds. The upper end, 1.0414, is a Farrow

@@ -638,6 +638,26 @@ layer adjustments.
      - 0
      - 225,980 (sign-off)
 
+   * - 42
+     - partition, release 1.5: RTL with CLIP and the main reset mends, new run (runs/r42)
+     - final, signed off
+     - +0.185 (sign-off), +0.043 (flow)
+     - ``-``
+     - +0.084 worst (sign-off)
+     - 0
+     - 0
+     - 409,408 (sign-off)
+
+   * - 42
+     - top, release 1.5, with the pin driver stage (runs/r42)
+     - final, sign-off passed; clock pin spread 0.054 ns pending
+     - +0.581 (sign-off), +0.354 (flow)
+     - ``-``
+     - +0.061 worst (sign-off)
+     - 0
+     - 0
+     - 228,032 (sign-off)
+
 2. Records
 ==========
 
@@ -717,3 +737,6 @@ The records are in the files of this folder, one a run or a pair of runs:
 * ``r40_functional_eco.rst``: runs 38 to 40, the CLIP flags as a
   functional ECO on release 1.3's routed partition.
 * ``r41_release_build.rst``: run 41, the release 1.4 build.
+* ``r42_release_build.rst``: run 42, the release 1.5 build from the RTL
+  with the CLIP register and the main reset mends, the partition clock pin
+  stage and the release runs.

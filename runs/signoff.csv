@@ -2,19 +2,19 @@ name,figure,value
 element_partition,bench_latency_cycles,22
 element_partition,bench_latency_spread_cycles,0
 element_partition,bench_sample_interval_cycles,8
-element_partition,cell_area_um2,403307
+element_partition,cell_area_um2,409408
 element_partition,core_area_um2,1.00375e+06
 element_partition,die_area_um2,1.02602e+06
-element_partition,excepted_endpoints,4614
+element_partition,excepted_endpoints,4832
 element_partition,exceptions,4
-element_partition,hold_slack_ns,0.082621
+element_partition,hold_slack_ns,0.084067
 element_partition,max_delays_ns,25
 element_partition,period_ns,7.407
-element_partition,power_mw,13.5038
-element_partition,setup_slack_ns,0.202539
-element_partition,synth_cells,21303
-element_partition,timed_endpoints,14567
-element_partition,wire_length_um,1.25783e+06
+element_partition,power_mw,13.3482
+element_partition,setup_slack_ns,0.185309
+element_partition,synth_cells,21371
+element_partition,timed_endpoints,14500
+element_partition,wire_length_um,1.29641e+06
 element_partition_eco,bench_latency_cycles,22
 element_partition_eco,bench_latency_spread_cycles,0
 element_partition_eco,bench_sample_interval_cycles,8
@@ -34,19 +34,19 @@ element_partition_eco,wire_length_um,1.26493e+06
 mistassini_dbf,bench_latency_cycles,22
 mistassini_dbf,bench_latency_spread_cycles,0
 mistassini_dbf,bench_sample_interval_cycles,8
-mistassini_dbf,cell_area_um2,225978
+mistassini_dbf,cell_area_um2,228032
 mistassini_dbf,core_area_um2,5.27186e+06
 mistassini_dbf,die_area_um2,5.41896e+06
-mistassini_dbf,excepted_endpoints,3590
+mistassini_dbf,excepted_endpoints,4155
 mistassini_dbf,exceptions,9
-mistassini_dbf,hold_slack_ns,0.081351
+mistassini_dbf,hold_slack_ns,0.060519
 mistassini_dbf,max_delays_ns,42
 mistassini_dbf,period_ns,7.407
-mistassini_dbf,power_mw,57.7539
-mistassini_dbf,setup_slack_ns,0.633191
-mistassini_dbf,synth_cells,6915
-mistassini_dbf,timed_endpoints,10024
-mistassini_dbf,wire_length_um,1.87607e+06
+mistassini_dbf,power_mw,57.7187
+mistassini_dbf,setup_slack_ns,0.580754
+mistassini_dbf,synth_cells,7113
+mistassini_dbf,timed_endpoints,9791
+mistassini_dbf,wire_length_um,1.91215e+06
 mistassini_dbf_eco,bench_latency_cycles,22
 mistassini_dbf_eco,bench_latency_spread_cycles,0
 mistassini_dbf_eco,bench_sample_interval_cycles,8
