@@ -234,8 +234,9 @@ $(BUILD)/7_eco_4.odb: $(STAMPS)/eco.sha
 # Two electrical rounds on the extraction of the ECO round whose result
 # times best (flow/eco_pick.tcl), each routing only the nets that it
 # changes. A clean database passes through unchanged. At the top, the
-# partition clock pin drivers are then sized on the extraction of the
-# result (flow/eco_clock_pins.tcl).
+# partition clock pin drivers and the trunk stages ahead of them are then
+# sized twice, each time on the extraction of the result before it
+# (flow/eco_clock_pins.tcl).
 $(BUILD)/7_eco.odb: $(STAMPS)/electrical.sha
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_4.odb SPEF_DIR=$(BUILD)/eco/spef_5 $(OPENROAD) flow/extract.tcl,eco_5_extract)
 	$(call run,env $(STAGE_ENV) $(OPENROAD) flow/eco_pick.tcl,eco_pick)
@@ -247,9 +248,12 @@ $(BUILD)/7_eco.odb: $(STAMPS)/electrical.sha
 	@cat $(BUILD)/reports/eco_electrical_2.txt
 ifeq ($(LEVEL),$(TOP))
 	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_6.odb SPEF_DIR=$(BUILD)/eco/spef_7 $(OPENROAD) flow/extract.tcl,eco_7_extract)
-	$(call run,env $(STAGE_ENV) INPUT_ODB=$(BUILD)/7_eco_6.odb OUTPUT_ODB=$(BUILD)/7_eco_7.odb SPEF_DIR=$(BUILD)/eco/spef_7 $(OPENROAD) flow/eco_clock_pins.tcl,eco_clock_pins)
-	@cat $(BUILD)/reports/eco_clock_pins.txt
-	@cp $(BUILD)/7_eco_7.odb $@
+	$(call run,env $(STAGE_ENV) PIN_ROUND=1 INPUT_ODB=$(BUILD)/7_eco_6.odb OUTPUT_ODB=$(BUILD)/7_eco_7.odb SPEF_DIR=$(BUILD)/eco/spef_7 $(OPENROAD) flow/eco_clock_pins.tcl,eco_clock_pins_1)
+	@cat $(BUILD)/reports/eco_clock_pins_1.txt
+	$(call run,env $(STAGE_ENV) ODB=$(BUILD)/7_eco_7.odb SPEF_DIR=$(BUILD)/eco/spef_8 $(OPENROAD) flow/extract.tcl,eco_8_extract)
+	$(call run,env $(STAGE_ENV) PIN_ROUND=2 INPUT_ODB=$(BUILD)/7_eco_7.odb OUTPUT_ODB=$(BUILD)/7_eco_8.odb SPEF_DIR=$(BUILD)/eco/spef_8 $(OPENROAD) flow/eco_clock_pins.tcl,eco_clock_pins_2)
+	@cat $(BUILD)/reports/eco_clock_pins_2.txt
+	@cp $(BUILD)/7_eco_8.odb $@
 else
 	@cp $(BUILD)/7_eco_6.odb $@
 endif

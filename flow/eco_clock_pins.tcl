@@ -13,15 +13,24 @@ file mkdir $build/reports
 # The ECO rounds' clock trim slows the earliest partition clock pins by
 # taking their trunk drivers down a size. Its estimate held within 0.03 ns
 # until a reroute moved the trimmed nets (run 42: 0.034 ns estimated, 0.062
-# ns extracted, with the trimmed pins late and their slew doubled, which the
-# partition's view does not follow). This stage judges the pins on the final
-# extraction and gives each pin driver the size, its own or the largest
-# among the pin drivers, that leaves the pins closest together. A database
-# whose pins already lie within 0.03 ns passes through unchanged.
+# ns extracted, with the trimmed pins late and their slew doubled). The
+# partition's view gives one insertion delay whatever the pin slew, while
+# the flat netlist follows it: on run 42, pin slews of 0.036 to 0.039 ns put
+# the copies 0.034 to 0.036 ns off the view and 0.073 to 0.080 ns put them
+# 0.056 to 0.060 ns off, against 0.05 ns allowed. This stage judges the pins
+# on the extraction of its input and sizes the pin drivers (buf_16 or
+# buf_8) and the trunk stages that drive them (buf_16, buf_8 or buf_4) for
+# the least spread, with every pin slew within 0.050 ns, which keeps the
+# copies near 0.042 ns off. The estimate keeps the old wires, and the
+# reroute of a resized driver's nets moved a pin by up to 0.044 ns on run
+# 42, so make runs the stage twice, the second time on the extraction of the
+# first one's result. A database whose pins already lie within 0.03 ns
+# passes through unchanged.
+set round $::env(PIN_ROUND)
 set input_odb $::env(INPUT_ODB)
 set output_odb $::env(OUTPUT_ODB)
 set spef_dir $::env(SPEF_DIR)
-set prefix $build/reports/eco_clock_pins
+set prefix $build/reports/eco_clock_pins_$round
 load_stage $input_odb
 set ::clock_tree_built 1
 set_platform_rc
@@ -83,27 +92,41 @@ proc pin_row {handle step} {
 puts $summary ""
 puts $summary [format "%-34s %8s    %s" "step" "spread" "arrival/slew of each pin (slow, ns)"]
 pin_row $summary "extracted"
-set original {}
+set pin_slew_limit 0.050
+set stages {}
 foreach driver $drivers {
-  lappend original [[$driver getMaster] getName]
+  set net [[$driver findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $stages [$iterm getInst]] < 0} {
+      lappend stages [$iterm getInst]
+    }
+  }
 }
-set largest [lindex [lsort -command {apply {{a b} {
-  regexp {_(\d+)$} $a -> x
-  regexp {_(\d+)$} $b -> y
-  expr {$x - $y}
-}}} $original] end]
+set sized [concat $drivers $stages]
+set original {}
+foreach inst $sized {
+  lappend original [[$inst getMaster] getName]
+}
+set choices {}
+foreach inst $sized {
+  if {[lsearch -exact $drivers $inst] >= 0} {
+    lappend choices [lrange $clock_buffers 0 1]
+  } else {
+    lappend choices [lrange $clock_buffers 0 2]
+  }
+}
 
 # ============================================================================
 # Driver sizes
 # ============================================================================
 
-set best [list [lindex [pin_figures] 0] $original]
-if {[lindex $best 0] > $spread_goal} {
-  set choices {}
-  foreach size $original {
-    lappend choices [lsort -unique [list $size $largest]]
-  }
-  # Every combination of own and largest size, at most 2^4 timer updates
+lassign [pin_figures] spread arrivals slews
+set best [list $spread $original]
+if {[tcl::mathfunc::max {*}$slews] > $pin_slew_limit} {
+  set best [list 1e9 $original]
+}
+if {$spread > $spread_goal || [lindex $best 0] > $spread} {
+  # Every combination, 2^4 x 3^2 timer updates for 4 pins on two stages
   set combinations {{}}
   foreach choice $choices {
     set next {}
@@ -113,23 +136,24 @@ if {[lindex $best 0] > $spread_goal} {
     set combinations $next
   }
   foreach combination $combinations {
-    foreach driver $drivers size $combination {
-      $driver swapMaster [[ord::get_db] findMaster $size]
+    foreach inst $sized size $combination {
+      $inst swapMaster [[ord::get_db] findMaster $size]
     }
-    set spread [lindex [pin_figures] 0]
+    lassign [pin_figures] spread arrivals slews
+    if {[tcl::mathfunc::max {*}$slews] > $pin_slew_limit} continue
     if {$spread < [lindex $best 0] - 0.001} {
       set best [list $spread $combination]
     }
   }
-  foreach driver $drivers size [lindex $best 1] {
-    $driver swapMaster [[ord::get_db] findMaster $size]
+  foreach inst $sized size [lindex $best 1] {
+    $inst swapMaster [[ord::get_db] findMaster $size]
   }
 }
 pin_row $summary "drivers sized"
 
 set resized {}
-foreach driver $drivers size $original {
-  if {[[$driver getMaster] getName] ne $size} { lappend resized $driver }
+foreach inst $sized size $original {
+  if {[[$inst getMaster] getName] ne $size} { lappend resized $inst }
 }
 
 if {![llength $resized]} {
@@ -185,7 +209,19 @@ foreach driver $resized {
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
+set route_args [list -output_drc ${prefix}_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+for {set rounds 0} {$rounds < 2} {incr rounds} {
+  tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
+  if {![regexp {Found (\d+) net violations} $antenna_log -> count] || $count == 0} break
+  remove_fillers
+  repair_antennas [lindex $antenna_cell 0] -iterations 1 -ratio_margin 10
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+}
 tee -variable antenna_log [list check_antennas -report_file ${prefix}_antennas.txt]
 set antenna_nets 0
 regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
@@ -203,12 +239,13 @@ if {[file exists ${prefix}_drc.rpt]} {
 }
 
 puts $summary ""
-foreach driver $resized {
-  puts $summary [format "%-34s %s" "resized [$driver getName]" [[$driver getMaster] getName]]
+foreach inst $resized {
+  puts $summary [format "%-34s %s" "resized [$inst getName]" [[$inst getMaster] getName]]
 }
 puts $summary [format "%-34s %d" "nets rerouted" $rerouted]
 puts $summary [format "%-34s %d" "router violations" $violations]
 puts $summary [format "%-34s %d" "antenna nets" $antenna_nets]
+puts $summary [format "%-34s %d" "antenna repair rounds" $rounds]
 puts $summary [format "%-34s %d" "run time (s)" [expr {[clock seconds] - $start}]]
 close $summary
 puts [exec cat $prefix.txt]
