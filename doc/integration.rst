@@ -14,7 +14,7 @@ transmit subarray. Each block is a rectangle with its long edge facing south,
 towards the converter-interface neighbor. The data ports sit on the south
 edge, and the ring, clock, reset and test ports on the west edge. The outline
 is 2840.96 x 1907.44 um (5.419 mm2). Every figure below comes from run 42
-(commit cd05047, release 1.5, set-up revision 3) unless another run is
+(commit f5b2a3b, release 1.5, set-up revision 3) unless another run is
 named. Run 42 built both levels anew from release 1.5's RTL.
 
 ``make handoff`` writes the views into ``build/handoff``. They are listed
@@ -118,8 +118,8 @@ writes the same reference arrivals at the head of its flat reports.
 ==============  ===========  =========================  ===========================
 Clock           Corner       Reference arrival (ns)     Insertion delay range (ns)
 ==============  ===========  =========================  ===========================
-``clk``         slow         2.490 early, 2.811 late    2.325 to 2.879
-``clk``         fast         1.121 early, 1.280 late    0.999 to 1.328
+``clk``         slow         2.453 early, 2.771 late    2.325 to 2.874
+``clk``         fast         1.105 early, 1.264 late    0.999 to 1.326
 ``ring_clk``    slow         1.041 early, 1.172 late    1.036 to 1.336
 ``ring_clk``    fast         0.448 early, 0.507 late    0.447 to 0.613
 ==============  ===========  =========================  ===========================
@@ -128,7 +128,7 @@ The timing models' clock tree paths (``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising edge) are the same arrivals without the
 derate, except on ``clk``. For ``ring_clk`` they run from 1.091 to 1.273 ns
 at slow and from 0.471 to 0.583 ns at fast. For ``clk`` the longest path
-(1.370 ns at slow, 0.639 ns at fast) is the latest partition clock pin's
+(1.365 ns at slow, 0.637 ns at fast) is the latest partition clock pin's
 arrival. It leaves out the partition's own tree and so reads below every
 register, and below the shortest path too. The shortest path is the
 earliest register at both corners (2.447 ns at slow, 1.051 ns at fast),
@@ -137,15 +137,15 @@ chip must take the ``clk`` insertion delay from the table above, not from
 the models.
 
 The top's ECO rounds trim the four partition clock pins towards each
-other, and a last step sizes the pins' drivers on the final extraction.
-Run 42's clock report at slow, with the clock pin driven by the SDC's
-driving cell, gives late arrivals of 2.682 to 2.874 ns at the top's flops
-on ``clk`` and 1.450 to 1.504 ns at the partition clock pins. The partition
-pins are therefore 0.054 ns apart at slow, which misses the 0.05 ns target
-of the block specification (section 9.1) by 0.004 ns, and 0.028 ns apart at
-fast. The flat timing of both levels follows each pin's own arrival, and it
-passes with a worst setup slack of 0.112 ns at slow and a worst hold slack
-of 0.016 ns at fast.
+other, and a last stage sizes the pins' drivers and the trunk stages ahead
+of them on two extractions. Run 42's clock report at slow, with the clock
+pin driven by the SDC's driving cell, gives late arrivals of 2.682 to 2.874
+ns at the top's flops on ``clk`` and 1.465 to 1.499 ns at the partition
+clock pins, which are therefore 0.034 ns apart at slow and 0.027 ns apart
+at fast, within the 0.05 ns of the block specification (section 9.1). The
+flat timing of both levels follows each pin's own arrival, and it passes
+with a worst setup slack of 0.112 ns at slow and a worst hold slack of
+0.016 ns at fast.
 
 The partition clock pins are listed below at slow and at fast. Arrival and
 slew come from the clock report on the top's final database with its
@@ -161,21 +161,22 @@ insertion delay. The hand-off models carry the same paths.
 Partition         Corner  Arrival (ns)  Slew (ns)  Insertion (ns)       Flat less view
                                                    min, mean, max       (ns)
 ================  ======  ============  =========  ===================  ==============
-``u_partition0``  slow    1.450         0.036      1.173, 1.287, 1.369  +0.034 (mean)
-``u_partition1``  slow    1.462         0.038      1.175, 1.288, 1.371  +0.035 (mean)
-``u_partition2``  slow    1.504         0.039      1.175, 1.289, 1.371  +0.036 (mean)
-``u_partition3``  slow    1.472         0.038      1.175, 1.288, 1.371  +0.035 (mean)
-``u_partition0``  fast    0.668         0.016      0.533, 0.585, 0.624  +0.011 (mean)
-``u_partition1``  fast    0.679         0.018      0.534, 0.586, 0.625  +0.012 (mean)
-``u_partition2``  fast    0.695         0.018      0.534, 0.586, 0.625  +0.012 (mean)
-``u_partition3``  fast    0.666         0.017      0.533, 0.585, 0.624  +0.011 (mean)
+``u_partition0``  slow    1.465         0.036      1.174, 1.287, 1.370  +0.034 (mean)
+``u_partition1``  slow    1.465         0.038      1.175, 1.288, 1.371  +0.035 (mean)
+``u_partition2``  slow    1.499         0.038      1.175, 1.289, 1.371  +0.036 (mean)
+``u_partition3``  slow    1.475         0.048      1.180, 1.294, 1.377  +0.041 (mean)
+``u_partition0``  fast    0.679         0.017      0.533, 0.585, 0.624  +0.011 (mean)
+``u_partition1``  fast    0.678         0.018      0.534, 0.586, 0.625  +0.012 (mean)
+``u_partition2``  fast    0.692         0.018      0.534, 0.586, 0.625  +0.012 (mean)
+``u_partition3``  fast    0.665         0.021      0.535, 0.587, 0.626  +0.013 (mean)
 ================  ======  ============  =========  ===================  ==============
 
-The four pins' slews lie within 0.003 ns of each other at slow and 0.002 ns
+The four pins' slews lie within 0.012 ns of each other at slow and 0.004 ns
 at fast, far below the 0.12 ns that the block specification (section 9)
-allows the trim. Because the view is taken at a sharp edge, the pin's slew
-makes the earliest and latest flat paths 0.018 to 0.020 ns longer than the
-view's at slow and 0.004 to 0.005 ns longer at fast. The mean reads
+allows the trim. ``u_partition3``'s driver is a buf_8, which gives its pin
+the highest slew. Because the view is taken at a sharp edge, the pin's slew
+makes the earliest and latest flat paths 0.019 to 0.026 ns longer than the
+view's at slow and 0.004 to 0.007 ns longer at fast. The mean reads
 further off, because the view's figure is the midpoint of the earliest and
 latest register, not the mean of all registers. Every difference, against the view
 and the hand-off models alike, is inside the 0.05 ns that the model check

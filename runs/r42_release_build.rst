@@ -103,33 +103,56 @@ trial on a copy of this build), so nothing after it ran again.
 ``make signoff THREADS=8`` ran again at commit cd05047 in the same clone
 (02:23 to 02:47). The partition's electrical stage ran again and gave the
 same database, so its final stage, views and every later stage were kept.
-The top's electrical stage, the new pin stage, the final stage and the
-views ran again. Both levels pass sign-off, and every own script passes but
-the top's clock report at slow::
+Both levels passed sign-off, and every own script passed but the top's
+clock report at slow::
+
+  MISS partition pin spread 0.054 ns (u_partition0/clk 1.450 to u_partition2/clk 1.504), at most 0.050
+
+The reroute of the two resized drivers' nets moved ``u_partition0`` from
+1.494 ns, as estimated, to 1.450 ns. Pin slew was 0.036 to 0.039 ns on all
+four pins, and flat timing passed with each copy's insertion within 0.036
+ns of the view. The build went through the hand-off and both release runs
+(section 6 gives the procedure) before the next attempt.
+
+A third attempt searched, on this database and outside the build, the pin
+drivers at buf_16 and buf_8 and the trunk stages ahead of them at buf_16,
+buf_8 and buf_4, with every pin slew within 0.045 ns. No sizing was better
+than 0.054 ns; the best with slew allowed to 0.048 ns gave 0.049 ns.
+
+5. Fourth attempt and third ``make signoff``
+============================================
+
+The flat timing of run 42 ties the copies' insertion offset to the pin
+slew: 0.034 to 0.036 ns off the view at 0.036 to 0.039 ns of slew, 0.056 to
+0.060 ns off at 0.073 to 0.080 ns. A slew bound of 0.050 ns therefore keeps
+the offset near 0.042 ns, inside the 0.05 ns allowed. The stage now
+searches the pin drivers and the trunk stages ahead of them with that
+bound, and make runs it twice, the second time on the extraction of the
+first one's result, so that the reroute's error is measured and corrected
+(commit f5b2a3b). A trial on a copy of the build gave 0.034 ns, and
+``make signoff THREADS=8`` then ran at f5b2a3b in the same clone (03:42 to
+04:07), with the partition's electrical stage again giving the same
+database::
+
+  step                                 spread    arrival/slew of each pin (slow, ns)
+  round 1, extracted                    0.062    1.534/0.073 1.517/0.080 1.504/0.039 1.472/0.038
+  round 1, sized                        0.028    1.491/0.037 1.472/0.050 1.500/0.038 1.475/0.048
+  round 2, extracted                    0.028    1.471/0.037 1.495/0.061 1.499/0.038 1.475/0.048
+  round 2, sized                        0.024    1.475/0.037 1.487/0.044 1.499/0.038 1.475/0.048
 
   SIGNOFF PASS element_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
   level checks element_partition: every step passed
   SIGNOFF PASS mistassini_dbf: 30 passed; not applicable: frozen, rebuilt, faults, record
-  MISS partition pin spread 0.054 ns (u_partition0/clk 1.450 to u_partition2/clk 1.504), at most 0.050
-  clock_report: mistassini_dbf at fast_1p32V_m40C, 4 targets checked, 0 missed
-  596 targets checked on mistassini_dbf, 0 missed
-  make signoff: failed: checks:mistassini_dbf
+  PASS partition pin spread 0.034 ns (u_partition0/clk 1.465 to u_partition2/clk 1.499), at most 0.050
+  PASS partition pin spread 0.027 ns (u_partition3/clk 0.665 to u_partition2/clk 0.692), at most 0.050
+  level checks mistassini_dbf: every step passed
+  correlate_setup: 0 of 200 paths outside 5.0%
+  make signoff: every step passed
 
-The reroute of the two resized drivers' nets moved ``u_partition0`` from
-1.494 ns, as estimated, to 1.450 ns, so the spread came out at 0.054 ns
-against the 0.036 ns estimated. Pin slew is now 0.036 to 0.039 ns on all
-four pins, the pin insertion 1.472 ns (at most 1.5 ns), and flat timing
-passes with each copy's insertion within 0.036 ns of the view (0.050 ns
-allowed).
-
-A third attempt was tried on this database outside the build: the same
-stage searching buf_16 and buf_8 on the pin drivers and buf_16, buf_8 and
-buf_4 on the trunk stages ahead of them, with every pin slew within 0.045
-ns. No sizing was better than 0.054 ns, because one size step moves a pin
-by 0.04 to 0.08 ns; the best without the slew bound, 0.049 ns, put 0.048 ns
-of slew on ``u_partition3``. The miss stays in ``signoff/pending``
-(``clock_report_mistassini_dbf``) with this figure. A finer delay on the
-early pins' trunk, a wire detour or a delay cell, was not tried.
+The pin drivers end as buf_16 on ``u_partition0`` to ``u_partition2`` and
+buf_8 on ``u_partition3``, whose pin slew is 0.048 ns. Flat timing holds
+each copy's insertion within 0.041 ns of the view at slow and 0.013 ns at
+fast.
 
 The figures of both levels at sign-off, against release 1.3 (run 36), are
 listed below.
@@ -143,8 +166,8 @@ routed, extracted, before the ECO   -0.203 ns           -0.064 ns           -0.3
 final, extracted (flow)             +0.096 ns           +0.043 ns           +0.383 ns           +0.354 ns
 synthesized cells (sign-off)        21,303              21,371              6,915               7,113
 placed cells (sign-off)             26,952              27,492              13,601              13,982
-cell area (sign-off)                403,307 um2         409,408 um2         225,978 um2         228,032 um2
-wire length (sign-off)              ``-``               1,296,408 um        ``-``               1,912,147 um
+cell area (sign-off)                403,307 um2         409,408 um2         225,978 um2         228,010 um2
+wire length (sign-off)              ``-``               1,296,408 um        ``-``               1,912,155 um
 IR drop, sign-off (worse rail)      0.031%              0.029%              0.052%              0.066%
 IR drop, own script (VDD / VSS)     0.111% / 0.108%     0.135% / 0.090%     0.125% / 0.278%     0.145% / 0.352%
 mutants, all (control)              29 of 30 (20/20)    28 of 30 (20/20)    28 of 30 (20/20)    28 of 30 (20/20)
@@ -152,17 +175,17 @@ lines, branches                     100%, 99.0%         100%, 99.1%         99.5
 run time to views                   ``-``               33 min              ``-``               68 min
 ==================================  ==================  ==================  ==================  ==================
 
-Sign-off counts 86,179 cells over both levels. The flat timing with the
-kit's Liberty gives setup +0.112 ns at slow and hold +0.016 ns at fast, with
-worst boundary paths +0.969 ns (setup, top to partition) and +0.166 ns
+Sign-off counts 86,179 logic cells over both levels. The flat timing with
+the kit's Liberty gives setup +0.112 ns at slow and hold +0.016 ns at fast,
+with worst boundary paths +0.983 ns (setup, top to partition) and +0.168 ns
 (hold). The partition's clock insertion is 1.396 ns at slow and 0.632 ns at
 fast, 0 of 2,312 sinks outside +-0.15 ns; at the top 0 of 1,133 sinks lie
-outside at either corner, the partition pins lie 0.028 ns apart at fast.
-All eleven scan chains shift and the reset simulation passes at both
-levels. The target check finds 407 and 596 targets and misses none, the
-partition's row count being on the pending list.
+outside at either corner. All eleven scan chains shift and the reset
+simulation passes at both levels. The target check finds 407 and 596
+targets and misses none, the partition's row count being on the pending
+list.
 
-5. Set-up acceptance
+6. Set-up acceptance
 ====================
 
 Revision 3 of the set-up is unchanged. On this partition the path
@@ -182,26 +205,28 @@ routed database before the ECO rounds::
   cts               0.279    0.550         -0.271   -0.096    0.354  not optimistic
   global_route     -0.186    0.100         -0.286   -0.096    0.354  not optimistic
 
-6. Hand-off and release runs
+7. Hand-off and release runs
 ============================
 
-``make handoff THREADS=4`` on this build wrote 42 files and ``SHA256SUMS``.
-The fill's own count gives TopMetal1 27.14%, Metal1 47.04%, Metal2 36.54%,
-Metal3 37.44%, Metal4 43.08%, Metal5 53.69% and Activ 35.61%.
-Sign-off's DRC of the filled GDS with the kit's density and extra rules
-(``signoff run signoff/mistassini_dbf.toml -D variant=filled --only drc``)
-fails TM2.c alone, as on run 36, since TopMetal2 belongs to the chip::
+The hand-off, the release runs and the checks below were made on the second
+``make signoff``'s build and again on the third's; the figures are the
+third's. ``make handoff THREADS=6`` wrote 42 files and ``SHA256SUMS``. The
+fill's own count gives TopMetal1 27.14%, Metal1 47.04%, Metal2 36.54%,
+Metal3 37.44%, Metal4 43.08%, Metal5 53.69% and Activ 35.61%. Sign-off's DRC
+of the filled GDS with the kit's density and extra rules (``signoff run
+signoff/mistassini_dbf.toml -D variant=filled --only drc``) fails TM2.c
+alone, as on run 36, since TopMetal2 belongs to the chip::
 
-  FAIL  drc          3 of 4 items passed, 967 s
+  FAIL  drc          3 of 4 items passed, 1030 s
           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1420.48, 953.72) in mistassini_dbf
 
 The model check on the hand-off models (``scripts/model_check.tcl`` with
-``MODEL_DIR=build/handoff/<level>/lib``, ``MODE=func`` and ``shift``, at slow
-and fast and again with ``CORNERS=typ_1p20V_25C``) found no fault:
+``MODEL_DIR=build/handoff/<level>/lib``, ``MODE=func`` and ``shift``, with
+``CORNERS`` set to slow, typical and fast) found no fault:
 
-==================  ======  ===========  ============  =========================
+==================  ======  ===========  ============  ==========================
 Level               Mode    Corners      Port checks   Model less flat
-==================  ======  ===========  ============  =========================
+==================  ======  ===========  ============  ==========================
 element_partition   func    slow, typ,   789 each      -0.011 to +0.010 ns (slow)
                             fast
 element_partition   shift   slow, typ,   789 each      -0.011 to +0.010 ns (slow)
@@ -210,36 +235,40 @@ mistassini_dbf      func    slow, typ,   1,138 each    -0.040 to +0.041 ns (slow
                             fast
 mistassini_dbf      shift   slow, typ,   1,138 each    -0.040 to +0.041 ns (slow)
                             fast
-==================  ======  ===========  ============  =========================
+==================  ======  ===========  ============  ==========================
 
-Flat timing run again after the hand-off read the hand-off models and
-their early copies too, with the same result (setup +0.112 ns, hold +0.016
-ns, each copy's insertion within 0.036 ns at slow and 0.012 ns at fast).
+Flat timing run again after the hand-off read the hand-off models and their
+early copies too, with the same result: setup +0.112 ns, hold +0.016 ns, and
+each copy's insertion within 0.041 ns of the view and of the hand-off
+models at slow and 0.013 ns at fast.
 
 Each level's figures were written to ``runs/signoff.csv`` by its run with
 ``--record`` inside ``make signoff``, and ``signoff run --release`` was then
-run on each level of this build, each with its own ``--out``::
+run on each level, each with its own ``--out``::
 
   SIGNOFF PASS element_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS mistassini_dbf: 31 passed; not applicable: frozen, rebuilt, faults
 
-The partition's release run was made at 01:57, before the second ``make
-signoff``; its inputs (final database, GDS, views, netlists, RTL and
-benches) are the same files as in that run. CI (``.ci/run`` under ``env -i``
-with an empty home) ran on a clone of commit 93585cc and passed every step
-but the partition's target check, whose row count miss was then given its
-pending key (commit 9f74f42).
+The partition's release run was made at 01:57, after its first ``make
+signoff``; the partition's final database, GDS, views, netlists, RTL and
+benches are the same files in every later run, since its stages from the
+final on never ran again. The top's release run was made at 04:09 on the
+third ``make signoff``'s build. CI (``.ci/run`` under ``env -i`` with an
+empty home) passed 9 of 9 on a clone of commit 4c7ba8e; the later commits
+change the top's pin stage, which CI does not run, and the documents.
 
-7. Not run or still open
+8. Not run or still open
 ========================
 
-* The top's partition clock pin spread at slow, 0.054 ns against 0.050 ns
-  (section 4, ``signoff/pending``).
 * The partition's row count against 52.0% at the locked outline
+  (``signoff/pending``).
+* TM2.c on the filled GDS, which only the chip can meet
   (``signoff/pending``).
 * Design review F4's race (a torn tap word in an aborted capture) has no
   test, since zero-delay simulation cannot show it.
 * This build was not made in one unattended ``make signoff`` from an empty
   folder: the partition came from the first clone's ``make views`` and the
-  first ``make signoff``, and the top from the second ``make signoff`` after
-  the pin stage was added; every stage that ran again is named above.
+  first ``make signoff``, and the top from the third ``make signoff`` after
+  the pin stage reached its fourth form; every stage that ran again is
+  named above, and the last ``make signoff`` ran every check of both
+  levels.

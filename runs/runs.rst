@@ -650,7 +650,7 @@ layer adjustments.
 
    * - 42
      - top, release 1.5, with the pin driver stage (runs/r42)
-     - final, sign-off passed; clock pin spread 0.054 ns pending
+     - final, signed off (pin driver stage in its fourth form)
      - +0.581 (sign-off), +0.354 (flow)
      - ``-``
      - +0.061 worst (sign-off)

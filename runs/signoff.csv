@@ -34,7 +34,7 @@ element_partition_eco,wire_length_um,1.26493e+06
 mistassini_dbf,bench_latency_cycles,22
 mistassini_dbf,bench_latency_spread_cycles,0
 mistassini_dbf,bench_sample_interval_cycles,8
-mistassini_dbf,cell_area_um2,228032
+mistassini_dbf,cell_area_um2,228010
 mistassini_dbf,core_area_um2,5.27186e+06
 mistassini_dbf,die_area_um2,5.41896e+06
 mistassini_dbf,excepted_endpoints,4155
@@ -42,7 +42,7 @@ mistassini_dbf,exceptions,9
 mistassini_dbf,hold_slack_ns,0.060519
 mistassini_dbf,max_delays_ns,42
 mistassini_dbf,period_ns,7.407
-mistassini_dbf,power_mw,57.7187
+mistassini_dbf,power_mw,57.7093
 mistassini_dbf,setup_slack_ns,0.580754
 mistassini_dbf,synth_cells,7113
 mistassini_dbf,timed_endpoints,9791

@@ -17,7 +17,7 @@ block's node of the chip's register ring.
 ## State
 
 Release 1.5 is the block built from its RTL in one new run, run 42 at
-commit cd05047 (runs/r42). Against release 1.3 its RTL holds two changes:
+commit f5b2a3b (runs/r42). Against release 1.3 its RTL holds two changes:
 the CLIP register (interface specification, section 4.4; specification,
 section 3.10), which release 1.4 had made as a functional ECO, and the main
 reset mends (specification, sections 2.3 and 6; interface specification,
@@ -33,12 +33,15 @@ element_partition: 29 passed` and `SIGNOFF PASS mistassini_dbf: 30
 passed`, and `signoff run --release` passes at each level (`SIGNOFF PASS
 element_partition: 30 passed`, `SIGNOFF PASS mistassini_dbf: 31 passed`).
 The technology set-up, revision 3 (frozen at commit 5ba4359), is
-unchanged, and both of its results are met on this build. Flat timing
-passes. `make signoff` does not end with every step passed: the top's clock report at slow finds the four partition clock pins
-0.054 ns apart against at most 0.050 ns, after three attempts (runs/r42,
-section 4). The block is therefore not signed off at release 1.5. The
-partition's floorplan row count, one row short of 52.0% at the locked
-outline, is listed as well.
+unchanged, and both of its results are met on this build. `make signoff`
+at commit f5b2a3b ended with `make signoff: every step passed`, flat timing
+and every own script included, so the block is signed off on this build,
+with the items of `signoff/pending`: the partition's floorplan row count,
+one row short of 52.0% at the locked outline, and the filled GDS's
+TopMetal2 density, which only the chip can meet. The top's partition clock
+pins needed four attempts to come within 0.050 ns of each other (runs/r42,
+sections 3 to 5): the pin stage (`flow/eco_clock_pins.tcl`) now sizes the
+pin drivers and the trunk stages ahead of them on two extractions.
 
 Release 1.4 (commit ca7304f, run 41, runs/r41) made the CLIP register as a
 functional ECO on release 1.3's routed partition. Its scripts, sign-off
@@ -47,7 +50,7 @@ ca7304f; the build and CI no longer use them. Release 1.3 is commit acdd052
 (run 36, runs/r38), release 1.2 is commit 26a135e (run 32, runs/r35),
 release 1.1 is commit 6ec08e8 (run 30, runs/r31) and release 1.0 is commit
 3debb81 (run 22, runs/r21). Every figure in the table below comes from run
-42 at commit cd05047 unless a row names another run.
+42 at commit f5b2a3b unless a row names another run.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -70,8 +73,8 @@ release 1.1 is commit 6ec08e8 (run 30, runs/r31) and release 1.0 is commit
 | Static IR drop 2% per rail (1.2% partition, 0.8% top) | sign-off: partition 0.029%, top 0.066%; own script: partition 0.135% / 0.090%, top 0.145% / 0.352% (VDD / VSS) | sign-off `ir`, `scripts/ir_drop.tcl` | met |
 | Scan shift through every chain, four-state reset | all 11 chains and the reset simulation pass at both levels | `scripts/scan_shift_sim.sh`, `scripts/reset_sim.sh` | met |
 | SRAM contents kept through `rst_n` | every SRAM input changes only at a `clk` edge in every bench run but the `test_mode` pulses (bench SRAM models) | benches `reset_main`, `reset_bus` | met |
-| Flat timing across the hierarchy, kit's Liberty | setup +0.112 ns at slow, hold +0.016 ns at fast; worst boundary paths +0.969 and +0.166 ns; each copy's clk insertion within 0.036 ns (slow) and 0.012 ns (fast) of the partition's view and hand-off models, 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
-| Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.396 ns at slow and 0.632 ns at fast, 0 of 2,312 sinks outside +-0.15 ns; top 0 of 1,133 sinks outside; partition pins 0.054 ns apart at slow (0.050 allowed) and 0.028 ns at fast, pin slew at most 0.039 ns, pin insertion 1.472 ns | `scripts/clock_report.tcl` | open at slow (`signoff/pending`) |
+| Flat timing across the hierarchy, kit's Liberty | setup +0.112 ns at slow, hold +0.016 ns at fast; worst boundary paths +0.983 and +0.168 ns; each copy's clk insertion within 0.041 ns (slow) and 0.013 ns (fast) of the partition's view and hand-off models, 0.05 ns allowed | `scripts/flat_timing.tcl` | met |
+| Clock skew and insertion (plan 9.1), at slow and fast | partition insertion 1.396 ns at slow and 0.632 ns at fast, 0 of 2,312 sinks outside +-0.15 ns; top 0 of 1,133 sinks outside; partition pins 0.034 ns apart at slow and 0.027 ns at fast (0.050 allowed), pin slew at most 0.048 ns, pin insertion 1.476 ns | `scripts/clock_report.tcl` | met |
 | Technology set-up: RC within 5% on 200 paths | 0 of 200 outside (0.9533 to 1.0286), lowest `u_config.register_rdata[7]` | `scripts/correlate_setup.tcl` | met |
 | Technology set-up: no stage margin optimistic | against the routed database before the ECO rounds (partition -0.064 ns, top -0.096 ns) every stage of both levels holds | `scripts/correlate_setup.tcl` | met |
 | Hand-off timing models against flat timing, 0.05 ns | 0 faults on run 42's hand-off models at slow, typical and fast, in `func` and in `shift`, at both levels; model less flat from -0.040 to +0.041 ns (top, slow) | `scripts/model_check.tcl` | met |
@@ -86,12 +89,10 @@ sign-off figures are in `runs/signoff.csv`, and every run is listed in
 
 ## Open
 
-- The top's partition clock pins lie 0.054 ns apart at slow against 0.050
-  ns (`signoff/pending`). The ECO rounds' clock trim overshot after its
-  reroute, the pin driver stage (`flow/eco_clock_pins.tcl`) brought the
-  slew back and the flat insertion within 0.036 ns, and a search over the
-  trunk sizes found no step fine enough. A wire detour or a delay cell was
-  not tried.
+- The top's partition clock pins pass with 0.016 ns to spare at slow, and
+  the flat insertion of the copy behind the buf_8 pin driver with 0.009 ns.
+  The ECO rounds' clock trim still overshoots after its reroute and leaves
+  the pin stage to correct it (runs/r42).
 - The partition starts at 52.2% at floorplan: the rule of the nearest row
   count to 52.0% asks for 397 rows, which would exceed the locked area
   goal (`signoff/pending`).
