@@ -46,7 +46,7 @@ To time the block from netlists, the partition's SPEF is read into each of
 
 The block's metal and Activ fill is drawn on the kit's filler datatype. By
 the fill's own count on run 42, TopMetal1 lies at 27.14% (TM1.c requires at
-least 25%), Activ at 35.61% and Metal1 to Metal5 at 36.54% to 53.69%.
+least 25%), Activ at 35.60% and Metal1 to Metal5 at 36.54% to 53.69%.
 Sign-off's DRC of run 42's filled GDS with the kit's density rules passes
 TM1.c, which run 30 broke at 20.51% with 2.2 um straps. It breaks one global
 rule, TM2.c (TopMetal2, at least 25% required), because TopMetal2 over the

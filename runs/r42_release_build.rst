@@ -212,7 +212,7 @@ The hand-off, the release runs and the checks below were made on the second
 ``make signoff``'s build and again on the third's; the figures are the
 third's. ``make handoff THREADS=6`` wrote 42 files and ``SHA256SUMS``. The
 fill's own count gives TopMetal1 27.14%, Metal1 47.04%, Metal2 36.54%,
-Metal3 37.44%, Metal4 43.08%, Metal5 53.69% and Activ 35.61%. Sign-off's DRC
+Metal3 37.44%, Metal4 43.08%, Metal5 53.69% and Activ 35.60%. Sign-off's DRC
 of the filled GDS with the kit's density and extra rules (``signoff run
 signoff/mistassini_dbf.toml -D variant=filled --only drc``) fails TM2.c
 alone, as on run 36, since TopMetal2 belongs to the chip::

@@ -78,7 +78,7 @@ release 1.1 is commit 6ec08e8 (run 30, runs/r31) and release 1.0 is commit
 | Technology set-up: RC within 5% on 200 paths | 0 of 200 outside (0.9533 to 1.0286), lowest `u_config.register_rdata[7]` | `scripts/correlate_setup.tcl` | met |
 | Technology set-up: no stage margin optimistic | against the routed database before the ECO rounds (partition -0.064 ns, top -0.096 ns) every stage of both levels holds | `scripts/correlate_setup.tcl` | met |
 | Hand-off timing models against flat timing, 0.05 ns | 0 faults on run 42's hand-off models at slow, typical and fast, in `func` and in `shift`, at both levels; model less flat from -0.040 to +0.041 ns (top, slow) | `scripts/model_check.tcl` | met |
-| Hand-off GDS with fill, kit's density rules | every rule of the kit's deck, its density and extra rules included, passes but TM2.c (TopMetal2 is the chip's); TopMetal1 27.14%, Metal1 47.04%, Metal2 36.54%, Activ 35.61% by the fill's own count | sign-off `drc` on the filled variant (`-D variant=filled`) | met but TM2.c, which only the chip can meet; listed in `signoff/pending` |
+| Hand-off GDS with fill, kit's density rules | every rule of the kit's deck, its density and extra rules included, passes but TM2.c (TopMetal2 is the chip's); TopMetal1 27.14%, Metal1 47.04%, Metal2 36.54%, Activ 35.60% by the fill's own count | sign-off `drc` on the filled variant (`-D variant=filled`) | met but TM2.c, which only the chip can meet; listed in `signoff/pending` |
 | Design review R1 to R16, E1 to E6, F1 to F5 | each with its test or run in `doc/design_review.rst` | bench, runs | met, but F4's race is listed as a weakness with no test |
 
 Sign-off times the standard cells with the flow platform's copy of the
