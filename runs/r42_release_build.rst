@@ -254,8 +254,7 @@ signoff``; the partition's final database, GDS, views, netlists, RTL and
 benches are the same files in every later run, since its stages from the
 final on never ran again. The top's release run was made at 04:09 on the
 third ``make signoff``'s build. CI (``.ci/run`` under ``env -i`` with an
-empty home) passed 9 of 9 on a clone of commit 4c7ba8e; the later commits
-change the top's pin stage, which CI does not run, and the documents.
+empty home) passed 9 of 9 on clones of commits 4c7ba8e and 124398c.
 
 8. Not run or still open
 ========================
